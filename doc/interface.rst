@@ -263,7 +263,12 @@ correlation g, Q2.14    min(65,535, (sum_j k_j w_{x+j-R} + 64) >> 7)
 new estimate            min(65,535, (e g + 2^13) >> 14)
 ======================  =====================================================
 
-k_i is tap i of the subtile's kernel, with k_{T-1-i} = k_i. Each iteration
+k_i is tap i of the subtile's kernel, with k_{T-1-i} = k_i. Each partition
+computes the convolution and the ratio over its core and R pixels beyond it
+on every side, and the correlation and the update over its core, all with its
+own subtile's kernel. A pixel near a subtile border therefore takes the
+neighbour's estimate values through the halo, but never the neighbour's
+kernel. Each iteration
 applies these to every pixel of the tile, with the estimate, the observed
 image and the ratio extended beyond the tile's outer edges by mirroring about
 the pixel edge: x = -1 takes x = 0, x = -m takes x = m-1, x = 128 + m takes
