@@ -65,4 +65,10 @@ package dcv_pkg;
   localparam int PART_CHAINS = 5;
   localparam int TOP_CHAINS  = 40;
 
+  // ---------------------------------------------------------------- datapath latencies
+  localparam int CONV_LATENCY          = 11;                // estimate in to c out
+  localparam int DIVIDER_LATENCY       = 11;                // c in to r out
+  localparam int CORR_LATENCY          = CONV_LATENCY + 4;  // r in to new estimate out
+  localparam int UPDATE_ESTIMATE_DELAY = CONV_LATENCY;      // r in to old estimate in
+
 endpackage
