@@ -7,3 +7,43 @@ include tools/tools.mk
 .PHONY: test
 test:
 	python3 -m pytest -q tests
+
+# ---------------------------------------------------------------- flow
+# Each level's stages run in build/<level>/; see flow/flow.mk.
+FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
+
+.PHONY: part-synth part-floorplan part-gpl part-place part-equiv part-abstract
+.PHONY: top-synth top-floorplan top-gpl top-place top-equiv
+
+part-synth:
+	$(FLOW) LEVEL=dcv_part synth
+
+part-floorplan:
+	$(FLOW) LEVEL=dcv_part pdn
+
+part-gpl:
+	$(FLOW) LEVEL=dcv_part gpl
+
+part-place:
+	$(FLOW) LEVEL=dcv_part place
+
+part-equiv: part-gpl
+	$(FLOW) LEVEL=dcv_part equiv
+
+part-abstract: part-place
+	$(FLOW) LEVEL=dcv_part abstract
+
+top-synth: part-abstract
+	$(FLOW) LEVEL=dcv_top synth
+
+top-floorplan: part-abstract
+	$(FLOW) LEVEL=dcv_top pdn
+
+top-gpl: part-abstract
+	$(FLOW) LEVEL=dcv_top gpl
+
+top-place: part-abstract
+	$(FLOW) LEVEL=dcv_top place
+
+top-equiv: top-gpl
+	$(FLOW) LEVEL=dcv_top equiv

@@ -1,0 +1,167 @@
+# ============================================================================
+# flow.mk   Stage rules of one level, synthesis to placement
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+LEVEL ?= dcv_part
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------- platform
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TRACKS_TCL   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+RC_TCL       := $(PLATFORM_DIR)/setRC.tcl
+
+# Flavours in the order that synthesis reads them.
+VT_FLAVOURS  := L R SL
+VT_NAMES     := LVT RVT SLVT
+
+CELL_LEFS    := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLOW_LIBS    := $(foreach vt,$(VT_NAMES), \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+# Views of the other corners, for the partition's timing views.
+corner_libs   = $(foreach vt,$(VT_NAMES), \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS    := $(call corner_libs,FF)
+
+# DFFHQx4 has no scan twin. The other patterns are the platform's own bars.
+DONT_USE     := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+
+# ---------------------------------------------------------------- level
+BUILD        := build/$(LEVEL)
+LOGS         := $(BUILD)/logs
+RTL_SOURCES  ?= rtl/dcv_pkg.sv $(filter-out rtl/dcv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE     ?= constraints/$(LEVEL).func.sdc
+
+# The constraints source the sign-off command's helper for port budgets.
+SDC_HELPER_DIR := /opt/signoff
+
+include flow/$(LEVEL).mk
+
+MACRO_LEFS   := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(EXTRA_LEFS)
+MACRO_LIBS   := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib) $(EXTRA_LIBS)
+LEFS         := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+LIBS         := $(SLOW_LIBS) $(MACRO_LIBS)
+
+# Every setting reaches the stage scripts through the environment.
+.EXPORT_ALL_VARIABLES:
+
+# Values that each stage's result depends on, for its stamp.
+values = $(foreach name,$(1),'$(name)=$($(name))')
+
+.PHONY: synth floorplan scan pdn gpl stitch place equiv abstract image FORCE
+FORCE:
+
+$(BUILD) $(LOGS):
+	@mkdir -p $@
+
+# ---------------------------------------------------------------- synthesis
+SYNTH_VARS := TOP BLACKBOXES DONT_USE SYNTH_THREADS
+
+$(BUILD)/1_synth.sum: FORCE | $(LOGS)
+	@python3 flow/stamp.py $@ tools/synth.tcl $(SDC_FILE) $(RTL_SOURCES) $(LIBS) $(LEFS) $(call values,$(SYNTH_VARS))
+
+$(BUILD)/synth.v: $(BUILD)/1_synth.sum
+	@echo "synthesis of $(LEVEL)"
+	@rm -rf $(BUILD)/synth
+	@SYNTH_TOP='$(TOP)' SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_OUT_DIR=$(BUILD)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS='$(LIBS)' SYNTH_LEFS='$(LEFS)' SYNTH_DONT_USE='$(DONT_USE)' \
+	SYNTH_INCLUDE=rtl SYNTH_BLACKBOXES='$(BLACKBOXES)' SYNTH_SOURCES='$(RTL_SOURCES)' \
+	SYNTH_SDC=$(SDC_FILE) \
+	$(SYNTH) tools/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -h "FLOW-040" $(LOGS)/1_synth.log || true
+	@cp $(BUILD)/synth/$(TOP).v $@
+
+synth: $(BUILD)/synth.v
+
+# ---------------------------------------------------------------- layout stages
+# Each stage reads its predecessor's database and writes its own .odb and
+# .def. Its stamp holds the checksums of all that it reads, so it reruns on
+# a change of content only. Clock tree and routing stages append here.
+define layout_stage
+$(BUILD)/$(1).sum: FORCE $(2) | $(LOGS)
+	@python3 flow/stamp.py $$@ flow/$(3) flow/common.tcl $(2) $(4) $(SDC_FILE) $(LEFS) $(LIBS) $$(call values,$(5))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sum
+	@echo "$(1) of $(LEVEL)"
+	@STAGE=$(1) PREVIOUS=$(2) $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/$(3) \
+	  > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,$(BUILD)/synth.v,$(FLOORPLAN_TCL),$(FLOORPLAN_INPUTS),$(FLOORPLAN_VARS)))
+$(eval $(call layout_stage,2_2_scan,$(BUILD)/2_1_floorplan.odb,scan_swap.tcl,,$(SCAN_VARS)))
+$(eval $(call layout_stage,2_3_pdn,$(BUILD)/2_2_scan.odb,$(PDN_TCL),,$(PDN_VARS)))
+$(eval $(call layout_stage,3_1_gpl,$(BUILD)/2_3_pdn.odb,global_place.tcl,flow/report.tcl,$(PLACE_VARS)))
+$(eval $(call layout_stage,3_2_stitch,$(BUILD)/3_1_gpl.odb,scan_stitch.tcl,,$(SCAN_VARS)))
+$(eval $(call layout_stage,3_3_dpl,$(BUILD)/3_2_stitch.odb,detail_place.tcl,flow/report.tcl,$(PLACE_VARS)))
+
+floorplan: $(BUILD)/2_1_floorplan.odb
+scan:      $(BUILD)/2_2_scan.odb
+pdn:       $(BUILD)/2_3_pdn.odb
+gpl:       $(BUILD)/3_1_gpl.odb $(BUILD)/3_2_stitch.checked
+stitch:    $(BUILD)/3_2_stitch.odb
+place:     $(BUILD)/3_3_dpl.odb $(BUILD)/3_3_dpl.checked image
+
+# ---------------------------------------------------------------- checks
+# Unconstrained endpoints, constraints that match nothing, illegal macros
+# and open supply pins stop the flow.
+#
+# Before legalisation the cells are off their rails, so the grid is judged
+# on its own shapes and the cells' supply pins only by their nets.
+$(BUILD)/3_2_stitch.checked: GRID_CHECK := -floorplanning
+
+$(BUILD)/%.checked: $(BUILD)/%.odb flow/checks.tcl flow/common.tcl $(SDC_FILE)
+	@echo "checks of $* of $(LEVEL)"
+	@STAGE=$* GRID_CHECK='$(GRID_CHECK)' $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/checks.tcl \
+	  > $(LOGS)/$*.checks.log 2>&1 || { tail -30 $(LOGS)/$*.checks.log; exit 1; }
+	@touch $@
+
+# ---------------------------------------------------------------- pictures
+# The picture is drawn by OpenROAD itself, which reads DEF only.
+$(BUILD)/$(LEVEL).png: $(BUILD)/3_3_dpl.odb flow/image.tcl
+	@QT_QPA_PLATFORM=offscreen STAGE=3_3_dpl IMAGE=$@ IMAGE_PIXELS=$(IMAGE_PIXELS) \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1 \
+	  || { tail -20 $(LOGS)/image.log; exit 1; }
+
+image: $(BUILD)/$(LEVEL).png
+
+# ---------------------------------------------------------------- abstract
+# The layout view and one timing view for each corner, each from a session
+# of its own. Until the partition is routed they rest on its placement.
+ABSTRACT_FROM := $(BUILD)/3_3_dpl.odb
+VIEW_SDC      ?= constraints/$(LEVEL).views.sdc
+
+$(BUILD)/$(TOP).lef: $(ABSTRACT_FROM) flow/abstract.tcl flow/common.tcl
+	@echo "abstract of $(LEVEL)"
+	@VIEW=lef STAGE=abstract PREVIOUS=$(ABSTRACT_FROM) $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/abstract.tcl \
+	  > $(LOGS)/abstract_lef.log 2>&1 || { tail -20 $(LOGS)/abstract_lef.log; exit 1; }
+
+$(BUILD)/$(TOP)_slow.lib:    VIEW_LIBS = $(LIBS)
+$(BUILD)/$(TOP)_typical.lib: VIEW_LIBS = $(TYPICAL_LIBS) $(MACRO_LIBS)
+$(BUILD)/$(TOP)_fast.lib:    VIEW_LIBS = $(FAST_LIBS) $(MACRO_LIBS)
+
+$(BUILD)/$(TOP)_%.lib: $(ABSTRACT_FROM) flow/abstract.tcl flow/common.tcl $(VIEW_SDC)
+	@echo "timing view $* of $(LEVEL)"
+	@VIEW=$* STAGE=abstract PREVIOUS=$(ABSTRACT_FROM) LIBS='$(VIEW_LIBS)' VIEW_SDC=$(VIEW_SDC) \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/abstract.tcl \
+	  > $(LOGS)/abstract_$*.log 2>&1 || { tail -20 $(LOGS)/abstract_$*.log; exit 1; }
+
+abstract: $(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_slow.lib $(BUILD)/$(TOP)_typical.lib $(BUILD)/$(TOP)_fast.lib
+
+# ---------------------------------------------------------------- equivalence
+include tools/equiv.mk

@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+# ============================================================================
+# stamp.py   Checksum of a stage's inputs, rewritten only on change
+# ============================================================================
+
+import hashlib
+import sys
+from pathlib import Path
+
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def main():
+    if len(sys.argv) < 2:
+        sys.exit("usage: stamp.py STAMP [FILE | NAME=VALUE]...")
+    stamp = Path(sys.argv[1])
+
+    lines = []
+    for item in sys.argv[2:]:
+        path = Path(item)
+        if path.is_file():
+            lines.append(f"file {item} {file_digest(path)}")
+        elif "=" in item and not path.exists():
+            lines.append(f"value {item}")
+        else:
+            sys.exit(f"stamp.py: input {item} is missing")
+    text = "\n".join(lines) + "\n"
+
+    # The stamp's date moves only when the content does, so make reruns a
+    # stage on a change of its inputs and never on a touch.
+    if stamp.is_file() and stamp.read_text() == text:
+        return
+    stamp.parent.mkdir(parents=True, exist_ok=True)
+    stamp.write_text(text)
+
+
+if __name__ == "__main__":
+    main()

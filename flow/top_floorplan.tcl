@@ -1,0 +1,213 @@
+# ============================================================================
+# top_floorplan.tcl   Top outline, partitions, kernel bank and south pins
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_libraries
+read_verilog $::env(PREVIOUS)
+link_design $::env(TOP)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+# ---------------------------------------------------------------- outline
+# Two columns of four partitions on either side of the spine channel,
+# above the south strip. Partition rows start on a multiple of the step on
+# which cell rows and M4 and M6 tracks repeat (8.64 um), so every
+# partition's pins and supply straps fall on the top's tracks.
+set part_master  [$db findMaster dcv_part]
+set part_width   [microns [$part_master getWidth]]
+set part_height  [microns [$part_master getHeight]]
+set strip        $::env(SOUTH_STRIP)
+set spine        $::env(SPINE_CHANNEL)
+set row_channel  $::env(ROW_CHANNEL)
+set rows         $::env(PARTITION_ROWS)
+
+set die_width  [expr {2 * $part_width + $spine}]
+set die_height [expr {$strip + $rows * $part_height + ($rows - 1) * $row_channel}]
+
+initialize_floorplan -die_area  [list 0 0 $die_width $die_height] \
+                     -core_area [list 0 0 $die_width $die_height] \
+                     -site $::env(PLACE_SITE)
+source $::env(TRACKS_TCL)
+
+set site_width [microns [[lindex [$block getRows] 0] getSpacing]]
+
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
+# The step on which cell rows and the M4 and M6 tracks all repeat.
+set step [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach layer {M4 M6} {
+  set pitch [[[ord::get_db_tech] findLayer $layer] getPitchY]
+  set step [expr {$step * $pitch / [gcd $step $pitch]}]
+}
+foreach offset [list $strip [expr {$part_height + $row_channel}]] {
+  if {[dbu $offset] % $step != 0} {
+    error "a partition row at $offset um leaves the shared grid of [microns $step] um"
+  }
+}
+
+# ---------------------------------------------------------------- partitions
+# Partition p = 2 row + column. The west column is mirrored about the y
+# axis, so that every spine edge faces the channel.
+set spine_west [expr {$part_width}]
+set spine_east [expr {$part_width + $spine}]
+for {set index 0} {$index < 2 * $rows} {incr index} {
+  set inst [$block findInst u_part$index]
+  if {$inst eq "NULL"} {
+    error "partition u_part$index is missing"
+  }
+  set row    [expr {$index / 2}]
+  set column [expr {$index % 2}]
+  set y [expr {$strip + $row * ($part_height + $row_channel)}]
+  if {$column == 0} {
+    place_macro -macro_name u_part$index -location [list 0 $y] -orientation MY -exact
+  } else {
+    place_macro -macro_name u_part$index -location [list $spine_east $y] -orientation R0 -exact
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------- kernel bank
+# The kernel bank stands in the south strip west of the spine, pins west
+# towards the ingest logic, with its pin-access gap kept free.
+set bank ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set bank $inst
+  }
+}
+if {$bank eq ""} {
+  error "the kernel bank macro is missing"
+}
+set bank_width  [microns [[$bank getMaster] getWidth]]
+set bank_height [microns [[$bank getMaster] getHeight]]
+set m4_pitch    [microns [[[ord::get_db_tech] findLayer M4] getPitchY]]
+set bank_x [snap_down [expr {$spine_west - $::env(KERNEL_BANK_OFFSET) - $bank_width}] $site_width]
+set bank_y [snap_down [expr {($strip - $bank_height) / 2}] $m4_pitch]
+place_macro -macro_name [$bank getName] -location [list $bank_x $bank_y] -orientation R0 -exact
+$bank setPlacementStatus FIRM
+cut_rows [expr {$bank_x - $::env(PIN_ACCESS_GAP)}] $bank_y $bank_x [expr {$bank_y + $bank_height}]
+
+# ---------------------------------------------------------------- regions
+# Ingest stays in the west half of the south strip and egress in its east
+# half, and each halo junction in the channel whose partitions it joins.
+# Regions may not overlap, so the sequencer, the registers and J0 are left
+# to follow their ports into the strip. The regions bind their members
+# only: spine stations and repair buffers go wherever timing takes them.
+proc unit_region {name box patterns} {
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$::block getInsts] {
+    set inst_name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "region $name has no members"
+  }
+  puts [format "region %-14s %6d cells  x %7.2f..%7.2f  y %7.2f..%7.2f" $name $members {*}[lrange $box 0 0] \
+    [lindex $box 2] [lindex $box 1] [lindex $box 3]]
+}
+
+unit_region ingest [list 0 0 $spine_west $strip] {u_ingest.*}
+unit_region egress [list $spine_east 0 $die_width $strip] {u_egress.*}
+for {set row 1} {$row < $rows} {incr row} {
+  set channel_top [expr {$strip + $row * ($part_height + $row_channel)}]
+  unit_region junction$row [list 0 [expr {$channel_top - $row_channel}] $die_width $channel_top] \
+    [list u_halo_switch.u_junction$row.*]
+}
+
+# ---------------------------------------------------------------- pins
+# Every port on the south edge: ingest west of the spine and egress east of
+# it, each in lane order from west to east, and the ring, scan, clocks and
+# resets between, with clk at the centre of the spine.
+proc port_bits {names} {
+  set bits {}
+  foreach name $names {
+    set matched {}
+    foreach bterm [$::block getBTerms] {
+      set term [$bterm getName]
+      if {$term eq $name || [string match "$name\\\[*\\\]" $term]} {
+        lappend matched $term
+      }
+    }
+    if {[llength $matched] == 0} {
+      error "port $name is missing from the netlist"
+    }
+    lappend bits {*}[lsort -dictionary $matched]
+  }
+  return $bits
+}
+
+set layer      [[ord::get_db_tech] findLayer $::env(PIN_LAYER)]
+set grid       [$block findTrackGrid $layer]
+set pin_origin [microns [lindex [$grid getGridPatternX 0] 0]]
+set pin_pitch  [microns [lindex [$grid getGridPatternX 0] 2]]
+set pin_step   [expr {$::env(PORT_PIN_TRACKS) * $pin_pitch}]
+
+proc track_x {x} {
+  return [expr {$::pin_origin + round(($x - $::pin_origin) / $::pin_pitch) * $::pin_pitch}]
+}
+
+proc place_run {bits start_x step} {
+  set x $start_x
+  foreach bit $bits {
+    place_pin -pin_name $bit -layer $::env(PIN_LAYER) -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + $step}]
+  }
+}
+
+set ingest  [port_bits {in_valid in_ready in_last in_data}]
+set west    [port_bits {rst_n ring_rst_n ring_in_valid ring_in_data ring_out_valid ring_out_data}]
+set east    [port_bits {ring_clk scan_en scan_in scan_out}]
+set egress  [port_bits {out_valid out_ready out_last out_data}]
+
+set clock_x [track_x [expr {$die_width / 2}]]
+place_pin -pin_name clk -layer $::env(PIN_LAYER) -location [list $clock_x 0] -force_to_die_boundary
+
+set west_start [expr {$clock_x - ([llength $west] + [llength $ingest]) * $pin_step}]
+place_run [concat $ingest $west] $west_start $pin_step
+place_run [concat $east $egress] [expr {$clock_x + $pin_step}] $pin_step
+
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0} {
+    puts "port [$bterm getName] has no place"
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  error "$unplaced ports were not placed"
+}
+
+# ---------------------------------------------------------------- report
+puts [format "outline %.3f x %.3f um, partitions %.3f x %.3f um" $die_width $die_height $part_width $part_height]
+puts [format "spine channel %.3f um, row channels %.3f um, south strip %.3f um" $spine $row_channel $strip]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts [format "  %-10s %-18s %-3s x %8.3f y %8.3f" [$inst getName] [[$inst getMaster] getName] \
+      [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+  }
+}
+
+save_stage

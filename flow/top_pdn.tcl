@@ -1,0 +1,67 @@
+# ============================================================================
+# top_pdn.tcl   Top taps and power grid, M8 and M9 down to the partitions
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+load_stage [file rootname [file tail $::env(PREVIOUS)]]
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- taps
+lassign $::env(MACRO_ROW_HALO) halo_x halo_y
+tapcell -distance $::env(TAP_DISTANCE) \
+        -tapcell_master $::env(TAP_CELL) \
+        -endcap_master $::env(TAP_CELL) \
+        -halo_width_x $halo_x -halo_width_y $halo_y
+
+# ---------------------------------------------------------------- supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------- core grid
+# M8 and M9 cover the whole block and carry its supply pins, where the
+# chip's bumps feed it. M7 runs over everything and drops onto the
+# partitions' M6 pins. The cells of the south strip and the channels hang
+# on M5 and M6 straps between the partitions.
+#
+# The via cut pitches keep V6 and V8 at the deck's spacing: pdngen's own
+# arrays break it on M6 to M7 and on M8 to M9.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $::env(M7_STRAP_WIDTH) -pitch $::env(M7_STRAP_PITCH) \
+               -offset $::env(M7_STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M8 -width $::env(TOP_STRAP_WIDTH) -pitch $::env(TOP_STRAP_PITCH) \
+               -offset $::env(TOP_STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width $::env(TOP_STRAP_WIDTH) -pitch $::env(TOP_STRAP_PITCH) \
+               -offset $::env(TOP_STRAP_OFFSET)
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(V6_CUT_PITCH)
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(V8_CUT_PITCH)
+
+# ---------------------------------------------------------------- partitions
+# The partitions' M6 supply pins meet the M7 straps that cross them.
+define_pdn_grid -macro -name partitions -cells {^dcv_part$} -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $::env(V6_CUT_PITCH)
+
+# ---------------------------------------------------------------- kernel bank
+define_pdn_grid -macro -name kernel_bank -cells {^fakeregfile_64x64$} -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid kernel_bank -layer M5 -width 0.12 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid kernel_bank -layers {M4 M5}
+add_pdn_connect -grid kernel_bank -layers {M5 M6}
+
+pdngen
+
+# ---------------------------------------------------------------- checks
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+save_stage
