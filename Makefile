@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include checks/checks.mk
 
 .PHONY: test
 test:

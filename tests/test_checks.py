@@ -1,0 +1,428 @@
+# ============================================================================
+# test_checks.py   Own checks on small good and bad inputs
+# ============================================================================
+
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CHECKS = ROOT / "checks"
+CELLS = "asap7sc7p5t"
+
+
+def tool_environment():
+    """The tool commands of tools/tools.mk, where make has not exported them."""
+    environment = dict(os.environ)
+    for line in (ROOT / "tools" / "tools.mk").read_text().splitlines():
+        match = re.match(r"(\w+)\s*\?=\s*(.+)$", line)
+        if match and match.group(1) not in environment:
+            environment[match.group(1)] = match.group(2).strip()
+    return environment
+
+
+def run_check(script, *arguments):
+    result = subprocess.run([sys.executable, "-B", str(CHECKS / script), *map(str, arguments)], capture_output=True,
+                            text=True, env=tool_environment(), cwd=ROOT, timeout=300)
+    return result.returncode, result.stdout + result.stderr
+
+
+# ---------------------------------------------------------------- partition ports
+PART_PORTS = [
+    ("clk", "INPUT", 1), ("rst_n", "INPUT", 1), ("ring_clk", "INPUT", 1), ("ring_rst_n", "INPUT", 1),
+    ("pos_row", "INPUT", 2), ("pos_col", "INPUT", 1), ("ld_valid", "INPUT", 1), ("ld_tag", "INPUT", 14),
+    ("ld_data", "INPUT", 96), ("ul_valid", "OUTPUT", 1), ("ul_data", "OUTPUT", 128), ("cmd_valid", "INPUT", 1),
+    ("cmd_op", "INPUT", 4), ("cmd_arg", "INPUT", 3), ("sts_done", "OUTPUT", 1), ("halo_n_tx_valid", "OUTPUT", 1),
+    ("halo_n_tx_data", "OUTPUT", 64), ("halo_n_rx_valid", "INPUT", 1), ("halo_n_rx_data", "INPUT", 64),
+    ("halo_s_tx_valid", "OUTPUT", 1), ("halo_s_tx_data", "OUTPUT", 64), ("halo_s_rx_valid", "INPUT", 1),
+    ("halo_s_rx_data", "INPUT", 64), ("ring_in_valid", "INPUT", 1), ("ring_in_data", "INPUT", 8),
+    ("ring_out_valid", "OUTPUT", 1), ("ring_out_data", "OUTPUT", 8), ("scan_en", "INPUT", 1),
+    ("scan_in", "INPUT", 5), ("scan_out", "OUTPUT", 5),
+]
+
+
+def port_bits():
+    for name, direction, width in PART_PORTS:
+        for bit in range(width):
+            yield (name if width == 1 else f"{name}[{bit}]"), direction
+
+
+# ---------------------------------------------------------------- scan shift
+def scan_def(chains):
+    """A placed partition whose chains hold the given numbers of scan flops."""
+    components = []
+    nets = {name: [f"PIN {name}"] for name, _ in port_bits()}
+    for chain, length in enumerate(chains):
+        clock = "ring_clk" if chain == 4 else "clk"
+        nets.pop(f"scan_in[{chain}]")
+        nets.pop(f"scan_out[{chain}]")
+        previous = f"PIN scan_in[{chain}]"
+        for index in range(length):
+            name = f"chain{chain}_flop{index}"
+            components.append(f"- {name} SDFHx1_ASAP7_75t_R + PLACED ( {1080 * index} {270 * chain} ) N ;")
+            nets[clock].append(f"{name} CLK")
+            nets["scan_en"].append(f"{name} SE")
+            nets["ld_valid"].append(f"{name} D")
+            nets[f"link{chain}_{index}"] = [previous, f"{name} SI"]
+            previous = f"{name} QN"
+        nets[f"link{chain}_{length}"] = [previous, f"PIN scan_out[{chain}]"]
+
+    net_of = {pin[4:]: net for net, pins in nets.items() for pin in pins if pin.startswith("PIN ")}
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN dcv_part ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 40000 20000 ) ;",
+             f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
+    bits = list(port_bits())
+    lines.append(f"PINS {len(bits)} ;")
+    lines += [f"- {name} + NET {net_of[name]} + DIRECTION {direction} + USE SIGNAL ;" for name, direction in bits]
+    lines += ["END PINS", f"NETS {len(nets)} ;"]
+    lines += [f"- {net} {' '.join(f'( {pin} )' for pin in pins)} ;" for net, pins in nets.items()]
+    lines += ["END NETS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def chain_list(chains):
+    text = ""
+    for chain, length in enumerate(chains):
+        text += f"chain {chain} {length} flops\n" + "".join(f"  chain{chain}_flop{index}\n" for index in range(length))
+    return text
+
+
+@pytest.fixture
+def scan_layout(tmp_path):
+    chains = [3, 2, 4, 1, 2]
+    layout = tmp_path / "part.def"
+    layout.write_text(scan_def(chains))
+    return tmp_path, layout, chains
+
+
+def test_scan_shift_passes_matching_chains(scan_layout):
+    folder, layout, chains = scan_layout
+    listing = folder / "chains.txt"
+    listing.write_text(chain_list(chains))
+    code, output = run_check("scan_shift.py", "dcv_part", "--part-def", layout, "--part-chains", listing,
+                             "--work", folder / "work")
+    assert code == 0, output
+    assert "SCAN PASS: 5 chains of dcv_part" in output
+    assert re.search(r"^\s+0\s+3\s+3\s+inverting\s+inverting\s+0\s+pass$", output, re.M)
+    assert re.search(r"^\s+1\s+2\s+2\s+true\s+true\s+0\s+pass$", output, re.M)
+
+
+def test_scan_shift_fails_on_a_wrong_length(scan_layout):
+    folder, layout, chains = scan_layout
+    listing = folder / "chains.txt"
+    listing.write_text(chain_list([3, 3, 4, 1, 2]))
+    code, output = run_check("scan_shift.py", "dcv_part", "--part-def", layout, "--part-chains", listing,
+                             "--work", folder / "work")
+    assert code == 1
+    assert re.search(r"^\s+1\s+3\s+2\s+inverting\s+true\s+0\s+FAIL$", output, re.M), output
+    assert "SCAN FAIL: 1 of 5 chains" in output
+
+
+def test_scan_shift_fails_on_a_broken_chain(tmp_path):
+    layout = tmp_path / "part.def"
+    layout.write_text(scan_def([3, 2, 4, 1, 2]).replace("( chain2_flop1 QN ) ( chain2_flop2 SI )", "( chain2_flop1 QN )"))
+    listing = tmp_path / "chains.txt"
+    listing.write_text(chain_list([3, 2, 4, 1, 2]))
+    code, output = run_check("scan_shift.py", "dcv_part", "--part-def", layout, "--part-chains", listing,
+                             "--work", tmp_path / "work")
+    assert code == 1
+    assert re.search(r"^\s+2\s+4\s+-\s+true\s+-\s+\d+\s+FAIL$", output, re.M), output
+
+
+def test_scan_shift_fails_on_a_missing_chain_list(scan_layout):
+    folder, layout, _ = scan_layout
+    code, output = run_check("scan_shift.py", "dcv_part", "--part-def", layout, "--part-chains", folder / "none.txt",
+                             "--work", folder / "work")
+    assert code == 1
+    assert "FAIL: chain list" in output
+
+
+# ---------------------------------------------------------------- reset
+def reset_netlist(output_reset=True):
+    """A partition whose ul_valid and ring_out_valid come from reset flops, or ul_valid from one without."""
+    declarations = []
+    for name, direction, width in PART_PORTS:
+        vector = "" if width == 1 else f"[{width - 1}:0] "
+        declarations.append(f"  {direction.lower()} {vector}{name};")
+    ports = ", ".join(name for name, _, _ in PART_PORTS)
+    valid_input = "nor_core" if output_reset else "core_state"
+    return f"""module dcv_part ({ports});
+{chr(10).join(declarations)}
+  wire core_reset, ring_reset, nor_core, nor_ring, core_state, ring_state, low;
+  DFFHQNx1_ASAP7_75t_R port_rst (.CLK(clk), .D(rst_n), .QN(core_reset));
+  DFFHQNx1_ASAP7_75t_R port_ring_rst (.CLK(ring_clk), .D(ring_rst_n), .QN(ring_reset));
+  NOR2x1_ASAP7_75t_R core_gate (.A(core_reset), .B(ld_valid), .Y(nor_core));
+  NOR2x1_ASAP7_75t_R ring_gate (.A(ring_reset), .B(ring_in_valid), .Y(nor_ring));
+  DFFHQNx1_ASAP7_75t_R core_flop (.CLK(clk), .D({valid_input}), .QN(core_state));
+  DFFHQNx1_ASAP7_75t_R ring_flop (.CLK(ring_clk), .D(nor_ring), .QN(ring_state));
+  INVx1_ASAP7_75t_R core_out (.A(core_state), .Y(ul_valid));
+  INVx1_ASAP7_75t_R ring_out (.A(ring_state), .Y(ring_out_valid));
+  TIELOx1_ASAP7_75t_R tie (.L(low));
+  BUFx2_ASAP7_75t_R done_out (.A(low), .Y(sts_done));
+  BUFx2_ASAP7_75t_R north_out (.A(low), .Y(halo_n_tx_valid));
+  BUFx2_ASAP7_75t_R south_out (.A(low), .Y(halo_s_tx_valid));
+endmodule
+"""
+
+
+def test_reset_passes_known_outputs(tmp_path):
+    netlist = tmp_path / "part.v"
+    netlist.write_text(reset_netlist(output_reset=True))
+    code, output = run_check("reset_x.py", "dcv_part", "netlist", "--netlist", netlist, "--work", tmp_path)
+    assert code == 0, output
+    assert "RESET PASS: dcv_part netlist" in output
+    assert ", 0 unknown samples" in output
+
+
+def test_reset_fails_on_an_unreset_output(tmp_path):
+    netlist = tmp_path / "part.v"
+    netlist.write_text(reset_netlist(output_reset=False))
+    code, output = run_check("reset_x.py", "dcv_part", "netlist", "--netlist", netlist, "--work", tmp_path)
+    assert code == 1
+    assert "  ul_valid=x at 1556 ps, clk edge 2" in output, output
+    assert "RESET FAIL: dcv_part netlist" in output
+
+
+def test_reset_fails_on_a_missing_netlist(tmp_path):
+    code, output = run_check("reset_x.py", "dcv_part", "netlist", "--netlist", tmp_path / "none.v", "--work", tmp_path)
+    assert code == 1
+    assert "FAIL: netlist" in output
+
+
+# ---------------------------------------------------------------- targets
+def lef_macro(name, kind, width, height):
+    return f"MACRO {name}\n  CLASS {kind} ;\n  ORIGIN 0 0 ;\n  SIZE {width} BY {height} ;\n  SITE {CELLS} ;\nEND {name}\n"
+
+
+TARGET_LEF = (f"VERSION 5.8 ;\nSITE {CELLS}\n  CLASS CORE ;\n  SIZE 0.054 BY 0.27 ;\nEND {CELLS}\n"
+              + lef_macro("INVx1_ASAP7_75t_R", "CORE", 0.162, 0.27)
+              + lef_macro("INVx1_ASAP7_75t_SL", "CORE", 0.162, 0.27)
+              + lef_macro("TAPCELL_ASAP7_75t_R", "CORE WELLTAP", 0.108, 0.27)
+              + lef_macro("FILLER_ASAP7_75t_R", "CORE SPACER", 0.054, 0.27)
+              + lef_macro("RAM", "BLOCK", 6.0, 8.3)
+              + lef_macro("dcv_part", "BLOCK", 10.0, 12.0) + "END LIBRARY\n")
+
+
+def def_text(design, die, rows, components, regions="", routed=False):
+    lines = ["VERSION 5.8 ;", f"DESIGN {design} ;", "UNITS DISTANCE MICRONS 1000 ;",
+             f"DIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;"] + rows
+    if regions:
+        lines += [f"REGIONS {regions.count('-')} ;", regions, "END REGIONS"]
+    lines.append(f"COMPONENTS {len(components)} ;")
+    lines += components + ["END COMPONENTS"]
+    if routed:
+        lines += ["NETS 1 ;", "- a ( u0 A ) ( u1 Y ) + ROUTED M2 ( 0 0 ) ( 1000 0 ) ;", "END NETS"]
+    return "\n".join(lines + ["END DESIGN"]) + "\n"
+
+
+def part_layout(slvt_cells=20):
+    components = ["- ram RAM + FIXED ( 0 0 ) N ;"]
+    components += [f"- u{index} INVx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;" for index in range(160 - slvt_cells)]
+    components += [f"- s{index} INVx1_ASAP7_75t_SL + PLACED ( 0 0 ) N ;" for index in range(slvt_cells)]
+    components += [f"- tap{index} TAPCELL_ASAP7_75t_R + FIXED ( 0 0 ) N ;" for index in range(4)]
+    components += [f"- fill{index} FILLER_ASAP7_75t_R + PLACED ( 0 0 ) N ;" for index in range(50)]
+    rows = [f"ROW row0 {CELLS} 0 0 N DO 185 BY 40 STEP 54 270 ;"]
+    return def_text("dcv_part", (10000, 12000), rows, components, routed=True)
+
+
+def top_layout(spine_um=9.72):
+    strip, row_gap, width, height = 5.0, 9.72, 10.0, 12.0
+    components = []
+    for index in range(8):
+        row, column = divmod(index, 2)
+        x = 0 if column == 0 else width + spine_um
+        y = strip + row * (height + row_gap)
+        components.append(f"- u_part{index} dcv_part + FIXED ( {round(x * 1000)} {round(y * 1000)} ) "
+                          f"{'FN' if column == 0 else 'N'} ;")
+    components += [f"- t{index} INVx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;" for index in range(30)]
+    components += [f"- ts{index} INVx1_ASAP7_75t_SL + PLACED ( 0 0 ) N ;" for index in range(2)]
+    die_width = round((2 * width + spine_um) * 1000)
+    regions = (f"- ingest ( 0 0 ) ( 10000 {round(strip * 1000)} ) ;\n"
+               f"- egress ( {die_width - 10000} 0 ) ( {die_width} {round(strip * 1000)} ) ;")
+    rows = [f"ROW row0 {CELLS} 0 0 N DO 100 BY 10 STEP 54 270 ;"]
+    return def_text("dcv_top", (die_width, 100000), rows, components, regions=regions)
+
+
+LATENCY_LOG = "ingest: 3 cycles\nFIGURE latency_ingest 3\nFIGURE latency_egress 4\nFIGURE latency_halo {halo}\nBENCH PASS\n"
+
+
+@pytest.fixture
+def target_inputs(tmp_path):
+    lef = tmp_path / "cells.lef"
+    lef.write_text(TARGET_LEF)
+    for flavour, suffix in (("RVT", "R"), ("SLVT", "SL")):
+        (tmp_path / f"cells_{flavour}_SS.lib").write_text(f"library (x) {{\n  cell (INVx1_ASAP7_75t_{suffix}) {{\n  }}\n}}\n")
+    (tmp_path / "part.def").write_text(part_layout())
+    (tmp_path / "top.def").write_text(top_layout())
+    (tmp_path / "latency.log").write_text(LATENCY_LOG.format(halo=3))
+    return tmp_path
+
+
+def target_arguments(folder, **changes):
+    files = {"part-def": folder / "part.def", "top-def": folder / "top.def", "latency-log": folder / "latency.log"}
+    files.update(changes)
+    arguments = []
+    for key, path in files.items():
+        arguments += [f"--{key}", path]
+    arguments += ["--part-lef", folder / "cells.lef", "--top-lef", folder / "cells.lef"]
+    arguments += ["--liberty", folder / "cells_RVT_SS.lib", "--liberty", folder / "cells_SLVT_SS.lib"]
+    return arguments
+
+
+def test_targets_pass_on_good_layouts(target_inputs):
+    code, output = run_check("targets.py", *target_arguments(target_inputs))
+    assert code == 0, output
+    assert re.search(r"SLVT share, dcv_part\s+12\.5% \(20 of 160\)", output)
+    assert re.search(r"SLVT share, whole block\s+12\.3% \(162 of 1312\)", output)
+    assert re.search(r"partition utilization\s+52\.8%\s+53% \+-1\s+pass", output)
+    assert re.search(r"spine channel, widest of 4\s+9\.720 um", output)
+    assert re.search(r"south strip channel, widest of 2\s+0\.000 um", output)
+    assert "TARGETS PASS" in output
+
+
+def test_targets_miss_wide_spine_slvt_and_latency(target_inputs):
+    (target_inputs / "top.def").write_text(top_layout(spine_um=12.0))
+    (target_inputs / "part.def").write_text(part_layout(slvt_cells=60))
+    (target_inputs / "latency.log").write_text(LATENCY_LOG.format(halo=6))
+    code, output = run_check("targets.py", *target_arguments(target_inputs))
+    assert code == 1
+    assert re.search(r"spine channel, widest of 4\s+12\.000 um.*MISS", output)
+    assert re.search(r"SLVT share, dcv_part\s+37\.5%.*MISS", output)
+    assert re.search(r"latency halo \(cycles\)\s+6\s+<= 5\s+MISS", output)
+    assert "TARGETS FAIL: 4 missed" in output
+
+
+def test_targets_fail_on_a_missing_latency_log(target_inputs):
+    code, output = run_check("targets.py", *target_arguments(target_inputs, **{"latency-log": target_inputs / "none"}))
+    assert code == 1
+    assert "FAIL: latency log" in output
+
+
+def test_targets_fail_on_an_incomplete_latency_log(target_inputs):
+    (target_inputs / "latency.log").write_text("FIGURE latency_ingest 3\nBENCH PASS\n")
+    code, output = run_check("targets.py", *target_arguments(target_inputs))
+    assert code == 1
+    assert "lacks latency_egress, latency_halo" in output
+
+
+# ---------------------------------------------------------------- flat timing
+FLAT_PART = """module dcv_part (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire stored;
+  DFFHQNx1_ASAP7_75t_R r0 (.CLK(clk), .D(d), .QN(stored));
+  INVx1_ASAP7_75t_R i0 (.A(stored), .Y(q));
+endmodule
+"""
+
+SPEF_HEAD = """*SPEF "IEEE 1481-1998"
+*DESIGN "{design}"
+*DATE "0"
+*VENDOR "0"
+*PROGRAM "0"
+*VERSION "0"
+*DESIGN_FLOW "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 PS
+*C_UNIT 1 FF
+*R_UNIT 1 KOHM
+*L_UNIT 1 UH
+
+"""
+
+
+def spef_net(name, pins):
+    """A net of two or more pins, the driver first, as a chain of resistors."""
+    lines = [f"*D_NET {name} {0.2 * len(pins):.2f}", "*CONN"]
+    for kind, pin, direction in pins:
+        lines.append(f"{kind} {pin} {direction}")
+    lines.append("*CAP")
+    lines += [f"{index} {pin} 0.2" for index, (_, pin, _) in enumerate(pins, 1)]
+    lines.append("*RES")
+    lines += [f"{index} {pins[index - 1][1]} {pins[index][1]} 0.01" for index in range(1, len(pins))]
+    return "\n".join(lines + ["*END", ""])
+
+
+def flat_design(folder, drop_top_net=False):
+    top_nets = ["in_buffered"] + [f"link{index}" for index in range(1, 9)]
+    parts = "".join(f"  dcv_part u_part{index} (.clk(clk), .d({top_nets[index]}), .q({top_nets[index + 1]}));\n"
+                    for index in range(8))
+    (folder / "top.v").write_text(f"""module dcv_top (clk, ring_clk, in_data, out_data);
+  input clk;
+  input ring_clk;
+  input in_data;
+  output out_data;
+  wire {', '.join(top_nets)};
+  BUFx2_ASAP7_75t_R b_in (.A(in_data), .Y(in_buffered));
+{parts}  BUFx2_ASAP7_75t_R b_out (.A(link8), .Y(out_data));
+endmodule
+""")
+    (folder / "part.v").write_text(FLAT_PART)
+
+    part_spef = SPEF_HEAD.format(design="dcv_part") + "*PORTS\nclk I\nd I\nq O\n\n"
+    part_spef += spef_net("clk", [("*P", "clk", "I"), ("*I", "r0:CLK", "I")])
+    part_spef += spef_net("d", [("*P", "d", "I"), ("*I", "r0:D", "I")])
+    part_spef += spef_net("stored", [("*I", "r0:QN", "O"), ("*I", "i0:A", "I")])
+    part_spef += spef_net("q", [("*I", "i0:Y", "O"), ("*P", "q", "O")])
+    (folder / "part.spef").write_text(part_spef)
+
+    top_spef = SPEF_HEAD.format(design="dcv_top") + "*PORTS\nclk I\nring_clk I\nin_data I\nout_data O\n\n"
+    top_spef += spef_net("clk", [("*P", "clk", "I")] + [("*I", f"u_part{index}:clk", "I") for index in range(8)])
+    top_spef += spef_net("in_data", [("*P", "in_data", "I"), ("*I", "b_in:A", "I")])
+    top_spef += spef_net("in_buffered", [("*I", "b_in:Y", "O"), ("*I", "u_part0:d", "I")])
+    for index in range(1, 9):
+        if drop_top_net and index == 4:
+            continue
+        load = ("*I", f"u_part{index}:d", "I") if index < 8 else ("*I", "b_out:A", "I")
+        top_spef += spef_net(f"link{index}", [("*I", f"u_part{index - 1}:q", "O"), load])
+    top_spef += spef_net("out_data", [("*I", "b_out:Y", "O"), ("*P", "out_data", "O")])
+    (folder / "top.spef").write_text(top_spef)
+
+    (folder / "dcv_top.func.sdc").write_text("""create_clock -name clk -period 888.9 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_input_delay 100 -clock clk [get_ports in_data]
+set_output_delay 100 -clock clk [get_ports out_data]
+""")
+
+
+def flat_arguments(folder, **changes):
+    files = {"top-netlist": folder / "top.v", "part-netlist": folder / "part.v",
+             "top-spef": folder / "top.spef", "part-spef": folder / "part.spef"}
+    files.update(changes)
+    arguments = ["--mode", "func", "--corner", "SS", "--sdc-dir", folder, "--work", folder / "work"]
+    for key, path in files.items():
+        arguments += [f"--{key}", path]
+    return arguments
+
+
+def test_flat_timing_passes_an_annotated_design(tmp_path):
+    flat_design(tmp_path)
+    code, output = run_check("flat_timing.py", *flat_arguments(tmp_path))
+    assert code == 0, output
+    assert re.search(r"^func\s+SS\s+setup WNS\s+\d+\.\d .*unannotated 0, partial 0, tie nets 0, warnings 0$",
+                     output, re.M), output
+    assert "SPEF of dcv_top: 0 nets of two or more pins missing" in output
+    assert "FLAT TIMING PASS" in output
+    assert "estimated" not in output
+
+
+def test_flat_timing_fails_on_a_missing_spef(tmp_path):
+    flat_design(tmp_path)
+    code, output = run_check("flat_timing.py", *flat_arguments(tmp_path, **{"part-spef": tmp_path / "none.spef"}))
+    assert code == 1
+    assert "FAIL: part spef" in output and "is missing or empty" in output
+
+
+def test_flat_timing_fails_on_an_unannotated_net(tmp_path):
+    flat_design(tmp_path, drop_top_net=True)
+    code, output = run_check("flat_timing.py", *flat_arguments(tmp_path))
+    assert code == 1
+    assert "dcv_top: 1 nets missing from" in output and "as link4" in output, output
+    assert "FLAT TIMING FAIL" in output
