@@ -71,12 +71,12 @@ def platform():
     return folder
 
 
-def level_lefs(level):
+def level_lefs(level, abstracts=True):
     lef = platform() / "lef"
     files = [lef / "asap7_tech_1x_201209.lef"]
     files += [lef / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in VT_FLAVOURS]
     files += [lef / f"{macro}.lef" for macro in level_setting(level, "MACROS")]
-    if level == "dcv_top":
+    if level == "dcv_top" and abstracts:
         files += [ROOT / path for path in level_setting(level, "EXTRA_LEFS")]
     return [existing(path, "LEF") for path in files]
 

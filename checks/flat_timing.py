@@ -25,8 +25,7 @@ def block_macros():
 
 def timing_lefs():
     """Technology, cells and macros; the partition's abstract stays out."""
-    return unique(lef for level in ("dcv_part", "dcv_top") for lef in level_lefs(level)
-                  if not lef.name.startswith("dcv_part"))
+    return unique(lef for level in ("dcv_part", "dcv_top") for lef in level_lefs(level, abstracts=False))
 
 
 def figure(value):

@@ -82,7 +82,7 @@ A core reset alone (``rst_n`` low, ``ring_rst_n`` high) abandons any tile in
 progress. ``in_ready`` and ``out_valid`` go low, every partition returns to
 idle, and the sticky core error bits clear. The ring registers keep their
 values. After the release ``in_ready`` stays low until the core has received
-one transfer of the ring's held registers (section 7.4), which takes at most
+one transfer of the ring's held registers (section 5.3), which takes at most
 24 ``ring_clk`` periods. The next tile then runs with the iteration count that
 the ring holds.
 
