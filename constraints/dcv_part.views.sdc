@@ -1,0 +1,77 @@
+# ============================================================================
+# dcv_part.views.sdc   Partition constraints for its timing views
+# ============================================================================
+
+# Times in ps, capacitances in fF.
+
+# ---------------------------------------------------------------- clocks
+create_clock -name clk      -period 888.9 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 27 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk}]
+
+# ---------------------------------------------------------------- variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The frame buffers and line buffers have a typical Liberty view only, so
+# their own delays carry twice the derate of the cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+
+# ---------------------------------------------------------------- mode
+# Functional mode: scan shift is off, and with it every clock gate's test enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------- loads
+# No driving cell here: the view writer would add the clock port's driver
+# to every arc, and the top times the real driver itself.
+set_load 4 [all_outputs]
+
+# ---------------------------------------------------------------- port budgets
+# Budgets count from the mean clock arrival at the partition's registers.
+#
+# Every port is registered inside, and a spine station up to about 200 um
+# away drives or takes it. At SS the station's clock to output (65 ps), two
+# repeated 100 um stages of M5 with BUFx4 (80 to 100 ps each) and the last
+# buffer into the pin come to about 305 ps, or 320 ps derated. With 30 ps
+# for the spread between the station's and the partition's clocks, 400 ps
+# goes outside. That leaves about 460 ps of the 862 ps after uncertainty
+# for the pin buffer and the port register, and outputs are split the same
+# way. The ring ports take half of their 10 ns clock, as at the top.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# ---------------------------------------------------------------- core inputs
+set core_inputs [get_ports {rst_n pos_row[*] pos_col ld_valid ld_tag[*] ld_data[*]
+                            cmd_valid cmd_op[*] cmd_arg[*]
+                            halo_n_rx_valid halo_n_rx_data[*] halo_s_rx_valid halo_s_rx_data[*]
+                            scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_clock -max 400 $core_inputs
+set_input_delay {*}$core_clock -min 0   $core_inputs
+
+# ---------------------------------------------------------------- core outputs
+set core_outputs [get_ports {ul_valid ul_data[*] sts_done
+                             halo_n_tx_valid halo_n_tx_data[*] halo_s_tx_valid halo_s_tx_data[*]
+                             scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_clock -max 400 $core_outputs
+set_output_delay {*}$core_clock -min 0   $core_outputs
+
+# ---------------------------------------------------------------- ring
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*] scan_in[4]}]
+set_input_delay {*}$ring_clock -max 5000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0    $ring_inputs
+
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[4]}]
+set_output_delay {*}$ring_clock -max 5000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0    $ring_outputs
+
+# ---------------------------------------------------------------- position straps
+# The straps are tied at the top and never change. The ring node keeps its
+# own copy, so that path is bounded to one core period instead of being
+# timed against clk, and its hold is not checked.
+set straps [get_ports {pos_row[*] pos_col}]
+set_max_delay 888.9 -ignore_clock_latency -from $straps -to [get_clocks ring_clk]
+set_false_path -hold -from $straps -to [get_clocks ring_clk]

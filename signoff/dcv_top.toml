@@ -1,0 +1,156 @@
+# ============================================================================
+# dcv_top.toml   Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/dcv_top.limits.toml"
+design  = "designs/dcv_top.json"
+
+# ---------------------------------------------------------------- layout
+# A stage's layout can be judged while working, as with -D stage=3_3_dpl.
+[vars]
+stage = "final"
+
+[files]
+synth = "build/dcv_top/synth.v"
+def   = "build/dcv_top/$stage.def"
+gds   = "build/dcv_top/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/dcv_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dcv_top.shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# The specification budgets the south-edge and ring ports in functional
+# mode. The scan ports carry nothing outside shift and keep a short budget
+# there. In shift the tester takes 4 ns of the 10 ns cycle on either side,
+# and every other port keeps its functional budget.
+[[timing.port]]
+name      = ["clk", "ring_clk", "rst_n", "ring_rst_n"]
+modes     = ["func"]
+driver    = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.10]
+output_ns = [0.0, 0.10]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "dcv_part"
+lef  = "build/dcv_part/dcv_part.lef"
+gds  = "build/dcv_part/final.gds"
+
+[macro.lib]
+slow    = "build/dcv_part/dcv_part_slow.lib"
+typical = "build/dcv_part/dcv_part_typical.lib"
+fast    = "build/dcv_part/dcv_part_fast.lib"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "each reset port clears only its own two-stage synchronizer, whose release is retimed twice more"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.count_toggle", "u_regs.status_toggle"]
+reason = "toggles that announce a new held value to the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.sent_count", "u_regs.sent_status"]
+reason = "held values, stable for half a send period on either side of their toggle's flip"
+
+# ---------------------------------------------------------------- power
+[power]
+macro_mw.fakeregfile_64x64 = 1.0
+
+# The chip's bumps feed the block on a 50 um grid. Each feed point is on the
+# M9 strap of its net nearest to a grid point, the grid starting 25 um in
+# from the south-west corner.
+[power.sources]
+VDD = [
+  ["M9",   29.0,  25.0], ["M9",   72.2,  25.0], ["M9",  126.2,  25.0], ["M9",  180.2,  25.0], ["M9",  223.4,  25.0], ["M9",  277.4,  25.0],
+  ["M9",   29.0,  75.0], ["M9",   72.2,  75.0], ["M9",  126.2,  75.0], ["M9",  180.2,  75.0], ["M9",  223.4,  75.0], ["M9",  277.4,  75.0],
+  ["M9",   29.0, 125.0], ["M9",   72.2, 125.0], ["M9",  126.2, 125.0], ["M9",  180.2, 125.0], ["M9",  223.4, 125.0], ["M9",  277.4, 125.0],
+  ["M9",   29.0, 175.0], ["M9",   72.2, 175.0], ["M9",  126.2, 175.0], ["M9",  180.2, 175.0], ["M9",  223.4, 175.0], ["M9",  277.4, 175.0],
+  ["M9",   29.0, 225.0], ["M9",   72.2, 225.0], ["M9",  126.2, 225.0], ["M9",  180.2, 225.0], ["M9",  223.4, 225.0], ["M9",  277.4, 225.0],
+  ["M9",   29.0, 275.0], ["M9",   72.2, 275.0], ["M9",  126.2, 275.0], ["M9",  180.2, 275.0], ["M9",  223.4, 275.0], ["M9",  277.4, 275.0],
+  ["M9",   29.0, 325.0], ["M9",   72.2, 325.0], ["M9",  126.2, 325.0], ["M9",  180.2, 325.0], ["M9",  223.4, 325.0], ["M9",  277.4, 325.0],
+  ["M9",   29.0, 375.0], ["M9",   72.2, 375.0], ["M9",  126.2, 375.0], ["M9",  180.2, 375.0], ["M9",  223.4, 375.0], ["M9",  277.4, 375.0],
+  ["M9",   29.0, 425.0], ["M9",   72.2, 425.0], ["M9",  126.2, 425.0], ["M9",  180.2, 425.0], ["M9",  223.4, 425.0], ["M9",  277.4, 425.0],
+  ["M9",   29.0, 475.0], ["M9",   72.2, 475.0], ["M9",  126.2, 475.0], ["M9",  180.2, 475.0], ["M9",  223.4, 475.0], ["M9",  277.4, 475.0],
+  ["M9",   29.0, 525.0], ["M9",   72.2, 525.0], ["M9",  126.2, 525.0], ["M9",  180.2, 525.0], ["M9",  223.4, 525.0], ["M9",  277.4, 525.0],
+  ["M9",   29.0, 575.0], ["M9",   72.2, 575.0], ["M9",  126.2, 575.0], ["M9",  180.2, 575.0], ["M9",  223.4, 575.0], ["M9",  277.4, 575.0],
+  ["M9",   29.0, 625.0], ["M9",   72.2, 625.0], ["M9",  126.2, 625.0], ["M9",  180.2, 625.0], ["M9",  223.4, 625.0], ["M9",  277.4, 625.0],
+  ["M9",   29.0, 675.0], ["M9",   72.2, 675.0], ["M9",  126.2, 675.0], ["M9",  180.2, 675.0], ["M9",  223.4, 675.0], ["M9",  277.4, 675.0],
+  ["M9",   29.0, 725.0], ["M9",   72.2, 725.0], ["M9",  126.2, 725.0], ["M9",  180.2, 725.0], ["M9",  223.4, 725.0], ["M9",  277.4, 725.0],
+]
+VSS = [
+  ["M9",   23.6,  25.0], ["M9",   77.6,  25.0], ["M9",  120.8,  25.0], ["M9",  174.8,  25.0], ["M9",  228.8,  25.0], ["M9",  272.0,  25.0],
+  ["M9",   23.6,  75.0], ["M9",   77.6,  75.0], ["M9",  120.8,  75.0], ["M9",  174.8,  75.0], ["M9",  228.8,  75.0], ["M9",  272.0,  75.0],
+  ["M9",   23.6, 125.0], ["M9",   77.6, 125.0], ["M9",  120.8, 125.0], ["M9",  174.8, 125.0], ["M9",  228.8, 125.0], ["M9",  272.0, 125.0],
+  ["M9",   23.6, 175.0], ["M9",   77.6, 175.0], ["M9",  120.8, 175.0], ["M9",  174.8, 175.0], ["M9",  228.8, 175.0], ["M9",  272.0, 175.0],
+  ["M9",   23.6, 225.0], ["M9",   77.6, 225.0], ["M9",  120.8, 225.0], ["M9",  174.8, 225.0], ["M9",  228.8, 225.0], ["M9",  272.0, 225.0],
+  ["M9",   23.6, 275.0], ["M9",   77.6, 275.0], ["M9",  120.8, 275.0], ["M9",  174.8, 275.0], ["M9",  228.8, 275.0], ["M9",  272.0, 275.0],
+  ["M9",   23.6, 325.0], ["M9",   77.6, 325.0], ["M9",  120.8, 325.0], ["M9",  174.8, 325.0], ["M9",  228.8, 325.0], ["M9",  272.0, 325.0],
+  ["M9",   23.6, 375.0], ["M9",   77.6, 375.0], ["M9",  120.8, 375.0], ["M9",  174.8, 375.0], ["M9",  228.8, 375.0], ["M9",  272.0, 375.0],
+  ["M9",   23.6, 425.0], ["M9",   77.6, 425.0], ["M9",  120.8, 425.0], ["M9",  174.8, 425.0], ["M9",  228.8, 425.0], ["M9",  272.0, 425.0],
+  ["M9",   23.6, 475.0], ["M9",   77.6, 475.0], ["M9",  120.8, 475.0], ["M9",  174.8, 475.0], ["M9",  228.8, 475.0], ["M9",  272.0, 475.0],
+  ["M9",   23.6, 525.0], ["M9",   77.6, 525.0], ["M9",  120.8, 525.0], ["M9",  174.8, 525.0], ["M9",  228.8, 525.0], ["M9",  272.0, 525.0],
+  ["M9",   23.6, 575.0], ["M9",   77.6, 575.0], ["M9",  120.8, 575.0], ["M9",  174.8, 575.0], ["M9",  228.8, 575.0], ["M9",  272.0, 575.0],
+  ["M9",   23.6, 625.0], ["M9",   77.6, 625.0], ["M9",  120.8, 625.0], ["M9",  174.8, 625.0], ["M9",  228.8, 625.0], ["M9",  272.0, 625.0],
+  ["M9",   23.6, 675.0], ["M9",   77.6, 675.0], ["M9",  120.8, 675.0], ["M9",  174.8, 675.0], ["M9",  228.8, 675.0], ["M9",  272.0, 675.0],
+  ["M9",   23.6, 725.0], ["M9",   77.6, 725.0], ["M9",  120.8, 725.0], ["M9",  174.8, 725.0], ["M9",  228.8, 725.0], ["M9",  272.0, 725.0],
+]
