@@ -34,7 +34,7 @@ NM             ceil(NW / 256), macros per buffer   3
 ====================
 
 The block has two clock domains. No signal crosses between them except the
-ring's held registers (section 7.4) and the two resets' own paths.
+ring's held registers (section 5.3) and the two resets' own paths.
 
 =============  =====  ==========================================================
 port           dir    description
