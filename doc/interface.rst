@@ -440,13 +440,17 @@ other partition of the same row. The junctions route by phase only.
 ------------------------------
 
 The following fixed latencies hold without contention and are measured by the
-latency testbench.
+latency testbench. A latency counts the ``clk`` edges from the edge that
+starts the transfer (an ingest beat accepted at the port, or the named
+register loaded) to the edge that loads the far register, so an ingest beat
+accepted on edge 0 is in the port register after edge 0 and in every
+partition's ``ld_valid_q`` after edge 3.
 
 =========================================================  =======  =====
 path                                                       cycles   bound
 =========================================================  =======  =====
-``in_data`` port to the farthest partition's ``ld_`` reg    4        6
-partition ``ul_`` output reg to ``out_data``                4        6
+``in_data`` accepted to every partition's ``ld_valid_q``    3        6
+partition ``ul_valid`` to ``out_valid`` at the port         4        6
 partition ``halo_*_tx`` reg to any neighbour's rx reg       3        5
 =========================================================  =======  =====
 

@@ -602,12 +602,13 @@ bus come from the routed top, which has not been run yet, and the bus plan is
 checked against it.
 
 The fixed latencies, from section 8.1 of the interface, are listed below
-against the bounds of the requirements.
+against the bounds of the requirements, as the latency testbench measures
+them (``tb/dcv_latency_tb.sv``).
 
 ==========================================================  ======  =====  =====
 path                                                        cycles  bound  spare
 ==========================================================  ======  =====  =====
-``in_data`` port to the farthest partition's ``ld_`` reg    4       6      2
+``in_data`` accepted to every partition's ``ld_valid_q``    3       6      3
 partition ``ul_`` output reg to ``out_data``                4       6      2
 partition ``halo_*_tx`` reg to any neighbour's rx reg       3       5      2
 ==========================================================  ======  =====  =====
