@@ -68,6 +68,13 @@ set_input_delay  {*}$core_clock -min 0   [get_ports $core_scan_in]
 set_output_delay {*}$core_clock -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0   [get_ports $core_scan_out]
 
+# Scan data reaches only the scan flops' SI pins and the chain ends, and
+# scan_en is held at 0 here, so no functional capture depends on it. The
+# equivalence checks with scan_en at 0 prove that. The setup check goes,
+# and the hold check stays.
+set_false_path -setup -from [get_ports $core_scan_in]
+set_false_path -setup -to   [get_ports $core_scan_out]
+
 set_input_delay  {*}$ring_clock -max 5000 [get_ports {scan_in[39]}]
 set_input_delay  {*}$ring_clock -min 0    [get_ports {scan_in[39]}]
 set_output_delay {*}$ring_clock -max 5000 [get_ports {scan_out[39]}]
