@@ -14,7 +14,9 @@ test:
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: part-synth part-floorplan part-gpl part-place part-equiv part-abstract
+.PHONY: part-cts part-route part-final part-gds part-views
 .PHONY: top-synth top-floorplan top-gpl top-place top-equiv
+.PHONY: top-cts top-route top-final top-gds
 
 part-synth:
 	$(FLOW) LEVEL=dcv_part synth
@@ -34,6 +36,21 @@ part-equiv: part-gpl
 part-abstract: part-place
 	$(FLOW) LEVEL=dcv_part abstract
 
+part-cts:
+	$(FLOW) LEVEL=dcv_part cts
+
+part-route:
+	$(FLOW) LEVEL=dcv_part route
+
+part-final:
+	$(FLOW) LEVEL=dcv_part final
+
+part-gds:
+	$(FLOW) LEVEL=dcv_part gds
+
+part-views:
+	$(FLOW) LEVEL=dcv_part views
+
 top-synth: part-abstract
 	$(FLOW) LEVEL=dcv_top synth
 
@@ -48,3 +65,15 @@ top-place: part-abstract
 
 top-equiv: top-gpl
 	$(FLOW) LEVEL=dcv_top equiv
+
+top-cts: part-views
+	$(FLOW) LEVEL=dcv_top cts
+
+top-route: part-views
+	$(FLOW) LEVEL=dcv_top route
+
+top-final: part-views
+	$(FLOW) LEVEL=dcv_top final
+
+top-gds: part-views part-gds
+	$(FLOW) LEVEL=dcv_top gds

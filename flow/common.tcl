@@ -6,19 +6,30 @@ set build_dir $::env(BUILD)
 set stage     $::env(STAGE)
 
 # ---------------------------------------------------------------- libraries
-proc read_libraries {} {
+# With corners named, each reads its own Liberty list, as SLOW_CORNER_LIBS
+# for the corner slow.
+proc read_libraries {{corners {}}} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
   }
-  foreach lib $::env(LIBS) {
-    read_liberty $lib
+  if {[llength $corners] == 0} {
+    foreach lib $::env(LIBS) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_CORNER_LIBS) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
 # ---------------------------------------------------------------- databases
-proc load_stage {name} {
-  read_libraries
+proc load_stage {name {corners {}}} {
+  read_libraries $corners
   read_db $::build_dir/$name.odb
 }
 
@@ -29,11 +40,26 @@ proc save_stage {} {
 }
 
 # ---------------------------------------------------------------- timing
-# The slow corner alone is loaded. The constraints carry the uncertainty
-# and the 5% derates.
+# Up to placement the slow corner alone is loaded. The constraints carry
+# the uncertainty and the 5% derates.
+#
+# Once ::clock_tree_built is set, the constraints' port budgets count from
+# the tree's mean arrival and the clocks are propagated.
 proc read_timing {} {
   read_sdc $::env(SDC_FILE)
   source $::env(RC_TCL)
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# The timer takes extracted wires only through a SPEF file, which stays
+# beside the stage's database.
+proc read_extracted {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::build_dir/$::stage.spef
+  read_spef $::build_dir/$::stage.spef
 }
 
 # ---------------------------------------------------------------- keep-outs
@@ -65,6 +91,61 @@ proc cut_rows {x0 y0 x1 y1} {
         $orient HORIZONTAL [expr {$count - $resume}] $step
     }
   }
+}
+
+# A box less a list of windows, as bands of rectangles, all in database
+# units.
+proc carve {outline windows} {
+  lassign $outline x0 y0 x1 y1
+  set edges [list $y0 $y1]
+  foreach window $windows {
+    lassign $window a b c d
+    lappend edges [expr {max($y0, min($y1, $b))}] [expr {max($y0, min($y1, $d))}]
+  }
+  set edges [lsort -integer -unique $edges]
+  set windows [lsort -integer -index 1 $windows]
+
+  set bands {}
+  for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+    set low  [lindex $edges $i]
+    set high [lindex $edges [expr {$i + 1}]]
+    set spans {}
+    foreach window $windows {
+      lassign $window a b c d
+      if {$b > $low} {
+        break
+      }
+      if {$d >= $high} {
+        lappend spans [list [expr {max($x0, $a)}] [expr {min($x1, $c)}]]
+      }
+    }
+    set open {}
+    set x $x0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span a c
+      if {$a > $x} {
+        lappend open [list $x $a]
+      }
+      set x [expr {max($x, $c)}]
+    }
+    if {$x < $x1} {
+      lappend open [list $x $x1]
+    }
+    if {[llength $bands] > 0 && [lindex $bands end 2] eq $open && [lindex $bands end 1] == $low} {
+      lset bands end 1 $high
+    } else {
+      lappend bands [list $low $high $open]
+    }
+  }
+
+  set rects {}
+  foreach band $bands {
+    lassign $band low high open
+    foreach span $open {
+      lappend rects [list [lindex $span 0] $low [lindex $span 1] $high]
+    }
+  }
+  return $rects
 }
 
 proc dbu {microns} {

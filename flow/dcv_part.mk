@@ -17,7 +17,12 @@ ESTIMATE_MACROS   := *estimate*
 OBSERVED_MACROS   := *observed*
 CONV_LINE_BUFFERS := u_conv.*
 CORR_LINE_BUFFERS := u_correlator.*
-LINE_BUFFER_DEPTH := 0.30 0.65
+# The line buffers' pins lie three M4 tracks apart on their west edge. A
+# depth of 0.30 put the first pair where one M5 track runs over the whole
+# pin column, and the router dropped a via onto each pin from that track
+# (657 markers). At 0.3015 that pair stands 0.108 um further east, with its
+# pins between M5 tracks as the second pair's are.
+LINE_BUFFER_DEPTH := 0.3015 0.65
 PIN_LAYER         := M4
 MACRO_ORIENTATIONS := R0
 PIN_EDGE_MARGIN   := 1.0
@@ -60,6 +65,49 @@ PLACE_DENSITY     := 0.70
 CELL_PAD          := 0
 IMAGE_PIXELS      := 1400
 PLACE_VARS        := SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD DONT_USE
+
+# ---------------------------------------------------------------- clock tree
+# SRAM clock pins hang on the register tree. Setup and hold are repaired
+# at both corners, hold with a margin for the flat timing of the levels.
+CLOCK_PORTS       := clk ring_clk
+PORT_BUFFER       := BUFx2_ASAP7_75t_R
+PORT_BUFFER_CELLS := ^(BUF|HB|INV|CKINV)
+SRAM_MASTERS      := fake*
+CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_SL
+CTS_BUFFERS       := BUFx12f_ASAP7_75t_SL
+CTS_LEAF_BUFFER   := BUFx4f_ASAP7_75t_SL
+CTS_MAX_SKEW      := 30
+SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
+SRAM_CLOCK_LEAD   := 20
+SRAM_CLOCK_TRIES  := 3
+SETUP_MARGIN      := 10
+HOLD_MARGIN       := 10
+HOLD_CELLS        := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+CTS_VARS          := CLOCK_PORTS SRAM_MASTERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_MAX_SKEW \
+                     SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_TRIES PIN_ACCESS_GAP SETUP_MARGIN HOLD_MARGIN HOLD_CELLS CLOCK_WIRE_LAYER SIGNAL_LAYERS CLOCK_LAYERS DONT_USE
+
+# ---------------------------------------------------------------- routing
+# The top needs more tracks along the spine than its 9.72 um channel holds,
+# and reaches M7 over the partitions only through M6. The partition leaves
+# M6 over the first 60 um of its logic region to the top, between its own
+# supply straps.
+PARENT_RESERVE    := M6 0 0 60 171.72
+
+# Global route holds back a fifth of M2 to M5, which carry the pin column
+# and the traffic that M6 leaves in the kept area, and a quarter of M6.
+ROUTE_ADJUSTMENTS := M2-M5 0.20 M6 0.25
+ROUTE_EDGE_LIMIT  := 10
+
+# Fillers of each flavour, so that every gap takes its neighbours' implant.
+FILL_CELLS        := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+ROUTE_VARS        := PARENT_RESERVE ROUTE_ADJUSTMENTS ROUTE_EDGE_LIMIT SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
+                     CLOCK_WIRE_LAYER DONT_USE
+
+# The routed layout is repaired once more on its extracted wires, which
+# read the clock trees faster than the estimates did. Flat timing of both
+# levels reads hold inside a partition 4 to 6 ps worse than alone.
+ECO_HOLD_MARGIN   := 6
+ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
 
 # ---------------------------------------------------------------- abstract
 ABSTRACT_LAYERS   := M1 M2 M3 M4 M5 M6

@@ -6,9 +6,12 @@ TOP               := dcv_top
 MACROS            := fakeregfile_64x64
 BLACKBOXES        := dcv_part
 
-# The partition enters as its abstract and its slow timing view.
+# The partition enters as its abstract and its timing views, and its own
+# GDS in the merge.
 EXTRA_LEFS        := build/dcv_part/dcv_part.lef
 EXTRA_LIBS        := build/dcv_part/dcv_part_slow.lib
+EXTRA_FAST_LIBS   := build/dcv_part/dcv_part_fast.lib
+EXTRA_GDS         := build/dcv_part/final.gds
 
 # ---------------------------------------------------------------- floorplan
 FLOORPLAN_TCL     := top_floorplan.tcl
@@ -63,6 +66,42 @@ PLACE_DENSITY     := 0.60
 CELL_PAD          := 0
 IMAGE_PIXELS      := 3000
 PLACE_VARS        := SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD DONT_USE
+
+# ---------------------------------------------------------------- clock tree
+# SRAM clock pins hang on the register tree. Setup and hold are repaired
+# at both corners, hold with a margin for the flat timing of the levels.
+CLOCK_PORTS       := clk ring_clk
+PORT_BUFFER       := BUFx2_ASAP7_75t_R
+PORT_BUFFER_CELLS := ^(BUF|HB|INV|CKINV)
+SRAM_MASTERS      := fake*
+CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_SL
+CTS_BUFFERS       := BUFx12f_ASAP7_75t_SL
+CTS_LEAF_BUFFER   := BUFx4f_ASAP7_75t_SL
+CTS_MAX_SKEW      := 30
+SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
+SRAM_CLOCK_LEAD   := 20
+SRAM_CLOCK_TRIES  := 3
+SETUP_MARGIN      := 10
+HOLD_MARGIN       := 10
+HOLD_CELLS        := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+CTS_VARS          := CLOCK_PORTS SRAM_MASTERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_MAX_SKEW \
+                     SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_TRIES PIN_ACCESS_GAP SETUP_MARGIN HOLD_MARGIN HOLD_CELLS CLOCK_WIRE_LAYER SIGNAL_LAYERS CLOCK_LAYERS DONT_USE
+
+# ---------------------------------------------------------------- routing
+PARENT_RESERVE    :=
+
+# Global route holds back a quarter of every layer.
+ROUTE_ADJUSTMENTS := M2-M7 0.25
+ROUTE_EDGE_LIMIT  := 10
+
+# Fillers of each flavour, so that every gap takes its neighbours' implant.
+FILL_CELLS        := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+ROUTE_VARS        := PARENT_RESERVE ROUTE_ADJUSTMENTS ROUTE_EDGE_LIMIT SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
+                     CLOCK_WIRE_LAYER DONT_USE
+
+# The routed layout is repaired once more on its extracted wires.
+ECO_HOLD_MARGIN   := 6
+ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
 
 # ---------------------------------------------------------------- equivalence
 EQUIV_CLOCK_LIST  := 'clk' 'ring_clk'

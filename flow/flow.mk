@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk   Stage rules of one level, synthesis to placement
+# flow.mk   Stage rules of one level, synthesis to GDS
 # ============================================================================
 
 SHELL       := /bin/bash
@@ -16,12 +16,15 @@ LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TRACKS_TCL   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 RC_TCL       := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
+LAYER_MAP    := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Flavours in the order that synthesis reads them.
 VT_FLAVOURS  := L R SL
 VT_NAMES     := LVT RVT SLVT
 
 CELL_LEFS    := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS     := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SLOW_LIBS    := $(foreach vt,$(VT_NAMES), \
                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -38,6 +41,10 @@ corner_libs   = $(foreach vt,$(VT_NAMES), \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS    := $(call corner_libs,FF)
+
+# The platform estimates clock wires at 51 ohm/um. The trees are routed on
+# M5 and above, which has 19.
+CLOCK_WIRE_LAYER := M5
 
 # DFFHQx4 has no scan twin. The other patterns are the platform's own bars.
 DONT_USE     := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
@@ -58,13 +65,19 @@ MACRO_LIBS   := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib) $(EXTRA_LIBS)
 LEFS         := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 LIBS         := $(SLOW_LIBS) $(MACRO_LIBS)
 
+# From the clock tree on, the slow and fast corners are timed together.
+# The SRAMs have one view, which serves both.
+CORNERS          := slow fast
+SLOW_CORNER_LIBS := $(LIBS)
+FAST_CORNER_LIBS := $(FAST_LIBS) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib) $(EXTRA_FAST_LIBS)
+
 # Every setting reaches the stage scripts through the environment.
 .EXPORT_ALL_VARIABLES:
 
 # Values that each stage's result depends on, for its stamp.
 values = $(foreach name,$(1),'$(name)=$($(name))')
 
-.PHONY: synth floorplan scan pdn gpl stitch place equiv abstract image FORCE
+.PHONY: synth floorplan scan pdn gpl stitch place cts route final gds views equiv abstract image FORCE
 FORCE:
 
 $(BUILD) $(LOGS):
@@ -92,16 +105,19 @@ synth: $(BUILD)/synth.v
 # ---------------------------------------------------------------- layout stages
 # Each stage reads its predecessor's database and writes its own .odb and
 # .def. Its stamp holds the checksums of all that it reads, so it reruns on
-# a change of content only. Clock tree and routing stages append here.
+# a change of content only.
 define layout_stage
 $(BUILD)/$(1).sum: FORCE $(2) | $(LOGS)
 	@python3 flow/stamp.py $$@ flow/$(3) flow/common.tcl $(2) $(4) $(SDC_FILE) $(LEFS) $(LIBS) $$(call values,$(5))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	@echo "$(1) of $(LEVEL)"
-	@STAGE=$(1) PREVIOUS=$(2) $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/$(3) \
+	@STAGE=$(1) PREVIOUS=$(2) $(TIMED) -o $(LOGS)/$(1).time $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/$(3) \
 	  > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 endef
+
+# Wall time and peak memory of each stage go beside its log.
+TIMED := /usr/bin/time -f '%e s wall, %M kB peak'
 
 $(eval $(call layout_stage,2_1_floorplan,$(BUILD)/synth.v,$(FLOORPLAN_TCL),$(FLOORPLAN_INPUTS),$(FLOORPLAN_VARS)))
 $(eval $(call layout_stage,2_2_scan,$(BUILD)/2_1_floorplan.odb,scan_swap.tcl,,$(SCAN_VARS)))
@@ -110,12 +126,45 @@ $(eval $(call layout_stage,3_1_gpl,$(BUILD)/2_3_pdn.odb,global_place.tcl,flow/re
 $(eval $(call layout_stage,3_2_stitch,$(BUILD)/3_1_gpl.odb,scan_stitch.tcl,,$(SCAN_VARS)))
 $(eval $(call layout_stage,3_3_dpl,$(BUILD)/3_2_stitch.odb,detail_place.tcl,flow/report.tcl,$(PLACE_VARS)))
 
+# ---------------------------------------------------------------- clock tree to fill
+CORNER_INPUTS := flow/report.tcl $(FAST_CORNER_LIBS)
+
+$(eval $(call layout_stage,4_1_cts,$(BUILD)/3_3_dpl.odb,cts.tcl,$(CORNER_INPUTS),$(CTS_VARS)))
+$(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,global_route.tcl,$(CORNER_INPUTS),$(ROUTE_VARS)))
+$(eval $(call layout_stage,5_2_drt,$(BUILD)/5_1_grt.odb,detail_route.tcl,$(CORNER_INPUTS) $(RCX_RULES),$(ROUTE_VARS)))
+$(eval $(call layout_stage,5_3_eco,$(BUILD)/5_2_drt.odb,eco.tcl,$(CORNER_INPUTS) $(RCX_RULES) $(BUILD)/5_2_drt.spef,$(ECO_VARS)))
+$(eval $(call layout_stage,6_1_fill,$(BUILD)/5_3_eco.odb,fill.tcl,,FILL_CELLS))
+$(eval $(call layout_stage,6_final,$(BUILD)/6_1_fill.odb,final.tcl,$(CORNER_INPUTS) $(RCX_RULES),PHYSICAL_CELLS FILL_CELLS PARENT_RESERVE))
+
+# Sign-off reads the final layout under fixed names.
+$(BUILD)/final.def: $(BUILD)/6_final.odb
+	@cp $(BUILD)/6_final.def $@
+
+# ---------------------------------------------------------------- GDS
+# The cells' own layouts replace their LEF views. The fake SRAMs have none
+# and keep their LEF views, and the pin shapes are copied onto the drawn
+# metal.
+GDS_ALLOW_EMPTY := fake.*
+PIN_DATATYPE    := 251
+
+$(BUILD)/final.gds: $(BUILD)/6_final.odb flow/gds.py $(CELL_GDS) $(EXTRA_GDS)
+	@echo "GDS of $(LEVEL)"
+	@$(TIMED) -o $(LOGS)/gds.time klayout -zz -r flow/gds.py -rd design_def=$(BUILD)/6_final.def -rd out=$@.tmp \
+	  -rd top=$(TOP) -rd tech=$(LAYER_MAP) -rd lefs='$(abspath $(LEFS))' -rd gds='$(abspath $(CELL_GDS) $(EXTRA_GDS))' \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd pins=$(PIN_DATATYPE) > $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@mv $@.tmp $@
+
 floorplan: $(BUILD)/2_1_floorplan.odb
 scan:      $(BUILD)/2_2_scan.odb
 pdn:       $(BUILD)/2_3_pdn.odb
 gpl:       $(BUILD)/3_1_gpl.odb $(BUILD)/3_2_stitch.checked
 stitch:    $(BUILD)/3_2_stitch.odb
 place:     $(BUILD)/3_3_dpl.odb $(BUILD)/3_3_dpl.checked image
+cts:       $(BUILD)/4_1_cts.odb $(BUILD)/4_1_cts.checked
+route:     $(BUILD)/5_3_eco.odb $(BUILD)/route.png
+final:     $(BUILD)/final.def $(BUILD)/6_final.checked
+gds:       $(BUILD)/final.gds
 
 # ---------------------------------------------------------------- checks
 # Unconstrained endpoints, constraints that match nothing, illegal macros
@@ -138,15 +187,23 @@ $(BUILD)/$(LEVEL).png: $(BUILD)/3_3_dpl.odb flow/image.tcl
 	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1 \
 	  || { tail -20 $(LOGS)/image.log; exit 1; }
 
+$(BUILD)/route.png: $(BUILD)/5_3_eco.odb flow/image.tcl
+	@QT_QPA_PLATFORM=offscreen STAGE=5_3_eco IMAGE=$@ IMAGE_PIXELS=$(IMAGE_PIXELS) IMAGE_NETS=1 \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/route_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/route_image.log; exit 1; }
+
 image: $(BUILD)/$(LEVEL).png
 
 # ---------------------------------------------------------------- abstract
 # The layout view and one timing view for each corner, each from a session
-# of its own. Until the partition is routed they rest on its placement.
-ABSTRACT_FROM := $(BUILD)/3_3_dpl.odb
-VIEW_SDC      ?= constraints/$(LEVEL).views.sdc
+# of its own, made from the final layout and its extracted wires. An
+# earlier stage can stand in, as ABSTRACT_STAGE=3_3_dpl, to start the top
+# before the partition is routed.
+ABSTRACT_STAGE ?= 6_final
+ABSTRACT_FROM  := $(BUILD)/$(ABSTRACT_STAGE).odb
+VIEW_SDC       ?= constraints/$(LEVEL).views.sdc
 
-$(BUILD)/$(TOP).lef: $(ABSTRACT_FROM) flow/abstract.tcl flow/common.tcl
+$(BUILD)/$(TOP).lef: $(ABSTRACT_FROM) flow/abstract.tcl flow/common.tcl flow/$(LEVEL).mk
 	@echo "abstract of $(LEVEL)"
 	@VIEW=lef STAGE=abstract PREVIOUS=$(ABSTRACT_FROM) $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/abstract.tcl \
 	  > $(LOGS)/abstract_lef.log 2>&1 || { tail -20 $(LOGS)/abstract_lef.log; exit 1; }
@@ -162,6 +219,7 @@ $(BUILD)/$(TOP)_%.lib: $(ABSTRACT_FROM) flow/abstract.tcl flow/common.tcl $(VIEW
 	  > $(LOGS)/abstract_$*.log 2>&1 || { tail -20 $(LOGS)/abstract_$*.log; exit 1; }
 
 abstract: $(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_slow.lib $(BUILD)/$(TOP)_typical.lib $(BUILD)/$(TOP)_fast.lib
+views:    abstract
 
 # ---------------------------------------------------------------- equivalence
 include tools/equiv.mk

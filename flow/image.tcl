@@ -9,16 +9,17 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(BUILD)/$::env(STAGE).def
 
 # ---------------------------------------------------------------- view
-# Cells, macros, blockages and the supply grid; signal wires are hidden.
+# Cells, macros, blockages and the supply grid. Signal and clock wires are
+# shown only when IMAGE_NETS is 1, for a routed stage.
+set wires [expr {[info exists ::env(IMAGE_NETS)] && $::env(IMAGE_NETS) eq "1" ? "true" : "false"}]
 set options {}
-foreach {control value} {
-  Nets/Signal false
-  Nets/Clock false
-  Nets/Power false
-  Nets/Ground false
-  Misc/Instances/Names true
-  Blockages/Placement true
-} {
+foreach {control value} [list \
+  Nets/Signal $wires \
+  Nets/Clock $wires \
+  Nets/Power false \
+  Nets/Ground false \
+  Misc/Instances/Names true \
+  Blockages/Placement true] {
   lappend options -display_option [list $control $value]
 }
 

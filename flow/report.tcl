@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Utilization counts standard cells, taps and macros over the core area,
-# as the partition's 53% target is stated.
+# as the partition's 53% target is stated. Fillers are left out.
 proc report_stage {} {
   set block    [ord::get_db_block]
   set per_um   [$block getDbUnitsPerMicron]
@@ -11,7 +11,7 @@ proc report_stage {} {
   set core_um2 [expr {double([$core dx]) * [$core dy] / $per_um / $per_um}]
 
   set count(all) 0
-  foreach kind {cell tap macro flop buffer slvt lvt rvt} {
+  foreach kind {cell tap fill macro flop buffer slvt lvt rvt} {
     set count($kind) 0
     set area($kind) 0.0
   }
@@ -24,6 +24,8 @@ proc report_stage {} {
       set kind macro
     } elseif {[string match TAPCELL* $name]} {
       set kind tap
+    } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+      set kind fill
     } else {
       set kind cell
       if {[regexp {^(SDF|DFF|ASYNC)} $name]} {
@@ -55,11 +57,21 @@ proc report_stage {} {
   lappend lines [format "%-22s %10.1f ps" "setup WNS" $wns]
   lappend lines [format "%-22s %10.1f ps" "setup TNS" $tns]
   lappend lines [format "%-22s %10.1f ps" "hold WNS" $hold]
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  if {[llength $scenes] > 1} {
+    foreach scene $scenes {
+      lappend lines [format "%-22s %10.1f ps" "setup WNS $scene" [sta::worst_slack -max -scene $scene]]
+      lappend lines [format "%-22s %10.1f ps" "setup TNS $scene" [sta::total_negative_slack -max -scene $scene]]
+      lappend lines [format "%-22s %10.1f ps" "hold WNS $scene" [sta::worst_slack -min -scene $scene]]
+      lappend lines [format "%-22s %10.1f ps" "hold TNS $scene" [sta::total_negative_slack -min -scene $scene]]
+    }
+  }
   lappend lines [format "%-22s %10d" "instances" $count(all)]
   lappend lines [format "%-22s %10d" "standard cells" $count(cell)]
   lappend lines [format "%-22s %10d" "flops" $count(flop)]
   lappend lines [format "%-22s %10d" "buffers" $count(buffer)]
   lappend lines [format "%-22s %10d" "taps and end caps" $count(tap)]
+  lappend lines [format "%-22s %10d" "fillers" $count(fill)]
   lappend lines [format "%-22s %10d" "macros" $count(macro)]
   lappend lines [format "%-22s %10.1f um2" "cell area" $area(cell)]
   lappend lines [format "%-22s %10.1f um2" "tap area" $area(tap)]
@@ -81,4 +93,17 @@ proc report_stage {} {
     -digits 1 > $::build_dir/reports/$::stage.hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $::build_dir/reports/$::stage.limits.rpt
+
+  # Latency and skew of each clock, once the trees are built.
+  if {[get_property [lindex [all_clocks] 0] is_propagated]} {
+    set handle [open $::build_dir/reports/$::stage.clock.rpt w]
+    foreach scene $scenes {
+      puts $handle "---- $scene"
+      with_output_to_variable latency {report_clock_latency -scenes $scene -digits 1}
+      with_output_to_variable skew {report_clock_skew -scenes $scene -digits 1}
+      puts $handle $latency
+      puts $handle $skew
+    }
+    close $handle
+  }
 }

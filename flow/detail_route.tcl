@@ -1,0 +1,42 @@
+# ============================================================================
+# detail_route.tcl   Detailed route on the global guides
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+
+load_stage [file rootname [file tail $::env(PREVIOUS)]] $::env(CORNERS)
+set ::clock_tree_built 1
+read_timing
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+read_guides $build_dir/5_1_grt.guide
+file mkdir $build_dir/reports
+
+# ---------------------------------------------------------------- route
+set drc_report $build_dir/reports/5_2_drt.drc.rpt
+file delete -force $drc_report
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+               -output_drc $drc_report -verbose 1
+
+# ---------------------------------------------------------------- checks
+# The router's own report counts the markers left. A layout with markers
+# is kept for study under another name, so that the stage never counts as
+# done.
+drt::check_drc -output_file $drc_report
+set handle [open $drc_report]
+set markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+set faults [check_wiring]
+puts "router markers $markers, wiring faults $faults"
+if {$markers > 0 || $faults > 0} {
+  write_db  $build_dir/5_2_drt.rejected.odb
+  write_def $build_dir/5_2_drt.rejected.def
+  error "detailed route left $markers markers and $faults wiring faults"
+}
+
+# ---------------------------------------------------------------- results
+# Saved ahead of extraction, which drops the router's patches.
+save_stage
+read_extracted
+report_stage

@@ -1,0 +1,158 @@
+# ============================================================================
+# eco.tcl   Timing repair on the routed layout's extracted wires
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+
+load_stage [file rootname [file tail $::env(PREVIOUS)]] $::env(CORNERS)
+set ::clock_tree_built 1
+read_timing
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+read_guides $build_dir/5_1_grt.guide
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+# ---------------------------------------------------------------- before
+# The routed stage's own extraction is read, because extracting here would
+# drop the router's patches from the layout that this stage saves.
+read_spef $build_dir/[file rootname [file tail $::env(PREVIOUS)]].spef
+set setup_missed 0
+set hold_missed 0
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  set setup [sta::worst_slack -max -scene $scene]
+  set hold  [sta::worst_slack -min -scene $scene]
+  puts [format "routed, %-4s setup %7.1f ps, hold %7.1f ps" $scene $setup $hold]
+  set setup_missed [expr {$setup_missed || $setup < 0}]
+  set hold_missed  [expr {$hold_missed || $hold < $::env(ECO_HOLD_MARGIN)}]
+}
+
+# Each net's pins and their places, to find the nets that the repair touches.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                         {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# ---------------------------------------------------------------- port buffers
+# Every switching port must meet a buffer or an inverter, never logic. The
+# repairs leave most ports so. Each one left meeting logic or a register
+# gets a buffer of its own here, once no later repair can remove it.
+proc only_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {![regexp $::env(PORT_BUFFER_CELLS) [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set bare {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $::env(CLOCK_PORTS) &&
+      ![only_buffers $net]} {
+    lappend bare $bterm
+  }
+}
+puts "[llength $bare] ports meet logic"
+
+# ---------------------------------------------------------------- repair
+# Setup is repaired only where it fails, so that the repair does not trade
+# the slack of met paths for area on a routed layout.
+if {$setup_missed || $hold_missed || [llength $bare] > 0} {
+  set before [net_pins]
+  global_route -start_incremental
+  set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+  set buffered {}
+  foreach bterm $bare {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ base
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+                    -buffer_name port_$base -net_name port_$base]
+    } else {
+      # The port leaves its net for a new one behind the buffer.
+      set outer [odb::dbNet_create $block port_$base]
+      set buffer [odb::dbInst_create $block $port_buffer port_$base]
+      $bterm disconnect
+      $bterm connect $outer
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $outer
+      lassign [$bterm getFirstPinLocation] found px py
+      $buffer setLocation $px $py
+      $buffer setPlacementStatus PLACED
+      set buffer [$buffer getName]
+    }
+    lappend buffered $buffer
+  }
+  global_connect
+  puts "[llength $buffered] ports given a buffer of their own"
+  if {$setup_missed} {
+    repair_timing -setup -skip_cell_moves
+  }
+  if {$hold_missed} {
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -skip_cell_moves
+    set_dont_use $::env(HOLD_CELLS)
+  }
+  detailed_placement
+  check_placement -verbose
+
+  # Nets whose pins were changed or moved lose their wires and are routed
+  # again; all others keep theirs.
+  set after [net_pins]
+  set touched 0
+  dict for {name entries} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  puts "$touched nets touched by the repair"
+  global_route -end_incremental -congestion_report_file $build_dir/reports/$stage.congestion.rpt
+
+  lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+  set drc_report $build_dir/reports/$stage.drc.rpt
+  file delete -force $drc_report
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+                 -output_drc $drc_report -verbose 1
+} else {
+  puts "routed timing meets its margins, nothing to repair"
+}
+
+# ---------------------------------------------------------------- checks
+set drc_report $build_dir/reports/$stage.drc.rpt
+drt::check_drc -output_file $drc_report
+set handle [open $drc_report]
+set markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+set faults [check_wiring]
+puts "router markers $markers, wiring faults $faults"
+if {$markers > 0 || $faults > 0} {
+  write_db  $build_dir/$stage.rejected.odb
+  write_def $build_dir/$stage.rejected.def
+  error "the repair's route left $markers markers and $faults wiring faults"
+}
+
+# ---------------------------------------------------------------- results
+# Saved ahead of extraction, which drops the router's patches.
+save_stage
+read_extracted
+report_stage

@@ -1,0 +1,112 @@
+# ============================================================================
+# global_route.tcl   Global route, repair on its wires, antennas
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+
+load_stage [file rootname [file tail $::env(PREVIOUS)]] $::env(CORNERS)
+set ::clock_tree_built 1
+read_timing
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+file mkdir $build_dir/reports
+
+# ---------------------------------------------------------------- kept for the parent
+# Boxes of a layer that this level's wires leave to the level above, as
+# layer x0 y0 x1 y1 in microns. The blockages keep the wide-metal spacing
+# from the supply straps on that layer, which the router checks them
+# against. The final stage takes them out again.
+set block [ord::get_db_block]
+foreach {name x0 y0 x1 y1} $::env(PARENT_RESERVE) {
+  set layer [[ord::get_db_tech] findLayer $name]
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $layer} {
+          set gap [$layer getSpacing [expr {min([$box getDX], [$box getDY])}] [expr {max([$box getDX], [$box getDY])}]]
+          lappend straps [list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
+                               [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+        }
+      }
+    }
+  }
+  set pieces [carve [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]] $straps]
+  foreach piece $pieces {
+    odb::dbObstruction_create $block $layer {*}$piece
+  }
+  puts "$name kept for the parent in [llength $pieces] blockages"
+}
+
+# ---------------------------------------------------------------- capacity
+foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# ---------------------------------------------------------------- route
+set congestion $build_dir/reports/$stage.congestion.rpt
+# Rounds against congestion run to their limit, rather than ending once two
+# rounds gain little, which left a few edges a track over.
+global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  puts [format "before repair, %-4s setup %7.1f ps, hold %7.1f ps" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
+
+# ---------------------------------------------------------------- repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Hold repair may use the kit's delay cells, which the platform bars
+# elsewhere. One is worth two or three buffers at the fast corner.
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+set_dont_use $::env(HOLD_CELLS)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion
+
+# The incremental pass can leave a few edges a track over. A full route
+# then starts from the repaired netlist. The congestion report counts
+# against the adjusted capacity, so an edge one track over still has free
+# tracks of the share held back. More edges, or any edge further over,
+# stop the flow ahead of detailed routing.
+proc overflow_edges {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set excess 0
+  foreach {match over} [regexp -all -inline {congestion:([0-9]+)} $text] {
+    set excess [expr {max($excess, $over)}]
+  }
+  return [list [regexp -all -line {^violation type:} $text] $excess]
+}
+if {[lindex [overflow_edges $congestion] 0] > 0} {
+  global_route -congestion_report_file $congestion -congestion_iterations 100
+}
+lassign [overflow_edges $congestion] edges excess
+puts "gcell edges over the adjusted capacity: $edges, by up to $excess tracks"
+if {$edges > $::env(ROUTE_EDGE_LIMIT) || $excess > 1} {
+  write_db $build_dir/$stage.rejected.odb
+  error "global route leaves $edges gcell edges over capacity, by up to $excess tracks"
+}
+
+# ---------------------------------------------------------------- antennas
+# ASAP7's technology LEF has no antenna rules, so any violation found here
+# means the rules were changed under the flow.
+set antennas [check_antennas -report_file $build_dir/reports/5_1_grt.antenna.rpt]
+if {$antennas > 0} {
+  error "$antennas nets break the antenna rules"
+}
+
+# ---------------------------------------------------------------- results
+estimate_parasitics -global_routing
+report_stage
+write_guides $build_dir/5_1_grt.guide
+
+save_stage
