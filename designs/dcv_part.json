@@ -54,6 +54,7 @@
       "rtl/dcv_sync.sv",
       "rtl/dcv_top.sv",
       "rtl/dcv_top_regs.sv",
+      "rtl/dcv_unload_merge.sv",
       "tb/dcv_tb.sv"
     ],
     "inc": [],

@@ -24,7 +24,8 @@
     "rtl/dcv_station.sv",
     "rtl/dcv_sync.sv",
     "rtl/dcv_top.sv",
-    "rtl/dcv_top_regs.sv"
+    "rtl/dcv_top_regs.sv",
+    "rtl/dcv_unload_merge.sv"
   ],
   "inc": [],
   "clocks": [

@@ -439,9 +439,12 @@ module dcv_top
   assign done = {done_high, done_low};
 
   // ---------------------------------------------------------------- unload bus
-  // Partitions drive zero while not valid, so each row pair is joined by OR.
+  // Each partition row is joined beside its own pins, so that one 128-bit
+  // bus, not two, crosses each junction on its way down the spine.
   logic [PARTITIONS-1:0]         ul_valid;
   logic [PARTITIONS-1:0][127:0]  ul_data;
+  logic [3:0]                    unload_row_valid;
+  logic [3:0][127:0]             unload_row_data;
   logic                          unload_low_in_valid;
   logic [127:0]                  unload_low_in_data;
   logic                          unload_high_in_valid;
@@ -451,10 +454,46 @@ module dcv_top
   logic                          unload_high_valid;
   logic [127:0]                  unload_high_data;
 
-  assign unload_low_in_valid  = |ul_valid[3:0];
-  assign unload_low_in_data   = ul_data[0] | ul_data[1] | ul_data[2] | ul_data[3];
-  assign unload_high_in_valid = |ul_valid[7:4];
-  assign unload_high_in_data  = ul_data[4] | ul_data[5] | ul_data[6] | ul_data[7];
+  dcv_unload_merge u_unload_row0 (
+    .west_valid (ul_valid[0]),
+    .west_data  (ul_data[0]),
+    .east_valid (ul_valid[1]),
+    .east_data  (ul_data[1]),
+    .row_valid  (unload_row_valid[0]),
+    .row_data   (unload_row_data[0])
+  );
+
+  dcv_unload_merge u_unload_row1 (
+    .west_valid (ul_valid[2]),
+    .west_data  (ul_data[2]),
+    .east_valid (ul_valid[3]),
+    .east_data  (ul_data[3]),
+    .row_valid  (unload_row_valid[1]),
+    .row_data   (unload_row_data[1])
+  );
+
+  dcv_unload_merge u_unload_row2 (
+    .west_valid (ul_valid[4]),
+    .west_data  (ul_data[4]),
+    .east_valid (ul_valid[5]),
+    .east_data  (ul_data[5]),
+    .row_valid  (unload_row_valid[2]),
+    .row_data   (unload_row_data[2])
+  );
+
+  dcv_unload_merge u_unload_row3 (
+    .west_valid (ul_valid[6]),
+    .west_data  (ul_data[6]),
+    .east_valid (ul_valid[7]),
+    .east_data  (ul_data[7]),
+    .row_valid  (unload_row_valid[3]),
+    .row_data   (unload_row_data[3])
+  );
+
+  assign unload_low_in_valid  = unload_row_valid[0] | unload_row_valid[1];
+  assign unload_low_in_data   = unload_row_data[0] | unload_row_data[1];
+  assign unload_high_in_valid = unload_row_valid[2] | unload_row_valid[3];
+  assign unload_high_in_data  = unload_row_data[2] | unload_row_data[3];
 
   dcv_station #(
     .WIDTH (1),

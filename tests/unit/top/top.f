@@ -10,6 +10,7 @@ rtl/dcv_reset_sync.sv
 rtl/dcv_station.sv
 rtl/dcv_ring_node.sv
 rtl/dcv_top_regs.sv
+rtl/dcv_unload_merge.sv
 rtl/dcv_ingest.sv
 rtl/dcv_kernel_ram_64x64.sv
 rtl/dcv_kernel_bank.sv
