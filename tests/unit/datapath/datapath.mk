@@ -10,8 +10,8 @@ DATAPATH_TESTS := tests/unit/datapath
 DATAPATH_BUILD := build/unit-datapath
 DATAPATH_DATA  := $(DATAPATH_BUILD)/data
 
-# The cell model goes first so that its timescale covers the RTL after it.
-DATAPATH_COMMON := $(DATAPATH_TESTS)/ICGx1_ASAP7_75t_R.sv rtl/dcv_pkg.sv rtl/dcv_clock_gate.sv
+# The clock-gate cell model is shared with the top-level bench.
+DATAPATH_COMMON := tb/dcv_icg_model.sv rtl/dcv_pkg.sv rtl/dcv_clock_gate.sv
 DATAPATH_LINES  := rtl/dcv_linebuf_128x64.sv rtl/models/fakeregfile_128x64.v
 
 DATAPATH_FILES_tb_conv       := $(DATAPATH_COMMON) $(DATAPATH_LINES) rtl/dcv_conv.sv

@@ -2,7 +2,7 @@
 // part.f   Sources of the partition testbench
 // ============================================================================
 
-tests/unit/part/ICGx1_ASAP7_75t_R.sv
+tb/dcv_icg_model.sv
 rtl/dcv_pkg.sv
 rtl/models/fakeram_256x128.v
 rtl/models/fakeregfile_128x64.v

@@ -19,7 +19,7 @@ rtl/dcv_egress.sv
 rtl/dcv_halo_junction.sv
 rtl/dcv_halo_switch.sv
 rtl/dcv_top.sv
-tests/unit/top/icg_model.sv
+tb/dcv_icg_model.sv
 tests/unit/top/top_bench_pkg.sv
 tests/unit/top/part_standin.sv
 tests/unit/top/tb_top.sv
