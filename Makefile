@@ -2,12 +2,21 @@
 # Makefile   Itaipu-DCV deconvolver: tests, flow and hand-off views
 # ============================================================================
 
+.DEFAULT_GOAL := test
+
 include tools/tools.mk
 include checks/checks.mk
+include tb/bench.mk
+include tests/unit/datapath/datapath.mk
+include tests/unit/part/part.mk
+include tests/unit/top/top.mk
 
-.PHONY: test
+.PHONY: test unit
 test:
 	python3 -m pytest -q tests
+
+# Unit benches of the datapath, the partition and the top's units.
+unit: unit-datapath unit-part unit-top
 
 # ---------------------------------------------------------------- flow
 # Each level's stages run in build/<level>/; see flow/flow.mk.
