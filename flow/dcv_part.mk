@@ -9,7 +9,7 @@ BLACKBOXES        :=
 # ---------------------------------------------------------------- floorplan
 FLOORPLAN_TCL     := part_floorplan.tcl
 PLACE_SITE        := asap7sc7p5t
-DIE_WIDTH         := 148.608
+DIE_WIDTH         := 145.584
 DIE_HEIGHT        := 171.720
 PIN_ACCESS_GAP    := 5
 COLUMN_CHANNEL    := 12
@@ -17,12 +17,13 @@ ESTIMATE_MACROS   := *estimate*
 OBSERVED_MACROS   := *observed*
 CONV_LINE_BUFFERS := u_conv.*
 CORR_LINE_BUFFERS := u_correlator.*
-# The line buffers' pins lie three M4 tracks apart on their west edge. A
-# depth of 0.30 put the first pair where one M5 track runs over the whole
-# pin column, and the router dropped a via onto each pin from that track
-# (657 markers). At 0.3015 that pair stands 0.108 um further east, with its
-# pins between M5 tracks as the second pair's are.
-LINE_BUFFER_DEPTH := 0.3015 0.65
+# The line buffers' pins lie three M4 tracks apart on their west edge. Where
+# an M5 track ran over the whole pin column, the router dropped a via onto
+# every pin from that one track (657 markers). Each line buffer's x is
+# therefore snapped to the 0.432 um step of sites and M3 and M5 tracks, at
+# the phase that puts the pin column's centre 18 nm east of an M5 track.
+LINE_BUFFER_DEPTH := 0.30 0.65
+LINE_BUFFER_GRID  := 0.432 0.162
 PIN_LAYER         := M4
 MACRO_ORIENTATIONS := R0
 PIN_EDGE_MARGIN   := 1.0
@@ -30,7 +31,7 @@ HALO_PIN_TRACKS   := 3
 BUS_PIN_TRACKS    := 8
 
 FLOORPLAN_VARS    := TOP DIE_WIDTH DIE_HEIGHT PIN_ACCESS_GAP COLUMN_CHANNEL ESTIMATE_MACROS \
-                     OBSERVED_MACROS CONV_LINE_BUFFERS CORR_LINE_BUFFERS LINE_BUFFER_DEPTH \
+                     OBSERVED_MACROS CONV_LINE_BUFFERS CORR_LINE_BUFFERS LINE_BUFFER_DEPTH LINE_BUFFER_GRID \
                      PIN_LAYER PIN_EDGE_MARGIN HALO_PIN_TRACKS BUS_PIN_TRACKS
 
 # ---------------------------------------------------------------- scan

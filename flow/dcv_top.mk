@@ -26,9 +26,10 @@ PIN_ACCESS_GAP    := 5
 PIN_LAYER         := M5
 PORT_PIN_TRACKS   := 10
 MACRO_ORIENTATIONS := R0 MY
+UNLOAD_JOIN_CELL  := OR2x2_ASAP7_75t_R
 
 FLOORPLAN_VARS    := TOP SOUTH_STRIP SPINE_CHANNEL ROW_CHANNEL PARTITION_ROWS KERNEL_BANK_OFFSET \
-                     PIN_ACCESS_GAP PIN_LAYER PORT_PIN_TRACKS
+                     PIN_ACCESS_GAP PIN_LAYER PORT_PIN_TRACKS UNLOAD_JOIN_CELL
 
 # ---------------------------------------------------------------- scan
 # Seven top core chains. Chain 39 already runs through every partition's
@@ -62,7 +63,10 @@ PDN_VARS          := TAP_CELL TAP_DISTANCE MACRO_ROW_HALO M7_STRAP_WIDTH M7_STRA
 # ---------------------------------------------------------------- placement
 SIGNAL_LAYERS     := M2-M7
 CLOCK_LAYERS      := M4-M7
-PLACE_DENSITY     := 0.60
+# The junctions' crossbars and the spine's repeaters gather where the spine
+# crosses a row channel. A lower target spreads them along the channel and
+# the spine, which took global route overflow from 16,860 to 13,733 tracks.
+PLACE_DENSITY     := 0.40
 CELL_PAD          := 0
 IMAGE_PIXELS      := 3000
 PLACE_VARS        := SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD DONT_USE

@@ -81,13 +81,21 @@ if {$setup_missed || $hold_missed || [llength $bare] > 0} {
     set net [$bterm getNet]
     set name [$bterm getName]
     regsub -all {[^A-Za-z0-9_]} $name _ base
+    # A buffer and its net must not share a name, which the written netlist
+    # would declare twice.
     if {[$bterm getIoType] eq "INPUT"} {
       set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
-                    -buffer_name port_$base -net_name port_$base]
+                    -buffer_name port_buffer_$base -net_name port_$base]
     } else {
-      # The port leaves its net for a new one behind the buffer.
-      set outer [odb::dbNet_create $block port_$base]
-      set buffer [odb::dbInst_create $block $port_buffer port_$base]
+      # The port leaves its net for a new one behind the buffer. The port's
+      # net must keep the port's name, because a DEF reader joins a net and
+      # a port of one name, which would close a loop through the buffer.
+      $net rename port_$base
+      set outer [odb::dbNet_create $block $name]
+      if {$outer eq "NULL"} {
+        error "no net can take the name of port $name"
+      }
+      set buffer [odb::dbInst_create $block $port_buffer port_buffer_$base]
       $bterm disconnect
       $bterm connect $outer
       [$buffer findITerm A] connect $net

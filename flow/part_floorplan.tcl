@@ -87,14 +87,19 @@ foreach {inst x y} $frame_slots {
 # end and the correlator's at the north end, each pair spread across the
 # region's depth so that neither stands in front of the near column's pins.
 set logic_depth [expr {$near_x - $gap}]
+lassign $::env(LINE_BUFFER_GRID) line_step line_phase
+
+proc line_buffer_x {fraction} {
+  set x [expr {$fraction * $::logic_depth}]
+  return [expr {$::line_phase + round(($x - $::line_phase) / $::line_step) * $::line_step}]
+}
+
 set line_slots {}
 foreach inst $conv fraction $::env(LINE_BUFFER_DEPTH) {
-  set x [snap_down [expr {$fraction * $logic_depth}] $site_width]
-  lappend line_slots $inst $x 0.0
+  lappend line_slots $inst [line_buffer_x $fraction] 0.0
 }
 foreach inst $corr fraction $::env(LINE_BUFFER_DEPTH) {
-  set x [snap_down [expr {$fraction * $logic_depth}] $site_width]
-  lappend line_slots $inst $x [snap_down [expr {$die_height - $line_height}] $pin_pitch]
+  lappend line_slots $inst [line_buffer_x $fraction] [snap_down [expr {$die_height - $line_height}] $pin_pitch]
 }
 
 foreach {inst x y} $line_slots {
@@ -121,8 +126,11 @@ foreach west_x [list $near_x $middle_x] {
   create_blockage -region [list $x0 0 $x1 $die_height] -soft
 }
 
-# The strip between the tiers is too thin to be useful and is closed.
-cut_rows [expr {$near_x - $gap}] [expr {$south_y + $frame_height}] $die_width $north_y
+# The strip between the tiers is too thin for logic, but its rows are kept
+# to the east edge with their taps and fillers. The rows' extent is the
+# core area that utilization is counted over, and a strip cut short left
+# the core at 85% of the die. A soft keep-out keeps global placement out.
+create_blockage -region [list [expr {$near_x - $gap}] [expr {$south_y + $frame_height}] $die_width $north_y] -soft
 
 # ---------------------------------------------------------------- pins
 # All ports on the spine edge in the spine's bit order, bit 0 to the south.

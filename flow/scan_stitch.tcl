@@ -182,6 +182,11 @@ dict for {index chain} $chains {
     set entry_net [$sink getNet]
     $sink disconnect
     $sink connect [link_chain $chain $entry_net]
+    # A DEF reader joins a net and a port of one name, so the net that now
+    # enters the chain gives up the port's name.
+    if {[string first / [dict get $splices $index]] < 0 && [$entry_net getName] eq [$sink getName]} {
+      $entry_net rename scan_splice_$index
+    }
   } else {
     set last_net [link_chain $chain [port_net "scan_in\[$index\]"]]
     set out_bterm [$block findBTerm "scan_out\[$index\]"]

@@ -78,6 +78,66 @@ for {set index 0} {$index < 2 * $rows} {incr index} {
   $inst setPlacementStatus FIRM
 }
 
+# ---------------------------------------------------------------- unload joins
+# Synthesis flattens the unload bus's row joins and rebuilds them as one OR4
+# a bit, whose inputs come from two partition rows, so that two rows' buses
+# meet at one gate. Each such gate is split again into an OR2 a row, named
+# as the RTL's row instance, and one OR2 that joins the rows.
+proc partition_row {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$inst getMaster] isBlock] &&
+        [regexp {^u_part([0-9]+)$} [$inst getName] -> index] && [string match ul_* [[$iterm getMTerm] getName]]} {
+      return [expr {$index / 2}]
+    }
+  }
+  return -1
+}
+
+set join_master [$db findMaster $::env(UNLOAD_JOIN_CELL)]
+set joins {}
+foreach inst [$block getInsts] {
+  if {![string match OR4* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set by_row [dict create]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    } elseif {[$iterm isInputSignal]} {
+      dict lappend by_row [partition_row [$iterm getNet]] [$iterm getNet]
+    }
+  }
+  if {![dict exists $by_row -1] && [dict size $by_row] == 2} {
+    lappend joins $inst $output $by_row
+  }
+}
+
+set serial 0
+foreach {inst output by_row} $joins {
+  set row_nets {}
+  dict for {row nets} [lsort -stride 2 -integer -index 0 $by_row] {
+    if {[llength $nets] != 2} {
+      error "unload join [$inst getName] takes [llength $nets] bits of row $row"
+    }
+    set gate [odb::dbInst_create $block $join_master u_unload_row$row.join_$serial]
+    set net  [odb::dbNet_create $block u_unload_row$row.row_data_$serial]
+    [$gate findITerm A] connect [lindex $nets 0]
+    [$gate findITerm B] connect [lindex $nets 1]
+    [$gate findITerm Y] connect $net
+    lappend row_nets $net
+  }
+  set half [expr {[lindex [dict keys $by_row] 0] < $rows / 2 ? "low" : "high"}]
+  odb::dbInst_destroy $inst
+  set gate [odb::dbInst_create $block $join_master unload_${half}_join_$serial]
+  [$gate findITerm A] connect [lindex $row_nets 0]
+  [$gate findITerm B] connect [lindex $row_nets 1]
+  [$gate findITerm Y] connect $output
+  incr serial
+}
+puts "$serial unload joins split by partition row"
+
 # ---------------------------------------------------------------- kernel bank
 # The kernel bank stands in the south strip west of the spine, pins west
 # towards the ingest logic, with its pin-access gap kept free.
@@ -134,6 +194,33 @@ for {set row 1} {$row < $rows} {incr row} {
   set channel_top [expr {$strip + $row * ($part_height + $row_channel)}]
   unit_region junction$row [list 0 [expr {$channel_top - $row_channel}] $die_width $channel_top] \
     [list u_halo_switch.u_junction$row.*]
+}
+
+# Each row's unload join stands in the spine beside its partitions' unload
+# pins. The low station joins row 0's region and the high station row 2's,
+# so that rows 1 and 3 send one joined bus each across a junction. The
+# stations stay clear of the junctions, where the halo pins of both rows
+# and the junctions' own wires already fill the spine. Regions are closed
+# to every other cell, so each is kept to the span of the unload pins.
+set unload_low  1e9
+set unload_high -1e9
+foreach mterm [$part_master getMTerms] {
+  if {![string match ul_* [$mterm getName]]} {
+    continue
+  }
+  set box [$mterm getBBox]
+  set unload_low  [expr {min($unload_low, [microns [$box yMin]])}]
+  set unload_high [expr {max($unload_high, [microns [$box yMax]])}]
+}
+
+for {set row 0} {$row < $rows} {incr row} {
+  set y0 [expr {$strip + $row * ($part_height + $row_channel)}]
+  set box [list $spine_west [expr {$y0 + $unload_low}] $spine_east [expr {$y0 + $unload_high}]]
+  switch $row {
+    0       { unit_region unload_low $box {u_unload_row0.* u_unload_station_low.* u_unload_valid_low.* unload_low_join_*} }
+    2       { unit_region unload_high $box {u_unload_row2.* u_unload_station_high.* u_unload_valid_high.* unload_high_join_*} }
+    default { unit_region unload_row$row $box [list u_unload_row$row.*] }
+  }
 }
 
 # ---------------------------------------------------------------- pins

@@ -14,3 +14,5 @@ part-08,dcv_part,5_2_drt,77.8,0.0,-9.6,2,657,-,-,line buffers' pin column under 
 part-09,dcv_part,5_2_drt,36.2,0.0,9.9,1,0,-,-,line buffers moved 0.108 um east; routed timing read from SPEF
 part-10,dcv_part,6_final,34.7,0.0,10.1,3,0,3552.1,51.93,M6 over 0 to 60 um left to the top; 17 port buffers in repair; sign-off slack electrical clocks placement routing pass
 top-05,dcv_top,5_1_grt,64.9,0.0,10.0,23035,-,2949.0,88.06,figures of 4_1_cts; global route stops: spine over capacity at J1 and J3 from the unload OR4 joining rows 0-1 and 2-3
+part-11,dcv_part,6_final,32.9,0.0,10.4,1,0,3554.2,53.03,rows kept to the east edge between the tiers so the core is the outline; outline 145.584 x 171.720; line buffers on the 0.432 um step; output port net keeps its name in repair
+top-06,dcv_top,5_1_grt,61.3,0.0,10.1,13733,-,3007.6,88.06,figures of 4_1_cts; unload OR4 split by row in the floorplan and placed by region; density 0.40; global route over at J1 and the south strip and J2
