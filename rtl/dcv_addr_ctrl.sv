@@ -876,15 +876,25 @@ module dcv_addr_ctrl
   // Checks
   // ==========================================================================
 
+  // A random start state is no state of the design, so the checks wait
+  // for the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   a_slots_apart : assert property (@(posedge clk)
     (REREAD_SLOT != 3'd0) && (WRITE_SLOT != 3'd0) && (WRITE_SLOT != REREAD_SLOT));
-  a_write_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_write_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     collect_write |-> (iter_step[2:0] == WRITE_SLOT));
-  a_load_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_load_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     load_keep |-> !busy);
-  a_collect_lanes : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_collect_lanes : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     collect_write |-> $past(new_core) && $past(new_col) == new_col - 7'd1);
-  a_halo_rx_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_halo_rx_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rx_valid |-> !rx_pending || !rx_high_beat);
 
 endmodule

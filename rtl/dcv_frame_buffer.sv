@@ -124,13 +124,21 @@ module dcv_frame_buffer
   end
 
   // ---------------------------------------------------------------- checks
-  // The checks start once the reset has reached this level, since rst_n is
-  // unknown before its first stage settles.
-  a_one_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks wait for the first reset to reach this level, since neither
+  // an unknown rst_n nor a random start state is a state of the design.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_access : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(read_request && write_request));
-  a_read_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_read_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     read_request |-> read_address < 10'(FRAME_WORDS));
-  a_write_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_write_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     write_request |-> write_address < 10'(FRAME_WORDS));
 
 endmodule
