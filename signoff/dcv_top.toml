@@ -112,6 +112,14 @@ scheme = "qualified"
 from   = ["u_regs.sent_count", "u_regs.sent_status"]
 reason = "held values, stable for half a send period on either side of their toggle's flip"
 
+# Functional mode drops the setup check on the scan data ports, so they
+# count as asynchronous there. Shift times them against their clocks.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan data reaches only the scan flops' SI pins, which scan_en held at 0 deselects in func"
+
 # ---------------------------------------------------------------- power
 [power]
 macro_mw.fakeregfile_64x64 = 1.0
