@@ -86,3 +86,17 @@ top-final: part-views
 
 top-gds: part-views part-gds
 	$(FLOW) LEVEL=dcv_top gds
+
+# ---------------------------------------------------------------- sign-off
+# Every level from a clean checkout to GDS, then the sign-off command on the
+# partition and the top, then the project's own checks. Outside CI.
+SIGNOFF_CORES ?= 4
+
+.PHONY: signoff signoff-part signoff-top
+signoff: signoff-part signoff-top check-scan check-reset check-flat-timing check-targets latency
+
+signoff-part: part-gds part-views
+	signoff run signoff/dcv_part.toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-part top-gds
+	signoff run signoff/dcv_top.toml -j $(SIGNOFF_CORES)
