@@ -8,10 +8,12 @@ Itaipu-DCV deconvolver: design review
 
 The architecture plan was reviewed against the requirements before design
 work began, by working concrete cases through it, and every fault that could
-be shown with a failing case is kept below. A covering test or run that does
-not exist yet is marked as planned. Sections cited as "interface" and
-"specification" are those of "Itaipu-DCV deconvolver: interface" and
-"Itaipu-DCV deconvolver: specification".
+be shown with a failing case is kept below. Each finding names the tests and
+runs that now cover it. Bench runs are the runs of ``tb/dcv_tb.sv``, named
+runs such as part-11 are those of ``runs/runs.csv``, and an item that is
+still open is marked so. Sections cited as "interface" and "specification"
+are those of "Itaipu-DCV deconvolver: interface" and "Itaipu-DCV
+deconvolver: specification".
 
 1. First review
 ===============
@@ -21,95 +23,95 @@ The findings of the first review are listed below.
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | ID    | Failing case                         | Severity | Fix, or reason for none              | Covered by                 |
 +=======+======================================+==========+======================================+============================+
-| DR-01 | The spine was planned 24 um wide     | high     | Spine and row channels are 9.72 um.  | planned:                   |
-|       | between the two columns, 2.4 times   |          | Halo switching moved to junctions    | flow/check_floorplan.py    |
-|       | the 10 um limit on channels between  |          | between the rows, with a halo port   | (channel widths); planned: |
-|       | partitions, and its cut of 826 wires |          | pair at each end of every            | global route of            |
-|       | still left only about 1% of the      |          | partition's spine edge, so only the  | ``dcv_top`` (congestion at |
-|       | tracks spare.                        |          | load, unload and control wires run   | the row ends); planned:    |
-|       |                                      |          | along the spine (363 wires on 623    | bus plan against the       |
-|       |                                      |          | tracks). M7 over the partitions'     | routed top                 |
-|       |                                      |          | spine-side margin is the reserve.    |                            |
+| DR-01 | The spine was planned 24 um wide     | high     | Spine and row channels are 9.72 um.  | flow/check_floorplan.py    |
+|       | between the two columns, 2.4 times   |          | Halo switching moved to junctions    | and checks/targets.py      |
+|       | the 10 um limit on channels between  |          | between the rows, with a halo port   | (channels 9.72 um). Open:  |
+|       | partitions, and its cut of 826 wires |          | pair at each end of every            | the top's global route     |
+|       | still left only about 1% of the      |          | partition's spine edge, so only the  | (runs top-05 and top-06)   |
+|       | tracks spare.                        |          | load, unload and control wires run   | puts the junction          |
+|       |                                      |          | along the spine (363 wires on 623    | crossings of the spine     |
+|       |                                      |          | tracks). M7 over the partitions'     | over capacity, so the      |
+|       |                                      |          | spine-side margin is the reserve.    | track budget is not met    |
+|       |                                      |          |                                      | yet.                       |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| DR-02 | In the across phase partition (1,0)  | high     | The links carry 64-bit half-words,   | planned: the assertion in  |
+| DR-02 | In the across phase partition (1,0)  | high     | The links carry 64-bit half-words,   | The assertion in           |
 |       | read word 8 of row 6+k and wrote its |          | and a partition reads its own word   | rtl/dcv_frame_buffer.sv,   |
-|       | partner's word into word 9 of row k  |          | and writes the received one on       | active in every run;       |
-|       | about 6 cycles later. On 46 of the   |          | alternate cycles. The streams that   | planned: tb/dcv_tb.sv runs |
-|       | 64 beats both fell in one            |          | share a buffer in each phase are     | workload and edges         |
-|       | single-port macro in the same cycle  |          | listed in the specification, section |                            |
-|       | (read 168 and write 109 in macro 0,  |          | 4.2.                                 |                            |
-|       | for example).                        |          |                                      |                            |
+|       | partner's word into word 9 of row k  |          | and writes the received one on       | active in every bench run. |
+|       | about 6 cycles later. On 46 of the   |          | alternate cycles. The streams that   | Bench runs workload and    |
+|       | 64 beats both fell in one            |          | share a buffer in each phase are     | edges (halo exchanges).    |
+|       | single-port macro in the same cycle  |          | listed in the specification, section | tests/unit/part (eight     |
+|       | (read 168 and write 109 in macro 0,  |          | 4.2.                                 | partitions, all five       |
+|       | for example).                        |          |                                      | phases).                   |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| DR-03 | The partition needed 58 um of logic, | high     | The outline is 146 x 172 um, derived | planned: first placement   |
-|       | 8.36 um of line buffers, three macro |          | from the LEFs (53.1% at the          | of ``dcv_part`` with its   |
-|       | columns of 16.72 um and two 12 um    |          | estimated cell area, aspect 1.18).   | picture; planned:          |
-|       | channels, 140.5 um in a 135 um       |          | Two estimate macros fill the near    | flow/check_floorplan.py    |
-|       | outline. The line buffers blocked    |          | column and the third the middle one, | (keep-outs, pin sides,     |
-|       | the estimate macros' M4 pins, three  |          | every macro pin edge keeps a 5 um    | utilization)               |
-|       | estimate macros did not fit a        |          | access gap, the line buffers stand   |                            |
-|       | two-slot column, and 135 x 196 um    |          | in the logic region near the ends,   |                            |
-|       | gave 50% utilization instead of 53%. |          | and M5 and M6 tracks over the near   |                            |
-|       |                                      |          | column are reserved.                 |                            |
+| DR-03 | The partition needed 58 um of logic, | high     | The outline is 145.584 x 171.720 um, | Runs part-04, part-05 and  |
+|       | 8.36 um of line buffers, three macro |          | sized from the LEFs and the routed   | part-11 with the           |
+|       | columns of 16.72 um and two 12 um    |          | cell area (53.03% in run part-11,    | partition's layout         |
+|       | channels, 140.5 um in a 135 um       |          | aspect 1.18). Two estimate macros    | pictures.                  |
+|       | outline. The line buffers blocked    |          | fill the near column and the third   | flow/check_floorplan.py    |
+|       | the estimate macros' M4 pins, three  |          | the middle one, every macro pin edge | (keep-outs, pin sides,     |
+|       | estimate macros did not fit a        |          | keeps a 5 um access gap, the line    | utilization).              |
+|       | two-slot column, and 135 x 196 um    |          | buffers stand in the logic region    |                            |
+|       | gave 50% utilization instead of 53%. |          | near the ends, and M5 and M6 tracks  |                            |
+|       |                                      |          | over the near column are reserved.   |                            |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| DR-04 | A beat accepted on the edge at which | high     | Every unit of a domain, the top's    | planned: tb/dcv_tb.sv runs |
-|       | the synchronous reset cleared the    |          | included, gets the reset at one      | core_reset and ring_reset; |
-|       | port register was lost. The top's    |          | depth. Ready and valid outputs are   | planned: four-state reset  |
-|       | ring node left reset two edges       |          | held low in reset, the reset is ORed | simulation                 |
+| DR-04 | A beat accepted on the edge at which | high     | Every unit of a domain, the top's    | Bench runs core_reset and  |
+|       | the synchronous reset cleared the    |          | included, gets the reset at one      | ring_reset. make           |
+|       | port register was lost. The top's    |          | depth. Ready and valid outputs are   | check-reset                |
+|       | ring node left reset two edges       |          | held low in reset, the reset is ORed | (checks/reset_x.py).       |
 |       | before partition 0's, so a ring byte |          | into every clock-gate enable, and    |                            |
 |       | in the first cycle after reset was   |          | the first ring edge that takes a     |                            |
 |       | misparsed. Registers behind a closed |          | byte is specified (interface,        |                            |
 |       | clock gate were never reset.         |          | sections 2.1 and 5.2).               |                            |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| DR-05 | A kernel summing to 129/128 drove    | medium   | Every narrowing point has a stated   | planned: tb/dcv_tb.sv run  |
-|       | the correlation to 4.063, beyond     |          | width and rounds and saturates       | kernels; planned:          |
-|       | Q2.14, and it wrapped. A deblurred   |          | (interface, section 6). The estimate | tests/test_model.py        |
+| DR-05 | A kernel summing to 129/128 drove    | medium   | Every narrowing point has a stated   | Bench run kernels. The     |
+|       | the correlation to 4.063, beyond     |          | width and rounds and saturates       | saturation tests of        |
+|       | Q2.14, and it wrapped. A deblurred   |          | (interface, section 6). The estimate | tests/test_model.py.       |
 |       | point source peaking 6.3 times       |          | is scaled by 4 for two bits of       |                            |
 |       | higher overflowed a 16-bit estimate  |          | headroom, the convolution enters the |                            |
 |       | scaled by 16. An all-255 kernel gave |          | divider saturated at 20 bits, and    |                            |
 |       | a 24-bit convolution into a 16-bit   |          | the model matches bit for bit.       |                            |
 |       | divisor.                             |          |                                      |                            |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| DR-06 | With ``in_last`` on pixel beat       | medium   | The load ends on the distributor's   | planned: tb/dcv_tb.sv run  |
-|       | 2,048, a load that ended on          |          | count. An early ``in_last`` abandons | framing                    |
+| DR-06 | With ``in_last`` on pixel beat       | medium   | The load ends on the distributor's   | Bench run framing.         |
+|       | 2,048, a load that ended on          |          | count. An early ``in_last`` abandons |                            |
 |       | ``in_last`` left the upper           |          | the tile, a missing one lets the     |                            |
 |       | partitions waiting forever, and a    |          | tile finish and drops beats through  |                            |
 |       | load that ended on the count took    |          | the next ``in_last``, and each sets  |                            |
 |       | the next tile 2,056 beats out of     |          | a sticky error bit (interface,       |                            |
 |       | step.                                |          | section 3.1).                        |                            |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| DR-07 | An iteration count written from 7 to | medium   | Ring registers cross as held values  | planned: tb/dcv_tb.sv runs |
-|       | 8 (0111 to 1000) and sampled through |          | with a synchronized toggle and are   | count, ring and            |
-|       | one synchronizer per bit could be    |          | captured at tile start. Headers      | ring_reset; planned:       |
-|       | read as any value, so a tile might   |          | carry bit 7, and a node ignores      | sign-off crossing check of |
-|       | run 15 iterations. A ring reset      |          | bytes after its reset until it sees  | ``dcv_top``                |
-|       | ending mid-frame made the nodes      |          | one. Counts outside 1 to 16 are      |                            |
-|       | parse a data byte as a header, and   |          | refused and set ``count_refused``.   |                            |
+| DR-07 | An iteration count written from 7 to | medium   | Ring registers cross as held values  | Bench runs count, ring and |
+|       | 8 (0111 to 1000) and sampled through |          | with a synchronized toggle and are   | ring_reset. The crossings  |
+|       | one synchronizer per bit could be    |          | captured at tile start. Headers      | check of the partition's   |
+|       | read as any value, so a tile might   |          | carry bit 7, and a node ignores      | sign-off                   |
+|       | run 15 iterations. A ring reset      |          | bytes after its reset until it sees  | (build/signoff/dcv_part).  |
+|       | ending mid-frame made the nodes      |          | one. Counts outside 1 to 16 are      | The top's crossings check  |
+|       | parse a data byte as a header, and   |          | refused and set ``count_refused``.   | awaits the routed top.     |
 |       | counts of 0 or above 16 had no       |          |                                      |                            |
 |       | defined outcome.                     |          |                                      |                            |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| DR-08 | The chain plan held at most 34,500   | medium   | The chains follow the first          | planned: scan shift        |
-|       | flops at the top's ports, against an |          | synthesis's flop counts. There are   | simulation through every   |
-|       | estimated 36,000 (8 x 3,900 in the   |          | 40 port chains, none over 1,200      | chain at both levels       |
-|       | partitions and 4,800 in the top).    |          | flops, each partition's four core    |                            |
-|       |                                      |          | chains go to their own port chains,  |                            |
-|       |                                      |          | and the ring-domain flops of all     |                            |
-|       |                                      |          | levels form one chain.               |                            |
+| DR-08 | The chain plan held at most 34,500   | medium   | The chains follow the first          | make check-scan            |
+|       | flops at the top's ports, against an |          | synthesis's flop counts. There are   | (checks/scan_shift.py):    |
+|       | estimated 36,000 (8 x 3,900 in the   |          | 40 port chains, none over 1,200      | partition chains of 1,171  |
+|       | partitions and 4,800 in the top).    |          | flops, each partition's four core    | to 1,172 flops and a ring  |
+|       |                                      |          | chains go to their own port chains,  | chain of 31, top chains of |
+|       |                                      |          | and the ring-domain flops of all     | 651 to 652 flops and chain |
+|       |                                      |          | levels form one chain.               | 39 of 315.                 |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| DR-09 | Filling the mirror words by reading  | medium   | The first fix wrote mirror words as  | planned:                   |
-|       | and copying needed at least 160      |          | second writes in free slots. The     | tests/test_model.py;       |
-|       | single-port accesses on macro 0 of   |          | second review (R2-2 and R2-5) showed | planned: tb/dcv_tb.sv runs |
-|       | partition (0,0) after the load,      |          | that this left stale mirrors and did | edges and workload         |
-|       | against 100 free, and 198 in each    |          | not keep up with a continuous load,  | (``tile_cycles`` against   |
-|       | exchange.                            |          | so mirror words are no longer stored | 35,000)                    |
+| DR-09 | Filling the mirror words by reading  | medium   | The first fix wrote mirror words as  | Bench runs edges and       |
+|       | and copying needed at least 160      |          | second writes in free slots. The     | workload (34,027 cycles a  |
+|       | single-port accesses on macro 0 of   |          | second review (R2-2 and R2-5) showed | tile with continuous       |
+|       | partition (0,0) after the load,      |          | that this left stale mirrors and did | ingest).                   |
+|       | against 100 free, and 198 in each    |          | not keep up with a continuous load,  |                            |
+|       | exchange.                            |          | so mirror words are no longer stored |                            |
 |       |                                      |          | and the stream reads their sources   |                            |
 |       |                                      |          | (interface, section 7.3).            |                            |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| DR-10 | At 9 taps a kernel is 72 bits and a  | medium   | The bank stores the (T+1)/2 unique   | planned:                   |
-|       | kernel-bank word 64. With a mirror   |          | taps, at most 40 bits, in one word.  | tests/test_model.py        |
-|       | about the sample centre, an 8-pixel  |          | The mirror is about the pixel edge   | (mirror at 5, 7 and 9      |
-|       | halo word needs two source words.    |          | (x = -k takes x = k-1), so every     | taps); planned: synthesis  |
-|       |                                      |          | mirrored word has one source word.   | and tb/dcv_tb.sv run       |
-|       |                                      |          |                                      | kernels at the chosen T    |
+| DR-10 | At 9 taps a kernel is 72 bits and a  | medium   | The bank stores the (T+1)/2 unique   | The mirror tests of        |
+|       | kernel-bank word 64. With a mirror   |          | taps, at most 40 bits, in one word.  | tests/test_model.py (5, 7  |
+|       | about the sample centre, an 8-pixel  |          | The mirror is about the pixel edge   | and 9 taps). Run taps-01   |
+|       | halo word needs two source words.    |          | (x = -k takes x = k-1), so every     | (synthesis at each size).  |
+|       |                                      |          | mirrored word has one source word.   |                            |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
 
 2. Second review
@@ -122,42 +124,44 @@ departures from the architecture plan in section 11 of the specification.
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | ID    | Failing case                         | Severity | Fix, or reason for none              | Covered by                 |
 +=======+======================================+==========+======================================+============================+
-| R2-1  | After a reset of one domain alone    | high     | The ring side re-sends its held      | planned: tb/dcv_tb.sv runs |
-|       | the core's iteration count was lost  |          | registers periodically with the      | core_reset and ring_reset  |
-|       | or stale. The core took a value only |          | toggle, and ``in_ready`` stays low   |                            |
+| R2-1  | After a reset of one domain alone    | high     | The ring side re-sends its held      | Bench runs core_reset and  |
+|       | the core's iteration count was lost  |          | registers periodically with the      | ring_reset.                |
+|       | or stale. The core took a value only |          | toggle, and ``in_ready`` stays low   | tests/unit/top.            |
 |       | on a toggle change, which came with  |          | after a core reset until the first   |                            |
 |       | the next write, and whether the      |          | transfer has arrived (specification, |                            |
 |       | reset left the two toggles equal     |          | section 3.2).                        |                            |
 |       | depended on the parity of the        |          |                                      |                            |
 |       | earlier writes.                      |          |                                      |                            |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| R2-2  | Mirror words copied from received    | high     | Mirror words are no longer stored.   | planned:                   |
-|       | halo words were not refreshed        |          | The stream reads the mirror source   | tests/test_model.py        |
-|       | between iterations. Word 0 of the    |          | at stream time, so every mirror      | (partition decomposition   |
-|       | south halo rows of partition (1,0),  |          | follows the current halo             | at every position);        |
-|       | for example, was written at the load |          | (specification, section 4.2).        | planned: tb/dcv_tb.sv runs |
-|       | from word 1, and kept that value     |          |                                      | edges and workload         |
+| R2-2  | Mirror words copied from received    | high     | Mirror words are no longer stored.   | tests/test_model.py        |
+|       | halo words were not refreshed        |          | The stream reads the mirror source   | (partition decomposition   |
+|       | between iterations. Word 0 of the    |          | at stream time, so every mirror      | at every position). Bench  |
+|       | south halo rows of partition (1,0),  |          | follows the current halo             | runs edges and workload.   |
+|       | for example, was written at the load |          | (specification, section 4.2).        |                            |
+|       | from word 1, and kept that value     |          |                                      |                            |
 |       | after every exchange changed word 1. |          |                                      |                            |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| R2-3  | The egress budget of 461.9 ps was    | medium   | Port budgets count from the mean     | planned: sign-off timing   |
-|       | counted from the ideal clock at the  |          | clock arrival at the port registers, | of ``dcv_top`` (port       |
-|       | port while the port registers hung   |          | and the port registers sit on one    | budgets and skew at the    |
-|       | on the balanced tree, so the trunk's |          | early branch near the south edge     | port registers)            |
-|       | insertion delay came out of it.      |          | (specification, sections 7.5 and     |                            |
-|       |                                      |          | 7.6).                                |                            |
+| R2-3  | The egress budget of 461.9 ps was    | medium   | Port budgets count from the mean     | The clocks check of the    |
+|       | counted from the ideal clock at the  |          | clock arrival at the port registers, | partition's sign-off, port |
+|       | port while the port registers hung   |          | and the port registers sit on one    | registers 12.6 ps from the |
+|       | on the balanced tree, so the trunk's |          | early branch near the south edge     | mean                       |
+|       | insertion delay came out of it.      |          | (specification, sections 7.5 and     | (build/signoff/dcv_part).  |
+|       |                                      |          | 7.6).                                | Open: the top's port       |
+|       |                                      |          |                                      | timing awaits the routed   |
+|       |                                      |          |                                      | top.                       |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| R2-4  | The reset synchronizer's             | high     | Two plain flops follow each          | planned: four-state reset  |
-|       | asynchronous clear drove the         |          | synchronizer before any fan-out, so  | simulation; planned:       |
-|       | stations directly, so a reset        |          | both assertion and release reach the | sign-off crossing check of |
-|       | assertion reached synchronous flops  |          | stations on a clock edge             | ``dcv_top``                |
-|       | between clock edges and could leave  |          | (specification, section 3.1).        |                            |
+| R2-4  | The reset synchronizer's             | high     | Two plain flops follow each          | make check-reset           |
+|       | asynchronous clear drove the         |          | synchronizer before any fan-out, so  | (checks/reset_x.py). The   |
+|       | stations directly, so a reset        |          | both assertion and release reach the | crossings check of the     |
+|       | assertion reached synchronous flops  |          | stations on a clock edge             | partition's sign-off       |
+|       | between clock edges and could leave  |          | (specification, section 3.1).        | (build/signoff/dcv_part).  |
 |       | a station metastable or split the    |          |                                      |                            |
 |       | domain's entry into reset by a       |          |                                      |                            |
 |       | cycle.                               |          |                                      |                            |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| R2-5  | With continuous ingest a corner      | medium   | Mirror writes are removed, so the    | planned: tb/dcv_tb.sv runs |
-|       | partition at the south tile edge     |          | load writes one word per kept beat   | workload and edges, with   |
-|       | needs 11 mirror writes for each of   |          | and needs no free slots.             | continuous ingest          |
+| R2-5  | With continuous ingest a corner      | medium   | Mirror writes are removed, so the    | Bench runs workload and    |
+|       | partition at the south tile edge     |          | load writes one word per kept beat   | edges, with continuous     |
+|       | needs 11 mirror writes for each of   |          | and needs no free slots.             | ingest.                    |
 |       | its H source rows (its own edge word |          |                                      |                            |
 |       | and the ten words of the mirrored    |          |                                      |                            |
 |       | row), while a tile row of 16 beats   |          |                                      |                            |

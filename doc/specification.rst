@@ -26,23 +26,32 @@ overlap. This document gives the design behind them and derives its sizes
 and margins. T stands for ``KERNEL_TAPS``, H = T-1 for the halo width and R =
 (T-1)/2 for the kernel radius, as in section 1 of the interface.
 
-The main figures of the block at T = 7 are listed below.
+The main figures of the block at T = 7 are listed below, with the run behind
+each measured figure.
 
-=======================  ======================================================
-item                     value
-=======================  ======================================================
-PDK                      ASAP7
-core clock               888.9 ps (1.125 GHz) at SS, 0.63 V, 100 C
-tile                     128 x 256 pixels, eight 64 x 64 subtiles
-kernel                   7 taps, symmetric, separable, one per subtile
-iterations               1 to 16 a tile, 4 after a ring reset
-throughput               one pixel-iteration per cycle per partition
-tile time                34,026 cycles for 4 iterations (estimate), bound 35,000
-block outline            302 x 766 um
-partition outline        146 x 172 um (estimate until the first placement)
-cells                    about 224,000 (estimate)
-SRAM macros              81
-=======================  ======================================================
+====================  ==============================================  ==================
+item                  value                                           run
+====================  ==============================================  ==================
+PDK                   ASAP7
+core clock            888.9 ps (1.125 GHz) at SS, 0.63 V, 100 C
+tile                  128 x 256 pixels, eight 64 x 64 subtiles
+kernel                7 taps, symmetric, separable, one per subtile
+iterations            1 to 16 a tile, 4 after a ring reset
+throughput            one pixel-iteration per cycle per partition
+tile time             34,027 cycles for 4 iterations, bound 35,000    bench run workload
+block outline         300.888 x 767.880 um                            top-06
+partition outline     145.584 x 171.720 um                            part-11
+partition cells       23,347 cells, 5,203 taps and end caps, 10       part-11
+                      macros
+block logic cells     205,501 (8 partitions and the top's own         part-11, top-06
+                      18,725)
+SRAM macros           81
+====================  ==============================================  ==================
+
+The partition is routed and signed off (section 13). The top is placed with
+its clock tree, but its global route still overflows at the junction
+crossings of the spine (run top-06), so it has been neither routed nor signed
+off.
 
 1.1 Algorithm
 -------------
@@ -260,23 +269,27 @@ kernel bank keeps the eight kernels in eight words of one
 5. Top units and halo network
 =============================
 
-The top's own units are listed below. All of them except the stations and
-the junctions J1 to J3 sit in the south strip.
+The top's own units are listed below, with their places in the top's
+clock-tree layout of run top-06. Ingest, egress and the junctions J1 to J3
+are bound to regions of the floorplan, and each row's unload join to the
+spine beside its partitions' unload pins. The other units follow their
+connections.
 
-=====================  ======================  =====================================
-unit                   module                  placement
-=====================  ======================  =====================================
+=====================  ======================  =========================================
+unit                   module                  placement (run top-06)
+=====================  ======================  =========================================
 ingest distributor     ``dcv_ingest``          south strip, west half
 kernel bank            ``dcv_kernel_bank``     south strip, one ``fakeregfile_64x64``
                                                behind ``dcv_kernel_ram_64x64``
-tile sequencer         ``dcv_sequencer``       south strip
-halo switch            ``dcv_halo_switch``     junctions ``dcv_halo_junction``,
-                                               J0 in the south strip, J1 to J3 in
-                                               the channels between rows
+tile sequencer         ``dcv_sequencer``       spine, beside row 1
+halo switch            ``dcv_halo_switch``     junctions ``dcv_halo_junction``, J0 in
+                                               the spine beside row 0, J1 to J3 in the
+                                               channels between rows
 egress collector       ``dcv_egress``          south strip, east half, credit FIFO
-ring node              ``dcv_ring_node``       south strip
-spine stations         ``dcv_station``         spine channel, at fixed rows
-=====================  ======================  =====================================
+registers, ring node   ``dcv_top_regs``        spine, beside row 0
+unload row joins       ``dcv_unload_merge``    spine, beside each row's unload pins
+spine stations         ``dcv_station``         spine, low and high stations of each bus
+=====================  ======================  =========================================
 
 5.1 Load, kernels and unload
 ----------------------------
@@ -344,8 +357,8 @@ iteration takes
 
 cycles. At T = 7 this is 76 x 80 = 6,080 stream cycles plus the drain. The
 drain covers the pipeline after the last read, the last write and the command
-and done paths. It is estimated at 60 cycles until the RTL's latencies are
-known, which gives t_iter = 6,140.
+and done paths. The plan allows 60 cycles for it, which gives t_iter = 6,140.
+The testbench measures only whole tiles, so the drain remains an estimate.
 
 6.2 Tile budget
 ---------------
@@ -358,20 +371,23 @@ accepted ingest beat to the last egress beat, as the testbench counts it
 ===================================================  =============================  =========
 item                                                 formula                        cycles
 ===================================================  =============================  =========
-kernel beats and kernel delivery                     8 + delivery + latency         40
+kernel beats and kernel delivery (estimate)          8 + delivery + latency         40
 pixel load                                           4,096 beats                    4,096
-load latency to the first ``ITER``                   bus, frame write, command      10
-four iterations                                      4 (80 x 76 + 60)               24,560
-three halo exchanges                                 3 (344 + 5 x 12)               1,212
-unload                                               4,096 + pull latency (12)      4,108
-total                                                                               34,026
+load latency to the first ``ITER`` (estimate)        bus, frame write, command      10
+four iterations (drain estimated)                    4 (80 x 76 + 60)               24,560
+three halo exchanges (latency estimated)             3 (344 + 5 x 12)               1,212
+unload (pull latency estimated)                      4,096 + pull latency (12)      4,108
+planned total                                                                       34,026
+measured total, bench run workload                                                  34,027
 bound                                                                               35,000
 ===================================================  =============================  =========
 
 The halo term counts about 12 cycles of command, read, link, write and done
-latency for each of the five phases. Every term except the 4,096 load beats
-and the stream cycles is an estimate until the RTL's latencies are measured,
-and so is the total. The margin on these estimates is 974 cycles (2.8%).
+latency for each of the five phases. The bench run workload measures 34,027
+cycles for a tile, which is also the sign-off figure
+``bench_tile_cycles`` of build/signoff/dcv_part. It lies one cycle from the
+planned total and leaves 973 cycles (2.8%) below the bound. The split of the
+measured total among the terms above was not measured.
 
 6.3 Scaling with the kernel size
 --------------------------------
@@ -394,10 +410,12 @@ T     F     B(T)       design total                              total      marg
 ====  ====  =========  ========================================  =========  =========
 
 The fixed part, 8,254 cycles, is the kernel, load, load latency and unload
-terms of section 6.2. At T = 5 the 80-cycle rows still stream 80 columns for
-a 72-pixel frame, and the estimate misses the scaled bound by about 179
-cycles (0.6%). Five taps therefore cannot be chosen with rows of 80 cycles
-unless about 180 cycles of overhead are removed.
+terms of section 6.2. Every total in this table is planned, and only T = 7
+was run on the testbench, at 34,027 cycles (bench run workload). At T = 5
+the 80-cycle rows still stream 80 columns for a 72-pixel frame, and the
+estimate misses the scaled bound by about 179 cycles (0.6%). Five taps
+therefore cannot be chosen with rows of 80 cycles unless about 180 cycles of
+overhead are removed.
 
 7. Floorplan and clocking
 =========================
@@ -412,25 +430,40 @@ the y axis (MY) and east-column ones unrotated (R0). Every partition
 interface sits on its spine edge (west in the abstract) in the spine's bit
 order, bit 0 at the south end, so both columns use one abstract.
 
-The regions of the block are listed below.
+The regions of the block are listed below, as laid out in run top-06.
 
-===============================  ================  ==========================================
-region                           size (um)         contents
-===============================  ================  ==========================================
-block                            302 x 766         2 x 146 + 9.72 wide,
-                                                   48 + 4 x 172 + 3 x 9.72 high
-south strip                      302 x 48          ports, ingest, egress, kernel bank,
-                                                   sequencer, ring node, J0, reset
-                                                   synchronizers, port registers
-spine channel                    9.72 wide         load and unload buses, stations, clock
-                                                   trunk, command, ring, scan, resets
-channel between stacked rows     9.72 high         junctions J1 to J3
-partition                        146 x 172         four rows in each column
-===============================  ================  ==========================================
+===============================  =====================  ======================================
+region                           size (um)              contents
+===============================  =====================  ======================================
+block                            300.888 x 767.880      2 x 145.584 + 9.72 wide,
+                                                        51.84 + 4 x 171.72 + 3 x 9.72 high
+south strip                      300.888 x 51.84        ports and port registers, ingest,
+                                                        egress, kernel bank, reset
+                                                        synchronizers
+spine channel                    9.72 wide              load and unload buses, stations, row
+                                                        unload joins, sequencer, ring node,
+                                                        J0, clock trunk, command, ring, scan,
+                                                        resets
+channel between stacked rows     9.72 high              junctions J1 to J3
+partition                        145.584 x 171.720      four rows in each column
+===============================  =====================  ======================================
 
 Every channel between partitions is 9.72 um (36 rows of 0.27 um), inside the
-10 um limit. Row r of the partitions starts at y = 48 + 181.72 r, and its
-spine-edge middle lies at y = 134 + 181.72 r (134, 316, 497 and 679 um).
+10 um limit, as ``flow/check_floorplan.py`` and ``checks/targets.py`` measure
+on the top's layout. The partition height and the south strip are set by the
+8.64 um step on which the top's cell rows and its M4 and M6 tracks repeat
+(run part-05). A partition and one channel take 181.44 um, 21 steps, so every
+partition instance lands on the top's tracks, and the south strip is six
+steps (51.84 um). Row r of the partitions starts at y = 51.84 + 181.44 r, and
+its clock pin lies 85.884 um above that (137.72, 319.16, 500.60 and
+682.04 um).
+
+The top is placed and has its clock tree (run top-06: setup +61.3 ps at SS,
+hold +10.1 ps at FF), but it is not routed. Its global route still ends
+13,733 tracks over capacity. About half of the overflow lies where the spine
+crosses the junction channels, J1 the worst, and most of the rest where the
+buses turn out of the spine into the south strip (section 7.3). Detailed
+route, the final layout and the top's sign-off have not been run.
 
 The routing layers are listed below.
 
@@ -441,6 +474,10 @@ level          signal layers       power
 ``dcv_top``    M1 to M7            M8 and M9 over the block, M7 drops to the
                                    partitions' M6 pins
 =============  ==================  =============================================
+
+The partition leaves M6 over the first 60 um of its logic region, next to
+the spine edge, to the top (run part-10), so that the top can reach M7 over
+the partitions.
 
 7.2 Partition outline
 ---------------------
@@ -456,26 +493,41 @@ the logic region, two near each end, pins facing the spine, each with its own
 access gap.
 
 The macro columns take 5 + 3 x 16.72 + 2 x 12 = 79.2 um of the depth, and
-the logic region with the line buffers takes the remaining 66.8 um of a 146
-um depth. Along the spine the two tiers need 2 x 84 = 168 um. The length is
-then set by the utilization target of 53%, counted as standard cells, taps and
-macros over the core area:
+the logic region with the line buffers takes the remaining 66.4 um. Along the
+spine the two tiers need 2 x 84 = 168 um, and the height is the least whole
+number of cell rows above that for which a partition and one channel are a
+multiple of 8.64 um: 636 rows, 171.720 um (run part-05). The depth is then
+set by the utilization target of 53%, counted as standard cells, taps and
+macros over the core area, with the areas of the routed partition of run
+part-10:
 
   A_macro = 6 x 16.72 x 84 + 4 x 8.36 x 33.6 = 8,426.9 + 1,123.6 = 9,550.5 um^2
 
-  A_cell = 26,000 x 0.14 = 3,640 um^2 (estimate)
+  A_cell = 3,550.9 um^2
 
-  A_tap = about 150 um^2 (estimate, taps every 25 um in every row segment)
+  A_tap = 150.5 um^2
 
-  A_core = (9,550.5 + 3,640 + 150) / 0.53 = 25,171 um^2, so 146 x 172.4 um
+  A_core = (9,550.5 + 3,550.9 + 150.5) / 0.53 = 25,004 um^2, so 145.61 x 171.720 um
 
-The average cell area of 0.14 um^2 is an estimate: about 3,900 scan flops of
-0.36 um^2 and 22,100 other cells of 0.10 um^2. The outline is 146 x 172 um
-(25,112 um^2, 53.1%), with an aspect ratio of 1.18 against the limit of 1.5.
-The standard cells then fill about 38% of the logic region outside the line
-buffers and their gaps. The outline is confirmed from the first synthesis and
-placement, whose cell count and area replace these estimates, and it joins
-the sign-off limits at RTL freeze.
+The depth is rounded to the 0.432 um step that holds whole sites and M3 and
+M5 tracks, which gives 145.584 um (337 steps). The core is the whole outline,
+because the cell rows run to the east edge between the macro tiers. The line
+buffers stand on the same step, at x = 20.034 and 43.362 um, so their pin
+columns keep clear of the M5 tracks.
+
+The routed partition of run part-11 measures as listed below. The same
+figures are read by the sign-off run build/signoff/dcv_part.
+
+=============================  ===========================================
+figure                         value
+=============================  ===========================================
+outline and core               145.584 x 171.720 um, 24,999.7 um^2
+aspect ratio                   1.18 (limit 1.5)
+standard cells                 23,347, 3,554.2 um^2
+taps and end caps              5,203, 151.7 um^2
+macros                         10, 9,550.5 um^2
+utilization                    53.03%
+=============================  ===========================================
 
 7.3 Spine channel tracks
 ------------------------
@@ -509,31 +561,55 @@ halo clusters at a row end, two             260
 at a row end                                623
 ==========================================  =======
 
-Along the spine 363 of 623 tracks (58%) are used. At the ends of each row the
-halo clusters of both columns (130 wires each, 65 each way) run at most 8 um
-in the channel before turning into a channel arm, and there the count reaches
-the channel's capacity. This worst case counts the scan wires of the south
-end at every row, and they thin out above row 0. The overflow goes to M7 over
-the partitions' spine-side margin, which the partitions do not route on and
-the top's power drops keep clear of. Every micrometre of margin on both sides adds 31 tracks. The top's global route
-must confirm these ends. In a channel arm the two clusters of one column, 260
-wires, meet their junction against 623 horizontal tracks (M2, M4 and M6 in
-9.72 um).
+Along the spine 363 of 623 tracks (58%) are planned. At the ends of each
+row the halo clusters of both columns (130 wires each, 65 each way) run at
+most 8 um in the channel before turning into a channel arm, and there the
+count reaches the channel's capacity. This worst case counts the scan wires
+of the south end at every row, and they thin out above row 0. The overflow
+was to go to M7 over the partitions' spine-side margin, which the partitions
+do not route on and the top's power drops keep clear of. Every micrometre of
+margin on both sides adds 31 tracks. In a channel arm the two clusters of one
+column, 260 wires, meet their junction against 623 horizontal tracks (M2, M4
+and M6 in 9.72 um).
 
 The requirements' estimate of about 2,300 spine wires assumed that every halo
 bus runs the length of the block to one switch. Switching between neighbours
 only, at the junctions, removes those runs.
 
+The figures above are the plan, and they are read against the spine buses as
+laid out in "Itaipu-DCV deconvolver: spine bus plan" (``doc/bus_plan.rst``),
+which ``flow/bus_plan.py`` writes from the top's latest database. The plan
+has not been met at the junction crossings. The global route of run top-06
+ends 13,733 tracks over capacity, and its worst areas are listed below.
+
+=========================================  ==========  ==========  ==========
+area (run top-06)                          horizontal  vertical    total
+=========================================  ==========  ==========  ==========
+J1 and 25 um of spine either side          2,162       2,551       4,713
+south strip, x = 153 to 160 um             3,797       14          3,811
+partition rows, elsewhere                  1,426       1,545       2,971
+J2 and 25 um either side                   392         991         1,383
+J3 and 25 um either side                   173         682         855
+=========================================  ==========  ==========  ==========
+
+Every junction gathers where the spine crosses its channel, because every
+halo pin is reached from the spine on M4. The partition places each halo
+cluster on M4 within 19.6 um of its row end (section 7.4), not within 8 um on
+M4 and M6 as planned, and M4 pins can be reached only through the spine.
+Until the top routes, the track budget of this section is open.
+
 7.4 Pins
 --------
 
-A partition's spine edge holds 545 pins. The 285 pins of the load and unload
+A partition's spine edge holds 545 pins, all on M4, whose places are listed
+in "Itaipu-DCV deconvolver: pin orders" (``doc/pin_order.rst``, written by
+``flow/pin_order.py`` from the layouts). The 285 pins of the load and unload
 buses, the command, the ring, scan, straps, clocks and resets sit along the
-middle, about 0.5 um apart. The two halo clusters of 130 pins sit at the ends
-within 8 um, where M4 and M6 give 166 + 125 = 291 tracks, so the pins use
-45% of them. The top's south edge carries ingest in the west half and egress
-in the east half, each in the neighbours' lane order, with the ring, scan,
-clock and reset pins between them.
+middle (y = 34.0 to 143.1 um) at a pitch of 0.384 um. The two halo clusters
+of 130 pins sit at the ends (y = 1.0 to 19.6 um and 152.1 to 170.7 um) at a
+pitch of 0.144 um. The top's south edge carries ingest in the west half and
+egress in the east half, each in the neighbours' lane order, with the ring,
+scan, clock and reset pins between them.
 
 7.5 Clock
 ---------
@@ -551,6 +627,21 @@ The paths between the early port registers and the balanced top flops see
 the insertion difference. The ingest side gains it on setup and needs hold
 buffering. The egress side loses it on setup, so the collector's last stage
 is placed next to the port registers.
+
+The measured clock figures are listed below. The partition's come from its
+sign-off run build/signoff/dcv_part. The top's tree has been built (run
+top-06), but its skew at the port registers needs the routed top and has not
+been checked.
+
+=====================================  ==================  ========================
+figure                                 value               run
+=====================================  ==================  ========================
+partition clock latency, mean, SS      163 ps              build/signoff/dcv_part
+partition clock skew                   25.4 ps             build/signoff/dcv_part
+partition port registers from mean     12.6 ps (limit      build/signoff/dcv_part
+                                       44.4 ps)
+top clock latency, SS                  228.5 to 489.6 ps   top-06
+=====================================  ==================  ========================
 
 7.6 Port budgets
 ----------------
@@ -571,47 +662,51 @@ ring ports     5 ns      27 ps        4,973 ps  ``ring_in_*``, ``ring_out_*``
 
 An input budget runs from the port to the port register's data pin, its setup
 included, and an output budget from the port register's clock pin to the
-port.
+port. The top's port timing is judged by its sign-off, which awaits the
+routed top.
 
 8. Spine bus plan
 =================
 
-Each spine bus has stations at fixed rows, placed so that every latency
-bound holds with a cycle to spare. The buses are listed below. Lengths are
-taken from the floorplan and are estimates until the top is routed.
+Each spine bus is registered in stations along the spine, so that every
+latency bound holds with a cycle to spare. The load, unload and command buses
+each have a low station for rows 0 and 1 and a high station for rows 2 and 3,
+and each row's two unload buses are joined beside its own pins before they
+reach a station. The buses are listed below with the layers of the plan.
 
-==============  ========  ====================  ========  ================================
-bus             width     length (um, est.)     layers    stations
-==============  ========  ====================  ========  ================================
-load            111       631 along the spine,  M5, M7    port register, distributor,
-                          up to 150 in the                spine station at J2
-                          strip
-unload          129       631 along the spine,  M5, M7    spine station at J2, collector
-                          up to 150 in the                and its FIFO, port register
-                          strip
-halo            65 + 65   up to 40 per link     M2 to M7  junction input and output
-command, done   about 20  631                   M5, M7    equal depth to every partition
-ring            9 + 9     about 1,300 in all    M5, M7    one register in every node
-==============  ========  ====================  ========  ================================
+==============  ========  ========  ============================================
+bus             width     layers    registers on the way
+==============  ========  ========  ============================================
+load            111       M5, M7    port register, distributor, low or high
+                                    station
+unload          129       M5, M7    row join (no register), low or high
+                                    station, collector and its FIFO, port
+                                    register
+halo            65 + 65   M2 to M7  junction input and output
+command, done   about 20  M5, M7    one command and one done station for
+                                    every partition
+ring            9 + 9     M5, M7    one register in every node
+==============  ========  ========  ============================================
 
-The longest hop of the load and unload buses runs from the south strip to the
-station at J2 (y = 406.6 um), about 380 um, and the next from J2 to the middle
-of row 3 (y = 679 um), about 273 um. A cycle of 888.9 ps must cover each hop
-on repeated M5 or M7 wire. The repeater count and the worst flat slack of each
-bus come from the routed top, which has not been run yet, and the bus plan is
-checked against it.
+The lengths, repeaters and slack of every segment, as placed, are given in
+"Itaipu-DCV deconvolver: spine bus plan", generated from the top's clock-tree
+layout of run top-06. There the longest load segment (distributor to the
+stations) is 565.3 um and the longest unload segment (stations to the
+collector) 952.6 um, with placement-estimated wires, and no bus has less than
+90.9 ps of setup slack. Layer use and routed lengths wait for the routed top.
 
 The fixed latencies, from section 8.1 of the interface, are listed below
-against the bounds of the requirements, as the latency testbench measures
-them (``tb/dcv_latency_tb.sv``).
+against the bounds of the requirements. The measured column is that of the
+latency testbench (``tb/dcv_latency_tb.sv``, ``make latency``), which times
+every partition and every halo link.
 
-==========================================================  ======  =====  =====
-path                                                        cycles  bound  spare
-==========================================================  ======  =====  =====
-``in_data`` accepted to every partition's ``ld_valid_q``    3       6      3
-partition ``ul_`` output reg to ``out_data``                4       6      2
-partition ``halo_*_tx`` reg to any neighbour's rx reg       3       5      2
-==========================================================  ======  =====  =====
+==========================================================  =========  ========  =====
+path                                                        specified  measured  bound
+==========================================================  =========  ========  =====
+``in_data`` accepted to every partition's ``ld_valid_q``    3          3         6
+partition ``ul_valid`` to ``out_valid`` at the port         4          4         6
+partition ``halo_*_tx`` reg to any neighbour's rx reg       3          3         5
+==========================================================  =========  ========  =====
 
 The halo figure holds for every link, the across and diagonal ones included,
 because every link passes one junction's input and output registers.
@@ -628,16 +723,20 @@ and never end on a synchronizer's first stage, and clock gates take
 ``scan_en`` as their test enable. Chains are stitched by location after
 placement. The top's 40 chains are allocated in section 9 of the interface.
 
-The chain lengths below follow from the flop estimates, and the first
-synthesis's counts will replace them.
+The chains as stitched are listed below. The lengths are those that the scan
+shift check (``make check-scan``) listed and shifted through, on the routed
+partition of run part-11 and the top's clock-tree layout of run top-06.
 
-==========================  ============  =======  =====================
-chains                      flops (est.)  chains   flops a chain (est.)
-==========================  ============  =======  =====================
-partition core              3,900         4        about 975
-top core                    4,800         7        about 690
-ring domain, all levels     about 300     1        about 300
-==========================  ============  =======  =====================
+==========================  ======  =========  ========================
+chains                      chains  flops      flops a chain
+==========================  ======  =========  ========================
+partition core              4       4,687      1,171 to 1,172
+partition ring domain       1       31         31
+top core                    7       4,563      651 to 652
+ring domain, all levels     1       315        315 (chain 39: eight
+                                               partition ring chains and
+                                               the top's 67 ring flops)
+==========================  ======  =========  ========================
 
 No chain at the top's ports exceeds 1,200 flops, which is 12 us of shift at
 10 ns.
@@ -662,46 +761,66 @@ level              drop limit    path
 total              3.0%
 =================  ============  ==================================================
 
-The macro power used for the analysis is listed below, with the macro
-counts of a partition and of the block. All of it is estimated.
+The partition's power and drop, from its sign-off run
+build/signoff/dcv_part, are listed below. They rest on the SRAMs' Liberty
+views, which hold the typical corner only, and on stated macro power, so they
+are estimates. The power is taken at TT with the activity of the workload
+test. The top's power and drop have not been run.
 
-========================  =========  ==========  =========  =========  =========
-macro                     mW each    partition   mW         block      mW
-========================  =========  ==========  =========  =========  =========
-``fakeram_256x128``       2.5        6           15         48         120
-``fakeregfile_128x64``    1.5        4           6          32         48
-kernel bank               1.0                               1          1
-total                                10          21         81         169
-========================  =========  ==========  =========  =========  =========
-
-The standard-cell power comes from the activity of the workload run, which
-has not been run yet.
+================================  ===================  ==================
+figure                            value (estimate)     limit
+================================  ===================  ==================
+power, workload, TT               66.9 mW
+of which macros                   57.6 mW
+static IR drop, VDD               0.78%                1.0%
+static IR drop, VSS               0.71%                1.0%
+================================  ===================  ==================
 
 9.3 Threshold voltage
 ---------------------
 
 Cells come from the R library. SLVT cells are allowed for timing repair up to
-32% of the cells at each level, which is about 8,300 cells in a partition and
-5,100 in the top's own logic at the estimated sizes.
+32% of the logic cells at each level. The shares measured by
+``checks/targets.py`` (``make check-targets``) on the routed partition of run
+part-11 and the top's clock-tree layout of run top-06 are listed below. Taps,
+fill, decaps, end caps and macros are not counted.
+
+=============================  ==========================  =========
+level                          SLVT cells                  share
+=============================  ==========================  =========
+``dcv_part``                   1,737 of 23,347             7.4%
+``dcv_top``, own cells         1,433 of 18,725             7.7%
+block                          15,329 of 205,501           7.5%
+=============================  ==========================  =========
 
 10. Size
 ========
 
-The sizes below are the requirements' estimates. The first synthesis counts
-both levels at T = 7.
+The requirements estimate 26,000 cells a partition as placed, 224,000 cells
+and 81 SRAMs for the block. T was chosen from the partition's counted cells.
+The partition was synthesized at each allowed T from the same RTL (run
+taps-01), and its counts are listed below with those of the placed and routed
+partition at T = 7.
 
-==========================  ==========  ====================================
-level                       cells       SRAMs at T = 7
-==========================  ==========  ====================================
-``dcv_part``, each          26,000      10 (6 ``fakeram_256x128``, 4
-                                        ``fakeregfile_128x64``)
-``dcv_top``, own logic      16,000      1 ``fakeregfile_64x64``
-block                       224,000     81
-==========================  ==========  ====================================
+=========================================  ==========  ======================
+count                                      cells       run
+=========================================  ==========  ======================
+synthesis, T = 5                           17,092      taps-01
+synthesis, T = 7                           19,706      taps-01
+synthesis, T = 9                           21,854      taps-01
+placed at T = 7, taps and end caps         26,203      taps-01 (part-04
+included                                               layout)
+routed at T = 7, standard cells            23,347      part-11
+routed at T = 7, taps and end caps         5,203       part-11
+=========================================  ==========  ======================
 
-T is then set to 5, 7 or 9, whichever brings the partition nearest 26,000
-cells, within the limits of section 6.3. At T = 9 each frame buffer needs four
-macros and the block holds 97 SRAMs. No logic is added to reach a size.
+Synthesis counts include the macros and clock gates. ``KERNEL_TAPS`` stays
+at 7, whose 26,203 instances as placed lie within 1% of the estimate. Nine
+taps would need four macros in each frame buffer (97 SRAMs in the block) and
+a larger core with more taps, some 29,600 cells as placed. No logic is added
+to reach a size. The top's own logic holds 18,725 cells and one
+``fakeregfile_64x64`` in run top-06, and the block 205,501 logic cells and 81
+SRAMs.
 
 11. Departures from the architecture plan
 =========================================
@@ -797,18 +916,56 @@ computation for every iteration count.
 12.4 Own checks
 ---------------
 
-The following checks are the project's own, beside the sign-off command:
+The project's own checks, beside the sign-off command, are described in
+"Itaipu-DCV deconvolver: own checks" (``checks/README.rst``). Their latest
+results are listed below. The scan and target checks ran on the routed
+partition of run part-11 and the top's clock-tree layout of run top-06.
 
-* a scan shift simulation through every chain at both levels;
-* a short four-state simulation in which no control output is unknown after
-  either reset;
-* flat timing across the hierarchy with extracted parasitics;
-* a floorplan check (``flow/check_floorplan.py``) of utilization, keep-outs,
-  pin sides, macro orientation, chains and routing layers;
-* the targets that sign-off does not measure, such as the aspect ratio, the
-  channel widths and the bus plan against the routed top.
+====================================  ===========================  ========================================
+check                                 run by                       result
+====================================  ===========================  ========================================
+scan shift through every chain of     ``make check-scan``          pass, 5 partition chains and 40 top
+both levels                                                        chains (section 9.1)
+four-state reset, RTL and netlists    ``make check-reset``         pass, no unknown control output after
+of both levels                                                     either reset
+flat timing with extracted            ``make check-flat-timing``   fails until the top is routed, because
+parasitics                                                         the top has no extracted parasitics
+targets: SLVT share, utilization,     ``make check-targets``       pass (SLVT 7.4%, 7.7% and 7.5%,
+channels, latencies                                                utilization 53.0%, channels 9.72 um,
+                                                                   latencies 3, 4 and 3)
+floorplan: utilization, keep-outs,    ``flow/check_floorplan.py``  pass on the placed partition and top
+pin sides, macros, chains, layers
+====================================  ===========================  ========================================
 
-13. RTL freeze
+13. Sign-off
+============
+
+The whole sign-off of the partition (build/signoff/dcv_part, recorded in
+``runs/signoff.csv``) ended in SIGNOFF PASS on the layout of run part-11. Its
+main figures are listed below. Power and IR drop are estimates (section 9.2).
+
+=====================================  ======================  ===============
+figure                                 value                   limit
+=====================================  ======================  ===============
+setup slack, func, SS                  36.8 ps                 0
+hold slack, func, FF                   9.7 ps                  0
+clock latency, mean, SS                163 ps
+clock skew                             25.4 ps
+port registers from the mean           12.6 ps                 44.4 ps
+IR drop (estimate)                     0.78%                   1.0%
+power, workload (estimate)             66.9 mW
+router violations                      0                       0
+DRC, LVS                               pass
+mutants caught                         29 of 30                85%
+coverage, lines and branches           100% and 99.4%          90%
+bench tile cycles                      34,027                  35,000
+=====================================  ======================  ===============
+
+The top has not been signed off, because it is not routed (section 7.1).
+
+14. RTL freeze
 ==============
 
-Not yet declared.
+The RTL was frozen at commit a2df015 ("Join each partition row's unload
+buses beside its own pins"). A later change to the RTL needs a stated
+reason, which is a report's finding, a review finding or a failing test.
