@@ -969,3 +969,16 @@ The top has not been signed off, because it is not routed (section 7.1).
 The RTL was frozen at commit a2df015 ("Join each partition row's unload
 buses beside its own pins"). A later change to the RTL needs a stated
 reason, which is a report's finding, a review finding or a failing test.
+
+The following table lists the RTL changes since the freeze, each with its
+reason.
+
+=======  ====================================  ====================================
+commit   change                                reason
+=======  ====================================  ====================================
+327ba9c  the partition's assertions wait for   the top's gate-level runs stopped at
+         the first reset                       time 0 on ``a_load_idle`` from random
+                                               start states (sign-off gatesim of
+                                               dcv_top); the synthesized netlist is
+                                               unchanged
+=======  ====================================  ====================================
