@@ -1,0 +1,107 @@
+# Itaipu-DCV deconvolver
+
+Itaipu-DCV is the Richardson-Lucy deblurring deconvolver of a flowcell
+sequencer's image processor, in ASAP7 at 1.125 GHz (888.9 ps at SS, 0.63 V,
+100 C). It restores one 128x256-pixel tile at a time, with one seven-tap
+point-spread kernel for each 64x64 subtile, by 1 to 16 iterations run in
+lock-step in eight hardened partitions (`dcv_part`). The partitions stand in
+four mirrored pairs on a central spine in the top (`dcv_top`), which loads
+them from the 96-bit ingest port, exchanges their halos after every
+iteration, and returns the estimate on the 128-bit egress port. A register
+ring on its own 100 MHz clock sets the iteration count.
+
+![dcv_top placed](doc/images/dcv_top.png)
+
+The design is specified in [doc/specification.rst](doc/specification.rst)
+and [doc/interface.rst](doc/interface.rst), which is complete enough to
+verify from. The review of the plan is in
+[doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+The partition `dcv_part` is signed off: a whole `signoff run` gives
+SIGNOFF PASS (excerpt in [runs/signoff/dcv_part.txt](runs/signoff/dcv_part.txt)).
+The block as a whole is **not signed off**. The top `dcv_top` is placed with
+its clock tree, but its global route still ends 13,733 tracks over capacity
+where the halo junctions cross the spine (run top-06), so it has no routed
+database, GDS, extracted timing or IR drop yet. Its sign-off run on the
+clock-tree database passes function, equivalence, structure, crossings,
+placement, grid and macros, and every check that needs routed wires is
+listed in [signoff/pending](signoff/pending) with its figure. The RTL is
+frozen since commit a2df015 (one later change, listed in the
+specification's section 14). Figures below are from the RTL of commit
+327ba9c and the flow of commit 1ac6ec9.
+
+## Targets
+
+The table gives each target of the requirements against its measured figure
+and the run that gave it. Run names are the rows of
+[runs/runs.csv](runs/runs.csv), sign-off runs are named by their output
+folder, and bench figures come from `signoff run signoff/dcv_top.toml --only
+lock,design,bench`.
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 888.9 ps | partition +36.8 ps routed; top +61.3 ps at the clock tree (estimated wires), not routed | build/signoff/dcv_part; top-06 |
+| hold at FF | no violation | partition +9.7 ps routed; top +10.1 ps at the clock tree | build/signoff/dcv_part; top-06 |
+| placed setup at SS (within 5% of the period) | -44 ps or better | partition +12.4 ps, top -13.1 ps | part-11, top-06 (3_3_dpl) |
+| uncertainty | 27 ps setup, 8 ps hold | in every SDC; sign-off sdc check passes | build/signoff/dcv_part |
+| modes | func, shift at 100 MHz | both timed at SS, TT and FF on the partition | build/signoff/dcv_part |
+| full scan | every flop on a chain | partition 4 chains of 1,171 to 1,172 and a ring chain of 31; top 40 port chains, none over 1,200 | `make check-scan` |
+| clock gating | throughout | 17 gates in each partition, 48 in the top's own logic | synthesis of part-11, top-06 |
+| ingest and egress budgets | 360 ps in, 400 ps out | in the top's SDC; judged only on the routed top | open |
+| ring port budgets | 5 ns | in the top's SDC; judged only on the routed top | open |
+| SLVT share | at most 32% of cells | partition 7.4%, top 7.7%, block 7.5% | `make check-targets` on part-11 and top-06 |
+| partition utilization | 53% | 53.03% routed | part-11, build/signoff/dcv_part |
+| top channels | at most 10 um | 9.72 um spine and row channels | `make check-targets` |
+| static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.78% (estimate: SRAM power from the stated figures); top not computed | build/signoff/dcv_part |
+| layers | partition M1-M6, top M1-M7, M8/M9 power | partition routed on M2 to M6; top grid on M8 and M9, signals not routed | build/signoff/dcv_part; top-06 |
+| throughput | four-iteration tile in 35,000 cycles | 34,027 cycles | bench run workload |
+| latency ingest to farthest partition | at most 6 cycles | 3 | `make latency` |
+| latency partition to egress | at most 6 cycles | 4 | `make latency` |
+| halo latency, any neighbour | at most 5 cycles | 3 | `make latency` |
+| partition size | about 26,000 cells as placed | 23,347 cells and 5,203 taps and end caps (19,696 at synthesis) | part-11, taps-01 |
+| top's own size | about 16,000 cells | 18,725 placed (12,189 at synthesis) | top-06 |
+| SRAMs | 81 | 81 (ten a partition and the kernel bank) | |
+| kernel size | 5 to 9 taps, chosen from counted cells | 7 | taps-01 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top: 99.2% lines, 98.6% branches, mutants 25 of 30 (open) and 18 of 20; partition: 100% and 99.4%, 29 of 30 and 17 of 20 | build/signoff/dcv_top, build/signoff/dcv_part |
+
+## Use
+
+`make test` runs the model's tests and the tests of the project's own checks
+(pytest, under 10 s). Other targets:
+
+| target | what it runs |
+|---|---|
+| `make unit` | unit benches of the datapath, the partition and the top's units |
+| `make bench`, `make latency` | the top-level bench and the latency bench in the simulator |
+| `make part-final`, `make part-gds`, `make part-views` | the partition from synthesis to GDS and its LEF and Liberty views |
+| `make top-final`, `make top-gds` | the top with its eight partitions |
+| `make check-scan check-reset check-flat-timing check-targets` | the project's own checks (`checks/README.rst`) |
+| `make handoff` | collects the hand-off views into `build/handoff/` |
+
+Every stage saves its database under `build/<level>/` and reruns only when
+the checksums of its inputs change. `build/` may be a link to a larger
+disk.
+
+Sign-off is the installed `signoff` command, which the project needs:
+`signoff run signoff/dcv_part.toml`, then `signoff run signoff/dcv_top.toml`.
+Items not met yet stand in [signoff/pending](signoff/pending). The tools that
+synthesize, place and route, simulate and check equivalence, their versions
+and the steps that each runs are described in
+[tools/README.rst](tools/README.rst); nothing outside `tools/` names them.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` holds simulation models of the macros |
+| `tb/` | top-level testbench and latency bench |
+| `model/`, `tests/` | bit-exact Python model, its tests, the bench's case files (`tests/cases/`, generated by `tests/gen_cases.py`) and unit benches |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, fill, GDS and ECO scripts |
+| `checks/` | the project's own checks beside sign-off |
+| `signoff/`, `designs/` | sign-off configuration, locked limits and design descriptions |
+| `doc/` | specification, interface, design review, bus plan and pin orders |
+| `runs/` | table of runs and records of the runs that decided something |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
