@@ -10,6 +10,7 @@ include tb/bench.mk
 include tests/unit/datapath/datapath.mk
 include tests/unit/part/part.mk
 include tests/unit/top/top.mk
+include flow/handoff.mk
 
 .PHONY: test unit
 test:

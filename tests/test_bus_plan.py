@@ -1,0 +1,231 @@
+# ============================================================================
+# test_bus_plan.py   Bus plan and pin order scripts on tiny layouts
+# ============================================================================
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+FLOW = Path(__file__).resolve().parents[1] / "flow"
+sys.path.insert(0, str(FLOW))
+
+import bus_plan  # noqa: E402
+import pin_order  # noqa: E402
+
+UNITS = 1000
+
+
+# ---------------------------------------------------------------- views
+def pin(name, direction, rect):
+    return f"""  PIN {name}
+    DIRECTION {direction} ;
+    USE SIGNAL ;
+    PORT
+      LAYER M2 ;
+        RECT {rect} ;
+    END
+  END {name}
+"""
+
+
+def cell(name, kind, width, height, pins):
+    return f"MACRO {name}\n  CLASS {kind} ;\n  ORIGIN 0 0 ;\n  SIZE {width} BY {height} ;\n" + "".join(pins) + \
+        f"END {name}\n"
+
+
+LEF = "VERSION 5.8 ;\n" + cell("BUF", "CORE", 0.216, 0.27, [
+    pin("A", "INPUT", "0.01 0.1 0.03 0.2"), pin("Y", "OUTPUT", "0.1 0.1 0.12 0.2")]) + \
+    cell("SDFF", "CORE", 0.864, 0.27, [
+    pin("CLK", "INPUT", "0.01 0.1 0.03 0.2"), pin("D", "INPUT", "0.1 0.1 0.12 0.2"),
+    pin("SE", "INPUT", "0.2 0.1 0.22 0.2"), pin("SI", "INPUT", "0.3 0.1 0.32 0.2"),
+    pin("QN", "OUTPUT", "0.5 0.1 0.52 0.2")]) + cell("dcv_part", "BLOCK", 40, 50, [
+    pin("ld_valid", "INPUT", "0 10 0.1 10.1"), pin("halo_s_rx_valid", "INPUT", "0 1 0.1 1.1"),
+    pin("halo_n_tx_valid", "OUTPUT", "0 49 0.1 49.1")]) + "END LIBRARY\n"
+
+
+def dbu(value):
+    return int(round(value * UNITS))
+
+
+def def_text(components, pins, nets):
+    lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN test ;",
+             f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {dbu(100)} {dbu(200)} ) ;"]
+    lines.append(f"COMPONENTS {len(components)} ;")
+    for name, master, x, y, orient, source in components:
+        origin = f" + SOURCE {source}" if source else ""
+        lines.append(f"    - {name} {master}{origin} + PLACED ( {dbu(x)} {dbu(y)} ) {orient} ;")
+    lines.append("END COMPONENTS")
+    lines.append(f"PINS {len(pins)} ;")
+    for name, direction, x, y in pins:
+        lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
+        lines.append(f"      + PORT + LAYER M4 ( -36 0 ) ( 36 72 ) + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
+    lines.append("END PINS")
+    lines.append(f"NETS {len(nets)} ;")
+    for name, (connections, routing) in nets.items():
+        joined = " ".join(f"( {instance} {pin_name} )" for instance, pin_name in connections)
+        lines.append(f"    - {name} {joined} + USE SIGNAL")
+        if routing:
+            lines.append("      " + routing)
+        lines.append("      ;")
+    lines.append("END NETS")
+    lines.append("END DESIGN")
+    return "\n".join(lines) + "\n"
+
+
+# A load station bit drives partition 0 through one inserted buffer: 30 um
+# of M5 up the spine, then 2 um of M4 across to the pin.
+TOP_COMPONENTS = [
+    ("u_load_valid_low.out_data$_SDFF_PP0_", "SDFF", 50.0, 10.0, "N", None),
+    ("rebuffer1", "BUF", 50.0, 40.0, "N", "TIMING"),
+    ("u_part0", "dcv_part", 0.0, 60.0, "FN", None),
+]
+TOP_NETS = {
+    "station_q": ([("u_load_valid_low.out_data$_SDFF_PP0_", "QN"), ("rebuffer1", "A")],
+                  "+ ROUTED M5 ( 50500 10150 ) ( * 40150 ) NEW M4 ( 50500 40150 ) ( 50000 * ) VIA45"),
+    "ld_valid_0": ([("rebuffer1", "Y"), ("u_part0", "ld_valid")],
+                   "+ ROUTED M4 ( 50110 40150 ) ( 40000 * ) NEW M5 ( 40000 40150 ) ( * 70050 )"),
+}
+
+
+@pytest.fixture
+def views(tmp_path):
+    lef = tmp_path / "cells.lef"
+    lef.write_text(LEF)
+    layout = tmp_path / "top.def"
+    layout.write_text(def_text(TOP_COMPONENTS, [("clk", "INPUT", 50.0, 0.0)], TOP_NETS))
+    return lef, layout
+
+
+# ---------------------------------------------------------------- bus plan
+def test_routed_lengths_and_layers(views):
+    lef, layout_file = views
+    library = bus_plan.Library([lef])
+    layout = bus_plan.Layout(layout_file, library)
+    assert layout.wire["station_q"] == pytest.approx({"M5": 30.0, "M4": 0.5})
+    assert layout.wire["ld_valid_0"] == pytest.approx({"M4": 10.11, "M5": 29.9})
+    assert bus_plan.is_routed(layout)
+
+
+def test_segment_follows_repeaters_to_the_partition(views):
+    lef, layout_file = views
+    library = bus_plan.Library([lef])
+    layout = bus_plan.Layout(layout_file, library)
+    graph = bus_plan.Graph(layout, library)
+    segment = bus_plan.Segment("load", "low station to row 0", "clk",
+                               bus_plan.Terminals(r"u_load_valid_low\."),
+                               bus_plan.Terminals(r"u_part0$", r"ld_")).trace(graph)
+    assert segment.nets == {"station_q", "ld_valid_0"}
+    assert len(segment.bits) == 1
+    inserted, synthesized, logic = bus_plan.repeaters(layout, graph, segment.cells)
+    assert inserted == ["rebuffer1"] and not synthesized and not logic
+    assert bus_plan.bit_lengths(layout, segment, routed=True) == pytest.approx([70.51])
+
+
+def test_mirrored_partition_pin_sits_on_its_spine_edge(views):
+    lef, layout_file = views
+    library = bus_plan.Library([lef])
+    layout = bus_plan.Layout(layout_file, library)
+    x, y = layout.terminal_location(("u_part0", "ld_valid"))
+    assert x == pytest.approx(39.95) and y == pytest.approx(70.05)
+
+
+def test_unrouted_length_is_half_perimeter(tmp_path):
+    lef = tmp_path / "cells.lef"
+    lef.write_text(LEF)
+    layout_file = tmp_path / "top.def"
+    nets = {name: (connections, None) for name, (connections, _) in TOP_NETS.items()}
+    layout_file.write_text(def_text(TOP_COMPONENTS, [], nets))
+    library = bus_plan.Library([lef])
+    layout = bus_plan.Layout(layout_file, library)
+    assert not bus_plan.is_routed(layout)
+    assert layout.half_perimeter("station_q") == pytest.approx(0.49 + 30.0)
+
+
+def test_missing_segments_fail(views, tmp_path):
+    lef, layout_file = views
+    report = tmp_path / "stage.setup.rpt"
+    report.write_text("Startpoint: a\nEndpoint: b\nPath Group: clk\nPath Type: max\n   10.0   slack (MET)\n")
+    result = subprocess.run([sys.executable, FLOW / "bus_plan.py", "--def", layout_file, "--lefs", lef,
+                             "--timing-reports", report, "--output", tmp_path / "bus_plan.rst"],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "bus segments were not found" in result.stdout
+    assert "Traceback" not in result.stdout + result.stderr
+
+
+@pytest.mark.parametrize("script, option", [("bus_plan.py", "--def"), ("pin_order.py", "--top-def")])
+def test_missing_database_fails_cleanly(tmp_path, script, option):
+    result = subprocess.run([sys.executable, FLOW / script, option, tmp_path / "absent.def",
+                             "--output", tmp_path / "out.rst"], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL:" in result.stdout and "absent.def" in result.stdout
+    assert "Traceback" not in result.stdout + result.stderr
+    assert not (tmp_path / "out.rst").exists()
+
+
+# ---------------------------------------------------------------- pin order
+def test_partition_pins_in_clusters(tmp_path):
+    layout_file = tmp_path / "part.def"
+    pins = [("halo_s_rx_valid", "INPUT", 0.0, 1.0), ("ld_valid", "INPUT", 0.0, 25.0),
+            ("halo_n_tx_valid", "OUTPUT", 0.0, 49.0)]
+    pins += [(f"ld_data[{bit}]", "INPUT", 0.0, 26.0 + 0.384 * bit) for bit in range(4)]
+    layout_file.write_text(def_text([], pins, {}))
+    layout = bus_plan.Layout(layout_file, sections=("PINS",))
+    lines, mixed = pin_order.partition_section(layout, 1)
+    text = "\n".join(lines)
+    assert not mixed
+    assert "0.384" in text and "rising" in text
+    order = [line.split()[0] for line in text.splitlines() if line.startswith("``")]
+    assert order == ["``halo_s_rx_valid``", "``ld_valid``", "``ld_data``", "``halo_n_tx_valid``"]
+
+
+def test_partition_pin_off_the_spine_edge_fails(tmp_path):
+    layout_file = tmp_path / "part.def"
+    layout_file.write_text(def_text([], [("ld_valid", "INPUT", 30.0, 25.0)], {}))
+    layout = bus_plan.Layout(layout_file, sections=("PINS",))
+    with pytest.raises(bus_plan.CheckError, match="off the spine edge"):
+        pin_order.partition_section(layout, 1)
+
+
+# ---------------------------------------------------------------- slack
+REPORT = """Startpoint: u_load_valid_low.out_data$_SDFF_PP0_
+Endpoint: u_part0/u_port.ld_valid_q$_DFF_P_
+Path Group: clk
+Path Type: max
+
+                 0.0    0.0    0.0 ^ u_load_valid_low.out_data$_SDFF_PP0_/CLK (SDFF)
+     1    1.2   37.0   79.5   79.5 v u_load_valid_low.out_data$_SDFF_PP0_/QN (SDFF)
+     1    2.0   20.0   30.0  109.5 v rebuffer1/Y (BUF)
+                20.0    5.0  114.5 v u_part0/u_port.ld_valid_q$_DFF_P_/D (DFF)
+                            114.5   data arrival time
+-------------------------------------------------------------------------
+                             42.0   slack (MET)
+
+Startpoint: u_other$_DFF_P_
+Endpoint: u_part0/u_port.ld_valid_q$_DFF_P_
+Path Group: clk
+Path Type: max
+
+     1    1.2   37.0   79.5   79.5 v u_other$_DFF_P_/QN (SDFF)
+                20.0    5.0  114.5 v u_part0/u_port.ld_valid_q$_DFF_P_/D (DFF)
+                            114.5   data arrival time
+                             55.0   slack (MET)
+"""
+
+
+def test_flat_path_into_a_partition_counts_for_its_segment(views, tmp_path):
+    lef, layout_file = views
+    library = bus_plan.Library([lef])
+    layout = bus_plan.Layout(layout_file, library)
+    graph = bus_plan.Graph(layout, library)
+    segment = bus_plan.Segment("load", "low station to row 0", "clk",
+                               bus_plan.Terminals(r"u_load_valid_low\."),
+                               bus_plan.Terminals(r"u_part0$", r"ld_")).trace(graph)
+    report = tmp_path / "func_SS.setup.rpt"
+    report.write_text(REPORT)
+    paths = bus_plan.read_paths(report)
+    assert [path["slack"] for path in paths] == [42.0, 55.0]
+    assert bus_plan.segment_slack(layout, graph, segment, paths, "max") == (42.0, "reported")
+    assert bus_plan.segment_slack(layout, graph, segment, paths[1:], "max") == (55.0, "bound")
