@@ -155,7 +155,7 @@ def test_missing_segments_fail(views, tmp_path):
     assert "Traceback" not in result.stdout + result.stderr
 
 
-@pytest.mark.parametrize("script, option", [("bus_plan.py", "--def"), ("pin_order.py", "--top-def")])
+@pytest.mark.parametrize("script, option", [("bus_plan.py", "--def"), ("pin_order.py", "--part-def")])
 def test_missing_database_fails_cleanly(tmp_path, script, option):
     result = subprocess.run([sys.executable, FLOW / script, option, tmp_path / "absent.def",
                              "--output", tmp_path / "out.rst"], capture_output=True, text=True)
