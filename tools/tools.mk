@@ -14,8 +14,9 @@ SYNTH_THREADS ?= 8
 # ---------------------------------------------------------------- layout
 PNR          ?= laypnr
 PNR_THREADS  ?= 8
+PNR_SETTINGS ?= tools/layout_settings.tcl
 
 # ---------------------------------------------------------------- equivalence
 EQUIV        ?= eqcheck
 
-export SIM SIM_VERILATE SIM_THREADS SYNTH SYNTH_THREADS PNR PNR_THREADS EQUIV
+export SIM SIM_VERILATE SIM_THREADS SYNTH SYNTH_THREADS PNR PNR_THREADS PNR_SETTINGS EQUIV
