@@ -27,10 +27,20 @@ proc read_libraries {{corners {}}} {
   }
 }
 
+# ---------------------------------------------------------------- tool settings
+# Settings of the layout tool itself live in the tool folder, which names
+# them in PNR_SETTINGS.
+proc tool_settings {} {
+  if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+  }
+}
+
 # ---------------------------------------------------------------- databases
 proc load_stage {name {corners {}}} {
   read_libraries $corners
   read_db $::build_dir/$name.odb
+  tool_settings
 }
 
 proc save_stage {} {
@@ -115,7 +125,7 @@ proc carve {outline windows} {
       if {$b > $low} {
         break
       }
-      if {$d >= $high} {
+      if {$d >= $high && $c > $x0 && $a < $x1} {
         lappend spans [list [expr {max($x0, $a)}] [expr {min($x1, $c)}]]
       }
     }

@@ -27,12 +27,15 @@ LINE_BUFFER_GRID  := 0.432 0.162
 PIN_LAYER         := M4
 MACRO_ORIENTATIONS := R0
 PIN_EDGE_MARGIN   := 1.0
-HALO_PIN_TRACKS   := 3
+HALO_PIN_LAYER    := M6
+HALO_PIN_DEPTH    := 1.0
 BUS_PIN_TRACKS    := 8
+BUS_PIN_DEPTH     := 0.5
 
 FLOORPLAN_VARS    := TOP DIE_WIDTH DIE_HEIGHT PIN_ACCESS_GAP COLUMN_CHANNEL ESTIMATE_MACROS \
                      OBSERVED_MACROS CONV_LINE_BUFFERS CORR_LINE_BUFFERS LINE_BUFFER_DEPTH LINE_BUFFER_GRID \
-                     PIN_LAYER PIN_EDGE_MARGIN HALO_PIN_TRACKS BUS_PIN_TRACKS
+                     PIN_LAYER PIN_EDGE_MARGIN HALO_PIN_LAYER HALO_PIN_DEPTH BUS_PIN_TRACKS BUS_PIN_DEPTH \
+                     M6_STRAP_WIDTH M6_STRAP_PITCH M6_STRAP_OFFSET
 
 # ---------------------------------------------------------------- scan
 # Chains by clock: four core chains, and the ring domain on chain 4.
@@ -91,17 +94,22 @@ CTS_VARS          := CLOCK_PORTS SRAM_MASTERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_LE
 # The top needs more tracks along the spine than its 9.72 um channel holds,
 # and reaches M7 over the partitions only through M6. The partition leaves
 # M6 over the first 60 um of its logic region to the top, between its own
-# supply straps.
-PARENT_RESERVE    := M6 0 0 60 171.72
+# supply straps, and M5 over the 0.9 um next to its M4 pins (34.0 to
+# 143.1 um), from which the top drops onto them. The halo clusters on M6
+# keep that M5 for the partition's own way to them. With M5 kept to the edge, the top's router
+# reached those pins only through the partition's M5 (4,130 markers in a
+# trial detailed route of the top, most of them at the M4 pins).
+PARENT_RESERVE    := M6 0 0 60 171.72 M5 0 33 0.9 144.5
 
 # Global route holds back a fifth of M2 to M5, which carry the pin column
 # and the traffic that M6 leaves in the kept area, and a quarter of M6.
 ROUTE_ADJUSTMENTS := M2-M5 0.20 M6 0.25
 ROUTE_EDGE_LIMIT  := 10
+ROUTE_EXCESS_LIMIT := 1
 
 # Fillers of each flavour, so that every gap takes its neighbours' implant.
 FILL_CELLS        := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-ROUTE_VARS        := PARENT_RESERVE ROUTE_ADJUSTMENTS ROUTE_EDGE_LIMIT SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
+ROUTE_VARS        := PARENT_RESERVE ROUTE_ADJUSTMENTS ROUTE_EDGE_LIMIT ROUTE_EXCESS_LIMIT SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
                      CLOCK_WIRE_LAYER DONT_USE
 
 # The routed layout is repaired once more on its extracted wires, which

@@ -108,7 +108,7 @@ synth: $(BUILD)/synth.v
 # a change of content only.
 define layout_stage
 $(BUILD)/$(1).sum: FORCE $(2) | $(LOGS)
-	@python3 flow/stamp.py $$@ flow/$(3) flow/common.tcl $(2) $(4) $(SDC_FILE) $(LEFS) $(LIBS) $$(call values,$(5))
+	@python3 flow/stamp.py $$@ flow/$(3) flow/common.tcl $(PNR_SETTINGS) $(2) $(4) $(SDC_FILE) $(LEFS) $(LIBS) $$(call values,$(5))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).sum
 	@echo "$(1) of $(LEVEL)"

@@ -16,7 +16,8 @@ file mkdir $build_dir/reports
 # Boxes of a layer that this level's wires leave to the level above, as
 # layer x0 y0 x1 y1 in microns. The blockages keep the wide-metal spacing
 # from the supply straps on that layer, which the router checks them
-# against. The final stage takes them out again.
+# against, and leave the level's own pins on it free. The final stage
+# takes them out again.
 set block [ord::get_db_block]
 foreach {name x0 y0 x1 y1} $::env(PARENT_RESERVE) {
   set layer [[ord::get_db_tech] findLayer $name]
@@ -34,6 +35,34 @@ foreach {name x0 y0 x1 y1} $::env(PARENT_RESERVE) {
         }
       }
     }
+  }
+  # Pins on the layer are kept free in runs, since the router holds the
+  # blockage to the wide-metal spacing and no blockage fits between two.
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer && ![[$bterm getNet] isSpecial]} {
+          lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set runs {}
+  foreach pin [lsort -integer -index 1 $pins] {
+    lassign $pin px0 py0 px1 py1
+    if {[llength $runs] > 0 && $py0 - [lindex $runs end 3] < 4 * [$layer getPitch]} {
+      lset runs end 0 [expr {min([lindex $runs end 0], $px0)}]
+      lset runs end 2 [expr {max([lindex $runs end 2], $px1)}]
+      lset runs end 3 [expr {max([lindex $runs end 3], $py1)}]
+    } else {
+      lappend runs $pin
+    }
+  }
+  foreach run $runs {
+    lassign $run px0 py0 px1 py1
+    set gap [$layer getSpacing [expr {min($px1 - $px0, $py1 - $py0)}] [expr {max($px1 - $px0, $py1 - $py0)}]]
+    lappend straps [list [expr {$px0 - $gap}] [expr {$py0 - $gap}] [expr {$px1 + $gap}] [expr {$py1 + $gap}]]
   }
   set pieces [carve [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]] $straps]
   foreach piece $pieces {
@@ -91,7 +120,7 @@ if {[lindex [overflow_edges $congestion] 0] > 0} {
 }
 lassign [overflow_edges $congestion] edges excess
 puts "gcell edges over the adjusted capacity: $edges, by up to $excess tracks"
-if {$edges > $::env(ROUTE_EDGE_LIMIT) || $excess > 1} {
+if {$edges > $::env(ROUTE_EDGE_LIMIT) || $excess > $::env(ROUTE_EXCESS_LIMIT)} {
   write_db $build_dir/$stage.rejected.odb
   error "global route leaves $edges gcell edges over capacity, by up to $excess tracks"
 }

@@ -7,6 +7,7 @@ source [file dirname [info script]]/common.tcl
 read_libraries
 read_verilog $::env(PREVIOUS)
 link_design $::env(TOP)
+tool_settings
 
 set block [ord::get_db_block]
 
@@ -156,8 +157,9 @@ proc port_bits {names} {
 
 proc place_run {bits start_y pitch_tracks} {
   set y $start_y
+  set size [list $::env(BUS_PIN_DEPTH) [microns [[[ord::get_db_tech] findLayer $::env(PIN_LAYER)] getWidth]]]
   foreach bit $bits {
-    place_pin -pin_name $bit -layer $::env(PIN_LAYER) -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name $bit -layer $::env(PIN_LAYER) -location [list 0 $y] -pin_size $size -force_to_die_boundary
     set y [expr {$y + $pitch_tracks * $::pin_pitch}]
   }
   return $y
@@ -171,6 +173,41 @@ proc track_y {y} {
   return [expr {$::pin_track_origin + round(($y - $::pin_track_origin) / $::pin_pitch) * $::pin_pitch}]
 }
 
+# The halo pins lie on M6, so that the top reaches them from M7 over the
+# partition and not through the spine channel. They take every other M6
+# track clear of the supply straps and reach a micron into the block,
+# which gives the top's M7 tracks room to drop onto them.
+set halo_layer [[ord::get_db_tech] findLayer $::env(HALO_PIN_LAYER)]
+set halo_grid  [$block findTrackGrid $halo_layer]
+lassign [$halo_grid getGridPatternY 0] halo_origin halo_count halo_track
+set halo_origin [microns $halo_origin]
+set halo_track  [microns $halo_track]
+set strap_step  [expr {$::env(M6_STRAP_PITCH) / 2.0}]
+set strap_clear [expr {$::env(M6_STRAP_WIDTH) / 2.0 + 2 * $halo_track - [microns [$halo_layer getWidth]] / 2.0}]
+
+proc halo_tracks {from to} {
+  set tracks {}
+  set y [expr {$::halo_origin + ceil(($from - $::halo_origin) / $::halo_track - 1e-6) * $::halo_track}]
+  while {$y <= $to + 1e-6} {
+    set strap [expr {$::env(M6_STRAP_OFFSET) + round(($y - $::env(M6_STRAP_OFFSET)) / $::strap_step) * $::strap_step}]
+    if {abs($y - $strap) >= $::strap_clear} {
+      lappend tracks $y
+    }
+    set y [expr {$y + $::halo_track}]
+  }
+  return [lmap {y skip} $tracks {set y}]
+}
+
+proc place_halo {bits tracks} {
+  if {[llength $tracks] < [llength $bits]} {
+    error "[llength $bits] halo pins need [llength $bits] free $::env(HALO_PIN_LAYER) tracks, [llength $tracks] found"
+  }
+  foreach bit $bits y [lrange $tracks 0 [expr {[llength $bits] - 1}]] {
+    place_pin -pin_name $bit -layer $::env(HALO_PIN_LAYER) -location [list 0 $y] \
+      -pin_size [list $::env(HALO_PIN_DEPTH) [microns [$::halo_layer getWidth]]] -force_to_die_boundary
+  }
+}
+
 set south_halo  [port_bits {halo_s_rx_valid halo_s_rx_data halo_s_tx_valid halo_s_tx_data}]
 set north_halo  [port_bits {halo_n_tx_valid halo_n_tx_data halo_n_rx_valid halo_n_rx_data}]
 set below_clock [port_bits {ld_valid ld_tag ld_data cmd_valid cmd_op cmd_arg sts_done
@@ -179,17 +216,17 @@ set above_clock [port_bits {ring_clk ring_rst_n ring_in_valid ring_in_data
                             ring_out_valid ring_out_data ul_valid ul_data}]
 
 set edge_margin $::env(PIN_EDGE_MARGIN)
-set halo_pitch  $::env(HALO_PIN_TRACKS)
 set bus_pitch   $::env(BUS_PIN_TRACKS)
 
-place_run $south_halo [track_y $edge_margin] $halo_pitch
-set north_start [expr {$die_height - $edge_margin - ([llength $north_halo] - 1) * $halo_pitch * $pin_pitch}]
-place_run $north_halo [track_y $north_start] $halo_pitch
+place_halo $south_halo [halo_tracks $edge_margin $die_height]
+set north_tracks [lreverse [halo_tracks 0 [expr {$die_height - $edge_margin}]]]
+place_halo [lreverse $north_halo] $north_tracks
 
 set clock_y [track_y [expr {$die_height / 2}]]
 set bus_step [expr {$bus_pitch * $pin_pitch}]
 place_run $below_clock [expr {$clock_y - [llength $below_clock] * $bus_step}] $bus_pitch
-place_pin -pin_name clk -layer $::env(PIN_LAYER) -location [list 0 $clock_y] -force_to_die_boundary
+place_pin -pin_name clk -layer $::env(PIN_LAYER) -location [list 0 $clock_y] -force_to_die_boundary \
+  -pin_size [list $::env(BUS_PIN_DEPTH) [microns [[[ord::get_db_tech] findLayer $::env(PIN_LAYER)] getWidth]]]
 place_run $above_clock [expr {$clock_y + $bus_step}] $bus_pitch
 
 set unplaced 0

@@ -7,6 +7,7 @@ source [file dirname [info script]]/common.tcl
 read_libraries
 read_verilog $::env(PREVIOUS)
 link_design $::env(TOP)
+tool_settings
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -190,10 +191,72 @@ proc unit_region {name box patterns} {
 
 unit_region ingest [list 0 0 $spine_west $strip] {u_ingest.*}
 unit_region egress [list $spine_east 0 $die_width $strip] {u_egress.*}
+set reach $::env(JUNCTION_REACH)
 for {set row 1} {$row < $rows} {incr row} {
   set channel_top [expr {$strip + $row * ($part_height + $row_channel)}]
-  unit_region junction$row [list 0 [expr {$channel_top - $row_channel}] $die_width $channel_top] \
-    [list u_halo_switch.u_junction$row.*]
+  unit_region junction$row [list [expr {$spine_west - $reach}] [expr {$channel_top - $row_channel}] \
+    [expr {$spine_east + $reach}] $channel_top] [list u_halo_switch.u_junction$row.*]
+}
+
+# Synthesis names only registers and clock gates after their module. The
+# junctions' crossbar gates and the egress queue's multiplexers, which lie
+# between their own unit's registers alone, then went to the spine (511
+# AO gates beside J1 in run top-06, 1,510 nets from the spine into the
+# egress region). A gate joins a junction's group when every cell that its
+# nets reach is a member, a partition or another unnamed gate, and one is
+# a member. Nets of more than 32 pins (resets, scan enable) are not
+# followed.
+proc unnamed {inst} {
+  return [regexp {^_[0-9]+_$} [$inst getName]]
+}
+
+proc claim_gates {group} {
+  set members [dict create]
+  foreach inst [$group getInsts] {
+    dict set members [$inst getName] 1
+  }
+  set claimed 0
+  while {1} {
+    set added 0
+    foreach inst [$::block getInsts] {
+      if {![unnamed $inst] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set touches 0
+      set foreign 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 32} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer eq $inst || [[$peer getMaster] isBlock] || [unnamed $peer]} {
+            continue
+          }
+          if {[dict exists $members [$peer getName]]} {
+            set touches 1
+          } else {
+            set foreign 1
+          }
+        }
+      }
+      if {$touches && !$foreign} {
+        $group addInst $inst
+        dict set members [$inst getName] 1
+        incr added
+      }
+    }
+    incr claimed $added
+    if {$added == 0} {
+      break
+    }
+  }
+  puts "group [$group getName] takes $claimed unnamed gates"
+}
+
+foreach name $::env(CLAIMED_REGIONS) {
+  claim_gates [$block findGroup $name]
 }
 
 # Each row's unload join stands in the spine beside its partitions' unload

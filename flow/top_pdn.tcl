@@ -57,7 +57,56 @@ add_pdn_stripe -grid kernel_bank -layer M5 -width 0.12 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid kernel_bank -layers {M4 M5}
 add_pdn_connect -grid kernel_bank -layers {M5 M6}
 
+# ---------------------------------------------------------------- halo pins
+# The partitions' halo pins lie on M6 at their spine edges, where the
+# top's M6 straps across the spine would meet them. Each run of such pins
+# gets an M6 blockage across the spine, widened by the strap keep-out, for
+# as long as the grid is built.
+set m6 [[ord::get_db_tech] findLayer M6]
+set keep_out [dbu $::env(STRAP_PIN_KEEP_OUT)]
+set across   [dbu $::env(SPINE_CHANNEL)]
+set strap_blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set spans {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      if {$layer eq $m6} {
+        lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set spans [lsort -integer -index 1 $spans]
+  set runs {}
+  foreach span $spans {
+    lassign $span x0 y0 x1 y1
+    if {[llength $runs] > 0 && $y0 - [lindex $runs end 3] < $keep_out} {
+      lset runs end 0 [expr {min([lindex $runs end 0], $x0)}]
+      lset runs end 2 [expr {max([lindex $runs end 2], $x1)}]
+      lset runs end 3 [expr {max([lindex $runs end 3], $y1)}]
+    } else {
+      lappend runs $span
+    }
+  }
+  foreach run $runs {
+    lassign $run x0 y0 x1 y1
+    lappend strap_blockages [odb::dbObstruction_create $block $m6 \
+      [expr {$x0 - $across}] [expr {$y0 - $keep_out}] [expr {$x1 + $across}] [expr {$y1 + $keep_out}]]
+  }
+}
+puts "[llength $strap_blockages] runs of partition pins on M6 kept clear of straps"
+
 pdngen
+
+foreach blockage $strap_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 # ---------------------------------------------------------------- checks
 foreach net {VDD VSS} {
