@@ -30,7 +30,7 @@ FLAT_ESTIMATED    ?=
 
 optional = $(if $(2),$(1) $(2))
 
-.PHONY: check-scan check-reset check-flat-timing check-targets checks
+.PHONY: check-scan check-reset check-flat-timing check-port-budgets check-targets checks
 
 $(CHECKS_BUILD):
 	@mkdir -p $@
@@ -58,6 +58,12 @@ check-flat-timing: | $(CHECKS_BUILD)
 	  $(call optional,--top-netlist,$(FLAT_TOP_NETLIST)) $(call optional,--part-netlist,$(FLAT_PART_NETLIST)) \
 	  $(call optional,--top-spef,$(FLAT_TOP_SPEF)) $(call optional,--part-spef,$(FLAT_PART_SPEF)),flat_timing)
 
+# ---------------------------------------------------------------- port budgets
+check-port-budgets: | $(CHECKS_BUILD)
+	@$(call CHECKS_RUN,port_budgets.py \
+	  $(call optional,--top-netlist,$(FLAT_TOP_NETLIST)) $(call optional,--part-netlist,$(FLAT_PART_NETLIST)) \
+	  $(call optional,--top-spef,$(FLAT_TOP_SPEF)) $(call optional,--part-spef,$(FLAT_PART_SPEF)),port_budgets)
+
 # ---------------------------------------------------------------- targets
 # The latency bench runs first, so that its figures follow the RTL.
 check-targets: | $(CHECKS_BUILD)
@@ -66,4 +72,4 @@ check-targets: | $(CHECKS_BUILD)
 	@$(call CHECKS_RUN,targets.py --latency-log $(LATENCY_LOG) \
 	  $(call optional,--part-def,$(TARGETS_PART_DEF)) $(call optional,--top-def,$(TARGETS_TOP_DEF)),targets)
 
-checks: check-scan check-reset check-flat-timing check-targets
+checks: check-scan check-reset check-flat-timing check-port-budgets check-targets

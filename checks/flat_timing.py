@@ -155,13 +155,13 @@ def estimate(level, def_file, work):
 
 
 # ---------------------------------------------------------------- sessions
-def session(mode, corner, inputs, clocks, sdc_dir, work):
+def session(mode, corner, inputs, clocks, sdc_dir, work, extra=None):
     libs = corner_libs(corner, unique(block_macros()))
     environment = {"FLAT_LEFS": " ".join(map(str, timing_lefs())), "FLAT_LIBS": " ".join(map(str, libs)),
                    "FLAT_TOP_NETLIST": str(inputs["top_netlist"]), "FLAT_PART_NETLIST": str(inputs["part_netlist"]),
                    "FLAT_TOP_SPEF": str(inputs["top_spef"]), "FLAT_PART_SPEF": str(inputs["part_spef"]),
                    "FLAT_SDC": str(existing(Path(sdc_dir) / f"dcv_top.{mode}.sdc", "constraints")), "FLAT_CLOCKS": clocks,
-                   "FLAT_REPORTS": str(work / f"{mode}_{corner}")}
+                   "FLAT_REPORTS": str(work / f"{mode}_{corner}"), **(extra or {})}
     log = work / f"{mode}_{corner}.log"
     code = run(tool("PNR") + ["-threads", str(THREADS_PER_SESSION), "-no_splash", "-exit",
                               ROOT / "checks" / "flat_timing.tcl"], log, environment, timeout=3600)

@@ -45,7 +45,28 @@ puts "FLAT partitions [lsort $partitions]"
 # tree's mean arrival, and every clock is propagated.
 set propagated [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
+
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, as the top's sign-off reads them with the partitions as
+# blocks. While the constraints are read, registers inside the partitions
+# are kept out of that mean.
+rename all_registers all_design_registers
+proc all_registers {args} {
+  set found [all_design_registers {*}$args]
+  if {"-clock_pins" ni $args} {
+    return $found
+  }
+  set own {}
+  foreach pin $found {
+    if {[string first / [get_full_name $pin]] == [string last / [get_full_name $pin]]} {
+      lappend own $pin
+    }
+  }
+  return $own
+}
 read_sdc [need_file $::env(FLAT_SDC) constraints]
+rename all_registers {}
+rename all_design_registers all_registers
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
@@ -115,4 +136,99 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
   -format full_clock_expanded > $reports.setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
   -format full_clock_expanded > $reports.hold.rpt
+
+# ---------------------------------------------------------------- port budgets
+# With FLAT_BUDGETS set, each partition port group prints what the top's
+# side of its paths takes, against the partition's mean clock arrival:
+#   inputs   late  arrival at the pin less the mean
+#            early arrival at the pin less the mean
+#   outputs  late  period less the setup uncertainty plus the mean, less the
+#                  latest time that the top lets data leave the pin
+#            early earliest time that the top lets data leave the pin, less
+#                  the mean and the hold uncertainty
+# Lines read BUDGET partition group direction side worst pin.
+proc budget_groups {} {
+  return {
+    load      in  {ld_valid ld_tag[*] ld_data[*]}
+    command   in  {cmd_valid cmd_op[*] cmd_arg[*]}
+    reset     in  {rst_n}
+    halo_n_rx in  {halo_n_rx_valid halo_n_rx_data[*]}
+    halo_s_rx in  {halo_s_rx_valid halo_s_rx_data[*]}
+    unload    out {ul_valid ul_data[*]}
+    done      out {sts_done}
+    halo_n_tx out {halo_n_tx_valid halo_n_tx_data[*]}
+    halo_s_tx out {halo_s_tx_valid halo_s_tx_data[*]}
+  }
+}
+
+proc pin_value {pin property pick} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin ${property}_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e20} {
+      lappend values $value
+    }
+  }
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::$pick {*}$values]
+}
+
+if {[info exists ::env(FLAT_BUDGETS)] && $::env(FLAT_BUDGETS) eq "1"} {
+  lassign $::env(FLAT_UNCERTAINTY) ::budget_setup_uncertainty ::budget_hold_uncertainty
+  set period [get_property [get_clocks clk] period]
+  foreach partition [lsort $partitions] {
+    set arrivals {}
+    foreach pin [get_pins -quiet $partition/*/CLK] {
+      if {![regexp {DF} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      # Registers take the rising edge; a clock pin's fall is the other edge.
+      set late  [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {[string is double -strict $late] && [string is double -strict $early] && abs($late) < 1e20} {
+        lappend arrivals [expr {($late + $early) / 2.0}]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "no register clock arrival found in $partition"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "BUDGET %s mean %.1f %d" $partition $mean [llength $arrivals]]
+    foreach {group direction patterns} [budget_groups] {
+      set late_worst ""
+      set early_worst ""
+      foreach pattern $patterns {
+        foreach pin [get_pins -quiet $partition/$pattern] {
+          if {$direction eq "in"} {
+            set late  [pin_value $pin arrival_max max]
+            set early [pin_value $pin arrival_min min]
+            set late  [expr {$late eq "" ? "" : $late - $mean}]
+            set early [expr {$early eq "" ? "" : $early - $mean}]
+          } else {
+            set late  [pin_value $pin required_max min]
+            set early [pin_value $pin required_min max]
+            set late  [expr {$late eq "" ? "" : $period - $::budget_setup_uncertainty + $mean - $late}]
+            set early [expr {$early eq "" ? "" : $early - $mean - $::budget_hold_uncertainty}]
+          }
+          if {$late ne "" && ($late_worst eq "" || $late > [lindex $late_worst 0])} {
+            set late_worst [list $late [get_full_name $pin]]
+          }
+          if {$early ne "" && ($early_worst eq "" || $early < [lindex $early_worst 0])} {
+            set early_worst [list $early [get_full_name $pin]]
+          }
+        }
+      }
+      foreach {side worst} [list late $late_worst early $early_worst] {
+        if {$worst eq ""} {
+          puts "BUDGET $partition $group $direction $side none -"
+        } else {
+          puts [format "BUDGET %s %s %s %s %.1f %s" $partition $group $direction $side {*}$worst]
+        }
+      }
+    }
+  }
+}
+
 puts "FLAT done"

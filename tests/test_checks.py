@@ -426,3 +426,97 @@ def test_flat_timing_fails_on_an_unannotated_net(tmp_path):
     assert code == 1
     assert "dcv_top: 1 nets missing from" in output and "as link4" in output, output
     assert "FLAT TIMING FAIL" in output
+
+
+# ---------------------------------------------------------------- port budgets
+BUDGET_INPUTS = ["rst_n", "ld_valid", "cmd_valid", "halo_n_rx_valid", "halo_s_rx_valid"]
+BUDGET_OUTPUTS = ["ul_valid", "sts_done", "halo_n_tx_valid", "halo_s_tx_valid"]
+
+
+def budget_design(folder, load_budget):
+    """Eight partitions with one register behind each budgeted port, fed and read by top registers.
+
+    A buffer ahead of each top register that takes a partition output keeps
+    the top's side of its hold above the flop's hold time, as wires do."""
+    ports = ", ".join(["clk"] + BUDGET_INPUTS + BUDGET_OUTPUTS)
+    body = [f"module dcv_part ({ports});", "  input clk;"]
+    body += [f"  input {name};" for name in BUDGET_INPUTS]
+    body += [f"  output {name};" for name in BUDGET_OUTPUTS]
+    for name in BUDGET_INPUTS:
+        body.append(f"  wire {name}_q;")
+        body.append(f"  DFFHQNx1_ASAP7_75t_R r_{name} (.CLK(clk), .D({name}), .QN({name}_q));")
+    for name in BUDGET_OUTPUTS:
+        body.append(f"  wire {name}_n;")
+        body.append(f"  DFFHQNx1_ASAP7_75t_R r_{name} (.CLK(clk), .D(ld_valid_q), .QN({name}_n));")
+        body.append(f"  INVx1_ASAP7_75t_R i_{name} (.A({name}_n), .Y({name}));")
+    (folder / "part.v").write_text("\n".join(body + ["endmodule", ""]))
+
+    # The top row's north halo ports face no junction and stay open.
+    top = ["module dcv_top (clk, ring_clk, in_data);", "  input clk;", "  input ring_clk;", "  input in_data;",
+           "  wire source_n, source;",
+           "  DFFHQNx1_ASAP7_75t_R r_source (.CLK(clk), .D(in_data), .QN(source_n));",
+           "  INVx1_ASAP7_75t_R i_source (.A(source_n), .Y(source));"]
+    for index in range(8):
+        pins = [".clk(clk)"]
+        for name in BUDGET_INPUTS:
+            if index < 6 or name != "halo_n_rx_valid":
+                pins.append(f".{name}(source)")
+        for name in BUDGET_OUTPUTS:
+            if index < 6 or name != "halo_n_tx_valid":
+                top.append(f"  wire p{index}_{name}, p{index}_{name}_late;")
+                top.append(f"  BUFx2_ASAP7_75t_R b_p{index}_{name} (.A(p{index}_{name}), .Y(p{index}_{name}_late));")
+                top.append(f"  DFFHQNx1_ASAP7_75t_R r_p{index}_{name} (.CLK(clk), .D(p{index}_{name}_late), .QN());")
+                pins.append(f".{name}(p{index}_{name})")
+        top.append(f"  dcv_part u_part{index} ({', '.join(pins)});")
+    (folder / "top.v").write_text("\n".join(top + ["endmodule", ""]))
+
+    (folder / "part.spef").write_text(SPEF_HEAD.format(design="dcv_part") + "*PORTS\nclk I\n\n"
+                                      + spef_net("clk", [("*P", "clk", "I"), ("*I", "r_ld_valid:CLK", "I")]))
+    (folder / "top.spef").write_text(SPEF_HEAD.format(design="dcv_top") + "*PORTS\nclk I\n\n"
+                                     + spef_net("clk", [("*P", "clk", "I"), ("*I", "r_source:CLK", "I")]))
+    (folder / "dcv_top.func.sdc").write_text("""create_clock -name clk -period 888.9 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_input_delay 100 -clock clk [get_ports in_data]
+""")
+    groups = {"spine_inputs": ("set_input_delay", "{ld_valid cmd_valid}", load_budget),
+              "reset_input": ("set_input_delay", "rst_n", 620), "halo_inputs":
+              ("set_input_delay", "{halo_n_rx_valid halo_s_rx_valid}", 440),
+              "spine_outputs": ("set_output_delay", "{ul_valid sts_done}", 590),
+              "core_outputs": ("set_output_delay", "{halo_n_tx_valid halo_s_tx_valid}", 400)}
+    lines = ["set_clock_uncertainty -setup 27 [get_clocks clk]", "set_clock_uncertainty -hold  8  [get_clocks clk]"]
+    for name, (command, members, budget) in groups.items():
+        lines += [f"set {name} [get_ports {members}]", f"{command} {{*}}$core_clock -max {budget} ${name}",
+                  f"{command} {{*}}$core_clock -min 0   ${name}"]
+    (folder / "part.sdc").write_text("\n".join(lines + [""]))
+
+
+def budget_arguments(folder):
+    return ["--top-netlist", folder / "top.v", "--part-netlist", folder / "part.v", "--top-spef", folder / "top.spef",
+            "--part-spef", folder / "part.spef", "--part-sdc", folder / "part.sdc", "--sdc-dir", folder,
+            "--work", folder / "work"]
+
+
+def test_port_budgets_pass_within_budget(tmp_path):
+    budget_design(tmp_path, load_budget=590)
+    code, output = run_check("port_budgets.py", *budget_arguments(tmp_path))
+    assert code == 0, output
+    assert re.search(r"^load\s+in\s+late\s+SS\s+590\.0\s+\d+\.\d", output, re.M), output
+    assert "PORT BUDGETS PASS" in output
+
+
+def test_port_budgets_fail_over_budget(tmp_path):
+    budget_design(tmp_path, load_budget=10)
+    code, output = run_check("port_budgets.py", *budget_arguments(tmp_path))
+    assert code == 1
+    assert re.search(r"^load\s+in\s+late\s+SS\s+10\.0\s+\d+\.\d .*OVER BUDGET$", output, re.M), output
+    assert "PORT BUDGETS FAIL" in output
+
+
+def test_port_budgets_fail_on_missing_budgets(tmp_path):
+    budget_design(tmp_path, load_budget=590)
+    (tmp_path / "part.sdc").write_text("set_clock_uncertainty -setup 27 [get_clocks clk]\n")
+    code, output = run_check("port_budgets.py", *budget_arguments(tmp_path))
+    assert code == 1
+    assert "gives no single pair of core delays for ld_valid" in output

@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+# ============================================================================
+# port_budgets.py   Partition port budgets against flat timing
+# ============================================================================
+
+import argparse
+import re
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+from common import BUILD, ROOT, CheckError, existing, main_guard
+from flat_timing import resolve, session
+
+# Late figures come from the slow corner, early ones from the fast corner.
+SIDES = {"late": "SS", "early": "FF"}
+# The top row's north halo ports face no junction, so no path runs there.
+UNCONNECTED = {("u_part6", "halo_n_rx"), ("u_part6", "halo_n_tx"), ("u_part7", "halo_n_rx"), ("u_part7", "halo_n_tx")}
+
+
+# Each group of flat_timing.tcl and one of its ports, which names the
+# group's budget in the partition's constraints.
+GROUP_PORTS = {"load": "ld_valid", "command": "cmd_valid", "reset": "rst_n", "halo_n_rx": "halo_n_rx_valid",
+               "halo_s_rx": "halo_s_rx_valid", "unload": "ul_valid", "done": "sts_done",
+               "halo_n_tx": "halo_n_tx_valid", "halo_s_tx": "halo_s_tx_valid"}
+
+
+def partition_budgets(sdc):
+    """External delay of each group's ports and the clock uncertainties, in ps."""
+    text = existing(sdc, "partition constraints").read_text()
+    members = {}
+    for name, body in re.findall(r"^set\s+(\w+)\s+\[get_ports\s+(\{[^}]*\}|\S+)\]", text, re.M):
+        members[name] = body.strip("{}").split()
+    delays = {}
+    for command, flag, value, name in re.findall(
+            r"^(set_input_delay|set_output_delay)\s+\{\*\}\$core_clock\s+-(max|min)\s+([\d.]+)\s+\$(\w+)\s*$", text, re.M):
+        direction = "in" if command == "set_input_delay" else "out"
+        delays[(name, direction, "late" if flag == "max" else "early")] = float(value)
+    budgets = {}
+    for group, port in GROUP_PORTS.items():
+        names = [name for name, ports in members.items() if port in ports]
+        found = {key[1:]: value for key, value in delays.items() if key[0] in names}
+        if len(found) != 2:
+            raise CheckError(f"{sdc} gives no single pair of core delays for {port} ({group})")
+        budgets[group] = found
+    uncertainty = {}
+    for side in ("setup", "hold"):
+        match = re.search(rf"^set_clock_uncertainty\s+-{side}\s+([\d.]+)\s", text, re.M)
+        if match is None:
+            raise CheckError(f"{sdc} has no {side} uncertainty")
+        uncertainty[side] = float(match.group(1))
+    return budgets, uncertainty
+
+
+def read_budgets(log, code):
+    """BUDGET lines of one session; an unparsed one is an error."""
+    means, worst = {}, {}
+    for number, line in enumerate(Path(log).read_text(errors="replace").splitlines(), 1):
+        text = line.strip()
+        if re.match(r"\[?(ERROR|Error)\b", text):
+            raise CheckError(f"{log}:{number}: {text}")
+        if not text.startswith("BUDGET "):
+            continue
+        words = text.split()
+        if len(words) == 5 and words[2] == "mean":
+            means[words[1]] = (float(words[3]), int(words[4]))
+        elif len(words) == 7 and words[3] in ("in", "out") and words[4] in SIDES:
+            value = None if words[5] == "none" else float(words[5])
+            worst[(words[1], words[2], words[3], words[4])] = (value, words[6])
+        else:
+            raise CheckError(f"{log}:{number}: unparsed line '{text}'")
+    if code != 0:
+        raise CheckError(f"the timing session exited with {code}; see {log}")
+    if len(means) != 8:
+        raise CheckError(f"{log} gives the mean clock arrival of {len(means)} partitions, not 8")
+    return means, worst
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the partition's port budgets against flat timing.")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--part-netlist")
+    parser.add_argument("--top-spef")
+    parser.add_argument("--part-spef")
+    parser.add_argument("--part-sdc", default=ROOT / "constraints" / "dcv_part.func.sdc")
+    parser.add_argument("--sdc-dir", default=ROOT / "constraints", help="folder of dcv_top.func.sdc")
+    parser.add_argument("--work", default=BUILD / "checks" / "budgets")
+    arguments = parser.parse_args()
+    arguments.estimated = False
+
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    budgets, uncertainty = partition_budgets(arguments.part_sdc)
+    inputs = resolve(arguments, work)
+    for key, path in inputs.items():
+        print(f"  {key.replace('_', ' '):<13} {path}")
+
+    extra = {"FLAT_BUDGETS": "1", "FLAT_UNCERTAINTY": f"{uncertainty['setup']} {uncertainty['hold']}"}
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        started = {side: pool.submit(session, "func", corner, inputs, "propagated", arguments.sdc_dir, work, extra)
+                   for side, corner in SIDES.items()}
+        sessions = {side: future.result() for side, future in started.items()}
+
+    failures, rows = [], {}
+    for side, (log, code) in sessions.items():
+        means, worst = read_budgets(log, code)
+        for (partition, group, direction, found_side), (value, pin) in worst.items():
+            if found_side != side:
+                continue
+            if value is None:
+                if (partition, group) not in UNCONNECTED:
+                    failures.append(f"{partition} {group}: no {side} figure at {SIDES[side]}")
+                continue
+            if (partition, group) in UNCONNECTED:
+                failures.append(f"{partition} {group}: a path through ports that face no junction")
+            key = (group, direction, side)
+            if key not in rows or (value > rows[key][0] if side == "late" else value < rows[key][0]):
+                rows[key] = (value, pin)
+
+    print("port budgets of dcv_part against flat timing of dcv_top (func), times in ps from the partition's "
+          "mean clock arrival")
+    print(f"{'group':<10} {'dir':<4} {'side':<6} {'corner':<7} {'budget':>7} {'flat':>8}  worst pin")
+    for (group, direction, side), (value, pin) in sorted(rows.items()):
+        if (direction, side) not in budgets[group]:
+            failures.append(f"{group}: the constraints give it no {direction} budget")
+            continue
+        budget = budgets[group][(direction, side)]
+        # Late: the top's side may take up to the budget. Early: an input may
+        # arrive no sooner than its minimum delay, and an output's hold at the
+        # top may ask no more than the minimum output delay allows.
+        if side == "late":
+            limit, held = budget, value <= budget
+        elif direction == "in":
+            limit, held = budget, value >= budget
+        else:
+            limit, held = -budget, value <= -budget
+        print(f"{group:<10} {direction:<4} {side:<6} {SIDES[side]:<7} {limit:7.1f} {value:8.1f}  {pin}"
+              f"{'' if held else '  OVER BUDGET'}")
+        if not held:
+            failures.append(f"{group} {direction} {side}: {value:.1f} ps against a budget of {limit:.1f} ps at {pin}")
+    if len(rows) != 18:
+        failures.append(f"{len(rows)} of 18 group figures found")
+    if failures:
+        for failure in failures:
+            print(f"  {failure}")
+        print(f"PORT BUDGETS FAIL: {len(failures)} faults")
+        return 1
+    print("PORT BUDGETS PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    main_guard(main)
