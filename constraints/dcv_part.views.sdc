@@ -44,17 +44,40 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
-# ---------------------------------------------------------------- core inputs
-set core_inputs [get_ports {rst_n pos_row[*] pos_col ld_valid ld_tag[*] ld_data[*]
-                            cmd_valid cmd_op[*] cmd_arg[*]
-                            halo_n_rx_valid halo_n_rx_data[*] halo_s_rx_valid halo_s_rx_data[*]
-                            scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+# ---------------------------------------------------------------- spine inputs
+# The load bus and the commands come down the spine from stations up to
+# 300 um away, and the reset from its local buffer tree. Flat timing of the
+# routed top put their outside part at up to 544, 512 and 586 ps (run
+# top-07), so they get 590 and 620 ps.
+set spine_inputs [get_ports {ld_valid ld_tag[*] ld_data[*] cmd_valid cmd_op[*] cmd_arg[*]}]
+set_input_delay {*}$core_clock -max 590 $spine_inputs
+set_input_delay {*}$core_clock -min 0   $spine_inputs
+
+set reset_input [get_ports rst_n]
+set_input_delay {*}$core_clock -max 620 $reset_input
+set_input_delay {*}$core_clock -min 0   $reset_input
+
+# ---------------------------------------------------------------- halo inputs
+# A junction's output register stands in the channel beside the pins
+# (up to 414 ps outside, run top-07).
+set halo_inputs [get_ports {halo_n_rx_valid halo_n_rx_data[*] halo_s_rx_valid halo_s_rx_data[*]}]
+set_input_delay {*}$core_clock -max 440 $halo_inputs
+set_input_delay {*}$core_clock -min 0   $halo_inputs
+
+# ---------------------------------------------------------------- other core inputs
+set core_inputs [get_ports {pos_row[*] pos_col scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_clock -max 400 $core_inputs
 set_input_delay {*}$core_clock -min 0   $core_inputs
 
-# ---------------------------------------------------------------- core outputs
-set core_outputs [get_ports {ul_valid ul_data[*] sts_done
-                             halo_n_tx_valid halo_n_tx_data[*] halo_s_tx_valid halo_s_tx_data[*]
+# ---------------------------------------------------------------- spine outputs
+# The unload bus and the done flags run through the row joins to a station
+# up to 300 um away (up to 564 ps outside, run top-07).
+set spine_outputs [get_ports {ul_valid ul_data[*] sts_done}]
+set_output_delay {*}$core_clock -max 590 $spine_outputs
+set_output_delay {*}$core_clock -min 0   $spine_outputs
+
+# ---------------------------------------------------------------- other core outputs
+set core_outputs [get_ports {halo_n_tx_valid halo_n_tx_data[*] halo_s_tx_valid halo_s_tx_data[*]
                              scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_clock -max 400 $core_outputs
 set_output_delay {*}$core_clock -min 0   $core_outputs

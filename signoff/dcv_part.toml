@@ -25,12 +25,33 @@ name = "shift"
 sdc  = ["constraints/dcv_part.shift.sdc"]
 
 # ---------------------------------------------------------------- port budgets
-# The partition's own budgets, 400 ps outside on either side of a core port
-# and 5 ns on a ring port, are derived in its functional SDC.
+# The partition's own budgets are derived in its functional SDC: 5 ns on a
+# ring port, 620 ps on the reset, 590 ps on the spine buses (load, command,
+# unload, done), 440 ps on the halo inputs and 400 ps on every other core
+# port, outside, on either side.
 [[timing.port]]
 name      = ["ring_in_*", "ring_out_*", "ring_rst_n", "scan_in[4]", "scan_out[4]"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["rst_n"]
+input_ns  = [0.0, 0.62]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["ld_*", "cmd_*", "ul_*", "sts_done"]
+input_ns  = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_n_rx_*", "halo_s_rx_*"]
+input_ns  = [0.0, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
