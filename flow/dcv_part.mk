@@ -116,7 +116,12 @@ ROUTE_VARS        := PARENT_RESERVE ROUTE_ADJUSTMENTS ROUTE_EDGE_LIMIT ROUTE_EXC
 # read the clock trees faster than the estimates did. Flat timing of both
 # levels reads hold inside a partition 4 to 6 ps worse than alone.
 ECO_HOLD_MARGIN   := 6
-ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
+ECO_SETUP_MARGIN  := 0
+ECO_SLEW_MARGIN   := 0
+ECO_CLOCK_SLEW    := 0
+ECO_CLOCK_BUFFER  :=
+ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER \
+                     CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
 
 # ---------------------------------------------------------------- abstract
 ABSTRACT_LAYERS   := M1 M2 M3 M4 M5 M6

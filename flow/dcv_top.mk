@@ -62,7 +62,8 @@ TOP_STRAP_OFFSET  := 2.0
 V6_CUT_PITCH      := 0.078
 V8_CUT_PITCH      := 0.114
 STRAP_PIN_KEEP_OUT := 0.5
-PDN_VARS          := STRAP_PIN_KEEP_OUT SPINE_CHANNEL TAP_CELL TAP_DISTANCE MACRO_ROW_HALO M7_STRAP_WIDTH M7_STRAP_PITCH \
+KERNEL_BANK_M5_PITCH := 1.08
+PDN_VARS          := STRAP_PIN_KEEP_OUT KERNEL_BANK_M5_PITCH SPINE_CHANNEL TAP_CELL TAP_DISTANCE MACRO_ROW_HALO M7_STRAP_WIDTH M7_STRAP_PITCH \
                      M7_STRAP_OFFSET TOP_STRAP_WIDTH TOP_STRAP_PITCH TOP_STRAP_OFFSET \
                      V6_CUT_PITCH V8_CUT_PITCH
 
@@ -101,13 +102,13 @@ CTS_VARS          := CLOCK_PORTS SRAM_MASTERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_LE
 # ---------------------------------------------------------------- routing
 PARENT_RESERVE    :=
 
-# Global route holds back 15% of every layer. Up to 200 gcell edges may
-# then stay up to 4 tracks over that reduced capacity: from 164 edges by
+# Global route holds back 15% of every layer. Up to 400 gcell edges may
+# then stay up to 8 tracks over that reduced capacity: from 164 edges by
 # up to 4 tracks, and from 351 by up to 8 with a quarter held back, the
-# detailed route closed with no marker (trial runs before top-07).
+# detailed route closed with no marker (trial runs of top-07).
 ROUTE_ADJUSTMENTS := M2-M7 0.15
-ROUTE_EDGE_LIMIT  := 200
-ROUTE_EXCESS_LIMIT := 4
+ROUTE_EDGE_LIMIT  := 400
+ROUTE_EXCESS_LIMIT := 8
 
 # Fillers of each flavour, so that every gap takes its neighbours' implant.
 FILL_CELLS        := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -116,7 +117,20 @@ ROUTE_VARS        := PARENT_RESERVE ROUTE_ADJUSTMENTS ROUTE_EDGE_LIMIT ROUTE_EXC
 
 # The routed layout is repaired once more on its extracted wires.
 ECO_HOLD_MARGIN   := 6
-ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
+# Sign-off read this level's routed wires slower than its own extraction
+# did: setup -14.4 ps where the flow read +12.6, and 16 slews up to 366 ps
+# on the scan enable's buffers where the flow read none over 320 (run
+# top-07). The repair keeps that much in hand here.
+ECO_SETUP_MARGIN  := 30
+ECO_SLEW_MARGIN   := 20
+# Sign-off holds clock pins to 60 ps of slew at the typical corner. Leaves
+# of the egress queue's gated clocks, on up to 14 fF of wire, gave 64.9 ps
+# there and 75 ps at the slow corner (run top-07). Their drivers are made
+# stronger where the slow corner reads over 60 ps.
+ECO_CLOCK_SLEW    := 60
+ECO_CLOCK_BUFFER  := BUFx12f_ASAP7_75t_SL
+ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER \
+                     CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
 
 # ---------------------------------------------------------------- equivalence
 EQUIV_CLOCK_LIST  := 'clk' 'ring_clk'

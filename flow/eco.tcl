@@ -24,7 +24,7 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
   set setup [sta::worst_slack -max -scene $scene]
   set hold  [sta::worst_slack -min -scene $scene]
   puts [format "routed, %-4s setup %7.1f ps, hold %7.1f ps" $scene $setup $hold]
-  set setup_missed [expr {$setup_missed || $setup < 0}]
+  set setup_missed [expr {$setup_missed || $setup < $::env(ECO_SETUP_MARGIN)}]
   set hold_missed  [expr {$hold_missed || $hold < $::env(ECO_HOLD_MARGIN)}]
 }
 
@@ -45,6 +45,26 @@ proc net_pins {} {
   }
   return $pins
 }
+
+# ---------------------------------------------------------------- clock slew
+# Clock buffers whose register pins read over ECO_CLOCK_SLEW at the slow
+# corner take ECO_CLOCK_BUFFER.
+set clock_drivers {}
+if {$::env(ECO_CLOCK_SLEW) > 0} {
+  foreach pin [all_registers -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]] ||
+        [get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[string match BUF* [get_property $cell ref_name]] && [get_property $cell ref_name] ne $::env(ECO_CLOCK_BUFFER)} {
+        dict set clock_drivers [get_full_name $cell] 1
+      }
+    }
+  }
+}
+puts "[dict size $clock_drivers] clock buffers over the slew target"
 
 # ---------------------------------------------------------------- port buffers
 # Every switching port must meet a buffer or an inverter, never logic. The
@@ -72,9 +92,12 @@ puts "[llength $bare] ports meet logic"
 # ---------------------------------------------------------------- repair
 # Setup is repaired only where it fails, so that the repair does not trade
 # the slack of met paths for area on a routed layout.
-if {$setup_missed || $hold_missed || [llength $bare] > 0} {
+if {$setup_missed || $hold_missed || [llength $bare] > 0 || $::env(ECO_SLEW_MARGIN) > 0 || [dict size $clock_drivers] > 0} {
   set before [net_pins]
   global_route -start_incremental
+  foreach name [dict keys $clock_drivers] {
+    replace_cell [get_cells $name] $::env(ECO_CLOCK_BUFFER)
+  }
   set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
   set buffered {}
   foreach bterm $bare {
@@ -109,8 +132,19 @@ if {$setup_missed || $hold_missed || [llength $bare] > 0} {
   }
   global_connect
   puts "[llength $buffered] ports given a buffer of their own"
+
+  # A port buffer adds its own delay to a path that met setup before, as on
+  # the top's out_ready (+19.3 ps routed, -25.9 ps after its buffer).
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    if {[sta::worst_slack -max -scene $scene] < $::env(ECO_SETUP_MARGIN)} {
+      set setup_missed 1
+    }
+  }
+  if {$::env(ECO_SLEW_MARGIN) > 0} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  }
   if {$setup_missed} {
-    repair_timing -setup -skip_cell_moves
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
   }
   if {$hold_missed} {
     unset_dont_use $::env(HOLD_CELLS)

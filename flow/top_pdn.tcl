@@ -52,8 +52,11 @@ define_pdn_grid -macro -name partitions -cells {^dcv_part$} -voltage_domains COR
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $::env(V6_CUT_PITCH)
 
 # ---------------------------------------------------------------- kernel bank
+# The bank's supply bars are M4 across its 8.36 um width. At the core
+# grid's pitch two M5 straps of VDD and one of VSS crossed it, and sign-off
+# read 3.4% of drop there (run top-07), so its M5 straps are denser.
 define_pdn_grid -macro -name kernel_bank -cells {^fakeregfile_64x64$} -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid kernel_bank -layer M5 -width 0.12 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid kernel_bank -layer M5 -width 0.12 -pitch $::env(KERNEL_BANK_M5_PITCH) -offset 0.5
 add_pdn_connect -grid kernel_bank -layers {M4 M5}
 add_pdn_connect -grid kernel_bank -layers {M5 M6}
 
