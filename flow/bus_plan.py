@@ -18,6 +18,8 @@ sys.path.insert(0, str(ROOT / "checks"))
 
 from common import BUILD, CheckError, existing, latest_def, level_lefs, main_guard  # noqa: E402
 
+import track_use  # noqa: E402
+
 PARTITIONS = 8
 ROWS = 4
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -981,8 +983,26 @@ def write_document(path, layout, graph, library, figures, context):
     if context["timing_note"]:
         lines += [paragraph(context["timing_note"]), ""]
 
+    # ---------------------------------------------------------------- track use
+    lines += [heading("5. Track use", "="), ""]
+    if context["track"] is None:
+        lines += [paragraph("Track use is not given, because no global route of this layout was found."), ""]
+    else:
+        lines += [paragraph("The tracks that the global route of the same layout "
+                            f"(``{context['guide']}``) takes are counted below as nets whose route guides cross "
+                            "a line. Across the spine channel the line runs from edge to edge at 10 um from "
+                            "each end of a partition row and at its middle, and counts the vertical layers. At "
+                            "a junction the line runs along the spine's edge through the row channel, and counts "
+                            "the horizontal layers into each arm. Capacity is the channel's width over each "
+                            "layer's pitch, with nothing held back. Over partitions is the M7 of the partitions' "
+                            f"margins within {track_use.MARGIN:.0f} um of the spine, which the plan keeps in "
+                            "reserve. Plan is the count of the specification (section 7.3): 363 wires along "
+                            "the spine, 623 at a row end, and 260 into each arm of a junction."), ""]
+        lines += [table(("place", "line (um)", "nets by layer", "nets", "capacity", "use", "over partitions",
+                         "plan"), track_use.text_rows(context["track"])), ""]
+
     # ---------------------------------------------------------------- limits
-    lines += [heading("5. Limits", "="), ""]
+    lines += [heading("6. Limits", "="), ""]
     lines += ["The following is not measured here:", ""]
     items = ["the partitions' own wire from their pins to their port registers, which lies inside the abstract;",
              "the scan stitch, which shares the output net of each station flop, so a bit's length includes the "
@@ -1087,13 +1107,25 @@ def main():
                        "eight partitions through one station each, so equal depth is not shown.")
         missing.append("command and done: one station to every partition")
 
+    # ---------------------------------------------------------------- track use
+    guide = top_def.parent / "5_1_grt.guide"
+    track = None
+    if routed and guide.is_file():
+        spans = row_spans(layout, library)
+        rows = [(bottom, top) for name, bottom, top in spans if name.startswith("partition row")]
+        channels = [top - bottom for name, bottom, top in spans if name.startswith("channel")]
+        width = library.masters["dcv_part"]["size"][0]
+        spine = (layout.components["u_part0"]["location"][0] + width, layout.components["u_part1"]["location"][0])
+        if len(rows) == ROWS and channels:
+            track = track_use.measure(guide, track_use.guide_units(top_def), spine, rows, channels[0])
+
     figures = summarize(layout, graph, found, routed, setup_paths, hold_paths)
     synthesized = sum(len(entry["synthesized"]) for entries in figures.values() for entry in entries)
     context = {
         "def": relative(top_def), "digest": file_digest(top_def), "routed": routed, "notes": notes,
         "bounds": bounds, "measured": measured, "latency_log": relative(arguments.latency_log),
         "equal_depth": equal_depth, "ring_latency": package_value("RING_LATENCY"), "timing": timing,
-        "timing_note": timing_note, "synthesized": synthesized,
+        "timing_note": timing_note, "synthesized": synthesized, "track": track, "guide": relative(guide),
     }
     output = Path(arguments.output)
     write_document(output, layout, graph, library, figures, context)

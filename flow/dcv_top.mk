@@ -129,7 +129,8 @@ ECO_SLEW_MARGIN   := 20
 # stronger where the slow corner reads over 60 ps.
 ECO_CLOCK_SLEW    := 60
 ECO_CLOCK_BUFFER  := BUFx12f_ASAP7_75t_SL
-ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER \
+ECO_CASE_PORTS    := scan_en
+ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \
                      CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
 
 # ---------------------------------------------------------------- equivalence

@@ -140,8 +140,19 @@ if {$setup_missed || $hold_missed || [llength $bare] > 0 || $::env(ECO_SLEW_MARG
       set setup_missed 1
     }
   }
+  # The functional constraints hold ECO_CASE_PORTS (scan_en) at 0, and the
+  # timer then gives their nets no slew. Sign-off judges those slews all
+  # the same (456 ps on 228 scan enable pins at SS in run top-09, where
+  # the flow read 189 ps), so they are freed while slew and load are
+  # repaired.
   if {$::env(ECO_SLEW_MARGIN) > 0} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    foreach port $::env(ECO_CASE_PORTS) {
+      unset_case_analysis [get_ports $port]
+    }
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -case_ports
+    foreach port $::env(ECO_CASE_PORTS) {
+      set_case_analysis 0 [get_ports $port]
+    }
   }
   if {$setup_missed} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves

@@ -77,7 +77,7 @@ FAST_CORNER_LIBS := $(FAST_LIBS) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib) $(EX
 # Values that each stage's result depends on, for its stamp.
 values = $(foreach name,$(1),'$(name)=$($(name))')
 
-.PHONY: synth floorplan scan pdn gpl stitch place cts route final gds views equiv abstract image FORCE
+.PHONY: synth floorplan scan pdn gpl stitch place cts route final gds views equiv abstract image doc-image FORCE
 FORCE:
 
 $(BUILD) $(LOGS):
@@ -193,6 +193,14 @@ $(BUILD)/route.png: $(BUILD)/5_3_eco.odb flow/image.tcl
 	  || { tail -20 $(LOGS)/route_image.log; exit 1; }
 
 image: $(BUILD)/$(LEVEL).png
+
+# The documents' picture of the routed level, smaller, with its wires.
+DOC_IMAGE_PIXELS := 700
+
+doc-image: $(BUILD)/5_3_eco.odb flow/image.tcl
+	@QT_QPA_PLATFORM=offscreen STAGE=5_3_eco IMAGE=doc/images/$(LEVEL).png IMAGE_PIXELS=$(DOC_IMAGE_PIXELS) IMAGE_NETS=1 \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/doc_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/doc_image.log; exit 1; }
 
 # ---------------------------------------------------------------- abstract
 # The layout view and one timing view for each corner, each from a session

@@ -4,7 +4,7 @@
 
 HANDOFF := build/handoff
 
-.PHONY: bus-plan pin-order handoff
+.PHONY: bus-plan pin-order doc-images handoff
 
 # ---------------------------------------------------------------- documents
 # Both read the latest layouts: each level's final.def, else its latest stage.
@@ -13,6 +13,11 @@ bus-plan:
 
 pin-order:
 	python3 -B flow/pin_order.py
+
+# The layout pictures in doc/images, drawn from each level's routed layout.
+doc-images:
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=dcv_part doc-image
+	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=dcv_top doc-image
 
 # ---------------------------------------------------------------- views
 # Each entry is the file and its name in the hand-off folder.
