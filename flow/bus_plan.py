@@ -704,8 +704,9 @@ def segment_slack(layout, graph, segment, paths, kind):
 def timing_source(top_def, flat_reports):
     """The reports that the slack figures come from, and how to label them."""
     if flat_reports:
-        setup = [flat_reports / "func_SS.setup.rpt"]
-        hold = [flat_reports / "func_SS.hold.rpt", flat_reports / "func_FF.hold.rpt"]
+        setup = [flat_reports / f"func_SS.setup{part}.rpt" for part in ("", ".top", ".inputs")]
+        hold = [flat_reports / f"func_{corner}.hold{part}.rpt" for corner in ("SS", "FF")
+                for part in ("", ".top", ".inputs")]
         if all(path.is_file() for path in setup + hold):
             return setup, hold, ("the flat timing of the top with its eight partitions and extracted wires, in "
                                  f"the func mode (``{relative(flat_reports)}/func_*.rpt``)")
@@ -976,10 +977,13 @@ def write_document(path, layout, graph, library, figures, context):
                         f"{context['ring_latency']} ``ring_clk`` cycles in all (``RING_LATENCY``). It has no "
                         "latency bound."), ""]
     lines += [paragraph(f"The slack figures come from {context['timing']}. Setup is taken at the slow corner and "
-                        "hold at every corner that the reports hold. A report lists the worst paths of each clock "
-                        "group, one for each endpoint. Where none of a segment's paths is listed, its slack is no "
-                        "worse than the least critical path listed in its group, nor than any listed path that "
-                        "ends on one of its sinks, and the smaller of the two is given as a bound."), ""]
+                        "hold at every corner that the reports hold. The flat reports list the worst path to "
+                        "each of the top's own registers and through each of the partitions' bus inputs, besides "
+                        "the worst paths of each clock group, one for each endpoint. A segment's slack is that of "
+                        "the worst listed path from its sources to its sinks. Where none is listed, because "
+                        "another path to the same endpoint is worse, its slack is no worse than that path, nor "
+                        "than the least critical path listed in its group, and the smaller is given as a "
+                        "bound."), ""]
     if context["timing_note"]:
         lines += [paragraph(context["timing_note"]), ""]
 
