@@ -94,7 +94,7 @@ top-gds: part-views part-gds
 SIGNOFF_CORES ?= 4
 
 .PHONY: signoff signoff-part signoff-top
-signoff: signoff-part signoff-top check-scan check-reset check-flat-timing check-targets latency
+signoff: signoff-part signoff-top check-scan check-reset check-flat-timing check-port-budgets check-targets latency
 
 signoff-part: part-gds part-views
 	signoff run signoff/dcv_part.toml -j $(SIGNOFF_CORES)

@@ -53,11 +53,17 @@ PDN_TCL           := top_pdn.tcl
 TAP_CELL          := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE      := 25
 MACRO_ROW_HALO    := 0.54 0.54
+# With the partitions' workload power, straps of 1.6 um every 10.8 um on
+# M8 and M9 gave 2.8% of static drop at the top (limit 2.0%, run top-10),
+# most of it in the thin top layers between the feed points, so their pitch
+# halves. Wider straps need more than the 1.1 um left between them, and M7
+# straps every 5.4 um took too many of the tracks over the partitions that
+# the spine's buses use (global route 520 edges short, run top-11).
 M7_STRAP_WIDTH    := 0.544
 M7_STRAP_PITCH    := 10.8
 M7_STRAP_OFFSET   := 2.0
 TOP_STRAP_WIDTH   := 1.6
-TOP_STRAP_PITCH   := 10.8
+TOP_STRAP_PITCH   := 5.4
 TOP_STRAP_OFFSET  := 2.0
 V6_CUT_PITCH      := 0.078
 V8_CUT_PITCH      := 0.114

@@ -79,7 +79,10 @@ if pin_datatype:
         design.shapes(target).insert(design.shapes(source))
 
 # ---------------------------------------------------------------- write
+# No time stamps, so that the same layout always gives the same file, which
+# the top's sign-off compares with the partition's own.
 writer = pya.SaveLayoutOptions()
 writer.format = "GDS2"
+writer.gds2_write_timestamps = False
 layout.write(out, writer)
 print(f"gds: wrote {out}, {sum(1 for _ in layout.each_cell())} cells")

@@ -126,39 +126,40 @@ macro_mw.fakeregfile_64x64 = 1.0
 
 # The chip's bumps feed the block on a 50 um grid. Each feed point is on the
 # M9 strap of its net nearest to a grid point, the grid starting 25 um in
-# from the south-west corner.
+# from the south-west corner. The arrays below are written by
+# flow/power_sources.py from the routed top.
 [power.sources]
 VDD = [
-  ["M9",   29.0,  25.0], ["M9",   72.2,  25.0], ["M9",  126.2,  25.0], ["M9",  180.2,  25.0], ["M9",  223.4,  25.0], ["M9",  277.4,  25.0],
-  ["M9",   29.0,  75.0], ["M9",   72.2,  75.0], ["M9",  126.2,  75.0], ["M9",  180.2,  75.0], ["M9",  223.4,  75.0], ["M9",  277.4,  75.0],
-  ["M9",   29.0, 125.0], ["M9",   72.2, 125.0], ["M9",  126.2, 125.0], ["M9",  180.2, 125.0], ["M9",  223.4, 125.0], ["M9",  277.4, 125.0],
-  ["M9",   29.0, 175.0], ["M9",   72.2, 175.0], ["M9",  126.2, 175.0], ["M9",  180.2, 175.0], ["M9",  223.4, 175.0], ["M9",  277.4, 175.0],
-  ["M9",   29.0, 225.0], ["M9",   72.2, 225.0], ["M9",  126.2, 225.0], ["M9",  180.2, 225.0], ["M9",  223.4, 225.0], ["M9",  277.4, 225.0],
-  ["M9",   29.0, 275.0], ["M9",   72.2, 275.0], ["M9",  126.2, 275.0], ["M9",  180.2, 275.0], ["M9",  223.4, 275.0], ["M9",  277.4, 275.0],
-  ["M9",   29.0, 325.0], ["M9",   72.2, 325.0], ["M9",  126.2, 325.0], ["M9",  180.2, 325.0], ["M9",  223.4, 325.0], ["M9",  277.4, 325.0],
-  ["M9",   29.0, 375.0], ["M9",   72.2, 375.0], ["M9",  126.2, 375.0], ["M9",  180.2, 375.0], ["M9",  223.4, 375.0], ["M9",  277.4, 375.0],
-  ["M9",   29.0, 425.0], ["M9",   72.2, 425.0], ["M9",  126.2, 425.0], ["M9",  180.2, 425.0], ["M9",  223.4, 425.0], ["M9",  277.4, 425.0],
-  ["M9",   29.0, 475.0], ["M9",   72.2, 475.0], ["M9",  126.2, 475.0], ["M9",  180.2, 475.0], ["M9",  223.4, 475.0], ["M9",  277.4, 475.0],
-  ["M9",   29.0, 525.0], ["M9",   72.2, 525.0], ["M9",  126.2, 525.0], ["M9",  180.2, 525.0], ["M9",  223.4, 525.0], ["M9",  277.4, 525.0],
-  ["M9",   29.0, 575.0], ["M9",   72.2, 575.0], ["M9",  126.2, 575.0], ["M9",  180.2, 575.0], ["M9",  223.4, 575.0], ["M9",  277.4, 575.0],
-  ["M9",   29.0, 625.0], ["M9",   72.2, 625.0], ["M9",  126.2, 625.0], ["M9",  180.2, 625.0], ["M9",  223.4, 625.0], ["M9",  277.4, 625.0],
-  ["M9",   29.0, 675.0], ["M9",   72.2, 675.0], ["M9",  126.2, 675.0], ["M9",  180.2, 675.0], ["M9",  223.4, 675.0], ["M9",  277.4, 675.0],
-  ["M9",   29.0, 725.0], ["M9",   72.2, 725.0], ["M9",  126.2, 725.0], ["M9",  180.2, 725.0], ["M9",  223.4, 725.0], ["M9",  277.4, 725.0],
+  ["M9",   26.3,  25.0], ["M9",   74.9,  25.0], ["M9",  123.5,  25.0], ["M9",  177.5,  25.0], ["M9",  226.1,  25.0], ["M9",  274.7,  25.0],
+  ["M9",   26.3,  75.0], ["M9",   74.9,  75.0], ["M9",  123.5,  75.0], ["M9",  177.5,  75.0], ["M9",  226.1,  75.0], ["M9",  274.7,  75.0],
+  ["M9",   26.3, 125.0], ["M9",   74.9, 125.0], ["M9",  123.5, 125.0], ["M9",  177.5, 125.0], ["M9",  226.1, 125.0], ["M9",  274.7, 125.0],
+  ["M9",   26.3, 175.0], ["M9",   74.9, 175.0], ["M9",  123.5, 175.0], ["M9",  177.5, 175.0], ["M9",  226.1, 175.0], ["M9",  274.7, 175.0],
+  ["M9",   26.3, 225.0], ["M9",   74.9, 225.0], ["M9",  123.5, 225.0], ["M9",  177.5, 225.0], ["M9",  226.1, 225.0], ["M9",  274.7, 225.0],
+  ["M9",   26.3, 275.0], ["M9",   74.9, 275.0], ["M9",  123.5, 275.0], ["M9",  177.5, 275.0], ["M9",  226.1, 275.0], ["M9",  274.7, 275.0],
+  ["M9",   26.3, 325.0], ["M9",   74.9, 325.0], ["M9",  123.5, 325.0], ["M9",  177.5, 325.0], ["M9",  226.1, 325.0], ["M9",  274.7, 325.0],
+  ["M9",   26.3, 375.0], ["M9",   74.9, 375.0], ["M9",  123.5, 375.0], ["M9",  177.5, 375.0], ["M9",  226.1, 375.0], ["M9",  274.7, 375.0],
+  ["M9",   26.3, 425.0], ["M9",   74.9, 425.0], ["M9",  123.5, 425.0], ["M9",  177.5, 425.0], ["M9",  226.1, 425.0], ["M9",  274.7, 425.0],
+  ["M9",   26.3, 475.0], ["M9",   74.9, 475.0], ["M9",  123.5, 475.0], ["M9",  177.5, 475.0], ["M9",  226.1, 475.0], ["M9",  274.7, 475.0],
+  ["M9",   26.3, 525.0], ["M9",   74.9, 525.0], ["M9",  123.5, 525.0], ["M9",  177.5, 525.0], ["M9",  226.1, 525.0], ["M9",  274.7, 525.0],
+  ["M9",   26.3, 575.0], ["M9",   74.9, 575.0], ["M9",  123.5, 575.0], ["M9",  177.5, 575.0], ["M9",  226.1, 575.0], ["M9",  274.7, 575.0],
+  ["M9",   26.3, 625.0], ["M9",   74.9, 625.0], ["M9",  123.5, 625.0], ["M9",  177.5, 625.0], ["M9",  226.1, 625.0], ["M9",  274.7, 625.0],
+  ["M9",   26.3, 675.0], ["M9",   74.9, 675.0], ["M9",  123.5, 675.0], ["M9",  177.5, 675.0], ["M9",  226.1, 675.0], ["M9",  274.7, 675.0],
+  ["M9",   26.3, 725.0], ["M9",   74.9, 725.0], ["M9",  123.5, 725.0], ["M9",  177.5, 725.0], ["M9",  226.1, 725.0], ["M9",  274.7, 725.0],
 ]
 VSS = [
-  ["M9",   23.6,  25.0], ["M9",   77.6,  25.0], ["M9",  120.8,  25.0], ["M9",  174.8,  25.0], ["M9",  228.8,  25.0], ["M9",  272.0,  25.0],
-  ["M9",   23.6,  75.0], ["M9",   77.6,  75.0], ["M9",  120.8,  75.0], ["M9",  174.8,  75.0], ["M9",  228.8,  75.0], ["M9",  272.0,  75.0],
-  ["M9",   23.6, 125.0], ["M9",   77.6, 125.0], ["M9",  120.8, 125.0], ["M9",  174.8, 125.0], ["M9",  228.8, 125.0], ["M9",  272.0, 125.0],
-  ["M9",   23.6, 175.0], ["M9",   77.6, 175.0], ["M9",  120.8, 175.0], ["M9",  174.8, 175.0], ["M9",  228.8, 175.0], ["M9",  272.0, 175.0],
-  ["M9",   23.6, 225.0], ["M9",   77.6, 225.0], ["M9",  120.8, 225.0], ["M9",  174.8, 225.0], ["M9",  228.8, 225.0], ["M9",  272.0, 225.0],
-  ["M9",   23.6, 275.0], ["M9",   77.6, 275.0], ["M9",  120.8, 275.0], ["M9",  174.8, 275.0], ["M9",  228.8, 275.0], ["M9",  272.0, 275.0],
-  ["M9",   23.6, 325.0], ["M9",   77.6, 325.0], ["M9",  120.8, 325.0], ["M9",  174.8, 325.0], ["M9",  228.8, 325.0], ["M9",  272.0, 325.0],
-  ["M9",   23.6, 375.0], ["M9",   77.6, 375.0], ["M9",  120.8, 375.0], ["M9",  174.8, 375.0], ["M9",  228.8, 375.0], ["M9",  272.0, 375.0],
-  ["M9",   23.6, 425.0], ["M9",   77.6, 425.0], ["M9",  120.8, 425.0], ["M9",  174.8, 425.0], ["M9",  228.8, 425.0], ["M9",  272.0, 425.0],
-  ["M9",   23.6, 475.0], ["M9",   77.6, 475.0], ["M9",  120.8, 475.0], ["M9",  174.8, 475.0], ["M9",  228.8, 475.0], ["M9",  272.0, 475.0],
-  ["M9",   23.6, 525.0], ["M9",   77.6, 525.0], ["M9",  120.8, 525.0], ["M9",  174.8, 525.0], ["M9",  228.8, 525.0], ["M9",  272.0, 525.0],
-  ["M9",   23.6, 575.0], ["M9",   77.6, 575.0], ["M9",  120.8, 575.0], ["M9",  174.8, 575.0], ["M9",  228.8, 575.0], ["M9",  272.0, 575.0],
-  ["M9",   23.6, 625.0], ["M9",   77.6, 625.0], ["M9",  120.8, 625.0], ["M9",  174.8, 625.0], ["M9",  228.8, 625.0], ["M9",  272.0, 625.0],
-  ["M9",   23.6, 675.0], ["M9",   77.6, 675.0], ["M9",  120.8, 675.0], ["M9",  174.8, 675.0], ["M9",  228.8, 675.0], ["M9",  272.0, 675.0],
-  ["M9",   23.6, 725.0], ["M9",   77.6, 725.0], ["M9",  120.8, 725.0], ["M9",  174.8, 725.0], ["M9",  228.8, 725.0], ["M9",  272.0, 725.0],
+  ["M9",   23.6,  25.0], ["M9",   77.6,  25.0], ["M9",  126.2,  25.0], ["M9",  174.8,  25.0], ["M9",  223.4,  25.0], ["M9",  277.4,  25.0],
+  ["M9",   23.6,  75.0], ["M9",   77.6,  75.0], ["M9",  126.2,  75.0], ["M9",  174.8,  75.0], ["M9",  223.4,  75.0], ["M9",  277.4,  75.0],
+  ["M9",   23.6, 125.0], ["M9",   77.6, 125.0], ["M9",  126.2, 125.0], ["M9",  174.8, 125.0], ["M9",  223.4, 125.0], ["M9",  277.4, 125.0],
+  ["M9",   23.6, 175.0], ["M9",   77.6, 175.0], ["M9",  126.2, 175.0], ["M9",  174.8, 175.0], ["M9",  223.4, 175.0], ["M9",  277.4, 175.0],
+  ["M9",   23.6, 225.0], ["M9",   77.6, 225.0], ["M9",  126.2, 225.0], ["M9",  174.8, 225.0], ["M9",  223.4, 225.0], ["M9",  277.4, 225.0],
+  ["M9",   23.6, 275.0], ["M9",   77.6, 275.0], ["M9",  126.2, 275.0], ["M9",  174.8, 275.0], ["M9",  223.4, 275.0], ["M9",  277.4, 275.0],
+  ["M9",   23.6, 325.0], ["M9",   77.6, 325.0], ["M9",  126.2, 325.0], ["M9",  174.8, 325.0], ["M9",  223.4, 325.0], ["M9",  277.4, 325.0],
+  ["M9",   23.6, 375.0], ["M9",   77.6, 375.0], ["M9",  126.2, 375.0], ["M9",  174.8, 375.0], ["M9",  223.4, 375.0], ["M9",  277.4, 375.0],
+  ["M9",   23.6, 425.0], ["M9",   77.6, 425.0], ["M9",  126.2, 425.0], ["M9",  174.8, 425.0], ["M9",  223.4, 425.0], ["M9",  277.4, 425.0],
+  ["M9",   23.6, 475.0], ["M9",   77.6, 475.0], ["M9",  126.2, 475.0], ["M9",  174.8, 475.0], ["M9",  223.4, 475.0], ["M9",  277.4, 475.0],
+  ["M9",   23.6, 525.0], ["M9",   77.6, 525.0], ["M9",  126.2, 525.0], ["M9",  174.8, 525.0], ["M9",  223.4, 525.0], ["M9",  277.4, 525.0],
+  ["M9",   23.6, 575.0], ["M9",   77.6, 575.0], ["M9",  126.2, 575.0], ["M9",  174.8, 575.0], ["M9",  223.4, 575.0], ["M9",  277.4, 575.0],
+  ["M9",   23.6, 625.0], ["M9",   77.6, 625.0], ["M9",  126.2, 625.0], ["M9",  174.8, 625.0], ["M9",  223.4, 625.0], ["M9",  277.4, 625.0],
+  ["M9",   23.6, 675.0], ["M9",   77.6, 675.0], ["M9",  126.2, 675.0], ["M9",  174.8, 675.0], ["M9",  223.4, 675.0], ["M9",  277.4, 675.0],
+  ["M9",   23.6, 725.0], ["M9",   77.6, 725.0], ["M9",  126.2, 725.0], ["M9",  174.8, 725.0], ["M9",  223.4, 725.0], ["M9",  277.4, 725.0],
 ]
