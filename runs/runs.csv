@@ -16,3 +16,11 @@ part-10,dcv_part,6_final,34.7,0.0,10.1,3,0,3552.1,51.93,M6 over 0 to 60 um left 
 top-05,dcv_top,5_1_grt,64.9,0.0,10.0,23035,-,2949.0,88.06,figures of 4_1_cts; global route stops: spine over capacity at J1 and J3 from the unload OR4 joining rows 0-1 and 2-3
 part-11,dcv_part,6_final,32.9,0.0,10.4,1,0,3554.2,53.03,rows kept to the east edge between the tiers so the core is the outline; outline 145.584 x 171.720; line buffers on the 0.432 um step; output port net keeps its name in repair
 top-06,dcv_top,5_1_grt,61.3,0.0,10.1,13733,-,3007.6,88.06,figures of 4_1_cts; unload OR4 split by row in the floorplan and placed by region; density 0.40; global route over at J1 and the south strip and J2
+top-07,dcv_top,6_final,12.6,0.0,10.3,160 edges,0,3437.1,88.24,partition of part-12; junction and egress gates held in their regions; density 0.60; crosstalk repair off; first routed top; sign-off read setup -14.4 ps and slews over 320 ps
+part-12,dcv_part,6_final,30.6,0.0,10.6,-,0,3554.6,53.03,halo pins on M6 1 um deep; M4 bus pins 0.5 um deep with M5 beside them left to the top; sign-off PASS +37.5 / +10.4 ps (not recorded)
+top-08,dcv_top,6_final,29.7,0.0,6.7,328 edges,0,3115.0,88.20,routed repair with margins; clock tree with a slew target of 45 ps; sign-off hold -12.1 ps at FF on in_last and clock slew still 65.5 ps at TT; tree setting dropped
+part-13,dcv_part,6_final,12.2,0.0,9.6,1 edge,0,3575.4,53.11,port budgets from flat timing: 590 ps on the spine buses; 620 ps on the reset; 440 ps on the halo inputs
+top-09,dcv_top,6_final,41.4,0.0,7.4,240 edges,0,3324.4,88.20,partition of part-13; clock buffers over 60 ps of slew made stronger in the routed repair; sign-off read 456 ps of slew on 228 scan enable pins
+top-10,dcv_top,6_final,41.3,0.0,7.2,240 edges,0,3328.9,88.20,scan enable repaired with its case analysis lifted; flat timing +26.7 / +7.2 ps; port budgets within
+top-11,dcv_top,5_2_drt,-,-,-,290 to 520 edges short,2384,-,-,trials: M7 straps every 5.4 um (global route 520 edges short); abstract closed over the halo pin runs (290 to 411 edges short); blockage bands outside the partitions' edges (2384 router markers at the pins' gaps); none taken
+top-12,dcv_top,6_final,48.3,0.0,8.2,209 edges,0,3465.7,88.26,M8 and M9 straps every 5.4 um; partition of part-13 with its GDS written without time stamps; flat timing +26.7 / +7.3 ps
