@@ -1,16 +1,31 @@
 name,figure,value
 dcv_part,bench_cycles,68056
 dcv_part,bench_tile_cycles,34027
-dcv_part,cell_area_um2,3554.15
+dcv_part,cell_area_um2,3575.38
 dcv_part,core_area_um2,24999.7
 dcv_part,die_area_um2,24999.7
 dcv_part,excepted_endpoints,12
 dcv_part,exceptions,6
-dcv_part,hold_slack_ns,0.009658
+dcv_part,hold_slack_ns,0.009573
 dcv_part,max_delays_ns,0.8889
 dcv_part,period_ns,0.8889
-dcv_part,power_mw,66.878
-dcv_part,setup_slack_ns,0.03681
-dcv_part,synth_cells,19696
+dcv_part,power_mw,66.9226
+dcv_part,setup_slack_ns,0.004416
+dcv_part,synth_cells,19196
 dcv_part,timed_endpoints,21652
-dcv_part,wire_length_um,229434
+dcv_part,wire_length_um,227690
+dcv_top,bench_cycles,68056
+dcv_top,bench_tile_cycles,34027
+dcv_top,cell_area_um2,3328.93
+dcv_top,core_area_um2,231046
+dcv_top,die_area_um2,231046
+dcv_top,excepted_endpoints,170
+dcv_top,exceptions,16
+dcv_top,hold_slack_ns,0.007645
+dcv_top,max_delays_ns,0.8889
+dcv_top,period_ns,0.8889
+dcv_top,power_mw,545.836
+dcv_top,setup_slack_ns,0.036958
+dcv_top,synth_cells,12204
+dcv_top,timed_endpoints,22938
+dcv_top,wire_length_um,562284
