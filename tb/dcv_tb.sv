@@ -1132,7 +1132,7 @@ module dcv_tb;
     bit [6:0] value;
     bit [6:0] pattern [PARTITIONS+1];
     int       target;
-    watchdog = 60000;
+    watchdog = 90000;
     step = "ring reset values";
     expect_register(0, ADDR_ID, int'(BLOCK_ID), "ID");
     expect_register(0, ADDR_ITER_COUNT, int'(ITER_COUNT_RESET), "ITER_COUNT");
@@ -1284,6 +1284,39 @@ module dcv_tb;
       ring_wait_returned(target);
       wait_ring(2);
       expect_register(node, address, int'(pattern[node]), "register after a byte outside a frame");
+
+      // Idle cycles may stand between the bytes of a frame (section 5.1 of
+      // the interface). Each frame here follows one to another address of
+      // the same node, so a parser that misses an address byte after an idle
+      // cycle acts on the old address and shows.
+      step = $sformatf("idle cycles inside a frame, node %0d", node);
+      begin
+        bit [6:0] other;
+        int idle;
+        idle = 1 + node % 3;
+        ring_read(node, node == 0 ? ADDR_ID : ADDR_POSITION, other);
+        align_ring();
+        target = ring_returned + 1;
+        pattern[node] = node == 0 ? 7'(2 + idle) : 7'(node * 13 + idle * 5);
+        ring_push({2'b11, 2'b00, 4'(node)});
+        repeat (idle) ring_queue.push_back(9'h000);
+        ring_push({1'b0, 7'(address)});
+        repeat (idle) ring_queue.push_back(9'h000);
+        ring_push({1'b0, pattern[node]});
+        ring_wait_returned(target);
+        ring_read(node, node == 0 ? ADDR_ID : ADDR_POSITION, other);
+        align_ring();
+        target = ring_returned + 1;
+        ring_push({2'b10, 2'b00, 4'(node)});
+        repeat (idle) ring_queue.push_back(9'h000);
+        ring_push({1'b0, 7'(address)});
+        repeat (idle) ring_queue.push_back(9'h000);
+        ring_push(8'h2A);
+        ring_wait_returned(target);
+        if (ring_answer[6:0] != pattern[node])
+          fail($sformatf("node %0d read with %0d idle cycles inside the frame answered %h, expected %h",
+                         node, idle, ring_answer[6:0], pattern[node]));
+      end
     end
     iter_model = pattern[0];
 
