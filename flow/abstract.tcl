@@ -41,6 +41,68 @@ proc pin_windows {layer} {
   return $windows
 }
 
+# The partition's own metal inside the opened windows stays closed: its
+# router may jog on a free track between pins there (on M6, 0.2 um long, at
+# the spine edge of part-13), and a top wire on that track touched it (35
+# shorts and two M6.S.2 markers at sign-off, run top-12). Each wire segment
+# and via on the layer that reaches into a window becomes an obstruction,
+# less the pin shapes of its own net, which the top must still reach.
+proc own_metal {layer windows} {
+  set boxes {}
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] eq $layer} {
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    $walker begin $wire
+    while {[$walker next $shape]} {
+      set rects {}
+      if {[$shape isVia]} {
+        # A via's shape is the box around all its layers; only its own
+        # enclosure on this layer is kept, placed by the via's lower left.
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        if {[$via getTopLayer] ne $layer && [$via getBottomLayer] ne $layer} {
+          continue
+        }
+        set parts [$via getBoxes]
+        set x0 [tcl::mathfunc::min {*}[lmap part $parts {$part xMin}]]
+        set y0 [tcl::mathfunc::min {*}[lmap part $parts {$part yMin}]]
+        set dx [expr {[$shape xMin] - $x0}]
+        set dy [expr {[$shape yMin] - $y0}]
+        foreach part $parts {
+          if {[$part getTechLayer] eq $layer} {
+            lappend rects [list [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+                                [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
+          }
+        }
+      } elseif {[$shape getTechLayer] eq $layer} {
+        lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach rect $rects {
+        foreach window $windows {
+          lassign $window a b c d
+          if {[lindex $rect 0] < $c && [lindex $rect 2] > $a && [lindex $rect 1] < $d && [lindex $rect 3] > $b} {
+            lappend boxes {*}[carve $rect $pins]
+            break
+          }
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
 proc lef_rect {rect} {
   return [format "     RECT  %s %s %s %s ;" {*}[lmap value $rect {microns $value}]]
 }
@@ -68,7 +130,11 @@ if {$::env(VIEW) eq "lef"} {
     foreach rect [carve $outline $windows] {
       lappend lines [lef_rect $rect]
     }
-    puts [format "%-3s %5d pin windows" $name [llength $windows]]
+    set own [own_metal $layer $windows]
+    foreach rect $own {
+      lappend lines [lef_rect $rect]
+    }
+    puts [format "%-3s %5d pin windows, %4d pieces of own metal in them" $name [llength $windows] [llength $own]]
   }
   lappend lines "  END"
 

@@ -136,7 +136,12 @@ ECO_SLEW_MARGIN   := 20
 ECO_CLOCK_SLEW    := 60
 ECO_CLOCK_BUFFER  := BUFx12f_ASAP7_75t_SL
 ECO_CASE_PORTS    := scan_en
-ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \
+# Sign-off reads the inputs' hold from the fast corner's own reference
+# register, which launched scan_in[33] 11.8 ps or more earlier than the
+# flow's (hold -3.6 ps at sign-off, run top-12; flow/eco.tcl). The
+# repair lowers the inputs' minimum delays by this much.
+ECO_PORT_HOLD_MARGIN := 15
+ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \
                      CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
 
 # ---------------------------------------------------------------- equivalence

@@ -157,6 +157,35 @@ if {$setup_missed || $hold_missed || [llength $bare] > 0 || $::env(ECO_SLEW_MARG
   if {$setup_missed} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
   }
+  # Port budgets count from one register's clock arrival, the one nearest
+  # the mean (constraints, /opt/signoff/sdc.tcl at_mean_arrival). With both
+  # corners loaded the register is chosen over both; sign-off loads one
+  # corner at a time and chooses the fast corner's own. In run top-12 that
+  # moved the inputs' launch 11.8 ps or more earlier at FF than the flow
+  # read, and scan_in[33] missed hold by 3.6 ps at sign-off while the flow
+  # read +8.2 ps. For the hold repair, the inputs' minimum delays are
+  # lowered by ECO_PORT_HOLD_MARGIN against the same reference.
+  if {$::env(ECO_PORT_HOLD_MARGIN) > 0} {
+    set lowered 0
+    foreach port [all_inputs] {
+      set name [get_full_name $port]
+      if {$name in $::env(CLOCK_PORTS)} {
+        continue
+      }
+      with_output_to_variable report [list report_checks -from $port -path_delay min]
+      if {![regexp {\(input port clocked by (\S+)\)} $report -> clock]} {
+        continue
+      }
+      set_input_delay -min [expr {-$::env(ECO_PORT_HOLD_MARGIN)}] {*}[at_mean_arrival $clock] $port
+      incr lowered
+    }
+    puts "$lowered inputs' minimum delays lowered by $::env(ECO_PORT_HOLD_MARGIN) ps for the hold repair"
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+      if {[sta::worst_slack -min -scene $scene] < $::env(ECO_HOLD_MARGIN)} {
+        set hold_missed 1
+      }
+    }
+  }
   if {$hold_missed} {
     unset_dont_use $::env(HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -skip_cell_moves
