@@ -96,8 +96,8 @@ SIGNOFF_CORES ?= 4
 .PHONY: signoff signoff-part signoff-top
 signoff: signoff-part signoff-top check-scan check-reset check-flat-timing check-port-budgets check-targets latency
 
-signoff-part: part-gds part-views
+signoff-part: part-final part-gds part-views
 	signoff run signoff/dcv_part.toml -j $(SIGNOFF_CORES)
 
-signoff-top: signoff-part top-gds
+signoff-top: signoff-part top-final top-gds
 	signoff run signoff/dcv_top.toml -j $(SIGNOFF_CORES)
