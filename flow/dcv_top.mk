@@ -141,7 +141,9 @@ ECO_CASE_PORTS    := scan_en
 # flow's (hold -3.6 ps at sign-off, run top-12; flow/eco.tcl). The
 # repair lowers the inputs' minimum delays by this much.
 ECO_PORT_HOLD_MARGIN := 15
-ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \
+# Hold cells keep a fifth of the 320 ps slew limit in hand (flow/eco.tcl).
+ECO_HOLD_SLEW     := 256
+ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SLEW ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \
                      CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
 
 # ---------------------------------------------------------------- equivalence

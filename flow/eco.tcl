@@ -66,6 +66,28 @@ if {$::env(ECO_CLOCK_SLEW) > 0} {
 }
 puts "[dict size $clock_drivers] clock buffers over the slew target"
 
+# ---------------------------------------------------------------- hold cells
+# A hold cell whose output slew at the slow corner exceeds ECO_HOLD_SLEW on
+# the routed wires takes the next stronger hold cell. The repair of design
+# rules passes them by: hold16435, which the global route's repair put on
+# in_ready, read 317.6 ps here and 321.4 ps at sign-off, against the 320 ps
+# of Liberty (run top-13). They are found before the repair, while the
+# routed wires' extraction still holds for every net.
+set weak_hold {}
+if {$::env(ECO_HOLD_SLEW) > 0} {
+  foreach inst [$block getInsts] {
+    set index [lsearch -exact $::env(HOLD_CELLS) [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $::env(HOLD_CELLS)] - 1} {
+      continue
+    }
+    set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+    if {[get_property $output slew_max] > $::env(ECO_HOLD_SLEW)} {
+      lappend weak_hold [list [$inst getName] [lindex $::env(HOLD_CELLS) [expr {$index + 1}]]]
+    }
+  }
+}
+puts "[llength $weak_hold] hold cells over the slew target: [lmap entry $weak_hold {lindex $entry 0}]"
+
 # ---------------------------------------------------------------- port buffers
 # Every switching port must meet a buffer or an inverter, never logic. The
 # repairs leave most ports so. Each one left meeting logic or a register
@@ -92,11 +114,15 @@ puts "[llength $bare] ports meet logic"
 # ---------------------------------------------------------------- repair
 # Setup is repaired only where it fails, so that the repair does not trade
 # the slack of met paths for area on a routed layout.
-if {$setup_missed || $hold_missed || [llength $bare] > 0 || $::env(ECO_SLEW_MARGIN) > 0 || [dict size $clock_drivers] > 0} {
+if {$setup_missed || $hold_missed || [llength $bare] > 0 || $::env(ECO_SLEW_MARGIN) > 0 || [dict size $clock_drivers] > 0 ||
+    [llength $weak_hold] > 0} {
   set before [net_pins]
   global_route -start_incremental
   foreach name [dict keys $clock_drivers] {
     replace_cell [get_cells $name] $::env(ECO_CLOCK_BUFFER)
+  }
+  foreach entry $weak_hold {
+    replace_cell [get_cells [lindex $entry 0]] [lindex $entry 1]
   }
   set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
   set buffered {}

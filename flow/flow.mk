@@ -133,7 +133,11 @@ $(eval $(call layout_stage,4_1_cts,$(BUILD)/3_3_dpl.odb,cts.tcl,$(CORNER_INPUTS)
 $(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,global_route.tcl,$(CORNER_INPUTS),$(ROUTE_VARS)))
 $(eval $(call layout_stage,5_2_drt,$(BUILD)/5_1_grt.odb,detail_route.tcl,$(CORNER_INPUTS) $(RCX_RULES),$(ROUTE_VARS)))
 $(eval $(call layout_stage,5_3_eco,$(BUILD)/5_2_drt.odb,eco.tcl,$(CORNER_INPUTS) $(RCX_RULES) $(BUILD)/5_2_drt.spef,$(ECO_VARS)))
-$(eval $(call layout_stage,6_1_fill,$(BUILD)/5_3_eco.odb,fill.tcl,,FILL_CELLS))
+# A second round of the same repair reads the first round's own extraction:
+# its changes move the wires' coupling (in_ready's wire read 6.2 fF before
+# the first round and 9.8 fF after it, run top-13).
+$(eval $(call layout_stage,5_4_eco,$(BUILD)/5_3_eco.odb,eco.tcl,$(CORNER_INPUTS) $(RCX_RULES) $(BUILD)/5_3_eco.spef,$(ECO_VARS)))
+$(eval $(call layout_stage,6_1_fill,$(BUILD)/5_4_eco.odb,fill.tcl,,FILL_CELLS))
 $(eval $(call layout_stage,6_final,$(BUILD)/6_1_fill.odb,final.tcl,$(CORNER_INPUTS) $(RCX_RULES),PHYSICAL_CELLS FILL_CELLS PARENT_RESERVE))
 
 # Sign-off reads the final layout under fixed names.
@@ -162,7 +166,7 @@ gpl:       $(BUILD)/3_1_gpl.odb $(BUILD)/3_2_stitch.checked
 stitch:    $(BUILD)/3_2_stitch.odb
 place:     $(BUILD)/3_3_dpl.odb $(BUILD)/3_3_dpl.checked image
 cts:       $(BUILD)/4_1_cts.odb $(BUILD)/4_1_cts.checked
-route:     $(BUILD)/5_3_eco.odb $(BUILD)/route.png
+route:     $(BUILD)/5_4_eco.odb $(BUILD)/route.png
 final:     $(BUILD)/final.def $(BUILD)/6_final.checked
 gds:       $(BUILD)/final.gds
 
@@ -187,8 +191,8 @@ $(BUILD)/$(LEVEL).png: $(BUILD)/3_3_dpl.odb flow/image.tcl
 	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1 \
 	  || { tail -20 $(LOGS)/image.log; exit 1; }
 
-$(BUILD)/route.png: $(BUILD)/5_3_eco.odb flow/image.tcl
-	@QT_QPA_PLATFORM=offscreen STAGE=5_3_eco IMAGE=$@ IMAGE_PIXELS=$(IMAGE_PIXELS) IMAGE_NETS=1 \
+$(BUILD)/route.png: $(BUILD)/5_4_eco.odb flow/image.tcl
+	@QT_QPA_PLATFORM=offscreen STAGE=5_4_eco IMAGE=$@ IMAGE_PIXELS=$(IMAGE_PIXELS) IMAGE_NETS=1 \
 	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/route_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/route_image.log; exit 1; }
 
@@ -197,8 +201,8 @@ image: $(BUILD)/$(LEVEL).png
 # The documents' picture of the routed level, smaller, with its wires.
 DOC_IMAGE_PIXELS := 700
 
-doc-image: $(BUILD)/5_3_eco.odb flow/image.tcl
-	@QT_QPA_PLATFORM=offscreen STAGE=5_3_eco IMAGE=doc/images/$(LEVEL).png IMAGE_PIXELS=$(DOC_IMAGE_PIXELS) IMAGE_NETS=1 \
+doc-image: $(BUILD)/5_4_eco.odb flow/image.tcl
+	@QT_QPA_PLATFORM=offscreen STAGE=5_4_eco IMAGE=doc/images/$(LEVEL).png IMAGE_PIXELS=$(DOC_IMAGE_PIXELS) IMAGE_NETS=1 \
 	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/doc_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/doc_image.log; exit 1; }
 
