@@ -24,3 +24,5 @@ top-09,dcv_top,6_final,41.4,0.0,7.4,240 edges,0,3324.4,88.20,partition of part-1
 top-10,dcv_top,6_final,41.3,0.0,7.2,240 edges,0,3328.9,88.20,scan enable repaired with its case analysis lifted; flat timing +26.7 / +7.2 ps; port budgets within
 top-11,dcv_top,5_2_drt,-,-,-,290 to 520 edges short,2384,-,-,trials: M7 straps every 5.4 um (global route 520 edges short); abstract closed over the halo pin runs (290 to 411 edges short); blockage bands outside the partitions' edges (2384 router markers at the pins' gaps); none taken
 top-12,dcv_top,6_final,48.3,0.0,8.2,209 edges,0,3465.7,88.26,M8 and M9 straps every 5.4 um; partition of part-13 with its GDS written without time stamps; flat timing +26.7 / +7.3 ps
+top-13,dcv_top,6_final,34.2,0.0,7.8,220 edges,0,3345.0,88.21,abstract closes the partition's own M6 jogs at its halo pins; inputs' hold repaired with 15 ps more; sign-off: LVS and DRC pass; one hold cell at 321.4 ps of slew
+top-14,dcv_top,6_final,34.1,0.0,7.7,220 edges,0,3345.4,88.21,second routed repair on the first one's extraction; hold cells over 256 ps of slew made stronger; flat timing +26.7 / +7.7 ps; port budgets within
