@@ -59,6 +59,13 @@ MACRO_ROW_HALO    := 0.54 0.54
 # halves. Wider straps need more than the 1.1 um left between them, and M7
 # straps every 5.4 um took too many of the tracks over the partitions that
 # the spine's buses use (global route 520 edges short, run top-11).
+# The spine's rows run from x = 146.124 to 154.764 um. At an offset of
+# 1.0 um the VDD straps on M5 stood at 149.5 and 154.9 um, the second past
+# the rows' end, so the cells at the spine's east edge drew their current
+# along 5 um of M1 and M2 rail, and sign-off read 2.08% of drop there (run
+# top-14). At 0.4 um the straps stand at 146.2 and 151.6 um (VSS) and 148.9
+# and 154.3 um (VDD), all over the rows.
+M5_STRAP_OFFSET   := 0.4
 M7_STRAP_WIDTH    := 0.544
 M7_STRAP_PITCH    := 10.8
 M7_STRAP_OFFSET   := 2.0
@@ -69,7 +76,7 @@ V6_CUT_PITCH      := 0.078
 V8_CUT_PITCH      := 0.114
 STRAP_PIN_KEEP_OUT := 0.5
 KERNEL_BANK_M5_PITCH := 1.08
-PDN_VARS          := STRAP_PIN_KEEP_OUT KERNEL_BANK_M5_PITCH SPINE_CHANNEL TAP_CELL TAP_DISTANCE MACRO_ROW_HALO M7_STRAP_WIDTH M7_STRAP_PITCH \
+PDN_VARS          := M5_STRAP_OFFSET STRAP_PIN_KEEP_OUT KERNEL_BANK_M5_PITCH SPINE_CHANNEL TAP_CELL TAP_DISTANCE MACRO_ROW_HALO M7_STRAP_WIDTH M7_STRAP_PITCH \
                      M7_STRAP_OFFSET TOP_STRAP_WIDTH TOP_STRAP_PITCH TOP_STRAP_OFFSET \
                      V6_CUT_PITCH V8_CUT_PITCH
 

@@ -24,14 +24,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 cover the whole block and carry its supply pins, where the
 # chip's bumps feed it. M7 runs over everything and drops onto the
 # partitions' M6 pins. The cells of the south strip and the channels hang
-# on M5 and M6 straps between the partitions.
+# on M5 and M6 straps between the partitions; M5_STRAP_OFFSET puts both
+# supplies' M5 straps over the spine's rows.
 #
 # The via cut pitches keep V6 and V8 at the deck's spacing: pdngen's own
 # arrays break it on M6 to M7 and on M8 to M9.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 5.4  -offset $::env(M5_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4  -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width $::env(M7_STRAP_WIDTH) -pitch $::env(M7_STRAP_PITCH) \
                -offset $::env(M7_STRAP_OFFSET)
