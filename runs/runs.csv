@@ -26,3 +26,5 @@ top-11,dcv_top,5_2_drt,-,-,-,290 to 520 edges short,2384,-,-,trials: M7 straps e
 top-12,dcv_top,6_final,48.3,0.0,8.2,209 edges,0,3465.7,88.26,M8 and M9 straps every 5.4 um; partition of part-13 with its GDS written without time stamps; flat timing +26.7 / +7.3 ps
 top-13,dcv_top,6_final,34.2,0.0,7.8,220 edges,0,3345.0,88.21,abstract closes the partition's own M6 jogs at its halo pins; inputs' hold repaired with 15 ps more; sign-off: LVS and DRC pass; one hold cell at 321.4 ps of slew
 top-14,dcv_top,6_final,34.1,0.0,7.7,220 edges,0,3345.4,88.21,second routed repair on the first one's extraction; hold cells over 256 ps of slew made stronger; flat timing +26.7 / +7.7 ps; port budgets within
+top-15,dcv_top,6_final,55.4,0.0,8.2,155 edges,0,-,-,trial: M6 straps across the spine beside the halo pins; sign-off drop 2.09% on VDD at the spine's east edge; not taken
+top-16,dcv_top,6_final,30.7,0.0,6.2,213 edges,0,3294.2,88.18,M5 straps over the spine's rows (offset 0.4 um); drop 1.64% VDD and 1.70% VSS; flat timing +26.7 / +6.2 ps; port budgets within
