@@ -25,14 +25,19 @@ The findings of the first review are listed below.
 +=======+======================================+==========+======================================+============================+
 | DR-01 | The spine was planned 24 um wide     | high     | Spine and row channels are 9.72 um.  | flow/check_floorplan.py    |
 |       | between the two columns, 2.4 times   |          | Halo switching moved to junctions    | and checks/targets.py      |
-|       | the 10 um limit on channels between  |          | between the rows, with a halo port   | (channels 9.72 um). Open:  |
-|       | partitions, and its cut of 826 wires |          | pair at each end of every            | the top's global route     |
-|       | still left only about 1% of the      |          | partition's spine edge, so only the  | (runs top-05 and top-06)   |
-|       | tracks spare.                        |          | load, unload and control wires run   | puts the junction          |
-|       |                                      |          | along the spine (363 wires on 623    | crossings of the spine     |
-|       |                                      |          | tracks). M7 over the partitions'     | over capacity, so the      |
-|       |                                      |          | spine-side margin is the reserve.    | track budget is not met    |
-|       |                                      |          |                                      | yet.                       |
+|       | the 10 um limit on channels between  |          | between the rows, with a halo port   | (channels 9.72 um). The    |
+|       | partitions, and its cut of 826 wires |          | pair at each end of every            | routed top of run top-16:  |
+|       | still left only about 1% of the      |          | partition's spine edge, so only the  | global route within 4      |
+|       | tracks spare.                        |          | load, unload and control wires run   | tracks of its reduced      |
+|       |                                      |          | along the spine (363 wires on 623    | capacity, no marker in     |
+|       |                                      |          | tracks). M7 over the partitions'     | detailed route. Track use  |
+|       |                                      |          | spine-side margin is the reserve.    | from the global route      |
+|       |                                      |          |                                      | (doc/bus_plan.rst, section |
+|       |                                      |          |                                      | 5): up to 452 nets (73%)   |
+|       |                                      |          |                                      | across the spine, where    |
+|       |                                      |          |                                      | the plan put 363, and up   |
+|       |                                      |          |                                      | to 411 into a junction     |
+|       |                                      |          |                                      | arm, where it put 260.     |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | DR-02 | In the across phase partition (1,0)  | high     | The links carry 64-bit half-words,   | The assertion in           |
 |       | read word 8 of row 6+k and wrote its |          | and a partition reads its own word   | rtl/dcv_frame_buffer.sv,   |
@@ -141,14 +146,14 @@ departures from the architecture plan in section 11 of the specification.
 |       | from word 1, and kept that value     |          |                                      |                            |
 |       | after every exchange changed word 1. |          |                                      |                            |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
-| R2-3  | The egress budget of 461.9 ps was    | medium   | Port budgets count from the mean     | The clocks check of the    |
-|       | counted from the ideal clock at the  |          | clock arrival at the port registers, | partition's sign-off, port |
-|       | port while the port registers hung   |          | and the port registers sit on one    | registers 12.6 ps from the |
-|       | on the balanced tree, so the trunk's |          | early branch near the south edge     | mean                       |
-|       | insertion delay came out of it.      |          | (specification, sections 7.5 and     | (build/signoff/dcv_part).  |
-|       |                                      |          | 7.6).                                | Open: the top's port       |
-|       |                                      |          |                                      | timing awaits the routed   |
-|       |                                      |          |                                      | top.                       |
+| R2-3  | The egress budget of 461.9 ps was    | medium   | Port budgets count from the mean     | The clocks and slack       |
+|       | counted from the ideal clock at the  |          | clock arrival at the registers, the  | checks of both levels'     |
+|       | port while the port registers hung   |          | convention of the sign-off timing    | sign-off: port registers   |
+|       | on the balanced tree, so the trunk's |          | check, so the trunk's insertion      | 17.0 ps (partition) and    |
+|       | insertion delay came out of it.      |          | delay does not come out of them. The | 38.3 ps (top) from the     |
+|       |                                      |          | port registers stay on the balanced  | mean, limit 44.4 ps        |
+|       |                                      |          | tree, near the mean (specification,  | (build/signoff/dcv_part,   |
+|       |                                      |          | sections 7.5 and 7.6).               | build/signoff/dcv_top).    |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
 | R2-4  | The reset synchronizer's             | high     | Two plain flops follow each          | make check-reset           |
 |       | asynchronous clear drove the         |          | synchronizer before any fan-out, so  | (checks/reset_x.py). The   |

@@ -39,19 +39,18 @@ kernel                7 taps, symmetric, separable, one per subtile
 iterations            1 to 16 a tile, 4 after a ring reset
 throughput            one pixel-iteration per cycle per partition
 tile time             34,027 cycles for 4 iterations, bound 35,000    bench run workload
-block outline         300.888 x 767.880 um                            top-06
-partition outline     145.584 x 171.720 um                            part-11
-partition cells       23,347 cells, 5,203 taps and end caps, 10       part-11
+block outline         300.888 x 767.880 um                            top-16
+partition outline     145.584 x 171.720 um                            part-13
+partition cells       23,556 cells, 5,203 taps and end caps, 10       part-13
                       macros
-block logic cells     205,501 (8 partitions and the top's own         part-11, top-06
-                      18,725)
+block logic cells     211,167 (8 partitions and the top's own         part-13, top-16
+                      22,719)
 SRAM macros           81
 ====================  ==============================================  ==================
 
-The partition is routed and signed off (section 13). The top is placed with
-its clock tree, but its global route still overflows at the junction
-crossings of the spine (run top-06), so it has been neither routed nor signed
-off.
+Both levels are routed to GDS at full size and run through the whole
+sign-off in both modes at SS, TT and FF (section 13). Both are signed off:
+the partition on run part-13 and the top on run top-16.
 
 1.1 Algorithm
 -------------
@@ -269,14 +268,14 @@ kernel bank keeps the eight kernels in eight words of one
 5. Top units and halo network
 =============================
 
-The top's own units are listed below, with their places in the top's
-clock-tree layout of run top-06. Ingest, egress and the junctions J1 to J3
-are bound to regions of the floorplan, and each row's unload join to the
-spine beside its partitions' unload pins. The other units follow their
-connections.
+The top's own units are listed below, with their places in the routed top
+of run top-16. Ingest, egress and the junctions J1 to J3 are bound to
+regions of the floorplan, together with the unnamed gates that lie between
+their own registers, and each row's unload join to the spine beside its
+partitions' unload pins. The other units follow their connections.
 
 =====================  ======================  =========================================
-unit                   module                  placement (run top-06)
+unit                   module                  placement (run top-16)
 =====================  ======================  =========================================
 ingest distributor     ``dcv_ingest``          south strip, west half
 kernel bank            ``dcv_kernel_bank``     south strip, one ``fakeregfile_64x64``
@@ -430,7 +429,7 @@ the y axis (MY) and east-column ones unrotated (R0). Every partition
 interface sits on its spine edge (west in the abstract) in the spine's bit
 order, bit 0 at the south end, so both columns use one abstract.
 
-The regions of the block are listed below, as laid out in run top-06.
+The regions of the block are listed below, as laid out in run top-16.
 
 ===============================  =====================  ======================================
 region                           size (um)              contents
@@ -458,12 +457,10 @@ steps (51.84 um). Row r of the partitions starts at y = 51.84 + 181.44 r, and
 its clock pin lies 85.884 um above that (137.72, 319.16, 500.60 and
 682.04 um).
 
-The top is placed and has its clock tree (run top-06: setup +61.3 ps at SS,
-hold +10.1 ps at FF), but it is not routed. Its global route still ends
-13,733 tracks over capacity. About half of the overflow lies where the spine
-crosses the junction channels, J1 the worst, and most of the rest where the
-buses turn out of the spine into the south strip (section 7.3). Detailed
-route, the final layout and the top's sign-off have not been run.
+The top is routed (run top-16). Its global route ends within 4 tracks of the
+capacity left after 15% of every layer is held back, on 213 gcell edges,
+and its detailed route leaves no marker. The junctions J1 to J3 stand in
+the channels within 40 um of the spine (section 7.3).
 
 The routing layers are listed below.
 
@@ -477,7 +474,8 @@ level          signal layers       power
 
 The partition leaves M6 over the first 60 um of its logic region, next to
 the spine edge, to the top (run part-10), so that the top can reach M7 over
-the partitions.
+the partitions, and M5 over the 0.9 um beside its M4 pins (run part-12),
+from which the top drops onto them.
 
 7.2 Partition outline
 ---------------------
@@ -515,7 +513,7 @@ because the cell rows run to the east edge between the macro tiers. The line
 buffers stand on the same step, at x = 20.034 and 43.362 um, so their pin
 columns keep clear of the M5 tracks.
 
-The routed partition of run part-11 measures as listed below. The same
+The routed partition of run part-13 measures as listed below. The same
 figures are read by the sign-off run build/signoff/dcv_part.
 
 =============================  ===========================================
@@ -523,10 +521,10 @@ figure                         value
 =============================  ===========================================
 outline and core               145.584 x 171.720 um, 24,999.7 um^2
 aspect ratio                   1.18 (limit 1.5)
-standard cells                 23,347, 3,554.2 um^2
+standard cells                 23,556, 3,575.4 um^2
 taps and end caps              5,203, 151.7 um^2
 macros                         10, 9,550.5 um^2
-utilization                    53.03%
+utilization                    53.11%
 =============================  ===========================================
 
 7.3 Spine channel tracks
@@ -578,69 +576,75 @@ only, at the junctions, removes those runs.
 
 The figures above are the plan, and they are read against the spine buses as
 laid out in "Itaipu-DCV deconvolver: spine bus plan" (``doc/bus_plan.rst``),
-which ``flow/bus_plan.py`` writes from the top's latest database. The plan
-has not been met at the junction crossings. The global route of run top-06
-ends 13,733 tracks over capacity, and its worst areas are listed below.
+which ``flow/bus_plan.py`` writes from the routed top. Its section 5 counts
+the nets whose global-route guides cross the spine and the junction arms.
+On the routed top of run top-16 the spine channel carries 156 to 452 nets
+(25% to 73% of its 623 tracks) away from the row ends, against the planned
+363, and 20 to 371 at 10 um from a row end, against the planned 623. The
+halo clusters no longer enter the spine (section 7.4): the M7 over the
+partitions' margins carries up to 541 nets at the ends of rows 0 and 1, as
+the reserve of the plan. Into each arm of a junction 265 to 411 nets cross
+the spine's edge, against the planned 260, since the crossbar and the
+repeaters of the halo links sit in the arms. The arm has 623 horizontal
+tracks.
 
-=========================================  ==========  ==========  ==========
-area (run top-06)                          horizontal  vertical    total
-=========================================  ==========  ==========  ==========
-J1 and 25 um of spine either side          2,162       2,551       4,713
-south strip, x = 153 to 160 um             3,797       14          3,811
-partition rows, elsewhere                  1,426       1,545       2,971
-J2 and 25 um either side                   392         991         1,383
-J3 and 25 um either side                   173         682         855
-=========================================  ==========  ==========  ==========
-
-Every junction gathers where the spine crosses its channel, because every
-halo pin is reached from the spine on M4. The partition places each halo
-cluster on M4 within 19.6 um of its row end (section 7.4), not within 8 um on
-M4 and M6 as planned, and M4 pins can be reached only through the spine.
-Until the top routes, the track budget of this section is open.
+The global route of run top-06 ended 13,733 tracks over capacity, mostly
+where the spine crosses J1. The cause was placement, not the track budget:
+synthesis names only registers and clock gates after their module, so the
+junctions' crossbar gates (about 1,000 a junction) and the egress queue's
+multiplexers were free of their regions and gathered in the spine (run
+top-07). The top's floorplan now gives such gates to the region of the unit
+whose cells they join, and with the partition's pins of run part-12 the
+top's global route ends within 4 tracks of its reduced capacity on 213
+edges, and its detailed route has no marker (run top-16).
 
 7.4 Pins
 --------
 
-A partition's spine edge holds 545 pins, all on M4, whose places are listed
-in "Itaipu-DCV deconvolver: pin orders" (``doc/pin_order.rst``, written by
+A partition's spine edge holds 545 pins, whose places are listed in
+"Itaipu-DCV deconvolver: pin orders" (``doc/pin_order.rst``, written by
 ``flow/pin_order.py`` from the layouts). The 285 pins of the load and unload
-buses, the command, the ring, scan, straps, clocks and resets sit along the
-middle (y = 34.0 to 143.1 um) at a pitch of 0.384 um. The two halo clusters
-of 130 pins sit at the ends (y = 1.0 to 19.6 um and 152.1 to 170.7 um) at a
-pitch of 0.144 um. The top's south edge carries ingest in the west half and
-egress in the east half, each in the neighbours' lane order, with the ring,
-scan, clock and reset pins between them.
+buses, the command, the ring, scan, straps, clocks and resets sit on M4 along
+the middle (y = 34.0 to 143.1 um) at a pitch of 0.384 um, each 0.5 um deep.
+The partition leaves M5 over the 0.9 um beside them to the top, which drops
+onto them from there. The two halo clusters of 130 pins sit on M6 at the
+ends (y = 1.3 to 21.4 um and 150.5 to 170.7 um), on every other M6 track
+clear of the partition's supply straps, each 1 um deep, so that the top
+reaches them from M7 over the partition and not through the spine (run
+part-12). A cluster therefore spans 20.1 um of the edge, not the 8 um of
+the plan. The top's south edge carries ingest in the west half and egress
+in the east half, each in the neighbours' lane order, with the ring, scan,
+clock and reset pins between them.
 
 7.5 Clock
 ---------
 
 The core clock enters at the south edge and runs up the spine channel as a
-trunk with equal branches to the eight partition clock pins, at the middle of
-each spine edge. The top's own flops are balanced to the insertion delay
-that the partition's timing view gives, and SRAM clock pins hang on the
-register tree. The port registers of ingest and egress are the exception:
-they sit on one early branch near the south edge, so that the trunk's
-insertion delay does not reach the port budgets and their skew stays small.
-The ring clock has its own small tree.
-
-The paths between the early port registers and the balanced top flops see
-the insertion difference. The ingest side gains it on setup and needs hold
-buffering. The egress side loses it on setup, so the collector's last stage
-is placed next to the port registers.
+trunk with branches to the eight partition clock pins, at the middle of each
+spine edge. The tree is built by the layout tool's clock tree stage, which
+counts the partition's insertion delay from its timing view (168 ps at SS)
+and so balances the top's own flops to the partitions' registers. SRAM clock
+pins hang on the register tree. The ring clock has its own small tree. No
+separate branch is built for the port registers of ingest and egress: they
+stay on the balanced tree, within the sign-off limit of the mean arrival.
 
 The measured clock figures are listed below. The partition's come from its
-sign-off run build/signoff/dcv_part. The top's tree has been built (run
-top-06), but its skew at the port registers needs the routed top and has not
-been checked.
+sign-off run build/signoff/dcv_part, the top's from build/signoff/dcv_top,
+and the arrivals at the partitions' clock pins from the top's routed layout
+(run top-16, its own extraction).
 
 =====================================  ==================  ========================
 figure                                 value               run
 =====================================  ==================  ========================
 partition clock latency, mean, SS      163 ps              build/signoff/dcv_part
-partition clock skew                   25.4 ps             build/signoff/dcv_part
-partition port registers from mean     12.6 ps (limit      build/signoff/dcv_part
+partition clock skew                   28.4 ps             build/signoff/dcv_part
+partition port registers from mean     17.0 ps (limit      build/signoff/dcv_part
                                        44.4 ps)
-top clock latency, SS                  228.5 to 489.6 ps   top-06
+top clock latency, mean, SS            494.9 ps            build/signoff/dcv_top
+top clock skew                         88.8 ps             build/signoff/dcv_top
+top port registers from mean           38.3 ps (limit      build/signoff/dcv_top
+                                       44.4 ps)
+partition clock pins, SS               323.7 to 340.7 ps   top-16
 =====================================  ==================  ========================
 
 7.6 Port budgets
@@ -662,8 +666,51 @@ ring ports     5 ns      27 ps        4,973 ps  ``ring_in_*``, ``ring_out_*``
 
 An input budget runs from the port to the port register's data pin, its setup
 included, and an output budget from the port register's clock pin to the
-port. The top's port timing is judged by its sign-off, which awaits the
-routed top.
+port.
+
+The partition's core ports were planned at 400 ps outside: a station's
+clock to output, two repeated 100 um stages of M5 and the last buffer into
+the pin (about 320 ps derated), and 30 ps of spread between the station's
+and the partition's clocks. Flat timing of the routed top with its eight
+partitions (``make check-port-budgets``) measured more on the spine buses:
+544, 512 and 586 ps on the load, command and reset inputs, 414 ps on the
+halo inputs, and 564 ps on the unload outputs (run top-07, with the
+partition of run part-12). Those budgets were wrong, and the partition's
+constraints now carry the corrected ones below (run part-13). The flat
+figures are those of run top-16. A late figure is the top's share of the
+cycle at SS. An early figure is taken at FF: for an input its earliest
+arrival, which may not fall below the minimum delay of 0, and for an output
+what the top's hold asks, which may not exceed 0.
+
+==============  =============================  ========  ==========  ===========
+group           ports                          budget    flat, late  flat, early
+==============  =============================  ========  ==========  ===========
+load            ``ld_*``                       590 ps    511.3 ps    40.9 ps
+command         ``cmd_*``                      590 ps    534.5 ps    73.0 ps
+reset           ``rst_n``                      620 ps    513.5 ps    113.4 ps
+halo receive    ``halo_n_rx_*``,               440 ps    387.0 ps    41.7 ps
+                ``halo_s_rx_*``
+unload          ``ul_*``                       590 ps    572.8 ps    -208.3 ps
+done            ``sts_done``                   590 ps    434.8 ps    -152.0 ps
+halo transmit   ``halo_n_tx_*``,               400 ps    383.3 ps    -65.2 ps
+                ``halo_s_tx_*``
+other           ``pos_*``, ``scan_*``          400 ps    -           -
+ring            ``ring_*``                     5 ns      -           -
+==============  =============================  ========  ==========  ===========
+
+Every group holds its budget in run top-16. The unload outputs are the
+closest: the top's share of them was 564.1, 565.9, 603.7, 578.0 and
+572.8 ps in runs top-07, top-10, top-12, top-14 and top-16, so it moves by
+some 40 ps from one
+placement of the top to the next, and in run top-12 it exceeded the budget
+by 13.7 ps (``u_part7/ul_data[85]``) while the path itself met timing
+flat. A budget of 620 ps would cover every run so far and leave the
+partition 73 ps of its 103.5 ps of output slack at SS (sign-off of
+part-13); it needs another partition run and sign-off and has not been
+taken, so a later placement of the top may exceed 590 ps again.
+
+The minimum delays stay at 0 on every core port. The top's own port timing
+is judged by its sign-off (section 13).
 
 8. Spine bus plan
 =================
@@ -688,12 +735,18 @@ command, done   about 20  M5, M7    one command and one done station for
 ring            9 + 9     M5, M7    one register in every node
 ==============  ========  ========  ============================================
 
-The lengths, repeaters and slack of every segment, as placed, are given in
-"Itaipu-DCV deconvolver: spine bus plan", generated from the top's clock-tree
-layout of run top-06. There the longest load segment (distributor to the
-stations) is 565.3 um and the longest unload segment (stations to the
-collector) 952.6 um, with placement-estimated wires, and no bus has less than
-90.9 ps of setup slack. Layer use and routed lengths wait for the routed top.
+The lengths, layers, repeaters and flat slack of every segment, as routed,
+are given in "Itaipu-DCV deconvolver: spine bus plan", generated from the
+routed top of run top-16 and its flat timing. There the longest load
+segment (distributor to the stations) is 673.7 um and the longest unload
+segment (stations to the collector) 807.2 um, not counting one bit of
+2,097.5 um that is the sum of 34 nets, which its repeaters and the
+collector's gates join as it fans out (the bus plan sums every net of a
+bit). The worst flat setup slack is +114.0 ps on the load
+bus, +112.9 ps on the unload bus, +88.0 ps on command and done and
++243.1 ps on the links of J1. For the links of J0, J2 and J3 a worse path
+to the same registers hides theirs on one segment, so only bounds are
+given: at least +212.6, +116.5 and +123.7 ps.
 
 The fixed latencies, from section 8.1 of the interface, are listed below
 against the bounds of the requirements. The measured column is that of the
@@ -725,7 +778,7 @@ placement. The top's 40 chains are allocated in section 9 of the interface.
 
 The chains as stitched are listed below. The lengths are those that the scan
 shift check (``make check-scan``) listed and shifted through, on the routed
-partition of run part-11 and the top's clock-tree layout of run top-06.
+netlists of runs part-13 and top-16.
 
 ==========================  ======  =========  ========================
 chains                      chains  flops      flops a chain
@@ -745,9 +798,20 @@ No chain at the top's ports exceeds 1,200 flops, which is 12 us of shift at
 ---------------------
 
 The partition grid runs on M1 to M6 with supply pins on M6. The top's grid
-uses M8 and M9 over the whole block and drops to the partitions' M6 pins
-through M7. The top is fed at points on its M9 straps on a 50 um grid, which
-stand for the chip's bumps over the block.
+uses straps of 1.6 um every 5.4 um on M8 and M9 over the whole block, and
+drops to the partitions' M6 pins through M7 straps of 0.544 um every
+10.8 um. The top is fed at points on its M9 straps on a 50 um grid, which
+stand for the chip's bumps over the block. Each point lies on the M9 strap
+of its net nearest to a grid point, the grid starting 25 um in from the
+south-west corner; ``flow/power_sources.py`` writes them from the routed
+top into ``signoff/dcv_top.toml``. With straps of 1.6 um every 10.8 um on
+M8 and M9 the drop at the top was 2.8% at the partitions of row 3 (run
+top-10), most of it in the thin top layers between the feed points. The
+cells of the spine and the other channels hang on M5 straps of 0.12 um
+every 5.4 um and M6 straps of 0.288 um every 5.4 um. The M5 straps stand at
+an offset of 0.4 um, which puts both supplies' straps over the spine's rows
+(x = 146.124 to 154.764 um): at 1.0 um one VDD strap lay past the rows' end,
+and the cells at the spine's east edge reached 2.08% of drop (run top-14).
 
 Because the drops of the two levels add, the static IR-drop limit of 3% per
 rail is divided between them as listed below.
@@ -761,19 +825,27 @@ level              drop limit    path
 total              3.0%
 =================  ============  ==================================================
 
-The partition's power and drop, from its sign-off run
-build/signoff/dcv_part, are listed below. They rest on the SRAMs' Liberty
-views, which hold the typical corner only, and on stated macro power, so they
-are estimates. The power is taken at TT with the activity of the workload
-test. The top's power and drop have not been run.
+The power and drop of both levels, from their sign-off runs
+build/signoff/dcv_part (run part-13) and build/signoff/dcv_top (run
+top-16), are listed below. They rest on the SRAMs' Liberty views, which hold
+the typical corner only, and on stated macro power, so they are estimates.
+The power is taken at TT with the activity of the workload test. At the
+top, each partition counts with the power of its own sign-off run, and its
+drop is the top's share, from the feed points to the partitions' M6 pins
+and the top's own cells.
 
 ================================  ===================  ==================
 figure                            value (estimate)     limit
 ================================  ===================  ==================
-power, workload, TT               66.9 mW
+partition power, workload, TT     66.9 mW
 of which macros                   57.6 mW
-static IR drop, VDD               0.78%                1.0%
-static IR drop, VSS               0.71%                1.0%
+partition static drop, VDD        0.87%                1.0%
+partition static drop, VSS        0.79%                1.0%
+block power, workload, TT         545.7 mW
+of which the partitions and       542.6 mW
+the kernel bank
+top static drop, VDD              1.64%                2.0%
+top static drop, VSS              1.70%                2.0%
 ================================  ===================  ==================
 
 9.3 Threshold voltage
@@ -781,16 +853,16 @@ static IR drop, VSS               0.71%                1.0%
 
 Cells come from the R library. SLVT cells are allowed for timing repair up to
 32% of the logic cells at each level. The shares measured by
-``checks/targets.py`` (``make check-targets``) on the routed partition of run
-part-11 and the top's clock-tree layout of run top-06 are listed below. Taps,
-fill, decaps, end caps and macros are not counted.
+``checks/targets.py`` (``make check-targets``) on the routed layouts of runs
+part-13 and top-16 are listed below. Taps, fill, decaps, end caps and
+macros are not counted.
 
 =============================  ==========================  =========
 level                          SLVT cells                  share
 =============================  ==========================  =========
-``dcv_part``                   1,737 of 23,347             7.4%
-``dcv_top``, own cells         1,433 of 18,725             7.7%
-block                          15,329 of 205,501           7.5%
+``dcv_part``                   1,965 of 23,556             8.3%
+``dcv_top``, own cells         3,013 of 22,719             13.3%
+block                          18,733 of 211,167           8.9%
 =============================  ==========================  =========
 
 10. Size
@@ -810,23 +882,23 @@ synthesis, T = 7                           19,706      taps-01
 synthesis, T = 9                           21,854      taps-01
 placed at T = 7, taps and end caps         26,203      taps-01 (part-04
 included                                               layout)
-routed at T = 7, standard cells            23,347      part-11
-routed at T = 7, taps and end caps         5,203       part-11
+routed at T = 7, standard cells            23,556      part-13
+routed at T = 7, taps and end caps         5,203       part-13
 =========================================  ==========  ======================
 
 Synthesis counts include the macros and clock gates. ``KERNEL_TAPS`` stays
 at 7, whose 26,203 instances as placed lie within 1% of the estimate. Nine
 taps would need four macros in each frame buffer (97 SRAMs in the block) and
 a larger core with more taps, some 29,600 cells as placed. No logic is added
-to reach a size. The top's own logic holds 18,725 cells and one
-``fakeregfile_64x64`` in run top-06, and the block 205,501 logic cells and 81
+to reach a size. The top's own logic holds 22,719 cells and one
+``fakeregfile_64x64`` in run top-16, and the block 211,167 logic cells and 81
 SRAMs.
 
 11. Departures from the architecture plan
 =========================================
 
 This design departs from "Itaipu-DCV Deconvolver Block: Architecture Plan" in
-the five points below.
+the six points below.
 
 1. Mirror words are never written into the frame. The stream reads the
    mirror source word with its lanes reversed at the west and east tile
@@ -845,15 +917,18 @@ the five points below.
    clock edges, and the plain flops retime it, so both the assertion and the
    release of a reset reach the stations on a clock edge. Two flops are used
    because the first one can go metastable on the assertion.
-4. Port budgets count from the mean clock arrival at the port registers, and
-   the port registers sit on one early branch of the clock tree near the
-   south edge. The plan balanced every top flop to the partitions' insertion
-   delay, which would have put the trunk's insertion delay into the ingest
-   path (against hold) and the egress path (against setup).
+4. The partition's budgets on the spine buses are 590 ps outside (620 ps on
+   the reset, 440 ps on the halo inputs), not the 400 ps of every port in
+   the plan. Flat timing of the routed top showed that the stations' wires
+   take more than 400 ps (section 7.6).
 5. The stream runs rows of 80 cycles (whole words) instead of 76. This costs
    4 x 76 = 304 cycles an iteration, 4.95% of 6,140, and it fixes every
    frame-buffer access to one cycle of each 8-cycle group, so the single-port
    rule holds by construction in every row.
+6. The halo pins lie on M6 alone, 20.1 um along each end of the spine edge,
+   not on M4 and M6 within 8 um. On M4 every halo wire had to enter the
+   spine, which overflowed at the junctions. On M6 the top reaches them from
+   M7 over the partition (section 7.4).
 
 12. Verification plan
 =====================
@@ -918,50 +993,66 @@ computation for every iteration count.
 
 The project's own checks, beside the sign-off command, are described in
 "Itaipu-DCV deconvolver: own checks" (``checks/README.rst``). Their latest
-results are listed below. The scan and target checks ran on the routed
-partition of run part-11 and the top's clock-tree layout of run top-06.
+results, on the routed layouts of runs part-13 and top-16, are listed below.
 
-====================================  ===========================  ========================================
-check                                 run by                       result
-====================================  ===========================  ========================================
-scan shift through every chain of     ``make check-scan``          pass, 5 partition chains and 40 top
-both levels                                                        chains (section 9.1)
-four-state reset, RTL and netlists    ``make check-reset``         pass, no unknown control output after
-of both levels                                                     either reset
-flat timing with extracted            ``make check-flat-timing``   fails until the top is routed, because
-parasitics                                                         the top has no extracted parasitics
-targets: SLVT share, utilization,     ``make check-targets``       pass (SLVT 7.4%, 7.7% and 7.5%,
-channels, latencies                                                utilization 53.0%, channels 9.72 um,
-                                                                   latencies 3, 4 and 3)
-floorplan: utilization, keep-outs,    ``flow/check_floorplan.py``  pass on the placed partition and top
+====================================  ============================  ========================================
+check                                 run by                        result
+====================================  ============================  ========================================
+scan shift through every chain of     ``make check-scan``           pass, 5 partition chains and 40 top
+both levels                                                         chains (section 9.1)
+four-state reset, RTL and netlists    ``make check-reset``          pass, no unknown control output after
+of both levels                                                      either reset
+flat timing with extracted            ``make check-flat-timing``    pass: setup +26.7 ps at SS, hold
+parasitics, both modes, SS and FF                                   +6.2 ps at FF (func and shift)
+partition port budgets against flat   ``make check-port-budgets``   pass: every group within, unload
+timing                                                              572.8 of 590 ps (section 7.6)
+targets: SLVT share, utilization,     ``make check-targets``        pass (SLVT 8.3%, 13.3% and 8.9%,
+channels, latencies                                                 utilization 53.1%, channels 9.72 um,
+                                                                    latencies 3, 4 and 3)
+floorplan: utilization, keep-outs,    ``flow/check_floorplan.py``   pass on the placed and routed
+                                                                    partition and top
 pin sides, macros, chains, layers
-====================================  ===========================  ========================================
+====================================  ============================  ========================================
 
 13. Sign-off
 ============
 
-The whole sign-off of the partition (build/signoff/dcv_part, recorded in
-``runs/signoff.csv``) ended in SIGNOFF PASS on the layout of run part-11. Its
-main figures are listed below. Power and IR drop are estimates (section 9.2).
+Both levels are signed off. The whole sign-off of the partition
+(build/signoff/dcv_part, on run part-13) and of the top (build/signoff/dcv_top,
+on run top-16, with the partition judged by its own run) each ended in
+SIGNOFF PASS, in the func and shift modes at SS, TT and FF. Their figures are
+recorded in ``runs/signoff.csv`` and their status lines in
+``runs/signoff/dcv_part.txt`` and ``runs/signoff/dcv_top.txt``. The main
+figures are listed below. Power and drop are estimates (section 9.2).
 
-=====================================  ======================  ===============
-figure                                 value                   limit
-=====================================  ======================  ===============
-setup slack, func, SS                  36.8 ps                 0
-hold slack, func, FF                   9.7 ps                  0
-clock latency, mean, SS                163 ps
-clock skew                             25.4 ps
-port registers from the mean           12.6 ps                 44.4 ps
-IR drop (estimate)                     0.78%                   1.0%
-power, workload (estimate)             66.9 mW
-router violations                      0                       0
-DRC, LVS                               pass
-mutants caught                         29 of 30                85%
-coverage, lines and branches           100% and 99.4%          90%
-bench tile cycles                      34,027                  35,000
-=====================================  ======================  ===============
+=====================================  ===============  ===============  ===============
+figure                                 ``dcv_part``     ``dcv_top``      limit
+=====================================  ===============  ===============  ===============
+setup slack, func, SS                  +4.4 ps          +26.9 ps         0
+hold slack, FF                         +9.6 ps          +5.9 ps          0
+clock latency, mean, SS                163.5 ps         494.9 ps
+clock skew                             28.4 ps          88.8 ps
+port registers from the mean           17.0 ps          38.3 ps          44.4 ps
+static drop, worst rail                0.87%            1.70%            1.0%, 2.0%
+power, workload, TT                    66.9 mW          545.7 mW
+router markers                         0                0                0
+DRC, LVS                               pass             pass
+mutants caught, all                    29 of 30         26 of 30         85%
+mutants caught, control                17 of 20         18 of 20         70%
+coverage, lines and branches           100%, 99.4%      99.2%, 98.6%     90%
+bench tile cycles                      34,027           34,027           35,000
+=====================================  ===============  ===============  ===============
 
-The top has not been signed off, because it is not routed (section 7.1).
+The top's slack is taken with the partitions as their timing views. Flat
+timing of the top with its eight partitions and their extracted wires
+(section 12.4) gives +26.7 ps of setup at SS and +6.2 ps of hold at FF. The
+top's DRC ran on 478 of its 2,387 windows, which the sign-off command
+draws. The surviving mutants of the top are a status synchronizer's output
+inverted, a line buffer's write clock inverted, a halo half-word flag that
+keeps its value through a core reset, and a shorter ring warm-up count.
+Read against the RTL, none of them changes a port behaviour that the
+interface defines; the bench does not catch them, and they stand as its
+known weaknesses.
 
 14. RTL freeze
 ==============

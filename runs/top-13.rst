@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Runs top-13 to top-16: the partition's jogs closed, repairs, M5 straps
-=====================================================================
+======================================================================
 
 .. ------------------------------------------------------------------------
 .. top-13.rst  the abstract's own metal, the inputs' hold, the weak hold cell,

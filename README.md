@@ -10,7 +10,7 @@ them from the 96-bit ingest port, exchanges their halos after every
 iteration, and returns the estimate on the 128-bit egress port. A register
 ring on its own 100 MHz clock sets the iteration count.
 
-![dcv_top placed](doc/images/dcv_top.png)
+![dcv_top routed](doc/images/dcv_top.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst)
 and [doc/interface.rst](doc/interface.rst), which is complete enough to
@@ -19,18 +19,18 @@ verify from. The review of the plan is in
 
 ## Status
 
-The partition `dcv_part` is signed off: a whole `signoff run` gives
-SIGNOFF PASS (excerpt in [runs/signoff/dcv_part.txt](runs/signoff/dcv_part.txt)).
-The block as a whole is **not signed off**. The top `dcv_top` is placed with
-its clock tree, but its global route still ends 13,733 tracks over capacity
-where the halo junctions cross the spine (run top-06), so it has no routed
-database, GDS, extracted timing or IR drop yet. Its sign-off run on the
-clock-tree database passes function, equivalence, structure, crossings,
-placement, grid and macros, and every check that needs routed wires is
-listed in [signoff/pending](signoff/pending) with its figure. The RTL is
-frozen since commit a2df015 (one later change, listed in the
-specification's section 14). Figures below are from the RTL of commit
-327ba9c and the flow of commit 1ac6ec9.
+Both levels are routed to GDS at full size and **signed off**: the whole
+`signoff run` in both modes at SS, TT and FF ends in SIGNOFF PASS on the
+partition `dcv_part` (run part-13, excerpt in
+[runs/signoff/dcv_part.txt](runs/signoff/dcv_part.txt)) and on the top
+`dcv_top` with its eight partitions (run top-16, excerpt in
+[runs/signoff/dcv_top.txt](runs/signoff/dcv_top.txt)). Flat timing of the
+top with its eight partitions and extracted wires passes in both modes at
+SS and FF, and the partition's port budgets hold against it.
+[signoff/pending](signoff/pending) lists no open sign-off item; its rows are
+the locked limits that plan more cells than the requirements estimate. The RTL is frozen since commit a2df015 (one later change,
+listed in the specification's section 14). Figures below are from the RTL
+of commit 327ba9c and the runs named.
 
 ## Targets
 
@@ -42,29 +42,30 @@ lock,design,bench`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 888.9 ps | partition +36.8 ps routed; top +61.3 ps at the clock tree (estimated wires), not routed | build/signoff/dcv_part; top-06 |
-| hold at FF | no violation | partition +9.7 ps routed; top +10.1 ps at the clock tree | build/signoff/dcv_part; top-06 |
-| placed setup at SS (within 5% of the period) | -44 ps or better | partition +12.4 ps, top -13.1 ps | part-11, top-06 (3_3_dpl) |
-| uncertainty | 27 ps setup, 8 ps hold | in every SDC; sign-off sdc check passes | build/signoff/dcv_part |
-| modes | func, shift at 100 MHz | both timed at SS, TT and FF on the partition | build/signoff/dcv_part |
-| full scan | every flop on a chain | partition 4 chains of 1,171 to 1,172 and a ring chain of 31; top 40 port chains, none over 1,200 | `make check-scan` |
-| clock gating | throughout | 17 gates in each partition, 48 in the top's own logic | synthesis of part-11, top-06 |
-| ingest and egress budgets | 360 ps in, 400 ps out | in the top's SDC; judged only on the routed top | open |
-| ring port budgets | 5 ns | in the top's SDC; judged only on the routed top | open |
-| SLVT share | at most 32% of cells | partition 7.4%, top 7.7%, block 7.5% | `make check-targets` on part-11 and top-06 |
-| partition utilization | 53% | 53.03% routed | part-11, build/signoff/dcv_part |
+| core clock, setup at SS with 5% OCV | 888.9 ps | partition +4.4 ps; top +26.9 ps; flat (top and 8 partitions) +26.7 ps | build/signoff/dcv_part (part-13), build/signoff/dcv_top (top-16), `make check-flat-timing` on top-16 |
+| hold at FF | no violation | partition +9.6 ps; top +5.9 ps; flat +6.2 ps | same |
+| placed setup at SS (within 5% of the period) | -44 ps or better | partition +27.4 ps, top +46.3 ps at the clock tree | part-13, top-16 |
+| uncertainty | 27 ps setup, 8 ps hold | in every SDC; sign-off sdc check passes at both levels | build/signoff |
+| modes | func, shift at 100 MHz | both timed at SS, TT and FF at both levels | build/signoff |
+| full scan | every flop on a chain | partition 4 chains of 1,171 to 1,172 and a ring chain of 31; top 40 port chains, none over 1,200; each shifted through on the routed netlists | `make check-scan` |
+| clock gating | throughout | 17 gates in each partition, 48 in the top's own logic | synthesis |
+| ingest and egress budgets | 360 ps in, 400 ps out | in the top's SDC, met in its sign-off | build/signoff/dcv_top |
+| ring port budgets | 5 ns | in both levels' SDC, met | build/signoff |
+| partition port budgets | (own, specification section 7.6) | 590, 620 and 440 ps on the spine buses, reset and halo inputs, 400 ps elsewhere; flat timing within them, unload closest at 572.8 of 590 ps (603.7 ps in run top-12) | `make check-port-budgets` on top-16 |
+| SLVT share | at most 32% of cells | partition 8.3%, top 13.3%, block 8.9% | `make check-targets` on part-13, top-16 |
+| partition utilization | 53% | 53.11% routed | part-13, build/signoff/dcv_part |
 | top channels | at most 10 um | 9.72 um spine and row channels | `make check-targets` |
-| static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.78% (estimate: SRAM power from the stated figures); top not computed | build/signoff/dcv_part |
-| layers | partition M1-M6, top M1-M7, M8/M9 power | partition routed on M2 to M6; top grid on M8 and M9, signals not routed | build/signoff/dcv_part; top-06 |
+| static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.87%; top 1.70% (estimates: SRAM power from the stated figures) | build/signoff |
+| layers | partition M1-M6, top M1-M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7 with its grid on M8 and M9 | build/signoff |
 | throughput | four-iteration tile in 35,000 cycles | 34,027 cycles | bench run workload |
 | latency ingest to farthest partition | at most 6 cycles | 3 | `make latency` |
 | latency partition to egress | at most 6 cycles | 4 | `make latency` |
 | halo latency, any neighbour | at most 5 cycles | 3 | `make latency` |
-| partition size | about 26,000 cells as placed | 23,347 cells and 5,203 taps and end caps (19,696 at synthesis) | part-11, taps-01 |
-| top's own size | about 16,000 cells | 18,725 placed (12,189 at synthesis) | top-06 |
+| partition size | about 26,000 cells as placed | 23,556 cells and 5,203 taps and end caps (19,196 at synthesis) | part-13 |
+| top's own size | about 16,000 cells | 22,719 routed | top-16 |
 | SRAMs | 81 | 81 (ten a partition and the kernel bank) | |
 | kernel size | 5 to 9 taps, chosen from counted cells | 7 | taps-01 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | top: 99.2% lines, 98.6% branches, mutants 25 of 30 (open) and 18 of 20; partition: 100% and 99.4%, 29 of 30 and 17 of 20 | build/signoff/dcv_top, build/signoff/dcv_part |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 100% and 99.4%, mutants 29 of 30 and 17 of 20; top 99.2% and 98.6%, mutants 26 of 30 and 18 of 20 | build/signoff |
 
 ## Use
 
@@ -77,7 +78,8 @@ lock,design,bench`.
 | `make bench`, `make latency` | the top-level bench and the latency bench in the simulator |
 | `make part-final`, `make part-gds`, `make part-views` | the partition from synthesis to GDS and its LEF and Liberty views |
 | `make top-final`, `make top-gds` | the top with its eight partitions |
-| `make check-scan check-reset check-flat-timing check-targets` | the project's own checks (`checks/README.rst`) |
+| `make check-scan check-reset check-flat-timing check-port-budgets check-targets` | the project's own checks (`checks/README.rst`) |
+| `make bus-plan pin-order doc-images` | the bus plan, pin orders and layout pictures of `doc/`, from the routed layouts |
 | `make handoff` | collects the hand-off views into `build/handoff/` |
 
 Every stage saves its database under `build/<level>/` and reruns only when
