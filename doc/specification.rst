@@ -701,13 +701,14 @@ ring            ``ring_*``                     5 ns      -           -
 Every group holds its budget in run top-16. The unload outputs are the
 closest: the top's share of them was 564.1, 565.9, 603.7, 578.0 and
 572.8 ps in runs top-07, top-10, top-12, top-14 and top-16, so it moves by
-some 40 ps from one
-placement of the top to the next, and in run top-12 it exceeded the budget
+some 40 ps from one placement of the top to the next, and in run top-12 it
+exceeded the budget
 by 13.7 ps (``u_part7/ul_data[85]``) while the path itself met timing
-flat. A budget of 620 ps would cover every run so far and leave the
-partition 73 ps of its 103.5 ps of output slack at SS (sign-off of
-part-13); it needs another partition run and sign-off and has not been
-taken, so a later placement of the top may exceed 590 ps again.
+flat. A budget of 620 ps would cover every run so far and leave the unload
+outputs 73 ps of their 103.5 ps of output slack at SS. A partition run with
+it read +2.5 ps of setup at sign-off on a spine input, ``ld_data[19]``
+(``runs/top-13.rst``, section 4), so it was not taken: the budget stays at
+590 ps, and a later placement of the top may exceed it again.
 
 The minimum delays stay at 0 on every core port. The top's own port timing
 is judged by its sign-off (section 13).
@@ -1053,6 +1054,16 @@ keeps its value through a core reset, and a shorter ring warm-up count.
 Read against the RTL, none of them changes a port behaviour that the
 interface defines; the bench does not catch them, and they stand as its
 known weaknesses.
+
+The partition's setup margin at SS is thin (+4.4 ps), and its worst path is
+a spine input, ``ld_data[49]`` to its port register. That path carries three
+hold cells and a buffer (224 ps at SS) that the clock-tree stage's hold
+repair put there, while its hold slack on the routed layout is +42.8 ps at
+FF and +124.0 ps at SS (read in the layout tool on run part-13, the
+constraints read once after the tree). The padding is more than the hold
+margins ask; its cause has not been found. A partition run with the unload
+budget at 620 ps read +2.5 ps at sign-off on the same kind of path
+(``ld_data[19]``) and was not taken (section 7.6).
 
 14. RTL freeze
 ==============

@@ -173,3 +173,20 @@ coverage, lines and branches           99.2% and 98.6%         90%
 The partition under it is judged by its own run (SIGNOFF PASS,
 ``runs/signoff/dcv_part.txt``), which the ``levels`` check found for the
 same GDS and RTL.
+
+4. Rebuild and trials after the sign-off
+========================================
+
+The layouts were rebuilt from the committed files of commit c5f77a5 with 8
+threads: the partition's GDS came out as sha256 ed5a0393... and the top's as
+17ef7be1..., the files that the sign-off of run top-16 read.
+
+A partition run with the unload budget at 620 ps (constraints and
+``signoff/dcv_part.toml`` changed, flat timing having read 603.7 ps in run
+top-12) met timing in the flow (+9.5 ps at SS) but read +2.5 ps of setup at
+sign-off (``signoff run --only slack``) on ``ld_data[19]``; a routed repair
+with 15 ps of setup margin could not improve that path. The change was not
+taken, and the budget stays at 590 ps (specification, section 7.6). That
+path, like ``ld_data[49]`` in run part-13, runs through three hold cells and
+a buffer that the clock-tree stage's hold repair added, while its routed
+hold slack at FF is +42.8 ps.
