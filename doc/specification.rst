@@ -895,6 +895,11 @@ to reach a size. The top's own logic holds 22,719 cells and one
 ``fakeregfile_64x64`` in run top-16, and the block 211,167 logic cells and 81
 SRAMs.
 
+The sign-off limits cap the synthesized count at 52,000 cells for the
+partition and 32,000 for the top's own logic, twice the requirements'
+estimates, because synthesis settings alone move a count by half. They are
+ceilings and leave the estimates above as the figures to compare with.
+
 11. Departures from the architecture plan
 =========================================
 

@@ -31,3 +31,9 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: standard cells, taps and macros over the core at the
+# specification's 53% utilization (145.584 x 171.720 um).
+[[goal]]
+figure = "die_area_um2"
+max = 25000

@@ -63,3 +63,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 35000
+
+# Outline at RTL freeze: two partition outlines and the 9.72 um spine channel
+# across, four partition rows, three 9.72 um row channels and the south strip
+# along (300.888 x 767.880 um).
+[[goal]]
+figure = "die_area_um2"
+max = 231050

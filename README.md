@@ -27,8 +27,7 @@ partition `dcv_part` (run part-13, excerpt in
 [runs/signoff/dcv_top.txt](runs/signoff/dcv_top.txt)). Flat timing of the
 top with its eight partitions and extracted wires passes in both modes at
 SS and FF, and the partition's port budgets hold against it.
-[signoff/pending](signoff/pending) lists no open sign-off item; its rows are
-the locked limits that plan more cells than the requirements estimate. The RTL is frozen since commit a2df015 (one later change,
+[signoff/pending](signoff/pending) lists no open sign-off item. The RTL is frozen since commit a2df015 (one later change,
 listed in the specification's section 14). Figures below are from the RTL
 of commit 327ba9c and the runs named.
 
