@@ -64,6 +64,37 @@ proc read_timing {} {
   }
 }
 
+# ---------------------------------------------------------------- input hold
+# An input's hold path holds no logic, so its slack is the gap between the
+# port reference register's clock and the port register's. Ahead of routing
+# the estimated trees put that gap up to 15 ps off the extracted one (in
+# run part-13 the global route read ld_data_q[49]'s clock at 127.5 ps at FF,
+# the routed layout 112.5), and the repairs padded each spine input by
+# 224 ps at SS where half served. With PORT_HOLD_ROUTED set, the inputs'
+# hold is left out of the repairs ahead of routing, and the repair on the
+# routed extraction (eco.tcl) mends it.
+proc timed_inputs {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $::env(CLOCK_PORTS)} {
+      lappend inputs $port
+    }
+  }
+  return $inputs
+}
+
+proc hold_inputs_deferred {} {
+  if {$::env(PORT_HOLD_ROUTED)} {
+    set_false_path -hold -from [timed_inputs]
+  }
+}
+
+proc hold_inputs_restored {} {
+  if {$::env(PORT_HOLD_ROUTED)} {
+    unset_path_exceptions -hold -from [timed_inputs]
+  }
+}
+
 # The timer takes extracted wires only through a SPEF file, which stays
 # beside the stage's database.
 proc read_extracted {} {

@@ -186,6 +186,7 @@ global_connect
 set ::clock_tree_built 1
 read_timing
 estimate_parasitics -placement
+hold_inputs_deferred
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
@@ -194,6 +195,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 set_dont_use $::env(HOLD_CELLS)
+hold_inputs_restored
 
 # ---------------------------------------------------------------- legalise
 detailed_placement

@@ -89,6 +89,7 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
 
 # ---------------------------------------------------------------- repair
 global_route -start_incremental
+hold_inputs_deferred
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Hold repair may use the kit's delay cells, which the platform bars
@@ -96,6 +97,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 set_dont_use $::env(HOLD_CELLS)
+hold_inputs_restored
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion
