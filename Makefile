@@ -24,9 +24,9 @@ unit: unit-datapath unit-part unit-top
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: part-synth part-floorplan part-gpl part-place part-equiv part-abstract
-.PHONY: part-cts part-route part-final part-gds part-views
+.PHONY: part-cts part-route part-final part-gds part-views part-sdc
 .PHONY: top-synth top-floorplan top-gpl top-place top-equiv
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-final top-gds top-sdc
 
 part-synth:
 	$(FLOW) LEVEL=dcv_part synth
@@ -61,6 +61,9 @@ part-gds:
 part-views:
 	$(FLOW) LEVEL=dcv_part views
 
+part-sdc:
+	$(FLOW) LEVEL=dcv_part sdc
+
 top-synth: part-abstract
 	$(FLOW) LEVEL=dcv_top synth
 
@@ -87,6 +90,9 @@ top-final: part-views
 
 top-gds: part-views part-gds
 	$(FLOW) LEVEL=dcv_top gds
+
+top-sdc: part-views
+	$(FLOW) LEVEL=dcv_top sdc
 
 # ---------------------------------------------------------------- sign-off
 # Every level from a clean checkout to GDS, then the sign-off command on the

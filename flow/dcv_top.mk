@@ -11,6 +11,7 @@ BLACKBOXES        := dcv_part
 EXTRA_LEFS        := build/dcv_part/dcv_part.lef
 EXTRA_LIBS        := build/dcv_part/dcv_part_slow.lib
 EXTRA_FAST_LIBS   := build/dcv_part/dcv_part_fast.lib
+EXTRA_TYPICAL_LIBS := build/dcv_part/dcv_part_typical.lib
 EXTRA_GDS         := build/dcv_part/final.gds
 
 # ---------------------------------------------------------------- floorplan

@@ -71,13 +71,16 @@ CORNERS          := slow fast
 SLOW_CORNER_LIBS := $(LIBS)
 FAST_CORNER_LIBS := $(FAST_LIBS) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib) $(EXTRA_FAST_LIBS)
 
+# The hand-off constraints are timed at the typical corner as well.
+TYPICAL_CORNER_LIBS := $(TYPICAL_LIBS) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib) $(EXTRA_TYPICAL_LIBS)
+
 # Every setting reaches the stage scripts through the environment.
 .EXPORT_ALL_VARIABLES:
 
 # Values that each stage's result depends on, for its stamp.
 values = $(foreach name,$(1),'$(name)=$($(name))')
 
-.PHONY: synth floorplan scan pdn gpl stitch place cts route final gds views equiv abstract image doc-image FORCE
+.PHONY: synth floorplan scan pdn gpl stitch place cts route final gds views sdc equiv abstract image doc-image FORCE
 FORCE:
 
 $(BUILD) $(LOGS):
@@ -232,6 +235,36 @@ $(BUILD)/$(TOP)_%.lib: $(ABSTRACT_FROM) flow/abstract.tcl flow/common.tcl $(VIEW
 
 abstract: $(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_slow.lib $(BUILD)/$(TOP)_typical.lib $(BUILD)/$(TOP)_fast.lib
 views:    abstract
+
+# ---------------------------------------------------------------- standalone constraints
+# Each mode's constraints as a timing session of the final layout reads
+# them, written back with the port budgets tied to a reference pin. A
+# second session reads that file with every source refused and must give
+# each port's slack within 0.1 ps of the committed constraints.
+SDC_MODES   := func shift
+SDC_CORNERS := slow typical fast
+STANDALONE  := $(BUILD)/standalone
+
+$(STANDALONE)/$(TOP).%.sdc: $(BUILD)/6_final.odb flow/standalone_sdc.tcl flow/common.tcl constraints/$(LEVEL).%.sdc \
+                            $(TYPICAL_CORNER_LIBS) | $(LOGS)
+	@echo "standalone $* constraints of $(LEVEL)"
+	@mkdir -p $(STANDALONE)
+	@SDC_STEP=write SDC_MODE=$* SDC_FILE=constraints/$(LEVEL).$*.sdc STANDALONE_SDC=$@ STAGE=standalone \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/standalone_sdc.tcl \
+	  > $(LOGS)/standalone_$*.log 2>&1 || { tail -20 $(LOGS)/standalone_$*.log; exit 1; }
+
+# CHECKED_SDC can name another file, to see the check fail on it.
+$(STANDALONE)/$(TOP).%.checked: $(STANDALONE)/$(TOP).%.sdc
+	@echo "check of the standalone $* constraints of $(LEVEL)"
+	@rm -f $@
+	@SDC_STEP=check SDC_MODE=$* SDC_FILE=constraints/$(LEVEL).$*.sdc STANDALONE_SDC=$< \
+	  CHECKED_SDC=$(or $(CHECKED_SDC),$<) STAGE=standalone \
+	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/standalone_sdc.tcl \
+	  > $(LOGS)/standalone_$*.check.log 2>&1 || { tail -25 $(LOGS)/standalone_$*.check.log; exit 1; }
+	@tail -1 $(LOGS)/standalone_$*.check.log
+	@touch $@
+
+sdc: $(foreach mode,$(SDC_MODES),$(STANDALONE)/$(TOP).$(mode).sdc $(STANDALONE)/$(TOP).$(mode).checked)
 
 # ---------------------------------------------------------------- equivalence
 include tools/equiv.mk
