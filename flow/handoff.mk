@@ -20,7 +20,10 @@ doc-images:
 	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=dcv_top doc-image
 
 # ---------------------------------------------------------------- views
-# Each entry is the file and its name in the hand-off folder.
+# Each entry is the file and its name in the hand-off folder. The SDC of
+# each level and mode is its standalone form, which sources nothing.
+HANDOFF_SDC_MODES := dcv_top.func dcv_top.shift dcv_part.func dcv_part.shift
+
 HANDOFF_VIEWS := \
   build/dcv_top/final.gds:dcv_top.gds \
   build/dcv_part/final.gds:dcv_part.gds \
@@ -32,12 +35,21 @@ HANDOFF_VIEWS := \
   build/dcv_part/6_final.v:dcv_part.v \
   build/dcv_top/6_final.spef:dcv_top.spef \
   build/dcv_part/6_final.spef:dcv_part.spef \
-  $(foreach sdc,$(sort $(wildcard constraints/dcv_*.sdc)),$(sdc):$(notdir $(sdc))) \
+  $(foreach mode,$(HANDOFF_SDC_MODES),build/$(basename $(mode))/standalone/$(mode).sdc:$(mode).sdc) \
   doc/bus_plan.rst:bus_plan.rst \
   doc/pin_order.rst:pin_order.rst
 
-HANDOFF_SDC_MODES := dcv_top.func dcv_top.shift dcv_part.func dcv_part.shift
 BUDGET_SOURCE     := signoff/dcv_part.toml
+HANDOFF_NAMES      = $(foreach entry,$(HANDOFF_VIEWS),$(lastword $(subst :, ,$(entry)))) dcv_part.port_budgets.toml
+
+# Each level's verdict from its last sign-off run, which make handoff does
+# not repeat.
+SIGNOFF_REPORTS := dcv_part=build/signoff/dcv_part/report.json dcv_top=build/signoff/dcv_top/report.json
+
+# The ASAP7 platform has one extraction rule set (rcx_patterns.rules), so
+# one SPEF of each level serves every corner.
+HANDOFF_SPEF := dcv_part.spef dcv_top.spef
+SPEF_CORNERS := slow, typical and fast alike (the platform has one extraction rule set, rcx_patterns.rules)
 
 # The documents must name the routed layouts that are handed off, with the
 # checksums that those files have now.
@@ -45,19 +57,14 @@ HANDOFF_SOURCES := doc/bus_plan.rst:build/dcv_top/final.def \
                    doc/pin_order.rst:build/dcv_top/final.def \
                    doc/pin_order.rst:build/dcv_part/final.def
 
-# Instances of the partition's cell at the top cell of a GDS.
-GDS_INSTANCES = python3 -c 'import sys, klayout.db as db; \
-  layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell(sys.argv[2]); \
-  print(-1 if top is None else sum(inst.cell_inst.size() for inst in top.each_inst() \
-  if inst.cell.name == sys.argv[3]))'
-
-handoff:
+# Every view is built as make signoff builds it, short of sign-off itself.
+handoff: part-final part-gds part-views part-sdc top-final top-gds top-sdc
 	@missing=""; \
 	for entry in $(HANDOFF_VIEWS); do \
 	  file=$${entry%%:*}; [ -s $$file ] || missing="$$missing $$file"; \
 	done; \
-	for mode in $(HANDOFF_SDC_MODES); do \
-	  [ -s constraints/$$mode.sdc ] || missing="$$missing constraints/$$mode.sdc"; \
+	for entry in $(SIGNOFF_REPORTS); do \
+	  report=$${entry#*=}; [ -s $$report ] || missing="$$missing $$report"; \
 	done; \
 	grep -q '^\[\[timing\.port\]\]' $(BUDGET_SOURCE) 2>/dev/null || missing="$$missing $(BUDGET_SOURCE)[[timing.port]]"; \
 	if [ -n "$$missing" ]; then \
@@ -76,18 +83,15 @@ handoff:
 	fi
 	@grep -q "^The slack figures come from the flat timing" doc/bus_plan.rst || \
 	  { echo "doc/bus_plan.rst takes its slack from no flat timing run, run make check-flat-timing bus-plan"; exit 1; }
-	@count=$$($(GDS_INSTANCES) build/dcv_top/final.gds dcv_top dcv_part) || exit 1; \
-	if [ "$$count" != 8 ]; then \
-	  echo "build/dcv_top/final.gds holds $$count partition instances in dcv_top, not 8"; exit 1; \
-	fi
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@for entry in $(HANDOFF_VIEWS); do cp $${entry%%:*} $(HANDOFF)/$${entry#*:}; done
 	@{ echo "# dcv_part port budgets, the [[timing.port]] tables of $(BUDGET_SOURCE)"; echo; \
 	  awk '/^\[/ { keep = ($$0 == "[[timing.port]]") } /^# -/ { keep = 0 } keep' $(BUDGET_SOURCE); \
 	} > $(HANDOFF)/dcv_part.port_budgets.toml
-	@cd $(HANDOFF) && for file in $$(ls | grep -v '^MANIFEST$$' | sort); do \
-	  printf '%s  %12d  %s\n' $$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file; \
-	done > MANIFEST
+	@python3 -B flow/handoff_manifest.py $(HANDOFF) $(foreach entry,$(SIGNOFF_REPORTS),--signoff $(entry)) \
+	  $(foreach name,$(HANDOFF_SPEF),--corners $(name)) --corner-text '$(SPEF_CORNERS)'
+	@python3 -B flow/handoff_check.py $(HANDOFF) $(HANDOFF_NAMES) > build/handoff_check.txt 2>&1; \
+	  code=$$?; cat build/handoff_check.txt; [ $$code -eq 0 ]
 	@echo "hand-off views in $(HANDOFF):"
 	@cat $(HANDOFF)/MANIFEST

@@ -80,7 +80,7 @@ lock,design,bench`.
 | `make top-final`, `make top-gds` | the top with its eight partitions |
 | `make check-scan check-reset check-flat-timing check-port-budgets check-targets` | the project's own checks (`checks/README.rst`) |
 | `make bus-plan pin-order doc-images` | the bus plan, pin orders and layout pictures of `doc/`, from the routed layouts |
-| `make handoff` | collects the hand-off views into `build/handoff/` |
+| `make handoff` | builds the hand-off views and collects them into `build/handoff/` (below) |
 
 Every stage saves its database under `build/<level>/` and reruns only when
 the checksums of its inputs change. `build/` may be a link to a larger
@@ -92,6 +92,48 @@ Items not met yet stand in [signoff/pending](signoff/pending). The tools that
 synthesize, place and route, simulate and check equivalence, their versions
 and the steps that each runs are described in
 [tools/README.rst](tools/README.rst); nothing outside `tools/` names them.
+
+## Hand-off
+
+`make handoff` builds every view through the flow's own targets, as `make
+signoff` does, but does not run sign-off again. It copies the views into
+`build/handoff/`, writes `MANIFEST` and checks the folder. The folder
+contains the following files.
+
+| file | contents |
+|---|---|
+| `dcv_top.gds`, `dcv_part.gds` | layouts; the top holds eight partitions, four MY and four R0 |
+| `dcv_part.lef` | abstract of the partition |
+| `dcv_part_slow.lib`, `_typical.lib`, `_fast.lib` | timing views of the partition at SS, TT and FF |
+| `dcv_top.v`, `dcv_part.v` | routed netlists, without taps and fillers |
+| `dcv_top.spef`, `dcv_part.spef` | extracted wires of each level, for every corner |
+| `dcv_top.func.sdc`, `dcv_top.shift.sdc`, `dcv_part.func.sdc`, `dcv_part.shift.sdc` | standalone constraints of each level and mode |
+| `dcv_part.port_budgets.toml` | the partition's port budgets |
+| `bus_plan.rst`, `pin_order.rst` | bus plan and pin orders |
+| `MANIFEST` | sign-off verdicts, corners of the SPEF files, checksum and size of every file |
+
+The committed constraints take their port reference from the sign-off
+command's helper, which integration will not have. The hand-off SDC of each
+level and mode is therefore written back by a timing session of the routed
+level at SS, TT and FF (`flow/standalone_sdc.tcl`), with every port delay
+counted from a reference pin, the register whose clock arrives nearest the
+mean at all three corners. A second session reads that file with `source`
+refused and must time every data port at every corner within 0.1 ps of the
+committed constraints (`make part-sdc top-sdc`). Sign-off chooses its
+reference register in one session a corner, so its register can differ
+from the hand-off's.
+
+The ASAP7 platform has one extraction rule set (`rcx_patterns.rules`), so
+one SPEF of each level serves the slow, typical and fast corners alike, and
+the manifest says so. It is the flow's own extraction of the final layout,
+from which the partition's timing views are also made.
+
+`MANIFEST` records each level's verdict from `build/signoff/<level>/report.json`
+and how many of the files that sign-off judged are unchanged since, and
+`make handoff` fails where a report is missing. `flow/handoff_check.py` then
+fails on a missing or empty view, on an SDC that sources a file or names
+`/opt`, on a top GDS without exactly four MY and four R0 partition
+instances, and on a file that differs from its checksum.
 
 ## Repository
 
