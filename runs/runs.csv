@@ -28,3 +28,4 @@ top-13,dcv_top,6_final,34.2,0.0,7.8,220 edges,0,3345.0,88.21,abstract closes the
 top-14,dcv_top,6_final,34.1,0.0,7.7,220 edges,0,3345.4,88.21,second routed repair on the first one's extraction; hold cells over 256 ps of slew made stronger; flat timing +26.7 / +7.7 ps; port budgets within
 top-15,dcv_top,6_final,55.4,0.0,8.2,155 edges,0,-,-,trial: M6 straps across the spine beside the halo pins; sign-off drop 2.09% on VDD at the spine's east edge; not taken
 top-16,dcv_top,6_final,30.7,0.0,6.2,213 edges,0,3294.2,88.18,M5 straps over the spine's rows (offset 0.4 um); drop 1.64% VDD and 1.70% VSS; flat timing +26.7 / +6.2 ps; port budgets within
+handoff-01,both,handoff,-,-,-,-,-,-,-,hand-off folder of part-13 and top-16; standalone SDCs time all 3258 and 1986 port slacks as the committed ones (0.0000 ps); one SPEF a level (one extraction rule set)
