@@ -28,9 +28,14 @@ FLAT_TOP_SPEF     ?=
 FLAT_PART_SPEF    ?=
 FLAT_ESTIMATED    ?=
 
+# Clock arrival reads each level's latest stage netlist and the SPEF of its
+# sign-off run; a snapshot's folders can be named instead.
+ARRIVAL_BUILD   ?=
+ARRIVAL_SIGNOFF ?=
+
 optional = $(if $(2),$(1) $(2))
 
-.PHONY: check-scan check-reset check-flat-timing check-port-budgets check-targets checks
+.PHONY: check-scan check-reset check-flat-timing check-port-budgets check-targets check-clock-arrival checks
 
 $(CHECKS_BUILD):
 	@mkdir -p $@
@@ -63,6 +68,11 @@ check-port-budgets: | $(CHECKS_BUILD)
 	@$(call CHECKS_RUN,port_budgets.py \
 	  $(call optional,--top-netlist,$(FLAT_TOP_NETLIST)) $(call optional,--part-netlist,$(FLAT_PART_NETLIST)) \
 	  $(call optional,--top-spef,$(FLAT_TOP_SPEF)) $(call optional,--part-spef,$(FLAT_PART_SPEF)),port_budgets)
+
+# ---------------------------------------------------------------- clock arrival
+check-clock-arrival: | $(CHECKS_BUILD)
+	@$(call CHECKS_RUN,clock_arrival.py $(call optional,--build,$(ARRIVAL_BUILD)) \
+	  $(call optional,--signoff,$(ARRIVAL_SIGNOFF)),clock_arrival)
 
 # ---------------------------------------------------------------- targets
 # The latency bench runs first, so that its figures follow the RTL.

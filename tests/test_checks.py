@@ -520,3 +520,78 @@ def test_port_budgets_fail_on_missing_budgets(tmp_path):
     code, output = run_check("port_budgets.py", *budget_arguments(tmp_path))
     assert code == 1
     assert "gives no single pair of core delays for ld_valid" in output
+
+
+# ---------------------------------------------------------------- clock arrival
+ARRIVAL_INPUTS = [("ld_valid", "clk"), ("cmd_valid", "clk"), ("rst_n", "clk"), ("pos_col", "clk"),
+                  ("halo_n_rx_valid", "clk"), ("ring_in_valid", "ring_clk")]
+ARRIVAL_OUTPUTS = [("ul_valid", "clk"), ("sts_done", "clk"), ("halo_n_tx_valid", "clk"), ("ring_out_valid", "ring_clk")]
+
+
+def arrival_design(folder, drop_output=None, drop_net=None):
+    """A partition with one register behind each port group, its SPEF and constraints, as a sign-off folder holds them."""
+    outputs = [(name, clock) for name, clock in ARRIVAL_OUTPUTS if name != drop_output]
+    names = ["clk", "ring_clk"] + [name for name, _ in ARRIVAL_INPUTS + outputs]
+    body = [f"module dcv_part ({', '.join(names)});", "  input clk;", "  input ring_clk;"]
+    body += [f"  input {name};" for name, _ in ARRIVAL_INPUTS]
+    body += [f"  output {name};" for name, _ in outputs]
+    nets = {"clk": [("*P", "clk", "I")], "ring_clk": [("*P", "ring_clk", "I")]}
+    for name, clock in ARRIVAL_INPUTS:
+        body += [f"  wire {name}_n;", f"  DFFHQNx1_ASAP7_75t_R r_{name} (.CLK({clock}), .D({name}), .QN({name}_n));"]
+        nets[clock].append(("*I", f"r_{name}:CLK", "I"))
+        nets[name] = [("*P", name, "I"), ("*I", f"r_{name}:D", "I")]
+    for name, clock in outputs:
+        body += [f"  DFFHQNx1_ASAP7_75t_R r_{name} (.CLK({clock}), .D(ld_valid_n), .QN({name}));"]
+        nets[clock].append(("*I", f"r_{name}:CLK", "I"))
+        nets[name] = [("*I", f"r_{name}:QN", "O"), ("*P", name, "O")]
+    nets["ld_valid_n"] = [("*I", "r_ld_valid:QN", "O")] + [("*I", f"r_{name}:D", "I") for name, _ in outputs]
+    part = folder / "build" / "dcv_part"
+    part.mkdir(parents=True)
+    (part / "6_final.v").write_text("\n".join(body + ["endmodule", ""]))
+
+    ports = "".join(f"{name} {direction[0]}\n" for name, direction in
+                    [("clk", "I"), ("ring_clk", "I")] + [(name, "I") for name, _ in ARRIVAL_INPUTS] +
+                    [(name, "O") for name, _ in outputs])
+    spef = SPEF_HEAD.format(design="dcv_part") + "*PORTS\n" + ports + "\n"
+    spef += "".join(spef_net(name, pins) for name, pins in nets.items() if name != drop_net)
+    parasitics = folder / "signoff" / "dcv_part" / "parasitics"
+    parasitics.mkdir(parents=True)
+    for corner in ("SS", "TT", "FF"):
+        (parasitics / f"{corner}.spef").write_text(spef)
+    (folder / "dcv_part.func.sdc").write_text("""create_clock -name clk -period 888.9 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+""")
+
+
+def arrival_arguments(folder, *corners):
+    arguments = ["--level", "dcv_part", "--build", folder / "build", "--signoff", folder / "signoff",
+                 "--sdc-dir", folder, "--work", folder / "work"]
+    for corner in corners:
+        arguments += ["--corner", corner]
+    return arguments
+
+
+def test_clock_arrival_passes_every_group(tmp_path):
+    arrival_design(tmp_path)
+    code, output = run_check("clock_arrival.py", *arrival_arguments(tmp_path))
+    assert code == 0, output
+    assert re.search(r"^dcv_part\s+FF\s+clk\s+ports\s+8\s+\d+\.\d", output, re.M), output
+    assert re.search(r"^dcv_part\s+SS\s+ring_clk\s+ring_out\s+1\s+\d+\.\d", output, re.M), output
+    assert "CLOCK ARRIVAL PASS" in output
+
+
+def test_clock_arrival_fails_on_a_group_without_registers_and_an_unannotated_net(tmp_path):
+    arrival_design(tmp_path, drop_output="sts_done", drop_net="cmd_valid")
+    code, output = run_check("clock_arrival.py", *arrival_arguments(tmp_path, "SS"))
+    assert code == 1
+    assert "FAIL: dcv_part SS: no register of clk in group done" in output, output
+    assert "FAIL: dcv_part SS: 1 unannotated and 0 partial drivers (unannotated cmd_valid)" in output, output
+    assert "CLOCK ARRIVAL FAIL" in output
+
+
+def test_clock_arrival_fails_on_a_missing_spef(tmp_path):
+    arrival_design(tmp_path)
+    (tmp_path / "signoff" / "dcv_part" / "parasitics" / "TT.spef").unlink()
+    code, output = run_check("clock_arrival.py", *arrival_arguments(tmp_path))
+    assert code == 1
+    assert "FAIL: sign-off SPEF" in output and "is missing or empty" in output

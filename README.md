@@ -70,7 +70,7 @@ lock,design,bench`.
 ## Use
 
 `make test` runs the model's tests and the tests of the project's own checks
-(pytest, under 10 s). Other targets:
+(pytest, under 30 s). Other targets:
 
 | target | what it runs |
 |---|---|
@@ -79,6 +79,7 @@ lock,design,bench`.
 | `make part-final`, `make part-gds`, `make part-views` | the partition from synthesis to GDS and its LEF and Liberty views |
 | `make top-final`, `make top-gds` | the top with its eight partitions |
 | `make check-scan check-reset check-flat-timing check-port-budgets check-targets` | the project's own checks (`checks/README.rst`) |
+| `make check-clock-arrival` | clock arrival at each level's port registers at SS, TT and FF, from the sign-off runs' SPEF |
 | `make bus-plan pin-order doc-images` | the bus plan, pin orders and layout pictures of `doc/`, from the routed layouts |
 | `make handoff` | collects the hand-off views into `build/handoff/` |
 
