@@ -1,0 +1,514 @@
+==========================================
+Itaipu-DCV deconvolver: integration notes
+==========================================
+
+.. ------------------------------------------------------------------------
+.. integration.rst  placing, feeding, clocking and testing the block
+.. ------------------------------------------------------------------------
+
+The deconvolver (``dcv_top``) is delivered as a hard block of the ASAP7 PDK,
+routed and signed off with its eight partitions (``dcv_part``) inside. The
+chip carries four of them, one per camera. Each block takes its data on the
+south edge from the image processor's ingest side, returns it on the same
+edge to the egress side, and is fed from above on M9. The ports, registers
+and access rules are given in "Itaipu-DCV deconvolver: interface", and the
+design behind the figures below in "Itaipu-DCV deconvolver: specification".
+
+Every figure names the run that made it. The partition is that of run
+part-13 and the top that of run top-16, both signed off (specification,
+section 13). Sign-off figures come from the ``report.json`` of each level's
+sign-off run. The clock arrivals of section 3 were measured by ``make
+check-clock-arrival`` on the routed netlists of the same runs, with the SPEF
+that each sign-off run extracted for the corner (``checks/README.rst``,
+section 7). The SRAMs have typical Liberty views only, so every figure that
+rests on them is marked as an estimate.
+
+1. Outline and pins
+===================
+
+1.1 Outline
+-----------
+
+The block's physical figures are listed below.
+
+================================  ==========================================  ==========
+item                              value                                       run
+================================  ==========================================  ==========
+outline                           300.888 x 767.880 um, origin at the lower   top-16
+                                  left corner
+partitions inside                 8 ``dcv_part`` of 145.584 x 171.720 um      part-13
+signal routing                    M2 to M7, over the whole outline            top-16
+supply grid                       rails on M1 and M2, straps on M5 to M9,     top-16
+                                  supply pins on M9
+signal pins                       333, all on the south edge, on M5           top-16
+pin shape                         0.024 um wide, 0.084 um deep, at y = 0      top-16
+pin pitch                         0.480 um                                    top-16
+SRAM macros                       81 (10 in each partition, the kernel        top-16
+                                  bank in the top)
+================================  ==========================================  ==========
+
+The block's cell rows and its M4 and M6 tracks repeat every 8.64 um in y,
+and its sites and M3 and M5 tracks every 0.432 um in x, from its origin
+(specification, sections 7.1 and 7.2). An origin placed on those steps of
+the chip's own grid keeps the south-edge pins on the chip's M5 tracks.
+
+1.2 Pin sides and orders
+------------------------
+
+Every signal port sits on the south edge. The order and the place of every
+bit are given in "Itaipu-DCV deconvolver: pin orders", section 2, which
+``make pin-order`` writes from the routed top. The stretches of the edge
+are listed below, with x in um from the block's west edge (run top-16).
+
+==========================  ===========================================  =================
+stretch                     ports                                        x (um)
+==========================  ===========================================  =================
+ingest                      ``in_valid``, ``in_ready``, ``in_last``,     93.324 to 140.364
+                            ``in_data``
+resets and ring             ``rst_n``, ``ring_rst_n``, ``ring_in_*``,    140.844 to 149.964
+                            ``ring_out_*``
+clocks                      ``clk``, ``ring_clk``                        150.444, 150.924
+scan                        ``scan_en``, ``scan_in``, ``scan_out``       151.404 to 189.804
+egress                      ``out_valid``, ``out_ready``, ``out_last``,  190.284 to 252.684
+                            ``out_data``
+==========================  ===========================================  =================
+
+Both data buses run in lane order from west to east, lane 0 westmost, and
+every bus rises in bit order to the east. Lane l of ``in_data`` is
+``in_data[12l+11:12l]`` and lane l of ``out_data`` is
+``out_data[16l+15:16l]`` (interface, sections 3 and 4). The ingest source
+and the egress sink below the block must present their lanes in the same
+west-to-east order, so that no lane crosses another under the block. A block
+placed unrotated (R0) or mirrored about the x axis (MX) keeps lane 0 to the
+west. Mirrored about the y axis (MY) or rotated by 180 degrees, it puts lane
+0 to the east, and the neighbours must then reverse their own lane order.
+
+The partition's pins, for a reuse of its abstract, lie on its spine edge
+(x = 0 in the abstract) in the order of "Itaipu-DCV deconvolver: pin
+orders", section 1. The load, unload and control ports sit on M4 in the
+middle, and the two halo clusters on M6 at the ends.
+
+2. Power
+========
+
+2.1 Supply grid and feed points
+-------------------------------
+
+The block has one supply, VDD with VSS, on one domain. Its grid and feed
+points are listed below (run top-16).
+
+================================  ==========================================
+item                              value
+================================  ==========================================
+supply pins                       every M9 strap of VDD and VSS
+M9 straps                         vertical, 1.6 um wide, full height, each
+                                  net every 5.4 um (VSS at x = 2.0 + 5.4k
+                                  um, VDD at x = 4.7 + 5.4k um), 55 of VDD
+                                  and 56 of VSS
+M8 straps                         horizontal, 1.6 um wide, full width, each
+                                  net every 5.4 um (VSS at y = 2.0 + 5.4k
+                                  um, VDD at y = 4.7 + 5.4k um), 142 of each
+gap between neighbouring straps   1.1 um on M8 and on M9
+M7 straps                         vertical, 0.544 um every 10.8 um, down to
+                                  the partitions' M6 pins
+feed points of the sign-off       90 for each net, on a 50 um grid starting
+                                  25 um in from the south-west corner, each
+                                  on the M9 strap of its net nearest to the
+                                  grid point
+================================  ==========================================
+
+The feed points stand for the chip's bumps above the block. They are listed
+in ``signoff/dcv_top.toml`` (``[power.sources]``), which
+``flow/power_sources.py`` writes from the routed top. The chip must connect
+its supply to the M9 straps at least as densely, because the drop below was
+computed with ideal supplies at exactly these points.
+
+2.2 Drop budget and power
+-------------------------
+
+The static drop limit is 3% on each rail, from the feed points to every
+cell and macro. The chip's own drop up to the feed points is not part of
+it. The limit is split between the levels as listed below, with the drop
+that each level's sign-off computed. Drop and power rest on the SRAMs'
+typical views and on stated macro power (2.5 mW for each
+``fakeram_256x128``, 1.5 mW for each ``fakeregfile_128x64`` and 1.0 mW for
+the ``fakeregfile_64x64``), so they are estimates.
+
+=============  ===========  ===============================  ====================  ==========
+level          share        path                             VDD, VSS (estimate)   run
+=============  ===========  ===============================  ====================  ==========
+``dcv_part``   1.0%         M6 supply pins to its cells      0.87%, 0.79%          part-13
+                            and macros
+``dcv_top``    2.0%         feed points to the partitions'   1.64%, 1.70%          top-16
+                            M6 pins and the top's own cells
+total          3.0%
+=============  ===========  ===============================  ====================  ==========
+
+The supply figures of one block are listed below. The supply is that of the
+corners' Liberty views, and the currents are the TT power divided by the TT
+supply.
+
+=====================================  ==================================  ==========
+figure                                 value                               run
+=====================================  ==================================  ==========
+supply at SS, TT and FF                0.63, 0.70 and 0.77 V
+power, workload test, TT               545.7 mW (estimate)                 top-16
+of which the partitions and the        542.6 mW (estimate)                 top-16
+kernel bank
+supply current, TT                     about 780 mA (estimate)             top-16
+four blocks, power and current, TT     about 2.18 W and 3.1 A (estimate)   top-16
+=====================================  ==================================  ==========
+
+The workload activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+2.3 Blockages
+-------------
+
+The block uses every layer over its whole outline. M1 to M7 carry its cells,
+rails and signal wires, and M8 and M9 its grid. No signal of the block runs
+on M8 or M9 (the sign-off of run top-16 finds no wire on either layer), and
+the gaps between the straps are empty. The chip must route no signal over
+the block, on M8 and M9 included, because the block was timed and checked
+with no metal above M7 other than its own grid. Only the chip's supply
+connections to the M9 straps may enter the outline from above.
+
+A parent that reuses the partition's abstract finds M1 to M6 closed over
+its outline (``dcv_part.lef``, run part-13), with two windows left to the
+parent. M6 is open over the 60 um next to the spine edge, where the parent
+reaches the halo pins from M7, and M5 over the 0.9 um beside the M4 pins
+(y = 33 to 144.5 um), from which the parent drops onto them. Wires and vias
+of the partition's own nets inside those windows are closed in the abstract
+as well (run top-13). The partition's supply pins are its M6 straps
+(0.288 um every 5.4 um), which the parent reaches from M7.
+
+3. Clocks
+=========
+
+3.1 Clock ports
+---------------
+
+The block has two clocks, both entering at the south edge, each with its
+own tree. Their settings are listed below.
+
+=============  =====================================  ==============================
+clock          period                                 ports
+=============  =====================================  ==============================
+``clk``        888.9 ps (1.125 GHz) in ``func``,      ingest and egress, scan chains
+               10 ns in ``shift``                     0 to 38
+``ring_clk``   10 ns in both modes, asynchronous to   register ring, scan chain 39
+               ``clk``
+=============  =====================================  ==============================
+
+Both clocks carry 27 ps of setup and 8 ps of hold uncertainty, with 5%
+on-chip variation on cells and wires (10% on the SRAMs' own delays). The
+constraints drive every input, the clocks included, from a
+``BUFx4_ASAP7_75t_R`` and load every output with 4 fF, and the figures
+below assume that driver. The worst clock slew at a register of the top is
+49.2 ps at TT (limit 60 ps, run top-16).
+
+3.2 Insertion delay
+-------------------
+
+Every port budget counts from the mean clock arrival over all flip-flops of
+the port's clock, which is the convention of the sign-off timing check. The
+neighbours' registers that launch into the block or capture from it must
+therefore see their clock edge at that mean, measured from the same edge at
+the block's clock pin. A neighbour's clock that arrives later than the mean
+takes that much from the setup budgets of the block's inputs and adds it to
+those of its outputs, and moves the hold margins the other way. A register's arrival is taken midway between
+its early and late arrival, as the sign-off takes the mean. The mean over
+all flip-flops and the spread over the port registers of each clock are
+listed below (run top-16, ``make check-clock-arrival``), in ps from the
+clock pin.
+
+=====================  ============  ======  ======  ======
+figure                 clock         SS      TT      FF
+=====================  ============  ======  ======  ======
+mean, all flip-flops   ``clk``       494.9   396.1   344.7
+(budget reference)
+early mean             ``clk``       459.7   368.9   321.6
+late mean              ``clk``       530.2   423.2   367.7
+port registers,        ``clk``       456.6   366.9   320.1
+earliest
+port registers,        ``clk``       518.6   422.5   373.5
+latest
+mean, all flip-flops   ``ring_clk``  320.0   260.3   229.8
+(budget reference)
+port registers,        ``ring_clk``  319.1   259.3   228.8
+earliest
+port registers,        ``ring_clk``  320.3   260.4   230.0
+latest
+=====================  ============  ======  ======  ======
+
+The means equal the sign-off's ``clock_arrival`` figures of run top-16 at
+each corner. The mean runs over 4,567 flip-flops of ``clk`` and 71 of
+``ring_clk``. The port registers are the 300 flip-flops of ``clk`` and the
+37 of ``ring_clk`` that an input port reaches or that reach an output port.
+The sign-off check holds them within 44.4 ps of the mean, and the farthest
+lies 38.3 ps from it (``u_egress.out_data[28]``, SS, run top-16).
+
+The spread over the port registers of each group of ``clk`` is listed
+below, in ps from the clock pin (run top-16).
+
+========================================  ======  ================  ================  ================
+group                                     flops   SS                TT                FF
+========================================  ======  ================  ================  ================
+ingest inputs (``in_valid``,              138     464.8 to 518.6    377.5 to 422.5    332.7 to 373.5
+``in_last``, ``in_data``)
+``in_ready``                              1       465.6             378.3             333.5
+``out_ready``                             38      465.6 to 512.3    378.3 to 419.7    333.6 to 372.4
+egress outputs (``out_valid``,            130     456.6 to 472.0    366.9 to 379.3    320.1 to 333.8
+``out_last``, ``out_data``)
+========================================  ======  ================  ================  ================
+
+The trees also drive the SRAMs' clock pins, whose capacitance comes from the
+typical view at every corner. Its share of the figures at SS and FF was not
+measured, and they are estimates to that extent.
+
+3.3 Partition insertion delay
+-----------------------------
+
+A parent that reuses the partition balances its own clocks against the
+partition's mean arrival, counted from the partition's clock pin. The
+partition's Liberty views carry the delay of its tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Its figures are listed below, in ps (run
+part-13, ``make check-clock-arrival``).
+
+=====================  ============  ======  ======  ======
+figure                 clock         SS      TT      FF
+=====================  ============  ======  ======  ======
+mean, all flip-flops   ``clk``       163.5   120.4   97.7
+port registers         ``clk``       161.7   120.0   96.2
+earliest
+port registers         ``clk``       177.7   136.0   114.7
+latest
+mean, all flip-flops   ``ring_clk``  42.8    31.8    26.0
+port registers         ``ring_clk``  42.3    31.2    25.4
+earliest
+port registers         ``ring_clk``  43.2    32.1    26.4
+latest
+=====================  ============  ======  ======  ======
+
+The mean runs over 4,687 flip-flops of ``clk`` and 31 of ``ring_clk``, of
+which 513 and 28 are port registers. The latest port register of ``clk`` is
+a position strap's (``pos_col_q``). In the top of run top-16 the eight
+partitions' clock pins see ``clk`` 323.7 to 340.7 ps after the block's clock
+pin at SS (specification, section 7.5).
+
+4. Resets
+=========
+
+Both resets are active low and asynchronous at the port. Each clears a
+two-stage synchronizer in the south strip, and the domain then enters and
+leaves reset on one edge of its clock (interface, section 2.1). The resets
+are listed below.
+
+================  ============  =====  ==============================================
+reset             clock         depth  effect of this reset alone
+================  ============  =====  ==============================================
+``rst_n``         ``clk``       8      abandons any tile in progress, lowers
+                                       ``in_ready`` and ``out_valid``, returns every
+                                       partition to idle and clears the core's sticky
+                                       error bits. The ring registers keep their
+                                       values.
+``ring_rst_n``    ``ring_clk``  6      returns every ring register to its reset
+                                       value (``ITER_COUNT`` = 4) and drops any ring
+                                       frame in flight. The core keeps running.
+================  ============  =====  ==============================================
+
+With its clock running, a domain is in reset from edge D after its port
+falls, and runs again from edge D + 1 after its port rises, where edge 1 is
+the first rising edge after the port changes. Each domain's clock must run
+while its reset is applied, because the reset reaches the registers through
+clocked stages. The reset check of the project (``make check-reset``)
+holds both resets low together for 12 ``ring_clk`` periods and releases
+them together, and that is the only pulse checked on the netlists.
+
+The interface sets no order between the two resets. After the core reset
+is released, ``in_ready`` stays low until the core has received the ring's
+held registers, which takes at most 24 ``ring_clk`` periods, and the first
+tile then runs with the iteration count that the ring holds. After the ring reset is released, the
+first ring byte taken is the one sampled on ``ring_clk`` edge 7, and within
+24 ``ring_clk`` periods the core's copy of the iteration count follows the
+reset value. A tile already started keeps the count it captured. The bench
+runs ``core_reset`` and ``ring_reset`` (specification, section 12.1) apply
+each reset alone.
+
+Inside the block the partitions' ``rst_n`` and ``ring_rst_n`` are
+synchronous and taken by each partition's port register, with budgets of
+620 ps and 5 ns (section 5.2).
+
+5. Port budgets
+===============
+
+5.1 Block
+---------
+
+An input budget is the time that the outside takes from the reference edge
+of section 3.2 to the port, and an output budget the time that it needs
+from the port to the neighbour's register, its setup included. The block's
+budgets, from ``constraints/dcv_top.func.sdc`` and
+``constraints/dcv_top.shift.sdc``, are listed below.
+
+============================  =====  ============  =============  ==============================
+ports                         dir    ``func``      ``shift``      clock
+============================  =====  ============  =============  ==============================
+``in_valid``, ``in_last``,    in     360 ps        360 ps         ``clk``
+``in_data``, ``out_ready``
+``in_ready``, ``out_valid``,  out    400 ps        400 ps         ``clk``
+``out_last``, ``out_data``
+``ring_in_valid``,            in     5 ns          5 ns           ``ring_clk``
+``ring_in_data``
+``ring_out_valid``,           out    5 ns          5 ns           ``ring_clk``
+``ring_out_data``
+``scan_in[38:0]``             in     100 ps, hold  4 ns           ``clk``
+                                     only
+``scan_out[38:0]``            out    100 ps, hold  4 ns           ``clk``
+                                     only
+``scan_in[39]``,              both   5 ns          5 ns           ``ring_clk``
+``scan_out[39]``
+``rst_n``, ``ring_rst_n``     in     888.9 ps      888.9 ps       none, asynchronous
+                                     bound         bound
+``scan_en``                   in     constant      constant       none
+============================  =====  ============  =============  ==============================
+
+The minimum delay is 0 on every timed port, so an input may change at the
+reference edge and no earlier, and an output holds its value up to that
+edge. The neighbours' hold must be met on their side with their clocks
+balanced as in section 3.2. Inside, a core input keeps 501.9 ps and a core
+output 461.9 ps of the 888.9 ps period after the 27 ps of uncertainty
+(specification, section 7.6). With these budgets the top's sign-off reads
++26.9 ps of setup at SS and +5.9 ps of hold at FF (run top-16).
+
+In ``func`` the scan data ports carry nothing, since ``scan_en`` is held at
+0, so their setup is not checked and only their hold is timed. The resets
+reach only their synchronizers' clear pins and are bounded to one core
+period with no hold check. ``scan_en`` is a case-analysis constant in both
+modes (0 in ``func``, 1 in ``shift``).
+
+5.2 Partition
+-------------
+
+The partition's own budgets, for a parent that reuses its abstract and
+timing views, are listed below. They stand in ``constraints/dcv_part.*.sdc``
+and in ``signoff/dcv_part.toml``, count from the partition's mean arrival of
+section 3.3, and hold in both modes. The flat figures are what the routed
+top of run top-16 takes of each budget, measured by ``make
+check-port-budgets`` with the partition of run part-13 (specification,
+section 7.6).
+
+=================================  ========  ==========  ===========
+ports                              budget    flat, late  flat, early
+                                             (SS)        (FF)
+=================================  ========  ==========  ===========
+``ld_*``                           590 ps    511.3 ps    40.9 ps
+``cmd_*``                          590 ps    534.5 ps    73.0 ps
+``rst_n``                          620 ps    513.5 ps    113.4 ps
+``halo_n_rx_*``, ``halo_s_rx_*``   440 ps    387.0 ps    41.7 ps
+``ul_*``                           590 ps    572.8 ps    -208.3 ps
+``sts_done``                       590 ps    434.8 ps    -152.0 ps
+``halo_n_tx_*``, ``halo_s_tx_*``   400 ps    383.3 ps    -65.2 ps
+``pos_*``, ``scan_*[3:0]``         400 ps    -           -
+``ring_*``, ``scan_*[4]``          5 ns      -           -
+=================================  ========  ==========  ===========
+
+The minimum delays are 0 on every port. An input's early figure may not
+fall below 0 and an output's may not exceed 0. The position straps are tied
+by the parent and bounded to 888.9 ps into the ``ring_clk`` domain. The
+partition's constraints drive each input from a ``BUFx4_ASAP7_75t_R`` and
+load each output with 4 fF, and its timing views are written without that
+driver. Its sign-off reads +4.4 ps of setup at SS and +9.6 ps of hold at FF
+(run part-13), and the unload outputs are the closest to their budget.
+
+6. Scan and test mode
+=====================
+
+6.1 Chains
+----------
+
+Every flip-flop is on a chain except the eight of the top's two reset
+synchronizers, each two stages with asynchronous clear and two plain
+retiming stages (run top-16). The chains at the block's ports are listed
+below with their lengths as stitched and shifted through on the routed
+netlists (``make check-scan``, runs part-13 and top-16). A chain of
+odd length returns its input inverted at ``scan_out``, because every
+``SDFH`` stage inverts.
+
+==========  ============================  ============  ======  ==========
+chains      contents                      clock         flops   polarity
+==========  ============================  ============  ======  ==========
+4p + 0      partition p, core             ``clk``       1,171   inverting
+4p + 1 to   partition p, core             ``clk``       1,172   true
+4p + 3
+32          top core                      ``clk``       651     inverting
+33 to 38    top core                      ``clk``       652     true
+39          the eight partitions' ring    ``ring_clk``  315     inverting
+            chains, then the top's 67
+            ring flip-flops
+==========  ============================  ============  ======  ==========
+
+Here p runs from 0 to 7. The longest chain takes 1,172 shift cycles, 11.72
+us at 100 MHz.
+
+6.2 Test mode
+-------------
+
+The chains are loaded and unloaded as follows.
+
+1. Both clocks run at 10 ns, the period that the ``shift`` constraints
+   time. Chain 39 shifts on ``ring_clk`` and every other chain on ``clk``.
+2. ``rst_n`` and ``ring_rst_n`` are held high. The reset synchronizers and
+   their retiming stages are off the chains, so the reset state of the
+   logic comes only from the ports.
+3. ``scan_en`` high shifts every chain by one bit on each rising edge of its
+   clock and holds every clock gate open through its test enable.
+4. The tester has 4 ns of each 10 ns cycle on either side, counted from
+   the reference edge of section 3.2: ``scan_in`` must arrive within 4 ns
+   of it, and ``scan_out`` is valid 4 ns before the next one. Chain 39
+   has 5 ns on either side of its ``ring_clk`` cycle.
+5. ``scan_en`` low returns the flip-flops to their functional inputs for the
+   capture edge, which the ``func`` constraints time at up to 1.125 GHz.
+
+The scan check drives both resets high and ``ring_clk`` 2.5 ns after
+``clk`` in every cycle. Because ``scan_en`` is a constant in both modes, no
+path from it is timed, and its change between shift and capture was not
+analysed. Fault coverage was not computed.
+
+7. Hand-off views
+=================
+
+``make handoff`` collects the views below into ``build/handoff/``. The
+SRAMs' typical-only Liberty views make the marked figures estimates.
+
+===========================  ==========================================  ===============================
+view                         contents                                    estimates
+===========================  ==========================================  ===============================
+top GDS                      ``dcv_top`` with its eight ``dcv_part``     none
+                             instances, the SRAMs and the grid (run
+                             top-16)
+partition GDS                ``dcv_part`` alone (run part-13)            none
+LEF abstract                 the partition's outline, pins, supply pins  none
+                             and closed layers with the parent's
+                             windows (section 2.3)
+Liberty, SS, TT and FF       the partition's port timing against its     minimum period at SS and FF,
+                             clocks, clock tree paths and minimum        which internal paths to and
+                             period, at 0.63, 0.70 and 0.77 V            from the SRAMs can set
+netlists                     routed netlists of both levels              none
+SPEF, SS, TT and FF          extracted wires of both levels. The kit     none
+                             has one set of RC rules, so the three
+                             corners hold the same extraction
+SDC, each level and mode     clocks, uncertainty, derates, mode,         the SRAMs' 10% derate stands
+                             drivers, loads and port budgets of          in for their missing slow and
+                             ``func`` and ``shift`` (section 5)          fast views
+bus plan                     "Itaipu-DCV deconvolver: spine bus plan",   none
+                             spine buses as routed in run top-16
+pin orders                   "Itaipu-DCV deconvolver: pin orders",       none
+                             pins of both levels (section 1.2)
+===========================  ==========================================  ===============================
+
+The hand-off holds no abstract or Liberty view of ``dcv_top`` itself. The
+SRAMs' typical views also make these figures estimates: the timing at SS
+and FF of every path that starts or ends at an SRAM, the power and drop of
+section 2.2, and the clock figures of section 3 as far as the SRAMs' clock
+pins load the trees.

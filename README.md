@@ -15,7 +15,9 @@ ring on its own 100 MHz clock sets the iteration count.
 The design is specified in [doc/specification.rst](doc/specification.rst)
 and [doc/interface.rst](doc/interface.rst), which is complete enough to
 verify from. The review of the plan is in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst), and what a chip needs to
+place, feed, clock and test the block is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
