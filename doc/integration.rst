@@ -464,9 +464,9 @@ The chains are loaded and unloaded as follows.
 3. ``scan_en`` high shifts every chain by one bit on each rising edge of its
    clock and holds every clock gate open through its test enable.
 4. The tester has 4 ns of each 10 ns cycle on either side, counted from
-   the reference edge of section 3.2: ``scan_in`` must arrive within 4 ns
-   of it, and ``scan_out`` is valid 4 ns before the next one. Chain 39
-   has 5 ns on either side of its ``ring_clk`` cycle.
+   the reference edge of section 3.2. Each ``scan_in`` must arrive within
+   4 ns of it, and each ``scan_out`` is valid 4 ns before the next one.
+   Chain 39 has 5 ns on either side of its ``ring_clk`` cycle.
 5. ``scan_en`` low returns the flip-flops to their functional inputs for the
    capture edge, which the ``func`` constraints time at up to 1.125 GHz.
 
