@@ -137,27 +137,10 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
   -format full_clock_expanded > $reports.hold.rpt
 
-# In functional mode, the worst path to each of the top's own registers and
-# through each of the partitions' bus inputs, from which the bus plan takes
-# each bus's slack.
+# ---------------------------------------------------------------- buses
+# In functional mode, the worst path of each spine bus, for the bus plan.
 if {[file rootname [file tail $::env(FLAT_SDC)]] eq "dcv_top.func"} {
-  set own_data {}
-  foreach pin [all_registers -data_pins] {
-    if {[string first / [get_full_name $pin]] == [string last / [get_full_name $pin]]} {
-      lappend own_data $pin
-    }
-  }
-  set bus_inputs [get_pins -quiet {u_part*/ld_* u_part*/cmd_* u_part*/halo_n_rx_* u_part*/halo_s_rx_*}]
-  foreach {flag name} {max setup min hold} {
-    if {[llength $own_data] > 0} {
-      report_checks -path_delay $flag -to $own_data -group_path_count 100000 -endpoint_path_count 1 \
-        -format full_clock_expanded > $reports.$name.top.rpt
-    }
-    if {[llength $bus_inputs] > 0} {
-      report_checks -path_delay $flag -through $bus_inputs -group_path_count 100000 -endpoint_path_count 1 \
-        -format full_clock_expanded > $reports.$name.inputs.rpt
-    }
-  }
+  source [file join [file dirname [info script]] bus_timing.tcl]
 }
 
 # ---------------------------------------------------------------- port budgets
