@@ -6,6 +6,8 @@
 import argparse
 import gzip
 import hashlib
+import heapq
+import math
 import re
 import statistics
 import sys
@@ -130,6 +132,7 @@ class Layout:
         self.ports = {}
         self.nets = {}
         self.wire = {}
+        self.shapes = {}
         self.routed_nets = 0
         self.read()
 
@@ -212,8 +215,8 @@ class Layout:
                 self.wire[name] = lengths
                 self.routed_nets += 1
 
-    def route(self, words, index):
-        """Wire length of each layer in one net's routing, in um."""
+    def route(self, words, index, shapes=None):
+        """Wire length of each layer in one net's routing, in um, and its segments added to shapes."""
         lengths = defaultdict(float)
         layer, last, routing = None, None, False
         count = len(words)
@@ -245,11 +248,34 @@ class Layout:
                 y = last[1] if values[1] == "*" else float(values[1])
                 if last is not None:
                     lengths[layer] += (abs(x - last[0]) + abs(y - last[1])) / self.units
+                if shapes is not None:
+                    shapes.append((layer, last or (x, y), (x, y)))
                 last = (x, y)
                 index = close + 1
                 continue
             index += 1
         return {key: value for key, value in lengths.items() if value > 0}
+
+    def read_shapes(self, nets):
+        """Routed segments of the given nets, in database units, from a second pass over NETS."""
+        wanted = set(nets)
+        inside = False
+        for words in tokens_of(self.path):
+            if not words:
+                continue
+            if not inside:
+                inside = words[0] == "NETS" and len(words) == 2
+                continue
+            if words[0] == "END":
+                break
+            if words[0] != "-" or self.name(words[1]) not in wanted:
+                continue
+            index = 2
+            while index < len(words) and words[index] == "(":
+                index += 4
+            shapes = []
+            self.route(words, index, shapes)
+            self.shapes[self.name(words[1])] = shapes
 
     # ---------------------------------------------------------------- places
     def terminal_location(self, terminal):
@@ -265,12 +291,149 @@ class Layout:
         dx, dy = place(component["orient"], centre[0], centre[1], width, height)
         return (component["location"][0] + dx, component["location"][1] + dy)
 
-    def half_perimeter(self, net):
-        points = [point for point in map(self.terminal_location, self.nets[net]) if point is not None]
-        if len(points) < 2:
-            return 0.0
-        xs, ys = [point[0] for point in points], [point[1] for point in points]
-        return (max(xs) - min(xs)) + (max(ys) - min(ys))
+    def centre(self, inst):
+        """Middle of a placed cell, in um."""
+        component = self.components[inst]
+        width, height = self.library.master(component["master"])["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (component["location"][0] + width / 2, component["location"][1] + height / 2)
+
+
+# ============================================================================
+# Routed paths
+# ============================================================================
+
+class Route:
+    """One net's routed segments as a graph in the plane.
+
+    Layers are joined wherever their points meet, as the vias of one net
+    do, and a segment is split at every point that lies on it, so that a
+    branch starting mid-segment is joined there.
+    """
+
+    def __init__(self, shapes):
+        self.segments = [(start, end) for _, start, end in shapes]
+
+    def snap(self, point):
+        """The point of the wire nearest to a pin, and the gap to it, in database units."""
+        best = None
+        for start, end in self.segments:
+            x = min(max(point[0], min(start[0], end[0])), max(start[0], end[0]))
+            y = min(max(point[1], min(start[1], end[1])), max(start[1], end[1]))
+            gap = abs(x - point[0]) + abs(y - point[1])
+            if best is None or gap < best[0]:
+                best = (gap, (x, y))
+        return best
+
+    def distances(self, start, ends):
+        """Wire length from start to each of ends, or None where the wire does not join them."""
+        points = {point for segment in self.segments for point in segment} | {start} | set(ends)
+        by_x, by_y = defaultdict(list), defaultdict(list)
+        for point in points:
+            by_x[point[0]].append(point)
+            by_y[point[1]].append(point)
+        edges = defaultdict(list)
+        for one, two in self.segments:
+            if one == two:
+                continue
+            if one[0] == two[0]:
+                low, high = sorted((one[1], two[1]))
+                line = sorted(point for point in by_x[one[0]] if low <= point[1] <= high)
+            else:
+                low, high = sorted((one[0], two[0]))
+                line = sorted(point for point in by_y[one[1]] if low <= point[0] <= high)
+            for near, far in zip(line, line[1:]):
+                length = abs(far[0] - near[0]) + abs(far[1] - near[1])
+                edges[near].append((far, length))
+                edges[far].append((near, length))
+        best = {start: 0.0}
+        queue = [(0.0, start)]
+        while queue:
+            length, point = heapq.heappop(queue)
+            if length > best[point]:
+                continue
+            for other, step in edges[point]:
+                if length + step < best.get(other, math.inf):
+                    best[other] = length + step
+                    heapq.heappush(queue, (length + step, other))
+        return [best.get(end) for end in ends]
+
+
+class Wires:
+    """Routed wire from each net's driver to each of its loads, in um."""
+
+    def __init__(self, layout, graph):
+        self.layout, self.graph = layout, graph
+        self.measured = {}
+        self.unjoined = set()
+        self.widest_gap = 0.0
+
+    def point(self, terminal):
+        location = self.layout.terminal_location(terminal)
+        if location is None:
+            return None
+        return (round(location[0] * self.layout.units), round(location[1] * self.layout.units))
+
+    def to_load(self, net, load):
+        if net not in self.measured:
+            self.measured[net] = self.measure(net)
+        return self.measured[net][load]
+
+    def measure(self, net):
+        loads = self.graph.loads.get(net, [])
+        driver = self.graph.driver.get(net)
+        start = self.point(driver) if driver else None
+        ends = [self.point(load) for load in loads]
+        shapes = self.layout.shapes.get(net)
+        lengths = [None] * len(loads)
+        if shapes and start is not None and None not in ends:
+            route = Route(shapes)
+            snapped = [route.snap(point) for point in [start] + ends]
+            self.widest_gap = max([self.widest_gap] + [gap / self.layout.units for gap, _ in snapped])
+            lengths = route.distances(snapped[0][1], [point for _, point in snapped[1:]])
+        result = {}
+        for load, length, end in zip(loads, lengths, ends):
+            # A load that the wire does not reach is given its straight distance.
+            if length is None:
+                self.unjoined.add(net)
+                length = 0.0 if start is None or end is None else abs(end[0] - start[0]) + abs(end[1] - start[1])
+            result[load] = length / self.layout.units
+        return result
+
+
+def bit_paths(graph, wires, segment):
+    """Longest register-to-register path from each source, as source, length in um and sink."""
+    farthest = {}
+
+    def reach(net):
+        if net in farthest:
+            return farthest[net]
+        farthest[net] = None
+        best = None
+        for load in graph.loads.get(net, []):
+            if load in segment.sinks:
+                tail = (0.0, load)
+            elif load[0] in segment.cells:
+                tails = [reach(output) for output in graph.outputs[load[0]].values() if output in segment.nets]
+                tails = [tail for tail in tails if tail is not None]
+                if not tails:
+                    continue
+                tail = max(tails)
+            else:
+                continue
+            length = wires.to_load(net, load) + tail[0]
+            if best is None or length > best[0]:
+                best = (length, tail[1])
+        farthest[net] = best
+        return best
+
+    paths = []
+    for inst, pin in sorted(segment.sources):
+        found = reach(graph.outputs[inst][pin])
+        if found is not None:
+            paths.append(((inst, pin), found[0], found[1]))
+    return paths
 
 
 # ============================================================================
@@ -519,29 +682,41 @@ def unit_of(name):
     return name.rsplit(".", 1)[0] if "." in name else name
 
 
-def bit_lengths(layout, segment, routed):
-    values = []
-    for nets in segment.bits:
-        if routed:
-            values.append(sum(sum(layout.wire.get(net, {}).values()) for net in nets))
-        else:
-            values.append(sum(layout.half_perimeter(net) for net in nets))
-    return values
-
-
-def layer_share(layout, nets):
+def layer_totals(layout, nets):
     totals = defaultdict(float)
     for net in nets:
         for layer, length in layout.wire.get(net, {}).items():
             totals[layer] += length
-    whole = sum(totals.values())
-    if whole == 0:
+    return totals
+
+
+def bit_layers(layout, bits):
+    """Mean share of a bit's wire on each layer, over the bits that have wire."""
+    shares, counted = defaultdict(float), 0
+    for nets in bits:
+        totals = layer_totals(layout, nets)
+        whole = sum(totals.values())
+        if whole == 0:
+            continue
+        counted += 1
+        for layer, length in totals.items():
+            shares[layer] += length / whole
+    return {layer: share / counted for layer, share in shares.items()} if counted else {}
+
+
+def layer_order(layer):
+    return int(re.sub(r"\D", "", layer) or 0)
+
+
+def layer_text(shares):
+    if not shares:
         return "none"
-    ordered = sorted(totals.items(), key=lambda item: int(re.sub(r"\D", "", item[0]) or 0))
-    return ", ".join(f"{layer} {100 * length / whole:.0f}%" for layer, length in ordered if length / whole >= 0.005)
+    return ", ".join(f"{layer} {100 * share:.0f}%" for layer, share in sorted(shares.items(),
+                                                                          key=lambda item: layer_order(item[0]))
+                     if share >= 0.005)
 
 
-def spine_span(layout, segment, graph):
+def spine_span(layout, segment):
     ys = []
     for net in segment.nets:
         for terminal in layout.nets[net]:
@@ -575,174 +750,157 @@ def row_spans(layout, library):
     return spans
 
 
-def station_places(layout, graph, names):
-    """Each register unit: count, centre and extent in um."""
-    units = defaultdict(list)
-    for name in names:
-        location = layout.components[name]["location"]
-        if location is not None:
-            units[unit_of(name)].append(location)
-    rows = []
-    for unit, points in sorted(units.items()):
-        xs, ys = [point[0] for point in points], [point[1] for point in points]
-        rows.append((unit, len(points), statistics.fmean(xs), statistics.fmean(ys), min(ys), max(ys), min(xs), max(xs)))
-    return rows
+# Spine stations by bus. The registers at a bus's far ends (distributor,
+# collector, sequencer) are not stations.
+STATIONS = {
+    "load": (("low", r"u_load_(station|valid)_low\."), ("high", r"u_load_(station|valid)_high\.")),
+    "unload": (("low", r"u_unload_(station|valid)_low\."), ("high", r"u_unload_(station|valid)_high\.")),
+    "command and done": (("command low", r"u_command_station_low\."), ("command high", r"u_command_station_high\."),
+                         ("done low", r"u_done_station_low\."), ("done high", r"u_done_station_high\.")),
+    "ring": (("top node", r"u_regs\.u_node\."), ("output", r"u_ring_out_station\.")),
+    **{f"halo J{junction}": (("junction in", rf"u_halo_switch\.u_junction{junction}\.g_in\["),
+                             ("junction out", rf"u_halo_switch\.u_junction{junction}\.g_out\["))
+       for junction in range(ROWS)},
+}
 
 
-# ---------------------------------------------------------------- timing reports
-PIN_LINE = re.compile(r"^\s*(?:-?[\d.]+\s+)*[\^v]\s+(\S+)\s+\((\S+)\)\s*$")
+def is_clock_gate(graph, inst):
+    return "GCLK" in graph.master(inst)["pins"]
 
 
-def read_paths(path):
-    """Paths of a report_checks listing: group, kind, slack and the pins of the data path."""
-    paths, block = [], []
-    for line in Path(path).read_text(errors="replace").splitlines() + ["Startpoint: end"]:
-        if line.startswith("Startpoint:") and block:
-            parsed = parse_path(block)
-            if parsed:
-                paths.append(parsed)
-            block = []
-        block.append(line)
-    return paths
-
-
-def parse_path(lines):
-    start = lines[0].split()[1].replace("\\", "")
-    group, kind, slack, pins = None, None, None, []
-    arrival_done = False
-    for line in lines:
-        text = line.strip()
-        if text.startswith("Path Group:"):
-            group = text.split(":", 1)[1].strip()
-        elif text.startswith("Path Type:"):
-            kind = text.split(":", 1)[1].strip()
-        elif text.endswith("data arrival time") and not arrival_done:
-            arrival_done = True
-        elif "slack (" in text:
-            slack = float(text.split()[0])
-        elif not arrival_done:
-            match = PIN_LINE.match(line)
-            if match:
-                pins.append(match.group(1).replace("\\", ""))
-    if slack is None or group is None:
-        return None
-    # The data path starts at the startpoint's own pin.
-    for index, pin in enumerate(pins):
-        if pin == start or pin.rsplit("/", 1)[0] == start or (pin.rsplit("/", 1)[0] == start.split("/")[0]):
-            pins = pins[index:]
-            break
-    return {"group": group, "kind": kind, "slack": slack, "pins": pins}
-
-
-def pin_net(layout, graph, pin, drivers_only=False):
-    if "/" not in pin:
-        port = layout.ports.get(pin)
-        if port is None or drivers_only and port["direction"] != "INPUT":
-            return None
-        return port["net"]
-    inst, name = pin.rsplit("/", 1)
-    if inst not in layout.components:
-        return None
-    if name in graph.outputs.get(inst, {}):
-        return graph.outputs[inst][name]
-    return None if drivers_only else graph.inputs.get(inst, {}).get(name)
-
-
-def path_ends(layout, graph, pins):
-    """First and last top-level driver nets of a path, and the terminals that it starts and ends on."""
-    top = []
-    for pin in pins:
-        inst, name = pin.rsplit("/", 1) if "/" in pin else ("PIN", pin)
-        if inst == "PIN" and pin in layout.ports or inst in layout.components:
-            top.append((inst, name, pin_net(layout, graph, pin, drivers_only=True)))
-    if not top:
-        return None
-    drivers = [(inst, name, net) for inst, name, net in top if net is not None]
-    if not drivers:
-        return None
-    first, last = drivers[0], drivers[-1]
-    end_inst, end_pin = pins[-1].rsplit("/", 1) if "/" in pins[-1] else ("PIN", pins[-1])
-    start_inst = pins[0].rsplit("/", 1)[0] if "/" in pins[0] else "PIN"
-    # In flat timing a path may start or end on a register inside a partition.
-    start_inside = start_inst.split("/")[0] if "/" in start_inst else None
-    end_inside = end_inst.split("/")[0] if "/" in end_inst else None
-    return first, last, (end_inst, end_pin), start_inside, end_inside
-
-
-def segment_slack(layout, graph, segment, paths, kind):
-    """Worst listed slack of the segment's paths, or a bound on it."""
-    chosen = [path for path in paths if path["kind"] == kind and path["group"] == segment.group]
-    if not chosen:
-        return None, "no path of its clock reported"
-    sink_terminals = set(segment.sinks)
-    sink_blocks = {inst for inst, _ in segment.sinks if graph.kind(inst) == "block"}
-    source_blocks = {inst for inst, _ in segment.sources if graph.kind(inst) == "block"}
-    on_bus, ending_here = [], []
-    for path in chosen:
-        ends = path_ends(layout, graph, path["pins"])
-        if ends is None:
+def stations(layout, graph, bus, registers):
+    """Name, units, registers, clock gates, x, y and extent of y of each station of a bus."""
+    found = []
+    for name, pattern in STATIONS[bus]:
+        flops = [inst for inst in registers if re.match(pattern, inst) and not is_clock_gate(graph, inst)]
+        if not flops:
             continue
-        first, last, end, start_inside, inside = ends
-        if inside is not None:
-            ends_on_sink = inside in sink_blocks and last[2] in segment.nets
+        gates = [inst for inst, pins in graph.outputs.items() if "GCLK" in pins and re.match(pattern, inst)]
+        places = [layout.centre(inst) for inst in flops]
+        xs, ys = [point[0] for point in places], [point[1] for point in places]
+        units = sorted({re.sub(r"\[\d+\]", "[*]", unit_of(inst)) for inst in flops})
+        found.append({"name": name, "units": units, "registers": len(flops), "gates": len(gates),
+                      "x": statistics.fmean(xs), "y": statistics.fmean(ys), "low": min(ys), "high": max(ys)})
+    return found
+
+
+def summarize(layout, graph, wires, found, setup, hold):
+    """Figures of every segment, keyed by bus."""
+    figures = defaultdict(list)
+    for segment in found:
+        paths = bit_paths(graph, wires, segment)
+        inserted, synthesized, logic = repeaters(layout, graph, segment.cells)
+        figures[segment.bus].append({
+            "segment": segment, "bits": len(segment.bits), "paths": paths,
+            "total": sum(sum(layout.wire.get(net, {}).values()) for net in segment.nets),
+            "span": spine_span(layout, segment), "inserted": inserted, "synthesized": synthesized,
+            "logic": logic, "layers": bit_layers(layout, segment.bits),
+            "setup": setup["segments"][(segment.bus, segment.label)],
+            "hold": hold["segments"][(segment.bus, segment.label)],
+        })
+    return figures
+
+
+def bus_figures(layout, graph, bus, entries):
+    """The worst bit, all the wire, layers, stations and repeaters of a bus."""
+    nets = set().union(*(entry["segment"].nets for entry in entries))
+    registers = sorted(set().union(*(entry["segment"].registers(graph) for entry in entries)))
+    worst = max(((path, entry["segment"].label) for entry in entries for path in entry["paths"]),
+                key=lambda item: item[0][1], default=None)
+    return {
+        "worst": worst,
+        "total": sum(sum(layout.wire.get(net, {}).values()) for net in nets),
+        "layers": bit_layers(layout, [bit for entry in entries for bit in entry["segment"].bits]),
+        "stations": stations(layout, graph, bus, registers),
+        "repeaters": len(set().union(*(entry["inserted"] for entry in entries))),
+    }
+
+
+# ---------------------------------------------------------------- flat timing
+# Setup is read at the slow corner, hold at the fast one.
+SIDES = {"setup": "SS", "hold": "FF"}
+
+
+def stage_of(path):
+    return "6_final" if Path(path).stem == "final" else Path(path).stem
+
+
+def slack_value(text, path, number):
+    if text == "none":
+        return None
+    try:
+        return float(text)
+    except ValueError:
+        raise CheckError(f"{path}:{number}: slack '{text}' is not a number")
+
+
+def read_bus_timing(path):
+    """Sources, and the worst path of each bus and segment by side, of one session's query file."""
+    path = existing(path, "bus timing")
+    found = {"sources": {}, "buses": {}, "segments": {}}
+    ended = False
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] == "source" and len(fields) == 3:
+            found["sources"][fields[1]] = fields[2]
+        elif fields[0] == "segment" and len(fields) == 7 and fields[3] in SIDES:
+            found["segments"][(fields[1], fields[2], fields[3])] = \
+                {"slack": slack_value(fields[4], path, number), "from": fields[5], "to": fields[6]}
+        elif fields[0] == "bus" and len(fields) == 7 and fields[2] in SIDES:
+            found["buses"][(fields[1], fields[2])] = \
+                {"slack": slack_value(fields[3], path, number), "segment": fields[4], "from": fields[5],
+                 "to": fields[6]}
+        elif fields == ["end"]:
+            ended = True
         else:
-            ends_on_sink = end in sink_terminals
-        starts_on_source = first[2] in segment.nets and \
-            ((first[0], first[1]) in segment.sources or start_inside in source_blocks)
-        if ends_on_sink and starts_on_source:
-            on_bus.append(path["slack"])
-        elif ends_on_sink or inside in sink_blocks:
-            ending_here.append(path["slack"])
-    if on_bus:
-        return min(on_bus), "reported"
-    bound = max(path["slack"] for path in chosen)
-    if ending_here:
-        bound = min(bound, min(ending_here))
-    return bound, "bound"
+            raise CheckError(f"{path}:{number}: unparsed line '{line[:80]}'")
+    if not ended:
+        raise CheckError(f"{path} ends before its last line; the session that wrote it did not finish")
+    return found
 
 
-def timing_source(top_def, flat_reports):
-    """The reports that the slack figures come from, and how to label them."""
-    if flat_reports:
-        setup = [flat_reports / f"func_SS.setup{part}.rpt" for part in ("", ".top", ".inputs")]
-        hold = [flat_reports / f"func_{corner}.hold{part}.rpt" for corner in ("SS", "FF")
-                for part in ("", ".top", ".inputs")]
-        if all(path.is_file() for path in setup + hold):
-            return setup, hold, ("the flat timing of the top with its eight partitions and extracted wires, in "
-                                 f"the func mode (``{relative(flat_reports)}/func_*.rpt``)")
-    stage = top_def.stem if top_def.stem != "final" else "6_final"
-    reports = top_def.parent / "reports"
-    candidates = sorted(reports.glob("*.setup.rpt"), key=lambda path: path.name)
-    chosen = reports / f"{stage}.setup.rpt"
-    if not chosen.is_file():
-        earlier = [path for path in candidates if path.name.split(".")[0] <= stage]
-        if not earlier:
-            raise CheckError(f"no timing report of the top in {reports}")
-        chosen = earlier[-1]
-    hold = chosen.with_name(chosen.name.replace(".setup.", ".hold."))
-    stage = chosen.name.split(".")[0]
-    wires = "wires estimated from placement" if stage < "5_1" else \
-        "wires estimated from global route" if stage < "5_2" else "extracted wires"
-    label = f"the top's own stage reports ``{relative(chosen)}`` and ``{relative(hold)}``, with the partitions " \
-            f"as timing views and {wires}, not from flat timing"
-    return [chosen], [hold] if hold.is_file() else [], label
+def bus_timing(path, side, top_def, labels):
+    """One side's slack of every bus and segment, from a session on this layout's own netlist."""
+    found = read_bus_timing(path)
+    sources = found["sources"]
+    for key in ("top_netlist", "constraints", "liberty", "clocks"):
+        if key not in sources:
+            raise CheckError(f"{path} does not name its {key.replace('_', ' ')}")
+    corner = SIDES[side]
+    rerun = "run make check-flat-timing"
+    if Path(sources["constraints"]).name != "dcv_top.func.sdc":
+        raise CheckError(f"{path} was timed with {sources['constraints']}, not the functional constraints")
+    if f"_{corner}_" not in Path(sources["liberty"]).name:
+        raise CheckError(f"{path} was timed with {Path(sources['liberty']).name}, not at {corner}")
+    if sources["clocks"] != "propagated":
+        raise CheckError(f"{path} was timed with {sources['clocks']} clocks, not the routed clock tree")
+    netlist = Path(sources["top_netlist"])
+    if netlist.parent.resolve() != top_def.parent.resolve() or stage_of(netlist) != stage_of(top_def):
+        raise CheckError(f"{path} timed {netlist}, not the netlist of {top_def}; {rerun}")
+    if not netlist.is_file():
+        raise CheckError(f"{netlist}, which {path} timed, no longer exists; {rerun}")
+    made = Path(path).stat().st_mtime
+    if made < top_def.stat().st_mtime or made < netlist.stat().st_mtime:
+        raise CheckError(f"{path} is older than {top_def} or its netlist; {rerun}")
 
-
-def flat_reports_for(top_def):
-    """The flat timing's report folder, where it was made from this routed database."""
-    summary = BUILD / "checks" / "flat_timing.txt"
-    folder = BUILD / "checks" / "flat"
-    if not summary.is_file() or not (folder / "func_SS.setup.rpt").is_file():
-        return None, "no flat timing run found"
-    text = summary.read_text(errors="replace")
-    if "estimated" in text.split("\n", 3)[0] or "estimated parasitics" in text:
-        return None, "the last flat timing run used estimated parasitics"
-    named = re.search(r"top netlist\s+(\S+)", text)
-    if named is None or Path(named.group(1)).stem not in ("6_final", "final"):
-        return None, "the last flat timing run was not on the routed top"
-    if (folder / "func_SS.setup.rpt").stat().st_mtime < top_def.stat().st_mtime:
-        return None, "the last flat timing run is older than the top's database"
-    return folder, None
+    result = {"path": Path(path), "buses": {}, "segments": {}}
+    expected = {(bus, label) for bus, label in labels}
+    listed = {(bus, label) for bus, label, listed_side in found["segments"] if listed_side == side}
+    if listed != expected:
+        missing = sorted(expected - listed) or sorted(listed - expected)
+        raise CheckError(f"{path} and flow/bus_plan.py differ on the segments: "
+                         + ", ".join(f"{bus}: {label}" for bus, label in missing[:3]))
+    for bus in BUSES:
+        entry = found["buses"].get((bus, side))
+        if entry is None or entry["slack"] is None:
+            raise CheckError(f"{path}: no {side} path was found on the {bus} bus")
+        result["buses"][bus] = entry
+    for bus, label in sorted(expected):
+        entry = found["segments"][(bus, label, side)]
+        if entry["slack"] is None:
+            raise CheckError(f"{path}: no {side} path was found on {bus}: {label}")
+        result["segments"][(bus, label)] = entry
+    return result
 
 
 # ---------------------------------------------------------------- latency
@@ -810,11 +968,9 @@ def figure(value, digits=1):
     return "-" if value is None else f"{value:.{digits}f}"
 
 
-def slack_text(result):
-    value, how = result
-    if value is None:
-        return "not reported"
-    return f"{value:.1f}" if how == "reported" else f">= {value:.1f}"
+def terminal_text(terminal):
+    inst, pin = terminal
+    return f"``{inst}/{pin}``" if inst != "PIN" else f"``{pin}``"
 
 
 def file_digest(path):
@@ -833,42 +989,93 @@ def relative(path):
         return str(path)
 
 
-def summarize(layout, graph, found, routed, setup_paths, hold_paths):
-    """Figures of every segment, keyed by bus."""
-    figures = defaultdict(list)
+def track_summary(track):
+    """The busiest place along the spine, at a row end and in a junction arm, against the plan."""
+    lines = []
+    for kind, places, plan in (("along the spine", [entry for entry in track if entry["place"].endswith("middle")],
+                                track_use.PLAN_ALONG),
+                               ("at a row end", [entry for entry in track if entry["place"].endswith(" end")],
+                                track_use.PLAN_ROW_END),
+                               ("into a junction arm", [entry for entry in track if "arm" in entry["place"]],
+                                track_use.PLAN_ARM)):
+        if not places:
+            continue
+        busiest = max(places, key=lambda entry: entry["used"])
+        lines.append((kind, plan, busiest["place"], busiest["used"], busiest["capacity"],
+                      f"{100.0 * busiest['used'] / busiest['capacity']:.0f}%"))
+    return lines
+
+
+CARRIED = ("load", "unload", "command and done", "ring", "halo links", "scan", "clock", "reset", "other")
+
+
+def repeated(graph, net):
+    """The terminal that drives a net and those that it ends on, followed through repeaters."""
+    driver, seen = graph.driver.get(net), {net}
+    while driver and driver[0] != "PIN" and graph.kind(driver[0]) == "repeater":
+        inputs = [name for pin, name in graph.inputs[driver[0]].items() if pin not in NON_DATA_PINS]
+        if len(inputs) != 1 or inputs[0] in seen:
+            break
+        seen.add(inputs[0])
+        driver = graph.driver.get(inputs[0])
+    ends, queue = [], [net]
+    while queue:
+        for inst, pin in graph.loads.get(queue.pop(), []):
+            if inst != "PIN" and graph.kind(inst) == "repeater":
+                outputs = [name for name in graph.outputs[inst].values() if name not in seen]
+                seen.update(outputs)
+                queue += outputs
+            else:
+                ends.append((inst, pin))
+    return driver, ends
+
+
+def carried(net, graph, bus_nets):
+    """What a net carries, as one of the buses, a clock, scan or a reset, else other."""
+    if net in bus_nets:
+        return bus_nets[net]
+    driver, ends = repeated(graph, net)
+    source, output = driver or ("", "")
+    pins = [pin for _, pin in ends]
+    if output == "GCLK" or any(pin in ("CLK", "clk", "ring_clk") for pin in pins):
+        return "clock"
+    if any(pin in ("SI", "SE") or pin.startswith("scan_") for pin in pins) or output.startswith("scan_"):
+        return "scan"
+    if "reset" in source or "rst" in output or any("rst" in pin for pin in pins):
+        return "reset"
+    return "other"
+
+
+def track_contents(track, graph, found):
+    """Nets across the busiest line along the spine and into the busiest arm, by what they carry."""
+    bus_nets = {}
     for segment in found:
-        lengths = bit_lengths(layout, segment, routed)
-        inserted, synthesized, logic = repeaters(layout, graph, segment.cells)
-        figures[segment.bus].append({
-            "segment": segment, "bits": len(segment.bits), "lengths": lengths,
-            "span": spine_span(layout, segment, graph), "inserted": inserted, "synthesized": synthesized,
-            "logic": logic, "layers": layer_share(layout, segment.nets) if routed else "not routed",
-            "setup": segment_slack(layout, graph, segment, setup_paths, "max"),
-            "hold": segment_slack(layout, graph, segment, hold_paths, "min"),
-        })
-    return figures
-
-
-def worst(results):
-    values = [result for result in results if result[0] is not None]
-    if not values:
-        return None, "none"
-    reported = [result for result in values if result[1] == "reported"]
-    bounded = [result for result in values if result[1] == "bound"]
-    low_reported = min(reported)[0] if reported else None
-    low_bound = min(bounded)[0] if bounded else None
-    if low_reported is not None and (low_bound is None or low_reported <= low_bound):
-        return low_reported, "reported"
-    return low_bound, "bound"
+        for net in segment.nets:
+            bus_nets.setdefault(net, "halo links" if segment.bus.startswith("halo") else segment.bus)
+    places = [max((entry for entry in track if entry["place"].endswith("middle")), key=lambda entry: entry["used"]),
+              max((entry for entry in track if "arm" in entry["place"]), key=lambda entry: entry["used"])]
+    counts = []
+    for entry in places:
+        kinds = defaultdict(int)
+        for nets in entry["nets"].values():
+            for net in nets:
+                kinds[carried(net.replace("\\", ""), graph, bus_nets)] += 1
+        counts.append(kinds)
+    rows = [(kind, *[kinds.get(kind, 0) for kinds in counts]) for kind in CARRIED]
+    rows.append(("total", *[sum(kinds.values()) for kinds in counts]))
+    return [entry["place"] for entry in places], rows
 
 
 def write_document(path, layout, graph, library, figures, context):
-    routed = context["routed"]
     title = "Itaipu-DCV deconvolver: spine bus plan"
+    setup, hold = context["setup"], context["hold"]
     lines = ["=" * len(title), title, "=" * len(title), ""]
     lines += [".. " + "-" * 72, ".. bus_plan.rst   Spine buses as laid out, generated by flow/bus_plan.py",
               ".. " + "-" * 72, ""]
-    lines += [f".. source {context['def']} sha256 {context['digest']}", ""]
+    lines += [f".. source {context['def']} sha256 {context['digest']}"]
+    for timing in (setup, hold):
+        lines += [f".. timing {relative(timing['path'])} sha256 {file_digest(timing['path'])}"]
+    lines += [""]
 
     # ---------------------------------------------------------------- buses
     lines += [heading("1. Buses", "="), ""]
@@ -877,64 +1084,75 @@ def write_document(path, layout, graph, library, figures, context):
                         "stations, so that every partition sees the same latency. The halo links leave the spine "
                         "at the ends of each partition and meet at the junction between the two rows that they "
                         "join (J0 below row 0, J1 to J3 between the rows). This document is written from the "
-                        "top's layout by ``flow/bus_plan.py`` and is regenerated with ``make bus-plan``."), ""]
-    if routed:
-        lines += [paragraph(f"The figures come from the routed top ``{context['def']}``. A length is the routed "
-                            "wire of a bit's nets."), ""]
-    else:
-        lines += [paragraph(f"The top is not routed yet, and the figures come from the unrouted stage "
-                            f"``{context['def']}``. A length is therefore the half-perimeter of the placed pins "
-                            "of a bit's nets, and no layer use can be given. This document must be generated again "
-                            "from the routed database before hand-off."), ""]
+                        "top's layout and its flat timing by ``flow/bus_plan.py`` and is regenerated with "
+                        "``make bus-plan``."), ""]
+    lines += [paragraph(f"The figures come from the routed top ``{context['def']}``. A bit's length is the "
+                        "routed wire from the register or partition pin that drives it to the farthest register "
+                        "or partition pin that it reaches, along the route of each net and through the repeaters "
+                        "and gates between. Where a bit fans out, as a load bit does to four partitions, or is "
+                        "gathered, as an unload bit is by the row joins, only its longest path is its length. The "
+                        "wire of its other branches counts in the total."), ""]
     for note in context["notes"]:
         lines += [paragraph(note), ""]
 
+    layers = sorted({layer for bus in BUSES for layer, share in context["buses"][bus]["layers"].items()
+                     if share >= 0.005}, key=layer_order)
     lines += [paragraph("The following table sums up each bus. Width is the bits of one partition port (one way "
-                        "of one halo port for the links). A length is that of one bit from register to register, "
-                        "summed over the nets that repeaters and gates join. Station units are the register "
-                        "groups of the spine stations and junctions on the bus. Repeaters are the buffers and "
-                        "inverters that the flow inserted. Slack is the worst setup slack of the bus's paths in "
-                        "ps, where >= marks a bound (section 4)."), ""]
+                        "of one halo port for the links). Worst bit is the length of the bus's longest "
+                        "register-to-register path and total is all the routed wire of its nets, both in um. "
+                        f"The {layers[0]} to {layers[-1]} columns give the share of a bit's wire on each layer "
+                        "in percent, as the mean over the bus's bits. Stations and registers count the spine "
+                        "stations of the bus and their registers (section 3). Repeaters are the buffers and "
+                        "inverters that the flow inserted. Setup is the worst slack at SS and hold the worst at "
+                        "FF, in ps, from the flat timing (section 4)."), ""]
     rows = []
     for bus in BUSES:
-        entries = figures.get(bus, [])
-        if not entries:
-            rows.append((bus, port_width(library, bus), "-", "-", "-", "-", "-", "not found"))
+        summary = context["buses"][bus]
+        worst = summary["worst"]
+        rows.append((bus, port_width(library, bus), figure(worst[0][1] if worst else None), figure(summary["total"], 0),
+                     *[f"{100 * summary['layers'].get(layer, 0.0):.0f}" for layer in layers],
+                     len(summary["stations"]), sum(station["registers"] for station in summary["stations"]),
+                     summary["repeaters"], figure(setup["buses"][bus]["slack"]), figure(hold["buses"][bus]["slack"])))
+    lines += [table(("bus", "width", "worst bit", "total", *layers, "stations", "registers", "repeaters", "setup",
+                     "hold"), rows), ""]
+
+    lines += [paragraph("The worst bit of each bus runs as follows, with its length in um."), ""]
+    rows = []
+    for bus in BUSES:
+        worst = context["buses"][bus]["worst"]
+        if worst is None:
+            rows.append((bus, "-", "-", "-", "-"))
             continue
-        lengths = [value for entry in entries for value in entry["lengths"]] or [0.0]
-        stations = {unit_of(name) for entry in entries for name in entry["segment"].registers(graph)
-                    if re.search(r"station|valid_(low|high)|junction\d\.g_", name)}
-        rows.append((bus, port_width(library, bus), len(stations), figure(min(lengths)),
-                     figure(statistics.fmean(lengths)), figure(max(lengths)),
-                     sum(len(entry["inserted"]) for entry in entries),
-                     slack_text(worst([entry["setup"] for entry in entries]))))
-    lines += [table(("bus", "width", "station units", "min um", "mean um", "max um", "repeaters", "setup slack"),
-                    rows), ""]
+        (source, length, sink), label = worst
+        rows.append((bus, label, terminal_text(source), terminal_text(sink), figure(length)))
+    lines += [table(("bus", "segment", "from", "to", "length"), rows), ""]
 
     # ---------------------------------------------------------------- segments
     lines += [heading("2. Segments", "="), ""]
     lines += [paragraph("Each bus is measured segment by segment, from a register or partition pin to the next "
                         "register or partition pin. Bits are the separate groups of nets in a segment, joined "
                         "through its repeaters and gates. A valid or select that feeds more than "
-                        f"{CONTROL_FANOUT} gates of the segment is a group of its own. Span is the extent along "
-                        "the spine (y, in um) of all the segment's pins. Gates are the row joins, reset gates and "
-                        "collector multiplexers on the data path."), ""]
+                        f"{CONTROL_FANOUT} gates of the segment is a group of its own. Min, mean and max are "
+                        "taken over the longest paths from each of the segment's driving registers or pins, and "
+                        "total is all the segment's wire, in um. Span is the extent along the spine (y, in um) "
+                        "of all the segment's pins. Gates are the row joins, reset gates and collector "
+                        "multiplexers on the data path. Layers give the mean share of a bit's wire on each "
+                        "layer. Setup (SS) and hold (FF) are the worst slack of the segment's own paths in "
+                        "ps."), ""]
     for number, bus in enumerate(BUSES, 1):
         entries = figures.get(bus, [])
         lines += [heading(f"2.{number} {bus[0].upper() + bus[1:]}", "-"), ""]
-        if not entries:
-            lines += ["No segment of this bus was found in the layout.", ""]
-            continue
-        lines += [paragraph(f"The segments of the {bus} bus measure as follows, with lengths in um and slack in "
-                            "ps."), ""]
+        lines += [paragraph(f"The segments of the {bus} bus measure as follows."), ""]
         rows = []
         for entry in entries:
-            lengths = entry["lengths"] or [0.0]
-            rows.append((entry["segment"].label, entry["bits"], figure(min(lengths)),
-                         figure(statistics.fmean(lengths)), figure(max(lengths)),
-                         f"{entry['span'][0]:.1f} to {entry['span'][1]:.1f}", len(entry["inserted"]),
-                         len(entry["logic"]), entry["layers"], slack_text(entry["setup"]), slack_text(entry["hold"])))
-        lines += [table(("segment", "bits", "min", "mean", "max", "span", "repeaters", "gates", "layers",
+            lengths = [length for _, length, _ in entry["paths"]] or [None]
+            known = [length for length in lengths if length is not None]
+            rows.append((entry["segment"].label, entry["bits"], figure(min(known) if known else None),
+                         figure(statistics.fmean(known) if known else None), figure(max(known) if known else None),
+                         figure(entry["total"], 0), f"{entry['span'][0]:.1f} to {entry['span'][1]:.1f}",
+                         len(entry["inserted"]), len(entry["logic"]), layer_text(entry["layers"]),
+                         figure(entry["setup"]["slack"]), figure(entry["hold"]["slack"])))
+        lines += [table(("segment", "bits", "min", "mean", "max", "total", "span", "repeaters", "gates", "layers",
                          "setup", "hold"), rows), ""]
 
     # ---------------------------------------------------------------- stations
@@ -945,17 +1163,18 @@ def write_document(path, layout, graph, library, figures, context):
                             "(y in um), for reading the places below."), ""]
         lines += [table(("stretch", "from y", "to y"), [(name, f"{low:.3f}", f"{high:.3f}")
                                                         for name, low, high in spans]), ""]
-    lines += [paragraph("The registers at the ends of the spine segments are listed below by unit, with the "
-                        "centre and the extent of their placed cells in um. A clock gate is counted with the "
-                        "registers that it drives. The partitions' port registers lie inside the partitions and "
-                        "are not listed."), ""]
+    lines += [paragraph("The spine stations of each bus are listed below, with the registers of the bus in "
+                        "each, the clock gates of the station, and the centre of the registers' placed cells "
+                        "(x and y) and their extent along the spine, in um. The registers at a bus's far ends "
+                        "(the distributor, the collector and the sequencer) and the partitions' port registers "
+                        "are not stations."), ""]
     rows = []
     for bus in BUSES:
-        names = sorted({name for entry in figures.get(bus, []) for name in entry["segment"].registers(graph)})
-        for unit, count, x, y, y0, y1, x0, x1 in station_places(layout, graph, names):
-            rows.append((bus, f"``{unit}``", count, f"{x:.1f}", f"{y:.1f}", f"{x0:.1f} to {x1:.1f}",
-                         f"{y0:.1f} to {y1:.1f}"))
-    lines += [table(("bus", "unit", "cells", "x", "y", "x extent", "y extent"), rows), ""]
+        for station in context["buses"][bus]["stations"]:
+            rows.append((bus, station["name"], ", ".join(f"``{unit}``" for unit in station["units"]),
+                         station["registers"], station["gates"], f"{station['x']:.1f}", f"{station['y']:.1f}",
+                         f"{station['low']:.1f} to {station['high']:.1f}"))
+    lines += [table(("bus", "station", "units", "registers", "clock gates", "x", "y", "y extent"), rows), ""]
 
     # ---------------------------------------------------------------- latency
     lines += [heading("4. Latency and slack", "="), ""]
@@ -976,16 +1195,24 @@ def write_document(path, layout, graph, library, figures, context):
     lines += [paragraph("The ring passes one register in every node and the output station, "
                         f"{context['ring_latency']} ``ring_clk`` cycles in all (``RING_LATENCY``). It has no "
                         "latency bound."), ""]
-    lines += [paragraph(f"The slack figures come from {context['timing']}. Setup is taken at the slow corner and "
-                        "hold at every corner that the reports hold. The flat reports list the worst path to "
-                        "each of the top's own registers and through each of the partitions' bus inputs, besides "
-                        "the worst paths of each clock group, one for each endpoint. A segment's slack is that of "
-                        "the worst listed path from its sources to its sinks. Where none is listed, because "
-                        "another path to the same endpoint is worse, its slack is no worse than that path, nor "
-                        "than the least critical path listed in its group, and the smaller is given as a "
-                        "bound."), ""]
-    if context["timing_note"]:
-        lines += [paragraph(context["timing_note"]), ""]
+    lines += [paragraph("The slack figures come from the flat timing of the top with its eight partitions and "
+                        "extracted wires in the func mode, setup at SS "
+                        f"(``{relative(setup['path'])}``) and hold at FF (``{relative(hold['path'])}``). In "
+                        "that session ``checks/bus_timing.tcl`` queries the worst path of every segment of "
+                        "every bus, from the segment's registers or partition pins to the next ones, and a "
+                        "bus's figure is the worst of its segments. Paths that start or end inside a partition "
+                        "are taken through its pins to its port registers. Scan inputs are not endpoints of a "
+                        "query, so the scan stitch between station flops is not counted. Every figure is the "
+                        "slack of a path that was found. Where a query finds no path, no document is "
+                        "written."), ""]
+    lines += [paragraph("The worst path of each bus is listed below, with its slack in ps."), ""]
+    rows = []
+    for bus in BUSES:
+        for side, timing in (("setup", setup), ("hold", hold)):
+            entry = timing["buses"][bus]
+            rows.append((bus, side, figure(entry["slack"]), entry["segment"], f"``{entry['from']}``",
+                         f"``{entry['to']}``"))
+    lines += [table(("bus", "check", "slack", "segment", "from", "to"), rows), ""]
 
     # ---------------------------------------------------------------- track use
     lines += [heading("5. Track use", "="), ""]
@@ -1000,21 +1227,38 @@ def write_document(path, layout, graph, library, figures, context):
                             "the horizontal layers into each arm. Capacity is the channel's width over each "
                             "layer's pitch, with nothing held back. Over partitions is the M7 of the partitions' "
                             f"margins within {track_use.MARGIN:.0f} um of the spine, which the plan keeps in "
-                            "reserve. Plan is the count of the specification (section 7.3): 363 wires along "
-                            "the spine, 623 at a row end, and 260 into each arm of a junction."), ""]
+                            "reserve. Plan is the count of the specification (section 7.3): "
+                            f"{track_use.PLAN_ALONG} wires along the spine, {track_use.PLAN_ROW_END} at a row "
+                            f"end, and {track_use.PLAN_ARM} into each arm of a junction."), ""]
         lines += [table(("place", "line (um)", "nets by layer", "nets", "capacity", "use", "over partitions",
                          "plan"), track_use.text_rows(context["track"])), ""]
+        lines += [paragraph("The busiest line of each kind is compared with the plan below."), ""]
+        lines += [table(("where", "plan", "busiest line", "nets", "capacity", "use"),
+                        track_summary(context["track"])), ""]
+        places, rows = context["contents"]
+        lines += [paragraph(f"The nets across the busiest line along the spine ({places[0]}) and into the "
+                            f"busiest junction arm ({places[1]}) are sorted below by what they carry, each on "
+                            "every layer on which it crosses, as above. A net of a bus segment counts with its "
+                            "bus. The others are followed through their repeaters. Clock nets end on a clock "
+                            "pin or start at a clock gate, scan nets end on a scan input or enable or start at "
+                            "a scan port, and reset nets start at a reset synchronizer or end on a reset pin. "
+                            "Other nets are the top's own logic."), ""]
+        lines += [table(("carries", *places), rows), ""]
 
     # ---------------------------------------------------------------- limits
     lines += [heading("6. Limits", "="), ""]
     lines += ["The following is not measured here:", ""]
-    items = ["the partitions' own wire from their pins to their port registers, which lies inside the abstract;",
-             "the scan stitch, which shares the output net of each station flop, so a bit's length includes the "
-             "short hop to the next flop of its chain;"]
-    if not routed:
-        items.append("layer use and routed length, since the top is not routed;")
-    items.append("the inverter that synthesis puts behind the inverted output of each scan flop, which is not "
-                 f"counted as a repeater ({context['synthesized']} on the buses).")
+    items = ["the partitions' own wire from their pins to their port registers, which lies inside the abstract, "
+             "so a length that starts or ends at a partition stops at its pin;",
+             "the scan stitch, which shares the output net of each station flop and is left out of every path, "
+             "though its wire counts in the total;",
+             "the pins' own metal, since a pin is joined to its wire at the point nearest to the centre of the "
+             f"pin's first shape, at most {context['widest_gap']:.2f} um away;",
+             "the inverter that synthesis puts behind the inverted output of each scan flop, which is not "
+             f"counted as a repeater ({context['synthesized']} on the buses)."]
+    if context["unjoined"]:
+        items.insert(0, f"the route of {context['unjoined']} nets, whose wire does not join a driver and a load, "
+                        "which are given the straight distance between the two;")
     for item in items:
         lines += textwrap.wrap(f"* {item}", width=78, subsequent_indent="  ", break_on_hyphens=False)
     lines += [""]
@@ -1039,22 +1283,28 @@ def is_routed(layout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the spine bus plan from the top's layout.")
-    parser.add_argument("--def", dest="def_file", help="top layout (default: final.def, else the latest stage)")
+    parser = argparse.ArgumentParser(description="Write the spine bus plan from the top's layout and flat timing.")
+    parser.add_argument("--def", dest="def_file", help="routed top layout (default: final.def, else the latest stage)")
     parser.add_argument("--lefs", nargs="+", help="LEF views (default: the top's kit, macro and partition LEFs)")
-    parser.add_argument("--flat-reports", help="folder of the flat timing's func_*.rpt (default: build/checks/flat)")
-    parser.add_argument("--timing-reports", nargs="+", help="report_checks listings to take slack from instead")
+    parser.add_argument("--bus-timing", nargs=2, metavar=("SETUP", "HOLD"),
+                        default=[BUILD / "checks" / "flat" / f"func_{corner}.buses.txt" for corner in ("SS", "FF")],
+                        help="bus queries of the flat timing at SS and at FF (default: build/checks/flat)")
     parser.add_argument("--latency-log", default=BUILD / "bench" / "sim" / "logs" / "latency.log")
     parser.add_argument("--interface", default=ROOT / "doc" / "interface.rst")
     parser.add_argument("--output", default=ROOT / "doc" / "bus_plan.rst")
     arguments = parser.parse_args()
 
     top_def = top_database(arguments.def_file)
+    labels = [(segment.bus, segment.label) for segment in segments()]
+    setup = bus_timing(Path(arguments.bus_timing[0]), "setup", top_def, labels)
+    hold = bus_timing(Path(arguments.bus_timing[1]), "hold", top_def, labels)
+
     library = Library(arguments.lefs or level_lefs("dcv_top"))
     print(f"reading {top_def}")
     layout = Layout(top_def, library)
+    if not is_routed(layout):
+        raise CheckError(f"{top_def} is not routed, so no bus has a routed length")
     graph = Graph(layout, library)
-    routed = is_routed(layout)
     # The east column ends on the die's east edge, so its x tells the width that the layout was placed with.
     notes = []
     east = layout.components.get("u_part1")
@@ -1066,25 +1316,12 @@ def main():
 
     found = [segment.trace(graph) for segment in segments()]
     missing = [f"{segment.bus}: {segment.label}" for segment in found if not segment.nets]
-
-    # ---------------------------------------------------------------- timing
-    timing_note = None
-    if arguments.timing_reports:
-        setup_files = [Path(path) for path in arguments.timing_reports if ".hold." not in Path(path).name]
-        hold_files = [Path(path) for path in arguments.timing_reports if ".hold." in Path(path).name]
-        timing = "the reports " + ", ".join(f"``{relative(path)}``" for path in arguments.timing_reports)
-    else:
-        flat = Path(arguments.flat_reports) if arguments.flat_reports else None
-        if flat is None and routed:
-            flat, reason = flat_reports_for(top_def)
-            if flat is None:
-                timing_note = f"The flat timing was not used because {reason}. Run ``make check-flat-timing`` " \
-                              "on the routed levels and generate this document again."
-        setup_files, hold_files, timing = timing_source(top_def, flat)
-    setup_paths = [path for file in setup_files for path in read_paths(existing(file, "timing report"))]
-    hold_paths = [path for file in hold_files for path in read_paths(existing(file, "timing report"))]
-    if not setup_paths:
-        raise CheckError(f"no path in {', '.join(map(str, setup_files))}")
+    if missing:
+        for item in missing:
+            print(f"  not found: {item}")
+        raise CheckError(f"{len(missing)} bus segments were not found in {top_def}")
+    layout.read_shapes(set().union(*(segment.nets for segment in found)))
+    wires = Wires(layout, graph)
 
     # ---------------------------------------------------------------- latency
     bounds = latency_bounds(Path(arguments.interface))
@@ -1102,19 +1339,17 @@ def main():
     equal = (len(command) == PARTITIONS and len(done) == PARTITIONS
              and all(len(units) == 1 and units <= stations_fed for units in command.values())
              and all(len(units) == 1 for units in done.values()))
-    if equal:
-        equal_depth = ("Every partition takes its commands from exactly one command station, which the "
-                       "sequencer drives directly, and returns its done pulse through exactly one done station, "
-                       "so all eight see each command on the same edge and report on the same edge.")
-    else:
-        equal_depth = (f"The command stations reach {len(command)} and the done stations {len(done)} of the "
-                       "eight partitions through one station each, so equal depth is not shown.")
-        missing.append("command and done: one station to every partition")
+    if not equal:
+        raise CheckError(f"the command stations reach {len(command)} and the done stations {len(done)} of the "
+                         "eight partitions through one station each, so equal depth is not shown")
+    equal_depth = ("Every partition takes its commands from exactly one command station, which the sequencer "
+                   "drives directly, and returns its done pulse through exactly one done station, so all eight "
+                   "see each command on the same edge and report on the same edge.")
 
     # ---------------------------------------------------------------- track use
     guide = top_def.parent / "5_1_grt.guide"
     track = None
-    if routed and guide.is_file():
+    if guide.is_file():
         spans = row_spans(layout, library)
         rows = [(bottom, top) for name, bottom, top in spans if name.startswith("partition row")]
         channels = [top - bottom for name, bottom, top in spans if name.startswith("channel")]
@@ -1123,29 +1358,28 @@ def main():
         if len(rows) == ROWS and channels:
             track = track_use.measure(guide, track_use.guide_units(top_def), spine, rows, channels[0])
 
-    figures = summarize(layout, graph, found, routed, setup_paths, hold_paths)
+    contents = track_contents(track, graph, found) if track else None
+    figures = summarize(layout, graph, wires, found, setup, hold)
+    buses = {bus: bus_figures(layout, graph, bus, figures[bus]) for bus in BUSES}
     synthesized = sum(len(entry["synthesized"]) for entries in figures.values() for entry in entries)
     context = {
-        "def": relative(top_def), "digest": file_digest(top_def), "routed": routed, "notes": notes,
-        "bounds": bounds, "measured": measured, "latency_log": relative(arguments.latency_log),
-        "equal_depth": equal_depth, "ring_latency": package_value("RING_LATENCY"), "timing": timing,
-        "timing_note": timing_note, "synthesized": synthesized, "track": track, "guide": relative(guide),
+        "def": relative(top_def), "digest": file_digest(top_def), "notes": notes, "buses": buses,
+        "setup": setup, "hold": hold, "bounds": bounds, "measured": measured,
+        "latency_log": relative(arguments.latency_log), "equal_depth": equal_depth,
+        "ring_latency": package_value("RING_LATENCY"), "synthesized": synthesized, "track": track,
+        "guide": relative(guide), "unjoined": len(wires.unjoined), "widest_gap": wires.widest_gap,
+        "contents": contents,
     }
     output = Path(arguments.output)
     write_document(output, layout, graph, library, figures, context)
-    print(f"wrote {output} from {'routed' if routed else 'unrouted'} {top_def}")
+    print(f"wrote {output} from {top_def}")
     for bus in BUSES:
-        for entry in figures.get(bus, []):
-            lengths = entry["lengths"] or [0.0]
-            print(f"  {bus:<17} {entry['segment'].label:<40} {entry['bits']:>4} bits  "
-                  f"{min(lengths):7.1f} {statistics.fmean(lengths):7.1f} {max(lengths):7.1f} um  "
-                  f"{len(entry['inserted']):4d} repeaters  setup {slack_text(entry['setup'])}")
-    if missing:
-        for item in missing:
-            print(f"  not found: {item}")
-        raise CheckError(f"{len(missing)} bus segments were not found in {top_def}")
-    if not routed:
-        print("BUS PLAN WRITTEN FROM AN UNROUTED STAGE")
+        summary = buses[bus]
+        worst = summary["worst"][0][1] if summary["worst"] else None
+        print(f"  {bus:<17} worst bit {figure(worst):>7} um  total {summary['total']:8.0f} um  "
+              f"{summary['repeaters']:4d} repeaters  setup {figure(setup['buses'][bus]['slack']):>7}  "
+              f"hold {figure(hold['buses'][bus]['slack']):>6} ps")
+    print(f"  pins at most {wires.widest_gap:.2f} um from their wire; {len(wires.unjoined)} nets not joined")
     return 0
 
 

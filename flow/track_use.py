@@ -41,7 +41,7 @@ def across_y(guides, layers, y, x_low, x_high):
         for layer, x0, y0, x1, y1 in boxes:
             if layer in found and y0 < y < y1 and x0 < x_high and x1 > x_low:
                 found[layer].add(net)
-    return {layer: len(nets) for layer, nets in found.items()}
+    return found
 
 
 def across_x(guides, layers, x, y_low, y_high):
@@ -51,7 +51,11 @@ def across_x(guides, layers, x, y_low, y_high):
         for layer, x0, y0, x1, y1 in boxes:
             if layer in found and x0 < x < x1 and y0 < y_high and y1 > y_low:
                 found[layer].add(net)
-    return {layer: len(nets) for layer, nets in found.items()}
+    return found
+
+
+def counted(found):
+    return {layer: len(nets) for layer, nets in found.items()}, found
 
 
 def capacity(layers, width):
@@ -73,21 +77,21 @@ def measure(guide_path, units, spine, rows, channel):
         for place, y, plan in (("south end", bottom + 10.0, PLAN_ROW_END),
                                ("middle", (bottom + top) / 2, PLAN_ALONG),
                                ("north end", top - 10.0, PLAN_ROW_END)):
-            inside = across_y(guides, VERTICAL, y, x0, x1)
-            over = across_y(guides, ("M7",), y, x0 - MARGIN, x0)["M7"] + \
-                across_y(guides, ("M7",), y, x1, x1 + MARGIN)["M7"]
+            inside, nets = counted(across_y(guides, VERTICAL, y, x0, x1))
+            over = len(across_y(guides, ("M7",), y, x0 - MARGIN, x0)["M7"]) + \
+                len(across_y(guides, ("M7",), y, x1, x1 + MARGIN)["M7"])
             used = sum(inside.values())
             result.append({"place": f"row {row} {place}", "cut": f"y = {y:.1f}", "layers": inside, "used": used,
-                           "capacity": spine_capacity, "over": over, "plan": plan})
+                           "capacity": spine_capacity, "over": over, "plan": plan, "nets": nets})
     arm_capacity = capacity(HORIZONTAL, channel)
     for junction in range(1, len(rows)):
         low = rows[junction - 1][1]
         high = low + channel
         for side, x in (("west arm", x0), ("east arm", x1)):
-            crossing = across_x(guides, HORIZONTAL, x, low, high)
+            crossing, nets = counted(across_x(guides, HORIZONTAL, x, low, high))
             result.append({"place": f"J{junction} {side}", "cut": f"x = {x:.1f}", "layers": crossing,
                            "used": sum(crossing.values()), "capacity": arm_capacity, "over": None,
-                           "plan": PLAN_ARM})
+                           "plan": PLAN_ARM, "nets": nets})
     return result
 
 
