@@ -542,51 +542,57 @@ M7       0.064       151
 total                623
 =======  ==========  =====================
 
-The wires that run along the spine, counted where the most pass (just above
-the south strip), are listed below.
+The plan counted the wires along the spine where the most pass (just above
+the south strip), and the two halo clusters of one column where they meet
+their junction in a channel arm. The routed figures of run top-16 are the
+nets whose global-route guides cross the busiest line along the spine (the
+middle of row 1) and into the busiest arm (the east arm of J1), each counted
+on every layer on which it crosses, as "Itaipu-DCV deconvolver: spine bus
+plan" (``doc/bus_plan.rst``, section 5) sorts them. Both are listed below.
 
-==========================================  =======
-wires                                       count
-==========================================  =======
-load bus (valid, tag, data)                 111
-unload bus (valid, data)                    129
-command and done                            about 20
-ring, up and back                           18
-scan, at most                               81
-resets and clock trunks                     4
-along the spine                             363
-halo clusters at a row end, two             260
-at a row end                                623
-==========================================  =======
+===========================  ==========  ============  ========  ============
+wires                        spine plan  spine top-16  arm plan  arm top-16
+===========================  ==========  ============  ========  ============
+load bus (valid, tag, data)  111         112           0         25
+unload bus (valid, data)     129         246           0         85
+command and done             about 20    12            0         12
+ring, up and back            18          18            0         1
+halo links                   0           1             260       159
+scan, at most                81          43            0         44
+resets and clock trunks      4           12            0         41
+other top logic              0           8             0         44
+total                        363         452           260       411
+===========================  ==========  ============  ========  ============
 
-Along the spine 363 of 623 tracks (58%) are planned. At the ends of each
-row the halo clusters of both columns (130 wires each, 65 each way) run at
-most 8 um in the channel before turning into a channel arm, and there the
-count reaches the channel's capacity. This worst case counts the scan wires
-of the south end at every row, and they thin out above row 0. The overflow
-was to go to M7 over the partitions' spine-side margin, which the partitions
-do not route on and the top's power drops keep clear of. Every micrometre of
-margin on both sides adds 31 tracks. In a channel arm the two clusters of one
-column, 260 wires, meet their junction against 623 horizontal tracks (M2, M4
-and M6 in 9.72 um).
+Along the spine 363 of 623 tracks (58%) were planned, and the routed top
+uses 452 (73%) at the middle of row 1 and 156 to 390 at the middles of the
+other rows. Most of the difference is the unload bus. Each row's two
+partitions are joined beside their pins, and the joined buses of rows 0 and
+1 meet at the low station, so between row 1 and that station the bus of
+row 1 runs down beside the high station's bus to the collector. That makes
+246 crossings where the plan counted one bus of 129. The scan wires,
+planned at their most, take 43 tracks.
+
+At the ends of each row the plan ran the halo clusters of both columns (130
+wires each, 65 each way) at most 8 um in the channel before turning into a
+channel arm, which took the count to the channel's capacity of 623, with
+the overflow on M7 over the partitions' spine-side margin. Every micrometre
+of that margin on both sides adds 31 tracks. The halo clusters no longer
+enter the spine (section 7.4). At 10 um from a row end the routed top uses
+20 to 371 tracks, and the M7 over the partitions' margins carries up to 541
+nets at the ends of rows 0 and 1, as the reserve of the plan.
+
+In a channel arm the two clusters of one column, 260 wires, were planned
+against 623 horizontal tracks (M2, M4 and M6 in 9.72 um). The routed top
+uses 265 to 411 into the arms of J1 to J3, at most 66% of them. In the
+busiest arm 159 tracks carry the halo links, 134 of them from the
+junction's output registers to the partitions, and 110 carry load and
+unload nets. The rest are the scan, clock and reset trees (85), the command
+and done nets (12) and the junction's own logic (44).
 
 The requirements' estimate of about 2,300 spine wires assumed that every halo
 bus runs the length of the block to one switch. Switching between neighbours
 only, at the junctions, removes those runs.
-
-The figures above are the plan, and they are read against the spine buses as
-laid out in "Itaipu-DCV deconvolver: spine bus plan" (``doc/bus_plan.rst``),
-which ``flow/bus_plan.py`` writes from the routed top. Its section 5 counts
-the nets whose global-route guides cross the spine and the junction arms.
-On the routed top of run top-16 the spine channel carries 156 to 452 nets
-(25% to 73% of its 623 tracks) away from the row ends, against the planned
-363, and 20 to 371 at 10 um from a row end, against the planned 623. The
-halo clusters no longer enter the spine (section 7.4): the M7 over the
-partitions' margins carries up to 541 nets at the ends of rows 0 and 1, as
-the reserve of the plan. Into each arm of a junction 265 to 411 nets cross
-the spine's edge, against the planned 260, since the crossbar and the
-repeaters of the halo links sit in the arms. The arm has 623 horizontal
-tracks.
 
 The global route of run top-06 ended 13,733 tracks over capacity, mostly
 where the spine crosses J1. The cause was placement, not the track budget:
