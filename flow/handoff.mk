@@ -8,6 +8,8 @@ HANDOFF := build/handoff
 
 # ---------------------------------------------------------------- documents
 # Both read the latest layouts: each level's final.def, else its latest stage.
+# The bus plan also reads the bus queries of make check-flat-timing, which
+# must be newer than the top's layout.
 bus-plan:
 	python3 -B flow/bus_plan.py
 

@@ -79,7 +79,7 @@ lock,design,bench`.
 | `make part-final`, `make part-gds`, `make part-views` | the partition from synthesis to GDS and its LEF and Liberty views |
 | `make top-final`, `make top-gds` | the top with its eight partitions |
 | `make check-scan check-reset check-flat-timing check-port-budgets check-targets` | the project's own checks (`checks/README.rst`) |
-| `make bus-plan pin-order doc-images` | the bus plan, pin orders and layout pictures of `doc/`, from the routed layouts |
+| `make bus-plan pin-order doc-images` | the bus plan, pin orders and layout pictures of `doc/`, from the routed layouts (the bus plan also from the flat timing of `make check-flat-timing`) |
 | `make handoff` | collects the hand-off views into `build/handoff/` |
 
 Every stage saves its database under `build/<level>/` and reruns only when
