@@ -81,7 +81,7 @@ lock,design,bench`.
 | `make top-final`, `make top-gds` | the top with its eight partitions |
 | `make check-scan check-reset check-flat-timing check-port-budgets check-targets` | the project's own checks (`checks/README.rst`) |
 | `make check-clock-arrival` | clock arrival at each level's port registers at SS, TT and FF, from the sign-off runs' SPEF |
-| `make bus-plan pin-order doc-images` | the bus plan, pin orders and layout pictures of `doc/`, from the routed layouts |
+| `make bus-plan pin-order doc-images` | the bus plan, pin orders and layout pictures of `doc/`, from the routed layouts (the bus plan also from the flat timing of `make check-flat-timing`) |
 | `make handoff` | builds the hand-off views and collects them into `build/handoff/` (below) |
 
 Every stage saves its database under `build/<level>/` and reruns only when
