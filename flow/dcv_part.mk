@@ -118,7 +118,12 @@ ROUTE_VARS        := PARENT_RESERVE ROUTE_ADJUSTMENTS ROUTE_EDGE_LIMIT ROUTE_EXC
 # levels reads hold inside a partition 4 to 6 ps worse than alone.
 ECO_HOLD_MARGIN   := 6
 ECO_SETUP_MARGIN  := 0
-ECO_SLEW_MARGIN   := 0
+# The inputs' hold cells now come in on routed wires. Two of them read
+# 325.6 and 328 ps of slew at sign-off against the 320 ps limit (hold4354/A
+# and a halo input's port buffer, first build of run part-14), so the
+# routed repair keeps a slew margin and strengthens weak hold cells, as at
+# the top.
+ECO_SLEW_MARGIN   := 20
 ECO_CLOCK_SLEW    := 0
 ECO_CLOCK_BUFFER  :=
 ECO_CASE_PORTS    := scan_en
@@ -126,7 +131,7 @@ ECO_CASE_PORTS    := scan_en
 # reference register that both corners give. Sign-off takes the fast
 # corner's own, as at the top (flow/eco.tcl).
 ECO_PORT_HOLD_MARGIN := 10
-ECO_HOLD_SLEW     := 0
+ECO_HOLD_SLEW     := 256
 ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SLEW ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \
                      CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
 
