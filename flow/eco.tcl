@@ -212,10 +212,22 @@ if {$setup_missed || $hold_missed || [llength $bare] > 0 || $::env(ECO_SLEW_MARG
       }
     }
   }
+  # Port buffers stand at their pins. Left free, the hold repair turns one
+  # into a hold cell, whose weak output then drives the wire to the port
+  # register (346 ps of slew at sign-off on a halo input 90 um from its
+  # register, run part-14). Kept as they are, the repair adds its cells
+  # beside the register.
   if {$hold_missed} {
+    set port_buffers [get_cells -quiet port_buffer_*]
+    if {[llength $port_buffers] > 0} {
+      set_dont_touch $port_buffers
+    }
     unset_dont_use $::env(HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -skip_cell_moves
     set_dont_use $::env(HOLD_CELLS)
+    if {[llength $port_buffers] > 0} {
+      unset_dont_touch $port_buffers
+    }
   }
   detailed_placement
   check_placement -verbose
