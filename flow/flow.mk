@@ -77,7 +77,7 @@ FAST_CORNER_LIBS := $(FAST_LIBS) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib) $(EX
 # Values that each stage's result depends on, for its stamp.
 values = $(foreach name,$(1),'$(name)=$($(name))')
 
-.PHONY: synth floorplan scan pdn gpl stitch place cts route final gds views equiv abstract image doc-image FORCE
+.PHONY: synth floorplan scan pdn gpl stitch place cts route final gds views equiv abstract image doc-image classes FORCE
 FORCE:
 
 $(BUILD) $(LOGS):
@@ -232,6 +232,16 @@ $(BUILD)/$(TOP)_%.lib: $(ABSTRACT_FROM) flow/abstract.tcl flow/common.tcl $(VIEW
 
 abstract: $(BUILD)/$(TOP).lef $(BUILD)/$(TOP)_slow.lib $(BUILD)/$(TOP)_typical.lib $(BUILD)/$(TOP)_fast.lib
 views:    abstract
+
+# ---------------------------------------------------------------- cell classes
+# The level's own cells by class, from synthesis (CLASSES_STAGE=synth) or a
+# stage's database, into reports/classes_<stage>.txt.
+CLASSES_STAGE ?= 6_final
+
+classes: | $(LOGS)
+	@STAGE=classes PREVIOUS=$(CLASSES_STAGE) $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/cell_classes.tcl \
+	  > $(LOGS)/classes_$(CLASSES_STAGE).log 2>&1 || { tail -20 $(LOGS)/classes_$(CLASSES_STAGE).log; exit 1; }
+	@cat $(BUILD)/reports/classes_$(CLASSES_STAGE).txt
 
 # ---------------------------------------------------------------- equivalence
 include tools/equiv.mk
