@@ -29,12 +29,18 @@ MACRO_ORIENTATIONS := R0 MY
 UNLOAD_JOIN_CELL  := OR2x2_ASAP7_75t_R
 JUNCTION_REACH    := 40
 CLAIMED_REGIONS   := ingest egress junction1 junction2 junction3
+# Spine stations as region name, place (a partition row or a junction) and
+# members.
+STATION_PLACES    := stations_low row1 {u_load_station_low.* u_load_valid_low.* u_command_station_low.* u_done_station_low.*} \
+                     stations_high J2 {u_load_station_high.* u_load_valid_high.* u_command_station_high.* u_done_station_high.*}
+STATION_FILL      := 0.5
 
 # Repair buffers no net against crosstalk, which sign-off does not judge.
 NOISE_REPAIR      := 0
 
 FLOORPLAN_VARS    := NOISE_REPAIR TOP SOUTH_STRIP SPINE_CHANNEL ROW_CHANNEL PARTITION_ROWS KERNEL_BANK_OFFSET \
-                     PIN_ACCESS_GAP PIN_LAYER PORT_PIN_TRACKS UNLOAD_JOIN_CELL JUNCTION_REACH CLAIMED_REGIONS
+                     PIN_ACCESS_GAP PIN_LAYER PORT_PIN_TRACKS UNLOAD_JOIN_CELL JUNCTION_REACH CLAIMED_REGIONS STATION_PLACES \
+                     STATION_FILL
 
 # ---------------------------------------------------------------- scan
 # Seven top core chains. Chain 39 already runs through every partition's

@@ -165,10 +165,13 @@ cut_rows [expr {$bank_x - $::env(PIN_ACCESS_GAP)}] $bank_y $bank_x [expr {$bank_
 # half, and each halo junction in the channel whose partitions it joins.
 # Regions may not overlap, so the sequencer, the registers and J0 are left
 # to follow their ports into the strip. The regions bind their members
-# only: spine stations and repair buffers go wherever timing takes them.
+# only: repair buffers go wherever timing takes them. A region takes one
+# box or a list of boxes.
 proc unit_region {name box patterns} {
   set region [odb::dbRegion_create $::block $name]
-  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  foreach piece [expr {[llength [lindex $box 0]] > 1 ? $box : [list $box]}] {
+    odb::dbBox_create $region {*}[lmap value $piece {dbu $value}]
+  }
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $name]
   set members 0
@@ -185,8 +188,10 @@ proc unit_region {name box patterns} {
   if {$members == 0} {
     error "region $name has no members"
   }
-  puts [format "region %-14s %6d cells  x %7.2f..%7.2f  y %7.2f..%7.2f" $name $members {*}[lrange $box 0 0] \
-    [lindex $box 2] [lindex $box 1] [lindex $box 3]]
+  foreach piece [expr {[llength [lindex $box 0]] > 1 ? $box : [list $box]}] {
+    lassign $piece x0 y0 x1 y1
+    puts [format "region %-14s %6d cells  x %7.2f..%7.2f  y %7.2f..%7.2f" $name $members $x0 $x1 $y0 $y1]
+  }
 }
 
 unit_region ingest [list 0 0 $spine_west $strip] {u_ingest.*}
@@ -284,6 +289,59 @@ for {set row 0} {$row < $rows} {incr row} {
     2       { unit_region unload_high $box {u_unload_row2.* u_unload_station_high.* u_unload_valid_high.* unload_high_join_*} }
     default { unit_region unload_row$row $box [list u_unload_row$row.*] }
   }
+}
+
+# ---------------------------------------------------------------- stations
+# Each spine station is bound to its place in the bus plan, a row (row1)
+# or a junction (J2). At a row it stands in the spine beside the row's
+# load, command and done pins. At a junction it takes the spine just south
+# and just north of the channel, which the junction's own region holds.
+# Each region is sized for STATION_FILL of the spine's rows, so the rest
+# of the spine stays open to repair and clock tree buffers. No station
+# stands at J1: there they overflowed the global route on 1,115 gcell edges
+# (run top-17), where the junction's arms already carry the most nets.
+set bus_low  1e9
+set bus_high -1e9
+foreach mterm [$part_master getMTerms] {
+  if {[regexp {^(ld|cmd|sts)_} [$mterm getName]]} {
+    set box [$mterm getBBox]
+    set bus_low  [expr {min($bus_low, [microns [$box yMin]])}]
+    set bus_high [expr {max($bus_high, [microns [$box yMax]])}]
+  }
+}
+
+proc station_area {patterns} {
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        break
+      }
+    }
+  }
+  return $area
+}
+
+foreach {name place patterns} $::env(STATION_PLACES) {
+  set area [station_area $patterns]
+  if {$area == 0} {
+    error "stations $name have no cells"
+  }
+  set length [expr {$area / $::env(STATION_FILL) / $spine}]
+  if {[regexp {^row([0-9]+)$} $place -> row]} {
+    set middle [expr {$strip + $row * ($part_height + $row_channel) + ($bus_low + $bus_high) / 2}]
+    set boxes [list [list $spine_west [expr {$middle - $length / 2}] $spine_east [expr {$middle + $length / 2}]]]
+  } elseif {[regexp {^J([1-9][0-9]*)$} $place -> junction]} {
+    set channel_top [expr {$strip + $junction * ($part_height + $row_channel)}]
+    set channel_bottom [expr {$channel_top - $row_channel}]
+    set boxes [list [list $spine_west [expr {$channel_bottom - $length / 2}] $spine_east $channel_bottom] \
+                    [list $spine_west $channel_top $spine_east [expr {$channel_top + $length / 2}]]]
+  } else {
+    error "station place $place is neither a row nor a junction"
+  }
+  unit_region $name $boxes $patterns
 }
 
 # ---------------------------------------------------------------- pins
