@@ -128,11 +128,25 @@ PARENT_RESERVE    :=
 ROUTE_ADJUSTMENTS := M2-M7 0.15
 ROUTE_EDGE_LIMIT  := 400
 ROUTE_EXCESS_LIMIT := 8
+# The incremental route behind the repair is kept where it is within these
+# limits. In run top-19 it left 289 edges over, and the full route that
+# replaced it 568.
+ROUTE_AGAIN_EDGES := $(ROUTE_EDGE_LIMIT)
+
+# The global routes' estimate put the registers' clock arrivals at FF 61
+# to 135 ps later than the placement estimate (median 99 ps), and read the
+# hold slack at the hold cells 8.7 ps lower (median, 26 ps at the tenth
+# percentile). The placement estimate reads that slack within 1 ps
+# (median) of the routed extraction. Repaired on the global routes, the
+# top took 3,142 hold cells in that stage, and 3,559 of its 4,150 hold
+# cells were spare at 6 ps of margin on the routed wires (run top-16).
+# Repaired on the placement estimate, the stage took 104 (run top-20).
+HOLD_ESTIMATE     := placement
 
 # Fillers of each flavour, so that every gap takes its neighbours' implant.
 FILL_CELLS        := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 ROUTE_VARS        := PARENT_RESERVE ROUTE_ADJUSTMENTS ROUTE_EDGE_LIMIT ROUTE_EXCESS_LIMIT SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
-                     CLOCK_WIRE_LAYER DONT_USE
+                     CLOCK_WIRE_LAYER DONT_USE HOLD_ESTIMATE ROUTE_AGAIN_EDGES
 
 # The routed layout is repaired once more on its extracted wires.
 ECO_HOLD_MARGIN   := 6

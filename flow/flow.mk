@@ -60,6 +60,13 @@ SDC_HELPER_DIR := /opt/signoff
 
 include flow/$(LEVEL).mk
 
+# Hold repair behind the global route reads the global routes' estimate
+# unless the level names the placement estimate.
+HOLD_ESTIMATE ?= global_routing
+# A full global route follows the repair's incremental one where that
+# leaves more gcell edges over capacity than this.
+ROUTE_AGAIN_EDGES ?= 0
+
 MACRO_LEFS   := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(EXTRA_LEFS)
 MACRO_LIBS   := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib) $(EXTRA_LIBS)
 LEFS         := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)

@@ -91,6 +91,12 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# A level may repair hold on the placement estimate (HOLD_ESTIMATE), where
+# the global routes' estimate reads its clock tree later than the routed
+# wires do (dcv_top.mk).
+if {$::env(HOLD_ESTIMATE) eq "placement"} {
+  estimate_parasitics -placement
+}
 # Hold repair may use the kit's delay cells, which the platform bars
 # elsewhere. One is worth two or three buffers at the fast corner.
 unset_dont_use $::env(HOLD_CELLS)
@@ -100,8 +106,9 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion
 
-# The incremental pass can leave a few edges a track over. A full route
-# then starts from the repaired netlist. The congestion report counts
+# The incremental pass can leave a few edges a track over. Where it leaves
+# more than ROUTE_AGAIN_EDGES, or any further over than the limit, a full
+# route starts from the repaired netlist. The congestion report counts
 # against the adjusted capacity, so an edge one track over still has free
 # tracks of the share held back. More edges, or any edge further over,
 # stop the flow ahead of detailed routing.
@@ -115,7 +122,8 @@ proc overflow_edges {report} {
   }
   return [list [regexp -all -line {^violation type:} $text] $excess]
 }
-if {[lindex [overflow_edges $congestion] 0] > 0} {
+lassign [overflow_edges $congestion] edges excess
+if {$edges > $::env(ROUTE_AGAIN_EDGES) || $excess > $::env(ROUTE_EXCESS_LIMIT)} {
   global_route -congestion_report_file $congestion -congestion_iterations 100
 }
 lassign [overflow_edges $congestion] edges excess
