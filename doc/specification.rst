@@ -272,7 +272,9 @@ The top's own units are listed below, with their places in the routed top
 of run top-16. Ingest, egress and the junctions J1 to J3 are bound to
 regions of the floorplan, together with the unnamed gates that lie between
 their own registers, and each row's unload join to the spine beside its
-partitions' unload pins. The other units follow their connections.
+partitions' unload pins. From run top-18 on, the spine stations are bound
+to their places in the bus plan (section 8). The other units follow their
+connections.
 
 =====================  ======================  =========================================
 unit                   module                  placement (run top-16)
@@ -288,6 +290,7 @@ egress collector       ``dcv_egress``          south strip, east half, credit FI
 registers, ring node   ``dcv_top_regs``        spine, beside row 0
 unload row joins       ``dcv_unload_merge``    spine, beside each row's unload pins
 spine stations         ``dcv_station``         spine, low and high stations of each bus
+                                               (section 8)
 =====================  ======================  =========================================
 
 5.1 Load, kernels and unload
@@ -710,6 +713,15 @@ it read +2.5 ps of setup at sign-off on a spine input, ``ld_data[19]``
 (``runs/top-13.rst``, section 4), so it was not taken: the budget stays at
 590 ps, and a later placement of the top may exceed it again.
 
+Part of the unload share was hold cells ahead of the unload stations: three
+of them, 135 ps at SS, on the worst bit of run top-18, which read 612.2 ps
+with the stations bound to their places (section 8). With hold also
+repaired behind the global route on the placement estimate (section 10),
+the share is 535.0 ps at ``u_part3/ul_data[54]`` in run top-20, 55.0 ps
+inside the budget, and every group holds its budget there. The halo
+transmit outputs are then the closest, at 393.8 of 400 ps
+(``runs/top-17.rst``, section 4).
+
 The minimum delays stay at 0 on every core port. The top's own port timing
 is judged by its sign-off (section 13).
 
@@ -720,7 +732,14 @@ Each spine bus is registered in stations along the spine, so that every
 latency bound holds with a cycle to spare. The load, unload and command buses
 each have a low station for rows 0 and 1 and a high station for rows 2 and 3,
 and each row's two unload buses are joined beside its own pins before they
-reach a station. The buses are listed below with the layers of the plan.
+reach a station. The low load, command and done stations stand in the spine
+beside row 1's load and command pins and the high ones at J2, on both sides
+of its channel. The unload stations stand beside the unload pins of rows 0
+and 2. Each is bound to a region of the floorplan that is sized for half of
+the spine's rows that it covers, so the rest of the spine stays open to the
+repair's and the clock tree's buffers. At J1, the busiest crossing of the
+spine, the low stations overflowed the global route (run top-17). The buses
+are listed below with the layers of the plan.
 
 ==============  ========  ========  ============================================
 bus             width     layers    registers on the way
@@ -894,6 +913,38 @@ a larger core with more taps, some 29,600 cells as placed. No logic is added
 to reach a size. The top's own logic holds 22,719 cells and one
 ``fakeregfile_64x64`` in run top-16, and the block 211,167 logic cells and 81
 SRAMs.
+
+The requirements estimate about 16,000 cells for the top's own logic.
+``flow/cell_classes.tcl`` (``make -f flow/flow.mk LEVEL=dcv_top classes``)
+counts them by class from synthesis (``CLASSES_STAGE=synth``) and from the
+routed database. The counts are listed below for synthesis, for run top-16
+and for run top-20, whose repair behind the global route times hold on the
+placement estimate (``runs/top-17.rst``). Taps and end caps are not
+counted.
+
+=============================  ==========  ==========  ==========
+class                          synthesis   top-16      top-20
+=============================  ==========  ==========  ==========
+synthesized logic              12,154      12,237      12,337
+logic rebuilt by repair        0           379         289
+repeaters                      0           4,801       4,797
+hold cells                     0           4,150       1,413
+clock buffers                  0           734         818
+clock gates                    48          48          48
+port buffers                   0           90          98
+tie cells                      2           280         280
+own cells                      12,204      22,719      20,080
+=============================  ==========  ==========  ==========
+
+The repeaters follow the lengths of the spine buses, about one for every 84
+to 92 um of a load or unload bit's nets, 1,352 on the load bus and 1,723 on
+the unload bus in run top-20. The hold cells of run top-16 did not follow a
+need. The repair behind the global route timed the clock tree on the global
+routes, which put its arrivals at FF 61 to 135 ps later than the placement
+estimate, and 3,559 of the 4,150 hold cells were spare on the routed wires.
+Of the 1,413 of run top-20, 1,004 stand on the scan chains, between
+neighbours on different branches of the clock tree. The top's own logic is
+planned at about 20,000 cells, the count of run top-20.
 
 11. Departures from the architecture plan
 =========================================

@@ -28,3 +28,7 @@ top-13,dcv_top,6_final,34.2,0.0,7.8,220 edges,0,3345.0,88.21,abstract closes the
 top-14,dcv_top,6_final,34.1,0.0,7.7,220 edges,0,3345.4,88.21,second routed repair on the first one's extraction; hold cells over 256 ps of slew made stronger; flat timing +26.7 / +7.7 ps; port budgets within
 top-15,dcv_top,6_final,55.4,0.0,8.2,155 edges,0,-,-,trial: M6 straps across the spine beside the halo pins; sign-off drop 2.09% on VDD at the spine's east edge; not taken
 top-16,dcv_top,6_final,30.7,0.0,6.2,213 edges,0,3294.2,88.18,M5 straps over the spine's rows (offset 0.4 um); drop 1.64% VDD and 1.70% VSS; flat timing +26.7 / +6.2 ps; port budgets within
+top-17,dcv_top,5_1_grt,-,-,-,1115 edges,-,-,-,trial: low load command and done stations at J1 and high ones at J2; global route over beside J1; not taken
+top-18,dcv_top,6_final,29.5,0.0,7.7,250 edges,0,3319.8,88.20,stations bound: low ones beside row 1's bus pins; high ones at J2; 4731 hold cells; port budgets fail: unload 612.2 of 590 ps and halo transmit 429.4 of 400 ps
+top-19,dcv_top,5_1_grt,-,-,-,568 edges,-,-,-,hold repaired behind the global route on the placement estimate (104 hold cells there); the full route after the incremental one (289 edges) ended over the limit
+top-20,dcv_top,6_final,32.2,0.0,6.1,242 edges,0,3118.8,88.11,incremental global route kept within its limits; 20080 own cells with 1413 hold cells; flat timing +26.7 / +6.1 ps; port budgets within: unload 535.0 of 590 ps

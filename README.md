@@ -62,7 +62,7 @@ lock,design,bench`.
 | latency partition to egress | at most 6 cycles | 4 | `make latency` |
 | halo latency, any neighbour | at most 5 cycles | 3 | `make latency` |
 | partition size | about 26,000 cells as placed | 23,556 cells and 5,203 taps and end caps (19,196 at synthesis) | part-13 |
-| top's own size | about 16,000 cells | 22,719 routed | top-16 |
+| top's own size | about 16,000 cells | 22,719 routed; 20,080 with hold repaired on the placement estimate after global route, planned at about 20,000 (specification section 10) | top-16, top-20 |
 | SRAMs | 81 | 81 (ten a partition and the kernel bank) | |
 | kernel size | 5 to 9 taps, chosen from counted cells | 7 | taps-01 |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 100% and 99.4%, mutants 29 of 30 and 17 of 20; top 99.2% and 98.6%, mutants 26 of 30 and 18 of 20 | build/signoff |
