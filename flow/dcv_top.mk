@@ -30,12 +30,18 @@ MACRO_ORIENTATIONS := R0 MY
 UNLOAD_JOIN_CELL  := OR2x2_ASAP7_75t_R
 JUNCTION_REACH    := 40
 CLAIMED_REGIONS   := ingest egress junction1 junction2 junction3
+# Spine stations as region name, place (a partition row or a junction) and
+# members.
+STATION_PLACES    := stations_low row1 {u_load_station_low.* u_load_valid_low.* u_command_station_low.* u_done_station_low.*} \
+                     stations_high J2 {u_load_station_high.* u_load_valid_high.* u_command_station_high.* u_done_station_high.*}
+STATION_FILL      := 0.5
 
 # Repair buffers no net against crosstalk, which sign-off does not judge.
 NOISE_REPAIR      := 0
 
 FLOORPLAN_VARS    := NOISE_REPAIR TOP SOUTH_STRIP SPINE_CHANNEL ROW_CHANNEL PARTITION_ROWS KERNEL_BANK_OFFSET \
-                     PIN_ACCESS_GAP PIN_LAYER PORT_PIN_TRACKS UNLOAD_JOIN_CELL JUNCTION_REACH CLAIMED_REGIONS
+                     PIN_ACCESS_GAP PIN_LAYER PORT_PIN_TRACKS UNLOAD_JOIN_CELL JUNCTION_REACH CLAIMED_REGIONS STATION_PLACES \
+                     STATION_FILL
 
 # ---------------------------------------------------------------- scan
 # Seven top core chains. Chain 39 already runs through every partition's
@@ -124,11 +130,25 @@ PARENT_RESERVE    :=
 ROUTE_ADJUSTMENTS := M2-M7 0.15
 ROUTE_EDGE_LIMIT  := 400
 ROUTE_EXCESS_LIMIT := 8
+# The incremental route behind the repair is kept where it is within these
+# limits. In run top-19 it left 289 edges over, and the full route that
+# replaced it 568.
+ROUTE_AGAIN_EDGES := $(ROUTE_EDGE_LIMIT)
+
+# The global routes' estimate put the registers' clock arrivals at FF 61
+# to 135 ps later than the placement estimate (median 99 ps), and read the
+# hold slack at the hold cells 8.7 ps lower (median, 26 ps at the tenth
+# percentile). The placement estimate reads that slack within 1 ps
+# (median) of the routed extraction. Repaired on the global routes, the
+# top took 3,142 hold cells in that stage, and 3,559 of its 4,150 hold
+# cells were spare at 6 ps of margin on the routed wires (run top-16).
+# Repaired on the placement estimate, the stage took 104 (run top-20).
+HOLD_ESTIMATE     := placement
 
 # Fillers of each flavour, so that every gap takes its neighbours' implant.
 FILL_CELLS        := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 ROUTE_VARS        := PARENT_RESERVE ROUTE_ADJUSTMENTS ROUTE_EDGE_LIMIT ROUTE_EXCESS_LIMIT SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN PORT_HOLD_ROUTED HOLD_CELLS \
-                     CLOCK_WIRE_LAYER DONT_USE
+                     CLOCK_WIRE_LAYER DONT_USE HOLD_ESTIMATE ROUTE_AGAIN_EDGES
 
 # The routed layout is repaired once more on its extracted wires.
 ECO_HOLD_MARGIN   := 6

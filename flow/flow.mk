@@ -60,6 +60,13 @@ SDC_HELPER_DIR := /opt/signoff
 
 include flow/$(LEVEL).mk
 
+# Hold repair behind the global route reads the global routes' estimate
+# unless the level names the placement estimate.
+HOLD_ESTIMATE ?= global_routing
+# A full global route follows the repair's incremental one where that
+# leaves more gcell edges over capacity than this.
+ROUTE_AGAIN_EDGES ?= 0
+
 MACRO_LEFS   := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(EXTRA_LEFS)
 MACRO_LIBS   := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib) $(EXTRA_LIBS)
 LEFS         := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -80,7 +87,7 @@ TYPICAL_CORNER_LIBS := $(TYPICAL_LIBS) $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib
 # Values that each stage's result depends on, for its stamp.
 values = $(foreach name,$(1),'$(name)=$($(name))')
 
-.PHONY: synth floorplan scan pdn gpl stitch place cts route final gds views sdc equiv abstract image doc-image FORCE
+.PHONY: synth floorplan scan pdn gpl stitch place cts route final gds views sdc equiv abstract image doc-image classes FORCE
 FORCE:
 
 $(BUILD) $(LOGS):
@@ -265,6 +272,16 @@ $(STANDALONE)/$(TOP).%.checked: $(STANDALONE)/$(TOP).%.sdc
 	@touch $@
 
 sdc: $(foreach mode,$(SDC_MODES),$(STANDALONE)/$(TOP).$(mode).sdc $(STANDALONE)/$(TOP).$(mode).checked)
+
+# ---------------------------------------------------------------- cell classes
+# The level's own cells by class, from synthesis (CLASSES_STAGE=synth) or a
+# stage's database, into reports/classes_<stage>.txt.
+CLASSES_STAGE ?= 6_final
+
+classes: | $(LOGS)
+	@STAGE=classes PREVIOUS=$(CLASSES_STAGE) $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/cell_classes.tcl \
+	  > $(LOGS)/classes_$(CLASSES_STAGE).log 2>&1 || { tail -20 $(LOGS)/classes_$(CLASSES_STAGE).log; exit 1; }
+	@cat $(BUILD)/reports/classes_$(CLASSES_STAGE).txt
 
 # ---------------------------------------------------------------- equivalence
 include tools/equiv.mk
