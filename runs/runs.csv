@@ -20,6 +20,7 @@ top-07,dcv_top,6_final,12.6,0.0,10.3,160 edges,0,3437.1,88.24,partition of part-
 part-12,dcv_part,6_final,30.6,0.0,10.6,-,0,3554.6,53.03,halo pins on M6 1 um deep; M4 bus pins 0.5 um deep with M5 beside them left to the top; sign-off PASS +37.5 / +10.4 ps (not recorded)
 top-08,dcv_top,6_final,29.7,0.0,6.7,328 edges,0,3115.0,88.20,routed repair with margins; clock tree with a slew target of 45 ps; sign-off hold -12.1 ps at FF on in_last and clock slew still 65.5 ps at TT; tree setting dropped
 part-13,dcv_part,6_final,12.2,0.0,9.6,1 edge,0,3575.4,53.11,port budgets from flat timing: 590 ps on the spine buses; 620 ps on the reset; 440 ps on the halo inputs
+part-14,dcv_part,6_final,22.8,0.0,10.3,1 edge,0,3567.6,53.08,inputs' hold repaired on the routed extraction only; port buffers held in that repair; sign-off PASS +15.7 / +10.3 ps
 top-09,dcv_top,6_final,41.4,0.0,7.4,240 edges,0,3324.4,88.20,partition of part-13; clock buffers over 60 ps of slew made stronger in the routed repair; sign-off read 456 ps of slew on 228 scan enable pins
 top-10,dcv_top,6_final,41.3,0.0,7.2,240 edges,0,3328.9,88.20,scan enable repaired with its case analysis lifted; flat timing +26.7 / +7.2 ps; port budgets within
 top-11,dcv_top,5_2_drt,-,-,-,290 to 520 edges short,2384,-,-,trials: M7 straps every 5.4 um (global route 520 edges short); abstract closed over the halo pin runs (290 to 411 edges short); blockage bands outside the partitions' edges (2384 router markers at the pins' gaps); none taken
