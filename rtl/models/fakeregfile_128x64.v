@@ -28,4 +28,29 @@ module fakeregfile_128x64 (
     end
   end
 
+  // ---------------------------------------------------------------- clock check
+  // A line buffer reads a column and writes it back one cycle later, both on
+  // the core clock (specification, section 4.3), so every write must land on
+  // a rising edge of the read clock. The edges of one time step may come in
+  // either order, so a write is judged at the next falling edge of wclk.
+  realtime read_edge  = 0.0;
+  realtime write_edge = 0.0;
+  reg      write_seen = 1'b0;
+
+  always @(posedge rclk) begin
+    read_edge = $realtime;
+  end
+
+  always @(posedge wclk) begin
+    write_seen = wen_in === 1'b1;
+    write_edge = $realtime;
+  end
+
+  always @(negedge wclk) begin
+    if (write_seen && write_edge != read_edge) begin
+      $error("fakeregfile_128x64: write at %0.3f ns without a rising edge of rclk", write_edge);
+    end
+    write_seen = 1'b0;
+  end
+
 endmodule
