@@ -17,12 +17,18 @@ module dcv_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS  = 3.217;
 
-  // Beats of the framing case, and the cycle after a tile's last ingest
-  // beat at which the first halo exchange is in its across phase.
+  // Beats of the framing case
   localparam int FRAMING_LINES  = 14365;
   localparam int FRAMING_C      = 6152;
   localparam int FRAMING_D      = 10261;
-  localparam int ACROSS_OFFSET  = 6440;
+
+  // Cycles after a tile's last ingest beat at which rst_n falls so that the
+  // core reset reaches the partitions in the middle of each phase of the
+  // first halo exchange: north, south, across (twice, a cycle apart),
+  // diagonal N and diagonal S. They were read off the RTL at two iterations,
+  // since the bench cannot see the phases.
+  localparam int HALO_SHOTS = 6;
+  localparam int HALO_OFFSET [HALO_SHOTS] = '{6191, 6304, 6440, 6441, 6520, 6549};
 
   // register addresses
   localparam int ADDR_ITER_COUNT = 0;
@@ -843,7 +849,7 @@ module dcv_tb;
 
   task automatic run_core_reset();
     fork_done = 1'b0;
-    watchdog = 150000;
+    watchdog = 300000;
     load_case("short");
     step = "core_reset setup";
     set_iter_count(1);
@@ -888,23 +894,24 @@ module dcv_tb;
     wait_stale();
     check_core_registers("after second core reset");
 
-    // Two resets in the halo exchange, one cycle apart, so that any halo
-    // state that a reset leaves behind shows in the tile after them.
-    step = "core reset in the halo exchange";
+    // A reset in the middle of each halo phase, each followed by a whole
+    // tile, so that halo state that a reset leaves behind shows in the tile
+    // after it (interface, sections 2.2 and 7.6). The across phase is hit on
+    // two cycles in a row, once on each half-word of a link beat.
     load_case("stalls");
     set_iter_count(2);
     wait_stale();
-    stream(0, TILE_BEATS, 0, 0);
-    for (int shot = 0; shot < 2; shot++) begin
+    for (int shot = 0; shot < HALO_SHOTS; shot++) begin
       int loads;
+      step = $sformatf("core reset %0d cycles after the load", HALO_OFFSET[shot]);
       loads = tiles_loaded;
+      stream(0, TILE_BEATS, 0, 0);
       wait (tiles_loaded == loads + 1);
-      wait (cycle >= load_end_cycle + ACROSS_OFFSET + shot);
-      core_reset_pulse(12, 0, TILE_BEATS, 0, shot == 0 ? 0 : PIXEL_BEATS);
+      wait (cycle >= load_end_cycle + HALO_OFFSET[shot]);
+      core_reset_pulse(12, 0, TILE_BEATS, 0, PIXEL_BEATS);
+      wait_egress(PIXEL_BEATS);
+      drain($sformatf("tile after a core reset %0d cycles after the load", HALO_OFFSET[shot]));
     end
-    step = "tile after resets in the halo exchange";
-    wait_egress(PIXEL_BEATS);
-    drain("tile after resets in the halo exchange");
     wait_stale();
     check_core_registers("after resets in the halo exchange");
   endtask
