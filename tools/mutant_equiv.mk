@@ -1,0 +1,105 @@
+# ============================================================================
+# mutant_equiv.mk   Equivalence of a mutated RTL copy with the RTL
+# ============================================================================
+
+# make mutant-equiv MUTANT=top16 proves the RTL with tests/mutants/top16.patch
+# against the RTL itself, in the module that tests/mutants/mutants.mk names.
+# The reference is written by synthesis from the RTL, the mutant by Yosys as
+# plain gates, since the checker takes word cells from the reference alone.
+
+include tests/mutants/mutants.mk
+
+MUTANT          ?= top16
+MUTANT_DIR      := build/mutants/$(MUTANT)
+MUTANT_REAL      = $(realpath $(MUTANT_DIR))
+MUTANT_PATCH    := tests/mutants/$(MUTANT).patch
+MUTANT_TOP      := $(MUTANT_TOP_$(MUTANT))
+MUTANT_BUDGET   ?= 1500
+MUTANT_THREADS  ?= 3
+mutant_space    := $(subst ,, )
+mutant_comma    := ,
+
+MUTANT_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dcv_top.json'))['files']))")
+MUTANT_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MUTANT_LIBS     := $(MUTANT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                   $(MUTANT_LIB_DIR)/fakeram_256x128.lib \
+                   $(MUTANT_LIB_DIR)/fakeregfile_128x64.lib \
+                   $(MUTANT_LIB_DIR)/fakeregfile_64x64.lib
+
+.PHONY: mutant-equiv
+
+# ---------------------------------------------------------------- mutated copy
+$(MUTANT_DIR)/rtl/patched: $(MUTANT_PATCH) $(MUTANT_RTL)
+	@test -n "$(MUTANT_TOP)" || { echo "no scope for $(MUTANT) in tests/mutants/mutants.mk"; exit 1; }
+	@rm -rf $(MUTANT_DIR)/rtl && mkdir -p $(MUTANT_DIR)/rtl
+	@cp $(MUTANT_RTL) $(MUTANT_DIR)/rtl/
+	@patch -s -d $(MUTANT_DIR) -p1 < $(MUTANT_PATCH)
+	@touch $@
+
+# ---------------------------------------------------------------- reference
+# The assertions are simulation checks, and the clock gate and the macros
+# come from their Liberty views in both designs.
+$(MUTANT_DIR)/in/ref.v: $(MUTANT_RTL) tools/mutant_equiv.mk
+	@mkdir -p $(@D)
+	@$(SYNTH) ref --top $(MUTANT_TOP) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --ignore-assertions \
+	  --findings $(@D)/findings.txt -o $@ -I rtl $(MUTANT_RTL) \
+	  > $(MUTANT_DIR)/ref.log 2>&1 || { tail -20 $(MUTANT_DIR)/ref.log; exit 1; }
+
+# ---------------------------------------------------------------- mutant
+# The reset synchronizers' flops load a constant while cleared, which
+# opt_dff turns into a plain clear. Undefined bits become 0, which the
+# reference's free x admits.
+$(MUTANT_DIR)/in/mutant.v: $(MUTANT_DIR)/rtl/patched tools/mutant_equiv.mk
+	@mkdir -p $(@D)
+	@{ echo "read_liberty -lib $(MUTANT_LIBS)"; \
+	   echo "read_slang --ignore-assertions --top $(MUTANT_TOP) $(addprefix $(MUTANT_DIR)/,$(MUTANT_RTL))"; \
+	   echo "hierarchy -top $(MUTANT_TOP)"; \
+	   echo "proc"; \
+	   echo "opt_dff -nodffe -nosdff"; \
+	   echo "flatten"; \
+	   echo "memory -nomap"; \
+	   echo "memory_map"; \
+	   echo "opt_clean"; \
+	   echo "techmap"; \
+	   echo "opt_clean"; \
+	   echo "setundef -zero"; \
+	   echo "write_verilog -noattr -noexpr $@"; } > $(MUTANT_DIR)/mutant.ys
+	@yosys -q -s $(MUTANT_DIR)/mutant.ys > $(MUTANT_DIR)/mutant.log 2>&1 \
+	  || { tail -20 $(MUTANT_DIR)/mutant.log; exit 1; }
+
+# ---------------------------------------------------------------- proof
+# Registers are free and both designs start from a reset of both domains,
+# held for 12 core cycles. Resets later in the run are free inputs.
+$(MUTANT_DIR)/job.yaml: $(MUTANT_DIR)/in/ref.v $(MUTANT_DIR)/in/mutant.v tools/mutant_equiv.mk tests/mutants/mutants.mk
+	@rm -rf $(MUTANT_DIR)/out && mkdir -p $(MUTANT_DIR)/out
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/mutant.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(MUTANT_TOP)'"; \
+	   echo "verilog_design2_top: '$(MUTANT_TOP)'"; \
+	   echo "liberty_files: [$(subst $(mutant_space),$(mutant_comma) ,$(strip $(foreach lib,$(MUTANT_LIBS),'$(lib)')))]"; \
+	   echo "mode: reset"; \
+	   echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
+	   echo "reset_cycles: 12"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "fine_cells: both"; \
+	   echo "clock: [clk, ring_clk]"; \
+	   echo "control_rule: off"; \
+	   echo "crossings: best_effort"; \
+	   echo "constants: {$(MUTANT_CONSTANTS_$(MUTANT))}"; \
+	   echo "threads: $(MUTANT_THREADS)"; \
+	   echo "budget_wall_s: $(MUTANT_BUDGET)"; \
+	   echo "report_json: out/report.json"; \
+	   echo "log_file: out/equiv.log"; } > $@
+
+# Only exit 0 passes: 1 is a difference and 2 no answer.
+$(MUTANT_DIR)/passed: $(MUTANT_DIR)/job.yaml
+	@echo "equivalence of mutant $(MUTANT) in $(MUTANT_TOP)"
+	@rm -f $@
+	@cd $(MUTANT_REAL) && $(EQUIV) --config job.yaml > out/run.log 2>&1 \
+	  || { grep -v 'search is at work' out/run.log | tail -8; exit 1; }
+	@grep -v 'search is at work' $(MUTANT_DIR)/out/run.log | tail -3
+	@touch $@
+
+mutant-equiv: $(MUTANT_DIR)/passed
