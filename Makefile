@@ -5,6 +5,7 @@
 .DEFAULT_GOAL := test
 
 include tools/tools.mk
+include tools/mutant_equiv.mk
 include checks/checks.mk
 include tb/bench.mk
 include tests/unit/datapath/datapath.mk

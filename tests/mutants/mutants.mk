@@ -1,0 +1,22 @@
+# ============================================================================
+# mutants.mk   Scope of each mutant's equivalence proof
+# ============================================================================
+
+# Each patch holds one mutant of the sign-off's draw as an edit of the RTL.
+# The proof compares the module named here, with and without the patch,
+# from a reset of both domains. A module whose ports cannot tell the
+# mutant apart proves it for the whole block.
+
+# Top mutant 16: only the status receiver reads the synchronizer.
+MUTANT_TOP_top16       := dcv_top_regs
+MUTANT_CONSTANTS_top16 :=
+
+# Top mutant 24: after a reset of two edges the partition's halo data
+# output can differ while its valid is low, so the proof takes the whole top.
+MUTANT_TOP_top24       := dcv_top
+MUTANT_CONSTANTS_top24 := scan_en: 0
+
+# Top mutant 25 is not equivalent: the first status transfer after a ring
+# reset is taken one edge after the synchronizer fills.
+MUTANT_TOP_top25       := dcv_top_regs
+MUTANT_CONSTANTS_top25 :=
