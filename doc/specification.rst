@@ -936,9 +936,12 @@ the six points below.
 
 The self-checking top-level testbench (``tb/dcv_tb.sv``) is written from the
 interface and this document, independently of the RTL. Every run compares
-each egress beat with the reference model bit for bit, and the
-assertion in ``rtl/dcv_frame_buffer.sv`` (no read and write in one cycle on
-any macro) is active in all of them.
+each egress beat with the reference model bit for bit. The assertion in
+``rtl/dcv_frame_buffer.sv`` (no read and write in one cycle on any macro) is
+active in all of them, as is the check in the line buffers' model
+(``rtl/models/fakeregfile_128x64.v``) that every write lands on a rising
+edge of the read clock, since both ports run on the core clock (section
+4.3).
 
 12.1 Testbench runs
 -------------------
@@ -955,7 +958,9 @@ stalls          random gaps on ``in_valid`` and long low periods of
                 ``out_ready``, with no beat lost, repeated or reordered
 core_reset      ``rst_n`` alone in each phase of a tile, with a beat offered
                 in the first cycle after release, ``in_ready`` low until the
-                first ring transfer and a correct next tile
+                first ring transfer and a correct next tile; in the halo
+                exchange once in the middle of each of the five phases (twice
+                in the across phase), each followed by a whole tile
 ring_reset      ``ring_rst_n`` alone mid-frame and mid-tile, with ring bytes on
                 the edges up to edge 7 (the first one taken), the tile in
                 progress keeping its count and the next one taking the reset
@@ -1048,12 +1053,37 @@ The top's slack is taken with the partitions as their timing views. Flat
 timing of the top with its eight partitions and their extracted wires
 (section 12.4) gives +26.7 ps of setup at SS and +6.2 ps of hold at FF. The
 top's DRC ran on 478 of its 2,387 windows, which the sign-off command
-draws. The surviving mutants of the top are a status synchronizer's output
-inverted, a line buffer's write clock inverted, a halo half-word flag that
-keeps its value through a core reset, and a shorter ring warm-up count.
-Read against the RTL, none of them changes a port behaviour that the
-interface defines; the bench does not catch them, and they stand as its
-known weaknesses.
+draws. The surviving mutants of run top-16 are a status synchronizer's
+output inverted (16), a line buffer's write clock inverted (22), a halo
+half-word flag that keeps its value through a core reset (24), and a
+shorter ring warm-up count (25).
+
+Their later state is listed below, from ``signoff run signoff/dcv_top.toml
+--only lock,design,bench,coverage,mutants`` (out build/so-top), in which the
+bench catches 27 of 30 mutants and 18 of 20 in control logic, with lines
+and branches at 99.2% and 98.6%. The partition's own run of the same checks
+(out build/so-part) is unchanged at 29 of 30 and 17 of 20, with 100% and
+99.4%.
+
+========  ================================================================
+mutant    state
+========  ================================================================
+16        equivalent to the RTL: the receiver compares the synchronized
+          toggle with its own delayed copy, so it takes the same flips.
+          Proved in ``dcv_top_regs`` (``make mutant-equiv MUTANT=top16``)
+          and listed in ``signoff/pending``
+22        caught by the check in the line buffers' model (section 12)
+24        survives. The flag clears on the second edge of any core reset,
+          while every halo valid is still held in reset, so no port
+          changes, and the core_reset run's resets in every halo phase
+          pass on it. The proof on the whole top (``make mutant-equiv
+          MUTANT=top24``) gave no answer within its 25 minutes
+25        survives, and is not equivalent (``make mutant-equiv
+          MUTANT=top25``). It takes the first status transfer after a ring
+          reset one edge early, with the core's true values. The interface
+          bounds only the age of ``STATUS`` (interface, section 5.3), so no
+          test written from it can fail on this
+========  ================================================================
 
 The partition's setup margin at SS is thin (+4.4 ps), and its worst path is
 a spine input, ``ld_data[49]`` to its port register. That path carries three
