@@ -100,11 +100,18 @@ top-sdc: part-views
 # partition and the top, then the project's own checks. Outside CI.
 SIGNOFF_CORES ?= 4
 
-.PHONY: signoff signoff-part signoff-top
-signoff: signoff-part signoff-top check-scan check-reset check-flat-timing check-port-budgets check-targets latency
+.PHONY: signoff signoff-part signoff-top release
+signoff: signoff-part signoff-top check-scan check-reset check-flat-timing check-port-budgets check-targets \
+         check-clock-arrival latency
 
 signoff-part: part-final part-gds part-views
 	signoff run signoff/dcv_part.toml -j $(SIGNOFF_CORES)
 
 signoff-top: signoff-part top-final top-gds
 	signoff run signoff/dcv_top.toml -j $(SIGNOFF_CORES)
+
+# The release bars on the same layouts, each level in a folder of its own
+# so that the top's level check still reads the partition's sign-off.
+release: signoff
+	signoff run signoff/dcv_part.toml --release -j $(SIGNOFF_CORES) --out build/signoff-release/dcv_part
+	signoff run signoff/dcv_top.toml --release -j $(SIGNOFF_CORES) --out build/signoff-release/dcv_top
