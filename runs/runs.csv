@@ -33,4 +33,5 @@ top-17,dcv_top,5_1_grt,-,-,-,1115 edges,-,-,-,trial: low load command and done s
 top-18,dcv_top,6_final,29.5,0.0,7.7,250 edges,0,3319.8,88.20,stations bound: low ones beside row 1's bus pins; high ones at J2; 4731 hold cells; port budgets fail: unload 612.2 of 590 ps and halo transmit 429.4 of 400 ps
 top-19,dcv_top,5_1_grt,-,-,-,568 edges,-,-,-,hold repaired behind the global route on the placement estimate (104 hold cells there); the full route after the incremental one (289 edges) ended over the limit
 top-20,dcv_top,6_final,32.2,0.0,6.1,242 edges,0,3118.8,88.11,incremental global route kept within its limits; 20080 own cells with 1413 hold cells; flat timing +26.7 / +6.1 ps; port budgets within: unload 535.0 of 590 ps
+top-21,dcv_top,6_final,30.1,0.0,11.0,273 edges,0,3146.4,88.12,partition part-14; bound stations; placement-estimate hold repair; inputs' hold on routed wires; 20792 own cells; flat +28.3 / +10.3 ps; unload 506.8 of 590 ps; sign-off PASS +33.8 / +10.4 ps
 handoff-01,both,handoff,-,-,-,-,-,-,-,hand-off folder of part-13 and top-16; standalone SDCs time all 3258 and 1986 port slacks as the committed ones (0.0000 ps); one SPEF a level (one extraction rule set)

@@ -16,16 +16,16 @@ dcv_part,timed_endpoints,21652
 dcv_part,wire_length_um,227448
 dcv_top,bench_cycles,68056
 dcv_top,bench_tile_cycles,34027
-dcv_top,cell_area_um2,3294.18
+dcv_top,cell_area_um2,3146.42
 dcv_top,core_area_um2,231046
 dcv_top,die_area_um2,231046
 dcv_top,excepted_endpoints,170
 dcv_top,exceptions,16
-dcv_top,hold_slack_ns,0.005904
+dcv_top,hold_slack_ns,0.010361
 dcv_top,max_delays_ns,0.8889
 dcv_top,period_ns,0.8889
-dcv_top,power_mw,545.726
-dcv_top,setup_slack_ns,0.026908
-dcv_top,synth_cells,12204
+dcv_top,power_mw,545.949
+dcv_top,setup_slack_ns,0.033805
+dcv_top,synth_cells,12189
 dcv_top,timed_endpoints,22938
-dcv_top,wire_length_um,562471
+dcv_top,wire_length_um,582168
