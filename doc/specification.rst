@@ -39,18 +39,18 @@ kernel                7 taps, symmetric, separable, one per subtile
 iterations            1 to 16 a tile, 4 after a ring reset
 throughput            one pixel-iteration per cycle per partition
 tile time             34,027 cycles for 4 iterations, bound 35,000    bench run workload
-block outline         300.888 x 767.880 um                            top-16
-partition outline     145.584 x 171.720 um                            part-13
-partition cells       23,556 cells, 5,203 taps and end caps, 10       part-13
+block outline         300.888 x 767.880 um                            top-21
+partition outline     145.584 x 171.720 um                            part-14
+partition cells       23,389 cells, 5,203 taps and end caps, 10       part-14
                       macros
-block logic cells     211,167 (8 partitions and the top's own         part-13, top-16
-                      22,719)
+block logic cells     207,904 (8 partitions and the top's own         part-14, top-21
+                      20,792)
 SRAM macros           81
 ====================  ==============================================  ==================
 
 Both levels are routed to GDS at full size and run through the whole
 sign-off in both modes at SS, TT and FF (section 13). Both are signed off:
-the partition on run part-13 and the top on run top-16.
+the partition on run part-14 and the top on run top-21.
 
 1.1 Algorithm
 -------------
@@ -269,7 +269,7 @@ kernel bank keeps the eight kernels in eight words of one
 =============================
 
 The top's own units are listed below, with their places in the routed top
-of run top-16. Ingest, egress and the junctions J1 to J3 are bound to
+of run top-21. Ingest, egress and the junctions J1 to J3 are bound to
 regions of the floorplan, together with the unnamed gates that lie between
 their own registers, and each row's unload join to the spine beside its
 partitions' unload pins. From run top-18 on, the spine stations are bound
@@ -277,12 +277,12 @@ to their places in the bus plan (section 8). The other units follow their
 connections.
 
 =====================  ======================  =========================================
-unit                   module                  placement (run top-16)
+unit                   module                  placement (run top-21)
 =====================  ======================  =========================================
 ingest distributor     ``dcv_ingest``          south strip, west half
 kernel bank            ``dcv_kernel_bank``     south strip, one ``fakeregfile_64x64``
                                                behind ``dcv_kernel_ram_64x64``
-tile sequencer         ``dcv_sequencer``       spine, beside row 1
+tile sequencer         ``dcv_sequencer``       spine, beside rows 0 and 1
 halo switch            ``dcv_halo_switch``     junctions ``dcv_halo_junction``, J0 in
                                                the spine beside row 0, J1 to J3 in the
                                                channels between rows
@@ -432,7 +432,7 @@ the y axis (MY) and east-column ones unrotated (R0). Every partition
 interface sits on its spine edge (west in the abstract) in the spine's bit
 order, bit 0 at the south end, so both columns use one abstract.
 
-The regions of the block are listed below, as laid out in run top-16.
+The regions of the block are listed below, as laid out in run top-21.
 
 ===============================  =====================  ======================================
 region                           size (um)              contents
@@ -460,8 +460,8 @@ steps (51.84 um). Row r of the partitions starts at y = 51.84 + 181.44 r, and
 its clock pin lies 85.884 um above that (137.72, 319.16, 500.60 and
 682.04 um).
 
-The top is routed (run top-16). Its global route ends within 4 tracks of the
-capacity left after 15% of every layer is held back, on 213 gcell edges,
+The top is routed (run top-21). Its global route ends within 5 tracks of the
+capacity left after 15% of every layer is held back, on 273 gcell edges,
 and its detailed route leaves no marker. The junctions J1 to J3 stand in
 the channels within 40 um of the spine (section 7.3).
 
@@ -516,7 +516,7 @@ because the cell rows run to the east edge between the macro tiers. The line
 buffers stand on the same step, at x = 20.034 and 43.362 um, so their pin
 columns keep clear of the M5 tracks.
 
-The routed partition of run part-13 measures as listed below. The same
+The routed partition of run part-14 measures as listed below. The same
 figures are read by the sign-off run build/signoff/dcv_part.
 
 =============================  ===========================================
@@ -524,10 +524,10 @@ figure                         value
 =============================  ===========================================
 outline and core               145.584 x 171.720 um, 24,999.7 um^2
 aspect ratio                   1.18 (limit 1.5)
-standard cells                 23,556, 3,575.4 um^2
+standard cells                 23,389, 3,567.6 um^2
 taps and end caps              5,203, 151.7 um^2
 macros                         10, 9,550.5 um^2
-utilization                    53.11%
+utilization                    53.08%
 =============================  ===========================================
 
 7.3 Spine channel tracks
@@ -547,34 +547,34 @@ total                623
 
 The plan counted the wires along the spine where the most pass (just above
 the south strip), and the two halo clusters of one column where they meet
-their junction in a channel arm. The routed figures of run top-16 are the
+their junction in a channel arm. The routed figures of run top-21 are the
 nets whose global-route guides cross the busiest line along the spine (the
 middle of row 1) and into the busiest arm (the east arm of J1), each counted
 on every layer on which it crosses, as "Itaipu-DCV deconvolver: spine bus
 plan" (``doc/bus_plan.rst``, section 5) sorts them. Both are listed below.
 
 ===========================  ==========  ============  ========  ============
-wires                        spine plan  spine top-16  arm plan  arm top-16
+wires                        spine plan  spine top-21  arm plan  arm top-21
 ===========================  ==========  ============  ========  ============
-load bus (valid, tag, data)  111         112           0         25
-unload bus (valid, data)     129         246           0         85
-command and done             about 20    12            0         12
-ring, up and back            18          18            0         1
-halo links                   0           1             260       159
-scan, at most                81          43            0         44
-resets and clock trunks      4           12            0         41
-other top logic              0           8             0         44
-total                        363         452           260       411
+load bus (valid, tag, data)  111         115           0         47
+unload bus (valid, data)     129         244           0         72
+command and done             about 20    10            0         6
+ring, up and back            18          17            0         2
+halo links                   0           1             260       112
+scan, at most                81          28            0         40
+resets and clock trunks      4           14            0         39
+other top logic              0           3             0         118
+total                        363         432           260       436
 ===========================  ==========  ============  ========  ============
 
 Along the spine 363 of 623 tracks (58%) were planned, and the routed top
-uses 452 (73%) at the middle of row 1 and 156 to 390 at the middles of the
+uses 432 (69%) at the middle of row 1 and 157 to 372 at the middles of the
 other rows. Most of the difference is the unload bus. Each row's two
 partitions are joined beside their pins, and the joined buses of rows 0 and
 1 meet at the low station, so between row 1 and that station the bus of
 row 1 runs down beside the high station's bus to the collector. That makes
-246 crossings where the plan counted one bus of 129. The scan wires,
-planned at their most, take 43 tracks.
+244 crossings where the plan counted one bus of 129. The scan wires,
+planned at their most, take 28 tracks.
 
 At the ends of each row the plan ran the halo clusters of both columns (130
 wires each, 65 each way) at most 8 um in the channel before turning into a
@@ -582,16 +582,16 @@ channel arm, which took the count to the channel's capacity of 623, with
 the overflow on M7 over the partitions' spine-side margin. Every micrometre
 of that margin on both sides adds 31 tracks. The halo clusters no longer
 enter the spine (section 7.4). At 10 um from a row end the routed top uses
-20 to 371 tracks, and the M7 over the partitions' margins carries up to 541
+20 to 440 tracks, and the M7 over the partitions' margins carries up to 510
 nets at the ends of rows 0 and 1, as the reserve of the plan.
 
 In a channel arm the two clusters of one column, 260 wires, were planned
 against 623 horizontal tracks (M2, M4 and M6 in 9.72 um). The routed top
-uses 265 to 411 into the arms of J1 to J3, at most 66% of them. In the
-busiest arm 159 tracks carry the halo links, 134 of them from the
-junction's output registers to the partitions, and 110 carry load and
-unload nets. The rest are the scan, clock and reset trees (85), the command
-and done nets (12) and the junction's own logic (44).
+uses 289 to 436 into the arms of J1 to J3, at most 70% of them. In the
+busiest arm, the east arm of J1, 112 tracks carry the halo links and 119
+carry load and unload nets. The rest are the top's other logic (118), the
+scan, clock and reset trees (79), the command and done nets (6) and the
+ring (2).
 
 The requirements' estimate of about 2,300 spine wires assumed that every halo
 bus runs the length of the block to one switch. Switching between neighbours
@@ -604,8 +604,8 @@ junctions' crossbar gates (about 1,000 a junction) and the egress queue's
 multiplexers were free of their regions and gathered in the spine (run
 top-07). The top's floorplan now gives such gates to the region of the unit
 whose cells they join, and with the partition's pins of run part-12 the
-top's global route ends within 4 tracks of its reduced capacity on 213
-edges, and its detailed route has no marker (run top-16).
+top's global route ends within 5 tracks of its reduced capacity on 273
+edges, and its detailed route has no marker (run top-21).
 
 7.4 Pins
 --------
@@ -638,22 +638,23 @@ separate branch is built for the port registers of ingest and egress: they
 stay on the balanced tree, within the sign-off limit of the mean arrival.
 
 The measured clock figures are listed below. The partition's come from its
-sign-off run build/signoff/dcv_part, the top's from build/signoff/dcv_top,
-and the arrivals at the partitions' clock pins from the top's routed layout
-(run top-16, its own extraction).
+sign-off run build/signoff/dcv_part (run part-14), the top's from
+build/signoff/dcv_top (run top-21), and the arrivals at the partitions'
+clock pins from the top's routed layout (run top-21, its own extraction,
+late arrival).
 
 =====================================  ==================  ========================
 figure                                 value               run
 =====================================  ==================  ========================
-partition clock latency, mean, SS      163 ps              build/signoff/dcv_part
-partition clock skew                   28.4 ps             build/signoff/dcv_part
-partition port registers from mean     17.0 ps (limit      build/signoff/dcv_part
+partition clock latency, mean, SS      164.1 ps            build/signoff/dcv_part
+partition clock skew                   27.8 ps             build/signoff/dcv_part
+partition port registers from mean     16.5 ps (limit      build/signoff/dcv_part
                                        44.4 ps)
-top clock latency, mean, SS            494.9 ps            build/signoff/dcv_top
-top clock skew                         88.8 ps             build/signoff/dcv_top
-top port registers from mean           38.3 ps (limit      build/signoff/dcv_top
+top clock latency, mean, SS            492.8 ps            build/signoff/dcv_top
+top clock skew                         60.7 ps             build/signoff/dcv_top
+top port registers from mean           22.0 ps (limit      build/signoff/dcv_top
                                        44.4 ps)
-partition clock pins, SS               323.7 to 340.7 ps   top-16
+partition clock pins, SS               308.5 to 332.2 ps   top-21
 =====================================  ==================  ========================
 
 7.6 Port budgets
@@ -677,47 +678,51 @@ An input budget runs from the port to the port register's data pin, its setup
 included, and an output budget from the port register's clock pin to the
 port.
 
-The partition's core ports were planned at 400 ps outside: a station's
-clock to output, two repeated 100 um stages of M5 and the last buffer into
-the pin (about 320 ps derated), and 30 ps of spread between the station's
-and the partition's clocks. Flat timing of the routed top with its eight
-partitions (``make check-port-budgets``) measured more on the spine buses:
-544, 512 and 586 ps on the load, command and reset inputs, 414 ps on the
-halo inputs, and 564 ps on the unload outputs (run top-07, with the
-partition of run part-12). Those budgets were wrong, and the partition's
-constraints now carry the corrected ones below (run part-13). The flat
-figures are those of run top-16. A late figure is the top's share of the
-cycle at SS. An early figure is taken at FF: for an input its earliest
-arrival, which may not fall below the minimum delay of 0, and for an output
-what the top's hold asks, which may not exceed 0.
+The partition's core ports were planned at 400 ps outside: a station's clock
+to output, two repeated 100 um stages of M5 and the last buffer into the pin
+(about 320 ps derated), and 30 ps of spread between the station's and the
+partition's clocks. Flat timing of the routed top with its eight partitions
+(``make check-port-budgets``) measured more on the spine buses: 544, 512 and
+586 ps on the load, command and reset inputs, 414 ps on the halo inputs, and
+564 ps on the unload outputs (run top-07, with the partition of run
+part-12). Those budgets were wrong, and the partition's constraints now
+carry the corrected ones below (run part-13). The flat figures are those of
+run top-21, with the partition of run part-14. A late figure is the top's
+share of the cycle at SS. An early figure is taken at FF: for an input its
+earliest arrival, which may not fall below the minimum delay of 0, and for
+an output what the top's hold asks, which may not exceed 0.
 
 ==============  =============================  ========  ==========  ===========
 group           ports                          budget    flat, late  flat, early
 ==============  =============================  ========  ==========  ===========
-load            ``ld_*``                       590 ps    511.3 ps    40.9 ps
-command         ``cmd_*``                      590 ps    534.5 ps    73.0 ps
-reset           ``rst_n``                      620 ps    513.5 ps    113.4 ps
-halo receive    ``halo_n_rx_*``,               440 ps    387.0 ps    41.7 ps
+load            ``ld_*``                       590 ps    517.5 ps    45.9 ps
+command         ``cmd_*``                      590 ps    476.8 ps    58.8 ps
+reset           ``rst_n``                      620 ps    542.3 ps    156.3 ps
+halo receive    ``halo_n_rx_*``,               440 ps    413.8 ps    37.4 ps
                 ``halo_s_rx_*``
-unload          ``ul_*``                       590 ps    572.8 ps    -208.3 ps
-done            ``sts_done``                   590 ps    434.8 ps    -152.0 ps
-halo transmit   ``halo_n_tx_*``,               400 ps    383.3 ps    -65.2 ps
+unload          ``ul_*``                       590 ps    506.8 ps    -209.8 ps
+done            ``sts_done``                   590 ps    417.6 ps    -164.3 ps
+halo transmit   ``halo_n_tx_*``,               400 ps    356.6 ps    -58.0 ps
                 ``halo_s_tx_*``
 other           ``pos_*``, ``scan_*``          400 ps    -           -
 ring            ``ring_*``                     5 ns      -           -
 ==============  =============================  ========  ==========  ===========
 
-Every group holds its budget in run top-16. The unload outputs are the
-closest: the top's share of them was 564.1, 565.9, 603.7, 578.0 and
-572.8 ps in runs top-07, top-10, top-12, top-14 and top-16, so it moves by
+Every group holds its budget in run top-21. The unload outputs take
+506.8 ps of their 590 ps (``u_part3/ul_data[115]``), 83.2 ps inside the
+budget. The halo receive inputs are the closest, at 413.8 of 440 ps
+(``u_part3/halo_s_rx_data[5]``), and then the halo transmit outputs, at
+356.6 of 400 ps.
+
+The top's share of the unload outputs was 564.1, 565.9, 603.7, 578.0 and
+572.8 ps in runs top-07, top-10, top-12, top-14 and top-16, so it moved by
 some 40 ps from one placement of the top to the next, and in run top-12 it
-exceeded the budget
-by 13.7 ps (``u_part7/ul_data[85]``) while the path itself met timing
-flat. A budget of 620 ps would cover every run so far and leave the unload
-outputs 73 ps of their 103.5 ps of output slack at SS. A partition run with
-it read +2.5 ps of setup at sign-off on a spine input, ``ld_data[19]``
-(``runs/top-13.rst``, section 4), so it was not taken: the budget stays at
-590 ps, and a later placement of the top may exceed it again.
+exceeded the budget by 13.7 ps (``u_part7/ul_data[85]``) while the path
+itself met timing flat. A budget of 620 ps would cover every run so far and
+leave the unload outputs 73 ps of their 103.5 ps of output slack at SS. A
+partition run with it read +2.5 ps of setup at sign-off on a spine input,
+``ld_data[19]`` (``runs/top-13.rst``, section 4), so it was not taken, and
+the budget stays at 590 ps.
 
 Part of the unload share was hold cells ahead of the unload stations: three
 of them, 135 ps at SS, on the worst bit of run top-18, which read 612.2 ps
@@ -726,7 +731,9 @@ repaired behind the global route on the placement estimate (section 10),
 the share is 535.0 ps at ``u_part3/ul_data[54]`` in run top-20, 55.0 ps
 inside the budget, and every group holds its budget there. The halo
 transmit outputs are then the closest, at 393.8 of 400 ps
-(``runs/top-17.rst``, section 4).
+(``runs/top-17.rst``, section 4). In run top-21, which joins these changes
+with the partition of run part-14, the unload share is 506.8 ps
+(``runs/top-21.rst``, section 3).
 
 The minimum delays stay at 0 on every core port. The top's own port timing
 is judged by its sign-off (section 13).
@@ -763,16 +770,13 @@ ring            9 + 9     M5, M7    one register in every node
 
 The lengths, layers, repeaters and flat slack of every segment, as routed,
 are given in "Itaipu-DCV deconvolver: spine bus plan", generated from the
-routed top of run top-16 and its flat timing. There the longest load
-segment (distributor to the stations) is 673.7 um and the longest unload
-segment (stations to the collector) 807.2 um, not counting one bit of
-2,097.5 um that is the sum of 34 nets, which its repeaters and the
-collector's gates join as it fans out (the bus plan sums every net of a
-bit). The worst flat setup slack is +114.0 ps on the load
-bus, +112.9 ps on the unload bus, +88.0 ps on command and done and
-+243.1 ps on the links of J1. For the links of J0, J2 and J3 a worse path
-to the same registers hides theirs on one segment, so only bounds are
-given: at least +212.6, +116.5 and +123.7 ps.
+routed top of run top-21 and its flat timing. There the longest load bit
+runs 552.5 um from the distributor to the high station, and the longest
+unload bit 763.6 um from the high station to the collector, each counted
+from register to register along its longest path. The worst flat setup
+slack is +110.1 ps on the load bus, +118.0 ps on the unload bus, +147.3 ps
+on command and done, and +359.5, +203.7, +249.3 and +309.2 ps on the links
+of J0 to J3.
 
 The fixed latencies, from section 8.1 of the interface, are listed below
 against the bounds of the requirements. The measured column is that of the
@@ -804,7 +808,7 @@ placement. The top's 40 chains are allocated in section 9 of the interface.
 
 The chains as stitched are listed below. The lengths are those that the scan
 shift check (``make check-scan``) listed and shifted through, on the routed
-netlists of runs part-13 and top-16.
+netlists of runs part-14 and top-21.
 
 ==========================  ======  =========  ========================
 chains                      chains  flops      flops a chain
@@ -852,8 +856,8 @@ total              3.0%
 =================  ============  ==================================================
 
 The power and drop of both levels, from their sign-off runs
-build/signoff/dcv_part (run part-13) and build/signoff/dcv_top (run
-top-16), are listed below. They rest on the SRAMs' Liberty views, which hold
+build/signoff/dcv_part (run part-14) and build/signoff/dcv_top (run
+top-21), are listed below. They rest on the SRAMs' Liberty views, which hold
 the typical corner only, and on stated macro power, so they are estimates.
 The power is taken at TT with the activity of the workload test. At the
 top, each partition counts with the power of its own sign-off run, and its
@@ -865,10 +869,10 @@ figure                            value (estimate)     limit
 ================================  ===================  ==================
 partition power, workload, TT     66.9 mW
 of which macros                   57.6 mW
-partition static drop, VDD        0.87%                1.0%
+partition static drop, VDD        0.86%                1.0%
 partition static drop, VSS        0.79%                1.0%
-block power, workload, TT         545.7 mW
-of which the partitions and       542.6 mW
+block power, workload, TT         545.9 mW
+of which the partitions and       542.7 mW
 the kernel bank
 top static drop, VDD              1.64%                2.0%
 top static drop, VSS              1.70%                2.0%
@@ -880,15 +884,15 @@ top static drop, VSS              1.70%                2.0%
 Cells come from the R library. SLVT cells are allowed for timing repair up to
 32% of the logic cells at each level. The shares measured by
 ``checks/targets.py`` (``make check-targets``) on the routed layouts of runs
-part-13 and top-16 are listed below. Taps, fill, decaps, end caps and
+part-14 and top-21 are listed below. Taps, fill, decaps, end caps and
 macros are not counted.
 
 =============================  ==========================  =========
 level                          SLVT cells                  share
 =============================  ==========================  =========
-``dcv_part``                   1,965 of 23,556             8.3%
-``dcv_top``, own cells         3,013 of 22,719             13.3%
-block                          18,733 of 211,167           8.9%
+``dcv_part``                   2,126 of 23,389             9.1%
+``dcv_top``, own cells         2,651 of 20,792             12.8%
+block                          19,659 of 207,904           9.5%
 =============================  ==========================  =========
 
 10. Size
@@ -908,16 +912,16 @@ synthesis, T = 7                           19,706      taps-01
 synthesis, T = 9                           21,854      taps-01
 placed at T = 7, taps and end caps         26,203      taps-01 (part-04
 included                                               layout)
-routed at T = 7, standard cells            23,556      part-13
-routed at T = 7, taps and end caps         5,203       part-13
+routed at T = 7, standard cells            23,389      part-14
+routed at T = 7, taps and end caps         5,203       part-14
 =========================================  ==========  ======================
 
 Synthesis counts include the macros and clock gates. ``KERNEL_TAPS`` stays
 at 7, whose 26,203 instances as placed lie within 1% of the estimate. Nine
 taps would need four macros in each frame buffer (97 SRAMs in the block) and
 a larger core with more taps, some 29,600 cells as placed. No logic is added
-to reach a size. The top's own logic holds 22,719 cells and one
-``fakeregfile_64x64`` in run top-16, and the block 211,167 logic cells and 81
+to reach a size. The top's own logic holds 20,792 cells and one
+``fakeregfile_64x64`` in run top-21, and the block 207,904 logic cells and 81
 SRAMs.
 
 The sign-off limits cap the synthesized count at 52,000 cells for the
@@ -928,24 +932,25 @@ ceilings and leave the estimates above as the figures to compare with.
 The requirements estimate about 16,000 cells for the top's own logic.
 ``flow/cell_classes.tcl`` (``make -f flow/flow.mk LEVEL=dcv_top classes``)
 counts them by class from synthesis (``CLASSES_STAGE=synth``) and from the
-routed database. The counts are listed below for synthesis, for run top-16
-and for run top-20, whose repair behind the global route times hold on the
-placement estimate (``runs/top-17.rst``). Taps and end caps are not
-counted.
+routed database. The counts are listed below for synthesis, for run top-16,
+for run top-20, whose repair behind the global route times hold on the
+placement estimate (``runs/top-17.rst``), and for run top-21, which also
+leaves the inputs' hold to the routed repair and is signed off
+(``runs/top-21.rst``, section 2). Taps and end caps are not counted.
 
-=============================  ==========  ==========  ==========
-class                          synthesis   top-16      top-20
-=============================  ==========  ==========  ==========
-synthesized logic              12,154      12,237      12,337
-logic rebuilt by repair        0           379         289
-repeaters                      0           4,801       4,797
-hold cells                     0           4,150       1,413
-clock buffers                  0           734         818
-clock gates                    48          48          48
-port buffers                   0           90          98
-tie cells                      2           280         280
-own cells                      12,204      22,719      20,080
-=============================  ==========  ==========  ==========
+=============================  ==========  ==========  ==========  ==========
+class                          synthesis   top-16      top-20      top-21
+=============================  ==========  ==========  ==========  ==========
+synthesized logic              12,154      12,237      12,337      12,296
+logic rebuilt by repair        0           379         289         371
+repeaters                      0           4,801       4,797       4,474
+hold cells                     0           4,150       1,413       2,353
+clock buffers                  0           734         818         849
+clock gates                    48          48          48          48
+port buffers                   0           90          98          121
+tie cells                      2           280         280         280
+own cells                      12,204      22,719      20,080      20,792
+=============================  ==========  ==========  ==========  ==========
 
 The repeaters follow the lengths of the spine buses, about one for every 84
 to 92 um of a load or unload bit's nets, 1,352 on the load bus and 1,723 on
@@ -954,8 +959,11 @@ need. The repair behind the global route timed the clock tree on the global
 routes, which put its arrivals at FF 61 to 135 ps later than the placement
 estimate, and 3,559 of the 4,150 hold cells were spare on the routed wires.
 Of the 1,413 of run top-20, 1,004 stand on the scan chains, between
-neighbours on different branches of the clock tree. The top's own logic is
-planned at about 20,000 cells, the count of run top-20.
+neighbours on different branches of the clock tree. Of the 2,353 of run
+top-21, 1,786 stand before a register's scan input and 471 before a data
+input, and 1,400 came from the first routed repair, which found hold
+misses of up to 60.7 ps at FF on the extraction. The top's own logic is
+planned at about 21,000 cells, from the 20,792 of run top-21.
 
 11. Departures from the architecture plan
 =========================================
@@ -1061,7 +1069,7 @@ computation for every iteration count.
 
 The project's own checks, beside the sign-off command, are described in
 "Itaipu-DCV deconvolver: own checks" (``checks/README.rst``). Their latest
-results, on the routed layouts of runs part-13 and top-16, are listed below.
+results, on the routed layouts of runs part-14 and top-21, are listed below.
 
 ====================================  ============================  ========================================
 check                                 run by                        result
@@ -1070,11 +1078,11 @@ scan shift through every chain of     ``make check-scan``           pass, 5 part
 both levels                                                         chains (section 9.1)
 four-state reset, RTL and netlists    ``make check-reset``          pass, no unknown control output after
 of both levels                                                      either reset
-flat timing with extracted            ``make check-flat-timing``    pass: setup +26.7 ps at SS, hold
-parasitics, both modes, SS and FF                                   +6.2 ps at FF (func and shift)
+flat timing with extracted            ``make check-flat-timing``    pass: setup +28.3 ps at SS, hold
+parasitics, both modes, SS and FF                                   +10.3 ps at FF (func and shift)
 partition port budgets against flat   ``make check-port-budgets``   pass: every group within, unload
-timing                                                              572.8 of 590 ps (section 7.6)
-targets: SLVT share, utilization,     ``make check-targets``        pass (SLVT 8.3%, 13.3% and 8.9%,
+timing                                                              506.8 of 590 ps (section 7.6)
+targets: SLVT share, utilization,     ``make check-targets``        pass (SLVT 9.1%, 12.8% and 9.5%,
 channels, latencies                                                 utilization 53.1%, channels 9.72 um,
                                                                     latencies 3, 4 and 3)
 floorplan: utilization, keep-outs,    ``flow/check_floorplan.py``   pass on the placed and routed
@@ -1086,8 +1094,8 @@ pin sides, macros, chains, layers
 ============
 
 Both levels are signed off. The whole sign-off of the partition
-(build/signoff/dcv_part, on run part-13) and of the top (build/signoff/dcv_top,
-on run top-16, with the partition judged by its own run) each ended in
+(build/signoff/dcv_part, on run part-14) and of the top (build/signoff/dcv_top,
+on run top-21, with the partition judged by its own run) each ended in
 SIGNOFF PASS, in the func and shift modes at SS, TT and FF. Their figures are
 recorded in ``runs/signoff.csv`` and their status lines in
 ``runs/signoff/dcv_part.txt`` and ``runs/signoff/dcv_top.txt``. The main
@@ -1096,13 +1104,13 @@ figures are listed below. Power and drop are estimates (section 9.2).
 =====================================  ===============  ===============  ===============
 figure                                 ``dcv_part``     ``dcv_top``      limit
 =====================================  ===============  ===============  ===============
-setup slack, func, SS                  +4.4 ps          +26.9 ps         0
-hold slack, FF                         +9.6 ps          +5.9 ps          0
-clock latency, mean, SS                163.5 ps         494.9 ps
-clock skew                             28.4 ps          88.8 ps
-port registers from the mean           17.0 ps          38.3 ps          44.4 ps
-static drop, worst rail                0.87%            1.70%            1.0%, 2.0%
-power, workload, TT                    66.9 mW          545.7 mW
+setup slack, func, SS                  +15.7 ps         +33.8 ps         0
+hold slack, FF                         +10.3 ps         +10.4 ps         0
+clock latency, mean, SS                164.1 ps         492.8 ps
+clock skew                             27.8 ps          60.7 ps
+port registers from the mean           16.5 ps          22.0 ps          44.4 ps
+static drop, worst rail                0.86%            1.70%            1.0%, 2.0%
+power, workload, TT                    66.9 mW          545.9 mW
 router markers                         0                0                0
 DRC, LVS                               pass             pass
 mutants caught, all                    29 of 30         26 of 30         85%
@@ -1113,7 +1121,7 @@ bench tile cycles                      34,027           34,027           35,000
 
 The top's slack is taken with the partitions as their timing views. Flat
 timing of the top with its eight partitions and their extracted wires
-(section 12.4) gives +26.7 ps of setup at SS and +6.2 ps of hold at FF. The
+(section 12.4) gives +28.3 ps of setup at SS and +10.3 ps of hold at FF. The
 top's DRC ran on 478 of its 2,387 windows, which the sign-off command
 draws. The surviving mutants of run top-16 are a status synchronizer's
 output inverted (16), a line buffer's write clock inverted (22), a halo
@@ -1147,15 +1155,20 @@ mutant    state
           test written from it can fail on this
 ========  ================================================================
 
-The partition's setup margin at SS is thin (+4.4 ps), and its worst path is
-a spine input, ``ld_data[49]`` to its port register. That path carries three
-hold cells and a buffer (224 ps at SS) that the clock-tree stage's hold
-repair put there, while its hold slack on the routed layout is +42.8 ps at
-FF and +124.0 ps at SS (read in the layout tool on run part-13, the
-constraints read once after the tree). The padding is more than the hold
-margins ask; its cause has not been found. A partition run with the unload
-budget at 620 ps read +2.5 ps at sign-off on the same kind of path
-(``ld_data[19]``) and was not taken (section 7.6).
+The partition's worst setup path is a spine input, ``ld_data[93]`` to its
+port register, at +15.7 ps. It carries its port buffer and three hold cells
+(212 ps at SS), and its hold slack at FF is +44.5 ps. In run part-13 the
+same kind of path (``ld_data[49]``, +4.4 ps) carried hold cells from the
+clock-tree and global-route stages, whose estimates put the port register's
+clock 7 and 15 ps later than the routed layout has it. The inputs' hold is
+now repaired on the routed wires alone (``PORT_HOLD_ROUTED``,
+``runs/part-14.rst``). That repair still puts in up to one small hold cell
+more than the check needs (about 15 ps at FF and 37 ps at SS). Its port
+margin of 10 ps (``ECO_PORT_HOLD_MARGIN``) is also more than the partition
+needs, because sign-off's reference register at FF launches the inputs
+5.4 ps later than the flow's. A partition run with the unload budget at
+620 ps read +2.5 ps at sign-off on the same kind of path (``ld_data[19]``)
+and was not taken (section 7.6).
 
 14. RTL freeze
 ==============
