@@ -4,6 +4,8 @@
 
 # make mutant-equiv MUTANT=top16 proves the RTL with tests/mutants/top16.patch
 # against the RTL itself, in the module that tests/mutants/mutants.mk names.
+# A scope there can take another mutant's patch and set parameters of the
+# mutated module, so that a mutant of one instance is proved in its module.
 # The reference is written by synthesis from the RTL, the mutant by Yosys as
 # plain gates, since the checker takes word cells from the reference alone.
 
@@ -12,8 +14,9 @@ include tests/mutants/mutants.mk
 MUTANT          ?= top16
 MUTANT_DIR      := build/mutants/$(MUTANT)
 MUTANT_REAL      = $(realpath $(MUTANT_DIR))
-MUTANT_PATCH    := tests/mutants/$(MUTANT).patch
+MUTANT_PATCH    := tests/mutants/$(or $(MUTANT_PATCH_$(MUTANT)),$(MUTANT)).patch
 MUTANT_TOP      := $(MUTANT_TOP_$(MUTANT))
+MUTANT_SETTINGS := $(addprefix -G ,$(MUTANT_PARAMETERS_$(MUTANT)))
 MUTANT_BUDGET   ?= 1500
 MUTANT_THREADS  ?= 3
 mutant_space    := $(subst ,, )
@@ -52,7 +55,7 @@ $(MUTANT_DIR)/in/ref.v: $(MUTANT_RTL) tools/mutant_equiv.mk
 $(MUTANT_DIR)/in/mutant.v: $(MUTANT_DIR)/rtl/patched tools/mutant_equiv.mk
 	@mkdir -p $(@D)
 	@{ echo "read_liberty -lib $(MUTANT_LIBS)"; \
-	   echo "read_slang --ignore-assertions --top $(MUTANT_TOP) $(addprefix $(MUTANT_DIR)/,$(MUTANT_RTL))"; \
+	   echo "read_slang --ignore-assertions --top $(MUTANT_TOP) $(MUTANT_SETTINGS) $(addprefix $(MUTANT_DIR)/,$(MUTANT_RTL))"; \
 	   echo "hierarchy -top $(MUTANT_TOP)"; \
 	   echo "proc"; \
 	   echo "opt_dff -nodffe -nosdff"; \
