@@ -20,3 +20,10 @@ MUTANT_CONSTANTS_top24 := scan_en: 0
 # reset is taken one edge after the synchronizer fills.
 MUTANT_TOP_top25       := dcv_top_regs
 MUTANT_CONSTANTS_top25 :=
+
+# Top mutant 24 in the partition alone: the patch's parameter is cleared in
+# the partition itself, and its macros are compared at their pins.
+MUTANT_TOP_top24_part        := dcv_part
+MUTANT_PATCH_top24_part      := top24
+MUTANT_PARAMETERS_top24_part := SEND_HIGH_RESET=0
+MUTANT_CONSTANTS_top24_part  := scan_en: 0
