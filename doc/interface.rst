@@ -233,6 +233,13 @@ A write of 0 or of 17 to 127 to ``ITER_COUNT`` is refused: the register keeps
 its value and ``count_refused`` is set. The core-side bits of ``STATUS``,
 ``ERROR`` and ``TILES`` are at most 24 ``ring_clk`` periods old.
 
+After a ring reset these bits hold their reset value (0) until the first
+transfer from the core that follows the release. With edges and D of
+``ring_rst_n`` as in section 2.1, a read whose data byte enters ``ring_in`` on
+edge D+4 (edge 10) or earlier returns the reset value. From the data byte on
+edge D+5 on the bits can follow the core, and they do within 24 ``ring_clk``
+periods of that edge.
+
 5.4 Partition registers (nodes 1 to 8)
 --------------------------------------
 

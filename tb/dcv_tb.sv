@@ -17,6 +17,9 @@ module dcv_tb;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_PHASE_NS  = 3.217;
 
+  // Ring resets, each followed by a STATUS read at the end of the warm-up
+  localparam int WARMUP_TRIES = 12;
+
   // Beats of the framing case
   localparam int FRAMING_LINES  = 14365;
   localparam int FRAMING_C      = 6152;
@@ -968,6 +971,28 @@ module dcv_tb;
     step = "tile across ring reset";
     wait_egress(PIXEL_BEATS);
     drain("tile across ring reset");
+
+    // STATUS at the end of the ring warm-up, with the core holding a count.
+    // A read whose data byte enters on edge RST_RING_DEPTH + 4 must still
+    // return the reset value (interface, section 5.3). Each release lands
+    // about two ring periods later in the core's transfer cycle than the
+    // one before, so the tries cover a whole cycle of 24 ring periods.
+    step = "STATUS on the last edge of the ring warm-up";
+    for (int attempt = 0; attempt < WARMUP_TRIES; attempt++) begin
+      ring_reset_pulse(8);
+      wait_ring(RST_RING_DEPTH + 1);
+      target = ring_returned + 1;
+      ring_queue.push_back({1'b1, 8'h80});
+      ring_queue.push_back({1'b1, 8'(ADDR_STATUS)});
+      ring_queue.push_back({1'b1, 8'h55});
+      ring_wait_returned(target);
+      if (ring_answer[6:0] != 7'd0)
+        fail($sformatf("STATUS reads %h on edge %0d after ring reset, try %0d, before the warm-up ends",
+                       ring_answer[6:0], RST_RING_DEPTH + 4, attempt));
+      wait_ring(3);
+    end
+    wait_stale();
+    check_core_registers("after the warm-up reads");
 
     // a byte one edge early is dropped, so the rest of its frame is ignored
     step = "frame one edge early";
