@@ -4,8 +4,9 @@
 
 # make mutant-equiv MUTANT=top16 proves the RTL with tests/mutants/top16.patch
 # against the RTL itself, in the module that tests/mutants/mutants.mk names.
-# A scope there can take another mutant's patch and set parameters of the
-# mutated module, so that a mutant of one instance is proved in its module.
+# A scope there can take another mutant's patch, set parameters of the
+# mutated module and add a harness module of its own, read unpatched in both
+# designs, so that a mutant of one instance is proved in its module.
 # The reference is written by synthesis from the RTL, the mutant by Yosys as
 # plain gates, since the checker takes word cells from the reference alone.
 
@@ -17,8 +18,10 @@ MUTANT_REAL      = $(realpath $(MUTANT_DIR))
 MUTANT_PATCH    := tests/mutants/$(or $(MUTANT_PATCH_$(MUTANT)),$(MUTANT)).patch
 MUTANT_TOP      := $(MUTANT_TOP_$(MUTANT))
 MUTANT_SETTINGS := $(addprefix -G ,$(MUTANT_PARAMETERS_$(MUTANT)))
+MUTANT_HARNESS  := $(MUTANT_HARNESS_$(MUTANT))
 MUTANT_BUDGET   ?= 1500
 MUTANT_THREADS  ?= 3
+MUTANT_UNSET    ?=
 mutant_space    := $(subst ,, )
 mutant_comma    := ,
 
@@ -42,20 +45,20 @@ $(MUTANT_DIR)/rtl/patched: $(MUTANT_PATCH) $(MUTANT_RTL)
 # ---------------------------------------------------------------- reference
 # The assertions are simulation checks, and the clock gate and the macros
 # come from their Liberty views in both designs.
-$(MUTANT_DIR)/in/ref.v: $(MUTANT_RTL) tools/mutant_equiv.mk
+$(MUTANT_DIR)/in/ref.v: $(MUTANT_RTL) $(MUTANT_HARNESS) tools/mutant_equiv.mk
 	@mkdir -p $(@D)
 	@$(SYNTH) ref --top $(MUTANT_TOP) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --ignore-assertions \
-	  --findings $(@D)/findings.txt -o $@ -I rtl $(MUTANT_RTL) \
+	  --findings $(@D)/findings.txt -o $@ -I rtl $(MUTANT_RTL) $(MUTANT_HARNESS) \
 	  > $(MUTANT_DIR)/ref.log 2>&1 || { tail -20 $(MUTANT_DIR)/ref.log; exit 1; }
 
 # ---------------------------------------------------------------- mutant
 # The reset synchronizers' flops load a constant while cleared, which
 # opt_dff turns into a plain clear. Undefined bits become 0, which the
 # reference's free x admits.
-$(MUTANT_DIR)/in/mutant.v: $(MUTANT_DIR)/rtl/patched tools/mutant_equiv.mk
+$(MUTANT_DIR)/in/mutant.v: $(MUTANT_DIR)/rtl/patched $(MUTANT_HARNESS) tools/mutant_equiv.mk
 	@mkdir -p $(@D)
 	@{ echo "read_liberty -lib $(MUTANT_LIBS)"; \
-	   echo "read_slang --ignore-assertions --top $(MUTANT_TOP) $(MUTANT_SETTINGS) $(addprefix $(MUTANT_DIR)/,$(MUTANT_RTL))"; \
+	   echo "read_slang --ignore-assertions --top $(MUTANT_TOP) $(MUTANT_SETTINGS) $(addprefix $(MUTANT_DIR)/,$(MUTANT_RTL)) $(MUTANT_HARNESS)"; \
 	   echo "hierarchy -top $(MUTANT_TOP)"; \
 	   echo "proc"; \
 	   echo "opt_dff -nodffe -nosdff"; \
@@ -73,6 +76,9 @@ $(MUTANT_DIR)/in/mutant.v: $(MUTANT_DIR)/rtl/patched tools/mutant_equiv.mk
 # ---------------------------------------------------------------- proof
 # Registers are free and both designs start from a reset of both domains,
 # held for 12 core cycles. Resets later in the run are free inputs.
+# MUTANT_UNSET=chosen_after_reset lets the checker choose the power-up
+# values of registers that no reset sets. A pass under it says less, and
+# its verdict line names it.
 $(MUTANT_DIR)/job.yaml: $(MUTANT_DIR)/in/ref.v $(MUTANT_DIR)/in/mutant.v tools/mutant_equiv.mk tests/mutants/mutants.mk
 	@rm -rf $(MUTANT_DIR)/out && mkdir -p $(MUTANT_DIR)/out
 	@{ echo "input_paths:"; \
@@ -93,6 +99,7 @@ $(MUTANT_DIR)/job.yaml: $(MUTANT_DIR)/in/ref.v $(MUTANT_DIR)/in/mutant.v tools/m
 	   echo "constants: {$(MUTANT_CONSTANTS_$(MUTANT))}"; \
 	   echo "threads: $(MUTANT_THREADS)"; \
 	   echo "budget_wall_s: $(MUTANT_BUDGET)"; \
+	   $(if $(MUTANT_UNSET),echo "unset_registers: $(MUTANT_UNSET)";) \
 	   echo "report_json: out/report.json"; \
 	   echo "log_file: out/equiv.log"; } > $@
 
