@@ -27,3 +27,11 @@ MUTANT_TOP_top24_part        := dcv_part
 MUTANT_PATCH_top24_part      := top24
 MUTANT_PARAMETERS_top24_part := SEND_HIGH_RESET=0
 MUTANT_CONSTANTS_top24_part  := scan_en: 0
+
+# Top mutant 24 in the partition as the block drives it: the core reset
+# comes through the top's synchronizer and halo data counts only with its
+# valid. top24_part.patch clears the flag's reset in every partition.
+MUTANT_TOP_top24_links       := dcv_part_links
+MUTANT_PATCH_top24_links     := top24_part
+MUTANT_HARNESS_top24_links   := tests/mutants/dcv_part_links.sv
+MUTANT_CONSTANTS_top24_links := scan_en: 0
