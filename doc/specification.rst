@@ -1026,7 +1026,9 @@ core_reset      ``rst_n`` alone in each phase of a tile, with a beat offered
 ring_reset      ``ring_rst_n`` alone mid-frame and mid-tile, with ring bytes on
                 the edges up to edge 7 (the first one taken), the tile in
                 progress keeping its count and the next one taking the reset
-                value 4
+                value 4, and twelve ring resets with the core holding a
+                count, each read of ``STATUS`` with its data byte on edge 10
+                returning 0 (interface, section 5.3)
 framing         early and missing ``in_last``, each followed by a good tile
 kernels         all-255, all-zero and 129/128-sum kernels, an asymmetric
                 kernel and a saturated point source, from ``tests/cases``
@@ -1121,8 +1123,8 @@ half-word flag that keeps its value through a core reset (24), and a
 shorter ring warm-up count (25).
 
 Their later state is listed below, from ``signoff run signoff/dcv_top.toml
---only lock,design,bench,coverage,mutants`` (out build/so-top), in which the
-bench catches 27 of 30 mutants and 18 of 20 in control logic, with lines
+--only design,bench,coverage,mutants`` (out build/so-top2), in which the
+bench catches 28 of 30 mutants and 18 of 20 in control logic, with lines
 and branches at 99.2% and 98.6%. The partition's own run of the same checks
 (out build/so-part) is unchanged at 29 of 30 and 17 of 20, with 100% and
 99.4%.
@@ -1139,12 +1141,16 @@ mutant    state
           while every halo valid is still held in reset, so no port
           changes, and the core_reset run's resets in every halo phase
           pass on it. The proof on the whole top (``make mutant-equiv
-          MUTANT=top24``) gave no answer within its 25 minutes
-25        survives, and is not equivalent (``make mutant-equiv
-          MUTANT=top25``). It takes the first status transfer after a ring
-          reset one edge early, with the core's true values. The interface
-          bounds only the age of ``STATUS`` (interface, section 5.3), so no
-          test written from it can fail on this
+          MUTANT=top24``) gave no answer within its 25 minutes. In the
+          partition alone, with any reset at its ports
+          (``MUTANT=top24_part``), the proof finds a difference at
+          ``halo_n_tx_data``. Behind the top's reset synchronizer and with
+          halo data compared only under its valid
+          (``MUTANT=top24_links``), it gave no answer within 12 minutes
+25        caught by the ring_reset run. It takes the first status
+          transfer after a ring reset one edge early, and the interface
+          (section 5.3) now requires ``STATUS`` to read its reset value on
+          a read whose data byte enters on edge 10 after the release
 ========  ================================================================
 
 The partition's setup margin at SS is thin (+4.4 ps), and its worst path is
