@@ -6,6 +6,7 @@
 
 include tools/tools.mk
 include tools/mutant_equiv.mk
+include tests/mutants/induction.mk
 include checks/checks.mk
 include tb/bench.mk
 include tests/unit/datapath/datapath.mk

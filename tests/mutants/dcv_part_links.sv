@@ -5,11 +5,13 @@
 // The core reset arrives through the top's synchronizer, so every reset
 // the partition sees lasts at least two edges, as in the block. Halo link
 // data counts only with its valid (interface, section 7.6), so it is
-// zero here while the valid is low.
+// zero here while the valid is low. MASK_IDLE clear shows the data as it is.
 
 module dcv_part_links
   import dcv_pkg::*;
-(
+#(
+  parameter bit MASK_IDLE = 1'b1
+) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        ring_clk,
@@ -90,7 +92,7 @@ module dcv_part_links
     .scan_out        (scan_out)
   );
 
-  assign halo_n_tx_data = halo_n_tx_valid ? north_data : '0;
-  assign halo_s_tx_data = halo_s_tx_valid ? south_data : '0;
+  assign halo_n_tx_data = (halo_n_tx_valid || !MASK_IDLE) ? north_data : '0;
+  assign halo_s_tx_data = (halo_s_tx_valid || !MASK_IDLE) ? south_data : '0;
 
 endmodule
