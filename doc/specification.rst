@@ -1145,16 +1145,17 @@ mutant    state
           Proved in ``dcv_top_regs`` (``make mutant-equiv MUTANT=top16``)
           and listed in ``signoff/pending``
 22        caught by the check in the line buffers' model (section 12)
-24        survives. The flag clears on the second edge of any core reset,
-          while every halo valid is still held in reset, so no port
-          changes, and the core_reset run's resets in every halo phase
-          pass on it. The proof on the whole top (``make mutant-equiv
-          MUTANT=top24``) gave no answer within its 25 minutes. In the
-          partition alone, with any reset at its ports
-          (``MUTANT=top24_part``), the proof finds a difference at
-          ``halo_n_tx_data``. Behind the top's reset synchronizer and with
-          halo data compared only under its valid
-          (``MUTANT=top24_links``), it gave no answer within 12 minutes
+24        equivalent to the RTL in the block, with ``scan_en`` low.
+          Every core reset lasts at least two edges behind the top's
+          synchronizer, so the flag differs only while the partition is
+          in reset. The partition's done and valid outputs then match the
+          RTL, and only its link data can differ, while the link's valid
+          is low, which the halo switch never takes. Proved in three
+          parts: the address controller behind the reset path (``make
+          mutant-equiv MUTANT=top24_ctrl``), the partition reading the
+          controller's halo outputs only under its reset and send flags
+          (``make mutant-induction MUTANT=top24_reads``) and the switch
+          (``MUTANT=top24_switch``). Listed in ``signoff/pending``
 25        caught by the ring_reset run. It takes the first status
           transfer after a ring reset one edge early, and the interface
           (section 5.3) now requires ``STATUS`` to read its reset value on
