@@ -111,6 +111,40 @@ foreach bterm [$block getBTerms] {
 }
 puts "[llength $bare] ports meet logic"
 
+# ---------------------------------------------------------------- hold chains
+# The hold cells between an input port and the first pin that is not a
+# buffer or hold cell of a single load, port buffers passed through. The
+# repair's buffers count as hold cells (a BUFx2 ahead of the port buffer of
+# ld_data[87], run part-15).
+proc hold_chain {port} {
+  set chain {}
+  set net [get_nets -quiet -of_objects $port]
+  while {$net ne ""} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects [lindex $loads 0]]
+    set master [get_property $cell ref_name]
+    if {$master in $::env(HOLD_CELLS) || [string match hold* [get_full_name $cell]]} {
+      lappend chain $cell
+    } elseif {![string match port_buffer_* [get_full_name $cell]]} {
+      break
+    }
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+  return $chain
+}
+
+# A cell's larger delay of rise and fall on the minimum paths.
+proc cell_delay_min {cell} {
+  set input  [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+  set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+  set rise [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+  set fall [expr {[get_property $output arrival_min_fall] - [get_property $input arrival_min_fall]}]
+  return [expr {max($rise, $fall)}]
+}
+
 # ---------------------------------------------------------------- repair
 # Setup is repaired only where it fails, so that the repair does not trade
 # the slack of met paths for area on a routed layout.
@@ -228,6 +262,48 @@ if {$setup_missed || $hold_missed || [llength $bare] > 0 || $::env(ECO_SLEW_MARG
     if {[llength $port_buffers] > 0} {
       unset_dont_touch $port_buffers
     }
+  }
+
+  # The repair chooses its cells from a few fixed delays and pads an input
+  # up to one cell past its aim (ld_data[93] took an HB3, an HB2 and an HB1
+  # where the HB3 and the HB1 served, run part-14). Each input's chain of
+  # hold cells then gives back, largest first, every cell whose delay at
+  # the fast corner its hold slack can spare above ECO_HOLD_MARGIN with
+  # ECO_HOLD_TRIM in hand. An input without a hold check keeps its cells.
+  if {$::env(ECO_HOLD_TRIM) > 0} {
+    set removed 0
+    set given_back 0.0
+    foreach port [all_inputs] {
+      if {[get_full_name $port] in $::env(CLOCK_PORTS)} {
+        continue
+      }
+      set chain [hold_chain $port]
+      while {[llength $chain] > 0} {
+        set end [lindex [get_pins -of_objects [lindex $chain end] -filter "direction == output"] 0]
+        set slack [get_property $end slack_min]
+        if {$slack > 1e6} {
+          break
+        }
+        set spare [expr {$slack - $::env(ECO_HOLD_MARGIN) - $::env(ECO_HOLD_TRIM)}]
+        set choice {}
+        set choice_delay 0.0
+        foreach cell $chain {
+          set delay [cell_delay_min $cell]
+          if {$delay <= $spare && $delay > $choice_delay} {
+            set choice $cell
+            set choice_delay $delay
+          }
+        }
+        if {$choice eq ""} {
+          break
+        }
+        remove_buffers [get_full_name $choice]
+        incr removed
+        set given_back [expr {$given_back + $choice_delay}]
+        set chain [hold_chain $port]
+      }
+    }
+    puts [format "%d hold cells given back on the inputs, %.1f ps at the fast corner" $removed $given_back]
   }
   detailed_placement
   check_placement -verbose
