@@ -1,7 +1,7 @@
 name,figure,value
 dcv_part,bench_cycles,68056
 dcv_part,bench_tile_cycles,34027
-dcv_part,cell_area_um2,3567.59
+dcv_part,cell_area_um2,3556.94
 dcv_part,core_area_um2,24999.7
 dcv_part,die_area_um2,24999.7
 dcv_part,excepted_endpoints,12
@@ -9,23 +9,23 @@ dcv_part,exceptions,6
 dcv_part,hold_slack_ns,0.010278
 dcv_part,max_delays_ns,0.8889
 dcv_part,period_ns,0.8889
-dcv_part,power_mw,66.9354
-dcv_part,setup_slack_ns,0.015724
+dcv_part,power_mw,66.934
+dcv_part,setup_slack_ns,0.029255
 dcv_part,synth_cells,19196
 dcv_part,timed_endpoints,21652
-dcv_part,wire_length_um,227448
+dcv_part,wire_length_um,227309
 dcv_top,bench_cycles,68056
 dcv_top,bench_tile_cycles,34027
-dcv_top,cell_area_um2,3146.42
+dcv_top,cell_area_um2,3194.55
 dcv_top,core_area_um2,231046
 dcv_top,die_area_um2,231046
 dcv_top,excepted_endpoints,170
 dcv_top,exceptions,16
-dcv_top,hold_slack_ns,0.010361
+dcv_top,hold_slack_ns,0.01075
 dcv_top,max_delays_ns,0.8889
 dcv_top,period_ns,0.8889
-dcv_top,power_mw,545.949
-dcv_top,setup_slack_ns,0.033805
-dcv_top,synth_cells,12189
+dcv_top,power_mw,545.791
+dcv_top,setup_slack_ns,0.078955
+dcv_top,synth_cells,12187
 dcv_top,timed_endpoints,22938
-dcv_top,wire_length_um,582168
+dcv_top,wire_length_um,569869
