@@ -15,9 +15,11 @@ and access rules are given in "Itaipu-DCV deconvolver: interface", and the
 design behind the figures below in "Itaipu-DCV deconvolver: specification".
 
 Every figure names the run that made it. The partition is that of run
-part-14 and the top that of run top-21, both signed off (specification,
-section 13). Sign-off figures come from the ``report.json`` of each level's
-sign-off run. The clock arrivals of section 3 were measured by ``make
+part-15 and the top that of run top-22, both built and run through sign-off
+by run clean-02. The partition is signed off. The top passes every sign-off
+check but the record check, which still holds the figures of run top-21
+(specification, section 13). Sign-off figures come from the ``report.json``
+of each level's sign-off run. The clock arrivals of section 3 were measured by ``make
 check-clock-arrival`` on the routed netlists of the same runs, with the SPEF
 that each sign-off run extracted for the corner (``checks/README.rst``,
 section 7). The SRAMs have typical Liberty views only, so every figure that
@@ -34,16 +36,16 @@ The block's physical figures are listed below.
 ================================  ==========================================  ==========
 item                              value                                       run
 ================================  ==========================================  ==========
-outline                           300.888 x 767.880 um, origin at the lower   top-21
+outline                           300.888 x 767.880 um, origin at the lower   top-22
                                   left corner
-partitions inside                 8 ``dcv_part`` of 145.584 x 171.720 um      part-14
-signal routing                    M2 to M7, over the whole outline            top-21
-supply grid                       rails on M1 and M2, straps on M5 to M9,     top-21
+partitions inside                 8 ``dcv_part`` of 145.584 x 171.720 um      part-15
+signal routing                    M2 to M7, over the whole outline            top-22
+supply grid                       rails on M1 and M2, straps on M5 to M9,     top-22
                                   supply pins on M9
-signal pins                       333, all on the south edge, on M5           top-21
-pin shape                         0.024 um wide, 0.084 um deep, at y = 0      top-21
-pin pitch                         0.480 um                                    top-21
-SRAM macros                       81 (10 in each partition, the kernel        top-21
+signal pins                       333, all on the south edge, on M5           top-22
+pin shape                         0.024 um wide, 0.084 um deep, at y = 0      top-22
+pin pitch                         0.480 um                                    top-22
+SRAM macros                       81 (10 in each partition, the kernel        top-22
                                   bank in the top)
 ================================  ==========================================  ==========
 
@@ -58,7 +60,7 @@ the chip's own grid keeps the south-edge pins on the chip's M5 tracks.
 Every signal port sits on the south edge. The order and the place of every
 bit are given in "Itaipu-DCV deconvolver: pin orders", section 2, which
 ``make pin-order`` writes from the routed top. The stretches of the edge
-are listed below, with x in um from the block's west edge (run top-21).
+are listed below, with x in um from the block's west edge (run top-22).
 
 ==========================  ===========================================  =================
 stretch                     ports                                        x (um)
@@ -95,7 +97,7 @@ middle, and the two halo clusters on M6 at the ends.
 -------------------------------
 
 The block has one supply, VDD with VSS, on one domain. Its grid and feed
-points are listed below (run top-21).
+points are listed below (run top-22).
 
 ================================  ==========================================
 item                              value
@@ -137,9 +139,9 @@ the ``fakeregfile_64x64``), so they are estimates.
 =============  ===========  ===============================  ====================  ==========
 level          share        path                             VDD, VSS (estimate)   run
 =============  ===========  ===============================  ====================  ==========
-``dcv_part``   1.0%         M6 supply pins to its cells      0.86%, 0.79%          part-14
+``dcv_part``   1.0%         M6 supply pins to its cells      0.86%, 0.79%          part-15
                             and macros
-``dcv_top``    2.0%         feed points to the partitions'   1.64%, 1.70%          top-21
+``dcv_top``    2.0%         feed points to the partitions'   1.64%, 1.70%          top-22
                             M6 pins and the top's own cells
 total          3.0%
 =============  ===========  ===============================  ====================  ==========
@@ -152,11 +154,11 @@ supply.
 figure                                 value                               run
 =====================================  ==================================  ==========
 supply at SS, TT and FF                0.63, 0.70 and 0.77 V
-power, workload test, TT               545.9 mW (estimate)                 top-21
-of which the partitions and the        542.7 mW (estimate)                 top-21
+power, workload test, TT               545.8 mW (estimate)                 top-22
+of which the partitions and the        542.7 mW (estimate)                 top-22
 kernel bank
-supply current, TT                     about 780 mA (estimate)             top-21
-four blocks, power and current, TT     about 2.18 W and 3.1 A (estimate)   top-21
+supply current, TT                     about 780 mA (estimate)             top-22
+four blocks, power and current, TT     about 2.18 W and 3.1 A (estimate)   top-22
 =====================================  ==================================  ==========
 
 The workload activity comes from a simulation without cell delays, so
@@ -167,14 +169,14 @@ glitch power is left out.
 
 The block uses every layer over its whole outline. M1 to M7 carry its cells,
 rails and signal wires, and M8 and M9 its grid. No signal of the block runs
-on M8 or M9 (the sign-off of run top-21 finds no wire on either layer), and
+on M8 or M9 (the sign-off of run top-22 finds no wire on either layer), and
 the gaps between the straps are empty. The chip must route no signal over
 the block, on M8 and M9 included, because the block was timed and checked
 with no metal above M7 other than its own grid. Only the chip's supply
 connections to the M9 straps may enter the outline from above.
 
 A parent that reuses the partition's abstract finds M1 to M6 closed over
-its outline (``dcv_part.lef``, run part-14), with two windows left to the
+its outline (``dcv_part.lef``, run part-15), with two windows left to the
 parent. M6 is open over the 60 um next to the spine edge, where the parent
 reaches the halo pins from M7, and M5 over the 0.9 um beside the M4 pins
 (y = 33 to 144.5 um), from which the parent drops onto them. Wires and vias
@@ -205,7 +207,7 @@ on-chip variation on cells and wires (10% on the SRAMs' own delays). The
 constraints drive every input, the clocks included, from a
 ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF, and the figures
 below assume that driver. The worst clock slew at a register of the top is
-50.3 ps at TT (limit 60 ps, run top-21).
+52.6 ps at TT (limit 60 ps, run top-22).
 
 3.2 Insertion delay
 -------------------
@@ -219,46 +221,46 @@ takes that much from the setup budgets of the block's inputs and adds it to
 those of its outputs, and moves the hold margins the other way. A register's arrival is taken midway between
 its early and late arrival, as the sign-off takes the mean. The mean over
 all flip-flops and the spread over the port registers of each clock are
-listed below (run top-21, ``make check-clock-arrival``), in ps from the
+listed below (run top-22, ``make check-clock-arrival``), in ps from the
 clock pin.
 
 =====================  ============  ======  ======  ======
 figure                 clock         SS      TT      FF
 =====================  ============  ======  ======  ======
-mean, all flip-flops   ``clk``       492.8   393.4   342.1
+mean, all flip-flops   ``clk``       474.9   379.3   329.7
 (budget reference)
-early mean             ``clk``       457.9   366.5   319.3
-late mean              ``clk``       527.6   420.4   365.0
-port registers,        ``clk``       470.8   376.6   328.0
+early mean             ``clk``       440.3   352.7   307.0
+late mean              ``clk``       509.4   405.9   352.3
+port registers,        ``clk``       448.3   363.2   316.2
 earliest
-port registers,        ``clk``       494.9   403.3   357.0
+port registers,        ``clk``       469.8   376.3   327.6
 latest
-mean, all flip-flops   ``ring_clk``  345.8   280.3   246.9
+mean, all flip-flops   ``ring_clk``  353.8   292.8   261.4
 (budget reference)
-port registers,        ``ring_clk``  345.3   279.8   246.3
+port registers,        ``ring_clk``  351.6   290.3   258.8
 earliest
-port registers,        ``ring_clk``  346.5   280.9   247.4
+port registers,        ``ring_clk``  364.3   303.3   271.9
 latest
 =====================  ============  ======  ======  ======
 
-The means equal the sign-off's ``clock_arrival`` figures of run top-21 at
+The means equal the sign-off's ``clock_arrival`` figures of run top-22 at
 each corner. The mean runs over 4,567 flip-flops of ``clk`` and 71 of
 ``ring_clk``. The port registers are the 300 flip-flops of ``clk`` and the
 37 of ``ring_clk`` that an input port reaches or that reach an output port.
 The sign-off check holds them within 44.4 ps of the mean, and the farthest
-lies 22.0 ps from it (``u_egress.out_data[1]``, SS, run top-21).
+lies 26.6 ps from it (``u_egress.beat_count[1]``, SS, run top-22).
 
 The spread over the port registers of each group of ``clk`` is listed
-below, in ps from the clock pin (run top-21).
+below, in ps from the clock pin (run top-22).
 
 ========================================  ======  ================  ================  ================
 group                                     flops   SS                TT                FF
 ========================================  ======  ================  ================  ================
-ingest inputs (``in_valid``,              138     481.6 to 493.9    387.4 to 402.5    337.8 to 356.2
+ingest inputs (``in_valid``,              138     449.0 to 469.8    363.8 to 376.3    320.0 to 327.6
 ``in_last``, ``in_data``)
-``in_ready``                              1       483.1             392.5             346.2
-``out_ready``                             38      483.5 to 494.9    392.3 to 403.3    345.7 to 357.0
-egress outputs (``out_valid``,            130     470.8 to 487.5    376.6 to 393.9    328.0 to 347.1
+``in_ready``                              1       449.0             363.8             320.0
+``out_ready``                             38      448.3 to 452.9    363.2 to 367.2    319.6 to 323.2
+egress outputs (``out_valid``,            130     449.9 to 468.3    363.4 to 374.5    316.2 to 325.9
 ``out_last``, ``out_data``)
 ========================================  ======  ================  ================  ================
 
@@ -272,14 +274,14 @@ measured, and they are estimates to that extent.
 A parent that reuses the partition balances its own clocks against the
 partition's mean arrival, counted from the partition's clock pin. The
 partition's Liberty views carry the delay of its tree as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Its figures are listed below, in ps (run
-part-14, ``make check-clock-arrival``).
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Its figures are
+listed below, in ps (run part-15, ``make check-clock-arrival``).
 
 =====================  ============  ======  ======  ======
 figure                 clock         SS      TT      FF
 =====================  ============  ======  ======  ======
 mean, all flip-flops   ``clk``       164.1   120.8   98.0
-port registers         ``clk``       162.4   121.0   97.1
+port registers         ``clk``       162.4   121.0   97.0
 earliest
 port registers         ``clk``       177.8   135.8   114.5
 latest
@@ -292,8 +294,8 @@ latest
 
 The mean runs over 4,687 flip-flops of ``clk`` and 31 of ``ring_clk``, of
 which 513 and 28 are port registers. The latest port register of ``clk`` is
-a position strap's (``pos_col_q``). In the top of run top-21 the eight
-partitions' clock pins see ``clk`` 308.5 to 332.2 ps after the block's clock
+a position strap's (``pos_col_q``). In the top of run top-22 the eight
+partitions' clock pins see ``clk`` 307.3 to 324.5 ps after the block's clock
 pin at SS (specification, section 7.5).
 
 4. Resets
@@ -379,7 +381,7 @@ edge. The neighbours' hold must be met on their side with their clocks
 balanced as in section 3.2. Inside, a core input keeps 501.9 ps and a core
 output 461.9 ps of the 888.9 ps period after the 27 ps of uncertainty
 (specification, section 7.6). With these budgets the top's sign-off reads
-+33.8 ps of setup at SS and +10.4 ps of hold at FF (run top-21).
++79.0 ps of setup at SS and +10.7 ps of hold at FF (run top-22).
 
 In ``func`` the scan data ports carry nothing, since ``scan_en`` is held at
 0, so their setup is not checked and only their hold is timed. The resets
@@ -394,21 +396,21 @@ The partition's own budgets, for a parent that reuses its abstract and
 timing views, are listed below. They stand in ``constraints/dcv_part.*.sdc``
 and in ``signoff/dcv_part.toml``, count from the partition's mean arrival of
 section 3.3, and hold in both modes. The flat figures are what the routed
-top of run top-21 takes of each budget, measured by ``make
-check-port-budgets`` with the partition of run part-14 (specification,
+top of run top-22 takes of each budget, measured by ``make
+check-port-budgets`` with the partition of run part-15 (specification,
 section 7.6).
 
 =================================  ========  ==========  ===========
 ports                              budget    flat, late  flat, early
                                              (SS)        (FF)
 =================================  ========  ==========  ===========
-``ld_*``                           590 ps    517.5 ps    45.9 ps
-``cmd_*``                          590 ps    476.8 ps    58.8 ps
-``rst_n``                          620 ps    542.3 ps    156.3 ps
-``halo_n_rx_*``, ``halo_s_rx_*``   440 ps    413.8 ps    37.4 ps
-``ul_*``                           590 ps    506.8 ps    -209.8 ps
-``sts_done``                       590 ps    417.6 ps    -164.3 ps
-``halo_n_tx_*``, ``halo_s_tx_*``   400 ps    356.6 ps    -58.0 ps
+``ld_*``                           590 ps    548.1 ps    44.1 ps
+``cmd_*``                          590 ps    507.5 ps    75.8 ps
+``rst_n``                          620 ps    510.4 ps    53.8 ps
+``halo_n_rx_*``, ``halo_s_rx_*``   440 ps    374.1 ps    30.5 ps
+``ul_*``                           590 ps    539.2 ps    -185.4 ps
+``sts_done``                       590 ps    389.5 ps    -142.8 ps
+``halo_n_tx_*``, ``halo_s_tx_*``   400 ps    371.5 ps    -54.1 ps
 ``pos_*``, ``scan_*[3:0]``         400 ps    -           -
 ``ring_*``, ``scan_*[4]``          5 ns      -           -
 =================================  ========  ==========  ===========
@@ -418,9 +420,9 @@ fall below 0 and an output's may not exceed 0. The position straps are tied
 by the parent and bounded to 888.9 ps into the ``ring_clk`` domain. The
 partition's constraints drive each input from a ``BUFx4_ASAP7_75t_R`` and
 load each output with 4 fF, and its timing views are written without that
-driver. Its sign-off reads +15.7 ps of setup at SS and +10.3 ps of hold at
-FF (run part-14). In the top of run top-21 the halo receive inputs are the
-closest to their budget, at 413.8 of 440 ps.
+driver. Its sign-off reads +29.3 ps of setup at SS and +10.3 ps of hold at
+FF (run part-15). In the top of run top-22 the halo transmit outputs are
+the closest to their budget, at 371.5 of 400 ps.
 
 6. Scan and test mode
 =====================
@@ -430,9 +432,9 @@ closest to their budget, at 413.8 of 440 ps.
 
 Every flip-flop is on a chain except the eight of the top's two reset
 synchronizers, each two stages with asynchronous clear and two plain
-retiming stages (run top-21). The chains at the block's ports are listed
+retiming stages (run top-22). The chains at the block's ports are listed
 below with their lengths as stitched and shifted through on the routed
-netlists (``make check-scan``, runs part-14 and top-21). A chain of
+netlists (``make check-scan``, runs part-15 and top-22). A chain of
 odd length returns its input inverted at ``scan_out``, because every
 ``SDFH`` stage inverts.
 
@@ -487,8 +489,8 @@ view                         contents                                    estimat
 ===========================  ==========================================  ===============================
 top GDS                      ``dcv_top`` with its eight ``dcv_part``     none
                              instances, the SRAMs and the grid (run
-                             top-21)
-partition GDS                ``dcv_part`` alone (run part-14)            none
+                             top-22)
+partition GDS                ``dcv_part`` alone (run part-15)            none
 LEF abstract                 the partition's outline, pins, supply pins  none
                              and closed layers with the parent's
                              windows (section 2.3)
@@ -503,7 +505,7 @@ SDC, each level and mode     clocks, uncertainty, derates, mode,         the SRA
                              drivers, loads and port budgets of          in for their missing slow and
                              ``func`` and ``shift`` (section 5)          fast views
 bus plan                     "Itaipu-DCV deconvolver: spine bus plan",   none
-                             spine buses as routed in run top-21
+                             spine buses as routed in run top-22
 pin orders                   "Itaipu-DCV deconvolver: pin orders",       none
                              pins of both levels (section 1.2)
 ===========================  ==========================================  ===============================

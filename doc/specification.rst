@@ -39,18 +39,20 @@ kernel                7 taps, symmetric, separable, one per subtile
 iterations            1 to 16 a tile, 4 after a ring reset
 throughput            one pixel-iteration per cycle per partition
 tile time             34,027 cycles for 4 iterations, bound 35,000    bench run workload
-block outline         300.888 x 767.880 um                            top-21
-partition outline     145.584 x 171.720 um                            part-14
-partition cells       23,389 cells, 5,203 taps and end caps, 10       part-14
+block outline         300.888 x 767.880 um                            top-22
+partition outline     145.584 x 171.720 um                            part-15
+partition cells       23,210 cells, 5,203 taps and end caps, 10       part-15
                       macros
-block logic cells     207,904 (8 partitions and the top's own         part-14, top-21
-                      20,792)
+block logic cells     206,608 (8 partitions and the top's own         part-15, top-22
+                      20,928)
 SRAM macros           81
 ====================  ==============================================  ==================
 
 Both levels are routed to GDS at full size and run through the whole
-sign-off in both modes at SS, TT and FF (section 13). Both are signed off:
-the partition on run part-14 and the top on run top-21.
+sign-off in both modes at SS, TT and FF (section 13). The partition is
+signed off on run part-15. The top of run top-22 passes every sign-off check
+but the record check, which still holds the figures of run top-21, the last
+top signed off.
 
 1.1 Algorithm
 -------------
@@ -269,7 +271,7 @@ kernel bank keeps the eight kernels in eight words of one
 =============================
 
 The top's own units are listed below, with their places in the routed top
-of run top-21. Ingest, egress and the junctions J1 to J3 are bound to
+of run top-22. Ingest, egress and the junctions J1 to J3 are bound to
 regions of the floorplan, together with the unnamed gates that lie between
 their own registers, and each row's unload join to the spine beside its
 partitions' unload pins. From run top-18 on, the spine stations are bound
@@ -277,7 +279,7 @@ to their places in the bus plan (section 8). The other units follow their
 connections.
 
 =====================  ======================  =========================================
-unit                   module                  placement (run top-21)
+unit                   module                  placement (run top-22)
 =====================  ======================  =========================================
 ingest distributor     ``dcv_ingest``          south strip, west half
 kernel bank            ``dcv_kernel_bank``     south strip, one ``fakeregfile_64x64``
@@ -432,7 +434,7 @@ the y axis (MY) and east-column ones unrotated (R0). Every partition
 interface sits on its spine edge (west in the abstract) in the spine's bit
 order, bit 0 at the south end, so both columns use one abstract.
 
-The regions of the block are listed below, as laid out in run top-21.
+The regions of the block are listed below, as laid out in run top-22.
 
 ===============================  =====================  ======================================
 region                           size (um)              contents
@@ -460,8 +462,8 @@ steps (51.84 um). Row r of the partitions starts at y = 51.84 + 181.44 r, and
 its clock pin lies 85.884 um above that (137.72, 319.16, 500.60 and
 682.04 um).
 
-The top is routed (run top-21). Its global route ends within 5 tracks of the
-capacity left after 15% of every layer is held back, on 273 gcell edges,
+The top is routed (run top-22). Its global route ends within 5 tracks of the
+capacity left after 15% of every layer is held back, on 116 gcell edges,
 and its detailed route leaves no marker. The junctions J1 to J3 stand in
 the channels within 40 um of the spine (section 7.3).
 
@@ -516,18 +518,19 @@ because the cell rows run to the east edge between the macro tiers. The line
 buffers stand on the same step, at x = 20.034 and 43.362 um, so their pin
 columns keep clear of the M5 tracks.
 
-The routed partition of run part-14 measures as listed below. The same
-figures are read by the sign-off run build/signoff/dcv_part.
+The routed partition of run part-15 measures as listed below. The same
+figures are read by its sign-off run (build/signoff/dcv_part of run
+clean-02).
 
 =============================  ===========================================
 figure                         value
 =============================  ===========================================
 outline and core               145.584 x 171.720 um, 24,999.7 um^2
 aspect ratio                   1.18 (limit 1.5)
-standard cells                 23,389, 3,567.6 um^2
+standard cells                 23,210, 3,556.9 um^2
 taps and end caps              5,203, 151.7 um^2
 macros                         10, 9,550.5 um^2
-utilization                    53.08%
+utilization                    53.04%
 =============================  ===========================================
 
 7.3 Spine channel tracks
@@ -547,33 +550,33 @@ total                623
 
 The plan counted the wires along the spine where the most pass (just above
 the south strip), and the two halo clusters of one column where they meet
-their junction in a channel arm. The routed figures of run top-21 are the
+their junction in a channel arm. The routed figures of run top-22 are the
 nets whose global-route guides cross the busiest line along the spine (the
 middle of row 1) and into the busiest arm (the east arm of J1), each counted
 on every layer on which it crosses, as "Itaipu-DCV deconvolver: spine bus
 plan" (``doc/bus_plan.rst``, section 5) sorts them. Both are listed below.
 
 ===========================  ==========  ============  ========  ============
-wires                        spine plan  spine top-21  arm plan  arm top-21
+wires                        spine plan  spine top-22  arm plan  arm top-22
 ===========================  ==========  ============  ========  ============
-load bus (valid, tag, data)  111         115           0         47
-unload bus (valid, data)     129         244           0         72
-command and done             about 20    10            0         6
-ring, up and back            18          17            0         2
-halo links                   0           1             260       112
-scan, at most                81          28            0         40
-resets and clock trunks      4           14            0         39
-other top logic              0           3             0         118
-total                        363         432           260       436
+load bus (valid, tag, data)  111         110           0         51
+unload bus (valid, data)     129         238           0         105
+command and done             about 20    12            0         5
+ring, up and back            18          15            0         1
+halo links                   0           0             260       119
+scan, at most                81          28            0         32
+resets and clock trunks      4           12            0         47
+other top logic              0           1             0         114
+total                        363         416           260       474
 ===========================  ==========  ============  ========  ============
 
 Along the spine 363 of 623 tracks (58%) were planned, and the routed top
-uses 432 (69%) at the middle of row 1 and 157 to 372 at the middles of the
+uses 416 (67%) at the middle of row 1 and 158 to 394 at the middles of the
 other rows. Most of the difference is the unload bus. Each row's two
 partitions are joined beside their pins, and the joined buses of rows 0 and
 1 meet at the low station, so between row 1 and that station the bus of
 row 1 runs down beside the high station's bus to the collector. That makes
-244 crossings where the plan counted one bus of 129. The scan wires,
+238 crossings where the plan counted one bus of 129. The scan wires,
 planned at their most, take 28 tracks.
 
 At the ends of each row the plan ran the halo clusters of both columns (130
@@ -582,16 +585,16 @@ channel arm, which took the count to the channel's capacity of 623, with
 the overflow on M7 over the partitions' spine-side margin. Every micrometre
 of that margin on both sides adds 31 tracks. The halo clusters no longer
 enter the spine (section 7.4). At 10 um from a row end the routed top uses
-20 to 440 tracks, and the M7 over the partitions' margins carries up to 510
+20 to 404 tracks, and the M7 over the partitions' margins carries up to 558
 nets at the ends of rows 0 and 1, as the reserve of the plan.
 
 In a channel arm the two clusters of one column, 260 wires, were planned
 against 623 horizontal tracks (M2, M4 and M6 in 9.72 um). The routed top
-uses 289 to 436 into the arms of J1 to J3, at most 70% of them. In the
-busiest arm, the east arm of J1, 112 tracks carry the halo links and 119
-carry load and unload nets. The rest are the top's other logic (118), the
-scan, clock and reset trees (79), the command and done nets (6) and the
-ring (2).
+uses 256 to 474 into the arms of J1 to J3, at most 76% of them. In the
+busiest arm, the east arm of J1, 119 tracks carry the halo links and 156
+carry load and unload nets. The rest are the top's other logic (114), the
+scan, clock and reset trees (79), the command and done nets (5) and the
+ring (1).
 
 The requirements' estimate of about 2,300 spine wires assumed that every halo
 bus runs the length of the block to one switch. Switching between neighbours
@@ -604,8 +607,8 @@ junctions' crossbar gates (about 1,000 a junction) and the egress queue's
 multiplexers were free of their regions and gathered in the spine (run
 top-07). The top's floorplan now gives such gates to the region of the unit
 whose cells they join, and with the partition's pins of run part-12 the
-top's global route ends within 5 tracks of its reduced capacity on 273
-edges, and its detailed route has no marker (run top-21).
+top's global route ends within 5 tracks of its reduced capacity on 116
+edges, and its detailed route has no marker (run top-22).
 
 7.4 Pins
 --------
@@ -638,10 +641,10 @@ separate branch is built for the port registers of ingest and egress: they
 stay on the balanced tree, within the sign-off limit of the mean arrival.
 
 The measured clock figures are listed below. The partition's come from its
-sign-off run build/signoff/dcv_part (run part-14), the top's from
-build/signoff/dcv_top (run top-21), and the arrivals at the partitions'
-clock pins from the top's routed layout (run top-21, its own extraction,
-late arrival).
+sign-off (build/signoff/dcv_part, run part-15), the top's from its sign-off
+(build/signoff/dcv_top, run top-22), both made in run clean-02, and the
+arrivals at the partitions' clock pins from the top's routed layout (run
+top-22, its own extraction, late arrival of the rising edge).
 
 =====================================  ==================  ========================
 figure                                 value               run
@@ -650,11 +653,11 @@ partition clock latency, mean, SS      164.1 ps            build/signoff/dcv_par
 partition clock skew                   27.8 ps             build/signoff/dcv_part
 partition port registers from mean     16.5 ps (limit      build/signoff/dcv_part
                                        44.4 ps)
-top clock latency, mean, SS            492.8 ps            build/signoff/dcv_top
-top clock skew                         60.7 ps             build/signoff/dcv_top
-top port registers from mean           22.0 ps (limit      build/signoff/dcv_top
+top clock latency, mean, SS            474.9 ps            build/signoff/dcv_top
+top clock skew                         70.8 ps             build/signoff/dcv_top
+top port registers from mean           26.6 ps (limit      build/signoff/dcv_top
                                        44.4 ps)
-partition clock pins, SS               308.5 to 332.2 ps   top-21
+partition clock pins, SS               307.3 to 324.5 ps   top-22
 =====================================  ==================  ========================
 
 7.6 Port budgets
@@ -687,7 +690,7 @@ partition's clocks. Flat timing of the routed top with its eight partitions
 564 ps on the unload outputs (run top-07, with the partition of run
 part-12). Those budgets were wrong, and the partition's constraints now
 carry the corrected ones below (run part-13). The flat figures are those of
-run top-21, with the partition of run part-14. A late figure is the top's
+run top-22, with the partition of run part-15. A late figure is the top's
 share of the cycle at SS. An early figure is taken at FF: for an input its
 earliest arrival, which may not fall below the minimum delay of 0, and for
 an output what the top's hold asks, which may not exceed 0.
@@ -695,24 +698,24 @@ an output what the top's hold asks, which may not exceed 0.
 ==============  =============================  ========  ==========  ===========
 group           ports                          budget    flat, late  flat, early
 ==============  =============================  ========  ==========  ===========
-load            ``ld_*``                       590 ps    517.5 ps    45.9 ps
-command         ``cmd_*``                      590 ps    476.8 ps    58.8 ps
-reset           ``rst_n``                      620 ps    542.3 ps    156.3 ps
-halo receive    ``halo_n_rx_*``,               440 ps    413.8 ps    37.4 ps
+load            ``ld_*``                       590 ps    548.1 ps    44.1 ps
+command         ``cmd_*``                      590 ps    507.5 ps    75.8 ps
+reset           ``rst_n``                      620 ps    510.4 ps    53.8 ps
+halo receive    ``halo_n_rx_*``,               440 ps    374.1 ps    30.5 ps
                 ``halo_s_rx_*``
-unload          ``ul_*``                       590 ps    506.8 ps    -209.8 ps
-done            ``sts_done``                   590 ps    417.6 ps    -164.3 ps
-halo transmit   ``halo_n_tx_*``,               400 ps    356.6 ps    -58.0 ps
+unload          ``ul_*``                       590 ps    539.2 ps    -185.4 ps
+done            ``sts_done``                   590 ps    389.5 ps    -142.8 ps
+halo transmit   ``halo_n_tx_*``,               400 ps    371.5 ps    -54.1 ps
                 ``halo_s_tx_*``
 other           ``pos_*``, ``scan_*``          400 ps    -           -
 ring            ``ring_*``                     5 ns      -           -
 ==============  =============================  ========  ==========  ===========
 
-Every group holds its budget in run top-21. The unload outputs take
-506.8 ps of their 590 ps (``u_part3/ul_data[115]``), 83.2 ps inside the
-budget. The halo receive inputs are the closest, at 413.8 of 440 ps
-(``u_part3/halo_s_rx_data[5]``), and then the halo transmit outputs, at
-356.6 of 400 ps.
+Every group holds its budget in run top-22. The halo transmit outputs are
+the closest, at 371.5 of 400 ps (``u_part5/halo_n_tx_valid``), and then the
+load inputs, at 548.1 of 590 ps (``u_part0/ld_tag[8]``). The unload outputs
+take 539.2 ps of their 590 ps (``u_part3/ul_data[106]``), 50.8 ps inside
+the budget.
 
 The top's share of the unload outputs was 564.1, 565.9, 603.7, 578.0 and
 572.8 ps in runs top-07, top-10, top-12, top-14 and top-16, so it moved by
@@ -733,7 +736,8 @@ inside the budget, and every group holds its budget there. The halo
 transmit outputs are then the closest, at 393.8 of 400 ps
 (``runs/top-17.rst``, section 4). In run top-21, which joins these changes
 with the partition of run part-14, the unload share is 506.8 ps
-(``runs/top-21.rst``, section 3).
+(``runs/top-21.rst``, section 3), and in run top-22, on the partition of
+run part-15, it is 539.2 ps (``runs/top-22.rst``, section 3).
 
 The minimum delays stay at 0 on every core port. The top's own port timing
 is judged by its sign-off (section 13).
@@ -770,12 +774,12 @@ ring            9 + 9     M5, M7    one register in every node
 
 The lengths, layers, repeaters and flat slack of every segment, as routed,
 are given in "Itaipu-DCV deconvolver: spine bus plan", generated from the
-routed top of run top-21 and its flat timing. There the longest load bit
-runs 552.5 um from the distributor to the high station, and the longest
-unload bit 763.6 um from the high station to the collector, each counted
+routed top of run top-22 and its flat timing. There the longest load bit
+runs 524.3 um from the distributor to the high station, and the longest
+unload bit 787.6 um from the high station to the collector, each counted
 from register to register along its longest path. The worst flat setup
-slack is +110.1 ps on the load bus, +118.0 ps on the unload bus, +147.3 ps
-on command and done, and +359.5, +203.7, +249.3 and +309.2 ps on the links
+slack is +125.4 ps on the load bus, +152.8 ps on the unload bus, +155.4 ps
+on command and done, and +401.8, +252.7, +270.3 and +260.6 ps on the links
 of J0 to J3.
 
 The fixed latencies, from section 8.1 of the interface, are listed below
@@ -808,7 +812,7 @@ placement. The top's 40 chains are allocated in section 9 of the interface.
 
 The chains as stitched are listed below. The lengths are those that the scan
 shift check (``make check-scan``) listed and shifted through, on the routed
-netlists of runs part-14 and top-21.
+netlists of runs part-15 and top-22.
 
 ==========================  ======  =========  ========================
 chains                      chains  flops      flops a chain
@@ -856,9 +860,10 @@ total              3.0%
 =================  ============  ==================================================
 
 The power and drop of both levels, from their sign-off runs
-build/signoff/dcv_part (run part-14) and build/signoff/dcv_top (run
-top-21), are listed below. They rest on the SRAMs' Liberty views, which hold
-the typical corner only, and on stated macro power, so they are estimates.
+build/signoff/dcv_part (run part-15) and build/signoff/dcv_top (run
+top-22), both made in run clean-02, are listed below. They rest on the
+SRAMs' Liberty views, which hold the typical corner only, and on stated
+macro power, so they are estimates.
 The power is taken at TT with the activity of the workload test. At the
 top, each partition counts with the power of its own sign-off run, and its
 drop is the top's share, from the feed points to the partitions' M6 pins
@@ -871,7 +876,7 @@ partition power, workload, TT     66.9 mW
 of which macros                   57.6 mW
 partition static drop, VDD        0.86%                1.0%
 partition static drop, VSS        0.79%                1.0%
-block power, workload, TT         545.9 mW
+block power, workload, TT         545.8 mW
 of which the partitions and       542.7 mW
 the kernel bank
 top static drop, VDD              1.64%                2.0%
@@ -884,15 +889,15 @@ top static drop, VSS              1.70%                2.0%
 Cells come from the R library. SLVT cells are allowed for timing repair up to
 32% of the logic cells at each level. The shares measured by
 ``checks/targets.py`` (``make check-targets``) on the routed layouts of runs
-part-14 and top-21 are listed below. Taps, fill, decaps, end caps and
+part-15 and top-22 are listed below. Taps, fill, decaps, end caps and
 macros are not counted.
 
 =============================  ==========================  =========
 level                          SLVT cells                  share
 =============================  ==========================  =========
-``dcv_part``                   2,126 of 23,389             9.1%
-``dcv_top``, own cells         2,651 of 20,792             12.8%
-block                          19,659 of 207,904           9.5%
+``dcv_part``                   2,126 of 23,210             9.2%
+``dcv_top``, own cells         3,469 of 20,928             16.6%
+block                          20,477 of 206,608           9.9%
 =============================  ==========================  =========
 
 10. Size
@@ -912,16 +917,16 @@ synthesis, T = 7                           19,706      taps-01
 synthesis, T = 9                           21,854      taps-01
 placed at T = 7, taps and end caps         26,203      taps-01 (part-04
 included                                               layout)
-routed at T = 7, standard cells            23,389      part-14
-routed at T = 7, taps and end caps         5,203       part-14
+routed at T = 7, standard cells            23,210      part-15
+routed at T = 7, taps and end caps         5,203       part-15
 =========================================  ==========  ======================
 
 Synthesis counts include the macros and clock gates. ``KERNEL_TAPS`` stays
 at 7, whose 26,203 instances as placed lie within 1% of the estimate. Nine
 taps would need four macros in each frame buffer (97 SRAMs in the block) and
 a larger core with more taps, some 29,600 cells as placed. No logic is added
-to reach a size. The top's own logic holds 20,792 cells and one
-``fakeregfile_64x64`` in run top-21, and the block 207,904 logic cells and 81
+to reach a size. The top's own logic holds 20,928 cells and one
+``fakeregfile_64x64`` in run top-22, and the block 206,608 logic cells and 81
 SRAMs.
 
 The sign-off limits cap the synthesized count at 52,000 cells for the
@@ -932,25 +937,27 @@ ceilings and leave the estimates above as the figures to compare with.
 The requirements estimate about 16,000 cells for the top's own logic.
 ``flow/cell_classes.tcl`` (``make -f flow/flow.mk LEVEL=dcv_top classes``)
 counts them by class from synthesis (``CLASSES_STAGE=synth``) and from the
-routed database. The counts are listed below for synthesis, for run top-16,
-for run top-20, whose repair behind the global route times hold on the
-placement estimate (``runs/top-17.rst``), and for run top-21, which also
-leaves the inputs' hold to the routed repair and is signed off
-(``runs/top-21.rst``, section 2). Taps and end caps are not counted.
+routed database. The counts are listed below for the synthesis of run
+top-22, for run top-16, for run top-20, whose repair behind the global
+route times hold on the placement estimate (``runs/top-17.rst``), for run
+top-21, which also leaves the inputs' hold to the routed repair
+(``runs/top-21.rst``, section 2), and for run top-22, the same top on the
+partition of run part-15 (``runs/top-22.rst``, section 2). Taps and end
+caps are not counted.
 
-=============================  ==========  ==========  ==========  ==========
-class                          synthesis   top-16      top-20      top-21
-=============================  ==========  ==========  ==========  ==========
-synthesized logic              12,154      12,237      12,337      12,296
-logic rebuilt by repair        0           379         289         371
-repeaters                      0           4,801       4,797       4,474
-hold cells                     0           4,150       1,413       2,353
-clock buffers                  0           734         818         849
-clock gates                    48          48          48          48
-port buffers                   0           90          98          121
-tie cells                      2           280         280         280
-own cells                      12,204      22,719      20,080      20,792
-=============================  ==========  ==========  ==========  ==========
+=============================  ==========  ========  ========  ========  ========
+class                          synthesis   top-16    top-20    top-21    top-22
+=============================  ==========  ========  ========  ========  ========
+synthesized logic              12,137      12,237    12,337    12,296    12,311
+logic rebuilt by repair        0           379       289       371       334
+repeaters                      0           4,801     4,797     4,474     4,594
+hold cells                     0           4,150     1,413     2,353     2,557
+clock buffers                  0           734       818       849       685
+clock gates                    48          48        48        48        48
+port buffers                   0           90        98        121       119
+tie cells                      2           280       280       280       280
+own cells                      12,187      22,719    20,080    20,792    20,928
+=============================  ==========  ========  ========  ========  ========
 
 The repeaters follow the lengths of the spine buses, about one for every 84
 to 92 um of a load or unload bit's nets, 1,352 on the load bus and 1,723 on
@@ -962,8 +969,11 @@ Of the 1,413 of run top-20, 1,004 stand on the scan chains, between
 neighbours on different branches of the clock tree. Of the 2,353 of run
 top-21, 1,786 stand before a register's scan input and 471 before a data
 input, and 1,400 came from the first routed repair, which found hold
-misses of up to 60.7 ps at FF on the extraction. The top's own logic is
-planned at about 21,000 cells, from the 20,792 of run top-21.
+misses of up to 60.7 ps at FF on the extraction. Of the 2,557 of run
+top-22, 1,814 stand on the scan chains, 260 on the links of J1 and 256 on
+the load bus, and 1,595 came from the first routed repair, which found hold
+misses of up to 48.9 ps at FF. The top's own logic is planned at about
+21,000 cells, from the 20,928 of run top-22.
 
 11. Departures from the architecture plan
 =========================================
@@ -1071,7 +1081,8 @@ computation for every iteration count.
 
 The project's own checks, beside the sign-off command, are described in
 "Itaipu-DCV deconvolver: own checks" (``checks/README.rst``). Their latest
-results, on the routed layouts of runs part-14 and top-21, are listed below.
+results, on the routed layouts of runs part-15 and top-22 (copies of those
+of run clean-02), are listed below.
 
 ====================================  ============================  ========================================
 check                                 run by                        result
@@ -1082,10 +1093,10 @@ four-state reset, RTL and netlists    ``make check-reset``          pass, no unk
 of both levels                                                      either reset
 flat timing with extracted            ``make check-flat-timing``    pass: setup +28.3 ps at SS, hold
 parasitics, both modes, SS and FF                                   +10.3 ps at FF (func and shift)
-partition port budgets against flat   ``make check-port-budgets``   pass: every group within, unload
-timing                                                              506.8 of 590 ps (section 7.6)
-targets: SLVT share, utilization,     ``make check-targets``        pass (SLVT 9.1%, 12.8% and 9.5%,
-channels, latencies                                                 utilization 53.1%, channels 9.72 um,
+partition port budgets against flat   ``make check-port-budgets``   pass: every group within, halo
+timing                                                              transmit 371.5 of 400 ps (section 7.6)
+targets: SLVT share, utilization,     ``make check-targets``        pass (SLVT 9.2%, 16.6% and 9.9%,
+channels, latencies                                                 utilization 53.0%, channels 9.72 um,
                                                                     latencies 3, 4 and 3)
 floorplan: utilization, keep-outs,    ``flow/check_floorplan.py``   pass on the placed and routed
                                                                     partition and top
@@ -1095,34 +1106,46 @@ pin sides, macros, chains, layers
 13. Sign-off
 ============
 
-Both levels are signed off. The whole sign-off of the partition
-(build/signoff/dcv_part, on run part-14) and of the top (build/signoff/dcv_top,
-on run top-21, with the partition judged by its own run) each ended in
-SIGNOFF PASS, in the func and shift modes at SS, TT and FF. Their figures are
-recorded in ``runs/signoff.csv`` and their status lines in
-``runs/signoff/dcv_part.txt`` and ``runs/signoff/dcv_top.txt``. ``make
-signoff`` on a clean checkout of commit bfd48a5 with an empty build folder
-(run clean-01, ``runs/clean-01.rst``) made both layouts again byte for byte,
-ended in SIGNOFF PASS at both levels with the same figures, and passed every
-own check. The main
-figures are listed below. Power and drop are estimates (section 9.2).
+The partition of run part-15 is signed off, and the top of run top-22 is
+not. ``make signoff`` on a clean checkout of commit 0770971 with an empty
+build folder (run clean-02) built both levels and ran the whole sign-off of
+each in the func and shift modes at SS, TT and FF. The partition's
+(build/signoff/dcv_part) ended in SIGNOFF PASS. The top's
+(build/signoff/dcv_top, with the partition judged by its own run) passed 29
+checks and failed the record check, which compares each figure with the one
+recorded in ``runs/signoff.csv``. That file still holds the figures of run
+top-21, and two of them moved past their tolerances: the setup slack at SS
+(+79.0 ps against +33.8 ps, within 17.8 ps) and the wire length (569,870 um
+against 582,170 um, within 11,600 um). The top's verdict is therefore
+SIGNOFF FAIL, and the last top signed off is that of run top-21. The make
+stopped there, so the own checks of section 12.4 were run afterwards on
+copies of the same layouts. Run clean-01 (``runs/clean-01.rst``) had made
+the layouts of runs part-14 and top-21 again byte for byte from commit
+bfd48a5, with SIGNOFF PASS at both levels and every own check passed.
+Signed-off figures are recorded in ``runs/signoff.csv`` and their status
+lines in ``runs/signoff/dcv_part.txt`` and ``runs/signoff/dcv_top.txt``.
+
+The main figures of run clean-02 are listed below. Power and drop are
+estimates (section 9.2).
 
 =====================================  ===============  ===============  ===============
 figure                                 ``dcv_part``     ``dcv_top``      limit
 =====================================  ===============  ===============  ===============
-setup slack, func, SS                  +15.7 ps         +33.8 ps         0
-hold slack, FF                         +10.3 ps         +10.4 ps         0
-clock latency, mean, SS                164.1 ps         492.8 ps
-clock skew                             27.8 ps          60.7 ps
-port registers from the mean           16.5 ps          22.0 ps          44.4 ps
+setup slack, func, SS                  +29.3 ps         +79.0 ps         0
+hold slack, FF                         +10.3 ps         +10.7 ps         0
+clock latency, mean, SS                164.1 ps         474.9 ps
+clock skew                             27.8 ps          70.8 ps
+port registers from the mean           16.5 ps          26.6 ps          44.4 ps
 static drop, worst rail                0.86%            1.70%            1.0%, 2.0%
-power, workload, TT                    66.9 mW          545.9 mW
+power, workload, TT                    66.9 mW          545.8 mW
 router markers                         0                0                0
 DRC, LVS                               pass             pass
 mutants caught, all                    29 of 30         28 of 30         85%
 mutants caught, control                17 of 20         18 of 20         70%
 coverage, lines and branches           100%, 99.4%      99.2%, 98.6%     90%
 bench tile cycles                      34,027           34,027           35,000
+verdict                                SIGNOFF PASS     SIGNOFF FAIL,
+                                                        record only
 =====================================  ===============  ===============  ===============
 
 The top's slack is taken with the partitions as their timing views. Flat
@@ -1134,10 +1157,11 @@ output inverted (16), a line buffer's write clock inverted (22), a halo
 half-word flag that keeps its value through a core reset (24), and a
 shorter ring warm-up count (25).
 
-Their state in run clean-01 is listed below. There the bench catches 28 of
-the top's 30 mutants and 18 of 20 in control logic, with lines and branches
-at 99.2% and 98.6%, and the partition's own run is unchanged at 29 of 30 and
-17 of 20, with 100% and 99.4%.
+Their state is listed below. In run clean-02, as in run clean-01, the bench
+catches 28 of the top's 30 mutants and 18 of 20 in control logic, with
+lines and branches at 99.2% and 98.6%, and the partition's own run reads 29
+of 30 and 17 of 20, with 100% and 99.4%. Of the four, 16 and 24 survive in
+run clean-02.
 
 ========  ================================================================
 mutant    state
@@ -1169,20 +1193,32 @@ mutant    state
           a read whose data byte enters on edge 10 after the release
 ========  ================================================================
 
-The partition's worst setup path is a spine input, ``ld_data[93]`` to its
-port register, at +15.7 ps. It carries its port buffer and three hold cells
-(212 ps at SS), and its hold slack at FF is +44.5 ps. In run part-13 the
-same kind of path (``ld_data[49]``, +4.4 ps) carried hold cells from the
-clock-tree and global-route stages, whose estimates put the port register's
-clock 7 and 15 ps later than the routed layout has it. The inputs' hold is
-now repaired on the routed wires alone (``PORT_HOLD_ROUTED``,
-``runs/part-14.rst``). That repair still puts in up to one small hold cell
-more than the check needs (about 15 ps at FF and 37 ps at SS). Its port
-margin of 10 ps (``ECO_PORT_HOLD_MARGIN``) is also more than the partition
-needs, because sign-off's reference register at FF launches the inputs
-5.4 ps later than the flow's. A partition run with the unload budget at
-620 ps read +2.5 ps at sign-off on the same kind of path (``ld_data[19]``)
-and was not taken (section 7.6).
+In run part-14 the partition's worst setup path at sign-off was a spine
+input, ``ld_data[93]`` to its port register, at +15.7 ps. It carried its port
+buffer and three hold cells (212 ps at SS), and its hold slack at FF was
++44.5 ps. In run part-13 the same kind of path (``ld_data[49]``, +4.4 ps)
+carried hold cells from the clock-tree and global-route stages, whose
+estimates put the port register's clock 7 and 15 ps later than the routed
+layout has it. The inputs' hold is now repaired on the routed wires alone
+(``PORT_HOLD_ROUTED``, ``runs/part-14.rst``). That repair chooses from a few
+fixed cell delays and still put in up to one small hold cell more than the
+check needs (about 15 ps at FF and 37 ps at SS). From run part-15 on, the
+cells that an input's hold slack can spare are given back after each routed
+repair (``ECO_HOLD_TRIM``, ``runs/part-15.rst``). That takes 179 hold cells
+out of the partition, and no spine input keeps three or more.
+
+In the sign-off of run part-15 the worst setup path is ``ld_valid`` to its
+port register, at +29.3 ps. Behind its port buffer the input passes an AND
+gate and then two hold cells (an HB3 and an HB1, 112.1 ps at SS). The
+give-back walks a chain from the port through port buffers and hold cells of
+a single load only, so hold cells behind a gate stay as the repair put them.
+The next paths are ``rst_n`` to its port register, at +32.3 ps with two hold
+cells, and the divider (``u_divider.remainder[9][7]``), at +33.8 ps. The
+repair's port margin of 10 ps (``ECO_PORT_HOLD_MARGIN``) is more than the
+partition needs, because sign-off's reference register at FF launches the
+inputs 5.4 ps later than the flow's. A partition run with the unload budget
+at 620 ps read +2.5 ps at sign-off on a spine input (``ld_data[19]``) and
+was not taken (section 7.6).
 
 14. RTL freeze
 ==============
