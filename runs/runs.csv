@@ -36,4 +36,7 @@ top-20,dcv_top,6_final,32.2,0.0,6.1,242 edges,0,3118.8,88.11,incremental global 
 top-21,dcv_top,6_final,30.1,0.0,11.0,273 edges,0,3146.4,88.12,partition part-14; bound stations; placement-estimate hold repair; inputs' hold on routed wires; 20792 own cells; flat +28.3 / +10.3 ps; unload 506.8 of 590 ps; sign-off PASS +33.8 / +10.4 ps
 handoff-01,both,handoff,-,-,-,-,-,-,-,hand-off folder of part-13 and top-16; standalone SDCs time all 3258 and 1986 port slacks as the committed ones (0.0000 ps); one SPEF a level (one extraction rule set)
 clean-01,both,signoff,-,-,-,-,-,-,-,make signoff on a clean checkout of bfd48a5 with an empty build folder (55 min 27 s); both layouts byte for byte those of part-14 and top-21; SIGNOFF PASS on both levels and every own check; top mutants 28 of 30; make handoff 17 views 0 faults; --release SIGNOFF PASS on both levels
-top-22,dcv_top,6_final,37.9,0.0,11.5,116 edges,0,3194.6,88.14,partition part-15 with the inputs' surplus hold cells given back; top flow unchanged; 20928 own cells with 2557 hold cells; flat +28.3 / +10.3 ps; halo out 371.5 of 400 ps and unload 539.2 of 590 ps; sign-off +79.0 / +10.7 ps and every check passed but the record (still top-21's figures) so SIGNOFF FAIL
+part-15,dcv_part,6_final,28.3,0.0,10.3,1 edge,0,3556.9,53.04,inputs' surplus hold cells given back after the routed repair (179 cells); spine inputs 296 to 206 hold cells; sign-off PASS +29.3 / +10.3 ps
+top-22,dcv_top,6_final,37.9,0.0,11.5,116 edges,0,3194.6,88.14,partition part-15 with the inputs' surplus hold cells given back; top flow unchanged; 20928 own cells with 2557 hold cells; flat +28.3 / +10.3 ps; halo out 371.5 of 400 ps and unload 539.2 of 590 ps; sign-off +79.0 / +10.7 ps; SIGNOFF FAIL in clean-02 on the record alone (still top-21's figures); record renewed; SIGNOFF PASS in clean-03
+clean-02,both,signoff,-,-,-,-,-,-,-,make signoff on a clean checkout of 0770971; partition SIGNOFF PASS (part-15); top SIGNOFF FAIL on the record check alone (setup +79.0 against +33.8 ps recorded); stopped before the own checks
+clean-03,both,signoff,-,-,-,-,-,-,-,make signoff on a clean checkout of 19f7211 with an empty build folder (59 min 24 s); layouts byte for byte those of clean-02 (part-15 and top-22); SIGNOFF PASS on both levels and every own check; make handoff 17 views 0 faults; --release SIGNOFF PASS on both levels
