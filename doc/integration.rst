@@ -15,11 +15,9 @@ and access rules are given in "Itaipu-DCV deconvolver: interface", and the
 design behind the figures below in "Itaipu-DCV deconvolver: specification".
 
 Every figure names the run that made it. The partition is that of run
-part-15 and the top that of run top-22, both built and run through sign-off
-by run clean-02. The partition is signed off. The top passes every sign-off
-check but the record check, which still holds the figures of run top-21
-(specification, section 13). Sign-off figures come from the ``report.json``
-of each level's sign-off run. The clock arrivals of section 3 were measured by ``make
+part-15 and the top that of run top-22, both built, run through sign-off
+and signed off by run clean-03 (specification, section 13). Sign-off
+figures come from the ``report.json`` of each level's sign-off run. The clock arrivals of section 3 were measured by ``make
 check-clock-arrival`` on the routed netlists of the same runs, with the SPEF
 that each sign-off run extracted for the corner (``checks/README.rst``,
 section 7). The SRAMs have typical Liberty views only, so every figure that

@@ -21,32 +21,36 @@ place, feed, clock and test the block is in
 
 ## Status
 
-Both levels are routed to GDS at full size and **signed off**. The whole
-`signoff run` in both modes at SS, TT and FF ends in SIGNOFF PASS on the
-partition `dcv_part` (run part-14, excerpt in
-[runs/signoff/dcv_part.txt](runs/signoff/dcv_part.txt)) and on the top
-`dcv_top` with its eight partitions (run top-21, excerpt in
-[runs/signoff/dcv_top.txt](runs/signoff/dcv_top.txt)). `make signoff` on a
-clean checkout of commit bfd48a5 with an empty `build/` (run clean-01,
-[runs/clean-01.rst](runs/clean-01.rst)) made both layouts again byte for byte
-and gave the same verdicts and figures.
-Flat timing of the top with its eight partitions and extracted wires passes
-in both modes at SS and FF, the partition's port budgets hold against it,
-and the project's own checks pass. The RTL is frozen since commit a2df015
-(one later change, listed in the specification's section 14). Figures
-below are from the RTL of commit 327ba9c, the flow of commit bfd48a5 and the
-runs named.
+Both levels are routed to GDS at full size and **signed off**. `make
+signoff` on a clean checkout of commit 19f7211 with an empty `build/` (run
+clean-03, [runs/clean-03.rst](runs/clean-03.rst)) built both levels, ran the
+whole `signoff run` of each in both modes at SS, TT and FF and then the
+project's own checks. It ended in SIGNOFF PASS on the partition `dcv_part`
+(run part-15, excerpt in [runs/signoff/dcv_part.txt](runs/signoff/dcv_part.txt))
+and on the top `dcv_top` with its eight partitions (run top-22, excerpt in
+[runs/signoff/dcv_top.txt](runs/signoff/dcv_top.txt)). Flat timing of the
+top with its eight partitions and extracted wires passes in both modes at
+SS and FF, the partition's port budgets hold against it, and every own
+check passes. The RTL is frozen since commit a2df015 (one later change,
+listed in the specification's section 14). Figures below are from the RTL
+of commit 327ba9c, the flow of commit 19f7211 and the runs named.
 
-Closed since the first pass (runs part-14, top-17 to top-21):
+Closed since the first pass (runs part-14, part-15, top-17 to top-22):
 
 - The partition's inputs no longer take hold cells ahead of routing, whose
-  estimates put the port registers' clocks up to 15 ps late. Its sign-off
-  setup rose from +4.4 to +15.7 ps ([runs/part-14.rst](runs/part-14.rst)).
+  estimates put the port registers' clocks up to 15 ps late
+  ([runs/part-14.rst](runs/part-14.rst)). After the routed repair, each
+  input gives back the hold cells that its slack can spare: the 119 spine
+  inputs hold 206 cells in place of 296, none three or more
+  ([runs/part-15.rst](runs/part-15.rst)). The partition's sign-off setup
+  rose from +4.4 (part-13) to +29.3 ps. The top, laid out again on it,
+  reads +79.0 ps in place of +33.8 ps (top-21), from a new layout of its
+  own logic ([runs/top-22.rst](runs/top-22.rst)).
 - The top's hold repair behind the global route reads the placement
   estimate, the spine stations are bound to their places, and the top's own
-  cells fell from 22,719 to 20,792. The unload bus's outside part is 506.8
-  of its 590 ps ([runs/top-17.rst](runs/top-17.rst),
-  [runs/top-21.rst](runs/top-21.rst)).
+  cells fell from 22,719 (top-16) to 20,928. The unload bus's outside part
+  is 539.2 of its 590 ps ([runs/top-17.rst](runs/top-17.rst),
+  [runs/top-22.rst](runs/top-22.rst)).
 - The top's four surviving mutants of run top-16 are caught (22 and 25) or
   proved equivalent (16 and 24) (specification, section 13).
 
@@ -59,9 +63,12 @@ Still open, and listed in the specification's section 13 and in
   only. The sign-off runs' other survivors pass their bars and are listed
   in `build/signoff/<level>/mutants/mutants.csv` (the partition's 1, 92, 95
   and 108, the top's 100 and 107).
-- The routed hold repair puts up to one small hold cell more than the check
-  needs on an input; 1,786 of the top's 2,353 hold cells sit on scan
-  chains, whose order does not follow the clock tree.
+- The give-back walks only chains of buffers from an input. Cells behind a
+  gate stay: the partition's worst setup path, `ld_valid` (+29.3 ps),
+  holds an HB3 and an HB1 after an AND gate. At the top it is left off,
+  where it would free 7 of the 39 cells on its inputs (runs/part-15.rst,
+  section 4). 1,814 of the top's 2,557 hold cells sit on scan chains,
+  whose order does not follow the clock tree.
 - The top's DRC runs on 478 of its 2,387 windows, as the sign-off command
   draws them. Power and drop are estimates, because the SRAMs have typical
   views only.
@@ -76,49 +83,50 @@ lock,design,bench`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 888.9 ps | partition +15.7 ps; top +33.8 ps; flat (top and 8 partitions) +28.3 ps | build/signoff/dcv_part (part-14), build/signoff/dcv_top (top-21), `make check-flat-timing` on top-21 |
-| hold at FF | no violation | partition +10.3 ps; top +10.4 ps; flat +10.3 ps | same |
-| placed setup at SS (within 5% of the period) | -44 ps or better | partition +27.4 ps, top +29.9 ps at the clock tree | part-14, top-21 |
+| core clock, setup at SS with 5% OCV | 888.9 ps | partition +29.3 ps; top +79.0 ps; flat (top and 8 partitions) +28.3 ps | build/signoff/dcv_part (part-15), build/signoff/dcv_top (top-22), `make check-flat-timing`, all in clean-03 |
+| hold at FF | no violation | partition +10.3 ps; top +10.7 ps; flat +10.3 ps | same |
+| placed setup at SS (within 5% of the period) | -44 ps or better | partition +27.4 ps, top +29.4 ps at the clock tree | part-15, top-22 |
 | uncertainty | 27 ps setup, 8 ps hold | in every SDC; sign-off sdc check passes at both levels | build/signoff |
 | modes | func, shift at 100 MHz | both timed at SS, TT and FF at both levels | build/signoff |
 | full scan | every flop on a chain | partition 4 chains of 1,171 to 1,172 and a ring chain of 31; top 40 port chains, none over 1,200; each shifted through on the routed netlists | `make check-scan` |
 | clock gating | throughout | 17 gates in each partition, 48 in the top's own logic | synthesis |
 | ingest and egress budgets | 360 ps in, 400 ps out | in the top's SDC, met in its sign-off | build/signoff/dcv_top |
 | ring port budgets | 5 ns | in both levels' SDC, met | build/signoff |
-| partition port budgets | (own, specification section 7.6) | 590, 620 and 440 ps on the spine buses, reset and halo inputs, 400 ps elsewhere; flat timing within them: unload 506.8 of 590 ps (572.8 in run top-16), halo inputs closest at 413.8 of 440 ps | `make check-port-budgets` on top-21 |
-| SLVT share | at most 32% of cells | partition 9.1%, top 12.8%, block 9.5% | `make check-targets` on part-14, top-21 |
-| partition utilization | 53% | 53.08% routed | part-14, build/signoff/dcv_part |
+| partition port budgets | (own, specification section 7.6) | 590, 620 and 440 ps on the spine buses, reset and halo inputs, 400 ps elsewhere; flat timing within them: unload 539.2 of 590 ps (572.8 in run top-16), closest the halo transmit outputs at 371.5 of 400 ps | `make check-port-budgets` in clean-03 |
+| SLVT share | at most 32% of cells | partition 9.2%, top 16.6%, block 9.9% | `make check-targets` in clean-03 |
+| partition utilization | 53% | 53.04% routed | part-15, build/signoff/dcv_part |
 | top channels | at most 10 um | 9.72 um spine and row channels | `make check-targets` |
-| static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.86%; top 1.70% (estimates: SRAM power from the stated figures) | build/signoff (part-14, top-21) |
+| static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.86%; top 1.70% (estimates: SRAM power from the stated figures) | build/signoff (part-15, top-22) |
 | layers | partition M1-M6, top M1-M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7 with its grid on M8 and M9 | build/signoff |
 | throughput | four-iteration tile in 35,000 cycles | 34,027 cycles | bench run workload |
 | latency ingest to farthest partition | at most 6 cycles | 3 | `make latency` |
 | latency partition to egress | at most 6 cycles | 4 | `make latency` |
 | halo latency, any neighbour | at most 5 cycles | 3 | `make latency` |
-| partition size | about 26,000 cells as placed | 23,389 cells and 5,203 taps and end caps (19,196 at synthesis) | part-14 |
-| top's own size | about 16,000 cells | 20,792 routed (22,719 in run top-16), planned at about 21,000; cells by class in specification section 10 | top-21 |
+| partition size | about 26,000 cells as placed | 23,210 cells and 5,203 taps and end caps (19,196 at synthesis) | part-15 |
+| top's own size | about 16,000 cells | 20,928 routed (22,719 in run top-16), planned at about 21,000; cells by class in specification section 10 | top-22 |
 | SRAMs | 81 | 81 (ten a partition and the kernel bank) | |
 | kernel size | 5 to 9 taps, chosen from counted cells | 7 | taps-01 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 100% and 99.4%, mutants 29 of 30 and 17 of 20; top 99.2% and 98.6%, mutants 28 of 30 and 18 of 20 | build/signoff (clean-01) |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 100% and 99.4%, mutants 29 of 30 and 17 of 20; top 99.2% and 98.6%, mutants 28 of 30 and 18 of 20 | build/signoff (clean-03) |
 
 ## Release
 
-Release 1.0 is the RTL, constraints and flow of commit bfd48a5, from which
-`make signoff` on a clean checkout gave the figures above (run clean-01).
-Later commits change only documents, run records and the mutant proofs.
-Both levels pass the release bars of the sign-off command (`signoff run
-signoff/NAME.toml --release`) on the layouts of run clean-01.
+Release 1.0 is the RTL, constraints and flow of commit 19f7211, from which
+`make signoff` on a clean checkout gave the figures above (run clean-03).
+Later commits change only documents and run records. Both levels pass the
+release bars of the sign-off command (`signoff run signoff/NAME.toml
+--release`) on these layouts, run on copies of the build folder of run
+clean-02, whose layouts equal those of clean-03.
 
 | level | release run | verdict | time |
 |---|---|---|---|
-| `dcv_part` | build/signoff-release/dcv_part, -j 4 | SIGNOFF PASS, 29 checks passed | 20 min |
-| `dcv_top` | build/signoff-release/dcv_top, -j 6 | SIGNOFF PASS, 30 checks passed | 38 min |
+| `dcv_part` | build/signoff-release/dcv_part, -j 4 | SIGNOFF PASS, 29 checks passed | 21 min |
+| `dcv_top` | build/signoff-release/dcv_top, -j 6 | SIGNOFF PASS, 30 checks passed | 42 min |
 
 The status lines are in
 [runs/signoff/release_dcv_part.txt](runs/signoff/release_dcv_part.txt) and
 [runs/signoff/release_dcv_top.txt](runs/signoff/release_dcv_top.txt). The
 hand-off folder of the release is described below, with the checksums of
-its files in [runs/clean-01.rst](runs/clean-01.rst).
+its files in [runs/clean-03.rst](runs/clean-03.rst).
 
 ## Use
 
