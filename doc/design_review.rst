@@ -26,14 +26,14 @@ The findings of the first review are listed below.
 | DR-01 | The spine was planned 24 um wide     | high     | Spine and row channels are 9.72 um.  | flow/check_floorplan.py    |
 |       | between the two columns, 2.4 times   |          | Halo switching moved to junctions    | and checks/targets.py      |
 |       | the 10 um limit on channels between  |          | between the rows, with a halo port   | (channels 9.72 um). Run    |
-|       | partitions, and its cut of 826 wires |          | pair at each end of every            | top-16 covers the routed   |
-|       | still left only about 1% of the      |          | partition's spine edge, so only the  | top: global route within 4 |
+|       | partitions, and its cut of 826 wires |          | pair at each end of every            | top-22 covers the routed   |
+|       | still left only about 1% of the      |          | partition's spine edge, so only the  | top: global route within 5 |
 |       | tracks spare.                        |          | load, unload and control wires run   | tracks of its reduced      |
 |       |                                      |          | along the spine (363 wires on 623    | capacity, no marker in     |
 |       |                                      |          | tracks). M7 over the partitions'     | detailed route, and up to  |
-|       |                                      |          | spine-side margin is the reserve.    | 452 tracks (73%) across    |
+|       |                                      |          | spine-side margin is the reserve.    | 416 tracks (67%) across    |
 |       |                                      |          |                                      | the spine, against the 363 |
-|       |                                      |          |                                      | planned, and 411 into a    |
+|       |                                      |          |                                      | planned, and 474 into a    |
 |       |                                      |          |                                      | junction arm, against 260  |
 |       |                                      |          |                                      | (doc/bus_plan.rst, section |
 |       |                                      |          |                                      | 5, and specification,      |
