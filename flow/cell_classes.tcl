@@ -218,8 +218,66 @@ proc cell_class {inst} {
   return "logic rebuilt by repair"
 }
 
+# ---------------------------------------------------------------- hold kinds
+# A hold cell serves the scan paths only when every end beyond it (through
+# inserted repeaters) is a scan input: a register's SI or a partition's
+# scan_in pin. It serves an input when its tree starts at a port. The rest
+# are named by the kinds of their tree's driver and sinks.
+proc end_kind {end} {
+  lassign $end cell pin
+  if {$cell eq "port"} {
+    return port
+  }
+  set master [$cell getMaster]
+  if {[$master isBlock]} {
+    if {[string match fake* [$master getName]]} {
+      return sram
+    }
+    if {[string match scan_in* $pin]} {
+      return "partition scan"
+    }
+    return partition
+  }
+  if {$pin eq "SI"} {
+    return scan
+  }
+  if {[$master isSequential]} {
+    return register
+  }
+  if {[string match ICG* [$master getName]]} {
+    return "clock gate"
+  }
+  return gate
+}
+
+proc hold_kind {inst} {
+  lassign [tree_ends $inst] drivers sinks
+  set driver_kinds {}
+  foreach end $drivers {
+    lappend driver_kinds [end_kind $end]
+  }
+  if {"port" in $driver_kinds} {
+    set ports {}
+    foreach end $drivers {
+      lassign $end cell pin
+      if {$cell eq "port"} {
+        lappend ports [regsub {\[[0-9]+\]$} $pin {}]
+      }
+    }
+    return [list inputs "[lsort -unique $ports] to [lsort -unique [lmap end $sinks {end_kind $end}]]"]
+  }
+  set sink_kinds [lsort -unique [lmap end $sinks {end_kind $end}]]
+  if {[llength $sinks] > 0 && [llength [lsearch -all -inline -not -regexp $sink_kinds {scan$}]] == 0} {
+    return [list "scan only" "[lsort -unique $driver_kinds] to scan"]
+  }
+  return [list elsewhere "[lsort -unique $driver_kinds] to $sink_kinds"]
+}
+
 set counts [dict create]
 set buses [dict create]
+set kinds [dict create]
+set causes [dict create]
+set hold_masters [dict create]
 set own 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -232,6 +290,12 @@ foreach inst [$block getInsts] {
   }
   if {$class in {repeaters "hold cells"}} {
     dict incr buses [list $class [tree_bus $inst]]
+  }
+  if {$class eq "hold cells"} {
+    lassign [hold_kind $inst] kind cause
+    dict incr hold_masters [expr {[string match HB* [[$inst getMaster] getName]] ? "delay cells (HB)" : "buffers"}]
+    dict incr kinds $kind
+    dict incr causes [list $kind $cause]
   }
 }
 
@@ -247,6 +311,16 @@ foreach class {"synthesized logic" "logic rebuilt by repair" repeaters "hold cel
 puts $handle [format "CLASS %-28s %7d" "own cells" $own]
 foreach class {"taps and end caps" fill} {
   puts $handle [format "CLASS %-28s %7d" $class [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]]
+}
+foreach kind {"scan only" inputs elsewhere} {
+  puts $handle [format "HOLD  %-28s %7d" $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]]
+}
+foreach key [lsort [dict keys $hold_masters]] {
+  puts $handle [format "HOLD  %-28s %7d" "of which $key" [dict get $hold_masters $key]]
+}
+foreach key [lsort [dict keys $causes]] {
+  lassign $key kind cause
+  puts $handle [format "CAUSE %-10s %-40s %7d" $kind $cause [dict get $causes $key]]
 }
 foreach key [lsort [dict keys $buses]] {
   lassign $key class bus
