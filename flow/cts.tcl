@@ -186,6 +186,15 @@ global_connect
 set ::clock_tree_built 1
 read_timing
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------- scan order
+# Chains stitched by place cross the tree's branches freely, and each climb
+# in clock arrival from one flop to the next took hold cells in shift. The
+# chains keep their flops and ports and are reordered along the tree.
+source [file dirname [info script]]/scan_order.tcl
+reorder_scan_chains $::env(SCAN_ORDER_STEP) $::env(SCAN_COLUMN_WIDTH) $::env(SCAN_PORT_EDGE) $::env(SCAN_NO_END) \
+                    $build_dir/reports/scan_order.txt $build_dir/reports/scan_chains.txt
+estimate_parasitics -placement
 hold_inputs_deferred
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -45,6 +45,9 @@ SCAN_PORT_EDGE    := west
 SCAN_SPLICE       :=
 SCAN_EXCLUDE      :=
 SCAN_NO_END       := *sync.meta*
+# Chains are reordered along the built tree, in bands of this many ps of
+# clock arrival at FF (flow/scan_order.tcl).
+SCAN_ORDER_STEP   := 5
 SCAN_VARS         := SCAN_PORT_EDGE SCAN_CHAINS SCAN_SPLICE SCAN_EXCLUDE SCAN_COLUMN_WIDTH SCAN_NO_END
 
 # ---------------------------------------------------------------- power grid

@@ -139,7 +139,7 @@ $(eval $(call layout_stage,3_3_dpl,$(BUILD)/3_2_stitch.odb,detail_place.tcl,flow
 # ---------------------------------------------------------------- clock tree to fill
 CORNER_INPUTS := flow/report.tcl $(FAST_CORNER_LIBS)
 
-$(eval $(call layout_stage,4_1_cts,$(BUILD)/3_3_dpl.odb,cts.tcl,$(CORNER_INPUTS),$(CTS_VARS)))
+$(eval $(call layout_stage,4_1_cts,$(BUILD)/3_3_dpl.odb,cts.tcl,$(CORNER_INPUTS) flow/scan_order.tcl,$(CTS_VARS) $(SCAN_VARS) SCAN_ORDER_STEP))
 $(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,global_route.tcl,$(CORNER_INPUTS),$(ROUTE_VARS)))
 $(eval $(call layout_stage,5_2_drt,$(BUILD)/5_1_grt.odb,detail_route.tcl,$(CORNER_INPUTS) $(RCX_RULES),$(ROUTE_VARS)))
 $(eval $(call layout_stage,5_3_eco,$(BUILD)/5_2_drt.odb,eco.tcl,$(CORNER_INPUTS) $(RCX_RULES) $(BUILD)/5_2_drt.spef,$(ECO_VARS)))
