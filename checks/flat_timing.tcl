@@ -152,7 +152,9 @@ if {[file rootname [file tail $::env(FLAT_SDC)]] eq "dcv_top.func"} {
 #                  latest time that the top lets data leave the pin
 #            early earliest time that the top lets data leave the pin, less
 #                  the mean and the hold uncertainty
-# Lines read BUDGET partition group direction side worst pin.
+# Lines read BUDGET partition group direction side worst pin. Every input
+# pin also prints its own early arrival, less the mean, on a line
+# BUDGET partition pin group name early, for the pin-by-pin minimum budgets.
 proc budget_groups {} {
   return {
     load      in  {ld_valid ld_tag[*] ld_data[*]}
@@ -217,6 +219,11 @@ if {[info exists ::env(FLAT_BUDGETS)] && $::env(FLAT_BUDGETS) eq "1"} {
             set early [pin_value $pin required_min max]
             set late  [expr {$late eq "" ? "" : $period - $::budget_setup_uncertainty + $mean - $late}]
             set early [expr {$early eq "" ? "" : $early - $mean - $::budget_hold_uncertainty}]
+          }
+          if {$direction eq "in"} {
+            set name [string range [get_full_name $pin] [string length $partition/] end]
+            puts [expr {$early eq "" ? "BUDGET $partition pin $group $name none" :
+                        [format "BUDGET %s pin %s %s %.1f" $partition $group $name $early]}]
           }
           if {$late ne "" && ($late_worst eq "" || $late > [lindex $late_worst 0])} {
             set late_worst [list $late [get_full_name $pin]]

@@ -18,42 +18,88 @@ UNCONNECTED = {("u_part6", "halo_n_rx"), ("u_part6", "halo_n_tx"), ("u_part7", "
 
 
 # Each group of flat_timing.tcl and one of its ports, which names the
-# group's budget in the partition's constraints.
+# group's late budget in the partition's constraints. The minimum delays of
+# the input groups are judged pin by pin.
 GROUP_PORTS = {"load": "ld_valid", "command": "cmd_valid", "reset": "rst_n", "halo_n_rx": "halo_n_rx_valid",
                "halo_s_rx": "halo_s_rx_valid", "unload": "ul_valid", "done": "sts_done",
                "halo_n_tx": "halo_n_tx_valid", "halo_s_tx": "halo_s_tx_valid"}
+PIN_GROUPS = ("load", "command", "reset", "halo_n_rx", "halo_s_rx")
 
 
-def partition_budgets(sdc):
-    """External delay of each group's ports and the clock uncertainties, in ps."""
+def read_constraints(sdc):
+    """Core port delays of the partition's constraints and the clock uncertainties that it sets, in ps."""
     text = existing(sdc, "partition constraints").read_text()
     members = {}
     for name, body in re.findall(r"^set\s+(\w+)\s+\[get_ports\s+(\{[^}]*\}|\S+)\]", text, re.M):
-        members[name] = body.strip("{}").split()
-    delays = {}
+        members[name] = [re.compile(re.escape(port).replace(r"\*", ".*") + "$") for port in body.strip("{}").split()]
+    delays = []
     for command, flag, value, name in re.findall(
             r"^(set_input_delay|set_output_delay)\s+\{\*\}\$core_clock\s+-(max|min)\s+([\d.]+)\s+\$(\w+)\s*$", text, re.M):
         direction = "in" if command == "set_input_delay" else "out"
-        delays[(name, direction, "late" if flag == "max" else "early")] = float(value)
-    budgets = {}
-    for group, port in GROUP_PORTS.items():
-        names = [name for name, ports in members.items() if port in ports]
-        found = {key[1:]: value for key, value in delays.items() if key[0] in names}
-        if len(found) != 2:
-            raise CheckError(f"{sdc} gives no single pair of core delays for {port} ({group})")
-        budgets[group] = found
+        delays.append((members.get(name, []), direction, "late" if flag == "max" else "early", float(value)))
     uncertainty = {}
     for side in ("setup", "hold"):
         match = re.search(rf"^set_clock_uncertainty\s+-{side}\s+([\d.]+)\s", text, re.M)
-        if match is None:
-            raise CheckError(f"{sdc} has no {side} uncertainty")
-        uncertainty[side] = float(match.group(1))
-    return budgets, uncertainty
+        if match is not None:
+            uncertainty[side] = float(match.group(1))
+    return delays, uncertainty
+
+
+def port_delays(delays, port, direction, side):
+    return [value for patterns, found_direction, found_side, value in delays
+            if (found_direction, found_side) == (direction, side) and any(pattern.match(port) for pattern in patterns)]
+
+
+def group_budgets(delays, sdc):
+    """Late and early delay of each group's named port, in ps."""
+    budgets = {}
+    for group, port in GROUP_PORTS.items():
+        direction = "in" if group in PIN_GROUPS else "out"
+        found = {side: port_delays(delays, port, direction, side) for side in SIDES}
+        if any(len(values) != 1 for values in found.values()):
+            raise CheckError(f"{sdc} gives no single pair of core delays for {port} ({group})")
+        budgets[group] = {(direction, side): values[0] for side, values in found.items()}
+    return budgets
+
+
+def judge_pins(pins, delays):
+    """Each input pin's earliest flat arrival against its own minimum delay.
+
+    Returns, by group, the minimum delays and the pin of least margin, and
+    the faults."""
+    earliest, failures = {}, []
+    for (partition, group, name), value in pins.items():
+        if value is None:
+            if (partition, group) not in UNCONNECTED:
+                failures.append(f"{partition}/{name}: no early figure at FF")
+            continue
+        if (group, name) not in earliest or value < earliest[(group, name)][0]:
+            earliest[(group, name)] = (value, partition)
+
+    rows = {}
+    for (group, name), (value, partition) in sorted(earliest.items()):
+        found = port_delays(delays, name, "in", "early")
+        if len(found) != 1:
+            failures.append(f"{group}: {name} has {len(found) or 'no'} minimum delays in the constraints, not one")
+            continue
+        margin = value - found[0]
+        budgets, worst = rows.get(group, ([], None))
+        budgets.append(found[0])
+        if worst is None or margin < worst[0]:
+            worst = (margin, value, found[0], f"{partition}/{name}")
+        rows[group] = (budgets, worst)
+        if margin < 0:
+            failures.append(f"{group} in early: {partition}/{name} arrives at {value:.1f} ps, {-margin:.1f} ps "
+                            f"before its minimum delay of {found[0]:.1f} ps")
+    for group in PIN_GROUPS:
+        if group not in rows:
+            failures.append(f"{group}: no input pin with an early figure at FF")
+    return rows, failures
 
 
 def read_budgets(log, code):
     """BUDGET lines of one session; an unparsed one is an error."""
-    means, worst = {}, {}
+    means, worst, pins = {}, {}, {}
     for number, line in enumerate(Path(log).read_text(errors="replace").splitlines(), 1):
         text = line.strip()
         if re.match(r"\[?(ERROR|Error)\b", text):
@@ -61,18 +107,23 @@ def read_budgets(log, code):
         if not text.startswith("BUDGET "):
             continue
         words = text.split()
-        if len(words) == 5 and words[2] == "mean":
-            means[words[1]] = (float(words[3]), int(words[4]))
-        elif len(words) == 7 and words[3] in ("in", "out") and words[4] in SIDES:
-            value = None if words[5] == "none" else float(words[5])
-            worst[(words[1], words[2], words[3], words[4])] = (value, words[6])
-        else:
+        try:
+            if len(words) == 5 and words[2] == "mean":
+                means[words[1]] = (float(words[3]), int(words[4]))
+            elif len(words) == 6 and words[2] == "pin" and words[3] in PIN_GROUPS:
+                pins[(words[1], words[3], words[4])] = None if words[5] == "none" else float(words[5])
+            elif len(words) == 7 and words[3] in ("in", "out") and words[4] in SIDES:
+                value = None if words[5] == "none" else float(words[5])
+                worst[(words[1], words[2], words[3], words[4])] = (value, words[6])
+            else:
+                raise ValueError
+        except ValueError:
             raise CheckError(f"{log}:{number}: unparsed line '{text}'")
     if code != 0:
         raise CheckError(f"the timing session exited with {code}; see {log}")
     if len(means) != 8:
         raise CheckError(f"{log} gives the mean clock arrival of {len(means)} partitions, not 8")
-    return means, worst
+    return means, worst, pins
 
 
 def main():
@@ -89,7 +140,11 @@ def main():
 
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
-    budgets, uncertainty = partition_budgets(arguments.part_sdc)
+    delays, uncertainty = read_constraints(arguments.part_sdc)
+    budgets = group_budgets(delays, arguments.part_sdc)
+    for side in ("setup", "hold"):
+        if side not in uncertainty:
+            raise CheckError(f"{arguments.part_sdc} has no {side} uncertainty")
     inputs = resolve(arguments, work)
     for key, path in inputs.items():
         print(f"  {key.replace('_', ' '):<13} {path}")
@@ -102,7 +157,7 @@ def main():
 
     failures, rows = [], {}
     for side, (log, code) in sessions.items():
-        means, worst = read_budgets(log, code)
+        means, worst, pins = read_budgets(log, code)
         for (partition, group, direction, found_side), (value, pin) in worst.items():
             if found_side != side:
                 continue
@@ -115,27 +170,38 @@ def main():
             key = (group, direction, side)
             if key not in rows or (value > rows[key][0] if side == "late" else value < rows[key][0]):
                 rows[key] = (value, pin)
+        if side == "early":
+            pin_rows, pin_failures = judge_pins(pins, delays)
+            failures += pin_failures
 
     print("port budgets of dcv_part against flat timing of dcv_top (func), times in ps from the partition's "
           "mean clock arrival")
-    print(f"{'group':<10} {'dir':<4} {'side':<6} {'corner':<7} {'budget':>7} {'flat':>8}  worst pin")
+    print(f"{'group':<10} {'dir':<4} {'side':<6} {'corner':<7} {'budget':>9} {'flat':>8} {'margin':>7}  worst pin")
     for (group, direction, side), (value, pin) in sorted(rows.items()):
         if (direction, side) not in budgets[group]:
             failures.append(f"{group}: the constraints give it no {direction} budget")
             continue
         budget = budgets[group][(direction, side)]
-        # Late: the top's side may take up to the budget. Early: an input may
-        # arrive no sooner than its minimum delay, and an output's hold at the
-        # top may ask no more than the minimum output delay allows.
-        if side == "late":
-            limit, held = budget, value <= budget
-        elif direction == "in":
-            limit, held = budget, value >= budget
-        else:
-            limit, held = -budget, value <= -budget
-        print(f"{group:<10} {direction:<4} {side:<6} {SIDES[side]:<7} {limit:7.1f} {value:8.1f}  {pin}"
-              f"{'' if held else '  OVER BUDGET'}")
-        if not held:
+
+        # Inputs, early: each pin against its own minimum delay, shown as the
+        # group's range and the pin of least margin.
+        if side == "early" and direction == "in":
+            if group not in pin_rows:
+                continue
+            pin_budgets, (margin, value, _, pin) = pin_rows[group]
+            low, high = min(pin_budgets), max(pin_budgets)
+            limit = f"{low:.0f}" if low == high else f"{low:.0f}-{high:.0f}"
+            print(f"{group:<10} {direction:<4} {side:<6} {SIDES[side]:<7} {limit:>9} {value:8.1f} {margin:7.1f}  "
+                  f"{pin}{'' if margin >= 0 else '  BELOW BUDGET'}")
+            continue
+
+        # Late: the top's side may take up to the budget. Early: an output's
+        # hold at the top may ask no more than the minimum output delay allows.
+        limit = budget if side == "late" else -budget
+        margin = limit - value
+        print(f"{group:<10} {direction:<4} {side:<6} {SIDES[side]:<7} {limit:9.1f} {value:8.1f} {margin:7.1f}  {pin}"
+              f"{'' if margin >= 0 else '  OVER BUDGET'}")
+        if margin < 0:
             failures.append(f"{group} {direction} {side}: {value:.1f} ps against a budget of {limit:.1f} ps at {pin}")
     if len(rows) != 18:
         failures.append(f"{len(rows)} of 18 group figures found")
