@@ -522,6 +522,93 @@ def test_port_budgets_fail_on_missing_budgets(tmp_path):
     assert "gives no single pair of core delays for ld_valid" in output
 
 
+def pin_budget_inputs(folder, arrivals):
+    """A session log at FF with the given early arrival of each input pin, and constraints with minimum delays."""
+    lines = [f"BUDGET u_part{index} mean 100.0 500" for index in range(8)]
+    for index in range(8):
+        for (group, pin), value in arrivals.items():
+            lines.append(f"BUDGET u_part{index} pin {group} {pin} {value + index:.1f}")
+        for group in ("load", "command", "reset", "halo_n_rx", "halo_s_rx"):
+            lines.append(f"BUDGET u_part{index} {group} in early 30.0 u_part{index}/x")
+    (folder / "func_FF.log").write_text("\n".join(lines + ["FLAT done", ""]))
+    (folder / "part.sdc").write_text("""set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+set spine_inputs [get_ports {ld_valid ld_data[*] cmd_valid}]
+set_input_delay {*}$core_clock -max 590 $spine_inputs
+set load_min_20 [get_ports {ld_valid ld_data[0]}]
+set_input_delay {*}$core_clock -min 20  $load_min_20
+set load_min_40 [get_ports {ld_data[1]}]
+set_input_delay {*}$core_clock -min 40  $load_min_40
+set command_min_50 [get_ports {cmd_valid}]
+set_input_delay {*}$core_clock -min 50  $command_min_50
+set reset_input [get_ports rst_n]
+set_input_delay {*}$core_clock -max 620 $reset_input
+set_input_delay {*}$core_clock -min 0   $reset_input
+set halo_inputs [get_ports {halo_n_rx_valid halo_s_rx_valid}]
+set_input_delay {*}$core_clock -max 440 $halo_inputs
+set_input_delay {*}$core_clock -min 10  $halo_inputs
+""")
+
+
+def judged_pins(folder, arrivals):
+    sys.path.insert(0, str(CHECKS))
+    import port_budgets
+    pin_budget_inputs(folder, arrivals)
+    _, _, pins = port_budgets.read_budgets(folder / "func_FF.log", 0)
+    delays, _ = port_budgets.read_constraints(folder / "part.sdc")
+    return port_budgets.judge_pins(pins, delays)
+
+
+BUDGET_ARRIVALS = {("load", "ld_valid"): 45.0, ("load", "ld_data[0]"): 30.0, ("load", "ld_data[1]"): 65.0,
+                   ("command", "cmd_valid"): 80.0, ("reset", "rst_n"): 54.0, ("halo_n_rx", "halo_n_rx_valid"): 41.0,
+                   ("halo_s_rx", "halo_s_rx_valid"): 31.0}
+
+
+def test_port_budgets_judge_every_pin_against_its_own_minimum(tmp_path):
+    rows, failures = judged_pins(tmp_path, BUDGET_ARRIVALS)
+    assert failures == []
+    budgets, (margin, value, budget, pin) = rows["load"]
+    assert sorted(budgets) == [20.0, 20.0, 40.0]
+    assert (margin, value, budget, pin) == (10.0, 30.0, 20.0, "u_part0/ld_data[0]")
+
+
+def test_port_budgets_fail_on_a_pin_below_its_minimum(tmp_path):
+    arrivals = dict(BUDGET_ARRIVALS)
+    arrivals[("load", "ld_data[1]")] = 36.5
+    rows, failures = judged_pins(tmp_path, arrivals)
+    assert failures == ["load in early: u_part0/ld_data[1] arrives at 36.5 ps, 3.5 ps before its minimum delay "
+                        "of 40.0 ps"], failures
+    assert rows["load"][1][3] == "u_part0/ld_data[1]"
+
+
+def test_port_budgets_fail_on_a_pin_without_a_minimum(tmp_path):
+    arrivals = dict(BUDGET_ARRIVALS)
+    arrivals[("command", "cmd_op[0]")] = 90.0
+    _, failures = judged_pins(tmp_path, arrivals)
+    assert failures == ["command: cmd_op[0] has no minimum delays in the constraints, not one"], failures
+
+
+def test_port_budgets_fail_on_an_unparsed_pin_line(tmp_path):
+    judged_pins(tmp_path, BUDGET_ARRIVALS)
+    import port_budgets
+    log = tmp_path / "func_FF.log"
+    log.write_text(log.read_text().replace("BUDGET u_part3 pin load ld_valid 48.0", "BUDGET u_part3 pin load ld_valid"))
+    with pytest.raises(port_budgets.CheckError, match=r"unparsed line 'BUDGET u_part3 pin load ld_valid'"):
+        port_budgets.read_budgets(log, 0)
+
+
+def test_port_budgets_fail_flat_on_an_early_arrival(tmp_path):
+    budget_design(tmp_path, load_budget=590)
+    sdc = tmp_path / "part.sdc"
+    sdc.write_text(sdc.read_text().replace("-min 0   $spine_inputs", "-min 800 $spine_inputs"))
+    code, output = run_check("port_budgets.py", *budget_arguments(tmp_path))
+    assert code == 1
+    assert re.search(r"^load\s+in\s+early\s+FF\s+800\s+\d+\.\d\s+-\d+\.\d  u_part\d/ld_valid  BELOW BUDGET$",
+                     output, re.M), output
+    assert re.search(r"command in early: u_part\d/cmd_valid arrives at \d+\.\d ps", output), output
+    assert "PORT BUDGETS FAIL" in output
+
+
 # ---------------------------------------------------------------- clock arrival
 ARRIVAL_INPUTS = [("ld_valid", "clk"), ("cmd_valid", "clk"), ("rst_n", "clk"), ("pos_col", "clk"),
                   ("halo_n_rx_valid", "clk"), ("ring_in_valid", "ring_clk")]
