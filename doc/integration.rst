@@ -398,23 +398,35 @@ top of run top-22 takes of each budget, measured by ``make
 check-port-budgets`` with the partition of run part-15 (specification,
 section 7.6).
 
-=================================  ========  ==========  ===========
-ports                              budget    flat, late  flat, early
-                                             (SS)        (FF)
-=================================  ========  ==========  ===========
-``ld_*``                           590 ps    548.1 ps    44.1 ps
-``cmd_*``                          590 ps    507.5 ps    75.8 ps
-``rst_n``                          620 ps    510.4 ps    53.8 ps
-``halo_n_rx_*``, ``halo_s_rx_*``   440 ps    374.1 ps    30.5 ps
-``ul_*``                           590 ps    539.2 ps    -185.4 ps
-``sts_done``                       590 ps    389.5 ps    -142.8 ps
-``halo_n_tx_*``, ``halo_s_tx_*``   400 ps    371.5 ps    -54.1 ps
-``pos_*``, ``scan_*[3:0]``         400 ps    -           -
-``ring_*``, ``scan_*[4]``          5 ns      -           -
-=================================  ========  ==========  ===========
+=================================  ===========  =======  ==========  ===========
+ports                              minimum      maximum  flat, late  flat, early
+                                                         (SS)        (FF)
+=================================  ===========  =======  ==========  ===========
+``ld_*``                           15 to 65 ps  590 ps   548.1 ps    44.1 ps
+``cmd_*``                          50 to 60 ps  590 ps   507.5 ps    75.8 ps
+``rst_n``                          0            620 ps   510.4 ps    53.8 ps
+``halo_n_rx_*``                    15 to 40 ps  440 ps   322.7 ps    41.0 ps
+``halo_s_rx_*``                    5 to 30 ps   440 ps   374.1 ps    30.5 ps
+``ul_*``                           0            590 ps   539.2 ps    -185.4 ps
+``sts_done``                       0            590 ps   389.5 ps    -142.8 ps
+``halo_n_tx_*``, ``halo_s_tx_*``   0            400 ps   371.5 ps    -54.1 ps
+``pos_*``, ``scan_*[3:0]``         0            400 ps   -           -
+``ring_*``, ``scan_*[4]``          0            5 ns     -           -
+=================================  ===========  =======  ==========  ===========
 
-The minimum delays are 0 on every port. An input's early figure may not
-fall below 0 and an output's may not exceed 0. The position straps are tied
+Each load, command and halo receive pin has a minimum delay of its own,
+written by ``checks/min_budgets.py``: its earliest arrival at FF over the
+eight instances in flat timing of run top-22 with the partition of run
+part-15, less 25 ps, rounded down to a multiple of 5 ps (specification,
+section 7.6.1). The per-pin values stand in the generated blocks of the
+partition's constraints and in the ``[[timing.port]]`` tables of
+``signoff/dcv_part.toml``. A parent must deliver no pin earlier than its
+minimum delay at FF, and ``make check-port-budgets`` fails on any pin that
+does. In run top-22 every such pin arrives 25 to 30 ps after its minimum
+delay, and the least margin per group is 25.0 ps (load, halo north),
+25.2 ps (command, halo south) and 53.8 ps (reset). Every other port has a
+minimum delay of 0. An input's early figure may not fall below its minimum
+delay and an output's may not exceed 0. The position straps are tied
 by the parent and bounded to 888.9 ps into the ``ring_clk`` domain. The
 partition's constraints drive each input from a ``BUFx4_ASAP7_75t_R`` and
 load each output with 4 fF, and its timing views are written without that

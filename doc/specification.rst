@@ -689,25 +689,29 @@ partition's clocks. Flat timing of the routed top with its eight partitions
 part-12). Those budgets were wrong, and the partition's constraints now
 carry the corrected ones below (run part-13). The flat figures are those of
 run top-22, with the partition of run part-15. A late figure is the top's
-share of the cycle at SS. An early figure is taken at FF: for an input its
-earliest arrival, which may not fall below the minimum delay of 0, and for
-an output what the top's hold asks, which may not exceed 0.
+share of the cycle at SS. An early figure is taken at FF: for an input the
+earliest arrival of any of its pins, and for an output what the top's hold
+asks, which may not exceed the negated minimum delay. The minimum delays of
+the input groups are given as a range, because each pin has its own. They
+are derived below.
 
-==============  =============================  ========  ==========  ===========
-group           ports                          budget    flat, late  flat, early
-==============  =============================  ========  ==========  ===========
-load            ``ld_*``                       590 ps    548.1 ps    44.1 ps
-command         ``cmd_*``                      590 ps    507.5 ps    75.8 ps
-reset           ``rst_n``                      620 ps    510.4 ps    53.8 ps
-halo receive    ``halo_n_rx_*``,               440 ps    374.1 ps    30.5 ps
-                ``halo_s_rx_*``
-unload          ``ul_*``                       590 ps    539.2 ps    -185.4 ps
-done            ``sts_done``                   590 ps    389.5 ps    -142.8 ps
-halo transmit   ``halo_n_tx_*``,               400 ps    371.5 ps    -54.1 ps
+==============  ===========================  ===========  =======  ==========  ===========
+group           ports                        minimum      maximum  flat, late  flat, early
+==============  ===========================  ===========  =======  ==========  ===========
+load            ``ld_*``                     15 to 65 ps  590 ps   548.1 ps    44.1 ps
+command         ``cmd_*``                    50 to 60 ps  590 ps   507.5 ps    75.8 ps
+reset           ``rst_n``                    0            620 ps   510.4 ps    53.8 ps
+halo receive,   ``halo_n_rx_*``              15 to 40 ps  440 ps   322.7 ps    41.0 ps
+north
+halo receive,   ``halo_s_rx_*``              5 to 30 ps   440 ps   374.1 ps    30.5 ps
+south
+unload          ``ul_*``                     0            590 ps   539.2 ps    -185.4 ps
+done            ``sts_done``                 0            590 ps   389.5 ps    -142.8 ps
+halo transmit   ``halo_n_tx_*``,             0            400 ps   371.5 ps    -54.1 ps
                 ``halo_s_tx_*``
-other           ``pos_*``, ``scan_*``          400 ps    -           -
-ring            ``ring_*``                     5 ns      -           -
-==============  =============================  ========  ==========  ===========
+other           ``pos_*``, ``scan_*``        0            400 ps   -           -
+ring            ``ring_*``                   0            5 ns     -           -
+==============  ===========================  ===========  =======  ==========  ===========
 
 Every group holds its budget in run top-22. The halo transmit outputs are
 the closest, at 371.5 of 400 ps (``u_part5/halo_n_tx_valid``), and then the
@@ -737,8 +741,78 @@ with the partition of run part-14, the unload share is 506.8 ps
 (``runs/top-21.rst``, section 3), and in run top-22, on the partition of
 run part-15, it is 539.2 ps (``runs/top-22.rst``, section 3).
 
-The minimum delays stay at 0 on every core port. The top's own port timing
-is judged by its sign-off (section 13).
+The top's own port timing is judged by its sign-off (section 13).
+
+7.6.1 Minimum input delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every load, command and halo receive input is launched by a register of the
+top (a station, the distributor or a junction) and reaches the pin through
+repeaters and wire. With a minimum delay of 0 the partition padded these
+inputs for a launch at its own clock edge, which the top never gives. The
+release 1.0 layouts (run clean-03) carry 206 hold cells on the 119 spine
+inputs and 128 on the halo inputs. Each of these pins now has a minimum
+delay of its own. It is the pin's earliest arrival at FF over the eight
+instances, from the partition's mean clock arrival, in flat timing of run
+top-22 with the partition of run part-15 (clean build clean-03), less a
+margin of 25 ps, rounded down to a multiple of 5 ps.
+``checks/min_budgets.py`` writes the values from the FF session of ``make
+check-port-budgets`` into the partition's three constraint files and into
+``signoff/dcv_part.toml``. The reset, the position straps, the scan inputs
+and the ring keep a minimum delay of 0.
+
+The margin is made up of the allowances listed below.
+
+=========================================  =======  ==========================================
+allowance                                  value    source
+=========================================  =======  ==========================================
+sign-off's reference register at FF        5.4 ps   run part-14
+against the flow's
+hold inside a partition, flat against      6 ps     the routed repair's margin
+alone                                               (``ECO_HOLD_MARGIN``)
+change from a re-floorplanned top          13.6 ps  runs top-07 to top-16, as below
+total                                      25 ps
+=========================================  =======  ==========================================
+
+The partition's flow and its sign-off time an input's hold from different
+reference registers, and sign-off's at FF launches the inputs 5.4 ps later
+than the flow's (run part-14), so the two read a minimum delay 5.4 ps
+apart. Flat timing of both levels reads hold inside a partition 4 to 6 ps
+worse than the partition alone. The routed repair keeps the upper end of
+that range, and the run that measured it is not recorded. The top will be
+re-floorplanned around a smaller partition, which moves its stations,
+repeaters and wires. Between placements of the top the late share of the
+unload outputs moved by up to 40 ps of about 570 ps (runs top-07 to top-16,
+above), or 7%. The latest of the earliest arrivals here is 93.2 ps
+(``u_part4/ld_data[93]``), and 7% of it is 6.5 ps. The 13.6 ps left for the
+re-floorplan covers twice that. Rounding down adds up to 5 ps, so every pin
+keeps 25 to 30 ps between its minimum delay and its earliest flat arrival in
+run top-22.
+
+``make check-port-budgets`` judges the minimum delays pin by pin. It
+fails on any pin whose earliest flat arrival at FF, over the eight
+instances, falls below the pin's own minimum delay in
+``constraints/dcv_part.func.sdc``, and on any input pin of a budget group
+that has no single minimum delay there. On the layouts of runs part-15 and
+top-22 with the new constraints it reads the figures below, each group by
+the pin of least margin.
+
+==============  ===========  ==================================  =======  =======
+group           minimum      pin of least margin                 flat     margin
+==============  ===========  ==================================  =======  =======
+load            15 to 65 ps  ``u_part4/ld_data[25]``             60.0 ps  25.0 ps
+command         50 to 60 ps  ``u_part2/cmd_op[1]``               80.2 ps  25.2 ps
+reset           0            ``u_part1/rst_n``                   53.8 ps  53.8 ps
+halo_n_rx       15 to 40 ps  ``u_part2/halo_n_rx_data[4]``       45.0 ps  25.0 ps
+halo_s_rx       5 to 30 ps   ``u_part0/halo_s_rx_data[12]``      35.2 ps  25.2 ps
+==============  ===========  ==================================  =======  =======
+
+The top honours the budgets only as long as these margins stay positive,
+which the same check and the flat hold check at FF show on every new
+layout of the top. A pin that arrives earlier than its minimum delay needs
+delay at the top, or a new set of minimum delays and a new partition run.
+The partition has not yet been rerun with these constraints, so the hold
+cells that they save are not counted here.
 
 8. Spine bus plan
 =================
