@@ -110,7 +110,7 @@ def main():
     parser.add_argument("--log", default=BUILD / "checks" / "budgets" / "func_FF.log",
                         help="session log of make check-port-budgets at FF")
     parser.add_argument("--source", required=True, help="runs that made the layouts, named in the blocks")
-    parser.add_argument("--margin", type=float, default=25.0)
+    parser.add_argument("--margin", type=float, default=5.0)
     parser.add_argument("--step", type=int, default=5)
     parser.add_argument("--write", action="store_true", help="rewrite the SDC and toml blocks")
     arguments = parser.parse_args()

@@ -59,46 +59,46 @@ set_input_delay {*}$core_clock -max 590 $spine_inputs
 # begin min_budgets.py spine
 # Made by checks/min_budgets.py, which alone edits this block, from flat timing
 # at FF (runs part-15 and top-22, clean build clean-03): each pin's earliest
-# arrival over the eight partitions, less 25 ps, rounded down to 5 ps.
-set load_min_15 [get_ports {ld_data[76] ld_tag[4]}]
-set_input_delay {*}$core_clock -min 15  $load_min_15
-set load_min_20 [get_ports {ld_data[12] ld_data[13] ld_data[16] ld_data[18] ld_data[29] ld_data[33]
+# arrival over the eight partitions, less 5 ps, rounded down to 5 ps.
+set load_min_35 [get_ports {ld_data[76] ld_tag[4]}]
+set_input_delay {*}$core_clock -min 35  $load_min_35
+set load_min_40 [get_ports {ld_data[12] ld_data[13] ld_data[16] ld_data[18] ld_data[29] ld_data[33]
                             ld_data[34] ld_data[38] ld_data[39] ld_data[41] ld_data[46] ld_data[47]
                             ld_data[53] ld_data[56] ld_data[59] ld_data[61] ld_data[62] ld_data[69]
                             ld_data[84] ld_data[91] ld_data[95] ld_tag[1] ld_tag[6] ld_tag[11]}]
-set_input_delay {*}$core_clock -min 20  $load_min_20
-set load_min_25 [get_ports {ld_data[0] ld_data[6] ld_data[8] ld_data[19] ld_data[27] ld_data[28] ld_data[42]
+set_input_delay {*}$core_clock -min 40  $load_min_40
+set load_min_45 [get_ports {ld_data[0] ld_data[6] ld_data[8] ld_data[19] ld_data[27] ld_data[28] ld_data[42]
                             ld_data[50] ld_data[51] ld_data[52] ld_data[54] ld_data[57] ld_data[60]
                             ld_data[64] ld_data[68] ld_data[74] ld_data[77] ld_data[79] ld_data[82]
                             ld_data[83] ld_data[87] ld_data[90] ld_tag[7]}]
-set_input_delay {*}$core_clock -min 25  $load_min_25
-set load_min_30 [get_ports {ld_data[1] ld_data[2] ld_data[3] ld_data[4] ld_data[7] ld_data[9] ld_data[10]
+set_input_delay {*}$core_clock -min 45  $load_min_45
+set load_min_50 [get_ports {ld_data[1] ld_data[2] ld_data[3] ld_data[4] ld_data[7] ld_data[9] ld_data[10]
                             ld_data[14] ld_data[22] ld_data[23] ld_data[26] ld_data[30] ld_data[37]
                             ld_data[40] ld_data[49] ld_data[55] ld_data[58] ld_data[63] ld_data[66]
                             ld_data[73] ld_data[85] ld_data[86] ld_data[92] ld_data[94] ld_tag[3] ld_tag[13]}]
-set_input_delay {*}$core_clock -min 30  $load_min_30
-set load_min_35 [get_ports {ld_data[15] ld_data[17] ld_data[20] ld_data[24] ld_data[25] ld_data[31]
+set_input_delay {*}$core_clock -min 50  $load_min_50
+set load_min_55 [get_ports {ld_data[15] ld_data[17] ld_data[20] ld_data[24] ld_data[25] ld_data[31]
                             ld_data[35] ld_data[43] ld_data[44] ld_data[45] ld_data[67] ld_data[70]
                             ld_data[72] ld_data[75] ld_data[80] ld_data[88] ld_data[89] ld_tag[2] ld_tag[8]
                             ld_tag[10] ld_tag[12]}]
-set_input_delay {*}$core_clock -min 35  $load_min_35
-set load_min_40 [get_ports {ld_data[5] ld_data[11] ld_data[21] ld_data[32] ld_data[36] ld_data[65] ld_tag[0]
-                            ld_tag[9] ld_valid}]
-set_input_delay {*}$core_clock -min 40  $load_min_40
-set load_min_45 [get_ports {ld_data[48] ld_data[71] ld_data[78]}]
-set_input_delay {*}$core_clock -min 45  $load_min_45
-set load_min_55 [get_ports {ld_tag[5]}]
 set_input_delay {*}$core_clock -min 55  $load_min_55
-set load_min_60 [get_ports {ld_data[81]}]
+set load_min_60 [get_ports {ld_data[5] ld_data[11] ld_data[21] ld_data[32] ld_data[36] ld_data[65] ld_tag[0]
+                            ld_tag[9] ld_valid}]
 set_input_delay {*}$core_clock -min 60  $load_min_60
-set load_min_65 [get_ports {ld_data[93]}]
+set load_min_65 [get_ports {ld_data[48] ld_data[71] ld_data[78]}]
 set_input_delay {*}$core_clock -min 65  $load_min_65
-set command_min_50 [get_ports {cmd_arg[1] cmd_valid}]
-set_input_delay {*}$core_clock -min 50  $command_min_50
-set command_min_55 [get_ports {cmd_arg[0] cmd_op[0] cmd_op[1] cmd_op[2] cmd_op[3]}]
-set_input_delay {*}$core_clock -min 55  $command_min_55
-set command_min_60 [get_ports {cmd_arg[2]}]
-set_input_delay {*}$core_clock -min 60  $command_min_60
+set load_min_75 [get_ports {ld_tag[5]}]
+set_input_delay {*}$core_clock -min 75  $load_min_75
+set load_min_80 [get_ports {ld_data[81]}]
+set_input_delay {*}$core_clock -min 80  $load_min_80
+set load_min_85 [get_ports {ld_data[93]}]
+set_input_delay {*}$core_clock -min 85  $load_min_85
+set command_min_70 [get_ports {cmd_arg[1] cmd_valid}]
+set_input_delay {*}$core_clock -min 70  $command_min_70
+set command_min_75 [get_ports {cmd_arg[0] cmd_op[0] cmd_op[1] cmd_op[2] cmd_op[3]}]
+set_input_delay {*}$core_clock -min 75  $command_min_75
+set command_min_80 [get_ports {cmd_arg[2]}]
+set_input_delay {*}$core_clock -min 80  $command_min_80
 # end min_budgets.py spine
 
 set reset_input [get_ports rst_n]
@@ -114,56 +114,56 @@ set_input_delay {*}$core_clock -max 440 $halo_inputs
 # begin min_budgets.py halo
 # Made by checks/min_budgets.py, which alone edits this block, from flat timing
 # at FF (runs part-15 and top-22, clean build clean-03): each pin's earliest
-# arrival over the eight partitions, less 25 ps, rounded down to 5 ps.
-set halo_n_rx_min_15 [get_ports {halo_n_rx_data[0] halo_n_rx_data[3] halo_n_rx_data[12] halo_n_rx_data[16]
+# arrival over the eight partitions, less 5 ps, rounded down to 5 ps.
+set halo_n_rx_min_35 [get_ports {halo_n_rx_data[0] halo_n_rx_data[3] halo_n_rx_data[12] halo_n_rx_data[16]
                                  halo_n_rx_data[17] halo_n_rx_data[19] halo_n_rx_data[30] halo_n_rx_data[32]
                                  halo_n_rx_data[34] halo_n_rx_data[35] halo_n_rx_data[36] halo_n_rx_data[38]
                                  halo_n_rx_data[40] halo_n_rx_data[44] halo_n_rx_data[46] halo_n_rx_data[49]
                                  halo_n_rx_data[61]}]
-set_input_delay {*}$core_clock -min 15  $halo_n_rx_min_15
-set halo_n_rx_min_20 [get_ports {halo_n_rx_data[2] halo_n_rx_data[4] halo_n_rx_data[6] halo_n_rx_data[9]
+set_input_delay {*}$core_clock -min 35  $halo_n_rx_min_35
+set halo_n_rx_min_40 [get_ports {halo_n_rx_data[2] halo_n_rx_data[4] halo_n_rx_data[6] halo_n_rx_data[9]
                                  halo_n_rx_data[11] halo_n_rx_data[14] halo_n_rx_data[15] halo_n_rx_data[20]
                                  halo_n_rx_data[21] halo_n_rx_data[22] halo_n_rx_data[25] halo_n_rx_data[26]
                                  halo_n_rx_data[27] halo_n_rx_data[42] halo_n_rx_data[45] halo_n_rx_data[47]
                                  halo_n_rx_data[51] halo_n_rx_data[54] halo_n_rx_data[55] halo_n_rx_data[56]
                                  halo_n_rx_data[57] halo_n_rx_data[62]}]
-set_input_delay {*}$core_clock -min 20  $halo_n_rx_min_20
-set halo_n_rx_min_25 [get_ports {halo_n_rx_data[7] halo_n_rx_data[8] halo_n_rx_data[10] halo_n_rx_data[23]
+set_input_delay {*}$core_clock -min 40  $halo_n_rx_min_40
+set halo_n_rx_min_45 [get_ports {halo_n_rx_data[7] halo_n_rx_data[8] halo_n_rx_data[10] halo_n_rx_data[23]
                                  halo_n_rx_data[28] halo_n_rx_data[29] halo_n_rx_data[31] halo_n_rx_data[33]
                                  halo_n_rx_data[39] halo_n_rx_data[41] halo_n_rx_data[53] halo_n_rx_data[58]
                                  halo_n_rx_data[60] halo_n_rx_data[63]}]
-set_input_delay {*}$core_clock -min 25  $halo_n_rx_min_25
-set halo_n_rx_min_30 [get_ports {halo_n_rx_data[1] halo_n_rx_data[5] halo_n_rx_data[13] halo_n_rx_data[18]
+set_input_delay {*}$core_clock -min 45  $halo_n_rx_min_45
+set halo_n_rx_min_50 [get_ports {halo_n_rx_data[1] halo_n_rx_data[5] halo_n_rx_data[13] halo_n_rx_data[18]
                                  halo_n_rx_data[24] halo_n_rx_data[43] halo_n_rx_data[48] halo_n_rx_valid}]
-set_input_delay {*}$core_clock -min 30  $halo_n_rx_min_30
-set halo_n_rx_min_35 [get_ports {halo_n_rx_data[50] halo_n_rx_data[52] halo_n_rx_data[59]}]
-set_input_delay {*}$core_clock -min 35  $halo_n_rx_min_35
-set halo_n_rx_min_40 [get_ports {halo_n_rx_data[37]}]
-set_input_delay {*}$core_clock -min 40  $halo_n_rx_min_40
-set halo_s_rx_min_5 [get_ports {halo_s_rx_data[0] halo_s_rx_data[1] halo_s_rx_data[2] halo_s_rx_data[3]
-                                halo_s_rx_data[4] halo_s_rx_data[5] halo_s_rx_data[6] halo_s_rx_data[7]
-                                halo_s_rx_data[13] halo_s_rx_data[16] halo_s_rx_data[17]}]
-set_input_delay {*}$core_clock -min 5   $halo_s_rx_min_5
-set halo_s_rx_min_10 [get_ports {halo_s_rx_data[8] halo_s_rx_data[9] halo_s_rx_data[10] halo_s_rx_data[11]
+set_input_delay {*}$core_clock -min 50  $halo_n_rx_min_50
+set halo_n_rx_min_55 [get_ports {halo_n_rx_data[50] halo_n_rx_data[52] halo_n_rx_data[59]}]
+set_input_delay {*}$core_clock -min 55  $halo_n_rx_min_55
+set halo_n_rx_min_60 [get_ports {halo_n_rx_data[37]}]
+set_input_delay {*}$core_clock -min 60  $halo_n_rx_min_60
+set halo_s_rx_min_25 [get_ports {halo_s_rx_data[0] halo_s_rx_data[1] halo_s_rx_data[2] halo_s_rx_data[3]
+                                 halo_s_rx_data[4] halo_s_rx_data[5] halo_s_rx_data[6] halo_s_rx_data[7]
+                                 halo_s_rx_data[13] halo_s_rx_data[16] halo_s_rx_data[17]}]
+set_input_delay {*}$core_clock -min 25  $halo_s_rx_min_25
+set halo_s_rx_min_30 [get_ports {halo_s_rx_data[8] halo_s_rx_data[9] halo_s_rx_data[10] halo_s_rx_data[11]
                                  halo_s_rx_data[12] halo_s_rx_data[14] halo_s_rx_data[15] halo_s_rx_data[18]
                                  halo_s_rx_data[19] halo_s_rx_data[21] halo_s_rx_data[23] halo_s_rx_data[24]
                                  halo_s_rx_data[27] halo_s_rx_data[35]}]
-set_input_delay {*}$core_clock -min 10  $halo_s_rx_min_10
-set halo_s_rx_min_15 [get_ports {halo_s_rx_data[20] halo_s_rx_data[22] halo_s_rx_data[25] halo_s_rx_data[26]
+set_input_delay {*}$core_clock -min 30  $halo_s_rx_min_30
+set halo_s_rx_min_35 [get_ports {halo_s_rx_data[20] halo_s_rx_data[22] halo_s_rx_data[25] halo_s_rx_data[26]
                                  halo_s_rx_data[28] halo_s_rx_data[29] halo_s_rx_data[30] halo_s_rx_data[32]
                                  halo_s_rx_data[33] halo_s_rx_data[34] halo_s_rx_data[36] halo_s_rx_data[37]
                                  halo_s_rx_data[38] halo_s_rx_data[40] halo_s_rx_data[44] halo_s_rx_data[49]}]
-set_input_delay {*}$core_clock -min 15  $halo_s_rx_min_15
-set halo_s_rx_min_20 [get_ports {halo_s_rx_data[31] halo_s_rx_data[39] halo_s_rx_data[41] halo_s_rx_data[42]
+set_input_delay {*}$core_clock -min 35  $halo_s_rx_min_35
+set halo_s_rx_min_40 [get_ports {halo_s_rx_data[31] halo_s_rx_data[39] halo_s_rx_data[41] halo_s_rx_data[42]
                                  halo_s_rx_data[45] halo_s_rx_data[46] halo_s_rx_data[47] halo_s_rx_data[50]
                                  halo_s_rx_data[51] halo_s_rx_data[53] halo_s_rx_data[54] halo_s_rx_data[55]
                                  halo_s_rx_data[56] halo_s_rx_data[60] halo_s_rx_data[62]}]
-set_input_delay {*}$core_clock -min 20  $halo_s_rx_min_20
-set halo_s_rx_min_25 [get_ports {halo_s_rx_data[43] halo_s_rx_data[48] halo_s_rx_data[52] halo_s_rx_data[57]
+set_input_delay {*}$core_clock -min 40  $halo_s_rx_min_40
+set halo_s_rx_min_45 [get_ports {halo_s_rx_data[43] halo_s_rx_data[48] halo_s_rx_data[52] halo_s_rx_data[57]
                                  halo_s_rx_data[58] halo_s_rx_data[59] halo_s_rx_data[61] halo_s_rx_data[63]}]
-set_input_delay {*}$core_clock -min 25  $halo_s_rx_min_25
-set halo_s_rx_min_30 [get_ports {halo_s_rx_valid}]
-set_input_delay {*}$core_clock -min 30  $halo_s_rx_min_30
+set_input_delay {*}$core_clock -min 45  $halo_s_rx_min_45
+set halo_s_rx_min_50 [get_ports {halo_s_rx_valid}]
+set_input_delay {*}$core_clock -min 50  $halo_s_rx_min_50
 # end min_budgets.py halo
 
 # ---------------------------------------------------------------- other core inputs

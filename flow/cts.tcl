@@ -158,25 +158,38 @@ dict for {name pins} $by_macro {
     lassign $xy dx dy
     dict lappend ranked $level [list [expr {abs($dx - $bx) + abs($dy - $py)}] $net]
   }
+  # The buffer is tried beside the SRAM and beside the tapped net's driver.
+  # Beside the driver it takes the long wire on its own strong output, and
+  # the tree's upper nets reach the SRAM up to SRAM_CLOCK_LEAD ahead of the
+  # registers.
   set best ""
   set best_gap 1e12
   dict for {level entries} $ranked {
     foreach entry [lrange [lsort -real -index 0 $entries] 0 [expr {$tries - 1}]] {
       set net [lindex $entry 1]
-      [$buffer findITerm A] connect $net
-      estimate_parasitics -placement
-      set arrival [get_property [get_pins $name/[[$first getMTerm] getName]] arrival_max_rise]
-      puts [format "    try %-28s level %d, %6.1f ps" [$net getName] $level $arrival]
-      if {abs($arrival - $target) < $best_gap} {
-        set best_gap [expr {abs($arrival - $target)}]
-        set best [list $net $arrival $level]
+      foreach place {sram tap} {
+        if {$place eq "sram"} {
+          set location [list $bx $py]
+        } else {
+          set location [driver_xy $net]
+        }
+        $buffer setLocation {*}$location
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $name/[[$first getMTerm] getName]] arrival_max_rise]
+        puts [format "    try %-28s level %d, %-4s %6.1f ps" [$net getName] $level $place $arrival]
+        if {abs($arrival - $target) < $best_gap} {
+          set best_gap [expr {abs($arrival - $target)}]
+          set best [list $net $arrival $level $place $location]
+        }
+        [$buffer findITerm A] disconnect
       }
-      [$buffer findITerm A] disconnect
     }
   }
-  lassign $best net arrival level
+  lassign $best net arrival level place location
+  $buffer setLocation {*}$location
   [$buffer findITerm A] connect $net
-  puts [format "  %-48s on %-28s level %d, %6.1f ps against %6.1f ps" $name [$net getName] $level $arrival $target]
+  puts [format "  %-48s on %-28s level %d, %-4s %6.1f ps against %6.1f ps" $name [$net getName] $level $place $arrival $target]
 }
 global_connect
 
@@ -192,8 +205,8 @@ estimate_parasitics -placement
 # in clock arrival from one flop to the next took hold cells in shift. The
 # chains keep their flops and ports and are reordered along the tree.
 source [file dirname [info script]]/scan_order.tcl
-reorder_scan_chains $::env(SCAN_ORDER_STEP) $::env(SCAN_COLUMN_WIDTH) $::env(SCAN_PORT_EDGE) $::env(SCAN_NO_END) \
-                    $build_dir/reports/scan_order.txt $build_dir/reports/scan_chains.txt
+reorder_scan_chains $::env(SCAN_ORDER_STEP) $::env(SCAN_NO_END) $build_dir/reports/scan_order.txt \
+                    $build_dir/reports/scan_chains.txt
 estimate_parasitics -placement
 hold_inputs_deferred
 

@@ -9,7 +9,7 @@ BLACKBOXES        :=
 # ---------------------------------------------------------------- floorplan
 FLOORPLAN_TCL     := part_floorplan.tcl
 PLACE_SITE        := asap7sc7p5t
-DIE_WIDTH         := 145.584
+DIE_WIDTH         := 142.992
 DIE_HEIGHT        := 171.720
 PIN_ACCESS_GAP    := 5
 COLUMN_CHANNEL    := 12
@@ -45,8 +45,8 @@ SCAN_PORT_EDGE    := west
 SCAN_SPLICE       :=
 SCAN_EXCLUDE      :=
 SCAN_NO_END       := *sync.meta*
-# Chains are reordered along the built tree, in bands of this many ps of
-# clock arrival at FF (flow/scan_order.tcl).
+# Chains are reordered along the built tree (flow/scan_order.tcl), whose
+# report counts the rises of clock arrival over this many ps.
 SCAN_ORDER_STEP   := 5
 SCAN_VARS         := SCAN_PORT_EDGE SCAN_CHAINS SCAN_SPLICE SCAN_EXCLUDE SCAN_COLUMN_WIDTH SCAN_NO_END
 
@@ -85,7 +85,11 @@ CTS_BUFFERS       := BUFx12f_ASAP7_75t_SL
 CTS_LEAF_BUFFER   := BUFx4f_ASAP7_75t_SL
 CTS_MAX_SKEW      := 30
 SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
-SRAM_CLOCK_LEAD   := 20
+# The SRAMs hold their inputs for 50 ps after the clock. Clocked 20 ps
+# ahead of the registers, their inputs took 491 hold cells (run part-16);
+# aimed 70 ps ahead, 14 (run part-17), with over 300 ps of setup to spare
+# at every SRAM input in release 1.0.
+SRAM_CLOCK_LEAD   := 70
 SRAM_CLOCK_TRIES  := 3
 SETUP_MARGIN      := 10
 HOLD_MARGIN       := 10
@@ -132,8 +136,9 @@ ECO_CLOCK_BUFFER  :=
 ECO_CASE_PORTS    := scan_en
 # The inputs' hold is first repaired here (PORT_HOLD_ROUTED), against the
 # reference register that both corners give. Sign-off takes the fast
-# corner's own, as at the top (flow/eco.tcl).
-ECO_PORT_HOLD_MARGIN := 10
+# corner's own, as at the top (flow/eco.tcl), which launched 0.7 ps later
+# at FF than the flow's in run part-17 and 0.1 ps earlier in run part-20.
+ECO_PORT_HOLD_MARGIN := 3
 ECO_HOLD_SLEW     := 256
 ECO_HOLD_TRIM     := 2
 ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SLEW ECO_HOLD_TRIM ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \

@@ -53,8 +53,8 @@ SCAN_EXCLUDE      := u_core_reset_sync.* u_ring_reset_sync.*
 SCAN_COLUMN_WIDTH := 10
 SCAN_PORT_EDGE    := south
 SCAN_NO_END       := *sync.meta*
-# Chains are reordered along the built tree, in bands of this many ps of
-# clock arrival at FF (flow/scan_order.tcl).
+# Chains are reordered along the built tree (flow/scan_order.tcl), whose
+# report counts the rises of clock arrival over this many ps.
 SCAN_ORDER_STEP   := 5
 SCAN_VARS         := SCAN_PORT_EDGE SCAN_CHAINS SCAN_SPLICE SCAN_EXCLUDE SCAN_COLUMN_WIDTH SCAN_NO_END
 
@@ -69,13 +69,14 @@ MACRO_ROW_HALO    := 0.54 0.54
 # halves. Wider straps need more than the 1.1 um left between them, and M7
 # straps every 5.4 um took too many of the tracks over the partitions that
 # the spine's buses use (global route 520 edges short, run top-11).
-# The spine's rows run from x = 146.124 to 154.764 um. At an offset of
-# 1.0 um the VDD straps on M5 stood at 149.5 and 154.9 um, the second past
-# the rows' end, so the cells at the spine's east edge drew their current
-# along 5 um of M1 and M2 rail, and sign-off read 2.08% of drop there (run
-# top-14). At 0.4 um the straps stand at 146.2 and 151.6 um (VSS) and 148.9
-# and 154.3 um (VDD), all over the rows.
-M5_STRAP_OFFSET   := 0.4
+# The spine's rows run from 0.54 to 9.18 um east of the partitions' edge.
+# With the VDD straps on M5 one pitch apart, one of them fell past the
+# rows' end, so the cells at the spine's east edge drew their current along
+# 5 um of M1 and M2 rail, and sign-off read 2.08% of drop there (run
+# top-14). The straps stand at 0.616, 3.316, 6.016 and 8.716 um east of
+# the edge (VSS, VDD, VSS, VDD), all over the rows: an offset of 0.4 um
+# with partitions 145.584 um deep, and of 3.208 um at 142.992 um.
+M5_STRAP_OFFSET   := 3.208
 M7_STRAP_WIDTH    := 0.544
 M7_STRAP_PITCH    := 10.8
 M7_STRAP_OFFSET   := 2.0

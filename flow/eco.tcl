@@ -236,7 +236,12 @@ if {$setup_missed || $hold_missed || [llength $bare] > 0 || $::env(ECO_SLEW_MARG
       if {![regexp {\(input port clocked by (\S+)\)} $report -> clock]} {
         continue
       }
-      set_input_delay -min [expr {-$::env(ECO_PORT_HOLD_MARGIN)}] {*}[at_mean_arrival $clock] $port
+      # Each input keeps its own minimum delay from the constraints, less
+      # the margin.
+      if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+input external delay} $report -> budget]} {
+        error "no input external delay found in the hold path from $name"
+      }
+      set_input_delay -min [expr {$budget - $::env(ECO_PORT_HOLD_MARGIN)}] {*}[at_mean_arrival $clock] $port
       incr lowered
     }
     puts "$lowered inputs' minimum delays lowered by $::env(ECO_PORT_HOLD_MARGIN) ps for the hold repair"

@@ -115,97 +115,167 @@ proc chain_exit {tail} {
 }
 
 # ---------------------------------------------------------------- order
-# Flops on one leaf net of the tree come together, latest clock first. The
-# leaf groups of a chain fall into bands of SCAN_ORDER_STEP ps by their
-# clock arrival, taken latest first, and within a band in serpentine order
-# of place, away from the scan ports and back on alternate bands. A shift
-# path then climbs by at most one band's width plus its group's spread.
-# The groups that hold the chain's first and last flops stay at the ends,
-# near the ports.
+# A chain is walked down its clock tree, depth first, so that neighbours in
+# the chain share as much of the tree as they can and only the tree's last
+# stages differ between them. Where two flops share less of the tree, the
+# derates of the part that they do not share take hold margin, however
+# equal their arrivals (run top-23: 169 of 252 padded shift paths crossed
+# between leaf nets with a rise under 5 ps).
+# The flops on the leaf nets of the chain's first and last flops stay at
+# the ends, near the ports.
 proc clock_arrival {inst} {
   return [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
 }
 
-proc order_chain {chain step column_width port_edge} {
-  set groups [dict create]
-  foreach inst $chain {
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    dict lappend groups $leaf [list $inst [clock_arrival $inst]]
+proc clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set path [linsert $path 0 [$net getName]]
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input "NULL"
+    foreach pin {A CLK} {
+      set input [[$driver getInst] findITerm $pin]
+      if {$input ne "NULL"} {
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
   }
+  return $path
+}
+
+# At each net the flops and subtrees are taken nearest first from where
+# the chain stands, so that the links stay short.
+proc tree_order {node x y} {
+  global tree_children tree_flops tree_x tree_y tree_count
+  set items {}
+  if {[info exists tree_flops($node)]} {
+    foreach inst $tree_flops($node) {
+      lassign [$inst getLocation] fx fy
+      lappend items [list flop $inst $fx $fy]
+    }
+  }
+  if {[info exists tree_children($node)]} {
+    foreach child $tree_children($node) {
+      lappend items [list net $child [expr {$tree_x($child) / $tree_count($child)}] \
+                       [expr {$tree_y($child) / $tree_count($child)}]]
+    }
+  }
+  set order {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance 1e18
+    for {set index 0} {$index < [llength $items]} {incr index} {
+      lassign [lindex $items $index] kind name ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $items $best] kind name ix iy
+    set items [lreplace $items $best $best]
+    if {$kind eq "flop"} {
+      lappend order $name
+      set x $ix
+      set y $iy
+    } else {
+      lassign [tree_order $name $x $y] part x y
+      lappend order {*}$part
+    }
+  }
+  return [list $order $x $y]
+}
+
+proc order_chain {chain} {
+  global tree_children tree_flops tree_x tree_y tree_count
+  array unset tree_children
+  array unset tree_flops
+  array unset tree_x
+  array unset tree_y
+  array unset tree_count
   set first_leaf [[[[lindex $chain 0] findITerm CLK] getNet] getName]
   set last_leaf  [[[[lindex $chain end] findITerm CLK] getNet] getName]
-
-  set bands [dict create]
   set ends [dict create]
-  dict for {leaf members} $groups {
-    set sum 0.0
-    set x 0
-    set y 0
-    foreach member $members {
-      lassign $member inst arrival
-      set sum [expr {$sum + $arrival}]
-      lassign [$inst getLocation] ix iy
-      incr x $ix
-      incr y $iy
-    }
-    set count [llength $members]
-    set mean [expr {$sum / $count}]
-    set x [expr {$x / $count}]
-    set y [expr {$y / $count}]
-    if {$port_edge eq "west"} {
-      set depth $x
-      set across $y
-    } else {
-      set depth $y
-      set across $x
-    }
-    set ordered [lmap member [lsort -real -decreasing -index 1 $members] {lindex $member 0}]
+  set roots {}
+  foreach inst $chain {
+    set path [clock_path $inst]
+    set leaf [lindex $path end]
     if {$leaf eq $first_leaf || $leaf eq $last_leaf} {
-      dict set ends $leaf $ordered
+      dict lappend ends $leaf [list $inst [clock_arrival $inst]]
       continue
     }
-    set band [expr {int(floor($mean / $step))}]
-    dict lappend bands $band [list $ordered [expr {$depth / $column_width}] $across]
+    lappend tree_flops($leaf) $inst
+    lassign [$inst getLocation] x y
+    set parent ""
+    foreach net $path {
+      if {![info exists tree_count($net)]} {
+        set tree_count($net) 0
+        set tree_x($net) 0
+        set tree_y($net) 0
+        if {$parent eq ""} {
+          lappend roots $net
+        } else {
+          lappend tree_children($parent) $net
+        }
+      }
+      incr tree_count($net)
+      incr tree_x($net) $x
+      incr tree_y($net) $y
+      set parent $net
+    }
   }
 
-  set order [dict get $ends $first_leaf]
-  set outward 1
-  foreach band [lsort -integer -decreasing [dict keys $bands]] {
-    set keyed {}
-    foreach entry [dict get $bands $band] {
-      lassign $entry members column across
-      set key [expr {$column % 2 ? -$across : $across}]
-      lappend keyed [list [expr {$outward ? $column : -$column}] $key $members]
-    }
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend order {*}[lindex $item 2]
-    }
-    set outward [expr {!$outward}]
+  # The end groups go latest clock first.
+  set order [lmap entry [lsort -real -decreasing -index 1 [dict get $ends $first_leaf]] {lindex $entry 0}]
+  lassign [[lindex $order end] getLocation] x y
+  foreach root $roots {
+    lassign [tree_order $root $x $y] part x y
+    lappend order {*}$part
   }
   if {$last_leaf ne $first_leaf} {
-    lappend order {*}[dict get $ends $last_leaf]
+    lappend order {*}[lmap entry [lsort -real -decreasing -index 1 [dict get $ends $last_leaf]] {lindex $entry 0}]
   }
   return $order
 }
 
-# The largest rise of clock arrival from one flop to the next, and the
-# count of rises over limit ps.
+# The largest rise of clock arrival from one flop to the next, the count
+# of rises over limit ps, and the count of steps between leaf nets.
 proc chain_rises {chain limit} {
   set worst -1e9
   set over 0
+  set crossings 0
   set previous ""
+  set previous_leaf ""
   foreach inst $chain {
     set arrival [clock_arrival $inst]
+    set leaf [[$inst findITerm CLK] getNet]
     if {$previous ne ""} {
       set rise [expr {$arrival - $previous}]
       set worst [expr {max($worst, $rise)}]
       if {$rise > $limit} {
         incr over
       }
+      if {$leaf ne $previous_leaf} {
+        incr crossings
+      }
     }
     set previous $arrival
+    set previous_leaf $leaf
   }
-  return [list $worst $over]
+  return [list $worst $over $crossings]
 }
 
 proc chain_wire {chain} {
@@ -295,24 +365,25 @@ proc keep_off_end {chain pattern} {
   return [linsert $chain end $keeper]
 }
 
-proc reorder_scan_chains {step column_width port_edge no_end report_path chains_path} {
+proc reorder_scan_chains {step no_end report_path chains_path} {
   set report [open $report_path w]
   set lists [dict create]
   foreach chain [trace_scan_chains] {
-    set order [keep_off_end [order_chain $chain $step [dbu $column_width] $port_edge] $no_end]
+    set order [keep_off_end [order_chain $chain] $no_end]
     if {[llength $order] != [llength $chain] || [lsort $order] ne [lsort $chain]} {
       error "reordering the chain from [[lindex $chain 0] getName] lost flops"
     }
     if {![regexp {^scan_out\[([0-9]+)\]$} [exit_port [chain_exit [lindex $chain end]]] -> index]} {
       error "the chain from [[lindex $chain 0] getName] ends on no scan_out port"
     }
-    lassign [chain_rises $chain $step] before_worst before_over
+    lassign [chain_rises $chain $step] before_worst before_over before_crossings
     set before_wire [chain_wire $chain]
     restitch_chain $chain $order
-    lassign [chain_rises $order $step] after_worst after_over
+    lassign [chain_rises $order $step] after_worst after_over after_crossings
     set after_wire [chain_wire $order]
-    set line [format "chain %2d: %5d flops, rises over %g ps %4d -> %4d, worst rise %6.1f -> %6.1f ps, links %7.1f -> %7.1f um" \
-                $index [llength $order] $step $before_over $after_over $before_worst $after_worst $before_wire $after_wire]
+    set line [format "chain %2d: %5d flops, leaf changes %4d -> %4d, rises over %g ps %4d -> %4d, worst rise %6.1f -> %6.1f ps, links %7.1f -> %7.1f um" \
+                $index [llength $order] $before_crossings $after_crossings $step $before_over $after_over \
+                $before_worst $after_worst $before_wire $after_wire]
     puts $line
     puts $report $line
     dict set lists $index $order

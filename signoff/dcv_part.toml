@@ -47,11 +47,11 @@ load_ff   = 4.0
 # begin min_budgets.py
 # Made by checks/min_budgets.py, which alone edits this block, from flat timing
 # at FF (runs part-15 and top-22, clean build clean-03): each pin's earliest
-# arrival over the eight partitions, less 25 ps, rounded down to 5 ps.
+# arrival over the eight partitions, less 5 ps, rounded down to 5 ps.
 
 [[timing.port]]
 name      = ["ld_data[76]", "ld_tag[4]"]
-input_ns  = [0.015, 0.59]
+input_ns  = [0.035, 0.59]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -60,7 +60,7 @@ name      = ["ld_data[12]", "ld_data[13]", "ld_data[16]", "ld_data[18]", "ld_dat
              "ld_data[34]", "ld_data[38]", "ld_data[39]", "ld_data[41]", "ld_data[46]", "ld_data[47]",
              "ld_data[53]", "ld_data[56]", "ld_data[59]", "ld_data[61]", "ld_data[62]", "ld_data[69]",
              "ld_data[84]", "ld_data[91]", "ld_data[95]", "ld_tag[1]", "ld_tag[6]", "ld_tag[11]"]
-input_ns  = [0.020, 0.59]
+input_ns  = [0.040, 0.59]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -69,7 +69,7 @@ name      = ["ld_data[0]", "ld_data[6]", "ld_data[8]", "ld_data[19]", "ld_data[2
              "ld_data[42]", "ld_data[50]", "ld_data[51]", "ld_data[52]", "ld_data[54]", "ld_data[57]",
              "ld_data[60]", "ld_data[64]", "ld_data[68]", "ld_data[74]", "ld_data[77]", "ld_data[79]",
              "ld_data[82]", "ld_data[83]", "ld_data[87]", "ld_data[90]", "ld_tag[7]"]
-input_ns  = [0.025, 0.59]
+input_ns  = [0.045, 0.59]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -79,7 +79,7 @@ name      = ["ld_data[1]", "ld_data[2]", "ld_data[3]", "ld_data[4]", "ld_data[7]
              "ld_data[37]", "ld_data[40]", "ld_data[49]", "ld_data[55]", "ld_data[58]", "ld_data[63]",
              "ld_data[66]", "ld_data[73]", "ld_data[85]", "ld_data[86]", "ld_data[92]", "ld_data[94]",
              "ld_tag[3]", "ld_tag[13]"]
-input_ns  = [0.030, 0.59]
+input_ns  = [0.050, 0.59]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -88,56 +88,56 @@ name      = ["ld_data[15]", "ld_data[17]", "ld_data[20]", "ld_data[24]", "ld_dat
              "ld_data[35]", "ld_data[43]", "ld_data[44]", "ld_data[45]", "ld_data[67]", "ld_data[70]",
              "ld_data[72]", "ld_data[75]", "ld_data[80]", "ld_data[88]", "ld_data[89]", "ld_tag[2]",
              "ld_tag[8]", "ld_tag[10]", "ld_tag[12]"]
-input_ns  = [0.035, 0.59]
+input_ns  = [0.055, 0.59]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["ld_data[5]", "ld_data[11]", "ld_data[21]", "ld_data[32]", "ld_data[36]", "ld_data[65]",
              "ld_tag[0]", "ld_tag[9]", "ld_valid"]
-input_ns  = [0.040, 0.59]
+input_ns  = [0.060, 0.59]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["ld_data[48]", "ld_data[71]", "ld_data[78]"]
-input_ns  = [0.045, 0.59]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4.0
-
-[[timing.port]]
-name      = ["ld_tag[5]"]
-input_ns  = [0.055, 0.59]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4.0
-
-[[timing.port]]
-name      = ["ld_data[81]"]
-input_ns  = [0.060, 0.59]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4.0
-
-[[timing.port]]
-name      = ["ld_data[93]"]
 input_ns  = [0.065, 0.59]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
+name      = ["ld_tag[5]"]
+input_ns  = [0.075, 0.59]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["ld_data[81]"]
+input_ns  = [0.080, 0.59]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["ld_data[93]"]
+input_ns  = [0.085, 0.59]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
 name      = ["cmd_arg[1]", "cmd_valid"]
-input_ns  = [0.050, 0.59]
+input_ns  = [0.070, 0.59]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["cmd_arg[0]", "cmd_op[0]", "cmd_op[1]", "cmd_op[2]", "cmd_op[3]"]
-input_ns  = [0.055, 0.59]
+input_ns  = [0.075, 0.59]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["cmd_arg[2]"]
-input_ns  = [0.060, 0.59]
+input_ns  = [0.080, 0.59]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -147,7 +147,7 @@ name      = ["halo_n_rx_data[0]", "halo_n_rx_data[3]", "halo_n_rx_data[12]", "ha
              "halo_n_rx_data[34]", "halo_n_rx_data[35]", "halo_n_rx_data[36]", "halo_n_rx_data[38]",
              "halo_n_rx_data[40]", "halo_n_rx_data[44]", "halo_n_rx_data[46]", "halo_n_rx_data[49]",
              "halo_n_rx_data[61]"]
-input_ns  = [0.015, 0.44]
+input_ns  = [0.035, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -158,7 +158,7 @@ name      = ["halo_n_rx_data[2]", "halo_n_rx_data[4]", "halo_n_rx_data[6]", "hal
              "halo_n_rx_data[27]", "halo_n_rx_data[42]", "halo_n_rx_data[45]", "halo_n_rx_data[47]",
              "halo_n_rx_data[51]", "halo_n_rx_data[54]", "halo_n_rx_data[55]", "halo_n_rx_data[56]",
              "halo_n_rx_data[57]", "halo_n_rx_data[62]"]
-input_ns  = [0.020, 0.44]
+input_ns  = [0.040, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -167,26 +167,26 @@ name      = ["halo_n_rx_data[7]", "halo_n_rx_data[8]", "halo_n_rx_data[10]", "ha
              "halo_n_rx_data[28]", "halo_n_rx_data[29]", "halo_n_rx_data[31]", "halo_n_rx_data[33]",
              "halo_n_rx_data[39]", "halo_n_rx_data[41]", "halo_n_rx_data[53]", "halo_n_rx_data[58]",
              "halo_n_rx_data[60]", "halo_n_rx_data[63]"]
-input_ns  = [0.025, 0.44]
+input_ns  = [0.045, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["halo_n_rx_data[1]", "halo_n_rx_data[5]", "halo_n_rx_data[13]", "halo_n_rx_data[18]",
              "halo_n_rx_data[24]", "halo_n_rx_data[43]", "halo_n_rx_data[48]", "halo_n_rx_valid"]
-input_ns  = [0.030, 0.44]
+input_ns  = [0.050, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["halo_n_rx_data[50]", "halo_n_rx_data[52]", "halo_n_rx_data[59]"]
-input_ns  = [0.035, 0.44]
+input_ns  = [0.055, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["halo_n_rx_data[37]"]
-input_ns  = [0.040, 0.44]
+input_ns  = [0.060, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -194,7 +194,7 @@ load_ff   = 4.0
 name      = ["halo_s_rx_data[0]", "halo_s_rx_data[1]", "halo_s_rx_data[2]", "halo_s_rx_data[3]",
              "halo_s_rx_data[4]", "halo_s_rx_data[5]", "halo_s_rx_data[6]", "halo_s_rx_data[7]",
              "halo_s_rx_data[13]", "halo_s_rx_data[16]", "halo_s_rx_data[17]"]
-input_ns  = [0.005, 0.44]
+input_ns  = [0.025, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -203,7 +203,7 @@ name      = ["halo_s_rx_data[8]", "halo_s_rx_data[9]", "halo_s_rx_data[10]", "ha
              "halo_s_rx_data[12]", "halo_s_rx_data[14]", "halo_s_rx_data[15]", "halo_s_rx_data[18]",
              "halo_s_rx_data[19]", "halo_s_rx_data[21]", "halo_s_rx_data[23]", "halo_s_rx_data[24]",
              "halo_s_rx_data[27]", "halo_s_rx_data[35]"]
-input_ns  = [0.010, 0.44]
+input_ns  = [0.030, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -212,7 +212,7 @@ name      = ["halo_s_rx_data[20]", "halo_s_rx_data[22]", "halo_s_rx_data[25]", "
              "halo_s_rx_data[28]", "halo_s_rx_data[29]", "halo_s_rx_data[30]", "halo_s_rx_data[32]",
              "halo_s_rx_data[33]", "halo_s_rx_data[34]", "halo_s_rx_data[36]", "halo_s_rx_data[37]",
              "halo_s_rx_data[38]", "halo_s_rx_data[40]", "halo_s_rx_data[44]", "halo_s_rx_data[49]"]
-input_ns  = [0.015, 0.44]
+input_ns  = [0.035, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -221,20 +221,20 @@ name      = ["halo_s_rx_data[31]", "halo_s_rx_data[39]", "halo_s_rx_data[41]", "
              "halo_s_rx_data[45]", "halo_s_rx_data[46]", "halo_s_rx_data[47]", "halo_s_rx_data[50]",
              "halo_s_rx_data[51]", "halo_s_rx_data[53]", "halo_s_rx_data[54]", "halo_s_rx_data[55]",
              "halo_s_rx_data[56]", "halo_s_rx_data[60]", "halo_s_rx_data[62]"]
-input_ns  = [0.020, 0.44]
+input_ns  = [0.040, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["halo_s_rx_data[43]", "halo_s_rx_data[48]", "halo_s_rx_data[52]", "halo_s_rx_data[57]",
              "halo_s_rx_data[58]", "halo_s_rx_data[59]", "halo_s_rx_data[61]", "halo_s_rx_data[63]"]
-input_ns  = [0.025, 0.44]
+input_ns  = [0.045, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["halo_s_rx_valid"]
-input_ns  = [0.030, 0.44]
+input_ns  = [0.050, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 # end min_budgets.py
