@@ -41,6 +41,25 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) \
                      -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
                      -max_skew $::env(CTS_MAX_SKEW)
 
+# ---------------------------------------------------------------- clock gates
+# The tree takes a clock gate's input as a leaf, so the gate's own delay
+# and its subtree come on top of the other leaves. An ICGx1 driving its
+# subtree's first buffer 17 to 25 um away took 55 to 70 ps at SS, and the
+# registers behind the junctions' gates were clocked up to 40 ps after
+# the others at FF, which took hold cells on every link into them (run
+# top-25). The gates take CLOCK_GATE_CELL once the tree is built.
+if {$::env(CLOCK_GATE_CELL) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+      $inst swapMaster $gate_master
+      incr resized
+    }
+  }
+  puts "$resized clock gates take $::env(CLOCK_GATE_CELL)"
+}
+
 # A clock of a few registers may be left with none, and its port then drives
 # the registers directly. One buffer is put in as the tree.
 foreach port [get_ports -quiet $::env(CLOCK_PORTS)] {

@@ -115,13 +115,17 @@ CTS_BUFFERS       := BUFx12f_ASAP7_75t_SL
 CTS_LEAF_BUFFER   := BUFx4f_ASAP7_75t_SL
 CTS_MAX_SKEW      := 30
 SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
-SRAM_CLOCK_LEAD   := 20
+# The kernel bank's SRAM holds its inputs for 50 ps, and with its clock
+# 20 ps ahead of the registers they took 75 hold cells (run top-25), with
+# 300 ps of setup to spare at its inputs.
+SRAM_CLOCK_LEAD   := 70
 SRAM_CLOCK_TRIES  := 3
 SETUP_MARGIN      := 10
 HOLD_MARGIN       := 10
 PORT_HOLD_ROUTED  := 1
 HOLD_CELLS        := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-CTS_VARS          := CLOCK_PORTS SRAM_MASTERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_MAX_SKEW \
+CLOCK_GATE_CELL   := ICGx3_ASAP7_75t_R
+CTS_VARS          := CLOCK_GATE_CELL CLOCK_PORTS SRAM_MASTERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_MAX_SKEW \
                      SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_TRIES PIN_ACCESS_GAP SETUP_MARGIN HOLD_MARGIN PORT_HOLD_ROUTED HOLD_CELLS CLOCK_WIRE_LAYER SIGNAL_LAYERS CLOCK_LAYERS DONT_USE
 
 # ---------------------------------------------------------------- routing
@@ -170,10 +174,10 @@ ECO_CLOCK_SLEW    := 60
 ECO_CLOCK_BUFFER  := BUFx12f_ASAP7_75t_SL
 ECO_CASE_PORTS    := scan_en
 # Sign-off reads the inputs' hold from the fast corner's own reference
-# register, which launched scan_in[33] 11.8 ps or more earlier than the
-# flow's (hold -3.6 ps at sign-off, run top-12; flow/eco.tcl). The
-# repair lowers the inputs' minimum delays by this much.
-ECO_PORT_HOLD_MARGIN := 15
+# register (flow/eco.tcl), which launched 0.1 ps earlier at FF than the
+# flow's in run top-25. The repair lowers the inputs' minimum delays by
+# this much.
+ECO_PORT_HOLD_MARGIN := 3
 # Hold cells keep a fifth of the 320 ps slew limit in hand (flow/eco.tcl).
 ECO_HOLD_SLEW     := 256
 ECO_HOLD_TRIM     := 0
