@@ -499,19 +499,22 @@ spine the two tiers need 2 x 84 = 168 um, and the height is the least whole
 number of cell rows above that for which a partition and one channel are a
 multiple of 8.64 um: 636 rows, 171.720 um (run part-05). The depth is then
 set by the utilization target of 53%, counted as standard cells, taps and
-macros over the core area, with the areas of the routed partition of run
-part-10:
+macros over the core area. Release 1.0 derived it from the routed
+partition of run part-10 (3,550.9 um^2 of standard cells, 145.584 um).
+With the hold cells removed at their causes (section 10), the routed
+partition of run part-21 gives the areas below:
 
   A_macro = 6 x 16.72 x 84 + 4 x 8.36 x 33.6 = 8,426.9 + 1,123.6 = 9,550.5 um^2
 
-  A_cell = 3,550.9 um^2
+  A_cell = 3,436.6 um^2
 
-  A_tap = 150.5 um^2
+  A_tap = 151.7 um^2
 
-  A_core = (9,550.5 + 3,550.9 + 150.5) / 0.53 = 25,004 um^2, so 145.61 x 171.720 um
+  A_core = (9,550.5 + 3,436.6 + 151.7) / 0.53 = 24,790 um^2, so 144.36 x 171.720 um
 
 The depth is rounded to the 0.432 um step that holds whole sites and M3 and
-M5 tracks, which gives 145.584 um (337 steps). The core is the whole outline,
+M5 tracks, which gives 144.288 um (334 steps). The macros do not bind it:
+the logic region keeps 65.1 um of depth in front of the near column. The core is the whole outline,
 because the cell rows run to the east edge between the macro tiers. The line
 buffers stand on the same step, at x = 20.034 and 43.362 um, so their pin
 columns keep clear of the M5 tracks.
@@ -755,39 +758,23 @@ inputs and 128 on the halo inputs. Each of these pins now has a minimum
 delay of its own. It is the pin's earliest arrival at FF over the eight
 instances, from the partition's mean clock arrival, in flat timing of run
 top-22 with the partition of run part-15 (clean build clean-03), less a
-margin of 25 ps, rounded down to a multiple of 5 ps.
+margin of 5 ps, rounded down to a multiple of 5 ps.
 ``checks/min_budgets.py`` writes the values from the FF session of ``make
 check-port-budgets`` into the partition's three constraint files and into
 ``signoff/dcv_part.toml``. The reset, the position straps, the scan inputs
 and the ring keep a minimum delay of 0.
 
-The margin is made up of the allowances listed below.
-
-=========================================  =======  ==========================================
-allowance                                  value    source
-=========================================  =======  ==========================================
-sign-off's reference register at FF        5.4 ps   run part-14
-against the flow's
-hold inside a partition, flat against      6 ps     the routed repair's margin
-alone                                               (``ECO_HOLD_MARGIN``)
-change from a re-floorplanned top          13.6 ps  runs top-07 to top-16, as below
-total                                      25 ps
-=========================================  =======  ==========================================
-
-The partition's flow and its sign-off time an input's hold from different
-reference registers, and sign-off's at FF launches the inputs 5.4 ps later
-than the flow's (run part-14), so the two read a minimum delay 5.4 ps
-apart. Flat timing of both levels reads hold inside a partition 4 to 6 ps
-worse than the partition alone. The routed repair keeps the upper end of
-that range, and the run that measured it is not recorded. The top will be
-re-floorplanned around a smaller partition, which moves its stations,
-repeaters and wires. Between placements of the top the late share of the
-unload outputs moved by up to 40 ps of about 570 ps (runs top-07 to top-16,
-above), or 7%. The latest of the earliest arrivals here is 93.2 ps
-(``u_part4/ld_data[93]``), and 7% of it is 6.5 ps. The 13.6 ps left for the
-re-floorplan covers twice that. Rounding down adds up to 5 ps, so every pin
-keeps 25 to 30 ps between its minimum delay and its earliest flat arrival in
-run top-22.
+The margin covers only a small move of the top's arrivals between
+layouts. The difference between the flow's and sign-off's reference
+registers is kept by the routed repair (``ECO_PORT_HOLD_MARGIN``, 3 ps,
+against 0.7 and -0.1 ps measured in runs part-17 and part-20). A larger
+change of the top is met by the top itself: its repair times each
+partition input against the hold check of the partition's fast timing
+view, which carries the partition's own padding, so wherever the top's
+arrival falls short of what the partition needs, the top pads its side.
+Margins of 25, 15 and 10 ps left 303, 60 and 69 hold cells on the
+partition's inputs (runs part-17, part-18 and part-20, the first two with
+a larger ``ECO_PORT_HOLD_MARGIN``), and 5 ps left 16 (run part-21).
 
 ``make check-port-budgets`` judges the minimum delays pin by pin. It
 fails on any pin whose earliest flat arrival at FF, over the eight
@@ -879,8 +866,24 @@ because every link passes one junction's input and output registers.
 Full scan uses the kit's ``SDFHx*`` flops, whose output is inverted, so the
 stitching takes the inversion into account. Chains never mix the two clocks
 and never end on a synchronizer's first stage, and clock gates take
-``scan_en`` as their test enable. Chains are stitched by location after
-placement. The top's 40 chains are allocated in section 9 of the interface.
+``scan_en`` as their test enable. The top's 40 chains are allocated in
+section 9 of the interface.
+
+Chains are stitched by location after global placement, which fixes each
+chain's flops, its ports and its length. Once the clock tree is built,
+each chain is ordered again along the tree (``flow/scan_order.tcl``). The
+chain is walked down its clock tree depth first, and at each tree net the
+flops and subtrees are taken nearest first from where the chain stands.
+Neighbours in a chain then share all but the tree's last stages, so the 5%
+derates of the part that they do not share, and the skew between
+branches, take little of the shift path's hold margin, and the links stay
+short. The flops on the leaf nets of the chain's first and last flops stay
+at the ends, next to the scan ports, and a chain still never ends on a
+synchronizer's first stage. Stitched by location alone, 560 to 830 of a
+core chain's 1,171 steps changed leaf net, and the partition took 919
+hold cells on scan paths only and the top 1,796 (release 1.0). Ordered by
+clock arrival alone, the top's links doubled (runs top-23 and top-24). No
+lockup latch is needed, because every chain stays in one clock domain.
 
 The chains as stitched are listed below. The lengths are those that the scan
 shift check (``make check-scan``) listed and shifted through, on the routed

@@ -142,6 +142,18 @@ foreach {iterm root} $held {
   dict lappend by_macro [[$iterm getInst] getName] $iterm $root
 }
 
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# A buffer that takes a long wire off the trunk slows every register
+# behind it: hung at the SRAMs, the partition's ten buffers raised the
+# registers' mean arrival at SS from 182 to 232 ps, and the top built its
+# tree 80 ps deeper to match (runs part-21 and top-27). Each SRAM's aim
+# is therefore taken from the registers' arrivals before any SRAM is
+# hung, and a tap that moves their mean by more than SRAM_TRUNK_RISE is
+# passed over.
+set first_means [dict create]
 set serial 0
 dict for {name pins} $by_macro {
   lassign $pins first root
@@ -151,7 +163,11 @@ dict for {name pins} $by_macro {
   if {[llength $arrivals] == 0} {
     error "no registers found on the tree of [$root getName] for $name"
   }
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(SRAM_CLOCK_LEAD)}]
+  set mean_now [mean $arrivals]
+  if {![dict exists $first_means [$root getName]]} {
+    dict set first_means [$root getName] $mean_now
+  }
+  set target [expr {[dict get $first_means [$root getName]] - $::env(SRAM_CLOCK_LEAD)}]
 
   # The buffer stands just outside the macro's pin-access gap.
   lassign [$first getAvgXY] found px py
@@ -183,6 +199,8 @@ dict for {name pins} $by_macro {
   # registers.
   set best ""
   set best_gap 1e12
+  set least ""
+  set least_rise 1e12
   dict for {level entries} $ranked {
     foreach entry [lrange [lsort -real -index 0 $entries] 0 [expr {$tries - 1}]] {
       set net [lindex $entry 1]
@@ -196,14 +214,22 @@ dict for {name pins} $by_macro {
         [$buffer findITerm A] connect $net
         estimate_parasitics -placement
         set arrival [get_property [get_pins $name/[[$first getMTerm] getName]] arrival_max_rise]
-        puts [format "    try %-28s level %d, %-4s %6.1f ps" [$net getName] $level $place $arrival]
-        if {abs($arrival - $target) < $best_gap} {
+        set rise [expr {[mean [register_arrivals [dict keys $levels]]] - $mean_now}]
+        puts [format "    try %-28s level %d, %-4s %6.1f ps, registers %+5.1f ps" [$net getName] $level $place $arrival $rise]
+        if {$rise <= $::env(SRAM_TRUNK_RISE) && abs($arrival - $target) < $best_gap} {
           set best_gap [expr {abs($arrival - $target)}]
           set best [list $net $arrival $level $place $location]
+        }
+        if {$rise < $least_rise} {
+          set least_rise $rise
+          set least [list $net $arrival $level $place $location]
         }
         [$buffer findITerm A] disconnect
       }
     }
+  }
+  if {$best eq ""} {
+    set best $least
   }
   lassign $best net arrival level place location
   $buffer setLocation {*}$location

@@ -75,11 +75,17 @@ MACRO_ROW_HALO    := 0.54 0.54
 # 5 um of M1 and M2 rail, and sign-off read 2.08% of drop there (run
 # top-14). The straps stand at 0.616, 3.316, 6.016 and 8.716 um east of
 # the edge (VSS, VDD, VSS, VDD), all over the rows: an offset of 0.4 um
-# with partitions 145.584 um deep, and of 3.208 um at 142.992 um.
-M5_STRAP_OFFSET   := 3.208
+# with partitions 145.584 um deep, and of 4.504 um at 144.288 um.
+M5_STRAP_OFFSET   := 4.504
 M7_STRAP_WIDTH    := 0.544
 M7_STRAP_PITCH    := 10.8
-M7_STRAP_OFFSET   := 2.0
+# The M7 straps keep their place against the partitions' edges, at 2.216
+# and 7.616 um into the spine: an offset of 2.0 um at a partition depth
+# of 145.584 um, 11.504 um at 144.288 um. At 2.0 um with partitions
+# 142.992 um deep, the straps fell within 0.6 um of both edges, where the
+# top's wires drop onto the partitions' pins, and the detailed route left
+# 1,750 markers (run top-26).
+M7_STRAP_OFFSET   := 11.504
 TOP_STRAP_WIDTH   := 1.6
 TOP_STRAP_PITCH   := 5.4
 TOP_STRAP_OFFSET  := 2.0
@@ -120,13 +126,14 @@ SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
 # 300 ps of setup to spare at its inputs.
 SRAM_CLOCK_LEAD   := 70
 SRAM_CLOCK_TRIES  := 3
+SRAM_TRUNK_RISE   := 1
 SETUP_MARGIN      := 10
 HOLD_MARGIN       := 10
 PORT_HOLD_ROUTED  := 1
 HOLD_CELLS        := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 CLOCK_GATE_CELL   := ICGx3_ASAP7_75t_R
 CTS_VARS          := CLOCK_GATE_CELL CLOCK_PORTS SRAM_MASTERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_MAX_SKEW \
-                     SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_TRIES PIN_ACCESS_GAP SETUP_MARGIN HOLD_MARGIN PORT_HOLD_ROUTED HOLD_CELLS CLOCK_WIRE_LAYER SIGNAL_LAYERS CLOCK_LAYERS DONT_USE
+                     SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_TRIES SRAM_TRUNK_RISE PIN_ACCESS_GAP SETUP_MARGIN HOLD_MARGIN PORT_HOLD_ROUTED HOLD_CELLS CLOCK_WIRE_LAYER SIGNAL_LAYERS CLOCK_LAYERS DONT_USE
 
 # ---------------------------------------------------------------- routing
 PARENT_RESERVE    :=
