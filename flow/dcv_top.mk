@@ -131,7 +131,13 @@ SETUP_MARGIN      := 10
 HOLD_MARGIN       := 10
 PORT_HOLD_ROUTED  := 1
 HOLD_CELLS        := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-CLOCK_GATE_CELL   := ICGx3_ASAP7_75t_R
+# ICGx3 gates (runs top-26 to top-29) took 50 ps at SS where ICGx1 took
+# 55 to 70, but the junctions' gated registers, nearly half of the top's,
+# still set the mean clock arrival, and the port budgets' reference
+# register then stood 68 ps after the egress and ingest registers at SS:
+# sign-off setup +4.4 ps on out_ready (run top-29). The gates stay as
+# synthesis maps them.
+CLOCK_GATE_CELL   :=
 CTS_VARS          := CLOCK_GATE_CELL CLOCK_PORTS SRAM_MASTERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_MAX_SKEW \
                      SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_TRIES SRAM_TRUNK_RISE PIN_ACCESS_GAP SETUP_MARGIN HOLD_MARGIN PORT_HOLD_ROUTED HOLD_CELLS CLOCK_WIRE_LAYER SIGNAL_LAYERS CLOCK_LAYERS DONT_USE
 
@@ -180,15 +186,19 @@ ECO_SLEW_MARGIN   := 20
 ECO_CLOCK_SLEW    := 60
 ECO_CLOCK_BUFFER  := BUFx12f_ASAP7_75t_SL
 ECO_CASE_PORTS    := scan_en
-# Sign-off reads the inputs' hold from the fast corner's own reference
-# register (flow/eco.tcl), which launched 0.1 ps earlier at FF than the
-# flow's in run top-25. The repair lowers the inputs' minimum delays by
-# this much.
-ECO_PORT_HOLD_MARGIN := 3
+# The inputs' budgets count from the register nearest the mean clock
+# arrival. Chosen on the extraction, as the repair and sign-off choose it,
+# it launched within 0.1 ps of the flow's (run top-25). Flat timing
+# chooses it over both levels' registers before reading the extraction,
+# and there the top's inputs read 11.2 ps less hold than the repair left
+# them with a margin of 3 ps (in_data[19], -9.1 ps, run top-28). The
+# repair lowers the inputs' minimum delays by this much.
+ECO_PORT_HOLD_MARGIN := 15
 # Hold cells keep a fifth of the 320 ps slew limit in hand (flow/eco.tcl).
 ECO_HOLD_SLEW     := 256
 ECO_HOLD_TRIM     := 0
-ECO_VARS          := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SLEW ECO_HOLD_TRIM ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \
+ECO_ROUTE_CALLS   := 2
+ECO_VARS          := $(ROUTE_VARS) ECO_ROUTE_CALLS ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SLEW ECO_HOLD_TRIM ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \
                      CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
 
 # ---------------------------------------------------------------- equivalence

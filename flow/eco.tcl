@@ -334,6 +334,22 @@ if {$setup_missed || $hold_missed || [llength $bare] > 0 || $::env(ECO_SLEW_MARG
   file delete -force $drc_report
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
                  -output_drc $drc_report -verbose 1
+
+  # A call that stops with a few markers left goes on from its own wires
+  # in the next (run top-28: 24 markers over u_part1 after the second
+  # repair's 174 hold cells).
+  for {set call 1} {$call <= $::env(ECO_ROUTE_CALLS)} {incr call} {
+    drt::check_drc -output_file $drc_report
+    set handle [open $drc_report]
+    set left [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    if {$left == 0} {
+      break
+    }
+    puts "detailed route called again on $left markers"
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+                   -output_drc $drc_report -verbose 1
+  }
 } else {
   puts "routed timing meets its margins, nothing to repair"
 }

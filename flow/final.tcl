@@ -6,8 +6,6 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/report.tcl
 
 load_stage [file rootname [file tail $::env(PREVIOUS)]] $::env(CORNERS)
-set ::clock_tree_built 1
-read_timing
 
 # ---------------------------------------------------------------- kept for the parent
 # The routing blockages that kept areas free for the parent have done their
@@ -36,5 +34,11 @@ save_stage
 write_verilog -remove_cells [concat $::env(PHYSICAL_CELLS) $::env(FILL_CELLS)] $build_dir/$stage.v
 
 # ---------------------------------------------------------------- timing
+# The constraints are read on the extraction, as sign-off reads them, so
+# that the port budgets count from the register that sign-off takes.
+# Read ahead of it, on no wires, they took another, and the top's inputs
+# read up to 11 ps less hold than in the routed repair (run top-28).
 read_extracted
+set ::clock_tree_built 1
+read_timing
 report_stage
