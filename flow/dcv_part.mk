@@ -85,11 +85,15 @@ CTS_BUFFERS       := BUFx12f_ASAP7_75t_SL
 CTS_LEAF_BUFFER   := BUFx4f_ASAP7_75t_SL
 CTS_MAX_SKEW      := 30
 SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
-# The SRAMs hold their inputs for 50 ps after the clock. Clocked 20 ps
-# ahead of the registers, their inputs took 491 hold cells (run part-16);
-# aimed 70 ps ahead, 14 (run part-17), with over 300 ps of setup to spare
-# at every SRAM input in release 1.0.
-SRAM_CLOCK_LEAD   := 70
+# The SRAMs hold their inputs for 50 ps after the clock, and an earlier
+# SRAM clock saves hold cells (491 at a lead of 20 ps, 267 at 70 ps with
+# the trunk kept free, runs part-16 and part-24). But the partition's
+# timing views then state a clock tree path of 86 ps at SS where release
+# 1.0's stated 120, the top's tree put its own registers 34 ps later
+# against the partitions' (mean 509.3 ps against 474.9), and the top took
+# 1,467 hold cells on the halo links and missed the load and unload
+# budgets (run top-30). The lead stays at release 1.0's 20 ps.
+SRAM_CLOCK_LEAD   := 20
 SRAM_CLOCK_TRIES  := 3
 SRAM_TRUNK_RISE   := 1
 SETUP_MARGIN      := 10

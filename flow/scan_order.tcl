@@ -94,24 +94,46 @@ proc leads_to_scan_out {net depth} {
 
 proc chain_exit {tail} {
   set net [[$tail findITerm QN] getNet]
-  set exits {}
-  foreach bterm [$net getBTerms] {
-    lappend exits $bterm
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      continue
+  set inverted 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return $bterm
+      }
     }
-    set out [$inst findITerm Y]
-    if {$out ne "NULL" && [$out getNet] ne "NULL" && [leads_to_scan_out [$out getNet] 0]} {
-      lappend exits $iterm
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [leads_to_scan_out $out 0]} {
+        set next $iterm
+      }
     }
+    if {$next eq ""} {
+      break
+    }
+    # The exit that moves is the last cell before the scan_out port. Cells
+    # ahead of it may drive the flop's functional loads too, and stay, so
+    # they must not invert the chain's output.
+    set inst [$next getInst]
+    set out [[$inst findITerm Y] getNet]
+    foreach bterm [$out getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        if {$inverted} {
+          error "an odd number of inverters stands between [$tail getName] and its scan output's last cell"
+        }
+        return $next
+      }
+    }
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net $out
   }
-  if {[llength $exits] != 1} {
-    error "the chain that ends on [$tail getName] has [llength $exits] exits"
-  }
-  return [lindex $exits 0]
+  error "the chain that ends on [$tail getName] has no exit"
 }
 
 # ---------------------------------------------------------------- order
@@ -296,7 +318,7 @@ proc chain_wire {chain} {
 proc restitch_chain {chain order} {
   set entry [[[lindex $chain 0] findITerm SI] getNet]
   set exit [chain_exit [lindex $chain end]]
-  set old_nets {}
+  set old_nets [list [$exit getNet]]
   foreach inst $chain {
     set si [$inst findITerm SI]
     lappend old_nets [$si getNet]
