@@ -39,18 +39,24 @@ kernel                7 taps, symmetric, separable, one per subtile
 iterations            1 to 16 a tile, 4 after a ring reset
 throughput            one pixel-iteration per cycle per partition
 tile time             34,027 cycles for 4 iterations, bound 35,000    bench run workload
-block outline         300.888 x 767.880 um                            top-22
-partition outline     145.584 x 171.720 um                            part-15
-partition cells       23,210 cells, 5,203 taps and end caps, 10       part-15
+block outline         298.296 x 767.880 um (300.888 x 767.880 in      top-31 (top-22)
+                      release 1.0)
+partition outline     144.288 x 171.720 um (145.584 x 171.720 in      part-25 (part-15)
+                      release 1.0)
+partition cells       21,608 cells, 5,203 taps and end caps, 10       part-25
                       macros
-block logic cells     206,608 (8 partitions and the top's own         part-15, top-22
-                      20,928)
+block logic cells     192,401 (8 partitions and the top's own         part-25, top-31
+                      19,537)
 SRAM macros           81
 ====================  ==============================================  ==================
 
-Both levels are routed to GDS at full size and run through the whole
-sign-off in both modes at SS, TT and FF, and both are signed off, the
-partition on run part-15 and the top on run top-22 (section 13).
+Release 1.0 (runs part-15 and top-22) is signed off at both levels
+(section 15). The current flow, which removes hold cells at their causes
+and derives a smaller partition outline (section 10.1), gives SIGNOFF PASS
+on the partition (runs part-24 and part-25). The top on it (run top-31) is
+routed and passes flat timing, but its load and command buses exceed
+their port budgets, so the block is not signed off on the current flow
+(section 13.1).
 
 1.1 Algorithm
 -------------
@@ -494,7 +500,7 @@ the logic region, two near each end, pins facing the spine, each with its own
 access gap.
 
 The macro columns take 5 + 3 x 16.72 + 2 x 12 = 79.2 um of the depth, and
-the logic region with the line buffers takes the remaining 66.4 um. Along the
+the logic region with the line buffers takes the rest. Along the
 spine the two tiers need 2 x 84 = 168 um, and the height is the least whole
 number of cell rows above that for which a partition and one channel are a
 multiple of 8.64 um: 636 rows, 171.720 um (run part-05). The depth is then
@@ -516,22 +522,24 @@ The depth is rounded to the 0.432 um step that holds whole sites and M3 and
 M5 tracks, which gives 144.288 um (334 steps). The macros do not bind it:
 the logic region keeps 65.1 um of depth in front of the near column. The core is the whole outline,
 because the cell rows run to the east edge between the macro tiers. The line
-buffers stand on the same step, at x = 20.034 and 43.362 um, so their pin
+buffers stand on the same step, at x = 19.602 and 42.498 um (run part-25), so their pin
 columns keep clear of the M5 tracks.
 
-The routed partition of run part-15 measures as listed below. The same
-figures are read by its sign-off run (build/signoff/dcv_part of run
-clean-02).
+The routed partition of run part-25 measures as listed below. The same
+figures are read by its sign-off run (``signoff run signoff/dcv_part.toml
+--record`` on that layout, ``runs/signoff/part-25.txt``).
 
 =============================  ===========================================
 figure                         value
 =============================  ===========================================
-outline and core               145.584 x 171.720 um, 24,999.7 um^2
-aspect ratio                   1.18 (limit 1.5)
-standard cells                 23,210, 3,556.9 um^2
+outline and core               144.288 x 171.720 um, 24,777.1 um^2
+                               (145.584 x 171.720 um, 24,999.7 um^2 in
+                               release 1.0)
+aspect ratio                   1.19 (limit 1.5)
+standard cells                 21,608, 3,456.1 um^2
 taps and end caps              5,203, 151.7 um^2
 macros                         10, 9,550.5 um^2
-utilization                    53.04%
+utilization                    53.11%
 =============================  ===========================================
 
 7.3 Spine channel tracks
@@ -780,26 +788,28 @@ a larger ``ECO_PORT_HOLD_MARGIN``), and 5 ps left 16 (run part-21).
 fails on any pin whose earliest flat arrival at FF, over the eight
 instances, falls below the pin's own minimum delay in
 ``constraints/dcv_part.func.sdc``, and on any input pin of a budget group
-that has no single minimum delay there. On the layouts of runs part-15 and
-top-22 with the new constraints it reads the figures below, each group by
-the pin of least margin.
+that has no single minimum delay there. On the layouts of runs part-25 and
+top-31 it reads the figures below, each group by the pin of least margin.
 
 ==============  ===========  ==================================  =======  =======
 group           minimum      pin of least margin                 flat     margin
 ==============  ===========  ==================================  =======  =======
-load            15 to 65 ps  ``u_part4/ld_data[25]``             60.0 ps  25.0 ps
-command         50 to 60 ps  ``u_part2/cmd_op[1]``               80.2 ps  25.2 ps
-reset           0            ``u_part1/rst_n``                   53.8 ps  53.8 ps
-halo_n_rx       15 to 40 ps  ``u_part2/halo_n_rx_data[4]``       45.0 ps  25.0 ps
-halo_s_rx       5 to 30 ps   ``u_part0/halo_s_rx_data[12]``      35.2 ps  25.2 ps
+load            35 to 85 ps  ``u_part5/ld_data[93]``             85.2 ps  0.2 ps
+command         70 to 80 ps  ``u_part5/cmd_op[3]``               85.5 ps  10.5 ps
+reset           0            ``u_part1/rst_n``                   78.4 ps  78.4 ps
+halo_n_rx       35 to 60 ps  ``u_part5/halo_n_rx_data[37]``      60.5 ps  0.5 ps
+halo_s_rx       25 to 50 ps  ``u_part5/halo_s_rx_valid``         67.3 ps  17.3 ps
 ==============  ===========  ==================================  =======  =======
 
-The top honours the budgets only as long as these margins stay positive,
-which the same check and the flat hold check at FF show on every new
-layout of the top. A pin that arrives earlier than its minimum delay needs
-delay at the top, or a new set of minimum delays and a new partition run.
-The partition has not yet been rerun with these constraints, so the hold
-cells that they save are not counted here.
+Every minimum side holds there, two of them with under 1 ps in hand. The
+same run finds the late side of two budgets exceeded, the load inputs at
+605.0 of 590 ps (``u_part7/ld_data[91]``) and the command inputs at 614.8
+of 590 ps (``u_part7/cmd_op[0]``), against 548.1 and 507.5 ps in release
+1.0. Their flat setup slack is ample (the high stations to rows 2 and 3
+keep 161.8 ps at SS, against 125.4 ps in release 1.0), but the top's
+stations take the clock later against the partitions' registers than in
+release 1.0, and the budgets count from each partition's mean clock
+arrival. The check fails, and the item stands in ``signoff/pending``.
 
 8. Spine bus plan
 =================
@@ -1040,15 +1050,59 @@ the unload bus in run top-20. The hold cells of run top-16 did not follow a
 need. The repair behind the global route timed the clock tree on the global
 routes, which put its arrivals at FF 61 to 135 ps later than the placement
 estimate, and 3,559 of the 4,150 hold cells were spare on the routed wires.
-Of the 1,413 of run top-20, 1,004 stand on the scan chains, between
-neighbours on different branches of the clock tree. Of the 2,353 of run
-top-21, 1,786 stand before a register's scan input and 471 before a data
-input, and 1,400 came from the first routed repair, which found hold
-misses of up to 60.7 ps at FF on the extraction. Of the 2,557 of run
-top-22, 1,814 stand on the scan chains, 260 on the links of J1 and 256 on
-the load bus, and 1,595 came from the first routed repair, which found hold
-misses of up to 48.9 ps at FF. The top's own logic is planned at about
-21,000 cells, from the 20,928 of run top-22.
+
+10.1 Hold cells by cause
+------------------------
+
+The cell-class script also counts the hold cells by kind. A hold cell is
+counted on scan paths only when every sink beyond it, through inserted
+repeaters, is a scan input, and on inputs when its tree starts at a port.
+The counts are listed below for release 1.0 (runs part-15 and top-22) and
+for the current flow (runs part-25 and top-31).
+
+==============================  ==========  ==========  ==========  ==========
+hold cells                      part-15     part-25     top-22      top-31
+==============================  ==========  ==========  ==========  ==========
+all                             1,963       423         2,557       1,210
+on scan paths only              919         21          1,796       51
+on inputs                       350         11          46          73
+elsewhere                       694         391         715         1,086
+of which before SRAM inputs     422         280         79          44
+own cells of the level          23,210      21,608      20,928      19,537
+==============================  ==========  ==========  ==========  ==========
+
+Their causes, and what was done about each, are listed below.
+
+1. **Scan order.** Chains stitched by location crossed between branches of
+   the clock tree at most steps, and the derates of the unshared part took
+   hold margin in shift. The chains now follow the tree (section 9.1).
+2. **Partition inputs.** A minimum input delay of 0 made the partition pad
+   every spine and halo input for a launch at its own clock edge. Each of
+   these pins now has a minimum delay below its flat arrival (section
+   7.6.1), and the routed repair keeps that delay less
+   ``ECO_PORT_HOLD_MARGIN``, where it used to set every input to minus that
+   margin. The 11 input cells left stand on the reset, position strap and
+   scan inputs, whose minimum delays stay at 0.
+3. **SRAM inputs.** The SRAM models hold every input for 50 ps, with over
+   300 ps of setup to spare at every SRAM input. A lead of 70 ps took the
+   cells before SRAM inputs from 491 to 14 when the SRAMs' buffers hung on
+   the tree's trunk (run part-17), but the trunk's load raised the
+   registers' mean arrival by 52 ps, and the top's tree grew 80 ps deeper
+   (run top-27). With the trunk kept free, a 70 ps lead left 267 cells
+   (run part-24), and the partition's timing view then stated a clock tree
+   path of 86 ps at SS where release 1.0's stated 120 ps, which moved the
+   top's registers 34 ps later against the partitions' (run top-30). The
+   lead therefore stays at 20 ps, and a tap may not move the registers'
+   mean by more than 1 ps (``SRAM_TRUNK_RISE``). This cause stays, with
+   280 cells.
+4. **Links into the top's gated registers.** The junctions' and the
+   unload stations' registers stand behind ICGx1 gates, which drive their
+   subtrees' first buffer 17 to 25 um away and take 55 to 70 ps at SS, so
+   these registers take the clock after the partitions' outputs (444
+   cells on the halo links and 475 on the unload bus in run top-31).
+   Stronger gates (ICGx3) moved the reference register of the top's port
+   budgets and cost the top's inputs their setup margin (run top-29), so
+   they were taken back. This cause is still open.
 
 11. Departures from the architecture plan
 =========================================
@@ -1292,6 +1346,38 @@ inputs 5.4 ps later than the flow's. A partition run with the unload budget
 at 620 ps read +2.5 ps at sign-off on a spine input (``ld_data[19]``) and
 was not taken (section 7.6).
 
+13.1 Current flow
+-----------------
+
+The flow after release 1.0 removes hold cells at their causes and derives
+a smaller partition (sections 7.2, 7.6.1, 9.1 and 10.1). Its partition
+(run part-25) gives SIGNOFF PASS, and its figures replace release 1.0's
+partition rows in ``runs/signoff.csv``. The top is not signed off on it,
+as the table below shows.
+
+=====================================  ===============  ===============  ===============
+figure                                 ``dcv_part``     ``dcv_top``      limit
+                                       (part-25)        (top-31)
+=====================================  ===============  ===============  ===============
+setup slack, func, SS                  +35.5 ps         +53.8 ps (flow)  0
+hold slack, FF                         +10.0 ps         +8.1 ps (flow)   0
+flat setup SS / hold FF                                 +24.5 / +8.1 ps  +24 / +5 ps
+port budgets, load / command                            605.0 / 614.8    590 ps
+                                                        ps
+power, workload, TT                    67.0 mW
+mutants caught, all and control        29 of 30, 17     not run
+                                       of 20
+verdict                                SIGNOFF PASS     not signed off
+=====================================  ===============  ===============  ===============
+
+The top of run top-31 failed sign-off equivalence on one register,
+because the scan reorder had moved a buffer that also drove that
+register's functional loads (``runs/top-31.rst``). The reorder is fixed,
+and the partition's tree stage is unchanged by the fix. Built again from
+its tree (run top-32), the top's global route leaves 479 gcell edges over
+capacity beside junction 1, against the flow's limit of 400. Both items
+stand in ``signoff/pending``.
+
 14. RTL freeze
 ==============
 
@@ -1319,8 +1405,9 @@ Release 1.0 is the RTL, constraints and flow of commit 19f7211. ``make
 signoff`` on a clean checkout of that commit (run clean-03,
 ``runs/clean-03.rst``) made the layouts of runs part-15 and top-22 and gave
 the figures of section 13. Both levels also pass the sign-off command's
-release bars on those layouts, as the following table shows. Commits after
-19f7211 change only documents and run records.
+release bars on those layouts, as the following table shows. Release 1.0
+is rebuilt from its own commit (``git checkout 19f7211``, then ``make
+signoff``), whose constraints, flow and ``runs/signoff.csv`` belong to it.
 
 =========  ==================================================  ==============
 level      run                                                 verdict
@@ -1332,3 +1419,8 @@ dcv_top    ``signoff run signoff/dcv_top.toml --release``      SIGNOFF PASS
 The items that stay open in the release are the two mutants proved
 equivalent (16 and 24, section 13), the partial DRC windows and the power
 and drop estimates of section 9.2.
+
+Release 1.1, the area recovery of section 10.1, is not declared. Its
+partition gives SIGNOFF PASS (runs part-24 and part-25), but the top built
+on it (run top-31) exceeds the load and command port budgets in flat
+timing (section 7.6.1 and 13.1).

@@ -43,3 +43,25 @@ cells against run part-23 to keep its clock insertion at release 1.0's,
 on which the top's tree depth, its port budgets and the flat timing rest.
 Run part-24 was built again in the project's build folder with 8 threads,
 and its final DEF is byte for byte the same.
+
+3. Sign-off
+===========
+
+``signoff run signoff/dcv_part.toml --record`` on this layout ended in
+SIGNOFF PASS, 28 checks (status lines in ``runs/signoff/part-24.txt``),
+and its figures were recorded in ``runs/signoff.csv``, where run part-25's
+later replaced them.
+
+==========================  ===============  ===============
+figure                      part-15 (1.0)    part-24
+==========================  ===============  ===============
+die area                    24,999.7 um2     24,777.1 um2
+cell area                   3,556.9 um2      3,456.3 um2
+wire length                 227,309 um       226,770 um
+power at the workload, TT   66.9 mW          67.0 mW
+setup at SS                 +29.3 ps         +35.7 ps
+hold at FF                  +10.3 ps         +10.0 ps
+verdict                     SIGNOFF PASS     SIGNOFF PASS
+==========================  ===============  ===============
+
+The shift mode's hold is judged with the func mode's in the same run.

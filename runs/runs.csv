@@ -40,3 +40,23 @@ part-15,dcv_part,6_final,28.3,0.0,10.3,1 edge,0,3556.9,53.04,inputs' surplus hol
 top-22,dcv_top,6_final,37.9,0.0,11.5,116 edges,0,3194.6,88.14,partition part-15 with the inputs' surplus hold cells given back; top flow unchanged; 20928 own cells with 2557 hold cells; flat +28.3 / +10.3 ps; halo out 371.5 of 400 ps and unload 539.2 of 590 ps; sign-off +79.0 / +10.7 ps; SIGNOFF FAIL in clean-02 on the record alone (still top-21's figures); record renewed; SIGNOFF PASS in clean-03
 clean-02,both,signoff,-,-,-,-,-,-,-,make signoff on a clean checkout of 0770971; partition SIGNOFF PASS (part-15); top SIGNOFF FAIL on the record check alone (setup +79.0 against +33.8 ps recorded); stopped before the own checks
 clean-03,both,signoff,-,-,-,-,-,-,-,make signoff on a clean checkout of 19f7211 with an empty build folder (59 min 24 s); layouts byte for byte those of clean-02 (part-15 and top-22); SIGNOFF PASS on both levels and every own check; make handoff 17 views 0 faults; --release SIGNOFF PASS on both levels
+part-16,dcv_part,6_final,33.3,0.0,11.1,-,0,3503.7,52.82,scan chains reordered by clock arrival after the tree; scan-only hold cells 919 -> 32; 1096 hold cells
+part-17,dcv_part,6_final,27.6,0.0,10.7,-,0,3473.6,52.70,SRAM clocks aimed 70 ps ahead; per-pin minimum input delays (margin 25 ps) dropped by the routed repair; 484 hold cells
+part-18,dcv_part,6_final,27.6,0.0,9.1,-,0,3453.1,52.62,routed repair keeps each input's minimum delay; margin 15 ps; 228 hold cells
+part-19,dcv_part,6_final,-,-,-,-,-,-,-,outline 142.884 um deep off the 0.432 um step; not judged
+part-20,dcv_part,6_final,31.9,0.0,10.4,-,0,3439.7,53.52,chains along the clock tree nearest first; outline 142.992 um; 226 hold cells
+part-21,dcv_part,6_final,31.9,0.0,8.8,-,0,3436.6,53.51,ECO_PORT_HOLD_MARGIN 3 ps; minimum delays at 5 ps margin; 173 hold cells; mean clock arrival 232.5 ps at SS
+part-22,dcv_part,6_final,31.9,0.0,8.8,-,0,3436.6,53.51,run part-21 again with 8 threads; same databases
+part-23,dcv_part,6_final,24.9,0.0,9.5,-,0,3432.5,53.01,outline 144.288 um derived at 53%; 144 hold cells
+part-24,dcv_part,6_final,24.6,0.0,10.1,-,0,3456.3,53.11,SRAM taps kept off the trunk (mean arrival 177.7 ps); 388 hold cells; sign-off +35.7 / +10.0 ps SIGNOFF PASS (recorded)
+top-23,dcv_top,6_final,20.3,0.0,15.2,210 edges,0,-,-,scan chains reordered by clock arrival on the partition of part-15; scan-only hold cells 1796 -> 292; links 21.4 -> 39.5 mm
+top-24,dcv_top,5_2_drt,-,-,-,-,41,-,-,chains along the tree latest subtree first; links 39 mm; detailed route left 41 markers
+top-25,dcv_top,6_final,27.9,0.0,14.7,311 edges,0,-,-,chains along the tree nearest first; scan-only hold cells 168; 1041 hold cells
+top-26,dcv_top,5_2_drt,-,-,-,358 edges,1750,-,-,partition part-21; ICGx3; M7 straps on the spine edges; detailed route left 1750 markers
+top-27,dcv_top,6_final,4.1,0.0,8.6,348 edges,0,3013.5,88.04,M7 straps moved; partition clock 52 ps deeper; tree 80 ps deeper; 829 hold cells
+top-28,dcv_top,6_final,24.0,0.0,-8.1,319 edges,0,3043.2,88.06,partition part-24; repair's route called again; flat hold -9.1 ps on in_data
+top-29,dcv_top,6_final,-1.3,-1.3,-4.8,-,0,3050.0,88.07,port margin 15 ps; final report on the extraction; sign-off slack +4.4 / -1.8 ps
+top-30,dcv_top,6_final,20.8,0.0,13.3,305 edges,0,3184.6,88.12,ICGx1 gates; 2337 hold cells (160 scan only); sign-off slack +14.2 / +14.2 ps; flat +24.6 / +10.1 ps; load 653.0 and unload 617.6 ps over their 590 ps budgets
+part-25,dcv_part,6_final,24.5,0.0,10.0,-,0,3456.1,53.11,SRAM clock lead back to 20 ps; 423 hold cells (21 scan only; 11 inputs); sign-off +35.5 / +10.0 ps SIGNOFF PASS (recorded)
+top-31,dcv_top,6_final,53.8,0.0,8.1,314 edges,0,3038.7,88.06,partition part-25; 1210 hold cells (51 scan only); flat +24.5 / +8.1 ps; load 605.0 and command 614.8 ps over 590; sign-off equiv failed on u_ingest.ld_data[48] (scan exit moved a shared buffer)
+top-32,dcv_top,5_1_grt,-,-,-,479 edges,-,-,-,scan exit fix; global route left 479 gcell edges over the adjusted capacity (limit 400) beside junction 1

@@ -1,19 +1,19 @@
 name,figure,value
 dcv_part,bench_cycles,68056
 dcv_part,bench_tile_cycles,34027
-dcv_part,cell_area_um2,3556.94
-dcv_part,core_area_um2,24999.7
-dcv_part,die_area_um2,24999.7
+dcv_part,cell_area_um2,3456.13
+dcv_part,core_area_um2,24777.1
+dcv_part,die_area_um2,24777.1
 dcv_part,excepted_endpoints,12
 dcv_part,exceptions,6
-dcv_part,hold_slack_ns,0.010278
+dcv_part,hold_slack_ns,0.009983
 dcv_part,max_delays_ns,0.8889
 dcv_part,period_ns,0.8889
-dcv_part,power_mw,66.934
-dcv_part,setup_slack_ns,0.029255
+dcv_part,power_mw,66.9604
+dcv_part,setup_slack_ns,0.035513
 dcv_part,synth_cells,19196
 dcv_part,timed_endpoints,21652
-dcv_part,wire_length_um,227309
+dcv_part,wire_length_um,226962
 dcv_top,bench_cycles,68056
 dcv_top,bench_tile_cycles,34027
 dcv_top,cell_area_um2,3194.55

@@ -21,7 +21,13 @@ place, feed, clock and test the block is in
 
 ## Status
 
-Both levels are routed to GDS at full size and **signed off**. `make
+**Release 1.0** (commit 19f7211) is routed to GDS at full size and **signed
+off** at both levels, as described below. The current flow on `main` carries
+the area recovery planned as release 1.1, which is **not signed off** at the
+top level (see "Area recovery" below). Release 1.0 is rebuilt from its own
+commit: `git checkout 19f7211 && make signoff`.
+
+For release 1.0, `make
 signoff` on a clean checkout of commit 19f7211 with an empty `build/` (run
 clean-03, [runs/clean-03.rst](runs/clean-03.rst)) built both levels, ran the
 whole `signoff run` of each in both modes at SS, TT and FF and then the
@@ -73,7 +79,64 @@ Still open, and listed in the specification's section 13 and in
   draws them. Power and drop are estimates, because the SRAMs have typical
   views only.
 
+## Area recovery (current flow, not released)
+
+The current flow removes hold cells at their causes and shrinks the
+partition to the specification's 53% utilization (specification, sections
+7.2, 7.6.1, 9.1 and 10.1). Counts come from the cell-class script
+(`make -f flow/flow.mk LEVEL=<level> classes`) on the routed databases.
+
+| figure | release 1.0 | current flow | runs |
+|---|---|---|---|
+| partition outline | 145.584 x 171.720 um, 24,999.7 um2 | 144.288 x 171.720 um, 24,777.1 um2 | part-15, part-25 |
+| partition utilization | 53.04% | 53.11% | same |
+| partition hold cells (scan only, inputs, elsewhere) | 1,963 (919, 350, 694) | 423 (21, 11, 391) | same |
+| partition own cells | 23,210 | 21,608 | same |
+| partition sign-off, setup SS / hold FF | +29.3 / +10.3 ps, SIGNOFF PASS | +35.5 / +10.0 ps, SIGNOFF PASS | clean-03, part-25 ([runs/signoff/part-25.txt](runs/signoff/part-25.txt)) |
+| top outline | 300.888 x 767.880 um | 298.296 x 767.880 um | top-22, top-31 |
+| top hold cells (scan only, inputs, elsewhere) | 2,557 (1,796, 46, 715) | 1,210 (51, 73, 1,086) | same |
+| top own cells | 20,928 | 19,537 | same |
+| top sign-off | SIGNOFF PASS (+79.0 / +10.7 ps) | not signed off: run top-31 failed equivalence (fixed in the flow since), and the top does not route on the current flow (run top-32) | top-22, top-31, top-32 |
+| flat timing, setup SS / hold FF | +28.3 / +10.3 ps | +24.5 / +8.1 ps | clean-03, top-31 |
+| port budgets, load / command / unload (590 ps) | 548.1 / 507.5 / 539.2 ps | 605.0 / 614.8 / 587.2 ps, two over | same |
+
+What landed:
+
+- Scan chains are ordered along the built clock tree, depth first and
+  nearest subtree first (`flow/scan_order.tcl`), which took the scan-only
+  hold cells from 919 to 21 in the partition and from 1,796 to 51 in the
+  top, with shorter links in the partition.
+- The partition's spine and halo inputs have minimum input delays per pin,
+  derived from flat timing (`checks/min_budgets.py`), and the routed repair
+  keeps them. `make check-port-budgets` judges the minimum side pin by pin.
+  The partition's input hold cells fell from 350 to 11.
+- The partition outline is derived again at 53%, and the top's M5 and M7
+  straps follow the partitions' edges.
+- The flow's final report reads the constraints on the extraction, as
+  sign-off does, and the routed repair calls the router again when a few
+  markers are left.
+
+Still open, with their items in [signoff/pending](signoff/pending):
+
+- The top does not route on the current flow: after the fix of the scan
+  reorder's exit, its global route leaves 479 gcell edges over capacity
+  against a limit of 400, beside junction 1 ([runs/top-32.rst](runs/top-32.rst)).
+  `make signoff` on `main` therefore stops at the top's global route.
+- The top's stations take the clock later against the partitions than in
+  release 1.0, and the load and command buses exceed their 590 ps budgets
+  (605.0 and 614.8 ps), although their flat setup slack is ample.
+- SRAM inputs keep 280 hold cells in each partition: an earlier SRAM clock
+  changed the partition's timing view and the top's tree (runs part-24 and
+  top-30), so the lead stays at 20 ps.
+- The links into the top's gated registers (junctions and unload stations)
+  take 919 hold cells.
+- `runs/signoff.csv` holds the current partition's figures (part-25) and
+  release 1.0's top figures. The integration notes, bus plan, pin orders
+  and hand-off describe release 1.0.
+
 ## Targets
+
+The targets below are those of release 1.0.
 
 The table gives each target of the requirements against its measured figure
 and the run that gave it. Run names are the rows of
