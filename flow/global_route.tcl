@@ -78,9 +78,43 @@ foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
 
 # ---------------------------------------------------------------- route
 set congestion $build_dir/reports/$stage.congestion.rpt
+# The router writes its congestion report only where some gcell edge ends
+# over capacity (run part-26: none after the first route, and no file). A
+# report left from an earlier run would then be read as this one's, so each
+# call deletes it first. With no report written, a full route's final table
+# or overflow line must say zero, or the stage stops; an incremental pass
+# prints neither, so its result is undecided (returns 0) and the caller
+# routes again in full.
+proc route_globally {args} {
+  file delete -force $::congestion
+  utl::teeStringBegin
+  global_route -congestion_report_file $::congestion {*}$args
+  set text [utl::teeStringEnd]
+  if {[file exists $::congestion]} {
+    return 1
+  }
+  if {"-end_incremental" in $args} {
+    puts "global_route $args: no congestion report written and no overflow figure printed; undecided"
+    return 0
+  }
+  set total [regexp -all -inline -line {^Total\s+[0-9]+\s+[0-9]+\s+\S+\s+([0-9]+) / +([0-9]+) / +([0-9]+)\s*$} $text]
+  set lines [regexp -all -inline {Overflow: ([0-9]+) tracks on ([0-9]+) gcell edges} $text]
+  if {[llength $total] > 0} {
+    set said [lindex $total end]
+  } elseif {[llength $lines] > 0} {
+    set said [lindex $lines end-1]
+  } else {
+    error "global_route $args wrote no congestion report and printed no overflow figure"
+  }
+  if {$said != 0} {
+    error "global_route $args wrote no congestion report but printed an overflow of $said tracks"
+  }
+  puts "global_route $args: no congestion report written; the router prints an overflow of 0"
+  return 1
+}
 # Rounds against congestion run to their limit, rather than ending once two
 # rounds gain little, which left a few edges a track over.
-global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose
+route_globally -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
   puts [format "before repair, %-4s setup %7.1f ps, hold %7.1f ps" $scene \
@@ -106,7 +140,7 @@ set_dont_use $::env(HOLD_CELLS)
 hold_inputs_restored
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $congestion
+set decided [route_globally -end_incremental]
 
 # The incremental pass can leave a few edges a track over. Where it leaves
 # more than ROUTE_AGAIN_EDGES, or any further over than the limit, a full
@@ -115,6 +149,10 @@ global_route -end_incremental -congestion_report_file $congestion
 # tracks of the share held back. More edges, or any edge further over,
 # stop the flow ahead of detailed routing.
 proc overflow_edges {report} {
+  # No report: route_globally has read a zero overflow from the router.
+  if {![file exists $report]} {
+    return {0 0}
+  }
   set handle [open $report]
   set text [read $handle]
   close $handle
@@ -125,8 +163,10 @@ proc overflow_edges {report} {
   return [list [regexp -all -line {^violation type:} $text] $excess]
 }
 lassign [overflow_edges $congestion] edges excess
-if {$edges > $::env(ROUTE_AGAIN_EDGES) || $excess > $::env(ROUTE_EXCESS_LIMIT)} {
-  global_route -congestion_report_file $congestion -congestion_iterations 100
+if {!$decided || $edges > $::env(ROUTE_AGAIN_EDGES) || $excess > $::env(ROUTE_EXCESS_LIMIT)} {
+  if {![route_globally -congestion_iterations 100 -verbose]} {
+    error "the full global route gave no decided overflow figure"
+  }
 }
 lassign [overflow_edges $congestion] edges excess
 puts "gcell edges over the adjusted capacity: $edges, by up to $excess tracks"
