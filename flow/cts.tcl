@@ -193,10 +193,11 @@ dict for {name pins} $by_macro {
     lassign $xy dx dy
     dict lappend ranked $level [list [expr {abs($dx - $bx) + abs($dy - $py)}] $net]
   }
-  # The buffer is tried beside the SRAM and beside the tapped net's driver.
-  # Beside the driver it takes the long wire on its own strong output, and
-  # the tree's upper nets reach the SRAM up to SRAM_CLOCK_LEAD ahead of the
-  # registers.
+  # The buffer is tried at each place of SRAM_CLOCK_PLACES: beside the SRAM
+  # (sram) and beside the tapped net's driver (tap). Beside the driver it
+  # takes the long wire on its own strong output, and the tree's upper nets
+  # reach the SRAM up to SRAM_CLOCK_LEAD ahead of the registers. An empty
+  # SRAM_TRUNK_RISE passes no tap over for its rise of the registers' mean.
   set best ""
   set best_gap 1e12
   set least ""
@@ -204,7 +205,7 @@ dict for {name pins} $by_macro {
   dict for {level entries} $ranked {
     foreach entry [lrange [lsort -real -index 0 $entries] 0 [expr {$tries - 1}]] {
       set net [lindex $entry 1]
-      foreach place {sram tap} {
+      foreach place $::env(SRAM_CLOCK_PLACES) {
         if {$place eq "sram"} {
           set location [list $bx $py]
         } else {
@@ -216,7 +217,7 @@ dict for {name pins} $by_macro {
         set arrival [get_property [get_pins $name/[[$first getMTerm] getName]] arrival_max_rise]
         set rise [expr {[mean [register_arrivals [dict keys $levels]]] - $mean_now}]
         puts [format "    try %-28s level %d, %-4s %6.1f ps, registers %+5.1f ps" [$net getName] $level $place $arrival $rise]
-        if {$rise <= $::env(SRAM_TRUNK_RISE) && abs($arrival - $target) < $best_gap} {
+        if {($::env(SRAM_TRUNK_RISE) eq "" || $rise <= $::env(SRAM_TRUNK_RISE)) && abs($arrival - $target) < $best_gap} {
           set best_gap [expr {abs($arrival - $target)}]
           set best [list $net $arrival $level $place $location]
         }

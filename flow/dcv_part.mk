@@ -95,14 +95,23 @@ SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
 # budgets (run top-30). The lead stays at release 1.0's 20 ps.
 SRAM_CLOCK_LEAD   := 20
 SRAM_CLOCK_TRIES  := 3
-SRAM_TRUNK_RISE   := 1
+# Each SRAM's buffer stands beside the SRAM (SRAM_CLOCK_PLACES), and no
+# tap is passed over for what it adds to the registers' mean arrival
+# (SRAM_TRUNK_RISE empty). Beside the tapped net's driver and with that
+# rule (run part-25), the view stated a clock tree path of 98.2 ps at SS,
+# and the top built on it left 479 gcell edges over capacity (run top-32).
+# So placed (run part-26), the view states 106.6 ps, the partition holds
+# 467 hold cells in place of 423, and the top on it routes (169 edges, run
+# top-33).
+SRAM_TRUNK_RISE   :=
+SRAM_CLOCK_PLACES := sram
 SETUP_MARGIN      := 10
 HOLD_MARGIN       := 10
 PORT_HOLD_ROUTED  := 1
 HOLD_CELLS        := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 CLOCK_GATE_CELL   :=
 CTS_VARS          := CLOCK_GATE_CELL CLOCK_PORTS SRAM_MASTERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_MAX_SKEW \
-                     SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_TRIES SRAM_TRUNK_RISE PIN_ACCESS_GAP SETUP_MARGIN HOLD_MARGIN PORT_HOLD_ROUTED HOLD_CELLS CLOCK_WIRE_LAYER SIGNAL_LAYERS CLOCK_LAYERS DONT_USE
+                     SRAM_CLOCK_BUFFER SRAM_CLOCK_LEAD SRAM_CLOCK_TRIES SRAM_TRUNK_RISE SRAM_CLOCK_PLACES PIN_ACCESS_GAP SETUP_MARGIN HOLD_MARGIN PORT_HOLD_ROUTED HOLD_CELLS CLOCK_WIRE_LAYER SIGNAL_LAYERS CLOCK_LAYERS DONT_USE
 
 # ---------------------------------------------------------------- routing
 # The top needs more tracks along the spine than its 9.72 um channel holds,
