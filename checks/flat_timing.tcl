@@ -154,7 +154,9 @@ if {[file rootname [file tail $::env(FLAT_SDC)]] eq "dcv_top.func"} {
 #                  the mean and the hold uncertainty
 # Lines read BUDGET partition group direction side worst pin. Every input
 # pin also prints its own early arrival, less the mean, on a line
-# BUDGET partition pin group name early, for the pin-by-pin minimum budgets.
+# BUDGET partition pin group name early, for the pin-by-pin minimum budgets,
+# and every pin its late figure on a line BUDGET partition late group name
+# late, for the top's repair of the pins over budget (flow/budget_guard.py).
 proc budget_groups {} {
   return {
     load      in  {ld_valid ld_tag[*] ld_data[*]}
@@ -220,11 +222,13 @@ if {[info exists ::env(FLAT_BUDGETS)] && $::env(FLAT_BUDGETS) eq "1"} {
             set late  [expr {$late eq "" ? "" : $period - $::budget_setup_uncertainty + $mean - $late}]
             set early [expr {$early eq "" ? "" : $early - $mean - $::budget_hold_uncertainty}]
           }
+          set name [string range [get_full_name $pin] [string length $partition/] end]
           if {$direction eq "in"} {
-            set name [string range [get_full_name $pin] [string length $partition/] end]
             puts [expr {$early eq "" ? "BUDGET $partition pin $group $name none" :
                         [format "BUDGET %s pin %s %s %.1f" $partition $group $name $early]}]
           }
+          puts [expr {$late eq "" ? "BUDGET $partition late $group $name none" :
+                      [format "BUDGET %s late %s %s %.1f" $partition $group $name $late]}]
           if {$late ne "" && ($late_worst eq "" || $late > [lindex $late_worst 0])} {
             set late_worst [list $late [get_full_name $pin]]
           }

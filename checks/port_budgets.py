@@ -97,8 +97,9 @@ def judge_pins(pins, delays):
     return rows, failures
 
 
-def read_budgets(log, code):
-    """BUDGET lines of one session; an unparsed one is an error."""
+def read_budgets(log, code, late_pins=None):
+    """BUDGET lines of one session; an unparsed one is an error. Each pin's
+    late figure goes into late_pins where that is given."""
     means, worst, pins = {}, {}, {}
     for number, line in enumerate(Path(log).read_text(errors="replace").splitlines(), 1):
         text = line.strip()
@@ -112,6 +113,9 @@ def read_budgets(log, code):
                 means[words[1]] = (float(words[3]), int(words[4]))
             elif len(words) == 6 and words[2] == "pin" and words[3] in PIN_GROUPS:
                 pins[(words[1], words[3], words[4])] = None if words[5] == "none" else float(words[5])
+            elif len(words) == 6 and words[2] == "late" and words[3] in GROUP_PORTS:
+                if late_pins is not None:
+                    late_pins[(words[1], words[3], words[4])] = None if words[5] == "none" else float(words[5])
             elif len(words) == 7 and words[3] in ("in", "out") and words[4] in SIDES:
                 value = None if words[5] == "none" else float(words[5])
                 worst[(words[1], words[2], words[3], words[4])] = (value, words[6])

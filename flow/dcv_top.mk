@@ -202,7 +202,16 @@ ECO_PORT_HOLD_MARGIN := 15
 ECO_HOLD_SLEW     := 256
 ECO_HOLD_TRIM     := 0
 ECO_ROUTE_CALLS   := 2
-ECO_VARS          := $(ROUTE_VARS) ECO_ROUTE_CALLS ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SLEW ECO_HOLD_TRIM ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \
+# The top's side of each partition path is held BUDGET_GUARD ps inside the
+# partition's budget, which flat timing of the routed top and partition
+# checks (make check-port-budgets). Without it the repair left the load
+# bus at 608.7 of 590 ps and the unload bus at 612.9 ps, with 90 to 150 ps
+# of flat setup slack on those paths, and 15 load, command and halo inputs
+# up to 15 ps before their minimum delays (run top-33). With it, flat
+# timing reads the load bus at 574.7 ps, the unload bus at 542.6 ps and
+# every input at least 11.5 ps after its minimum delay (run top-35).
+BUDGET_GUARD      := 10
+ECO_VARS          := $(ROUTE_VARS) BUDGET_GUARD ECO_ROUTE_CALLS ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SLEW ECO_HOLD_TRIM ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \
                      CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
 
 # ---------------------------------------------------------------- equivalence

@@ -18,6 +18,77 @@ file mkdir $build_dir/reports
 # The routed stage's own extraction is read, because extracting here would
 # drop the router's patches from the layout that this stage saves.
 read_spef $build_dir/[file rootname [file tail $::env(PREVIOUS)]].spef
+
+# ---------------------------------------------------------------- partition budgets
+# Every partition pin carries the time that flat timing of the previous
+# stage, with the routed partition, gives it to gain against its budget less
+# BUDGET_GUARD ps (flow/budget_guard.py; below 0 where it is well inside).
+# Each becomes a bound of this session: inputs take a maximum delay to the
+# pin for the late budget and a minimum delay to it for the early one,
+# outputs a maximum delay from the pin. A bound is first set at the clock's
+# period (or 0, the hold check's own edge), where the pin's slack is read,
+# and then moved by that slack, the gain and the repair's margin, so that
+# the repair's margin is reached only with the gain made, and a hold cell
+# on a path near its late budget is seen to take setup. A bound to a pin
+# replaces the pin's own check, so it is never looser than that check: it
+# stays at the period (or 0) where the pin is further inside its budget
+# than its slack. The bounds live in this session only; the constraints
+# are unchanged.
+proc path_slack {pin side from} {
+  set paths [find_timing_paths -path_delay $side [expr {$from ? "-from" : "-to"}] $pin -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no $side path [expr {$from ? "from" : "to"}] [get_full_name $pin] for its budget bound"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+proc set_bound {kind pin value} {
+  switch $kind {
+    in_late  { set_max_delay $value -to $pin }
+    out_late { set_max_delay $value -from $pin }
+    in_early { set_min_delay $value -to $pin }
+    default  { error "budget bound: unknown kind $kind" }
+  }
+}
+if {$::env(BUDGET_GUARD) ne ""} {
+  set guard_file $build_dir/guard/[file rootname [file tail $::env(PREVIOUS)]].guard.tcl
+  source $guard_file
+  set period [get_property [get_clocks clk] period]
+  set start [dict create in_late $period out_late $period in_early 0]
+  set pins {}
+  foreach entry $::budget_guard {
+    lassign $entry name kind gain
+    set pin [get_pins $name]
+    if {[llength $pin] != 1 || ![dict exists $start $kind]} {
+      error "budget bound: $name ($kind) names [llength $pin] pins"
+    }
+    set_bound $kind $pin [dict get $start $kind]
+    lappend pins [list $pin $kind $gain]
+  }
+  set counts [dict create in_late {0 0} out_late {0 0} in_early {0 0}]
+  set bounds {}
+  foreach item $pins {
+    lassign $item pin kind gain
+    if {$kind eq "in_early"} {
+      set value [expr {[path_slack $pin min 0] + $gain - $::env(ECO_HOLD_MARGIN)}]
+      set value [expr {max(0.0, $value)}]
+      set binding [expr {$value > 0.0}]
+    } else {
+      set value [expr {$period - [path_slack $pin max [expr {$kind eq "out_late"}]] - $gain + $::env(ECO_SETUP_MARGIN)}]
+      set binding [expr {$value < $period}]
+      set value [expr {min($period, $value)}]
+    }
+    lappend bounds [list $kind $pin $value]
+    lassign [dict get $counts $kind] all tight
+    dict set counts $kind [list [incr all] [expr {$tight + ($binding && $gain > 0)}]]
+  }
+  foreach bound $bounds {
+    set_bound {*}$bound
+  }
+  dict for {kind pair} $counts {
+    puts "partition budget bounds, $kind: [lindex $pair 0] pins, [lindex $pair 1] to gain time ($guard_file)"
+  }
+}
+
 set setup_missed 0
 set hold_missed 0
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
@@ -262,6 +333,12 @@ if {$setup_missed || $hold_missed || [llength $bare] > 0 || $::env(ECO_SLEW_MARG
       set_dont_touch $port_buffers
     }
     unset_dont_use $::env(HOLD_CELLS)
+    # Under the budget bounds, a first pass keeps every setup check, so that
+    # a hold cell for a near partition goes where it takes no far
+    # partition's budget; the second cures what is left at any cost.
+    if {$::env(BUDGET_GUARD) ne ""} {
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+    }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -skip_cell_moves
     set_dont_use $::env(HOLD_CELLS)
     if {[llength $port_buffers] > 0} {

@@ -142,11 +142,36 @@ CORNER_INPUTS := flow/report.tcl $(FAST_CORNER_LIBS)
 $(eval $(call layout_stage,4_1_cts,$(BUILD)/3_3_dpl.odb,cts.tcl,$(CORNER_INPUTS) flow/scan_order.tcl,$(CTS_VARS) $(SCAN_VARS) SCAN_ORDER_STEP))
 $(eval $(call layout_stage,5_1_grt,$(BUILD)/4_1_cts.odb,global_route.tcl,$(CORNER_INPUTS),$(ROUTE_VARS)))
 $(eval $(call layout_stage,5_2_drt,$(BUILD)/5_1_grt.odb,detail_route.tcl,$(CORNER_INPUTS) $(RCX_RULES),$(ROUTE_VARS)))
-$(eval $(call layout_stage,5_3_eco,$(BUILD)/5_2_drt.odb,eco.tcl,$(CORNER_INPUTS) $(RCX_RULES) $(BUILD)/5_2_drt.spef,$(ECO_VARS)))
+# ---------------------------------------------------------------- partition budgets
+# With BUDGET_GUARD set (the top), each repair round reads the partition
+# pins that flat timing of the round's input, with the routed partition,
+# puts within BUDGET_GUARD ps of their budgets (flow/budget_guard.py), and
+# repairs them as far as the guard (flow/eco.tcl).
+BUDGET_GUARD    ?=
+GUARD           := $(BUILD)/guard
+GUARD_PART      := build/dcv_part/6_final
+guard_file       = $(if $(BUDGET_GUARD),$(GUARD)/$(1).guard.tcl)
+
+$(GUARD)/%.guard.tcl: $(BUILD)/%.odb $(BUILD)/%.spef $(GUARD_PART).v $(GUARD_PART).spef flow/budget_guard.py \
+                      flow/stage_netlist.tcl checks/flat_timing.tcl checks/flat_timing.py checks/port_budgets.py \
+                      constraints/dcv_part.func.sdc constraints/dcv_top.func.sdc | $(LOGS)
+	@echo "partition budgets of $* of $(LEVEL)"
+	@mkdir -p $(GUARD)
+	@STAGE=guard NETLIST_STAGE=$* NETLIST_OUT=$(GUARD)/$*.v $(PNR) -threads $(PNR_THREADS) -no_splash -exit \
+	  flow/stage_netlist.tcl > $(LOGS)/$*.guard_netlist.log 2>&1 || { tail -20 $(LOGS)/$*.guard_netlist.log; exit 1; }
+	@python3 flow/budget_guard.py --top-netlist $(GUARD)/$*.v --top-spef $(BUILD)/$*.spef \
+	  --part-netlist $(GUARD_PART).v --part-spef $(GUARD_PART).spef --guard $(BUDGET_GUARD) \
+	  --work $(GUARD)/$* --out $@.tmp > $(LOGS)/$*.guard.log 2>&1 || { tail -20 $(LOGS)/$*.guard.log; exit 1; }
+	@tail -4 $(LOGS)/$*.guard.log
+	@mv $@.tmp $@
+
+$(eval $(call layout_stage,5_3_eco,$(BUILD)/5_2_drt.odb,eco.tcl,$(CORNER_INPUTS) $(RCX_RULES) $(BUILD)/5_2_drt.spef $(call guard_file,5_2_drt),$(ECO_VARS)))
 # A second round of the same repair reads the first round's own extraction:
 # its changes move the wires' coupling (in_ready's wire read 6.2 fF before
 # the first round and 9.8 fF after it, run top-13).
-$(eval $(call layout_stage,5_4_eco,$(BUILD)/5_3_eco.odb,eco.tcl,$(CORNER_INPUTS) $(RCX_RULES) $(BUILD)/5_3_eco.spef,$(ECO_VARS)))
+$(eval $(call layout_stage,5_4_eco,$(BUILD)/5_3_eco.odb,eco.tcl,$(CORNER_INPUTS) $(RCX_RULES) $(BUILD)/5_3_eco.spef $(call guard_file,5_3_eco),$(ECO_VARS)))
+$(BUILD)/5_3_eco.sum: $(call guard_file,5_2_drt)
+$(BUILD)/5_4_eco.sum: $(call guard_file,5_3_eco)
 $(eval $(call layout_stage,6_1_fill,$(BUILD)/5_4_eco.odb,fill.tcl,,FILL_CELLS))
 $(eval $(call layout_stage,6_final,$(BUILD)/6_1_fill.odb,final.tcl,$(CORNER_INPUTS) $(RCX_RULES),PHYSICAL_CELLS FILL_CELLS PARENT_RESERVE))
 

@@ -682,3 +682,49 @@ def test_clock_arrival_fails_on_a_missing_spef(tmp_path):
     code, output = run_check("clock_arrival.py", *arrival_arguments(tmp_path))
     assert code == 1
     assert "FAIL: sign-off SPEF" in output and "is missing or empty" in output
+
+
+# ---------------------------------------------------------------- per-pin late figures and budget bounds
+def test_port_budgets_read_late_pin_figures(tmp_path):
+    judged_pins(tmp_path, BUDGET_ARRIVALS)
+    import port_budgets
+    log = tmp_path / "func_FF.log"
+    log.write_text(log.read_text() + "BUDGET u_part0 late load ld_data[1] 601.5\nBUDGET u_part6 late halo_n_tx x none\n")
+    late = {}
+    port_budgets.read_budgets(log, 0, late_pins=late)
+    assert late == {("u_part0", "load", "ld_data[1]"): 601.5, ("u_part6", "halo_n_tx", "x"): None}
+    log.write_text(log.read_text() + "BUDGET u_part0 late load ld_data[2]\n")
+    with pytest.raises(port_budgets.CheckError, match=r"unparsed line 'BUDGET u_part0 late load ld_data\[2\]'"):
+        port_budgets.read_budgets(log, 0, late_pins=late)
+
+
+def budget_guard_module():
+    import importlib.util
+    spec = importlib.util.spec_from_file_location("budget_guard", ROOT / "flow" / "budget_guard.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def test_budget_guard_gives_each_pin_its_gain(tmp_path):
+    guard = budget_guard_module()
+    pin_budget_inputs(tmp_path, BUDGET_ARRIVALS)
+    delays, _ = guard.read_constraints(tmp_path / "part.sdc")
+    budgets = {"load": {("in", "late"): 590.0}, "unload": {("out", "late"): 590.0}}
+    late = {("u_part6", "load", "ld_data[1]"): 608.7, ("u_part6", "unload", "ul_data[3]"): 542.6}
+    early = {("u_part2", "load", "ld_data[1]"): 44.0, ("u_part2", "reset", "rst_n"): 3.0}
+    found = guard.entries(late, early, delays, budgets, 10.0)
+    assert [(pin, kind, round(gain, 1)) for pin, kind, gain, _, _ in found] == [
+        ("u_part6/ld_data[1]", "in_late", 28.7), ("u_part6/ul_data[3]", "out_late", -37.4),
+        ("u_part2/ld_data[1]", "in_early", 6.0)]
+
+
+def test_budget_guard_fails_on_a_pin_without_a_figure(tmp_path):
+    guard = budget_guard_module()
+    pin_budget_inputs(tmp_path, BUDGET_ARRIVALS)
+    delays, _ = guard.read_constraints(tmp_path / "part.sdc")
+    budgets = {"load": {("in", "late"): 590.0}}
+    with pytest.raises(guard.CheckError, match=r"u_part6/ld_data\[1\]: no late figure at SS"):
+        guard.entries({("u_part6", "load", "ld_data[1]"): None}, {}, delays, budgets, 10.0)
+    with pytest.raises(guard.CheckError, match=r"cmd_op\[0\] has no minimum delays in the constraints"):
+        guard.entries({}, {("u_part2", "command", "cmd_op[0]"): 90.0}, delays, budgets, 10.0)
