@@ -211,6 +211,8 @@ ECO_ROUTE_CALLS   := 2
 # timing reads the load bus at 574.7 ps, the unload bus at 542.6 ps and
 # every input at least 11.5 ps after its minimum delay (run top-35).
 BUDGET_GUARD      := 10
+# A third repair round on the second's own extraction (flow/flow.mk).
+ECO_ROUNDS        := 3
 ECO_VARS          := $(ROUTE_VARS) BUDGET_GUARD ECO_ROUTE_CALLS ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SLEW ECO_HOLD_TRIM ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \
                      CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
 

@@ -172,7 +172,15 @@ $(eval $(call layout_stage,5_3_eco,$(BUILD)/5_2_drt.odb,eco.tcl,$(CORNER_INPUTS)
 $(eval $(call layout_stage,5_4_eco,$(BUILD)/5_3_eco.odb,eco.tcl,$(CORNER_INPUTS) $(RCX_RULES) $(BUILD)/5_3_eco.spef $(call guard_file,5_3_eco),$(ECO_VARS)))
 $(BUILD)/5_3_eco.sum: $(call guard_file,5_2_drt)
 $(BUILD)/5_4_eco.sum: $(call guard_file,5_3_eco)
-$(eval $(call layout_stage,6_1_fill,$(BUILD)/5_4_eco.odb,fill.tcl,,FILL_CELLS))
+# With ECO_ROUNDS = 3 a third round repairs what the second round's own
+# route left: a net routed again around its neighbours can come out far
+# longer than the repair timed it (run top-35: _04592_ from 10.2 to
+# 19.7 fF, 320.4 ps of slew at sign-off against a limit of 320 ps).
+ECO_ROUNDS      ?= 2
+ECO_LAST        := $(if $(filter 3,$(ECO_ROUNDS)),5_5_eco,5_4_eco)
+$(eval $(call layout_stage,5_5_eco,$(BUILD)/5_4_eco.odb,eco.tcl,$(CORNER_INPUTS) $(RCX_RULES) $(BUILD)/5_4_eco.spef $(call guard_file,5_4_eco),$(ECO_VARS)))
+$(BUILD)/5_5_eco.sum: $(call guard_file,5_4_eco)
+$(eval $(call layout_stage,6_1_fill,$(BUILD)/$(ECO_LAST).odb,fill.tcl,,FILL_CELLS))
 $(eval $(call layout_stage,6_final,$(BUILD)/6_1_fill.odb,final.tcl,$(CORNER_INPUTS) $(RCX_RULES),PHYSICAL_CELLS FILL_CELLS PARENT_RESERVE))
 
 # Sign-off reads the final layout under fixed names.
@@ -201,7 +209,7 @@ gpl:       $(BUILD)/3_1_gpl.odb $(BUILD)/3_2_stitch.checked
 stitch:    $(BUILD)/3_2_stitch.odb
 place:     $(BUILD)/3_3_dpl.odb $(BUILD)/3_3_dpl.checked image
 cts:       $(BUILD)/4_1_cts.odb $(BUILD)/4_1_cts.checked
-route:     $(BUILD)/5_4_eco.odb $(BUILD)/route.png
+route:     $(BUILD)/$(ECO_LAST).odb $(BUILD)/route.png
 final:     $(BUILD)/final.def $(BUILD)/6_final.checked
 gds:       $(BUILD)/final.gds
 
@@ -226,8 +234,8 @@ $(BUILD)/$(LEVEL).png: $(BUILD)/3_3_dpl.odb flow/image.tcl
 	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1 \
 	  || { tail -20 $(LOGS)/image.log; exit 1; }
 
-$(BUILD)/route.png: $(BUILD)/5_4_eco.odb flow/image.tcl
-	@QT_QPA_PLATFORM=offscreen STAGE=5_4_eco IMAGE=$@ IMAGE_PIXELS=$(IMAGE_PIXELS) IMAGE_NETS=1 \
+$(BUILD)/route.png: $(BUILD)/$(ECO_LAST).odb flow/image.tcl
+	@QT_QPA_PLATFORM=offscreen STAGE=$(ECO_LAST) IMAGE=$@ IMAGE_PIXELS=$(IMAGE_PIXELS) IMAGE_NETS=1 \
 	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/route_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/route_image.log; exit 1; }
 
@@ -236,8 +244,8 @@ image: $(BUILD)/$(LEVEL).png
 # The documents' picture of the routed level, smaller, with its wires.
 DOC_IMAGE_PIXELS := 700
 
-doc-image: $(BUILD)/5_4_eco.odb flow/image.tcl
-	@QT_QPA_PLATFORM=offscreen STAGE=5_4_eco IMAGE=doc/images/$(LEVEL).png IMAGE_PIXELS=$(DOC_IMAGE_PIXELS) IMAGE_NETS=1 \
+doc-image: $(BUILD)/$(ECO_LAST).odb flow/image.tcl
+	@QT_QPA_PLATFORM=offscreen STAGE=$(ECO_LAST) IMAGE=doc/images/$(LEVEL).png IMAGE_PIXELS=$(DOC_IMAGE_PIXELS) IMAGE_NETS=1 \
 	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/image.tcl > $(LOGS)/doc_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/doc_image.log; exit 1; }
 
