@@ -172,7 +172,13 @@ HOLD_ESTIMATE     := placement
 
 # Fillers of each flavour, so that every gap takes its neighbours' implant.
 FILL_CELLS        := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-ROUTE_VARS        := PARENT_RESERVE ROUTE_ADJUSTMENTS ROUTE_EDGE_LIMIT ROUTE_EXCESS_LIMIT SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN PORT_HOLD_ROUTED HOLD_CELLS \
+# The partitions' grid via stacks reach 17 nm (M3) and 12 nm (M4) past
+# their top and bottom edges. 40 nm strips there hold the top's wires the
+# 20 nm of corner spacing (M3.S.6) and more away from them.
+EDGE_KEEPOUT_MASTERS := dcv_part
+EDGE_KEEPOUT_LAYERS  := M3 M4
+EDGE_KEEPOUT_HEIGHT  := 0.04
+ROUTE_VARS        := EDGE_KEEPOUT_MASTERS EDGE_KEEPOUT_LAYERS EDGE_KEEPOUT_HEIGHT PARENT_RESERVE ROUTE_ADJUSTMENTS ROUTE_EDGE_LIMIT ROUTE_EXCESS_LIMIT SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN PORT_HOLD_ROUTED HOLD_CELLS \
                      CLOCK_WIRE_LAYER DONT_USE HOLD_ESTIMATE ROUTE_AGAIN_EDGES
 
 # The routed layout is repaired once more on its extracted wires.

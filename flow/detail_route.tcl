@@ -12,6 +12,31 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 read_guides $build_dir/5_1_grt.guide
 file mkdir $build_dir/reports
 
+# ---------------------------------------------------------------- block edges
+# A block's grid puts via stacks on the rails along its top and bottom
+# edges, half outside its outline, and its abstract does not show them
+# (dcv_part: M3 pads 17 nm and M4 pads 12 nm beyond the edge). A strip of
+# EDGE_KEEPOUT_HEIGHT um on each layer of EDGE_KEEPOUT_LAYERS, outside those
+# edges of every instance of EDGE_KEEPOUT_MASTERS, keeps the router's wires
+# clear of them (run top-36: M3.S.6 corner spacing of 14 nm at u_part5's
+# top edge, found by sign-off's DRC only).
+set block [ord::get_db_block]
+set strips 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(EDGE_KEEPOUT_MASTERS)} {
+    continue
+  }
+  set box [$inst getBBox]
+  set height [dbu $::env(EDGE_KEEPOUT_HEIGHT)]
+  foreach name $::env(EDGE_KEEPOUT_LAYERS) {
+    set layer [[ord::get_db_tech] findLayer $name]
+    odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $height}]
+    odb::dbObstruction_create $block $layer [$box xMin] [expr {[$box yMin] - $height}] [$box xMax] [$box yMin]
+    incr strips 2
+  }
+}
+puts "$strips routing blockages along block edges"
+
 # ---------------------------------------------------------------- route
 set drc_report $build_dir/reports/5_2_drt.drc.rpt
 file delete -force $drc_report

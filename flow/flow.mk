@@ -66,6 +66,10 @@ HOLD_ESTIMATE ?= global_routing
 # A full global route follows the repair's incremental one where that
 # leaves more gcell edges over capacity than this.
 ROUTE_AGAIN_EDGES ?= 0
+# Blocks whose top and bottom edges the detailed router keeps clear.
+EDGE_KEEPOUT_MASTERS ?=
+EDGE_KEEPOUT_LAYERS  ?=
+EDGE_KEEPOUT_HEIGHT  ?= 0
 
 MACRO_LEFS   := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(EXTRA_LEFS)
 MACRO_LIBS   := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib) $(EXTRA_LIBS)
