@@ -60,3 +60,8 @@ top-30,dcv_top,6_final,20.8,0.0,13.3,305 edges,0,3184.6,88.12,ICGx1 gates; 2337 
 part-25,dcv_part,6_final,24.5,0.0,10.0,-,0,3456.1,53.11,SRAM clock lead back to 20 ps; 423 hold cells (21 scan only; 11 inputs); sign-off +35.5 / +10.0 ps SIGNOFF PASS (recorded)
 top-31,dcv_top,6_final,53.8,0.0,8.1,314 edges,0,3038.7,88.06,partition part-25; 1210 hold cells (51 scan only); flat +24.5 / +8.1 ps; load 605.0 and command 614.8 ps over 590; sign-off equiv failed on u_ingest.ld_data[48] (scan exit moved a shared buffer)
 top-32,dcv_top,5_1_grt,-,-,-,479 edges,-,-,-,scan exit fix; global route left 479 gcell edges over the adjusted capacity (limit 400) beside junction 1
+part-26,dcv_part,6_final,28.8,0.0,10.0,-,0,3458.3,53.12,SRAM clock buffers beside the SRAMs without the trunk-rise rule; view clock tree path 106.6 ps; 467 hold cells (19 scan only; 12 inputs); sign-off +38.5 / +9.9 ps SIGNOFF PASS (recorded)
+top-33,dcv_top,6_final,47.7,0.0,7.2,169 edges,0,3033.2,88.06,partition part-26; 775 hold cells (57 scan only); flat +28.8 / +7.2 ps; load 608.7 and unload 612.9 ps over 590; 13 inputs before their minimum delays
+top-34,dcv_top,6_final,47.8,0.0,7.1,169 edges,0,3047.4,88.06,budget bounds on pins within 10 ps of their budgets; inputs held; unload 619.2 ps after hold cells at the high unload station
+top-35,dcv_top,6_final,47.5,0.0,7.1,169 edges,0,3063.0,88.07,every partition pin bounded; first hold pass keeps setup; check-port-budgets PASS (load 574.7; unload 542.6 ps); sign-off slew 320.4 ps over 320 on one pin
+top-36,dcv_top,6_final,47.5,0.0,7.1,169 edges,0,3063.2,88.07,third repair round; sign-off failed DRC on one M3.S.6 marker at u_part5's top edge; all other checks passed
