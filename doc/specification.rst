@@ -39,14 +39,14 @@ kernel                7 taps, symmetric, separable, one per subtile
 iterations            1 to 16 a tile, 4 after a ring reset
 throughput            one pixel-iteration per cycle per partition
 tile time             34,027 cycles for 4 iterations, bound 35,000    bench run workload
-block outline         298.296 x 767.880 um (300.888 x 767.880 in      top-31 (top-22)
+block outline         298.296 x 767.880 um (300.888 x 767.880 in      top-36 (top-22)
                       release 1.0)
-partition outline     144.288 x 171.720 um (145.584 x 171.720 in      part-25 (part-15)
+partition outline     144.288 x 171.720 um (145.584 x 171.720 in      part-26 (part-15)
                       release 1.0)
-partition cells       21,608 cells, 5,203 taps and end caps, 10       part-25
+partition cells       21,597 cells, 5,203 taps and end caps, 10       part-26
                       macros
-block logic cells     192,401 (8 partitions and the top's own         part-25, top-31
-                      19,537)
+block logic cells     192,277 (8 partitions and the top's own         part-26, top-36
+                      19,501)
 SRAM macros           81
 ====================  ==============================================  ==================
 
@@ -522,12 +522,12 @@ The depth is rounded to the 0.432 um step that holds whole sites and M3 and
 M5 tracks, which gives 144.288 um (334 steps). The macros do not bind it:
 the logic region keeps 65.1 um of depth in front of the near column. The core is the whole outline,
 because the cell rows run to the east edge between the macro tiers. The line
-buffers stand on the same step, at x = 19.602 and 42.498 um (run part-25), so their pin
+buffers stand on the same step, at x = 19.602 and 42.498 um (runs part-25 and part-26), so their pin
 columns keep clear of the M5 tracks.
 
-The routed partition of run part-25 measures as listed below. The same
+The routed partition of run part-26 measures as listed below. The same
 figures are read by its sign-off run (``signoff run signoff/dcv_part.toml
---record`` on that layout, ``runs/signoff/part-25.txt``).
+--record`` on that layout, ``runs/signoff/part-26.txt``).
 
 =============================  ===========================================
 figure                         value
@@ -536,10 +536,10 @@ outline and core               144.288 x 171.720 um, 24,777.1 um^2
                                (145.584 x 171.720 um, 24,999.7 um^2 in
                                release 1.0)
 aspect ratio                   1.19 (limit 1.5)
-standard cells                 21,608, 3,456.1 um^2
+standard cells                 21,597, 3,458.3 um^2
 taps and end caps              5,203, 151.7 um^2
 macros                         10, 9,550.5 um^2
-utilization                    53.11%
+utilization                    53.12%
 =============================  ===========================================
 
 7.3 Spine channel tracks
@@ -699,58 +699,54 @@ partition's clocks. Flat timing of the routed top with its eight partitions
 564 ps on the unload outputs (run top-07, with the partition of run
 part-12). Those budgets were wrong, and the partition's constraints now
 carry the corrected ones below (run part-13). The flat figures are those of
-run top-22, with the partition of run part-15. A late figure is the top's
-share of the cycle at SS. An early figure is taken at FF: for an input the
-earliest arrival of any of its pins, and for an output what the top's hold
-asks, which may not exceed the negated minimum delay. The minimum delays of
-the input groups are given as a range, because each pin has its own. They
-are derived below.
+run top-35, with the partition of run part-26; release 1.0's (run top-22,
+partition part-15) follow in brackets. A late figure is the top's share of
+the cycle at SS. An early figure is taken at FF: for an input the earliest
+arrival of any of its pins, and for an output what the top's hold asks,
+which may not exceed the negated minimum delay. The minimum delays of the
+input groups are given as a range, because each pin has its own. They are
+derived in section 7.6.1.
 
-==============  ===========================  ===========  =======  ==========  ===========
-group           ports                        minimum      maximum  flat, late  flat, early
-==============  ===========================  ===========  =======  ==========  ===========
-load            ``ld_*``                     15 to 65 ps  590 ps   548.1 ps    44.1 ps
-command         ``cmd_*``                    50 to 60 ps  590 ps   507.5 ps    75.8 ps
-reset           ``rst_n``                    0            620 ps   510.4 ps    53.8 ps
-halo receive,   ``halo_n_rx_*``              15 to 40 ps  440 ps   322.7 ps    41.0 ps
+==============  ===========================  ===========  =======  ===================  ===================
+group           ports                        minimum      maximum  flat, late           flat, early
+==============  ===========================  ===========  =======  ===================  ===================
+load            ``ld_*``                     35 to 85 ps  590 ps   574.7 (548.1) ps     59.1 (44.1) ps
+command         ``cmd_*``                    70 to 80 ps  590 ps   575.7 (507.5) ps     104.6 (75.8) ps
+reset           ``rst_n``                    0            620 ps   501.9 (510.4) ps     123.2 (53.8) ps
+halo receive,   ``halo_n_rx_*``              35 to 60 ps  440 ps   349.5 (322.7) ps     51.5 (41.0) ps
 north
-halo receive,   ``halo_s_rx_*``              5 to 30 ps   440 ps   374.1 ps    30.5 ps
+halo receive,   ``halo_s_rx_*``              25 to 50 ps  440 ps   380.3 (374.1) ps     48.7 (30.5) ps
 south
-unload          ``ul_*``                     0            590 ps   539.2 ps    -185.4 ps
-done            ``sts_done``                 0            590 ps   389.5 ps    -142.8 ps
-halo transmit   ``halo_n_tx_*``,             0            400 ps   371.5 ps    -54.1 ps
+unload          ``ul_*``                     0            590 ps   542.6 (539.2) ps     -189.0 (-185.4) ps
+done            ``sts_done``                 0            590 ps   357.7 (389.5) ps     -98.5 (-142.8) ps
+halo transmit   ``halo_n_tx_*``,             0            400 ps   343.5 (371.5) ps     -69.8 (-54.1) ps
                 ``halo_s_tx_*``
-other           ``pos_*``, ``scan_*``        0            400 ps   -           -
-ring            ``ring_*``                   0            5 ns     -           -
-==============  ===========================  ===========  =======  ==========  ===========
+other           ``pos_*``, ``scan_*``        0            400 ps   -                    -
+ring            ``ring_*``                   0            5 ns     -                    -
+==============  ===========================  ===========  =======  ===================  ===================
 
-Every group holds its budget in run top-22. The halo transmit outputs are
-the closest, at 371.5 of 400 ps (``u_part5/halo_n_tx_valid``), and then the
-load inputs, at 548.1 of 590 ps (``u_part0/ld_tag[8]``). The unload outputs
-take 539.2 ps of their 590 ps (``u_part3/ul_data[106]``), 50.8 ps inside
-the budget.
+Every group holds its budget in run top-35. The command and load inputs
+are the closest, at 575.7 and 574.7 of 590 ps (``u_part6/cmd_op[2]``,
+``u_part0/ld_data[51]``), which the top's repair holds 10 ps inside
+their budgets (section 7.6.2). The unload outputs take 542.6 ps
+(``u_part3/ul_data[75]``).
 
 The top's share of the unload outputs was 564.1, 565.9, 603.7, 578.0 and
 572.8 ps in runs top-07, top-10, top-12, top-14 and top-16, so it moved by
 some 40 ps from one placement of the top to the next, and in run top-12 it
 exceeded the budget by 13.7 ps (``u_part7/ul_data[85]``) while the path
-itself met timing flat. A budget of 620 ps would cover every run so far and
-leave the unload outputs 73 ps of their 103.5 ps of output slack at SS. A
-partition run with it read +2.5 ps of setup at sign-off on a spine input,
-``ld_data[19]`` (``runs/top-13.rst``, section 4), so it was not taken, and
-the budget stays at 590 ps.
-
-Part of the unload share was hold cells ahead of the unload stations: three
-of them, 135 ps at SS, on the worst bit of run top-18, which read 612.2 ps
-with the stations bound to their places (section 8). With hold also
-repaired behind the global route on the placement estimate (section 10),
-the share is 535.0 ps at ``u_part3/ul_data[54]`` in run top-20, 55.0 ps
-inside the budget, and every group holds its budget there. The halo
-transmit outputs are then the closest, at 393.8 of 400 ps
-(``runs/top-17.rst``, section 4). In run top-21, which joins these changes
-with the partition of run part-14, the unload share is 506.8 ps
-(``runs/top-21.rst``, section 3), and in run top-22, on the partition of
-run part-15, it is 539.2 ps (``runs/top-22.rst``, section 3).
+itself met timing flat. A budget of 620 ps would have left the unload
+outputs 73 ps of their 103.5 ps of output slack at SS, but a partition run
+with it read +2.5 ps of setup at sign-off on a spine input, ``ld_data[19]``
+(``runs/top-13.rst``, section 4), so the budget stays at 590 ps. Part of
+the unload share was hold cells ahead of the unload stations: three of
+them, 135 ps at SS, on the worst bit of run top-18. On the current flow,
+without the top's budget bounds, the load and unload shares were 608.7 and
+612.9 ps (run top-33). Bounds on the pins within 10 ps of their budgets
+alone left the unload outputs, then well inside, unbounded, and hold cells
+at the high unload station's inputs took their share to 673.5 ps in the
+first repair round and 619.2 ps at the end (run top-34). Section 7.6.2
+gives the repair that holds them.
 
 The top's own port timing is judged by its sign-off (section 13).
 
@@ -788,28 +784,63 @@ a larger ``ECO_PORT_HOLD_MARGIN``), and 5 ps left 16 (run part-21).
 fails on any pin whose earliest flat arrival at FF, over the eight
 instances, falls below the pin's own minimum delay in
 ``constraints/dcv_part.func.sdc``, and on any input pin of a budget group
-that has no single minimum delay there. On the layouts of runs part-25 and
-top-31 it reads the figures below, each group by the pin of least margin.
+that has no single minimum delay there. On the layouts of runs part-26 and
+top-35 it reads the figures below, each group by the pin of least margin.
 
-==============  ===========  ==================================  =======  =======
-group           minimum      pin of least margin                 flat     margin
-==============  ===========  ==================================  =======  =======
-load            35 to 85 ps  ``u_part5/ld_data[93]``             85.2 ps  0.2 ps
-command         70 to 80 ps  ``u_part5/cmd_op[3]``               85.5 ps  10.5 ps
-reset           0            ``u_part1/rst_n``                   78.4 ps  78.4 ps
-halo_n_rx       35 to 60 ps  ``u_part5/halo_n_rx_data[37]``      60.5 ps  0.5 ps
-halo_s_rx       25 to 50 ps  ``u_part5/halo_s_rx_valid``         67.3 ps  17.3 ps
-==============  ===========  ==================================  =======  =======
+==============  ===========  ==================================  ========  =======
+group           minimum      pin of least margin                 flat      margin
+==============  ===========  ==================================  ========  =======
+load            35 to 85 ps  ``u_part3/ld_data[52]``             59.1 ps   14.1 ps
+command         70 to 80 ps  ``u_part3/cmd_op[1]``               108.6 ps  33.6 ps
+reset           0            ``u_part3/rst_n``                   123.2 ps  123.2 ps
+halo_n_rx       35 to 60 ps  ``u_part3/halo_n_rx_data[56]``      51.5 ps   11.5 ps
+halo_s_rx       25 to 50 ps  ``u_part2/halo_s_rx_data[7]``       48.7 ps   23.7 ps
+==============  ===========  ==================================  ========  =======
 
-Every minimum side holds there, two of them with under 1 ps in hand. The
-same run finds the late side of two budgets exceeded, the load inputs at
-605.0 of 590 ps (``u_part7/ld_data[91]``) and the command inputs at 614.8
-of 590 ps (``u_part7/cmd_op[0]``), against 548.1 and 507.5 ps in release
-1.0. Their flat setup slack is ample (the high stations to rows 2 and 3
-keep 161.8 ps at SS, against 125.4 ps in release 1.0), but the top's
-stations take the clock later against the partitions' registers than in
-release 1.0, and the budgets count from each partition's mean clock
-arrival. The check fails, and the item stands in ``signoff/pending``.
+Every minimum side holds there by at least 11.5 ps. The minimum delays
+themselves are still those derived from release 1.0's top (run top-22):
+on the current top, without its budget bounds, 15 pins arrived up to
+15.0 ps before them (``u_part2/ld_data[93]``, run top-33), and the top now
+pads its own side to meet them (section 7.6.2) rather than the partition
+being derived again from each new top.
+
+7.6.2 The top's repair against the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top times the paths into and out of each partition through the
+partition's timing views, which carry the partition's own side of every
+path. A path may therefore take more than its budget while its slack stays
+large: in run top-33 the load bus took 608.7 ps of its 590 ps at
+``u_part6/ld_data[13]`` with 150.8 ps of flat setup slack, through
+single-drive inverters on 220 um of spine wire from the high station at
+junction 2 to the top of row 3. The budget is the contract under which the
+partition signs off alone, so the top holds it.
+
+Before each of its two routed repair rounds (``5_3_eco``, ``5_4_eco``),
+the top's flow times its input stage flat with the routed partition, in
+the sessions of ``make check-port-budgets`` (``flow/budget_guard.py``).
+Each partition pin then carries the time that it must gain to stand
+``BUDGET_GUARD`` (10 ps) inside its budget, below 0 where it is further
+inside. The repair's session (``flow/eco.tcl``) bounds every pin by it: an
+input takes a maximum delay to the pin (late) and a minimum delay to the
+pin (early), an output a maximum delay from the pin. A bound is first set
+at the period (or 0 for the minimum), the pin's slack is read there, and
+the bound is then moved by that slack, the gain and the repair's margin,
+so that the repair reaches its margin only with the gain made. A bound to
+an input replaces that pin's own check, so it is never set looser than the
+check; a bound from an output adds a path that starts at the pin. The
+hold repair runs first with every setup check kept, so that a hold cell
+for a near partition does not take a far partition's budget, and then as
+before for what is left. The bounds exist only in the repair's session:
+the constraints, sign-off and flat timing are unchanged, and ``make
+check-port-budgets`` judges the result.
+
+In run top-35 the first round found 8 inputs past their late budget less
+10 ps and 139 before their minimum delay plus 10 ps, and the second round
+none; the final layout holds every pin 10 ps inside its budget in the
+flow's flat reading, and the check passes (section 7.6). The bounds cost
+508 own cells, most of them hold cells on the load and halo inputs
+(19,498 own cells against 18,990 in run top-33).
 
 8. Spine bus plan
 =================
@@ -843,13 +874,14 @@ ring            9 + 9     M5, M7    one register in every node
 
 The lengths, layers, repeaters and flat slack of every segment, as routed,
 are given in "Itaipu-DCV deconvolver: spine bus plan", generated from the
-routed top of run top-22 and its flat timing. There the longest load bit
-runs 524.3 um from the distributor to the high station, and the longest
-unload bit 787.6 um from the high station to the collector, each counted
+routed top of run top-37 and its flat timing. There the longest load bit
+runs 704.0 um from the distributor to the low station, and the longest
+unload bit 686.2 um from the high station to the collector, each counted
 from register to register along its longest path. The worst flat setup
-slack is +125.4 ps on the load bus, +152.8 ps on the unload bus, +155.4 ps
-on command and done, and +401.8, +252.7, +270.3 and +260.6 ps on the links
-of J0 to J3.
+slack is +102.0 ps on the load bus, +100.6 ps on the unload bus, +163.6 ps
+on command and done, and +298.4, +311.7, +326.1 and +344.1 ps on the links
+of J0 to J3. In release 1.0 (run top-22) the longest load bit ran 524.3 um
+and the longest unload bit 787.6 um, with +125.4 and +152.8 ps.
 
 The fixed latencies, from section 8.1 of the interface, are listed below
 against the bounds of the requirements. The measured column is that of the
@@ -1002,8 +1034,9 @@ synthesis, T = 7                           19,706      taps-01
 synthesis, T = 9                           21,854      taps-01
 placed at T = 7, taps and end caps         26,203      taps-01 (part-04
 included                                               layout)
-routed at T = 7, standard cells            23,210      part-15
-routed at T = 7, taps and end caps         5,203       part-15
+routed at T = 7, standard cells            23,210      part-15 (release 1.0)
+routed at T = 7, standard cells            21,597      part-26 (release 1.1)
+routed at T = 7, taps and end caps         5,203       part-15, part-26
 =========================================  ==========  ======================
 
 Synthesis counts include the macros and clock gates. ``KERNEL_TAPS`` stays
@@ -1012,7 +1045,8 @@ taps would need four macros in each frame buffer (97 SRAMs in the block) and
 a larger core with more taps, some 29,600 cells as placed. No logic is added
 to reach a size. The top's own logic holds 20,928 cells and one
 ``fakeregfile_64x64`` in run top-22, and the block 206,608 logic cells and 81
-SRAMs.
+SRAMs (release 1.0). In release 1.1 the top's own logic holds 19,501 cells
+(run top-36), and the block 192,277 logic cells.
 
 The sign-off limits cap the synthesized count at 52,000 cells for the
 partition and 32,000 for the top's own logic, twice the requirements'
@@ -1027,22 +1061,22 @@ top-22, for run top-16, for run top-20, whose repair behind the global
 route times hold on the placement estimate (``runs/top-17.rst``), for run
 top-21, which also leaves the inputs' hold to the routed repair
 (``runs/top-21.rst``, section 2), and for run top-22, the same top on the
-partition of run part-15 (``runs/top-22.rst``, section 2). Taps and end
-caps are not counted.
+partition of run part-15 (``runs/top-22.rst``, section 2), and for run
+top-36 of release 1.1. Taps and end caps are not counted.
 
-=============================  ==========  ========  ========  ========  ========
-class                          synthesis   top-16    top-20    top-21    top-22
-=============================  ==========  ========  ========  ========  ========
-synthesized logic              12,137      12,237    12,337    12,296    12,311
-logic rebuilt by repair        0           379       289       371       334
-repeaters                      0           4,801     4,797     4,474     4,594
-hold cells                     0           4,150     1,413     2,353     2,557
-clock buffers                  0           734       818       849       685
-clock gates                    48          48        48        48        48
-port buffers                   0           90        98        121       119
-tie cells                      2           280       280       280       280
-own cells                      12,187      22,719    20,080    20,792    20,928
-=============================  ==========  ========  ========  ========  ========
+=============================  ==========  ========  ========  ========  ========  ========
+class                          synthesis   top-16    top-20    top-21    top-22    top-36
+=============================  ==========  ========  ========  ========  ========  ========
+synthesized logic              12,137      12,237    12,337    12,296    12,311    12,323
+logic rebuilt by repair        0           379       289       371       334       244
+repeaters                      0           4,801     4,797     4,474     4,594     4,394
+hold cells                     0           4,150     1,413     2,353     2,557     1,283
+clock buffers                  0           734       818       849       685       813
+clock gates                    48          48        48        48        48        48
+port buffers                   0           90        98        121       119       115
+tie cells                      2           280       280       280       280       281
+own cells                      12,187      22,719    20,080    20,792    20,928    19,501
+=============================  ==========  ========  ========  ========  ========  ========
 
 The repeaters follow the lengths of the spine buses, about one for every 84
 to 92 um of a load or unload bit's nets, 1,352 on the load bus and 1,723 on
@@ -1058,18 +1092,25 @@ The cell-class script also counts the hold cells by kind. A hold cell is
 counted on scan paths only when every sink beyond it, through inserted
 repeaters, is a scan input, and on inputs when its tree starts at a port.
 The counts are listed below for release 1.0 (runs part-15 and top-22) and
-for the current flow (runs part-25 and top-31).
+for release 1.1 (runs part-26 and top-36).
 
 ==============================  ==========  ==========  ==========  ==========
-hold cells                      part-15     part-25     top-22      top-31
+hold cells                      part-15     part-26     top-22      top-36
 ==============================  ==========  ==========  ==========  ==========
-all                             1,963       423         2,557       1,210
-on scan paths only              919         21          1,796       51
-on inputs                       350         11          46          73
-elsewhere                       694         391         715         1,086
-of which before SRAM inputs     422         280         79          44
-own cells of the level          23,210      21,608      20,928      19,537
+all                             1,963       467         2,557       1,283
+on scan paths only              919         19          1,796       55
+on inputs                       350         12          46          75
+elsewhere                       694         436         715         1,153
+of which before SRAM inputs     422         293         79          36
+of which before partition       -           -           -           610
+inputs
+own cells of the level          23,210      21,597      20,928      19,501
 ==============================  ==========  ==========  ==========  ==========
+
+In the top, the 610 cells before partition inputs hold the partitions'
+minimum input delays (section 7.6.2): 366 of the top's hold cells lie on
+the load bus and 664 on the halo links (junctions 0 to 3: 56, 213, 305
+and 90), against 50 on the unload bus.
 
 Their causes, and what was done about each, are listed below.
 
@@ -1081,8 +1122,10 @@ Their causes, and what was done about each, are listed below.
    these pins now has a minimum delay below its flat arrival (section
    7.6.1), and the routed repair keeps that delay less
    ``ECO_PORT_HOLD_MARGIN``, where it used to set every input to minus that
-   margin. The 11 input cells left stand on the reset, position strap and
-   scan inputs, whose minimum delays stay at 0.
+   margin. The 12 input cells left stand on the reset, position strap and
+   scan inputs, whose minimum delays stay at 0. Where the top's arrival
+   falls short of a pin's minimum delay, the top pads its own side
+   (section 7.6.2).
 3. **SRAM inputs.** The SRAM models hold every input for 50 ps, with over
    300 ps of setup to spare at every SRAM input. A lead of 70 ps took the
    cells before SRAM inputs from 491 to 14 when the SRAMs' buffers hung on
@@ -1092,9 +1135,10 @@ Their causes, and what was done about each, are listed below.
    (run part-24), and the partition's timing view then stated a clock tree
    path of 86 ps at SS where release 1.0's stated 120 ps, which moved the
    top's registers 34 ps later against the partitions' (run top-30). The
-   lead therefore stays at 20 ps, and a tap may not move the registers'
-   mean by more than 1 ps (``SRAM_TRUNK_RISE``). This cause stays, with
-   280 cells.
+   lead therefore stays at 20 ps, with each SRAM's buffer beside the SRAM
+   (``SRAM_CLOCK_PLACES``): the view then states 106.6 ps (run part-26),
+   and the top built on it routes (run top-33). This cause stays, with 293
+   cells.
 4. **Links into the top's gated registers.** The junctions' and the
    unload stations' registers stand behind ICGx1 gates, which drive their
    subtrees' first buffer 17 to 25 um away and take 55 to 70 ps at SS, so
@@ -1102,7 +1146,11 @@ Their causes, and what was done about each, are listed below.
    cells on the halo links and 475 on the unload bus in run top-31).
    Stronger gates (ICGx3) moved the reference register of the top's port
    budgets and cost the top's inputs their setup margin (run top-29), so
-   they were taken back. This cause is still open.
+   they were taken back. In run top-36 the unload bus holds 50 hold cells,
+   where the top's first hold pass keeps the unload budget's bounds
+   (section 7.6.2); the halo links
+   hold 664, most of them for the halo receive inputs' minimum delays.
+   This cause is still open.
 
 11. Departures from the architecture plan
 =========================================

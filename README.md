@@ -22,10 +22,15 @@ place, feed, clock and test the block is in
 ## Status
 
 **Release 1.0** (commit 19f7211) is routed to GDS at full size and **signed
-off** at both levels, as described below. The current flow on `main` carries
-the area recovery planned as release 1.1, which is **not signed off** at the
-top level (see "Area recovery" below). Release 1.0 is rebuilt from its own
-commit: `git checkout 19f7211 && make signoff`.
+off** at both levels, as described below. Release 1.0 is rebuilt from its
+own commit: `git checkout 19f7211 && make signoff`.
+
+The current flow on `main` carries the area recovery planned as **release
+1.1** (see "Area recovery" below). Its partition (run part-26) gives SIGNOFF
+PASS, and its top (run top-37) is routed and passes flat timing and every
+port budget. Release 1.1 is **not declared**: `make signoff` from a clean
+checkout of the current flow, `make handoff` and `signoff run --release`
+have not been run on it.
 
 For release 1.0, `make
 signoff` on a clean checkout of commit 19f7211 with an empty `build/` (run
@@ -83,56 +88,57 @@ Still open, and listed in the specification's section 13 and in
 
 The current flow removes hold cells at their causes and shrinks the
 partition to the specification's 53% utilization (specification, sections
-7.2, 7.6.1, 9.1 and 10.1). Counts come from the cell-class script
+7.2, 7.6, 9.1 and 10.1). Counts come from the cell-class script
 (`make -f flow/flow.mk LEVEL=<level> classes`) on the routed databases.
 
 | figure | release 1.0 | current flow | runs |
 |---|---|---|---|
-| partition outline | 145.584 x 171.720 um, 24,999.7 um2 | 144.288 x 171.720 um, 24,777.1 um2 | part-15, part-25 |
-| partition utilization | 53.04% | 53.11% | same |
-| partition hold cells (scan only, inputs, elsewhere) | 1,963 (919, 350, 694) | 423 (21, 11, 391) | same |
-| partition own cells | 23,210 | 21,608 | same |
-| partition sign-off, setup SS / hold FF | +29.3 / +10.3 ps, SIGNOFF PASS | +35.5 / +10.0 ps, SIGNOFF PASS | clean-03, part-25 ([runs/signoff/part-25.txt](runs/signoff/part-25.txt)) |
-| top outline | 300.888 x 767.880 um | 298.296 x 767.880 um | top-22, top-31 |
-| top hold cells (scan only, inputs, elsewhere) | 2,557 (1,796, 46, 715) | 1,210 (51, 73, 1,086) | same |
-| top own cells | 20,928 | 19,537 | same |
-| top sign-off | SIGNOFF PASS (+79.0 / +10.7 ps) | not signed off: run top-31 failed equivalence (fixed in the flow since), and the top does not route on the current flow (run top-32) | top-22, top-31, top-32 |
-| flat timing, setup SS / hold FF | +28.3 / +10.3 ps | +24.5 / +8.1 ps | clean-03, top-31 |
-| port budgets, load / command / unload (590 ps) | 548.1 / 507.5 / 539.2 ps | 605.0 / 614.8 / 587.2 ps, two over | same |
+| partition outline | 145.584 x 171.720 um, 24,999.7 um2 | 144.288 x 171.720 um, 24,777.1 um2 | part-15, part-26 |
+| partition utilization | 53.04% | 53.12% | same |
+| partition hold cells (scan only, inputs, elsewhere) | 1,963 (919, 350, 694) | 467 (19, 12, 436) | same |
+| partition own cells | 23,210 | 21,597 | same |
+| partition sign-off, setup SS / hold FF | +29.3 / +10.3 ps, SIGNOFF PASS | +38.5 / +9.9 ps, SIGNOFF PASS | clean-03, part-26 ([runs/signoff/part-26.txt](runs/signoff/part-26.txt)) |
+| top outline | 300.888 x 767.880 um, 231,046 um2 | 298.296 x 767.880 um, 229,055.5 um2 | top-22, top-37 |
+| top hold cells (scan only, inputs, elsewhere) | 2,557 (1,796, 46, 715) | 1,283 (55, 75, 1,153) in top-36 | top-22, top-36 |
+| top own cells | 20,928 | 19,549 | top-22, top-37 |
+| top sign-off | SIGNOFF PASS (+79.0 / +10.7 ps) | see [runs/top-37.rst](runs/top-37.rst) | top-22, top-37 |
+| flat timing, setup SS / hold FF | +28.3 / +10.3 ps | +28.8 / +7.1 ps | clean-03, top-37 |
+| port budgets, load / command / unload (590 ps) | 548.1 / 507.5 / 539.2 ps | 573.8 / 573.5 / 569.2 ps, all within | clean-03, top-37 |
 
 What landed:
 
-- Scan chains are ordered along the built clock tree, depth first and
-  nearest subtree first (`flow/scan_order.tcl`), which took the scan-only
-  hold cells from 919 to 21 in the partition and from 1,796 to 51 in the
-  top, with shorter links in the partition.
+- Scan chains are ordered along the built clock tree (`flow/scan_order.tcl`):
+  scan-only hold cells fell from 919 to 19 in the partition and from 1,796
+  to 55 in the top.
 - The partition's spine and halo inputs have minimum input delays per pin,
-  derived from flat timing (`checks/min_budgets.py`), and the routed repair
-  keeps them. `make check-port-budgets` judges the minimum side pin by pin.
-  The partition's input hold cells fell from 350 to 11.
-- The partition outline is derived again at 53%, and the top's M5 and M7
-  straps follow the partitions' edges.
-- The flow's final report reads the constraints on the extraction, as
-  sign-off does, and the routed repair calls the router again when a few
-  markers are left.
+  derived from flat timing (`checks/min_budgets.py`), and
+  `make check-port-budgets` judges them pin by pin. The partition's input
+  hold cells fell from 350 to 12.
+- The partition outline is derived again at 53%, each SRAM's clock buffer
+  stands beside its SRAM (the partition's view then states a clock tree path
+  of 106.6 ps), and the top routes on it.
+- The top's repair holds every partition pin 10 ps inside its budget, from
+  flat timing of its own routed stages with the routed partition
+  (`flow/budget_guard.py`, specification section 7.6.2). Without it the
+  load and unload buses took 608.7 and 612.9 ps of their 590 ps (run top-33).
+- The top takes a third repair round on its own extraction, and its
+  detailed route keeps clear of the partitions' grid via stacks at their
+  top and bottom edges (runs top-36 and top-37).
+- The global route deletes its congestion report before each call, since
+  the router writes none where no edge is over capacity; a fresh `build/`
+  stopped at the partition's global route without this (CI on 558ce19).
 
-Still open, with their items in [signoff/pending](signoff/pending):
+Still open:
 
-- The top does not route on the current flow: after the fix of the scan
-  reorder's exit, its global route leaves 479 gcell edges over capacity
-  against a limit of 400, beside junction 1 ([runs/top-32.rst](runs/top-32.rst)).
-  `make signoff` on `main` therefore stops at the top's global route.
-- The top's stations take the clock later against the partitions than in
-  release 1.0, and the load and command buses exceed their 590 ps budgets
-  (605.0 and 614.8 ps), although their flat setup slack is ample.
-- SRAM inputs keep 280 hold cells in each partition: an earlier SRAM clock
-  changed the partition's timing view and the top's tree (runs part-24 and
-  top-30), so the lead stays at 20 ps.
-- The links into the top's gated registers (junctions and unload stations)
-  take 919 hold cells.
-- `runs/signoff.csv` holds the current partition's figures (part-25) and
-  release 1.0's top figures. The integration notes, bus plan, pin orders
-  and hand-off describe release 1.0.
+- Release 1.1 needs `make signoff` from a clean checkout, `make handoff`
+  and `signoff run --release` at both levels on the current flow, and
+  `runs/signoff.csv` holds the figures of the last recorded runs (part-26,
+  top-37).
+- SRAM inputs keep 293 hold cells in each partition, and the top's links
+  into its gated registers and the partitions' minimum input delays take
+  most of the top's 1,153 other hold cells (specification, section 10.1).
+- The integration notes and the hand-off describe release 1.0. The bus
+  plan, pin orders and layout pictures are drawn from run top-37.
 
 ## Targets
 
