@@ -65,3 +65,4 @@ top-33,dcv_top,6_final,47.7,0.0,7.2,169 edges,0,3033.2,88.06,partition part-26; 
 top-34,dcv_top,6_final,47.8,0.0,7.1,169 edges,0,3047.4,88.06,budget bounds on pins within 10 ps of their budgets; inputs held; unload 619.2 ps after hold cells at the high unload station
 top-35,dcv_top,6_final,47.5,0.0,7.1,169 edges,0,3063.0,88.07,every partition pin bounded; first hold pass keeps setup; check-port-budgets PASS (load 574.7; unload 542.6 ps); sign-off slew 320.4 ps over 320 on one pin
 top-36,dcv_top,6_final,47.5,0.0,7.1,169 edges,0,3063.2,88.07,third repair round; sign-off failed DRC on one M3.S.6 marker at u_part5's top edge; all other checks passed
+top-37,dcv_top,6_final,50.2,0.0,7.1,-,0,3065.8,88.07,40 nm M3 and M4 strips at the partitions' top and bottom edges; check-port-budgets PASS (load 573.8; unload 569.2 ps); flat +28.8 / +7.1 ps; sign-off drc not finished when recorded

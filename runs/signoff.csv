@@ -1,31 +1,31 @@
 name,figure,value
 dcv_part,bench_cycles,68056
 dcv_part,bench_tile_cycles,34027
-dcv_part,cell_area_um2,3456.13
+dcv_part,cell_area_um2,3458.3
 dcv_part,core_area_um2,24777.1
 dcv_part,die_area_um2,24777.1
 dcv_part,excepted_endpoints,12
 dcv_part,exceptions,6
-dcv_part,hold_slack_ns,0.009983
+dcv_part,hold_slack_ns,0.009893
 dcv_part,max_delays_ns,0.8889
 dcv_part,period_ns,0.8889
-dcv_part,power_mw,66.9604
-dcv_part,setup_slack_ns,0.035513
+dcv_part,power_mw,66.9933
+dcv_part,setup_slack_ns,0.038508
 dcv_part,synth_cells,19196
 dcv_part,timed_endpoints,21652
-dcv_part,wire_length_um,226962
+dcv_part,wire_length_um,227597
 dcv_top,bench_cycles,68056
 dcv_top,bench_tile_cycles,34027
-dcv_top,cell_area_um2,3194.55
-dcv_top,core_area_um2,231046
-dcv_top,die_area_um2,231046
+dcv_top,cell_area_um2,3063.21
+dcv_top,core_area_um2,229056
+dcv_top,die_area_um2,229056
 dcv_top,excepted_endpoints,170
 dcv_top,exceptions,16
-dcv_top,hold_slack_ns,0.01075
+dcv_top,hold_slack_ns,0.006655
 dcv_top,max_delays_ns,0.8889
 dcv_top,period_ns,0.8889
-dcv_top,power_mw,545.791
-dcv_top,setup_slack_ns,0.078955
-dcv_top,synth_cells,12187
+dcv_top,power_mw,546.307
+dcv_top,setup_slack_ns,0.045301
+dcv_top,synth_cells,12194
 dcv_top,timed_endpoints,22938
-dcv_top,wire_length_um,569869
+dcv_top,wire_length_um,570341
