@@ -16,16 +16,16 @@ dcv_part,timed_endpoints,21652
 dcv_part,wire_length_um,227597
 dcv_top,bench_cycles,68056
 dcv_top,bench_tile_cycles,34027
-dcv_top,cell_area_um2,3063.21
+dcv_top,cell_area_um2,3065.84
 dcv_top,core_area_um2,229056
 dcv_top,die_area_um2,229056
 dcv_top,excepted_endpoints,170
 dcv_top,exceptions,16
-dcv_top,hold_slack_ns,0.006655
+dcv_top,hold_slack_ns,0.006551
 dcv_top,max_delays_ns,0.8889
 dcv_top,period_ns,0.8889
-dcv_top,power_mw,546.307
-dcv_top,setup_slack_ns,0.045301
+dcv_top,power_mw,546.295
+dcv_top,setup_slack_ns,0.049726
 dcv_top,synth_cells,12194
 dcv_top,timed_endpoints,22938
-dcv_top,wire_length_um,570341
+dcv_top,wire_length_um,572328
