@@ -3,7 +3,7 @@ Run top-37: partition edges kept clear in the top's detailed route
 =====================================================================
 
 .. ------------------------------------------------------------------------
-.. top-37.rst  budgets held; sign-off not finished when recorded
+.. top-37.rst  budgets held; SIGNOFF PASS
 .. ------------------------------------------------------------------------
 
 Run top-36 with 40 nm routing blockages on M3 and M4 along the top and
@@ -25,8 +25,20 @@ passed:
    PORT BUDGETS PASS
 
 The whole sign-off run (``signoff run signoff/dcv_top.toml -j 10
---record``) had passed every check but ``drc``, which was still running
-when this record was written. Its verdict and the top's figures in
-``runs/signoff.csv`` are therefore not recorded here. The top's rows in
-``runs/signoff.csv`` are still those written by run top-36, whose sign-off
-failed on one DRC marker.
+--record``) gave **SIGNOFF PASS**: 29 checks passed, ``drc`` last (3 of 3
+items, 2,055 s); frozen, antenna, rebuilt, faults and record were not
+applicable (record: the 15 figures were written to ``runs/signoff.csv``,
+not compared). The whole summary is in ``runs/signoff/top-37.txt``; its
+figures line:
+
+.. code-block:: text
+
+   die_area_um2=2.2906e+05 cell_area_um2=3065.8 wire_length_um=5.7233e+05
+   power_mw=546.3 period_ns=0.8889 setup_slack_ns=0.049726
+   hold_slack_ns=0.006551 timed_endpoints=22938
+
+Sign-off's setup (+49.7 ps) and hold (+6.6 ps) are within 0.5 ps of the
+flow's final report. The own checks (``make check-scan check-reset
+check-targets latency``) were not run on this layout; they ran on top-35,
+whose logic differs only by the repair round and the route, and run again
+in the release's clean build.

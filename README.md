@@ -26,11 +26,11 @@ off** at both levels, as described below. Release 1.0 is rebuilt from its
 own commit: `git checkout 19f7211 && make signoff`.
 
 The current flow on `main` carries the area recovery planned as **release
-1.1** (see "Area recovery" below). Its partition (run part-26) gives SIGNOFF
-PASS, and its top (run top-37) is routed and passes flat timing and every
-port budget. Release 1.1 is **not declared**: `make signoff` from a clean
-checkout of the current flow, `make handoff` and `signoff run --release`
-have not been run on it.
+1.1** (see "Area recovery" below). Its partition (run part-26) and its top
+(run top-37, 29 checks with drc) each give SIGNOFF PASS, and the top passes
+flat timing and every port budget. Release 1.1 is **not declared** until
+`make signoff` from a clean checkout of the current flow, `make handoff`
+and `signoff run --release` have passed on it.
 
 For release 1.0, `make
 signoff` on a clean checkout of commit 19f7211 with an empty `build/` (run
@@ -101,7 +101,7 @@ partition to the specification's 53% utilization (specification, sections
 | top outline | 300.888 x 767.880 um, 231,046 um2 | 298.296 x 767.880 um, 229,055.5 um2 | top-22, top-37 |
 | top hold cells (scan only, inputs, elsewhere) | 2,557 (1,796, 46, 715) | 1,283 (55, 75, 1,153) in top-36 | top-22, top-36 |
 | top own cells | 20,928 | 19,549 | top-22, top-37 |
-| top sign-off | SIGNOFF PASS (+79.0 / +10.7 ps) | see [runs/top-37.rst](runs/top-37.rst) | top-22, top-37 |
+| top sign-off, setup SS / hold FF | +79.0 / +10.7 ps, SIGNOFF PASS | +49.7 / +6.6 ps, SIGNOFF PASS | clean-03, top-37 ([runs/signoff/top-37.txt](runs/signoff/top-37.txt)) |
 | flat timing, setup SS / hold FF | +28.3 / +10.3 ps | +28.8 / +7.1 ps | clean-03, top-37 |
 | port budgets, load / command / unload (590 ps) | 548.1 / 507.5 / 539.2 ps | 573.8 / 573.5 / 569.2 ps, all within | clean-03, top-37 |
 
@@ -131,9 +131,9 @@ What landed:
 Still open:
 
 - Release 1.1 needs `make signoff` from a clean checkout, `make handoff`
-  and `signoff run --release` at both levels on the current flow, and
-  `runs/signoff.csv` holds the figures of the last recorded runs (part-26,
-  top-37).
+  and `signoff run --release` at both levels on the current flow.
+  `runs/signoff.csv` holds the figures of the recorded runs part-26 and
+  top-37.
 - SRAM inputs keep 293 hold cells in each partition, and the top's links
   into its gated registers and the partitions' minimum input delays take
   most of the top's 1,153 other hold cells (specification, section 10.1).
