@@ -17,7 +17,7 @@ CORNERS = ("SS", "TT", "FF")
 PART_VIEWS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 SESSIONS = 3
 GROUPS = {
-    "dcv_top": ("ingest_in", "ingest_out", "egress_in", "egress_out", "ring_in", "ring_out"),
+    "dcv_top": ("ingest_in", "ingest_out", "egress_in", "egress_out", "ring_in", "ring_out", "partitions"),
     "dcv_part": ("load", "command", "reset", "straps", "halo_rx", "unload", "done", "halo_tx", "ring_in", "ring_out"),
 }
 # The kit's Liberty files carry timing groups on output ports, which the

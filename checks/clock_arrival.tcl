@@ -179,4 +179,16 @@ foreach clock {clk ring_clk} {
   report_group $clock ports [expr {[dict exists $ports_only $clock] ? [dict keys [dict get $ports_only $clock]] : {}}]
 }
 
+# ---------------------------------------------------------------- partitions
+# At the top, the partitions' own clock pins, where their trees start.
+if {$level eq "dcv_top"} {
+  set part_pins {}
+  foreach cell [get_cells -quiet *] {
+    if {[get_property $cell ref_name] eq "dcv_part"} {
+      lappend part_pins [get_pins [get_full_name $cell]/clk]
+    }
+  }
+  report_group clk partitions $part_pins
+}
+
 puts "ARRIVAL done"

@@ -684,6 +684,80 @@ def test_clock_arrival_fails_on_a_missing_spef(tmp_path):
     assert "FAIL: sign-off SPEF" in output and "is missing or empty" in output
 
 
+TOP_ARRIVAL_INPUTS = [("in_valid", "clk"), ("out_ready", "clk"), ("ring_in_valid", "ring_clk")]
+TOP_ARRIVAL_OUTPUTS = [("in_ready", "clk"), ("out_valid", "clk"), ("ring_out_valid", "ring_clk")]
+PART_VIEW = """library (dcv_part_{view}) {{
+  time_unit : "1ps";
+  capacitive_load_unit (1, ff);
+  cell (dcv_part) {{
+    pin (clk) {{ direction : input; clock : true; capacitance : 1.0; }}
+  }}
+}}
+"""
+
+
+def top_arrival_design(folder, partitions):
+    """A top with one register behind each port group and the given number of partitions on clk."""
+    names = ["clk", "ring_clk"] + [name for name, _ in TOP_ARRIVAL_INPUTS + TOP_ARRIVAL_OUTPUTS]
+    body = [f"module dcv_top ({', '.join(names)});", "  input clk;", "  input ring_clk;"]
+    body += [f"  input {name};" for name, _ in TOP_ARRIVAL_INPUTS]
+    body += [f"  output {name};" for name, _ in TOP_ARRIVAL_OUTPUTS]
+    nets = {"clk": [("*P", "clk", "I")], "ring_clk": [("*P", "ring_clk", "I")]}
+    for name, clock in TOP_ARRIVAL_INPUTS:
+        body += [f"  wire {name}_n;", f"  DFFHQNx1_ASAP7_75t_R r_{name} (.CLK({clock}), .D({name}), .QN({name}_n));"]
+        nets[clock].append(("*I", f"r_{name}:CLK", "I"))
+        nets[name] = [("*P", name, "I"), ("*I", f"r_{name}:D", "I")]
+    for name, clock in TOP_ARRIVAL_OUTPUTS:
+        body += [f"  DFFHQNx1_ASAP7_75t_R r_{name} (.CLK({clock}), .D(in_valid_n), .QN({name}));"]
+        nets[clock].append(("*I", f"r_{name}:CLK", "I"))
+        nets[name] = [("*I", f"r_{name}:QN", "O"), ("*P", name, "O")]
+    for index in range(partitions):
+        body.append(f"  dcv_part u_part{index} (.clk(clk));")
+        nets["clk"].append(("*I", f"u_part{index}:clk", "I"))
+    nets["in_valid_n"] = [("*I", "r_in_valid:QN", "O")] + [("*I", f"r_{name}:D", "I") for name, _ in TOP_ARRIVAL_OUTPUTS]
+    top = folder / "build" / "dcv_top"
+    top.mkdir(parents=True)
+    (top / "6_final.v").write_text("\n".join(body + ["endmodule", ""]))
+    part = folder / "build" / "dcv_part"
+    part.mkdir(parents=True)
+    for view in ("slow", "typical", "fast"):
+        (part / f"dcv_part_{view}.lib").write_text(PART_VIEW.format(view=view))
+
+    ports = "".join(f"{name} {direction[0]}\n" for name, direction in
+                    [("clk", "I"), ("ring_clk", "I")] + [(name, "I") for name, _ in TOP_ARRIVAL_INPUTS] +
+                    [(name, "O") for name, _ in TOP_ARRIVAL_OUTPUTS])
+    spef = SPEF_HEAD.format(design="dcv_top") + "*PORTS\n" + ports + "\n"
+    spef += "".join(spef_net(name, pins) for name, pins in nets.items())
+    parasitics = folder / "signoff" / "dcv_top" / "parasitics"
+    parasitics.mkdir(parents=True)
+    for corner in ("SS", "TT", "FF"):
+        (parasitics / f"{corner}.spef").write_text(spef)
+    (folder / "dcv_top.func.sdc").write_text("""create_clock -name clk -period 888.9 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+""")
+
+
+def top_arrival_arguments(folder):
+    return ["--level", "dcv_top", "--build", folder / "build", "--signoff", folder / "signoff",
+            "--sdc-dir", folder, "--work", folder / "work", "--corner", "SS"]
+
+
+def test_clock_arrival_reports_the_partitions_clock_pins(tmp_path):
+    top_arrival_design(tmp_path, partitions=2)
+    code, output = run_check("clock_arrival.py", *top_arrival_arguments(tmp_path))
+    assert code == 0, output
+    assert re.search(r"^dcv_top\s+SS\s+clk\s+partitions\s+2\s+\d+\.\d", output, re.M), output
+    assert "CLOCK ARRIVAL PASS" in output
+
+
+def test_clock_arrival_fails_on_a_top_without_partitions(tmp_path):
+    top_arrival_design(tmp_path, partitions=0)
+    code, output = run_check("clock_arrival.py", *top_arrival_arguments(tmp_path))
+    assert code == 1
+    assert "FAIL: dcv_top SS: no register of clk in group partitions" in output, output
+    assert "CLOCK ARRIVAL FAIL" in output
+
+
 # ---------------------------------------------------------------- per-pin late figures and budget bounds
 def test_port_budgets_read_late_pin_figures(tmp_path):
     judged_pins(tmp_path, BUDGET_ARRIVALS)
