@@ -232,7 +232,10 @@ if {[info exists ::env(FLAT_BUDGETS)] && $::env(FLAT_BUDGETS) eq "1"} {
           if {$late ne "" && ($late_worst eq "" || $late > [lindex $late_worst 0])} {
             set late_worst [list $late [get_full_name $pin]]
           }
-          if {$early ne "" && ($early_worst eq "" || $early < [lindex $early_worst 0])} {
+          # An input's worst early figure is its earliest arrival, an
+          # output's the latest time that the top's hold asks of it.
+          if {$early ne "" && ($early_worst eq "" ||
+              ($direction eq "in" ? $early < [lindex $early_worst 0] : $early > [lindex $early_worst 0]))} {
             set early_worst [list $early [get_full_name $pin]]
           }
         }

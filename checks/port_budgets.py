@@ -171,8 +171,11 @@ def main():
                 continue
             if (partition, group) in UNCONNECTED:
                 failures.append(f"{partition} {group}: a path through ports that face no junction")
+            # Late figures and outputs' early figures are worst at their
+            # largest, inputs' early figures at their smallest.
             key = (group, direction, side)
-            if key not in rows or (value > rows[key][0] if side == "late" else value < rows[key][0]):
+            largest = side == "late" or direction == "out"
+            if key not in rows or (value > rows[key][0] if largest else value < rows[key][0]):
                 rows[key] = (value, pin)
         if side == "early":
             pin_rows, pin_failures = judge_pins(pins, delays)

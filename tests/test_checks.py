@@ -433,11 +433,14 @@ BUDGET_INPUTS = ["rst_n", "ld_valid", "cmd_valid", "halo_n_rx_valid", "halo_s_rx
 BUDGET_OUTPUTS = ["ul_valid", "sts_done", "halo_n_tx_valid", "halo_s_tx_valid"]
 
 
-def budget_design(folder, load_budget):
+def budget_design(folder, load_budget, late_capture=None):
     """Eight partitions with one register behind each budgeted port, fed and read by top registers.
 
     A buffer ahead of each top register that takes a partition output keeps
-    the top's side of its hold above the flop's hold time, as wires do."""
+    the top's side of its hold above the flop's hold time, as wires do. The
+    register named by late_capture (partition index, output) takes its clock
+    through four buffers and its data without one, so that its hold asks
+    more of the partition's output than a minimum output delay of 0 gives."""
     ports = ", ".join(["clk"] + BUDGET_INPUTS + BUDGET_OUTPUTS)
     body = [f"module dcv_part ({ports});", "  input clk;"]
     body += [f"  input {name};" for name in BUDGET_INPUTS]
@@ -462,7 +465,14 @@ def budget_design(folder, load_budget):
             if index < 6 or name != "halo_n_rx_valid":
                 pins.append(f".{name}(source)")
         for name in BUDGET_OUTPUTS:
-            if index < 6 or name != "halo_n_tx_valid":
+            if (index, name) == late_capture:
+                top.append(f"  wire p{index}_{name}, clk_late0, clk_late1, clk_late2, clk_late3;")
+                for stage in range(4):
+                    source = "clk" if stage == 0 else f"clk_late{stage - 1}"
+                    top.append(f"  BUFx2_ASAP7_75t_R c_late{stage} (.A({source}), .Y(clk_late{stage}));")
+                top.append(f"  DFFHQNx1_ASAP7_75t_R r_p{index}_{name} (.CLK(clk_late3), .D(p{index}_{name}), .QN());")
+                pins.append(f".{name}(p{index}_{name})")
+            elif index < 6 or name != "halo_n_tx_valid":
                 top.append(f"  wire p{index}_{name}, p{index}_{name}_late;")
                 top.append(f"  BUFx2_ASAP7_75t_R b_p{index}_{name} (.A(p{index}_{name}), .Y(p{index}_{name}_late));")
                 top.append(f"  DFFHQNx1_ASAP7_75t_R r_p{index}_{name} (.CLK(clk), .D(p{index}_{name}_late), .QN());")
@@ -511,6 +521,15 @@ def test_port_budgets_fail_over_budget(tmp_path):
     code, output = run_check("port_budgets.py", *budget_arguments(tmp_path))
     assert code == 1
     assert re.search(r"^load\s+in\s+late\s+SS\s+10\.0\s+\d+\.\d .*OVER BUDGET$", output, re.M), output
+    assert "PORT BUDGETS FAIL" in output
+
+
+def test_port_budgets_fail_on_one_output_whose_hold_asks_too_much(tmp_path):
+    budget_design(tmp_path, load_budget=590, late_capture=(3, "sts_done"))
+    code, output = run_check("port_budgets.py", *budget_arguments(tmp_path))
+    assert code == 1, output
+    assert re.search(r"^done\s+out\s+early\s+FF\s+-?0\.0\s+\d+\.\d\s+-\d+\.\d  u_part3/sts_done  OVER BUDGET$",
+                     output, re.M), output
     assert "PORT BUDGETS FAIL" in output
 
 
