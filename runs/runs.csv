@@ -65,4 +65,6 @@ top-33,dcv_top,6_final,47.7,0.0,7.2,169 edges,0,3033.2,88.06,partition part-26; 
 top-34,dcv_top,6_final,47.8,0.0,7.1,169 edges,0,3047.4,88.06,budget bounds on pins within 10 ps of their budgets; inputs held; unload 619.2 ps after hold cells at the high unload station
 top-35,dcv_top,6_final,47.5,0.0,7.1,169 edges,0,3063.0,88.07,every partition pin bounded; first hold pass keeps setup; check-port-budgets PASS (load 574.7; unload 542.6 ps); sign-off slew 320.4 ps over 320 on one pin
 top-36,dcv_top,6_final,47.5,0.0,7.1,169 edges,0,3063.2,88.07,third repair round; sign-off failed DRC on one M3.S.6 marker at u_part5's top edge; all other checks passed
-top-37,dcv_top,6_final,50.2,0.0,7.1,-,0,3065.8,88.07,40 nm M3 and M4 strips at the partitions' top and bottom edges; check-port-budgets PASS (load 573.8; unload 569.2 ps); flat +28.8 / +7.1 ps; sign-off drc not finished when recorded
+top-37,dcv_top,6_final,50.2,0.0,7.1,-,0,3065.8,88.07,40 nm M3 and M4 strips at the partitions' top and bottom edges; check-port-budgets PASS (load 573.8; unload 569.2 ps); flat +28.8 / +7.1 ps; sign-off +49.7 / +6.6 ps SIGNOFF PASS (29 checks with drc); made again in clean-04
+clean-04,both,signoff,-,-,-,-,-,-,-,make signoff on a clean checkout of 3cd27c5 with an empty build folder (2 h 4 min 57 s beside other runs); layouts byte for byte those of part-26 and top-37; SIGNOFF PASS on both levels and every own check; make handoff 17 views 0 faults (91 s); --release SIGNOFF PASS on both levels; release 1.1; the port-budget check of c5fded0 fails the halo transmit outputs' minimum side on these layouts (52.9 ps at u_part4/halo_s_tx_data[14])
+rebuild-10,both,6_final,-,-,-,-,-,-,-,release 1.0 rebuilt from a clean checkout of 19f7211 (make part-final part-gds part-views top-final top-gds); GDS and DEF byte for byte those of clean-03; signoff --only slack and the cell classes for the before figures of clean-04
