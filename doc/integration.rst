@@ -14,14 +14,16 @@ edge to the egress side, and is fed from above on M9. The ports, registers
 and access rules are given in "Itaipu-DCV deconvolver: interface", and the
 design behind the figures below in "Itaipu-DCV deconvolver: specification".
 
-Every figure names the run that made it. The partition is that of run
-part-15 and the top that of run top-22, both built, run through sign-off
-and signed off by run clean-03 (specification, section 13). Sign-off
-figures come from the ``report.json`` of each level's sign-off run. The clock arrivals of section 3 were measured by ``make
-check-clock-arrival`` on the routed netlists of the same runs, with the SPEF
-that each sign-off run extracted for the corner (``checks/README.rst``,
-section 7). The SRAMs have typical Liberty views only, so every figure that
-rests on them is marked as an estimate.
+These notes describe release 1.1. Every figure names the run that made it.
+The partition is that of run part-26 and the top that of run top-37, both
+made again byte for byte and signed off by the clean build run clean-04
+(specification, section 13). Release 1.0's figures stand in this document
+at commit 19f7211. Sign-off figures come from the ``report.json`` of each
+level's sign-off run. The clock arrivals of section 3 were measured by
+``make check-clock-arrival`` on the routed netlists of the same runs, with
+the SPEF that each sign-off run extracted for the corner
+(``checks/README.rst``, section 7). The SRAMs have typical Liberty views
+only, so every figure that rests on them is marked as an estimate.
 
 1. Outline and pins
 ===================
@@ -34,16 +36,16 @@ The block's physical figures are listed below.
 ================================  ==========================================  ==========
 item                              value                                       run
 ================================  ==========================================  ==========
-outline                           300.888 x 767.880 um, origin at the lower   top-22
+outline                           298.296 x 767.880 um, origin at the lower   top-37
                                   left corner
-partitions inside                 8 ``dcv_part`` of 145.584 x 171.720 um      part-15
-signal routing                    M2 to M7, over the whole outline            top-22
-supply grid                       rails on M1 and M2, straps on M5 to M9,     top-22
+partitions inside                 8 ``dcv_part`` of 144.288 x 171.720 um      part-26
+signal routing                    M2 to M7, over the whole outline            top-37
+supply grid                       rails on M1 and M2, straps on M5 to M9,     top-37
                                   supply pins on M9
-signal pins                       333, all on the south edge, on M5           top-22
-pin shape                         0.024 um wide, 0.084 um deep, at y = 0      top-22
-pin pitch                         0.480 um                                    top-22
-SRAM macros                       81 (10 in each partition, the kernel        top-22
+signal pins                       333, all on the south edge, on M5           top-37
+pin shape                         0.024 um wide, 0.084 um deep, at y = 0      top-37
+pin pitch                         0.480 um                                    top-37
+SRAM macros                       81 (10 in each partition, the kernel        top-37
                                   bank in the top)
 ================================  ==========================================  ==========
 
@@ -58,20 +60,21 @@ the chip's own grid keeps the south-edge pins on the chip's M5 tracks.
 Every signal port sits on the south edge. The order and the place of every
 bit are given in "Itaipu-DCV deconvolver: pin orders", section 2, which
 ``make pin-order`` writes from the routed top. The stretches of the edge
-are listed below, with x in um from the block's west edge (run top-22).
+are listed below, with x in um from the block's west edge to the pin
+centres (run top-37).
 
-==========================  ===========================================  =================
+==========================  ===========================================  ==================
 stretch                     ports                                        x (um)
-==========================  ===========================================  =================
-ingest                      ``in_valid``, ``in_ready``, ``in_last``,     93.324 to 140.364
+==========================  ===========================================  ==================
+ingest                      ``in_valid``, ``in_ready``, ``in_last``,     92.028 to 139.068
                             ``in_data``
-resets and ring             ``rst_n``, ``ring_rst_n``, ``ring_in_*``,    140.844 to 149.964
+resets and ring             ``rst_n``, ``ring_rst_n``, ``ring_in_*``,    139.548 to 148.668
                             ``ring_out_*``
-clocks                      ``clk``, ``ring_clk``                        150.444, 150.924
-scan                        ``scan_en``, ``scan_in``, ``scan_out``       151.404 to 189.804
-egress                      ``out_valid``, ``out_ready``, ``out_last``,  190.284 to 252.684
+clocks                      ``clk``, ``ring_clk``                        149.148, 149.628
+scan                        ``scan_en``, ``scan_in``, ``scan_out``       150.108 to 188.508
+egress                      ``out_valid``, ``out_ready``, ``out_last``,  188.988 to 251.388
                             ``out_data``
-==========================  ===========================================  =================
+==========================  ===========================================  ==================
 
 Both data buses run in lane order from west to east, lane 0 westmost, and
 every bus rises in bit order to the east. Lane l of ``in_data`` is
@@ -95,16 +98,19 @@ middle, and the two halo clusters on M6 at the ends.
 -------------------------------
 
 The block has one supply, VDD with VSS, on one domain. Its grid and feed
-points are listed below (run top-22).
+points are listed below (run top-37).
 
 ================================  ==========================================
 item                              value
 ================================  ==========================================
-supply pins                       every M9 strap of VDD and VSS
+supply pins                       every M9 strap of VDD and VSS, with
+                                  stubs at most 0.04 um deep where the
+                                  M1, M2, M6 and M8 shapes meet the west
+                                  and east edges
 M9 straps                         vertical, 1.6 um wide, full height, each
                                   net every 5.4 um (VSS at x = 2.0 + 5.4k
-                                  um, VDD at x = 4.7 + 5.4k um), 55 of VDD
-                                  and 56 of VSS
+                                  um, VDD at x = 4.7 + 5.4k um), 55 of
+                                  each
 M8 straps                         horizontal, 1.6 um wide, full width, each
                                   net every 5.4 um (VSS at y = 2.0 + 5.4k
                                   um, VDD at y = 4.7 + 5.4k um), 142 of each
@@ -137,9 +143,9 @@ the ``fakeregfile_64x64``), so they are estimates.
 =============  ===========  ===============================  ====================  ==========
 level          share        path                             VDD, VSS (estimate)   run
 =============  ===========  ===============================  ====================  ==========
-``dcv_part``   1.0%         M6 supply pins to its cells      0.86%, 0.79%          part-15
+``dcv_part``   1.0%         M6 supply pins to its cells      0.67%, 0.76%          part-26
                             and macros
-``dcv_top``    2.0%         feed points to the partitions'   1.64%, 1.70%          top-22
+``dcv_top``    2.0%         feed points to the partitions'   1.81%, 1.78%          top-37
                             M6 pins and the top's own cells
 total          3.0%
 =============  ===========  ===============================  ====================  ==========
@@ -152,29 +158,30 @@ supply.
 figure                                 value                               run
 =====================================  ==================================  ==========
 supply at SS, TT and FF                0.63, 0.70 and 0.77 V
-power, workload test, TT               545.8 mW (estimate)                 top-22
-of which the partitions and the        542.7 mW (estimate)                 top-22
+power, workload test, TT               546.3 mW (estimate)                 top-37
+of which the partitions and the        543.1 mW (estimate)                 top-37
 kernel bank
-supply current, TT                     about 780 mA (estimate)             top-22
-four blocks, power and current, TT     about 2.18 W and 3.1 A (estimate)   top-22
+supply current, TT                     about 780 mA (estimate)             top-37
+four blocks, power and current, TT     about 2.19 W and 3.1 A (estimate)   top-37
 =====================================  ==================================  ==========
 
 The workload activity comes from a simulation without cell delays, so
-glitch power is left out.
+glitch power is left out. Each partition counts in the top's power with
+the 67.0 mW of its own sign-off (run part-26).
 
 2.3 Blockages
 -------------
 
 The block uses every layer over its whole outline. M1 to M7 carry its cells,
 rails and signal wires, and M8 and M9 its grid. No signal of the block runs
-on M8 or M9 (the sign-off of run top-22 finds no wire on either layer), and
+on M8 or M9 (the sign-off of run top-37 finds no wire on either layer), and
 the gaps between the straps are empty. The chip must route no signal over
 the block, on M8 and M9 included, because the block was timed and checked
 with no metal above M7 other than its own grid. Only the chip's supply
 connections to the M9 straps may enter the outline from above.
 
 A parent that reuses the partition's abstract finds M1 to M6 closed over
-its outline (``dcv_part.lef``, run part-15), with two windows left to the
+its outline (``dcv_part.lef``, run part-26), with two windows left to the
 parent. M6 is open over the 60 um next to the spine edge, where the parent
 reaches the halo pins from M7, and M5 over the 0.9 um beside the M4 pins
 (y = 33 to 144.5 um), from which the parent drops onto them. Wires and vias
@@ -205,7 +212,8 @@ on-chip variation on cells and wires (10% on the SRAMs' own delays). The
 constraints drive every input, the clocks included, from a
 ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF, and the figures
 below assume that driver. The worst clock slew at a register of the top is
-52.6 ps at TT (limit 60 ps, run top-22).
+49.8 ps at TT (limit 60 ps, run top-37), at
+``u_egress.g_entry[3].entry_data[123]``.
 
 3.2 Insertion delay
 -------------------
@@ -219,46 +227,47 @@ takes that much from the setup budgets of the block's inputs and adds it to
 those of its outputs, and moves the hold margins the other way. A register's arrival is taken midway between
 its early and late arrival, as the sign-off takes the mean. The mean over
 all flip-flops and the spread over the port registers of each clock are
-listed below (run top-22, ``make check-clock-arrival``), in ps from the
+listed below (run top-37, ``make check-clock-arrival``), in ps from the
 clock pin.
 
 =====================  ============  ======  ======  ======
 figure                 clock         SS      TT      FF
 =====================  ============  ======  ======  ======
-mean, all flip-flops   ``clk``       474.9   379.3   329.7
+mean, all flip-flops   ``clk``       496.2   399.6   349.7
 (budget reference)
-early mean             ``clk``       440.3   352.7   307.0
-late mean              ``clk``       509.4   405.9   352.3
-port registers,        ``clk``       448.3   363.2   316.2
+early mean             ``clk``       460.5   371.8   325.9
+late mean              ``clk``       532.0   427.5   373.6
+port registers,        ``clk``       478.7   385.5   337.2
 earliest
-port registers,        ``clk``       469.8   376.3   327.6
+port registers,        ``clk``       494.4   401.9   356.6
 latest
-mean, all flip-flops   ``ring_clk``  353.8   292.8   261.4
+mean, all flip-flops   ``ring_clk``  347.6   285.1   253.0
 (budget reference)
-port registers,        ``ring_clk``  351.6   290.3   258.8
+port registers,        ``ring_clk``  343.2   280.7   248.4
 earliest
-port registers,        ``ring_clk``  364.3   303.3   271.9
+port registers,        ``ring_clk``  360.3   297.0   264.8
 latest
 =====================  ============  ======  ======  ======
 
-The means equal the sign-off's ``clock_arrival`` figures of run top-22 at
+The means equal the sign-off's ``clock_arrival`` figures of run top-37 at
 each corner. The mean runs over 4,567 flip-flops of ``clk`` and 71 of
 ``ring_clk``. The port registers are the 300 flip-flops of ``clk`` and the
 37 of ``ring_clk`` that an input port reaches or that reach an output port.
 The sign-off check holds them within 44.4 ps of the mean, and the farthest
-lies 26.6 ps from it (``u_egress.beat_count[1]``, SS, run top-22).
+lies 17.6 ps from it (``u_egress.out_data[9]``, SS, run top-37).
 
 The spread over the port registers of each group of ``clk`` is listed
-below, in ps from the clock pin (run top-22).
+below, in ps from the clock pin (run top-37). A register that both takes an
+input and drives an output counts in both of its groups.
 
 ========================================  ======  ================  ================  ================
 group                                     flops   SS                TT                FF
 ========================================  ======  ================  ================  ================
-ingest inputs (``in_valid``,              138     449.0 to 469.8    363.8 to 376.3    320.0 to 327.6
+ingest inputs (``in_valid``,              138     479.8 to 491.0    387.7 to 401.9    340.1 to 356.6
 ``in_last``, ``in_data``)
-``in_ready``                              1       449.0             363.8             320.0
-``out_ready``                             38      448.3 to 452.9    363.2 to 367.2    319.6 to 323.2
-egress outputs (``out_valid``,            130     449.9 to 468.3    363.4 to 374.5    316.2 to 325.9
+``in_ready``                              1       486.3             398.2             353.5
+``out_ready``                             38      485.8 to 491.0    397.5 to 401.9    352.7 to 356.5
+egress outputs (``out_valid``,            130     478.7 to 494.4    385.5 to 398.7    337.2 to 353.3
 ``out_last``, ``out_data``)
 ========================================  ======  ================  ================  ================
 
@@ -273,28 +282,32 @@ A parent that reuses the partition balances its own clocks against the
 partition's mean arrival, counted from the partition's clock pin. The
 partition's Liberty views carry the delay of its tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Its figures are
-listed below, in ps (run part-15, ``make check-clock-arrival``).
+listed below, in ps (run part-26, ``make check-clock-arrival``).
 
 =====================  ============  ======  ======  ======
 figure                 clock         SS      TT      FF
 =====================  ============  ======  ======  ======
-mean, all flip-flops   ``clk``       164.1   120.8   98.0
-port registers         ``clk``       162.4   121.0   97.0
+mean, all flip-flops   ``clk``       165.7   121.5   98.2
+port registers         ``clk``       158.0   117.7   93.6
 earliest
-port registers         ``clk``       177.8   135.8   114.5
+port registers         ``clk``       174.6   131.3   110.0
 latest
-mean, all flip-flops   ``ring_clk``  42.3    31.4    25.6
-port registers         ``ring_clk``  42.0    31.0    25.2
+mean, all flip-flops   ``ring_clk``  41.9    31.1    25.5
+port registers         ``ring_clk``  41.2    30.4    24.8
 earliest
-port registers         ``ring_clk``  42.8    31.8    26.1
+port registers         ``ring_clk``  42.4    31.5    25.7
 latest
 =====================  ============  ======  ======  ======
 
+The means equal the sign-off's ``clock_arrival`` figures of run part-26.
 The mean runs over 4,687 flip-flops of ``clk`` and 31 of ``ring_clk``, of
 which 513 and 28 are port registers. The latest port register of ``clk`` is
-a position strap's (``pos_col_q``). In the top of run top-22 the eight
-partitions' clock pins see ``clk`` 307.3 to 324.5 ps after the block's clock
-pin at SS (specification, section 7.5).
+a load register at SS and TT (``ld_data_q[84]``) and a halo transmit
+register at FF (``halo_n_tx_valid``). In the top of run top-37 the eight
+partitions' clock pins see ``clk`` 294.1 to 333.8 ps after the block's
+clock pin at SS, each pin midway between its early and late arrival (the
+clock-arrival check of commit feaf546, group ``partitions``,
+specification, section 7.5).
 
 4. Resets
 =========
@@ -379,7 +392,7 @@ edge. The neighbours' hold must be met on their side with their clocks
 balanced as in section 3.2. Inside, a core input keeps 501.9 ps and a core
 output 461.9 ps of the 888.9 ps period after the 27 ps of uncertainty
 (specification, section 7.6). With these budgets the top's sign-off reads
-+79.0 ps of setup at SS and +10.7 ps of hold at FF (run top-22).
++49.7 ps of setup at SS and +6.6 ps of hold at FF (run top-37).
 
 In ``func`` the scan data ports carry nothing, since ``scan_en`` is held at
 0, so their setup is not checked and only their hold is timed. The resets
@@ -394,45 +407,73 @@ The partition's own budgets, for a parent that reuses its abstract and
 timing views, are listed below. They stand in ``constraints/dcv_part.*.sdc``
 and in ``signoff/dcv_part.toml``, count from the partition's mean arrival of
 section 3.3, and hold in both modes. The flat figures are what the routed
-top of run top-22 takes of each budget, measured by ``make
-check-port-budgets`` with the partition of run part-15 (specification,
-section 7.6).
+top of run top-37 takes of each budget, measured by ``make
+check-port-budgets`` with the partition of run part-26 (specification,
+section 7.6), with the check of commit c5fded0. An input's early figure is
+the earliest arrival of any of its pins over the eight instances, and an
+output's the most that the top's hold asks of any of its pins.
 
-=================================  ===========  =======  ==========  ===========
+=================================  ===========  =======  ==========  ============
 ports                              minimum      maximum  flat, late  flat, early
                                                          (SS)        (FF)
-=================================  ===========  =======  ==========  ===========
-``ld_*``                           15 to 65 ps  590 ps   548.1 ps    44.1 ps
-``cmd_*``                          50 to 60 ps  590 ps   507.5 ps    75.8 ps
-``rst_n``                          0            620 ps   510.4 ps    53.8 ps
-``halo_n_rx_*``                    15 to 40 ps  440 ps   322.7 ps    41.0 ps
-``halo_s_rx_*``                    5 to 30 ps   440 ps   374.1 ps    30.5 ps
-``ul_*``                           0            590 ps   539.2 ps    -185.4 ps
-``sts_done``                       0            590 ps   389.5 ps    -142.8 ps
-``halo_n_tx_*``, ``halo_s_tx_*``   0            400 ps   371.5 ps    -54.1 ps
+=================================  ===========  =======  ==========  ============
+``ld_*``                           35 to 85 ps  590 ps   573.8 ps    67.7 ps
+``cmd_*``                          70 to 80 ps  590 ps   573.5 ps    101.3 ps
+``rst_n``                          0            620 ps   505.2 ps    120.3 ps
+``halo_n_rx_*``                    35 to 60 ps  440 ps   362.6 ps    51.7 ps
+``halo_s_rx_*``                    25 to 50 ps  440 ps   407.9 ps    50.1 ps
+``ul_*``                           0            590 ps   569.2 ps    -4.1 ps
+``sts_done``                       0            590 ps   347.4 ps    0.0 ps
+``halo_n_tx_*``, ``halo_s_tx_*``   0            400 ps   351.5 ps    52.9 ps
 ``pos_*``, ``scan_*[3:0]``         0            400 ps   -           -
 ``ring_*``, ``scan_*[4]``          0            5 ns     -           -
-=================================  ===========  =======  ==========  ===========
+=================================  ===========  =======  ==========  ============
 
 Each load, command and halo receive pin has a minimum delay of its own,
 written by ``checks/min_budgets.py``: its earliest arrival at FF over the
-eight instances in flat timing of run top-22 with the partition of run
-part-15, less 25 ps, rounded down to a multiple of 5 ps (specification,
-section 7.6.1). The per-pin values stand in the generated blocks of the
-partition's constraints and in the ``[[timing.port]]`` tables of
-``signoff/dcv_part.toml``. A parent must deliver no pin earlier than its
-minimum delay at FF, and ``make check-port-budgets`` fails on any pin that
-does. In run top-22 every such pin arrives 25 to 30 ps after its minimum
-delay, and the least margin per group is 25.0 ps (load, halo north),
-25.2 ps (command, halo south) and 53.8 ps (reset). Every other port has a
-minimum delay of 0. An input's early figure may not fall below its minimum
-delay and an output's may not exceed 0. The position straps are tied
-by the parent and bounded to 888.9 ps into the ``ring_clk`` domain. The
-partition's constraints drive each input from a ``BUFx4_ASAP7_75t_R`` and
-load each output with 4 fF, and its timing views are written without that
-driver. Its sign-off reads +29.3 ps of setup at SS and +10.3 ps of hold at
-FF (run part-15). In the top of run top-22 the halo transmit outputs are
-the closest to their budget, at 371.5 of 400 ps.
+eight instances in flat timing of release 1.0's top (run top-22, with the
+partition of run part-15, clean build clean-03), less 5 ps, rounded down to
+a multiple of 5 ps (specification, section 7.6.1). The per-pin values stand
+in the generated blocks of the partition's constraints and in the
+``[[timing.port]]`` tables of ``signoff/dcv_part.toml``. A parent must
+deliver no pin earlier than its minimum delay at FF, and ``make
+check-port-budgets`` fails on any pin that does. In run top-37 every such
+pin arrives 11.7 to 188.1 ps after its minimum delay. The least margin per
+group is listed below (run top-37).
+
+===============  ==================================  ========  ========
+group            pin of least margin                 flat      margin
+===============  ==================================  ========  ========
+load             ``u_part3/ld_data[48]``             94.7 ps   29.7 ps
+command          ``u_part3/cmd_arg[1]``              101.3 ps  31.3 ps
+reset            ``u_part3/rst_n``                   120.3 ps  120.3 ps
+halo north       ``u_part2/halo_n_rx_data[54]``      51.7 ps   11.7 ps
+halo south       ``u_part3/halo_s_rx_data[33]``      50.1 ps   15.1 ps
+===============  ==================================  ========  ========
+
+Every other port has a minimum delay of 0. An input's early figure may not
+fall below its minimum delay and an output's may not exceed 0. The halo
+transmit outputs break that limit in the top of run top-37, by up to
+52.9 ps (``u_part4/halo_s_tx_data[14]``), because the junctions' registers
+that capture them take their clock late (specification, sections 7.6 and
+10.1), and ``make check-port-budgets`` fails on them. The block's hold is
+met with the partition as built, whose clock-to-output at FF exceeds its
+contract (flat timing +7.1 ps at FF, run clean-04). A parent that reuses
+the partition must therefore either hold its halo transmit outputs to the
+partition's timing views, as the top's sign-off does, or capture them with
+its clocks no later than the partition's mean arrival. The done output
+stands at its limit (0.0 ps, ``u_part2/sts_done``), and the unload outputs
+4.1 ps inside it (``u_part0/ul_data[118]``).
+
+The position straps are tied by the parent and bounded to 888.9 ps into
+the ``ring_clk`` domain. The partition's constraints drive each input from
+a ``BUFx4_ASAP7_75t_R`` and load each output with 4 fF, and its timing views
+are written without that driver. Its sign-off reads +38.5 ps of setup at SS
+and +9.9 ps of hold at FF (run part-26). In the top of run top-37 the
+unload outputs are the closest output to their budget, at 569.2 of 590 ps
+(``u_part3/ul_data[75]``), and the load and command inputs the closest
+inputs, at 573.8 and 573.5 of 590 ps (``u_part6/ld_data[88]``,
+``u_part6/cmd_op[2]``).
 
 6. Scan and test mode
 =====================
@@ -442,11 +483,13 @@ the closest to their budget, at 371.5 of 400 ps.
 
 Every flip-flop is on a chain except the eight of the top's two reset
 synchronizers, each two stages with asynchronous clear and two plain
-retiming stages (run top-22). The chains at the block's ports are listed
-below with their lengths as stitched and shifted through on the routed
-netlists (``make check-scan``, runs part-15 and top-22). A chain of
-odd length returns its input inverted at ``scan_out``, because every
-``SDFH`` stage inverts.
+retiming stages (run top-37). Each chain's flops and length are fixed
+when it is stitched by location after global placement, and its order is
+then set again along the clock tree (specification, section 9.1). The
+chains at the block's ports are listed below with their lengths as
+stitched and shifted through on the routed netlists (``make check-scan``,
+runs part-26 and top-37). A chain of odd length returns its input inverted
+at ``scan_out``, because every ``SDFH`` stage inverts.
 
 ==========  ============================  ============  ======  ==========
 chains      contents                      clock         flops   polarity
@@ -499,8 +542,8 @@ view                         contents                                    estimat
 ===========================  ==========================================  ===============================
 top GDS                      ``dcv_top`` with its eight ``dcv_part``     none
                              instances, the SRAMs and the grid (run
-                             top-22)
-partition GDS                ``dcv_part`` alone (run part-15)            none
+                             top-37)
+partition GDS                ``dcv_part`` alone (run part-26)            none
 LEF abstract                 the partition's outline, pins, supply pins  none
                              and closed layers with the parent's
                              windows (section 2.3)
@@ -515,7 +558,7 @@ SDC, each level and mode     clocks, uncertainty, derates, mode,         the SRA
                              drivers, loads and port budgets of          in for their missing slow and
                              ``func`` and ``shift`` (section 5)          fast views
 bus plan                     "Itaipu-DCV deconvolver: spine bus plan",   none
-                             spine buses as routed in run top-22
+                             spine buses as routed in run top-37
 pin orders                   "Itaipu-DCV deconvolver: pin orders",       none
                              pins of both levels (section 1.2)
 ===========================  ==========================================  ===============================

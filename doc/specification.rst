@@ -39,24 +39,22 @@ kernel                7 taps, symmetric, separable, one per subtile
 iterations            1 to 16 a tile, 4 after a ring reset
 throughput            one pixel-iteration per cycle per partition
 tile time             34,027 cycles for 4 iterations, bound 35,000    bench run workload
-block outline         298.296 x 767.880 um (300.888 x 767.880 in      top-36 (top-22)
+block outline         298.296 x 767.880 um (300.888 x 767.880 in      top-37 (top-22)
                       release 1.0)
 partition outline     144.288 x 171.720 um (145.584 x 171.720 in      part-26 (part-15)
                       release 1.0)
 partition cells       21,597 cells, 5,203 taps and end caps, 10       part-26
                       macros
-block logic cells     192,277 (8 partitions and the top's own         part-26, top-36
-                      19,501)
+block logic cells     192,325 (8 partitions and the top's own         part-26, top-37
+                      19,549)
 SRAM macros           81
 ====================  ==============================================  ==================
 
-Release 1.0 (runs part-15 and top-22) is signed off at both levels
-(section 15). The current flow, which removes hold cells at their causes
-and derives a smaller partition outline (section 10.1), gives SIGNOFF PASS
-on the partition (runs part-24 and part-25). The top on it (run top-31) is
-routed and passes flat timing, but its load and command buses exceed
-their port budgets, so the block is not signed off on the current flow
-(section 13.1).
+Release 1.1 (runs part-26 and top-37, made again by the clean build
+clean-04) is signed off at both levels (sections 13 and 15). It removes
+hold cells at their causes and derives a smaller partition outline
+(section 10.1) from release 1.0 (runs part-15 and top-22), which stays
+buildable from its own commit.
 
 1.1 Algorithm
 -------------
@@ -643,30 +641,33 @@ clock and reset pins between them.
 The core clock enters at the south edge and runs up the spine channel as a
 trunk with branches to the eight partition clock pins, at the middle of each
 spine edge. The tree is built by the layout tool's clock tree stage, which
-counts the partition's insertion delay from its timing view (168 ps at SS)
+counts the partition's insertion delay from the clock tree path arcs of its
+timing view (section 10.1)
 and so balances the top's own flops to the partitions' registers. SRAM clock
 pins hang on the register tree. The ring clock has its own small tree. No
 separate branch is built for the port registers of ingest and egress: they
 stay on the balanced tree, within the sign-off limit of the mean arrival.
 
 The measured clock figures are listed below. The partition's come from its
-sign-off (build/signoff/dcv_part, run part-15), the top's from its sign-off
-(build/signoff/dcv_top, run top-22), both made in run clean-02, and the
-arrivals at the partitions' clock pins from the top's routed layout (run
-top-22, its own extraction, late arrival of the rising edge).
+sign-off (build/signoff/dcv_part, run part-26), the top's from its sign-off
+(build/signoff/dcv_top, run top-37), both made in run clean-04, and the
+arrivals at the partitions' clock pins from the clock-arrival check of
+commit feaf546 (``make check-clock-arrival``, group ``partitions``, the
+mean of early and late arrival) on that run's sign-off SPEF. Release 1.0's figures (runs part-15 and top-22) follow in
+brackets.
 
 =====================================  ==================  ========================
 figure                                 value               run
 =====================================  ==================  ========================
-partition clock latency, mean, SS      164.1 ps            build/signoff/dcv_part
-partition clock skew                   27.8 ps             build/signoff/dcv_part
-partition port registers from mean     16.5 ps (limit      build/signoff/dcv_part
-                                       44.4 ps)
-top clock latency, mean, SS            474.9 ps            build/signoff/dcv_top
-top clock skew                         70.8 ps             build/signoff/dcv_top
-top port registers from mean           26.6 ps (limit      build/signoff/dcv_top
-                                       44.4 ps)
-partition clock pins, SS               307.3 to 324.5 ps   top-22
+partition clock latency, mean, SS      165.7 (164.1) ps    build/signoff/dcv_part
+partition clock skew                   22.5 (27.8) ps      build/signoff/dcv_part
+partition port registers from mean     11.8 (16.5) ps      build/signoff/dcv_part
+                                       (limit 44.4 ps)
+top clock latency, mean, SS            496.2 (474.9) ps    build/signoff/dcv_top
+top clock skew                         74.6 (70.8) ps      build/signoff/dcv_top
+top port registers from mean           18.4 (26.6) ps      build/signoff/dcv_top
+                                       (limit 44.4 ps)
+partition clock pins, SS               294.1 to 333.8 ps   clean-04
 =====================================  ==================  ========================
 
 7.6 Port budgets
@@ -699,8 +700,9 @@ partition's clocks. Flat timing of the routed top with its eight partitions
 564 ps on the unload outputs (run top-07, with the partition of run
 part-12). Those budgets were wrong, and the partition's constraints now
 carry the corrected ones below (run part-13). The flat figures are those of
-run top-35, with the partition of run part-26; release 1.0's (run top-22,
-partition part-15) follow in brackets. A late figure is the top's share of
+release 1.1 (run top-37 with the partition of run part-26, made again by
+run clean-04); release 1.0's (run top-22, partition part-15) follow in
+brackets. A late figure is the top's share of
 the cycle at SS. An early figure is taken at FF: for an input the earliest
 arrival of any of its pins, and for an output what the top's hold asks,
 which may not exceed the negated minimum delay. The minimum delays of the
@@ -710,26 +712,48 @@ derived in section 7.6.1.
 ==============  ===========================  ===========  =======  ===================  ===================
 group           ports                        minimum      maximum  flat, late           flat, early
 ==============  ===========================  ===========  =======  ===================  ===================
-load            ``ld_*``                     35 to 85 ps  590 ps   574.7 (548.1) ps     59.1 (44.1) ps
-command         ``cmd_*``                    70 to 80 ps  590 ps   575.7 (507.5) ps     104.6 (75.8) ps
-reset           ``rst_n``                    0            620 ps   501.9 (510.4) ps     123.2 (53.8) ps
-halo receive,   ``halo_n_rx_*``              35 to 60 ps  440 ps   349.5 (322.7) ps     51.5 (41.0) ps
+load            ``ld_*``                     35 to 85 ps  590 ps   573.8 (548.1) ps     67.7 (44.1) ps
+command         ``cmd_*``                    70 to 80 ps  590 ps   573.5 (507.5) ps     101.3 (75.8) ps
+reset           ``rst_n``                    0            620 ps   505.2 (510.4) ps     120.3 (53.8) ps
+halo receive,   ``halo_n_rx_*``              35 to 60 ps  440 ps   362.6 (322.7) ps     51.7 (41.0) ps
 north
-halo receive,   ``halo_s_rx_*``              25 to 50 ps  440 ps   380.3 (374.1) ps     48.7 (30.5) ps
+halo receive,   ``halo_s_rx_*``              25 to 50 ps  440 ps   407.9 (374.1) ps     50.1 (30.5) ps
 south
-unload          ``ul_*``                     0            590 ps   542.6 (539.2) ps     -189.0 (-185.4) ps
-done            ``sts_done``                 0            590 ps   357.7 (389.5) ps     -98.5 (-142.8) ps
-halo transmit   ``halo_n_tx_*``,             0            400 ps   343.5 (371.5) ps     -69.8 (-54.1) ps
+unload          ``ul_*``                     0            590 ps   569.2 (539.2) ps     -4.1 (-8.8) ps
+done            ``sts_done``                 0            590 ps   347.4 (389.5) ps     0.0 (-25.0) ps
+halo transmit   ``halo_n_tx_*``,             0            400 ps   351.5 (371.5) ps     52.9 (41.0) ps
                 ``halo_s_tx_*``
 other           ``pos_*``, ``scan_*``        0            400 ps   -                    -
 ring            ``ring_*``                   0            5 ns     -                    -
 ==============  ===========================  ===========  =======  ===================  ===================
 
-Every group holds its budget in run top-35. The command and load inputs
-are the closest, at 575.7 and 574.7 of 590 ps (``u_part6/cmd_op[2]``,
-``u_part0/ld_data[51]``), which the top's repair holds 10 ps inside
-their budgets (section 7.6.2). The unload outputs take 542.6 ps
-(``u_part3/ul_data[75]``).
+Every group holds its late budget in run top-37. The load and command
+inputs are the closest, at 573.8 and 573.5 of 590 ps
+(``u_part6/ld_data[88]``, ``u_part6/cmd_op[2]``), which the top's repair
+holds 10 ps inside their budgets (section 7.6.2). The unload outputs take
+569.2 ps (``u_part3/ul_data[75]``).
+
+The halo transmit outputs do not hold their minimum side, in either
+release. The junctions' registers that capture them stand behind clock
+gates and take the clock after the partitions' mean arrival (section 10.1,
+cause 4), so their hold at FF asks the partition to keep its output up to
+52.9 ps after the point that a minimum output delay of 0 guarantees
+(``u_part4/halo_s_tx_data[14]``, run top-37; 41.0 ps at
+``u_part3/halo_s_tx_data[32]`` in run top-22). Eight partition and group
+pairs exceed it in run top-37: the south transmit outputs of ``u_part4``
+to ``u_part7`` (52.9, 37.7, 15.2 and 14.3 ps) and the north ones of
+``u_part4``, ``u_part2``, ``u_part5`` and ``u_part3`` (22.2, 7.9, 1.5 and
+0.7 ps). ``sts_done`` of ``u_part2`` stands at the limit (0.0 ps). The
+block's hold is met, because the partition's own clock-to-output at FF is
+longer than its contract promises: flat timing reads +7.1 ps at FF and the
+top's sign-off +6.6 ps, with the partition's timing views. The contract is
+what is missing, since a partition rebuilt to its budgets alone could
+launch its halo outputs earlier. Before commit c5fded0 the budget check
+took each output group's smallest early figure, which is its best pin,
+and so passed. The fix is a minimum output delay of each halo transmit pin
+derived from flat timing, as section 7.6.1 derives the inputs', which the
+partition's sign-off then holds. It is not made in release 1.1, and ``make
+check-port-budgets`` fails on these groups.
 
 The top's share of the unload outputs was 564.1, 565.9, 603.7, 578.0 and
 572.8 ps in runs top-07, top-10, top-12, top-14 and top-16, so it moved by
@@ -785,19 +809,20 @@ fails on any pin whose earliest flat arrival at FF, over the eight
 instances, falls below the pin's own minimum delay in
 ``constraints/dcv_part.func.sdc``, and on any input pin of a budget group
 that has no single minimum delay there. On the layouts of runs part-26 and
-top-35 it reads the figures below, each group by the pin of least margin.
+top-37 (run clean-04) it reads the figures below, each group by the pin of
+least margin.
 
 ==============  ===========  ==================================  ========  =======
 group           minimum      pin of least margin                 flat      margin
 ==============  ===========  ==================================  ========  =======
-load            35 to 85 ps  ``u_part3/ld_data[52]``             59.1 ps   14.1 ps
-command         70 to 80 ps  ``u_part3/cmd_op[1]``               108.6 ps  33.6 ps
-reset           0            ``u_part3/rst_n``                   123.2 ps  123.2 ps
-halo_n_rx       35 to 60 ps  ``u_part3/halo_n_rx_data[56]``      51.5 ps   11.5 ps
-halo_s_rx       25 to 50 ps  ``u_part2/halo_s_rx_data[7]``       48.7 ps   23.7 ps
+load            35 to 85 ps  ``u_part3/ld_data[48]``             94.7 ps   29.7 ps
+command         70 to 80 ps  ``u_part3/cmd_arg[1]``              101.3 ps  31.3 ps
+reset           0            ``u_part3/rst_n``                   120.3 ps  120.3 ps
+halo_n_rx       35 to 60 ps  ``u_part2/halo_n_rx_data[54]``      51.7 ps   11.7 ps
+halo_s_rx       25 to 50 ps  ``u_part3/halo_s_rx_data[33]``      50.1 ps   15.1 ps
 ==============  ===========  ==================================  ========  =======
 
-Every minimum side holds there by at least 11.5 ps. The minimum delays
+Every minimum side holds there by at least 11.7 ps. The minimum delays
 themselves are still those derived from release 1.0's top (run top-22):
 on the current top, without its budget bounds, 15 pins arrived up to
 15.0 ps before them (``u_part2/ld_data[93]``, run top-33), and the top now
@@ -816,7 +841,7 @@ single-drive inverters on 220 um of spine wire from the high station at
 junction 2 to the top of row 3. The budget is the contract under which the
 partition signs off alone, so the top holds it.
 
-Before each of its two routed repair rounds (``5_3_eco``, ``5_4_eco``),
+Before each of its three routed repair rounds (``5_3_eco`` to ``5_5_eco``),
 the top's flow times its input stage flat with the routed partition, in
 the sessions of ``make check-port-budgets`` (``flow/budget_guard.py``).
 Each partition pin then carries the time that it must gain to stand
@@ -837,10 +862,20 @@ check-port-budgets`` judges the result.
 
 In run top-35 the first round found 8 inputs past their late budget less
 10 ps and 139 before their minimum delay plus 10 ps, and the second round
-none; the final layout holds every pin 10 ps inside its budget in the
-flow's flat reading, and the check passes (section 7.6). The bounds cost
-508 own cells, most of them hold cells on the load and halo inputs
-(19,498 own cells against 18,990 in run top-33).
+none. The bounds cost 508 own cells, most of them hold cells on the load
+and halo inputs (19,498 own cells against 18,990 in run top-33). In run
+top-37, the layout of release 1.1, the guard read the figures below before
+each round (``make top-final`` log of run clean-04). The final layout
+passes the check (section 7.6).
+
+===========  =============================  =============================  ===========================
+before       inputs within 10 ps of their   inputs within 10 ps of their   outputs within 10 ps of
+             minimum delay                  late budget                    their budget
+===========  =============================  =============================  ===========================
+5_3_eco      194, most to gain 30.2 ps      4, most to gain 28.8 ps        0
+5_4_eco      1, most to gain 0.2 ps         0                              0
+5_5_eco      0                              2, most to gain 15.3 ps        0
+===========  =============================  =============================  ===========================
 
 8. Spine bus plan
 =================
@@ -1045,8 +1080,8 @@ taps would need four macros in each frame buffer (97 SRAMs in the block) and
 a larger core with more taps, some 29,600 cells as placed. No logic is added
 to reach a size. The top's own logic holds 20,928 cells and one
 ``fakeregfile_64x64`` in run top-22, and the block 206,608 logic cells and 81
-SRAMs (release 1.0). In release 1.1 the top's own logic holds 19,501 cells
-(run top-36), and the block 192,277 logic cells.
+SRAMs (release 1.0). In release 1.1 the top's own logic holds 19,549 cells
+(run top-37), and the block 192,325 logic cells.
 
 The sign-off limits cap the synthesized count at 52,000 cells for the
 partition and 32,000 for the top's own logic, twice the requirements'
@@ -1062,20 +1097,21 @@ route times hold on the placement estimate (``runs/top-17.rst``), for run
 top-21, which also leaves the inputs' hold to the routed repair
 (``runs/top-21.rst``, section 2), and for run top-22, the same top on the
 partition of run part-15 (``runs/top-22.rst``, section 2), and for run
-top-36 of release 1.1. Taps and end caps are not counted.
+top-37 of release 1.1 (made again by run clean-04). Taps and end caps are
+not counted.
 
 =============================  ==========  ========  ========  ========  ========  ========
-class                          synthesis   top-16    top-20    top-21    top-22    top-36
+class                          synthesis   top-16    top-20    top-21    top-22    top-37
 =============================  ==========  ========  ========  ========  ========  ========
 synthesized logic              12,137      12,237    12,337    12,296    12,311    12,323
 logic rebuilt by repair        0           379       289       371       334       244
-repeaters                      0           4,801     4,797     4,474     4,594     4,394
-hold cells                     0           4,150     1,413     2,353     2,557     1,283
+repeaters                      0           4,801     4,797     4,474     4,594     4,392
+hold cells                     0           4,150     1,413     2,353     2,557     1,333
 clock buffers                  0           734       818       849       685       813
 clock gates                    48          48        48        48        48        48
 port buffers                   0           90        98        121       119       115
 tie cells                      2           280       280       280       280       281
-own cells                      12,187      22,719    20,080    20,792    20,928    19,501
+own cells                      12,187      22,719    20,080    20,792    20,928    19,549
 =============================  ==========  ========  ========  ========  ========  ========
 
 The repeaters follow the lengths of the spine buses, about one for every 84
@@ -1092,25 +1128,26 @@ The cell-class script also counts the hold cells by kind. A hold cell is
 counted on scan paths only when every sink beyond it, through inserted
 repeaters, is a scan input, and on inputs when its tree starts at a port.
 The counts are listed below for release 1.0 (runs part-15 and top-22) and
-for release 1.1 (runs part-26 and top-36).
+for release 1.1 (runs part-26 and top-37, made again by run clean-04).
 
 ==============================  ==========  ==========  ==========  ==========
-hold cells                      part-15     part-26     top-22      top-36
+hold cells                      part-15     part-26     top-22      top-37
 ==============================  ==========  ==========  ==========  ==========
-all                             1,963       467         2,557       1,283
-on scan paths only              919         19          1,796       55
-on inputs                       350         12          46          75
-elsewhere                       694         436         715         1,153
+all                             1,963       467         2,557       1,333
+on scan paths only              919         19          1,796       52
+on inputs                       350         12          46          74
+elsewhere                       694         436         715         1,207
 of which before SRAM inputs     422         293         79          36
-of which before partition       -           -           -           610
+of which before partition       -           -           -           670
 inputs
-own cells of the level          23,210      21,597      20,928      19,501
+own cells of the level          23,210      21,597      20,928      19,549
 ==============================  ==========  ==========  ==========  ==========
 
-In the top, the 610 cells before partition inputs hold the partitions'
-minimum input delays (section 7.6.2): 366 of the top's hold cells lie on
-the load bus and 664 on the halo links (junctions 0 to 3: 56, 213, 305
-and 90), against 50 on the unload bus.
+In the top, the 670 cells before partition inputs (621 behind gates and 49
+behind registers) hold the partitions' minimum input delays (section
+7.6.2): 341 of the top's hold cells lie on the load bus and 745 on the
+halo links (junctions 0 to 3: 95, 253, 305 and 92), against 54 on the
+unload bus.
 
 Their causes, and what was done about each, are listed below.
 
@@ -1146,11 +1183,13 @@ Their causes, and what was done about each, are listed below.
    cells on the halo links and 475 on the unload bus in run top-31).
    Stronger gates (ICGx3) moved the reference register of the top's port
    budgets and cost the top's inputs their setup margin (run top-29), so
-   they were taken back. In run top-36 the unload bus holds 50 hold cells,
+   they were taken back. In run top-37 the unload bus holds 54 hold cells,
    where the top's first hold pass keeps the unload budget's bounds
-   (section 7.6.2); the halo links
-   hold 664, most of them for the halo receive inputs' minimum delays.
-   This cause is still open.
+   (section 7.6.2), and the halo links hold 745, most of them for the
+   halo receive inputs' minimum delays. The same late clocks make the
+   junctions' hold ask more of the halo transmit outputs than their
+   minimum output delay of 0 guarantees (section 7.6). This cause is
+   still open.
 
 11. Departures from the architecture plan
 =========================================
@@ -1283,59 +1322,69 @@ pin sides, macros, chains, layers
 13. Sign-off
 ============
 
-Both levels are signed off. ``make signoff`` on a clean checkout of
-commit 19f7211 with an empty build folder (run clean-03,
-``runs/clean-03.rst``) built both levels, ran the whole sign-off of each in
-the func and shift modes at SS, TT and FF, and passed every own check of
-section 12.4. The partition (build/signoff/dcv_part, run part-15) and the
-top (build/signoff/dcv_top, run top-22, with the partition judged by its
-own run) each ended in SIGNOFF PASS. The run before it, clean-02 from
-commit 0770971, built the same layouts byte for byte, but its top failed
-the record check alone, because ``runs/signoff.csv`` still held the figures
-of run top-21 and the setup slack at SS had moved from +33.8 to +79.0 ps,
-past its band of 17.8 ps. The record was renewed from that run's layouts
-and committed as 19f7211. Run clean-01 (``runs/clean-01.rst``) had made the
-layouts of runs part-14 and top-21 again from commit bfd48a5, with SIGNOFF
-PASS at both levels. Signed-off figures are recorded in
-``runs/signoff.csv`` and their status lines in ``runs/signoff/dcv_part.txt``
-and ``runs/signoff/dcv_top.txt``.
+Both levels are signed off in release 1.1. ``make signoff`` on a clean
+checkout of commit 3cd27c5 with an empty build folder (run clean-04,
+``runs/clean-04.rst``) built both levels, byte for byte the layouts of runs
+part-26 and top-37, ran the whole sign-off of each in the func and shift
+modes at SS, TT and FF, and passed every own check of section 12.4 as that
+commit holds them. The partition (build/signoff/dcv_part) and the top
+(build/signoff/dcv_top, with the partition judged by its own run) each
+ended in SIGNOFF PASS, with their figures within their bands of
+``runs/signoff.csv``. The status lines are in
+``runs/signoff/clean-04_dcv_part.txt`` and
+``runs/signoff/clean-04_dcv_top.txt``. A later fix of the port-budget
+check (commit c5fded0) judges the partition's outputs at their worst pin,
+and it fails the halo transmit outputs' minimum side in both releases
+(section 7.6).
 
-The main figures of run clean-03 are listed below. Power and drop are
-estimates (section 9.2).
+Release 1.0 was signed off in the same way by run clean-03 from commit
+19f7211 (runs part-15 and top-22, ``runs/clean-03.rst``). Its layouts
+were built again from that commit with the same checksums (run
+rebuild-10), and its slacks in both modes below come from ``signoff run
+--only slack`` on them.
 
-=====================================  ===============  ===============  ===============
-figure                                 ``dcv_part``     ``dcv_top``      limit
-=====================================  ===============  ===============  ===============
-setup slack, func, SS                  +29.3 ps         +79.0 ps         0
-hold slack, FF                         +10.3 ps         +10.7 ps         0
-clock latency, mean, SS                164.1 ps         474.9 ps
-clock skew                             27.8 ps          70.8 ps
-port registers from the mean           16.5 ps          26.6 ps          44.4 ps
-static drop, worst rail                0.86%            1.70%            1.0%, 2.0%
-power, workload, TT                    66.9 mW          545.8 mW
-router markers                         0                0                0
-DRC, LVS                               pass             pass
-mutants caught, all                    29 of 30         28 of 30         85%
-mutants caught, control                17 of 20         18 of 20         70%
-coverage, lines and branches           100%, 99.4%      99.2%, 98.6%     90%
-bench tile cycles                      34,027           34,027           35,000
-verdict                                SIGNOFF PASS     SIGNOFF PASS
-=====================================  ===============  ===============  ===============
+The main figures of both releases are listed below. Power and drop are
+estimates (section 9.2), and slacks are in ps.
+
+=====================================  ==============  ==============  ==============  ==============  ==============
+figure                                 ``dcv_part``    ``dcv_part``    ``dcv_top``     ``dcv_top``     limit
+                                       1.1 (part-26)   1.0 (part-15)   1.1 (top-37)    1.0 (top-22)
+=====================================  ==============  ==============  ==============  ==============  ==============
+setup slack, func, SS                  +38.5           +29.3           +49.7           +79.0           0
+hold slack, func, FF                   +9.9            +10.3           +6.6            +10.8           0
+setup slack, shift, SS                 +234.3          +226.5          +651.7          +678.2          0
+hold slack, shift, FF                  +9.9            +10.3           +6.6            +10.8           0
+die area, um2                          24,777.1        24,999.7        229,055.5       231,046.0
+utilization                            53.12%          53.04%          88.07%          88.14%          53% (partition)
+clock latency, mean, SS                165.7 ps        164.1 ps        496.2 ps        474.9 ps
+clock skew                             22.5 ps         27.8 ps         74.6 ps         70.8 ps
+port registers from the mean           11.8 ps         16.5 ps         18.4 ps         26.6 ps         44.4 ps
+static drop, worst rail                0.76%           0.86%           1.81%           1.70%           1.0%, 2.0%
+power, workload, TT                    66.99 mW        66.93 mW        546.3 mW        545.8 mW
+router markers                         0               0               0               0               0
+DRC, LVS                               pass            pass            pass            pass
+mutants caught, all                    29 of 30        29 of 30        28 of 30        28 of 30        85%
+mutants caught, control                17 of 20        17 of 20        18 of 20        18 of 20        70%
+coverage, lines and branches           100%, 99.4%     100%, 99.4%     99.2%, 98.6%    99.2%, 98.6%    90%
+bench tile cycles                      34,027          34,027          34,027          34,027          35,000
+verdict                                SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
+=====================================  ==============  ==============  ==============  ==============  ==============
 
 The top's slack is taken with the partitions as their timing views. Flat
 timing of the top with its eight partitions and their extracted wires
-(section 12.4) gives +28.3 ps of setup at SS and +10.3 ps of hold at FF. The
-top's DRC ran on 478 of its 2,387 windows, which the sign-off command
-draws. The surviving mutants of run top-16 are a status synchronizer's
-output inverted (16), a line buffer's write clock inverted (22), a halo
-half-word flag that keeps its value through a core reset (24), and a
-shorter ring warm-up count (25).
+(section 12.4) gives +28.8 ps of setup at SS and +7.1 ps of hold at FF in
+release 1.1 (+28.3 and +10.3 ps in release 1.0), and +648.1 and +7.1 ps in
+shift. The DRC deck runs on the windows that the sign-off command draws.
+The surviving mutants of run top-16 are a status synchronizer's output
+inverted (16), a line buffer's write clock inverted (22), a halo half-word
+flag that keeps its value through a core reset (24), and a shorter ring
+warm-up count (25).
 
-Their state is listed below. In run clean-03, as in runs clean-01 and
-clean-02, the bench catches 28 of the top's 30 mutants and 18 of 20 in
-control logic, with lines and branches at 99.2% and 98.6%, and the
-partition's own run reads 29 of 30 and 17 of 20, with 100% and 99.4%. Of
-the four, 16 and 24 survive.
+Their state is listed below. In runs clean-04 and clean-03, as in runs
+clean-01 and clean-02, the bench catches 28 of the top's 30 mutants and 18
+of 20 in control logic, with lines and branches at 99.2% and 98.6%, and
+the partition's own run reads 29 of 30 and 17 of 20, with 100% and 99.4%.
+Of the four, 16 and 24 survive.
 
 ========  ================================================================
 mutant    state
@@ -1367,65 +1416,6 @@ mutant    state
           a read whose data byte enters on edge 10 after the release
 ========  ================================================================
 
-In run part-14 the partition's worst setup path at sign-off was a spine
-input, ``ld_data[93]`` to its port register, at +15.7 ps. It carried its port
-buffer and three hold cells (212 ps at SS), and its hold slack at FF was
-+44.5 ps. In run part-13 the same kind of path (``ld_data[49]``, +4.4 ps)
-carried hold cells from the clock-tree and global-route stages, whose
-estimates put the port register's clock 7 and 15 ps later than the routed
-layout has it. The inputs' hold is now repaired on the routed wires alone
-(``PORT_HOLD_ROUTED``, ``runs/part-14.rst``). That repair chooses from a few
-fixed cell delays and still put in up to one small hold cell more than the
-check needs (about 15 ps at FF and 37 ps at SS). From run part-15 on, the
-cells that an input's hold slack can spare are given back after each routed
-repair (``ECO_HOLD_TRIM``, ``runs/part-15.rst``). That takes 179 hold cells
-out of the partition, and no spine input keeps three or more.
-
-In the sign-off of run part-15 the worst setup path is ``ld_valid`` to its
-port register, at +29.3 ps. Behind its port buffer the input passes an AND
-gate and then two hold cells (an HB3 and an HB1, 112.1 ps at SS). The
-give-back walks a chain from the port through port buffers and hold cells of
-a single load only, so hold cells behind a gate stay as the repair put them.
-The next paths are ``rst_n`` to its port register, at +32.3 ps with two hold
-cells, and the divider (``u_divider.remainder[9][7]``), at +33.8 ps. The
-repair's port margin of 10 ps (``ECO_PORT_HOLD_MARGIN``) is more than the
-partition needs, because sign-off's reference register at FF launches the
-inputs 5.4 ps later than the flow's. A partition run with the unload budget
-at 620 ps read +2.5 ps at sign-off on a spine input (``ld_data[19]``) and
-was not taken (section 7.6).
-
-13.1 Current flow
------------------
-
-The flow after release 1.0 removes hold cells at their causes and derives
-a smaller partition (sections 7.2, 7.6.1, 9.1 and 10.1). Its partition
-(run part-25) gives SIGNOFF PASS, and its figures replace release 1.0's
-partition rows in ``runs/signoff.csv``. The top is not signed off on it,
-as the table below shows.
-
-=====================================  ===============  ===============  ===============
-figure                                 ``dcv_part``     ``dcv_top``      limit
-                                       (part-25)        (top-31)
-=====================================  ===============  ===============  ===============
-setup slack, func, SS                  +35.5 ps         +53.8 ps (flow)  0
-hold slack, FF                         +10.0 ps         +8.1 ps (flow)   0
-flat setup SS / hold FF                                 +24.5 / +8.1 ps  +24 / +5 ps
-port budgets, load / command                            605.0 / 614.8    590 ps
-                                                        ps
-power, workload, TT                    67.0 mW
-mutants caught, all and control        29 of 30, 17     not run
-                                       of 20
-verdict                                SIGNOFF PASS     not signed off
-=====================================  ===============  ===============  ===============
-
-The top of run top-31 failed sign-off equivalence on one register,
-because the scan reorder had moved a buffer that also drove that
-register's functional loads (``runs/top-31.rst``). The reorder is fixed,
-and the partition's tree stage is unchanged by the fix. Built again from
-its tree (run top-32), the top's global route leaves 479 gcell edges over
-capacity beside junction 1, against the flow's limit of 400. Both items
-stand in ``signoff/pending``.
-
 14. RTL freeze
 ==============
 
@@ -1449,26 +1439,26 @@ commit   change                                reason
 15. Release
 ===========
 
-Release 1.0 is the RTL, constraints and flow of commit 19f7211. ``make
-signoff`` on a clean checkout of that commit (run clean-03,
-``runs/clean-03.rst``) made the layouts of runs part-15 and top-22 and gave
-the figures of section 13. Both levels also pass the sign-off command's
-release bars on those layouts, as the following table shows. Release 1.0
-is rebuilt from its own commit (``git checkout 19f7211``, then ``make
-signoff``), whose constraints, flow and ``runs/signoff.csv`` belong to it.
+Release 1.1 is the RTL, constraints and flow of commit 3cd27c5. ``make
+signoff`` on a clean checkout of that commit (run clean-04,
+``runs/clean-04.rst``) made the layouts of runs part-26 and top-37 and gave
+the figures of section 13, and ``make handoff`` on the same build passed.
+Both levels also pass the sign-off command's release bars on those layouts,
+as the following table shows. Release 1.0 is the RTL, constraints and flow
+of commit 19f7211 (run clean-03), and is rebuilt from its own commit (``git
+checkout 19f7211``, then ``make signoff``), whose constraints, flow and
+``runs/signoff.csv`` belong to it.
 
-=========  ==================================================  ==============
-level      run                                                 verdict
-=========  ==================================================  ==============
-dcv_part   ``signoff run signoff/dcv_part.toml --release``     SIGNOFF PASS
-dcv_top    ``signoff run signoff/dcv_top.toml --release``      SIGNOFF PASS
-=========  ==================================================  ==============
+=========  ==================================================  ==============  ==============
+level      run                                                 release 1.1     release 1.0
+=========  ==================================================  ==============  ==============
+dcv_part   ``signoff run signoff/dcv_part.toml --release``     SIGNOFF PASS    SIGNOFF PASS
+dcv_top    ``signoff run signoff/dcv_top.toml --release``      SIGNOFF PASS    SIGNOFF PASS
+=========  ==================================================  ==============  ==============
 
-The items that stay open in the release are the two mutants proved
-equivalent (16 and 24, section 13), the partial DRC windows and the power
-and drop estimates of section 9.2.
-
-Release 1.1, the area recovery of section 10.1, is not declared. Its
-partition gives SIGNOFF PASS (runs part-24 and part-25), but the top built
-on it (run top-31) exceeds the load and command port budgets in flat
-timing (section 7.6.1 and 13.1).
+The items that stay open in release 1.1 are the two mutants proved
+equivalent (16 and 24, section 13), the partial DRC windows, the power and
+drop estimates of section 9.2, the halo transmit outputs' minimum side
+(section 7.6), which the port-budget check of commit c5fded0 fails, the
+293 hold cells before SRAM inputs in each partition, and the top's hold
+cells on links into gated registers (section 10.1).
