@@ -21,102 +21,69 @@ place, feed, clock and test the block is in
 
 ## Status
 
-**Release 1.0** (commit 19f7211) is routed to GDS at full size and **signed
-off** at both levels, as described below. Release 1.0 is rebuilt from its
-own commit: `git checkout 19f7211 && make signoff`.
+**Release 1.1** (commit 3cd27c5) is routed to GDS at full size and **signed
+off** at both levels. `make signoff` on a clean checkout of that commit
+with an empty `build/` (run clean-04, [runs/clean-04.rst](runs/clean-04.rst))
+built both levels, byte for byte the layouts of runs part-26 and top-37,
+ran the whole `signoff run` of each in both modes at SS, TT and FF, and
+passed every own check of that commit. Both levels gave SIGNOFF PASS, with
+their figures within their bands of `runs/signoff.csv`
+([runs/signoff/clean-04_dcv_part.txt](runs/signoff/clean-04_dcv_part.txt),
+[runs/signoff/clean-04_dcv_top.txt](runs/signoff/clean-04_dcv_top.txt)).
+`make handoff` passed on the same build, and `signoff run --release` passed
+at both levels (section "Release").
 
-The current flow on `main` carries the area recovery planned as **release
-1.1** (see "Area recovery" below). Its partition (run part-26) and its top
-(run top-37, 29 checks with drc) each give SIGNOFF PASS, and the top passes
-flat timing and every port budget. Release 1.1 is **not declared** until
-`make signoff` from a clean checkout of the current flow, `make handoff`
-and `signoff run --release` have passed on it.
+Release 1.1 removes hold cells at their causes and brings the partition
+back to 53% utilization. Function, RTL, pins, port order, clocks and modes
+are those of release 1.0.
 
-For release 1.0, `make
-signoff` on a clean checkout of commit 19f7211 with an empty `build/` (run
-clean-03, [runs/clean-03.rst](runs/clean-03.rst)) built both levels, ran the
-whole `signoff run` of each in both modes at SS, TT and FF and then the
-project's own checks. It ended in SIGNOFF PASS on the partition `dcv_part`
-(run part-15, excerpt in [runs/signoff/dcv_part.txt](runs/signoff/dcv_part.txt))
-and on the top `dcv_top` with its eight partitions (run top-22, excerpt in
-[runs/signoff/dcv_top.txt](runs/signoff/dcv_top.txt)). Flat timing of the
-top with its eight partitions and extracted wires passes in both modes at
-SS and FF, the partition's port budgets hold against it, and every own
-check passes. The RTL is frozen since commit a2df015 (one later change,
-listed in the specification's section 14). Figures below are from the RTL
-of commit 327ba9c, the flow of commit 19f7211 and the runs named.
+One own check fails after the release. The port-budget check of commit
+3cd27c5 judged each output group by its best pin on the minimum side.
+Corrected in commit c5fded0, it fails the halo transmit outputs on both
+releases: the junctions' registers that capture them take their clock
+late, so their hold asks up to 52.9 ps more of the partition's outputs
+than the minimum output delay of 0 promises (specification, section 7.6).
+The block's hold is met (flat +7.1 ps at FF, top sign-off +6.6 ps), but
+the partition's contract does not cover it, and `make signoff` from
+commit c5fded0 on stops at `check-port-budgets`.
 
-Closed since the first pass (runs part-14, part-15, top-17 to top-22):
+**Release 1.0** (commit 19f7211, run clean-03) stays buildable from its
+own commit: `git checkout 19f7211 && make signoff`. A clean build of that
+commit gave its GDS and DEF files byte for byte (run rebuild-10).
 
-- The partition's inputs no longer take hold cells ahead of routing, whose
-  estimates put the port registers' clocks up to 15 ps late
-  ([runs/part-14.rst](runs/part-14.rst)). After the routed repair, each
-  input gives back the hold cells that its slack can spare: the 119 spine
-  inputs hold 206 cells in place of 296, none three or more
-  ([runs/part-15.rst](runs/part-15.rst)). The partition's sign-off setup
-  rose from +4.4 (part-13) to +29.3 ps. The top, laid out again on it,
-  reads +79.0 ps in place of +33.8 ps (top-21), from a new layout of its
-  own logic ([runs/top-22.rst](runs/top-22.rst)).
-- The top's hold repair behind the global route reads the placement
-  estimate, the spine stations are bound to their places, and the top's own
-  cells fell from 22,719 (top-16) to 20,928. The unload bus's outside part
-  is 539.2 of its 590 ps ([runs/top-17.rst](runs/top-17.rst),
-  [runs/top-22.rst](runs/top-22.rst)).
-- The top's four surviving mutants of run top-16 are caught (22 and 25) or
-  proved equivalent (16 and 24) (specification, section 13).
+## Release 1.1 against release 1.0
 
-Still open, and listed in the specification's section 13 and in
-[signoff/pending](signoff/pending):
+Counts come from the cell-class script (`make -f flow/flow.mk
+LEVEL=<level> classes`) on the routed databases, and the other figures
+from each level's sign-off (specification, sections 7.2, 7.6, 9.1, 10.1
+and 13; [runs/clean-04.rst](runs/clean-04.rst), section 2).
 
-- Top mutants 16 and 24 survive the bench because no port can show them,
-  and stand in the pending list with their proofs. Mutant 24 is proved in
-  three parts whose joins are read from the RTL, and with `scan_en` low
-  only. The sign-off runs' other survivors pass their bars and are listed
-  in `build/signoff/<level>/mutants/mutants.csv` (the partition's 1, 92, 95
-  and 108, the top's 100 and 107).
-- The give-back walks only chains of buffers from an input. Cells behind a
-  gate stay: the partition's worst setup path, `ld_valid` (+29.3 ps),
-  holds an HB3 and an HB1 after an AND gate. At the top it is left off,
-  where it would free 7 of the 39 cells on its inputs (runs/part-15.rst,
-  section 4). 1,814 of the top's 2,557 hold cells sit on scan chains,
-  whose order does not follow the clock tree.
-- The top's DRC runs on 478 of its 2,387 windows, as the sign-off command
-  draws them. Power and drop are estimates, because the SRAMs have typical
-  views only.
-
-## Area recovery (current flow, not released)
-
-The current flow removes hold cells at their causes and shrinks the
-partition to the specification's 53% utilization (specification, sections
-7.2, 7.6, 9.1 and 10.1). Counts come from the cell-class script
-(`make -f flow/flow.mk LEVEL=<level> classes`) on the routed databases.
-
-| figure | release 1.0 | current flow | runs |
+| figure | release 1.0 | release 1.1 | runs |
 |---|---|---|---|
 | partition outline | 145.584 x 171.720 um, 24,999.7 um2 | 144.288 x 171.720 um, 24,777.1 um2 | part-15, part-26 |
 | partition utilization | 53.04% | 53.12% | same |
 | partition hold cells (scan only, inputs, elsewhere) | 1,963 (919, 350, 694) | 467 (19, 12, 436) | same |
 | partition own cells | 23,210 | 21,597 | same |
-| partition sign-off, setup SS / hold FF | +29.3 / +10.3 ps, SIGNOFF PASS | +38.5 / +9.9 ps, SIGNOFF PASS | clean-03, part-26 ([runs/signoff/part-26.txt](runs/signoff/part-26.txt)) |
+| partition sign-off, setup SS / hold FF | +29.3 / +10.3 ps | +38.5 / +9.9 ps | clean-03, clean-04 |
 | top outline | 300.888 x 767.880 um, 231,046 um2 | 298.296 x 767.880 um, 229,055.5 um2 | top-22, top-37 |
-| top hold cells (scan only, inputs, elsewhere) | 2,557 (1,796, 46, 715) | 1,283 (55, 75, 1,153) in top-36 | top-22, top-36 |
-| top own cells | 20,928 | 19,549 | top-22, top-37 |
-| top sign-off, setup SS / hold FF | +79.0 / +10.7 ps, SIGNOFF PASS | +49.7 / +6.6 ps, SIGNOFF PASS | clean-03, top-37 ([runs/signoff/top-37.txt](runs/signoff/top-37.txt)) |
-| flat timing, setup SS / hold FF | +28.3 / +10.3 ps | +28.8 / +7.1 ps | clean-03, top-37 |
-| port budgets, load / command / unload (590 ps) | 548.1 / 507.5 / 539.2 ps | 573.8 / 573.5 / 569.2 ps, all within | clean-03, top-37 |
+| top hold cells (scan only, inputs, elsewhere) | 2,557 (1,796, 46, 715) | 1,333 (52, 74, 1,207) | same |
+| top own cells | 20,928 | 19,549 | same |
+| top sign-off, setup SS / hold FF | +79.0 / +10.7 ps | +49.7 / +6.6 ps | clean-03, clean-04 |
+| flat timing, setup SS / hold FF | +28.3 / +10.3 ps | +28.8 / +7.1 ps | clean-03, clean-04 |
+| port budgets, load / command / unload (590 ps) | 548.1 / 507.5 / 539.2 ps | 573.8 / 573.5 / 569.2 ps | clean-03, clean-04 |
+| block logic cells, hold cells | 206,608, 18,261 | 192,325, 5,069 | same |
 
-What landed:
+What changed:
 
 - Scan chains are ordered along the built clock tree (`flow/scan_order.tcl`):
   scan-only hold cells fell from 919 to 19 in the partition and from 1,796
-  to 55 in the top.
+  to 52 in the top.
 - The partition's spine and halo inputs have minimum input delays per pin,
   derived from flat timing (`checks/min_budgets.py`), and
   `make check-port-budgets` judges them pin by pin. The partition's input
   hold cells fell from 350 to 12.
 - The partition outline is derived again at 53%, each SRAM's clock buffer
-  stands beside its SRAM (the partition's view then states a clock tree path
-  of 106.6 ps), and the top routes on it.
+  stands beside its SRAM, and the top routes on it.
 - The top's repair holds every partition pin 10 ps inside its budget, from
   flat timing of its own routed stages with the routed partition
   (`flow/budget_guard.py`, specification section 7.6.2). Without it the
@@ -124,78 +91,80 @@ What landed:
 - The top takes a third repair round on its own extraction, and its
   detailed route keeps clear of the partitions' grid via stacks at their
   top and bottom edges (runs top-36 and top-37).
-- The global route deletes its congestion report before each call, since
-  the router writes none where no edge is over capacity; a fresh `build/`
-  stopped at the partition's global route without this (CI on 558ce19).
 
 Still open:
 
-- Release 1.1 needs `make signoff` from a clean checkout, `make handoff`
-  and `signoff run --release` at both levels on the current flow.
-  `runs/signoff.csv` holds the figures of the recorded runs part-26 and
-  top-37.
+- The halo transmit outputs' minimum side, above. The fix is a minimum
+  output delay of each halo transmit pin derived from flat timing, as the
+  inputs' are, which the partition's sign-off then holds, or junction
+  clocks no later than the partitions' mean.
 - SRAM inputs keep 293 hold cells in each partition, and the top's links
   into its gated registers and the partitions' minimum input delays take
-  most of the top's 1,153 other hold cells (specification, section 10.1).
-- The integration notes and the hand-off describe release 1.0. The bus
-  plan, pin orders and layout pictures are drawn from run top-37.
+  most of the top's 1,207 other hold cells (specification, section 10.1).
+- The two surviving mutants of the top (16 and 24) are proved equivalent
+  and listed in [signoff/pending](signoff/pending).
+- Power and IR drop are estimates, because the SRAMs have typical views
+  only, and the DRC deck runs on the windows that the sign-off command
+  draws.
 
 ## Targets
 
-The targets below are those of release 1.0.
-
 The table gives each target of the requirements against its measured figure
-and the run that gave it. Run names are the rows of
-[runs/runs.csv](runs/runs.csv), sign-off runs are named by their output
-folder, and bench figures come from `signoff run signoff/dcv_top.toml --only
-lock,design,bench`.
+in release 1.1 and the run that gave it. Run names are the rows of
+[runs/runs.csv](runs/runs.csv), and sign-off runs are named by their output
+folder in run clean-04 (commit 3cd27c5), which made the layouts of runs
+part-26 and top-37.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 888.9 ps | partition +29.3 ps; top +79.0 ps; flat (top and 8 partitions) +28.3 ps | build/signoff/dcv_part (part-15), build/signoff/dcv_top (top-22), `make check-flat-timing`, all in clean-03 |
-| hold at FF | no violation | partition +10.3 ps; top +10.7 ps; flat +10.3 ps | same |
-| placed setup at SS (within 5% of the period) | -44 ps or better | partition +27.4 ps, top +29.4 ps at the clock tree | part-15, top-22 |
-| uncertainty | 27 ps setup, 8 ps hold | in every SDC; sign-off sdc check passes at both levels | build/signoff |
-| modes | func, shift at 100 MHz | both timed at SS, TT and FF at both levels | build/signoff |
-| full scan | every flop on a chain | partition 4 chains of 1,171 to 1,172 and a ring chain of 31; top 40 port chains, none over 1,200; each shifted through on the routed netlists | `make check-scan` |
-| clock gating | throughout | 17 gates in each partition, 48 in the top's own logic | synthesis |
-| ingest and egress budgets | 360 ps in, 400 ps out | in the top's SDC, met in its sign-off | build/signoff/dcv_top |
-| ring port budgets | 5 ns | in both levels' SDC, met | build/signoff |
-| partition port budgets | (own, specification section 7.6) | 590, 620 and 440 ps on the spine buses, reset and halo inputs, 400 ps elsewhere; flat timing within them: unload 539.2 of 590 ps (572.8 in run top-16), closest the halo transmit outputs at 371.5 of 400 ps | `make check-port-budgets` in clean-03 |
-| SLVT share | at most 32% of cells | partition 9.2%, top 16.6%, block 9.9% | `make check-targets` in clean-03 |
-| partition utilization | 53% | 53.04% routed | part-15, build/signoff/dcv_part |
-| top channels | at most 10 um | 9.72 um spine and row channels | `make check-targets` |
-| static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.86%; top 1.70% (estimates: SRAM power from the stated figures) | build/signoff (part-15, top-22) |
+| core clock, setup at SS with 5% OCV | 888.9 ps | partition +38.5 ps; top +49.7 ps; flat (top and 8 partitions) +28.8 ps | build/signoff/dcv_part, build/signoff/dcv_top, `make check-flat-timing`, all in clean-04 |
+| hold at FF | no violation | partition +9.9 ps; top +6.6 ps; flat +7.1 ps | same |
+| placed setup at SS (within 5% of the period) | -44 ps or better | partition +28.0 ps, top +26.7 ps at the clock tree | part-26, top-37 (`4_1_cts` logs of clean-04) |
+| uncertainty | 27 ps setup, 8 ps hold | in every SDC; sign-off sdc check passes at both levels | build/signoff, clean-04 |
+| modes | func, shift at 100 MHz | both timed at SS, TT and FF at both levels; shift setup +234.3 and +651.7 ps at SS | build/signoff, clean-04 |
+| full scan | every flop on a chain | partition 4 chains of 1,171 to 1,172 and a ring chain of 31; top 40 port chains, none over 1,200; each shifted through on the routed netlists | `make check-scan`, clean-04 |
+| clock gating | throughout | 17 gates in each partition, 48 in the top's own logic | cell classes, part-26, top-37 |
+| ingest and egress budgets | 360 ps in, 400 ps out | in the top's SDC, met in its sign-off | build/signoff/dcv_top, clean-04 |
+| ring port budgets | 5 ns | in both levels' SDC, met | build/signoff, clean-04 |
+| partition port budgets | (own, specification section 7.6) | late side met: load 573.8, command 573.5, unload 569.2 of 590 ps; input minimum delays met by at least 11.7 ps; halo transmit outputs' minimum side missed by up to 52.9 ps (open, above) | `make check-port-budgets` of c5fded0 on clean-04's layouts |
+| SLVT share | at most 32% of cells | partition 9.8%, top 12.7%, block 10.1% | `make check-targets`, clean-04 |
+| partition utilization | 53% | 53.12% routed | part-26, build/signoff/dcv_part |
+| top channels | at most 10 um | 9.72 um spine and row channels | `make check-targets`, clean-04 |
+| static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.76%; top 1.81% (estimates: SRAM power from the stated figures) | build/signoff, clean-04 |
 | layers | partition M1-M6, top M1-M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7 with its grid on M8 and M9 | build/signoff |
-| throughput | four-iteration tile in 35,000 cycles | 34,027 cycles | bench run workload |
-| latency ingest to farthest partition | at most 6 cycles | 3 | `make latency` |
-| latency partition to egress | at most 6 cycles | 4 | `make latency` |
-| halo latency, any neighbour | at most 5 cycles | 3 | `make latency` |
-| partition size | about 26,000 cells as placed | 23,210 cells and 5,203 taps and end caps (19,196 at synthesis) | part-15 |
-| top's own size | about 16,000 cells | 20,928 routed (22,719 in run top-16), planned at about 21,000; cells by class in specification section 10 | top-22 |
+| throughput | four-iteration tile in 35,000 cycles | 34,027 cycles | bench run workload, clean-04 |
+| latency ingest to farthest partition | at most 6 cycles | 3 | `make latency`, clean-04 |
+| latency partition to egress | at most 6 cycles | 4 | `make latency`, clean-04 |
+| halo latency, any neighbour | at most 5 cycles | 3 | `make latency`, clean-04 |
+| partition size | about 26,000 cells as placed | 21,597 cells and 5,203 taps and end caps (19,196 at synthesis) | part-26 |
+| top's own size | about 16,000 cells | 19,549 routed; cells by class in specification section 10 | top-37 |
 | SRAMs | 81 | 81 (ten a partition and the kernel bank) | |
 | kernel size | 5 to 9 taps, chosen from counted cells | 7 | taps-01 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 100% and 99.4%, mutants 29 of 30 and 17 of 20; top 99.2% and 98.6%, mutants 28 of 30 and 18 of 20 | build/signoff (clean-03) |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 100% and 99.4%, mutants 29 of 30 and 17 of 20; top 99.2% and 98.6%, mutants 28 of 30 and 18 of 20 | build/signoff, clean-04 |
 
 ## Release
 
-Release 1.0 is the RTL, constraints and flow of commit 19f7211, from which
-`make signoff` on a clean checkout gave the figures above (run clean-03).
-Later commits change only documents and run records. Both levels pass the
-release bars of the sign-off command (`signoff run signoff/NAME.toml
---release`) on these layouts, run on copies of the build folder of run
-clean-02, whose layouts equal those of clean-03.
+| release | commit | clean build | layouts | `make signoff` | `make handoff` | `--release`, partition | `--release`, top |
+|---|---|---|---|---|---|---|---|
+| 1.1 | 3cd27c5 | clean-04 | part-26, top-37 | SIGNOFF PASS at both levels, every own check of that commit | PASS, 17 views, 0 faults | SIGNOFF PASS, 29 passed, 41 min | SIGNOFF PASS, 30 passed, 75 min |
+| 1.0 | 19f7211 | clean-03 | part-15, top-22 | SIGNOFF PASS at both levels, every own check | PASS, 17 views, 0 faults | SIGNOFF PASS, 29 passed, 21 min | SIGNOFF PASS, 30 passed, 42 min |
 
-| level | release run | verdict | time |
-|---|---|---|---|
-| `dcv_part` | build/signoff-release/dcv_part, -j 4 | SIGNOFF PASS, 29 checks passed | 21 min |
-| `dcv_top` | build/signoff-release/dcv_top, -j 6 | SIGNOFF PASS, 30 checks passed | 42 min |
+Release 1.1 is the RTL, constraints and flow of commit 3cd27c5. Later
+commits change the port-budget and clock-arrival checks, their tests and
+the documents. The release runs of 1.1 ran on copies of run clean-04's
+build folders, each level in a folder of its own, beside other runs, so
+their times are longer than unshared runs'. Their status lines are in
+[runs/signoff/release-1.1_dcv_part.txt](runs/signoff/release-1.1_dcv_part.txt)
+and [runs/signoff/release-1.1_dcv_top.txt](runs/signoff/release-1.1_dcv_top.txt),
+and the hand-off checksums in [runs/clean-04.rst](runs/clean-04.rst).
 
-The status lines are in
+Release 1.0's figures: partition setup +29.3 ps and hold +10.3 ps, top
++79.0 and +10.7 ps, flat +28.3 and +10.3 ps, die areas 24,999.7 and
+231,046 um2 (run clean-03, [runs/clean-03.rst](runs/clean-03.rst)). Its
+release runs ran on copies of run clean-02's build folder, whose layouts
+equal those of clean-03; their status lines are in
 [runs/signoff/release_dcv_part.txt](runs/signoff/release_dcv_part.txt) and
-[runs/signoff/release_dcv_top.txt](runs/signoff/release_dcv_top.txt). The
-hand-off folder of the release is described below, with the checksums of
-its files in [runs/clean-03.rst](runs/clean-03.rst).
+[runs/signoff/release_dcv_top.txt](runs/signoff/release_dcv_top.txt).
 
 ## Use
 
