@@ -205,7 +205,7 @@ A probe printed every output pin's early figure from the same FF session
 (a scratch copy of ``checks/flat_timing.tcl`` with one more print, not
 committed). Taking each pin at its worst instance, 99 of the 130 halo
 transmit pins exceed 0 (58 south, 41 north), the worst eight of them in
-``u_part4`` at 29.5 to 52.9 ps. No unload or done pin exceeds it. Flat
+``u_part4`` at 35.9 to 52.9 ps. No unload or done pin exceeds it. Flat
 hold at FF is +7.1 ps or more on every one of these paths, so minimum
 output delays near these figures would leave the partition as routed
 within them.
