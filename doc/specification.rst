@@ -1297,8 +1297,10 @@ computation for every iteration count.
 
 The project's own checks, beside the sign-off command, are described in
 "Itaipu-DCV deconvolver: own checks" (``checks/README.rst``). Their latest
-results, on the routed layouts of runs part-15 and top-22 (copies of those
-of run clean-02), are listed below.
+results, on the routed layouts of runs part-26 and top-37 (run clean-04),
+are listed below. The port-budget result is that of commit c5fded0, whose
+check judges each output at its worst pin; run clean-04's own check, of
+commit 3cd27c5, passed.
 
 ====================================  ============================  ========================================
 check                                 run by                        result
@@ -1307,16 +1309,18 @@ scan shift through every chain of     ``make check-scan``           pass, 5 part
 both levels                                                         chains (section 9.1)
 four-state reset, RTL and netlists    ``make check-reset``          pass, no unknown control output after
 of both levels                                                      either reset
-flat timing with extracted            ``make check-flat-timing``    pass: setup +28.3 ps at SS, hold
-parasitics, both modes, SS and FF                                   +10.3 ps at FF (func and shift)
-partition port budgets against flat   ``make check-port-budgets``   pass: every group within, halo
-timing                                                              transmit 371.5 of 400 ps (section 7.6)
-targets: SLVT share, utilization,     ``make check-targets``        pass (SLVT 9.2%, 16.6% and 9.9%,
-channels, latencies                                                 utilization 53.0%, channels 9.72 um,
+flat timing with extracted            ``make check-flat-timing``    pass: setup +28.8 ps at SS, hold
+parasitics, both modes, SS and FF                                   +7.1 ps at FF (func and shift)
+partition port budgets against flat   ``make check-port-budgets``   fail: halo transmit outputs' minimum
+timing                                                              side, up to 52.9 ps over (section
+                                                                    7.6); every other side within
+targets: SLVT share, utilization,     ``make check-targets``        pass (SLVT 9.8%, 12.7% and 10.1%,
+channels, latencies                                                 utilization 53.1%, channels 9.72 um,
                                                                     latencies 3, 4 and 3)
-floorplan: utilization, keep-outs,    ``flow/check_floorplan.py``   pass on the placed and routed
-                                                                    partition and top
-pin sides, macros, chains, layers
+clock arrival at the port registers   ``make check-clock-arrival``  pass (section 7.5)
+floorplan: utilization, keep-outs,    ``flow/check_floorplan.py``   pass on the routed partition and top
+pin sides, macros, chains, layers     (``--stage routed``)          of run clean-04 (partition 53.1%, top
+                                                                    channels 9.720 um, 40 chains)
 ====================================  ============================  ========================================
 
 13. Sign-off
