@@ -68,3 +68,5 @@ top-36,dcv_top,6_final,47.5,0.0,7.1,169 edges,0,3063.2,88.07,third repair round;
 top-37,dcv_top,6_final,50.2,0.0,7.1,-,0,3065.8,88.07,40 nm M3 and M4 strips at the partitions' top and bottom edges; check-port-budgets PASS (load 573.8; unload 569.2 ps); flat +28.8 / +7.1 ps; sign-off +49.7 / +6.6 ps SIGNOFF PASS (29 checks with drc); made again in clean-04
 clean-04,both,signoff,-,-,-,-,-,-,-,make signoff on a clean checkout of 3cd27c5 with an empty build folder (2 h 4 min 57 s beside other runs); layouts byte for byte those of part-26 and top-37; SIGNOFF PASS on both levels and every own check; make handoff 17 views 0 faults (91 s); --release SIGNOFF PASS on both levels; release 1.1; the port-budget check of c5fded0 fails the halo transmit outputs' minimum side on these layouts (52.9 ps at u_part4/halo_s_tx_data[14])
 rebuild-10,both,6_final,-,-,-,-,-,-,-,release 1.0 rebuilt from a clean checkout of 19f7211 (make part-final part-gds part-views top-final top-gds); GDS and DEF byte for byte those of clean-03; signoff --only slack and the cell classes for the before figures of clean-04
+part-27,dcv_part,6_final,33.4,0.0,10.1,-,0,-,-,probe on a scratch checkout of 6592bad: per-pin minimum output delays on 120 halo transmit pins (5 to 60 ps) not committed; 21 more hold cells (488); not signed off
+top-38,dcv_top,6_final,65.8,0.0,11.5,-,0,-,-,top on part-27; flat +33.4 / +10.1 ps; check-port-budgets still fails on the output minimum side (halo_s_tx 38.8; halo_n_tx 33.5; done 4.3 ps) as the top's asks moved with its layout; not taken
