@@ -750,10 +750,14 @@ top's sign-off +6.6 ps, with the partition's timing views. The contract is
 what is missing, since a partition rebuilt to its budgets alone could
 launch its halo outputs earlier. Before commit c5fded0 the budget check
 took each output group's smallest early figure, which is its best pin,
-and so passed. The fix is a minimum output delay of each halo transmit pin
-derived from flat timing, as section 7.6.1 derives the inputs', which the
-partition's sign-off then holds. It is not made in release 1.1, and ``make
-check-port-budgets`` fails on these groups.
+and so passed. Minimum output delays of each halo transmit pin, derived
+from flat timing as section 7.6.1 derives the inputs', were tried (runs
+part-27 and top-38): the partition met them with 21 more hold cells, but
+the top built on it asked up to 38.8 ps at other pins, because the asks
+move with the top's layout. A fix therefore also needs the top's repair to
+bound the output pins' early side (section 7.6.2), or junction clocks no
+later than the partitions' mean. It is not made in release 1.1, and
+``make check-port-budgets`` fails on these groups.
 
 The top's share of the unload outputs was 564.1, 565.9, 603.7, 578.0 and
 572.8 ps in runs top-07, top-10, top-12, top-14 and top-16, so it moved by

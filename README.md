@@ -94,10 +94,12 @@ What changed:
 
 Still open:
 
-- The halo transmit outputs' minimum side, above. The fix is a minimum
-  output delay of each halo transmit pin derived from flat timing, as the
-  inputs' are, which the partition's sign-off then holds, or junction
-  clocks no later than the partitions' mean.
+- The halo transmit outputs' minimum side, above. Per-pin minimum output
+  delays derived from run clean-04 were tried (runs part-27 and top-38,
+  [runs/top-38.rst](runs/top-38.rst)) and did not hold, because the top's
+  asks moved with its new layout. The fix needs the top's repair to bound
+  the output pins' early side as it bounds the inputs' minimum delays, or
+  junction clocks no later than the partitions' mean.
 - SRAM inputs keep 293 hold cells in each partition, and the top's links
   into its gated registers and the partitions' minimum input delays take
   most of the top's 1,207 other hold cells (specification, section 10.1).
