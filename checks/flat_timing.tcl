@@ -154,9 +154,12 @@ if {[file rootname [file tail $::env(FLAT_SDC)]] eq "dcv_top.func"} {
 #                  the mean and the hold uncertainty
 # Lines read BUDGET partition group direction side worst pin. Every input
 # pin also prints its own early arrival, less the mean, on a line
-# BUDGET partition pin group name early, for the pin-by-pin minimum budgets,
-# and every pin its late figure on a line BUDGET partition late group name
-# late, for the top's repair of the pins over budget (flow/budget_guard.py).
+# BUDGET partition pin group name early, and every output pin its early
+# figure and its own earliest departure, the arrival at the pin less the
+# mean, on a line BUDGET partition ask group name early departure, for the
+# pin-by-pin minimum budgets (checks/min_budgets.py); every pin prints its
+# late figure on a line BUDGET partition late group name late, for the
+# top's repair of the pins over budget (flow/budget_guard.py).
 proc budget_groups {} {
   return {
     load      in  {ld_valid ld_tag[*] ld_data[*]}
@@ -226,6 +229,11 @@ if {[info exists ::env(FLAT_BUDGETS)] && $::env(FLAT_BUDGETS) eq "1"} {
           if {$direction eq "in"} {
             puts [expr {$early eq "" ? "BUDGET $partition pin $group $name none" :
                         [format "BUDGET %s pin %s %s %.1f" $partition $group $name $early]}]
+          } else {
+            set departure [pin_value $pin arrival_min min]
+            set departure [expr {$departure eq "" ? "none" : [format %.1f [expr {$departure - $mean}]]}]
+            puts [format "BUDGET %s ask %s %s %s %s" $partition $group $name \
+                    [expr {$early eq "" ? "none" : [format %.1f $early]}] $departure]
           }
           puts [expr {$late eq "" ? "BUDGET $partition late $group $name none" :
                       [format "BUDGET %s late %s %s %.1f" $partition $group $name $late]}]

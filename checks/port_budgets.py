@@ -34,7 +34,7 @@ def read_constraints(sdc):
         members[name] = [re.compile(re.escape(port).replace(r"\*", ".*") + "$") for port in body.strip("{}").split()]
     delays = []
     for command, flag, value, name in re.findall(
-            r"^(set_input_delay|set_output_delay)\s+\{\*\}\$core_clock\s+-(max|min)\s+([\d.]+)\s+\$(\w+)\s*$", text, re.M):
+            r"^(set_input_delay|set_output_delay)\s+\{\*\}\$core_clock\s+-(max|min)\s+(-?[\d.]+)\s+\$(\w+)\s*$", text, re.M):
         direction = "in" if command == "set_input_delay" else "out"
         delays.append((members.get(name, []), direction, "late" if flag == "max" else "early", float(value)))
     uncertainty = {}
@@ -97,9 +97,47 @@ def judge_pins(pins, delays):
     return rows, failures
 
 
-def read_budgets(log, code, late_pins=None):
+def judge_outputs(asks, delays):
+    """Each output pin's most asked early figure over the partitions
+    against the minimum delay that it promises (-min -X promises X).
+
+    Returns, by group, the promises and the pin of least margin, and the
+    faults."""
+    asked, failures = {}, []
+    for (partition, group, name), (value, _) in asks.items():
+        if value is None:
+            if (partition, group) not in UNCONNECTED:
+                failures.append(f"{partition}/{name}: no early figure at FF")
+            continue
+        if (group, name) not in asked or value > asked[(group, name)][0]:
+            asked[(group, name)] = (value, partition)
+
+    rows = {}
+    for (group, name), (value, partition) in sorted(asked.items()):
+        found = port_delays(delays, name, "out", "early")
+        if len(found) != 1:
+            failures.append(f"{group}: {name} has {len(found) or 'no'} minimum delays in the constraints, not one")
+            continue
+        promise = 0.0 - found[0]
+        margin = promise - value
+        promises, worst = rows.get(group, ([], None))
+        promises.append(promise)
+        if worst is None or margin < worst[0]:
+            worst = (margin, value, promise, f"{partition}/{name}")
+        rows[group] = (promises, worst)
+        if margin < 0:
+            failures.append(f"{group} out early: the top's hold asks {value:.1f} ps of {partition}/{name}, "
+                            f"{-margin:.1f} ps more than its minimum delay promises ({promise:.1f} ps)")
+    for group in GROUP_PORTS:
+        if group not in PIN_GROUPS and group not in rows:
+            failures.append(f"{group}: no output pin with an early figure at FF")
+    return rows, failures
+
+
+def read_budgets(log, code, late_pins=None, asks=None):
     """BUDGET lines of one session; an unparsed one is an error. Each pin's
-    late figure goes into late_pins where that is given."""
+    late figure goes into late_pins where that is given, and each output
+    pin's early figure and earliest departure into asks."""
     means, worst, pins = {}, {}, {}
     for number, line in enumerate(Path(log).read_text(errors="replace").splitlines(), 1):
         text = line.strip()
@@ -113,6 +151,10 @@ def read_budgets(log, code, late_pins=None):
                 means[words[1]] = (float(words[3]), int(words[4]))
             elif len(words) == 6 and words[2] == "pin" and words[3] in PIN_GROUPS:
                 pins[(words[1], words[3], words[4])] = None if words[5] == "none" else float(words[5])
+            elif len(words) == 7 and words[2] == "ask" and words[3] in GROUP_PORTS and words[3] not in PIN_GROUPS:
+                if asks is not None:
+                    asks[(words[1], words[3], words[4])] = tuple(None if word == "none" else float(word)
+                                                                 for word in words[5:7])
             elif len(words) == 6 and words[2] == "late" and words[3] in GROUP_PORTS:
                 if late_pins is not None:
                     late_pins[(words[1], words[3], words[4])] = None if words[5] == "none" else float(words[5])
@@ -161,7 +203,8 @@ def main():
 
     failures, rows = [], {}
     for side, (log, code) in sessions.items():
-        means, worst, pins = read_budgets(log, code)
+        asks = {}
+        means, worst, pins = read_budgets(log, code, asks=asks)
         for (partition, group, direction, found_side), (value, pin) in worst.items():
             if found_side != side:
                 continue
@@ -180,6 +223,8 @@ def main():
         if side == "early":
             pin_rows, pin_failures = judge_pins(pins, delays)
             failures += pin_failures
+            output_rows, output_failures = judge_outputs(asks, delays)
+            failures += output_failures
 
     print("port budgets of dcv_part against flat timing of dcv_top (func), times in ps from the partition's "
           "mean clock arrival")
@@ -202,9 +247,21 @@ def main():
                   f"{pin}{'' if margin >= 0 else '  BELOW BUDGET'}")
             continue
 
-        # Late: the top's side may take up to the budget. Early: an output's
-        # hold at the top may ask no more than the minimum output delay allows.
-        limit = budget if side == "late" else -budget
+        # Outputs, early: the top's hold may ask of each pin no more than its
+        # own minimum delay promises, shown as the group's range and the pin
+        # of least margin.
+        if side == "early" and direction == "out":
+            if group not in output_rows:
+                continue
+            promises, (margin, value, _, pin) = output_rows[group]
+            low, high = min(promises), max(promises)
+            limit = f"{low:.0f}" if low == high else f"{low:.0f}-{high:.0f}"
+            print(f"{group:<10} {direction:<4} {side:<6} {SIDES[side]:<7} {limit:>9} {value:8.1f} {margin:7.1f}  "
+                  f"{pin}{'' if margin >= 0 else '  OVER BUDGET'}")
+            continue
+
+        # Late: the top's side may take up to the budget.
+        limit = budget
         margin = limit - value
         print(f"{group:<10} {direction:<4} {side:<6} {SIDES[side]:<7} {limit:9.1f} {value:8.1f} {margin:7.1f}  {pin}"
               f"{'' if margin >= 0 else '  OVER BUDGET'}")

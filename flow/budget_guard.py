@@ -16,6 +16,11 @@
 #
 #   late  inputs and outputs   figure - (budget - GUARD)
 #   early inputs               (minimum delay + GUARD) - figure
+#   early outputs              figure - (promised minimum delay - GUARD)
+#
+# An output's early figure is the most that the top's hold asks of the pin
+# (the earliest time that it lets data leave, less the mean and the hold
+# uncertainty), and its promise is X of the partition's -min -X.
 #
 # A pin well inside its budget has a gain below 0, the time that the repair
 # may still spend there. flow/eco.tcl turns each entry into a bound of the
@@ -42,9 +47,10 @@ DIRECTIONS = {"load": "in", "command": "in", "reset": "in", "halo_n_rx": "in", "
 # Early figures are judged on these groups only, as check-port-budgets judges
 # them pin by pin; the reset keeps a minimum delay of 0 and is left out.
 EARLY_GROUPS = ("load", "command", "halo_n_rx", "halo_s_rx")
+EARLY_OUTPUTS = ("unload", "done", "halo_n_tx", "halo_s_tx")
 
 
-def entries(late_pins, early_pins, delays, budgets, guard):
+def entries(late_pins, early_pins, delays, budgets, guard, asks=None):
     """(pin, kind, gain, figure, budget) of each pin."""
     found = []
     for (partition, group, name), value in sorted(late_pins.items()):
@@ -68,6 +74,19 @@ def entries(late_pins, early_pins, delays, budgets, guard):
             raise CheckError(f"{name} has {len(minimum) or 'no'} minimum delays in the constraints, not one")
         gain = minimum[0] + guard - value
         found.append((f"{partition}/{name}", "in_early", gain, value, minimum[0]))
+    for (partition, group, name), (value, _) in sorted((asks or {}).items()):
+        if group not in EARLY_OUTPUTS:
+            continue
+        if value is None:
+            if (partition, group) not in UNCONNECTED:
+                raise CheckError(f"{partition}/{name}: no early figure at FF")
+            continue
+        minimum = port_delays(delays, name, "out", "early")
+        if len(minimum) != 1:
+            raise CheckError(f"{name} has {len(minimum) or 'no'} minimum delays in the constraints, not one")
+        promise = 0.0 - minimum[0]
+        gain = value - (promise - guard)
+        found.append((f"{partition}/{name}", "out_early", gain, value, promise))
     return found
 
 
@@ -98,10 +117,11 @@ def main():
 
     late_pins, early_pins = {}, {}
     read_budgets(*sessions["late"], late_pins=late_pins)
-    _, _, early_pins = read_budgets(*sessions["early"])
-    if not late_pins or not early_pins:
+    asks = {}
+    _, _, early_pins = read_budgets(*sessions["early"], asks=asks)
+    if not late_pins or not early_pins or not asks:
         raise CheckError(f"no pin figures in {sessions['late'][0]} or {sessions['early'][0]}")
-    found = entries(late_pins, early_pins, delays, budgets, arguments.guard)
+    found = entries(late_pins, early_pins, delays, budgets, arguments.guard, asks)
 
     lines = [f"# Made by flow/budget_guard.py from flat timing of {arguments.top_netlist}",
              f"# with {arguments.part_netlist}; GUARD {arguments.guard:g} ps. Generated, not committed.",

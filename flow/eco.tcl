@@ -25,38 +25,88 @@ read_spef $build_dir/[file rootname [file tail $::env(PREVIOUS)]].spef
 # BUDGET_GUARD ps (flow/budget_guard.py; below 0 where it is well inside).
 # Each becomes a bound of this session: inputs take a maximum delay to the
 # pin for the late budget and a minimum delay to it for the early one,
-# outputs a maximum delay from the pin. A bound is first set at the clock's
-# period (or 0, the hold check's own edge), where the pin's slack is read,
-# and then moved by that slack, the gain and the repair's margin, so that
-# the repair's margin is reached only with the gain made, and a hold cell
+# outputs a maximum delay from the pin for the late budget and, where
+# needed (below), a minimum delay from it for the promised minimum delay.
+# A bound is first set at the clock's period (or 0, the hold check's own
+# edge), where the pin's slack is read, and then moved by that slack, the
+# gain and the repair's margin, so that the repair's margin is reached
+# only with the gain made, and a hold cell
 # on a path near its late budget is seen to take setup. A bound to a pin
 # replaces the pin's own check, so it is never looser than that check: it
 # stays at the period (or 0) where the pin is further inside its budget
 # than its slack. The bounds live in this session only; the constraints
 # are unchanged.
-proc path_slack {pin side from} {
-  set paths [find_timing_paths -path_delay $side [expr {$from ? "-from" : "-to"}] $pin -group_path_count 1]
+#
+# A bound from an output pin starts every path there and cuts the paths
+# from the partition's clock through it (STA-3441). Under the maximum delay
+# alone, an output pin's hold goes unchecked in these sessions: on the
+# layout of run top-37's 5_2_drt, u_part4/halo_s_tx_data[14] had no
+# minimum path under the bound and +40.1 ps of hold slack at the fast
+# corner without it. An output pin that must gain time at its promised
+# minimum delay, or whose own hold check reads below the repair's margin,
+# therefore takes a minimum delay from the pin as well, set with
+# -ignore_clock_latency: the path then starts at 0 on the pin and ends at
+# the register's hold time, so one value serves both corners (with the
+# capture clock's latency in it, a value read at the fast corner asked the
+# slow corner for the difference of the two latencies, and the repair put
+# 1,100 more hold cells on these paths in a trial of 5_3_eco). The value
+# is read at the fast corner, where the figures are taken, and stands at
+# least where the pin's own hold check stood: the pin's slack through it
+# is read before any bound is set, and a path from the pin has slack under
+# a bound of V equal to its slack under 0 less V.
+proc path_slack {pin side from {corner {}}} {
+  set options [list -path_delay $side [expr {$from ? "-from" : "-to"}] $pin -group_path_count 1]
+  if {$corner ne ""} {
+    lappend options -corner $corner
+  }
+  set paths [find_timing_paths {*}$options]
   if {[llength $paths] == 0} {
     error "no $side path [expr {$from ? "from" : "to"}] [get_full_name $pin] for its budget bound"
   }
   return [get_property [lindex $paths 0] slack]
 }
+proc through_slack {pin side corner} {
+  set paths [find_timing_paths -path_delay $side -through $pin -corner $corner -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no $side path through [get_full_name $pin] at the $corner corner for its budget bound"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
 proc set_bound {kind pin value} {
   switch $kind {
-    in_late  { set_max_delay $value -to $pin }
-    out_late { set_max_delay $value -from $pin }
-    in_early { set_min_delay $value -to $pin }
-    default  { error "budget bound: unknown kind $kind" }
+    in_late   { set_max_delay $value -to $pin }
+    out_late  { set_max_delay $value -from $pin }
+    in_early  { set_min_delay $value -to $pin }
+    out_early { set_min_delay $value -ignore_clock_latency -from $pin }
+    default   { error "budget bound: unknown kind $kind" }
   }
 }
 if {$::env(BUDGET_GUARD) ne ""} {
   set guard_file $build_dir/guard/[file rootname [file tail $::env(PREVIOUS)]].guard.tcl
   source $guard_file
   set period [get_property [get_clocks clk] period]
-  set start [dict create in_late $period out_late $period in_early 0]
+  set start [dict create in_late $period out_late $period in_early 0 out_early 0]
+  set fast [lindex $::env(CORNERS) end]
+  # Each output pin's own hold slack, before any bound cuts it.
+  set own_hold [dict create]
+  set left_out 0
+  foreach entry $::budget_guard {
+    lassign $entry name kind gain
+    if {$kind eq "out_early"} {
+      set own [through_slack [get_pins $name] min $fast]
+      if {$gain > 0 || $own < $::env(ECO_HOLD_MARGIN)} {
+        dict set own_hold $name $own
+      } else {
+        incr left_out
+      }
+    }
+  }
   set pins {}
   foreach entry $::budget_guard {
     lassign $entry name kind gain
+    if {$kind eq "out_early" && ![dict exists $own_hold $name]} {
+      continue
+    }
     set pin [get_pins $name]
     if {[llength $pin] != 1 || ![dict exists $start $kind]} {
       error "budget bound: $name ($kind) names [llength $pin] pins"
@@ -64,11 +114,15 @@ if {$::env(BUDGET_GUARD) ne ""} {
     set_bound $kind $pin [dict get $start $kind]
     lappend pins [list $pin $kind $gain]
   }
-  set counts [dict create in_late {0 0} out_late {0 0} in_early {0 0}]
+  set counts [dict create in_late {0 0} out_late {0 0} in_early {0 0} out_early {0 0}]
   set bounds {}
   foreach item $pins {
     lassign $item pin kind gain
-    if {$kind eq "in_early"} {
+    if {$kind eq "out_early"} {
+      set own [dict get $own_hold [get_full_name $pin]]
+      set value [expr {[path_slack $pin min 1 $fast] + max($gain - $::env(ECO_HOLD_MARGIN), -$own)}]
+      set binding [expr {$gain > 0}]
+    } elseif {$kind eq "in_early"} {
       set value [expr {[path_slack $pin min 0] + $gain - $::env(ECO_HOLD_MARGIN)}]
       set value [expr {max(0.0, $value)}]
       set binding [expr {$value > 0.0}]
@@ -87,6 +141,8 @@ if {$::env(BUDGET_GUARD) ne ""} {
   dict for {kind pair} $counts {
     puts "partition budget bounds, $kind: [lindex $pair 0] pins, [lindex $pair 1] to gain time ($guard_file)"
   }
+  puts "partition budget bounds, out_early: $left_out output pins left to their own hold check's cut (no gain to make,\
+        own hold slack at or above the margin)"
 }
 
 set setup_missed 0

@@ -238,6 +238,204 @@ input_ns  = [0.050, 0.44]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 # end min_budgets.py
+# begin min_budgets.py outputs
+# Made by checks/min_budgets.py, which alone edits this block, from flat timing
+# at FF (runs part-26 and top-37, clean build clean-04): each pin's earliest
+# departure over the eight partitions, less the hold uncertainty and 10 ps,
+# rounded down to 5 ps; -min -X promises no change before X ps after the mean.
+
+[[timing.port]]
+name      = ["ul_data[0]", "ul_data[1]", "ul_data[2]", "ul_data[3]", "ul_data[4]", "ul_data[5]",
+             "ul_data[6]", "ul_data[7]", "ul_data[8]", "ul_data[9]", "ul_data[10]", "ul_data[11]",
+             "ul_data[12]", "ul_data[13]", "ul_data[14]", "ul_data[15]", "ul_data[16]", "ul_data[17]",
+             "ul_data[18]", "ul_data[19]", "ul_data[20]", "ul_data[21]", "ul_data[22]", "ul_data[23]",
+             "ul_data[24]", "ul_data[25]", "ul_data[26]", "ul_data[27]", "ul_data[28]", "ul_data[29]",
+             "ul_data[30]", "ul_data[32]", "ul_data[33]", "ul_data[34]", "ul_data[36]", "ul_data[37]",
+             "ul_data[38]", "ul_data[39]", "ul_data[40]", "ul_data[41]", "ul_data[42]", "ul_data[43]",
+             "ul_data[44]", "ul_data[45]", "ul_data[46]", "ul_data[47]", "ul_data[48]", "ul_data[49]",
+             "ul_data[50]", "ul_data[51]", "ul_data[52]", "ul_data[53]", "ul_data[54]", "ul_data[55]",
+             "ul_data[56]", "ul_data[57]", "ul_data[58]", "ul_data[59]", "ul_data[60]", "ul_data[61]",
+             "ul_data[62]", "ul_data[63]", "ul_data[64]", "ul_data[65]", "ul_data[66]", "ul_data[67]",
+             "ul_data[68]", "ul_data[69]", "ul_data[70]", "ul_data[71]", "ul_data[72]", "ul_data[73]",
+             "ul_data[74]", "ul_data[75]", "ul_data[76]", "ul_data[77]", "ul_data[78]", "ul_data[79]",
+             "ul_data[80]", "ul_data[81]", "ul_data[82]", "ul_data[83]", "ul_data[84]", "ul_data[85]",
+             "ul_data[86]", "ul_data[87]", "ul_data[88]", "ul_data[89]", "ul_data[90]", "ul_data[91]",
+             "ul_data[92]", "ul_data[93]", "ul_data[94]", "ul_data[95]", "ul_data[96]", "ul_data[98]",
+             "ul_data[99]", "ul_data[101]", "ul_data[102]", "ul_data[103]", "ul_data[104]", "ul_data[105]",
+             "ul_data[106]", "ul_data[108]", "ul_data[109]", "ul_data[110]", "ul_data[111]", "ul_data[112]",
+             "ul_data[114]", "ul_data[117]", "ul_data[118]", "ul_data[119]", "ul_data[120]", "ul_data[122]",
+             "ul_data[123]", "ul_data[126]"]
+output_ns = [0.000, 0.59]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["ul_data[97]", "ul_data[116]", "ul_data[124]", "ul_data[125]", "ul_data[127]"]
+output_ns = [-0.005, 0.59]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["ul_data[31]", "ul_data[35]", "ul_data[100]", "ul_data[113]", "ul_data[115]", "ul_data[121]",
+             "ul_valid"]
+output_ns = [-0.010, 0.59]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["ul_data[107]"]
+output_ns = [-0.020, 0.59]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["sts_done"]
+output_ns = [-0.005, 0.59]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_n_tx_data[11]", "halo_n_tx_data[31]", "halo_n_tx_data[45]", "halo_n_tx_data[47]",
+             "halo_n_tx_data[58]", "halo_n_tx_data[59]", "halo_n_tx_data[63]"]
+output_ns = [-0.015, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_n_tx_data[1]", "halo_n_tx_data[2]", "halo_n_tx_data[4]", "halo_n_tx_data[6]",
+             "halo_n_tx_data[9]", "halo_n_tx_data[13]", "halo_n_tx_data[15]", "halo_n_tx_data[18]",
+             "halo_n_tx_data[23]", "halo_n_tx_data[28]", "halo_n_tx_data[29]", "halo_n_tx_data[34]",
+             "halo_n_tx_data[36]", "halo_n_tx_data[37]", "halo_n_tx_data[40]", "halo_n_tx_data[42]",
+             "halo_n_tx_data[50]", "halo_n_tx_data[51]", "halo_n_tx_data[53]", "halo_n_tx_data[54]",
+             "halo_n_tx_data[55]"]
+output_ns = [-0.020, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_n_tx_data[5]", "halo_n_tx_data[8]", "halo_n_tx_data[10]", "halo_n_tx_data[14]",
+             "halo_n_tx_data[16]", "halo_n_tx_data[20]", "halo_n_tx_data[27]", "halo_n_tx_data[35]",
+             "halo_n_tx_data[41]", "halo_n_tx_data[49]", "halo_n_tx_data[56]"]
+output_ns = [-0.025, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_n_tx_data[0]", "halo_n_tx_data[3]", "halo_n_tx_data[17]", "halo_n_tx_data[21]",
+             "halo_n_tx_data[26]", "halo_n_tx_data[33]", "halo_n_tx_data[39]", "halo_n_tx_data[44]",
+             "halo_n_tx_data[46]"]
+output_ns = [-0.030, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_n_tx_data[7]", "halo_n_tx_data[12]", "halo_n_tx_data[22]", "halo_n_tx_data[24]",
+             "halo_n_tx_data[25]", "halo_n_tx_data[30]", "halo_n_tx_data[32]", "halo_n_tx_data[38]",
+             "halo_n_tx_data[48]", "halo_n_tx_data[60]", "halo_n_tx_data[61]", "halo_n_tx_data[62]",
+             "halo_n_tx_valid"]
+output_ns = [-0.035, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_n_tx_data[43]", "halo_n_tx_data[52]", "halo_n_tx_data[57]"]
+output_ns = [-0.040, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_n_tx_data[19]"]
+output_ns = [-0.060, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_s_tx_data[13]", "halo_s_tx_data[35]"]
+output_ns = [-0.010, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_s_tx_data[15]", "halo_s_tx_data[20]", "halo_s_tx_data[26]", "halo_s_tx_data[41]",
+             "halo_s_tx_data[47]"]
+output_ns = [-0.015, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_s_tx_data[6]", "halo_s_tx_data[7]", "halo_s_tx_data[19]", "halo_s_tx_data[24]",
+             "halo_s_tx_data[25]", "halo_s_tx_data[30]", "halo_s_tx_data[33]", "halo_s_tx_data[36]",
+             "halo_s_tx_data[37]", "halo_s_tx_data[39]", "halo_s_tx_data[40]", "halo_s_tx_data[44]",
+             "halo_s_tx_data[48]", "halo_s_tx_data[49]", "halo_s_tx_data[50]", "halo_s_tx_data[53]"]
+output_ns = [-0.020, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_s_tx_data[4]", "halo_s_tx_data[5]", "halo_s_tx_data[12]", "halo_s_tx_data[22]",
+             "halo_s_tx_data[28]", "halo_s_tx_data[34]", "halo_s_tx_data[38]", "halo_s_tx_data[51]",
+             "halo_s_tx_data[52]", "halo_s_tx_data[54]", "halo_s_tx_data[56]", "halo_s_tx_data[57]"]
+output_ns = [-0.025, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_s_tx_data[0]", "halo_s_tx_data[1]", "halo_s_tx_data[2]", "halo_s_tx_data[3]",
+             "halo_s_tx_data[9]", "halo_s_tx_data[16]", "halo_s_tx_data[23]", "halo_s_tx_data[42]",
+             "halo_s_tx_data[60]", "halo_s_tx_valid"]
+output_ns = [-0.030, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_s_tx_data[8]", "halo_s_tx_data[11]", "halo_s_tx_data[17]", "halo_s_tx_data[21]",
+             "halo_s_tx_data[32]", "halo_s_tx_data[55]", "halo_s_tx_data[63]"]
+output_ns = [-0.035, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_s_tx_data[18]", "halo_s_tx_data[46]", "halo_s_tx_data[58]"]
+output_ns = [-0.040, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_s_tx_data[43]", "halo_s_tx_data[62]"]
+output_ns = [-0.045, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_s_tx_data[10]", "halo_s_tx_data[61]"]
+output_ns = [-0.050, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_s_tx_data[45]", "halo_s_tx_data[59]"]
+output_ns = [-0.055, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_s_tx_data[29]"]
+output_ns = [-0.060, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_s_tx_data[31]"]
+output_ns = [-0.065, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["halo_s_tx_data[14]", "halo_s_tx_data[27]"]
+output_ns = [-0.075, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+# end min_budgets.py outputs
 
 [[timing.port]]
 name      = ["ld_*", "cmd_*", "ul_*", "sts_done"]

@@ -528,8 +528,10 @@ def test_port_budgets_fail_on_one_output_whose_hold_asks_too_much(tmp_path):
     budget_design(tmp_path, load_budget=590, late_capture=(3, "sts_done"))
     code, output = run_check("port_budgets.py", *budget_arguments(tmp_path))
     assert code == 1, output
-    assert re.search(r"^done\s+out\s+early\s+FF\s+-?0\.0\s+\d+\.\d\s+-\d+\.\d  u_part3/sts_done  OVER BUDGET$",
+    assert re.search(r"^done\s+out\s+early\s+FF\s+0\s+\d+\.\d\s+-\d+\.\d  u_part3/sts_done  OVER BUDGET$",
                      output, re.M), output
+    assert re.search(r"done out early: the top's hold asks \d+\.\d ps of u_part3/sts_done, \d+\.\d ps more than its "
+                     r"minimum delay promises \(0\.0 ps\)", output), output
     assert "PORT BUDGETS FAIL" in output
 
 
@@ -626,6 +628,140 @@ def test_port_budgets_fail_flat_on_an_early_arrival(tmp_path):
                      output, re.M), output
     assert re.search(r"command in early: u_part\d/cmd_valid arrives at \d+\.\d ps", output), output
     assert "PORT BUDGETS FAIL" in output
+
+
+def output_budget_inputs(folder, asks):
+    """A session log at FF with the given early figure and departure of each output pin, and constraints with
+    per-pin minimum output delays (-min -X promises X ps)."""
+    lines = [f"BUDGET u_part{index} mean 100.0 500" for index in range(8)]
+    for index in range(8):
+        for (group, pin), (value, departure) in asks.items():
+            figure = "none" if value is None else f"{value - index:.1f}"
+            lines.append(f"BUDGET u_part{index} ask {group} {pin} {figure} {departure + index:.1f}")
+    (folder / "func_FF.log").write_text("\n".join(lines + ["FLAT done", ""]))
+    (folder / "part.sdc").write_text("""set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+set spine_outputs [get_ports {ul_valid ul_data[*] sts_done}]
+set_output_delay {*}$core_clock -max 590 $spine_outputs
+set unload_min_0 [get_ports {ul_valid ul_data[0]}]
+set_output_delay {*}$core_clock -min 0   $unload_min_0
+set done_min_5 [get_ports {sts_done}]
+set_output_delay {*}$core_clock -min -5  $done_min_5
+set core_outputs [get_ports {halo_n_tx_valid halo_s_tx_valid scan_out[0]}]
+set_output_delay {*}$core_clock -max 400 $core_outputs
+set scan_outputs [get_ports {scan_out[0]}]
+set_output_delay {*}$core_clock -min 0   $scan_outputs
+set halo_n_tx_min_20 [get_ports {halo_n_tx_valid}]
+set_output_delay {*}$core_clock -min -20 $halo_n_tx_min_20
+set halo_s_tx_min_35 [get_ports {halo_s_tx_valid}]
+set_output_delay {*}$core_clock -min -35 $halo_s_tx_min_35
+""")
+
+
+def judged_outputs(folder, asks):
+    sys.path.insert(0, str(CHECKS))
+    import port_budgets
+    output_budget_inputs(folder, asks)
+    found = {}
+    port_budgets.read_budgets(folder / "func_FF.log", 0, asks=found)
+    delays, _ = port_budgets.read_constraints(folder / "part.sdc")
+    return port_budgets.judge_outputs(found, delays), found
+
+
+# (group, pin): (most that the top's hold asks at u_part0, earliest departure at u_part0); the other
+# partitions ask less and depart later.
+OUTPUT_ASKS = {("unload", "ul_valid"): (-4.0, 30.0), ("unload", "ul_data[0]"): (-12.5, 22.0),
+               ("done", "sts_done"): (3.0, 31.0), ("halo_n_tx", "halo_n_tx_valid"): (12.0, 50.0),
+               ("halo_s_tx", "halo_s_tx_valid"): (30.5, 61.4)}
+
+
+def test_port_budgets_judge_every_output_against_its_own_promise(tmp_path):
+    (rows, failures), _ = judged_outputs(tmp_path, OUTPUT_ASKS)
+    assert failures == [], failures
+    promises, (margin, value, promise, pin) = rows["halo_s_tx"]
+    assert promises == [35.0] and (round(margin, 1), value, promise, pin) == (4.5, 30.5, 35.0,
+                                                                               "u_part0/halo_s_tx_valid")
+    assert sorted(rows["unload"][0]) == [0.0, 0.0] and rows["unload"][1][3] == "u_part0/ul_valid"
+
+
+def test_port_budgets_fail_on_an_output_that_the_top_asks_too_much_of(tmp_path):
+    asks = dict(OUTPUT_ASKS)
+    asks[("halo_n_tx", "halo_n_tx_valid")] = (27.5, 50.0)
+    (rows, failures), _ = judged_outputs(tmp_path, asks)
+    assert failures == ["halo_n_tx out early: the top's hold asks 27.5 ps of u_part0/halo_n_tx_valid, 7.5 ps more "
+                        "than its minimum delay promises (20.0 ps)"], failures
+    assert rows["halo_n_tx"][1][0] == -7.5
+
+
+def test_port_budgets_fail_on_an_output_without_a_promise_or_a_figure(tmp_path):
+    asks = dict(OUTPUT_ASKS)
+    asks[("unload", "ul_data[1]")] = (-20.0, 40.0)
+    asks[("halo_s_tx", "halo_s_tx_valid")] = (None, 61.4)
+    (rows, failures), _ = judged_outputs(tmp_path, asks)
+    assert "unload: ul_data[1] has no minimum delays in the constraints, not one" in failures, failures
+    assert "u_part0/halo_s_tx_valid: no early figure at FF" in failures, failures
+    assert "halo_s_tx: no output pin with an early figure at FF" in failures, failures
+
+
+def test_port_budgets_fail_on_an_unparsed_ask_line(tmp_path):
+    judged_outputs(tmp_path, OUTPUT_ASKS)
+    import port_budgets
+    log = tmp_path / "func_FF.log"
+    log.write_text(log.read_text().replace("BUDGET u_part2 ask done sts_done 1.0 33.0",
+                                           "BUDGET u_part2 ask done sts_done 1.0"))
+    with pytest.raises(port_budgets.CheckError, match=r"unparsed line 'BUDGET u_part2 ask done sts_done 1.0'"):
+        port_budgets.read_budgets(log, 0, asks={})
+
+
+def test_port_budgets_read_each_output_promise_in_flat_timing(tmp_path):
+    # The late-clocked capture register asks more of u_part3/sts_done than a
+    # promise of 0 gives (the test above); a promise of 300 ps of its own
+    # covers it, and a second minimum delay on the pin is a fault.
+    budget_design(tmp_path, load_budget=590, late_capture=(3, "sts_done"))
+    sdc = tmp_path / "part.sdc"
+    text = sdc.read_text()
+    sdc.write_text(text + "set done_min_300 [get_ports {sts_done}]\n"
+                   "set_output_delay {*}$core_clock -min -300 $done_min_300\n")
+    code, output = run_check("port_budgets.py", *budget_arguments(tmp_path))
+    assert code == 1, output
+    assert "gives no single pair of core delays for sts_done" in output, output
+    sdc.write_text(text.replace("set_output_delay {*}$core_clock -min 0   $spine_outputs",
+                                "set unload_min_0 [get_ports {ul_valid}]\n"
+                                "set_output_delay {*}$core_clock -min 0   $unload_min_0\n"
+                                "set done_min_300 [get_ports {sts_done}]\n"
+                                "set_output_delay {*}$core_clock -min -300 $done_min_300"))
+    code, output = run_check("port_budgets.py", *budget_arguments(tmp_path))
+    assert code == 0, output
+    assert re.search(r"^done\s+out\s+early\s+FF\s+300\s+\d+\.\d\s+\d+\.\d  u_part3/sts_done$", output, re.M), output
+    assert "PORT BUDGETS PASS" in output
+
+
+def min_budgets_module():
+    sys.path.insert(0, str(CHECKS))
+    import min_budgets
+    return min_budgets
+
+
+def test_min_budgets_derive_each_output_promise_from_its_earliest_departure(tmp_path):
+    min_budgets = min_budgets_module()
+    _, asks = judged_outputs(tmp_path, OUTPUT_ASKS)
+    asks[("u_part6", "halo_n_tx", "halo_n_tx_valid")] = (None, None)
+    delays = min_budgets.output_minimums(asks, 8.0, 10.0, 5)
+    # 61.4 - 8 - 10 = 43.4 -> 40; 22.0 - 18 = 4.0 -> 0; 31.0 - 18 = 13.0 -> 10.
+    assert delays["halo_s_tx"] == {40: ["halo_s_tx_valid"]}
+    assert delays["unload"] == {0: ["ul_data[0]"], 10: ["ul_valid"]}
+    assert delays["done"] == {10: ["sts_done"]}
+    block = min_budgets.sdc_block("halo_out", delays, "10", 5, "runs x")
+    assert "set_output_delay {*}$core_clock -min -40 $halo_s_tx_min_40" in block
+    assert block[0] == "# begin min_budgets.py halo_out" and block[-1] == "# end min_budgets.py halo_out"
+
+
+def test_min_budgets_fail_on_an_output_without_a_departure(tmp_path):
+    min_budgets = min_budgets_module()
+    _, asks = judged_outputs(tmp_path, OUTPUT_ASKS)
+    asks[("u_part3", "done", "sts_done")] = (2.0, None)
+    with pytest.raises(min_budgets.CheckError, match=r"u_part3/sts_done has no early departure"):
+        min_budgets.output_minimums(asks, 8.0, 10.0, 5)
 
 
 # ---------------------------------------------------------------- clock arrival
@@ -821,3 +957,19 @@ def test_budget_guard_fails_on_a_pin_without_a_figure(tmp_path):
         guard.entries({("u_part6", "load", "ld_data[1]"): None}, {}, delays, budgets, 10.0)
     with pytest.raises(guard.CheckError, match=r"cmd_op\[0\] has no minimum delays in the constraints"):
         guard.entries({}, {("u_part2", "command", "cmd_op[0]"): 90.0}, delays, budgets, 10.0)
+
+
+def test_budget_guard_bounds_each_output_by_its_promise(tmp_path):
+    guard = budget_guard_module()
+    _, asks = judged_outputs(tmp_path, OUTPUT_ASKS)
+    delays, _ = guard.read_constraints(tmp_path / "part.sdc")
+    asks = {key: value for key, value in asks.items() if key[0] == "u_part0"}
+    found = guard.entries({}, {}, delays, {}, 10.0, asks)
+    # gain = figure - (promise - guard): the top must add this much to the pin's hold side.
+    assert [(pin, kind, round(gain, 1), promise) for pin, kind, gain, _, promise in found] == [
+        ("u_part0/sts_done", "out_early", 8.0, 5.0), ("u_part0/halo_n_tx_valid", "out_early", 2.0, 20.0),
+        ("u_part0/halo_s_tx_valid", "out_early", 5.5, 35.0), ("u_part0/ul_data[0]", "out_early", -2.5, 0.0),
+        ("u_part0/ul_valid", "out_early", 6.0, 0.0)]
+    asks[("u_part0", "done", "sts_done")] = (None, 31.0)
+    with pytest.raises(guard.CheckError, match=r"u_part0/sts_done: no early figure at FF"):
+        guard.entries({}, {}, delays, {}, 10.0, asks)
