@@ -332,7 +332,10 @@ if {$setup_missed || $hold_missed || [llength $bare] > 0 || $::env(ECO_SLEW_MARG
   # the same (456 ps on 228 scan enable pins at SS in run top-09, where
   # the flow read 189 ps), so they are freed while slew and load are
   # repaired.
-  if {$::env(ECO_SLEW_MARGIN) > 0} {
+  proc repair_limits {} {
+    if {$::env(ECO_SLEW_MARGIN) <= 0} {
+      return
+    }
     foreach port $::env(ECO_CASE_PORTS) {
       unset_case_analysis [get_ports $port]
     }
@@ -341,8 +344,15 @@ if {$setup_missed || $hold_missed || [llength $bare] > 0 || $::env(ECO_SLEW_MARG
       set_case_analysis 0 [get_ports $port]
     }
   }
+  repair_limits
+  # The setup repair's buffering can leave a weak driver on a long net: in
+  # run top-39's last round it put 258 buffers in for 0.4 ps short of the
+  # margin, and rebuffer2149 (INVx1) then drove unload_low_join_56/B at
+  # 390 and 402 ps against the 320 ps limit, which sign-off failed. Slew and
+  # load are therefore repaired again after it.
   if {$setup_missed} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+    repair_limits
   }
   # Port budgets count from one register's clock arrival, the one nearest
   # the mean (constraints, /opt/signoff/sdc.tcl at_mean_arrival). With both
