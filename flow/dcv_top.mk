@@ -181,8 +181,12 @@ EDGE_KEEPOUT_HEIGHT  := 0.04
 ROUTE_VARS        := EDGE_KEEPOUT_MASTERS EDGE_KEEPOUT_LAYERS EDGE_KEEPOUT_HEIGHT PARENT_RESERVE ROUTE_ADJUSTMENTS ROUTE_EDGE_LIMIT ROUTE_EXCESS_LIMIT SIGNAL_LAYERS CLOCK_LAYERS SETUP_MARGIN HOLD_MARGIN PORT_HOLD_ROUTED HOLD_CELLS \
                      CLOCK_WIRE_LAYER DONT_USE HOLD_ESTIMATE ROUTE_AGAIN_EDGES
 
-# The routed layout is repaired once more on its extracted wires.
-ECO_HOLD_MARGIN   := 6
+# The routed layout is repaired once more on its extracted wires. The
+# repair's route takes up to 1 ps of hold back from its aim: with an aim of
+# 6 ps, run top-39's last round ended at +5.1 ps at FF and its sign-off at
+# +5.03 ps, against a floor of +5 ps at every level. The aim keeps 3 ps
+# above that floor.
+ECO_HOLD_MARGIN   := 8
 # Sign-off read this level's routed wires slower than its own extraction
 # did: setup -14.4 ps where the flow read +12.6, and 16 slews up to 366 ps
 # on the scan enable's buffers where the flow read none over 320 (run
