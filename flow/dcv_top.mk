@@ -208,6 +208,13 @@ ECO_CASE_PORTS    := scan_en
 # them with a margin of 3 ps (in_data[19], -9.1 ps, run top-28). The
 # repair lowers the inputs' minimum delays by this much.
 ECO_PORT_HOLD_MARGIN := 15
+# For the setup repair the inputs' maximum delays are raised by this much
+# (flow/eco.tcl): flat timing's reference register launched them 31.4 ps
+# later at SS than the repair's own, and in_valid read +23.0 ps flat
+# against +54.4 ps in the flow (run top-40); in run top-37 the gap was
+# 21.4 ps (+28.8 against +50.2). With the repair's 30 ps margin this keeps
+# the inputs' flat setup near 28 ps at the larger gap.
+ECO_PORT_SETUP_MARGIN := 30
 # Hold cells keep a fifth of the 320 ps slew limit in hand (flow/eco.tcl).
 ECO_HOLD_SLEW     := 256
 ECO_HOLD_TRIM     := 0
@@ -223,7 +230,7 @@ ECO_ROUTE_CALLS   := 2
 BUDGET_GUARD      := 10
 # A third repair round on the second's own extraction (flow/flow.mk).
 ECO_ROUNDS        := 3
-ECO_VARS          := $(ROUTE_VARS) BUDGET_GUARD ECO_ROUTE_CALLS ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_SLEW ECO_HOLD_TRIM ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \
+ECO_VARS          := $(ROUTE_VARS) BUDGET_GUARD ECO_ROUTE_CALLS ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_PORT_SETUP_MARGIN ECO_HOLD_SLEW ECO_HOLD_TRIM ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_CASE_PORTS \
                      CLOCK_PORTS PORT_BUFFER PORT_BUFFER_CELLS
 
 # ---------------------------------------------------------------- equivalence

@@ -145,6 +145,35 @@ if {$::env(BUDGET_GUARD) ne ""} {
         own hold slack at or above the margin)"
 }
 
+# ---------------------------------------------------------------- input setup
+# The top's input budgets count from the register nearest the mean clock
+# arrival. Flat timing chooses it over both levels' registers, whose mean
+# the partitions' flops move later: in run top-40 flat timing launched the
+# inputs from a junction register at 558.5 ps at SS, where this session
+# launched them from an egress register at 527.1 ps, and in_valid read
+# +23.0 ps of setup flat against +54.4 ps here. With ECO_PORT_SETUP_MARGIN
+# set, each input's maximum delay is raised by that much for this session,
+# so that the repair keeps its margin against the later reference too.
+if {[info exists ::env(ECO_PORT_SETUP_MARGIN)] && $::env(ECO_PORT_SETUP_MARGIN) > 0} {
+  set raised 0
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $::env(CLOCK_PORTS)} {
+      continue
+    }
+    with_output_to_variable report [list report_checks -from $port -path_delay max]
+    if {![regexp {\(input port clocked by (\S+)\)} $report -> clock]} {
+      continue
+    }
+    if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+input external delay} $report -> budget]} {
+      error "no input external delay found in the setup path from $name"
+    }
+    set_input_delay -max [expr {$budget + $::env(ECO_PORT_SETUP_MARGIN)}] {*}[at_mean_arrival $clock] $port
+    incr raised
+  }
+  puts "$raised inputs' maximum delays raised by $::env(ECO_PORT_SETUP_MARGIN) ps for the setup repair"
+}
+
 set setup_missed 0
 set hold_missed 0
 foreach scene [lmap scene [sta::scenes] {$scene name}] {
