@@ -70,3 +70,8 @@ clean-04,both,signoff,-,-,-,-,-,-,-,make signoff on a clean checkout of 3cd27c5 
 rebuild-10,both,6_final,-,-,-,-,-,-,-,release 1.0 rebuilt from a clean checkout of 19f7211 (make part-final part-gds part-views top-final top-gds); GDS and DEF byte for byte those of clean-03; signoff --only slack and the cell classes for the before figures of clean-04
 part-27,dcv_part,6_final,33.4,0.0,10.1,-,0,-,-,probe on a scratch checkout of 6592bad: per-pin minimum output delays on 120 halo transmit pins (5 to 60 ps) not committed; 21 more hold cells (488); not signed off
 top-38,dcv_top,6_final,65.8,0.0,11.5,-,0,-,-,top on part-27; flat +33.4 / +10.1 ps; check-port-budgets still fails on the output minimum side (halo_s_tx 38.8; halo_n_tx 33.5; done 4.3 ps) as the top's asks moved with its layout; not taken
+part-28,dcv_part,6_final,36.9,0.0,10.0,-,0,3463.0,53.13,per-pin minimum output delays on every unload done and halo transmit pin (commit b537ea2; earliest flat departure of clean-04 less 8 and 10 ps); 477 hold cells (16 before output ports); sign-off +44.0 / +9.9 ps SIGNOFF PASS (29 checks); made again byte for byte by the flows of bf11ef9 and ef1590b
+top-39,dcv_top,6_final,57.5,0.0,5.1,-,0,-,-,top on part-28 with the output pins' hold bound in the routed repair; check-port-budgets PASS (halo_s_tx 14.3 of its promise at least 5.7 ps inside); flat +27.3 / +5.1 ps; sign-off failed electrical (2 slews up to 386 ps after the last round's setup repair); stopped before drc
+clean-05,both,5_3_eco,-,-,-,-,-,-,-,make signoff on a clean checkout of b537ea2; stopped in the partition's routed repair once top-39's sign-off had failed
+top-40,dcv_top,6_final,54.4,0.0,8.7,-,0,3041.1,88.06,top-39 from its first repair round with slews repaired after the setup repair (bf11ef9) and a hold aim of 8 ps (ef1590b); partition byte for byte part-28; no slew over its limit; check-port-budgets PASS; flat setup +23.0 ps at SS on in_valid (flat reference 31.4 ps later than the flow's) below the +24 ps floor; sign-off stopped; not taken
+clean-06,both,signoff,-,-,-,-,-,-,-,make signoff on a clean checkout of ef1590b; stopped in the partition's sign-off once top-40's flat setup had read +23.0 ps
