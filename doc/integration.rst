@@ -14,16 +14,17 @@ edge to the egress side, and is fed from above on M9. The ports, registers
 and access rules are given in "Itaipu-DCV deconvolver: interface", and the
 design behind the figures below in "Itaipu-DCV deconvolver: specification".
 
-These notes describe release 1.1. Every figure names the run that made it.
-The partition is that of run part-26 and the top that of run top-37, both
-made again byte for byte and signed off by the clean build run clean-04
-(specification, section 13). Release 1.0's figures stand in this document
-at commit 19f7211. Sign-off figures come from the ``report.json`` of each
-level's sign-off run. The clock arrivals of section 3 were measured by
-``make check-clock-arrival`` on the routed netlists of the same runs, with
-the SPEF that each sign-off run extracted for the corner
-(``checks/README.rst``, section 7). The SRAMs have typical Liberty views
-only, so every figure that rests on them is marked as an estimate.
+These notes describe release 1.2. Every figure names the run that made it.
+The partition is that of run part-28 and the top that of run top-41, both
+made again byte for byte and signed off by the clean build run clean-07
+(specification, section 13). Release 1.1's figures stand in this document at commit
+e6fce6c, and release 1.0's at commit 19f7211. Sign-off figures come from
+the ``report.json`` of each level's sign-off run. The clock arrivals of
+section 3 were measured by ``make check-clock-arrival`` on the routed
+netlists of the same runs, with the SPEF that each sign-off run extracted
+for the corner (``checks/README.rst``, section 7). The SRAMs have typical
+Liberty views only, so every figure that rests on them is marked as an
+estimate.
 
 1. Outline and pins
 ===================
@@ -36,16 +37,16 @@ The block's physical figures are listed below.
 ================================  ==========================================  ==========
 item                              value                                       run
 ================================  ==========================================  ==========
-outline                           298.296 x 767.880 um, origin at the lower   top-37
+outline                           298.296 x 767.880 um, origin at the lower   top-41
                                   left corner
-partitions inside                 8 ``dcv_part`` of 144.288 x 171.720 um      part-26
-signal routing                    M2 to M7, over the whole outline            top-37
-supply grid                       rails on M1 and M2, straps on M5 to M9,     top-37
+partitions inside                 8 ``dcv_part`` of 144.288 x 171.720 um      part-28
+signal routing                    M2 to M7, over the whole outline            top-41
+supply grid                       rails on M1 and M2, straps on M5 to M9,     top-41
                                   supply pins on M9
-signal pins                       333, all on the south edge, on M5           top-37
-pin shape                         0.024 um wide, 0.084 um deep, at y = 0      top-37
-pin pitch                         0.480 um                                    top-37
-SRAM macros                       81 (10 in each partition, the kernel        top-37
+signal pins                       333, all on the south edge, on M5           top-41
+pin shape                         0.024 um wide, 0.084 um deep, at y = 0      top-41
+pin pitch                         0.480 um                                    top-41
+SRAM macros                       81 (10 in each partition, the kernel        top-41
                                   bank in the top)
 ================================  ==========================================  ==========
 
@@ -61,7 +62,7 @@ Every signal port sits on the south edge. The order and the place of every
 bit are given in "Itaipu-DCV deconvolver: pin orders", section 2, which
 ``make pin-order`` writes from the routed top. The stretches of the edge
 are listed below, with x in um from the block's west edge to the pin
-centres (run top-37).
+centres (run top-41).
 
 ==========================  ===========================================  ==================
 stretch                     ports                                        x (um)
@@ -98,7 +99,7 @@ middle, and the two halo clusters on M6 at the ends.
 -------------------------------
 
 The block has one supply, VDD with VSS, on one domain. Its grid and feed
-points are listed below (run top-37).
+points are listed below (run top-41).
 
 ================================  ==========================================
 item                              value
@@ -143,9 +144,9 @@ the ``fakeregfile_64x64``), so they are estimates.
 =============  ===========  ===============================  ====================  ==========
 level          share        path                             VDD, VSS (estimate)   run
 =============  ===========  ===============================  ====================  ==========
-``dcv_part``   1.0%         M6 supply pins to its cells      0.67%, 0.76%          part-26
+``dcv_part``   1.0%         M6 supply pins to its cells      0.67%, 0.74%          part-28
                             and macros
-``dcv_top``    2.0%         feed points to the partitions'   1.81%, 1.78%          top-37
+``dcv_top``    2.0%         feed points to the partitions'   1.81%, 1.78%          top-41
                             M6 pins and the top's own cells
 total          3.0%
 =============  ===========  ===============================  ====================  ==========
@@ -158,30 +159,30 @@ supply.
 figure                                 value                               run
 =====================================  ==================================  ==========
 supply at SS, TT and FF                0.63, 0.70 and 0.77 V
-power, workload test, TT               546.3 mW (estimate)                 top-37
-of which the partitions and the        543.1 mW (estimate)                 top-37
+power, workload test, TT               546.3 mW (estimate)                 top-41
+of which the partitions and the        543.2 mW (estimate)                 top-41
 kernel bank
-supply current, TT                     about 780 mA (estimate)             top-37
-four blocks, power and current, TT     about 2.19 W and 3.1 A (estimate)   top-37
+supply current, TT                     about 780 mA (estimate)             top-41
+four blocks, power and current, TT     about 2.19 W and 3.1 A (estimate)   top-41
 =====================================  ==================================  ==========
 
 The workload activity comes from a simulation without cell delays, so
 glitch power is left out. Each partition counts in the top's power with
-the 67.0 mW of its own sign-off (run part-26).
+the 67.0 mW of its own sign-off (run part-28).
 
 2.3 Blockages
 -------------
 
 The block uses every layer over its whole outline. M1 to M7 carry its cells,
 rails and signal wires, and M8 and M9 its grid. No signal of the block runs
-on M8 or M9 (the sign-off of run top-37 finds no wire on either layer), and
+on M8 or M9 (the sign-off of run top-41 finds no wire on either layer), and
 the gaps between the straps are empty. The chip must route no signal over
 the block, on M8 and M9 included, because the block was timed and checked
 with no metal above M7 other than its own grid. Only the chip's supply
 connections to the M9 straps may enter the outline from above.
 
 A parent that reuses the partition's abstract finds M1 to M6 closed over
-its outline (``dcv_part.lef``, run part-26), with two windows left to the
+its outline (``dcv_part.lef``, run part-28), with two windows left to the
 parent. M6 is open over the 60 um next to the spine edge, where the parent
 reaches the halo pins from M7, and M5 over the 0.9 um beside the M4 pins
 (y = 33 to 144.5 um), from which the parent drops onto them. Wires and vias
@@ -212,8 +213,8 @@ on-chip variation on cells and wires (10% on the SRAMs' own delays). The
 constraints drive every input, the clocks included, from a
 ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF, and the figures
 below assume that driver. The worst clock slew at a register of the top is
-49.8 ps at TT (limit 60 ps, run top-37), at
-``u_egress.g_entry[3].entry_data[123]``.
+50.3 ps at TT (limit 60 ps, run top-41), at
+``u_egress.g_entry[3].entry_data[115]``.
 
 3.2 Insertion delay
 -------------------
@@ -227,47 +228,47 @@ takes that much from the setup budgets of the block's inputs and adds it to
 those of its outputs, and moves the hold margins the other way. A register's arrival is taken midway between
 its early and late arrival, as the sign-off takes the mean. The mean over
 all flip-flops and the spread over the port registers of each clock are
-listed below (run top-37, ``make check-clock-arrival``), in ps from the
+listed below (run top-41, ``make check-clock-arrival``), in ps from the
 clock pin.
 
 =====================  ============  ======  ======  ======
 figure                 clock         SS      TT      FF
 =====================  ============  ======  ======  ======
-mean, all flip-flops   ``clk``       496.2   399.6   349.7
+mean, all flip-flops   ``clk``       494.9   396.4   345.0
 (budget reference)
-early mean             ``clk``       460.5   371.8   325.9
-late mean              ``clk``       532.0   427.5   373.6
-port registers,        ``clk``       478.7   385.5   337.2
+early mean             ``clk``       459.9   369.2   322.0
+late mean              ``clk``       529.9   423.5   368.1
+port registers,        ``clk``       472.0   379.3   330.5
 earliest
-port registers,        ``clk``       494.4   401.9   356.6
+port registers,        ``clk``       490.7   397.6   349.8
 latest
-mean, all flip-flops   ``ring_clk``  347.6   285.1   253.0
+mean, all flip-flops   ``ring_clk``  348.0   289.9   260.3
 (budget reference)
-port registers,        ``ring_clk``  343.2   280.7   248.4
+port registers,        ``ring_clk``  345.8   288.0   258.6
 earliest
-port registers,        ``ring_clk``  360.3   297.0   264.8
+port registers,        ``ring_clk``  354.6   295.3   265.2
 latest
 =====================  ============  ======  ======  ======
 
-The means equal the sign-off's ``clock_arrival`` figures of run top-37 at
+The means equal the sign-off's ``clock_arrival`` figures of run top-41 at
 each corner. The mean runs over 4,567 flip-flops of ``clk`` and 71 of
 ``ring_clk``. The port registers are the 300 flip-flops of ``clk`` and the
 37 of ``ring_clk`` that an input port reaches or that reach an output port.
 The sign-off check holds them within 44.4 ps of the mean, and the farthest
-lies 17.6 ps from it (``u_egress.out_data[9]``, SS, run top-37).
+lies 22.9 ps from it (``u_egress.out_data[20]``, SS, run top-41).
 
 The spread over the port registers of each group of ``clk`` is listed
-below, in ps from the clock pin (run top-37). A register that both takes an
+below, in ps from the clock pin (run top-41). A register that both takes an
 input and drives an output counts in both of its groups.
 
 ========================================  ======  ================  ================  ================
 group                                     flops   SS                TT                FF
 ========================================  ======  ================  ================  ================
-ingest inputs (``in_valid``,              138     479.8 to 491.0    387.7 to 401.9    340.1 to 356.6
+ingest inputs (``in_valid``,              138     475.2 to 490.5    384.0 to 397.4    335.3 to 349.7
 ``in_last``, ``in_data``)
-``in_ready``                              1       486.3             398.2             353.5
-``out_ready``                             38      485.8 to 491.0    397.5 to 401.9    352.7 to 356.5
-egress outputs (``out_valid``,            130     478.7 to 494.4    385.5 to 398.7    337.2 to 353.3
+``in_ready``                              1       476.3             388.8             343.6
+``out_ready``                             38      475.7 to 490.7    387.9 to 397.6    342.2 to 349.8
+egress outputs (``out_valid``,            130     472.0 to 485.7    379.3 to 391.3    330.5 to 344.7
 ``out_last``, ``out_data``)
 ========================================  ======  ================  ================  ================
 
@@ -282,32 +283,31 @@ A parent that reuses the partition balances its own clocks against the
 partition's mean arrival, counted from the partition's clock pin. The
 partition's Liberty views carry the delay of its tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Its figures are
-listed below, in ps (run part-26, ``make check-clock-arrival``).
+listed below, in ps (run part-28, ``make check-clock-arrival``).
 
 =====================  ============  ======  ======  ======
 figure                 clock         SS      TT      FF
 =====================  ============  ======  ======  ======
-mean, all flip-flops   ``clk``       165.7   121.5   98.2
-port registers         ``clk``       158.0   117.7   93.6
+mean, all flip-flops   ``clk``       166.1   121.7   98.4
+port registers         ``clk``       158.5   118.4   94.1
 earliest
-port registers         ``clk``       174.6   131.3   110.0
+port registers         ``clk``       175.0   131.5   109.0
 latest
-mean, all flip-flops   ``ring_clk``  41.9    31.1    25.5
-port registers         ``ring_clk``  41.2    30.4    24.8
+mean, all flip-flops   ``ring_clk``  41.9    31.2    25.5
+port registers         ``ring_clk``  41.0    30.3    24.7
 earliest
-port registers         ``ring_clk``  42.4    31.5    25.7
+port registers         ``ring_clk``  42.4    31.6    25.9
 latest
 =====================  ============  ======  ======  ======
 
-The means equal the sign-off's ``clock_arrival`` figures of run part-26.
+The means equal the sign-off's ``clock_arrival`` figures of run part-28.
 The mean runs over 4,687 flip-flops of ``clk`` and 31 of ``ring_clk``, of
 which 513 and 28 are port registers. The latest port register of ``clk`` is
-a load register at SS and TT (``ld_data_q[84]``) and a halo transmit
-register at FF (``halo_n_tx_valid``). In the top of run top-37 the eight
-partitions' clock pins see ``clk`` 294.1 to 333.8 ps after the block's
-clock pin at SS, each pin midway between its early and late arrival (the
-clock-arrival check of commit feaf546, group ``partitions``,
-specification, section 7.5).
+a load register at SS, TT and FF (``ld_data_q[84]``). In the top of run
+top-41 the eight partitions' clock pins see ``clk`` 308.6 to 319.9 ps after
+the block's clock pin at SS, each pin midway between its early and late
+arrival (the clock-arrival check, group ``partitions``, specification,
+section 7.5).
 
 4. Resets
 =========
@@ -392,7 +392,7 @@ edge. The neighbours' hold must be met on their side with their clocks
 balanced as in section 3.2. Inside, a core input keeps 501.9 ps and a core
 output 461.9 ps of the 888.9 ps period after the 27 ps of uncertainty
 (specification, section 7.6). With these budgets the top's sign-off reads
-+49.7 ps of setup at SS and +6.6 ps of hold at FF (run top-37).
++59.2 ps of setup at SS and +8.4 ps of hold at FF (run top-41).
 
 In ``func`` the scan data ports carry nothing, since ``scan_en`` is held at
 0, so their setup is not checked and only their hold is timed. The resets
@@ -407,24 +407,29 @@ The partition's own budgets, for a parent that reuses its abstract and
 timing views, are listed below. They stand in ``constraints/dcv_part.*.sdc``
 and in ``signoff/dcv_part.toml``, count from the partition's mean arrival of
 section 3.3, and hold in both modes. The flat figures are what the routed
-top of run top-37 takes of each budget, measured by ``make
-check-port-budgets`` with the partition of run part-26 (specification,
-section 7.6), with the check of commit c5fded0. An input's early figure is
-the earliest arrival of any of its pins over the eight instances, and an
-output's the most that the top's hold asks of any of its pins.
+top of run top-41 takes of each budget, measured by ``make
+check-port-budgets`` with the partition of run part-28 (specification,
+section 7.6). An input's early figure is the earliest arrival of any of its
+pins over the eight instances, and an output's the most that the top's
+hold asks of any of its pins. For an output, the minimum column gives X of
+its ``-min -X``: the pin promises no change earlier than X after the mean.
 
 =================================  ===========  =======  ==========  ============
 ports                              minimum      maximum  flat, late  flat, early
                                                          (SS)        (FF)
 =================================  ===========  =======  ==========  ============
-``ld_*``                           35 to 85 ps  590 ps   573.8 ps    67.7 ps
-``cmd_*``                          70 to 80 ps  590 ps   573.5 ps    101.3 ps
-``rst_n``                          0            620 ps   505.2 ps    120.3 ps
-``halo_n_rx_*``                    35 to 60 ps  440 ps   362.6 ps    51.7 ps
-``halo_s_rx_*``                    25 to 50 ps  440 ps   407.9 ps    50.1 ps
-``ul_*``                           0            590 ps   569.2 ps    -4.1 ps
-``sts_done``                       0            590 ps   347.4 ps    0.0 ps
-``halo_n_tx_*``, ``halo_s_tx_*``   0            400 ps   351.5 ps    52.9 ps
+``ld_*``                           35 to 85 ps  590 ps   568.8 ps    62.1 ps
+``cmd_*``                          70 to 80 ps  590 ps   559.8 ps    102.1 ps
+``rst_n``                          0            620 ps   545.7 ps    95.1 ps
+``halo_n_rx_*``                    35 to 60 ps  440 ps   343.2 ps    53.2 ps
+``halo_s_rx_*``                    25 to 50 ps  440 ps   366.7 ps    47.3 ps
+``ul_*``                           X 0 to 20    590 ps   544.9 ps    -0.4 ps
+                                   ps
+``sts_done``                       X 5 ps       590 ps   433.4 ps    -56.3 ps
+``halo_n_tx_*``                    X 15 to 60   400 ps   361.9 ps    27.1 ps
+                                   ps
+``halo_s_tx_*``                    X 10 to 75   400 ps   370.7 ps    25.4 ps
+                                   ps
 ``pos_*``, ``scan_*[3:0]``         0            400 ps   -           -
 ``ring_*``, ``scan_*[4]``          0            5 ns     -           -
 =================================  ===========  =======  ==========  ============
@@ -433,47 +438,51 @@ Each load, command and halo receive pin has a minimum delay of its own,
 written by ``checks/min_budgets.py``: its earliest arrival at FF over the
 eight instances in flat timing of release 1.0's top (run top-22, with the
 partition of run part-15, clean build clean-03), less 5 ps, rounded down to
-a multiple of 5 ps (specification, section 7.6.1). The per-pin values stand
-in the generated blocks of the partition's constraints and in the
-``[[timing.port]]`` tables of ``signoff/dcv_part.toml``. A parent must
-deliver no pin earlier than its minimum delay at FF, and ``make
-check-port-budgets`` fails on any pin that does. In run top-37 every such
-pin arrives 11.7 to 188.1 ps after its minimum delay. The least margin per
-group is listed below (run top-37).
+a multiple of 5 ps (specification, section 7.6.1). Each unload, done and
+halo transmit pin promises a minimum delay of its own, written by the same
+script: its earliest departure at FF over the eight instances in flat
+timing of release 1.1's top (run top-37, with the partition of run part-26,
+clean build clean-04), less the hold uncertainty of 8 ps and 10 ps,
+rounded down to a multiple of 5 ps (specification, section 7.6.3). The
+per-pin values stand in the generated blocks of the partition's
+constraints and in the ``[[timing.port]]`` tables of
+``signoff/dcv_part.toml`` (``input_ns`` for the inputs; ``output_ns`` of
+``[-X, maximum]`` for the outputs). A parent must deliver no input pin
+earlier than its minimum delay at FF, and its hold may ask no more of an
+output pin than X; ``make check-port-budgets`` fails on any pin that
+breaks either. The least margin per group is listed below (run top-41).
 
 ===============  ==================================  ========  ========
 group            pin of least margin                 flat      margin
 ===============  ==================================  ========  ========
-load             ``u_part3/ld_data[48]``             94.7 ps   29.7 ps
-command          ``u_part3/cmd_arg[1]``              101.3 ps  31.3 ps
-reset            ``u_part3/rst_n``                   120.3 ps  120.3 ps
-halo north       ``u_part2/halo_n_rx_data[54]``      51.7 ps   11.7 ps
-halo south       ``u_part3/halo_s_rx_data[33]``      50.1 ps   15.1 ps
+load             ``u_part2/ld_data[43]``             68.8 ps   13.8 ps
+command          ``u_part5/cmd_op[1]``               106.5 ps  31.5 ps
+reset            ``u_part1/rst_n``                   95.1 ps   95.1 ps
+halo north in    ``u_part3/halo_n_rx_data[63]``      57.6 ps   12.6 ps
+halo south in    ``u_part4/halo_s_rx_valid``         65.7 ps   15.7 ps
+unload           ``u_part0/ul_data[85]``             -10.0 ps  10.0 ps
+done             ``u_part4/sts_done``                -56.3 ps  61.3 ps
+halo north out   ``u_part3/halo_n_tx_data[28]``      9.7 ps    10.3 ps
+halo south out   ``u_part4/halo_s_tx_data[57]``      15.1 ps   9.9 ps
 ===============  ==================================  ========  ========
 
-Every other port has a minimum delay of 0. An input's early figure may not
-fall below its minimum delay and an output's may not exceed 0. The halo
-transmit outputs break that limit in the top of run top-37, by up to
-52.9 ps (``u_part4/halo_s_tx_data[14]``), because the junctions' registers
-that capture them take their clock late (specification, sections 7.6 and
-10.1), and ``make check-port-budgets`` fails on them. The block's hold is
-met with the partition as built, whose clock-to-output at FF exceeds its
-contract (flat timing +7.1 ps at FF, run clean-04). A parent that reuses
-the partition must therefore either hold its halo transmit outputs to the
-partition's timing views, as the top's sign-off does, or capture them with
-its clocks no later than the partition's mean arrival. The done output
-stands at its limit (0.0 ps, ``u_part2/sts_done``), and the unload outputs
-4.1 ps inside it (``u_part0/ul_data[118]``).
+Every other port has a minimum delay of 0. The junctions' registers that
+capture the halo transmit outputs take their clock after the partitions'
+mean (specification, section 10.1, cause 4), so a parent that reuses the
+partition must pad its own side of those links until its hold asks no
+more than each pin's X, as the top's repair does (specification, section
+7.6.2). Release 1.1 had no output promises, and its top asked up to
+52.9 ps of ``u_part4/halo_s_tx_data[14]`` beyond a minimum delay of 0.
 
 The position straps are tied by the parent and bounded to 888.9 ps into
 the ``ring_clk`` domain. The partition's constraints drive each input from
 a ``BUFx4_ASAP7_75t_R`` and load each output with 4 fF, and its timing views
-are written without that driver. Its sign-off reads +38.5 ps of setup at SS
-and +9.9 ps of hold at FF (run part-26). In the top of run top-37 the
-unload outputs are the closest output to their budget, at 569.2 of 590 ps
-(``u_part3/ul_data[75]``), and the load and command inputs the closest
-inputs, at 573.8 and 573.5 of 590 ps (``u_part6/ld_data[88]``,
-``u_part6/cmd_op[2]``).
+are written without that driver. Its sign-off reads +44.0 ps of setup at SS
+and +9.9 ps of hold at FF (run part-28). In the top of run top-41 the
+unload outputs are the closest output to their budget, at 544.9 of 590 ps
+(``u_part2/ul_data[120]``), and the load and command inputs the closest
+inputs, at 568.8 and 559.8 of 590 ps (``u_part0/ld_data[86]``,
+``u_part7/cmd_op[0]``).
 
 6. Scan and test mode
 =====================
@@ -483,13 +492,14 @@ inputs, at 573.8 and 573.5 of 590 ps (``u_part6/ld_data[88]``,
 
 Every flip-flop is on a chain except the eight of the top's two reset
 synchronizers, each two stages with asynchronous clear and two plain
-retiming stages (run top-37). Each chain's flops and length are fixed
+retiming stages (run top-41). Each chain's flops and length are fixed
 when it is stitched by location after global placement, and its order is
 then set again along the clock tree (specification, section 9.1). The
 chains at the block's ports are listed below with their lengths as
-stitched and shifted through on the routed netlists (``make check-scan``,
-runs part-26 and top-37). A chain of odd length returns its input inverted
-at ``scan_out``, because every ``SDFH`` stage inverts.
+stitched in runs part-28 and top-41 (``build/dcv_part/reports`` and
+``build/dcv_top/reports``, ``scan_chains.txt``), which ``make check-scan``
+shifted through on the routed netlists of those runs in run clean-07. A chain of odd length returns its input inverted at
+``scan_out``, because every ``SDFH`` stage inverts.
 
 ==========  ============================  ============  ======  ==========
 chains      contents                      clock         flops   polarity
@@ -542,8 +552,8 @@ view                         contents                                    estimat
 ===========================  ==========================================  ===============================
 top GDS                      ``dcv_top`` with its eight ``dcv_part``     none
                              instances, the SRAMs and the grid (run
-                             top-37)
-partition GDS                ``dcv_part`` alone (run part-26)            none
+                             top-41)
+partition GDS                ``dcv_part`` alone (run part-28)            none
 LEF abstract                 the partition's outline, pins, supply pins  none
                              and closed layers with the parent's
                              windows (section 2.3)
@@ -558,7 +568,7 @@ SDC, each level and mode     clocks, uncertainty, derates, mode,         the SRA
                              drivers, loads and port budgets of          in for their missing slow and
                              ``func`` and ``shift`` (section 5)          fast views
 bus plan                     "Itaipu-DCV deconvolver: spine bus plan",   none
-                             spine buses as routed in run top-37
+                             spine buses as routed in run top-41
 pin orders                   "Itaipu-DCV deconvolver: pin orders",       none
                              pins of both levels (section 1.2)
 ===========================  ==========================================  ===============================

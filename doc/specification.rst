@@ -39,22 +39,24 @@ kernel                7 taps, symmetric, separable, one per subtile
 iterations            1 to 16 a tile, 4 after a ring reset
 throughput            one pixel-iteration per cycle per partition
 tile time             34,027 cycles for 4 iterations, bound 35,000    bench run workload
-block outline         298.296 x 767.880 um (300.888 x 767.880 in      top-37 (top-22)
+block outline         298.296 x 767.880 um (300.888 x 767.880 in      top-41 (top-22)
                       release 1.0)
-partition outline     144.288 x 171.720 um (145.584 x 171.720 in      part-26 (part-15)
+partition outline     144.288 x 171.720 um (145.584 x 171.720 in      part-28 (part-15)
                       release 1.0)
-partition cells       21,597 cells, 5,203 taps and end caps, 10       part-26
+partition cells       21,725 cells, 5,203 taps and end caps, 10       part-28
                       macros
-block logic cells     192,325 (8 partitions and the top's own         part-26, top-37
-                      19,549)
+block logic cells     193,436 (8 partitions and the top's own         part-28, top-41
+                      19,636)
 SRAM macros           81
 ====================  ==============================================  ==================
 
-Release 1.1 (runs part-26 and top-37, made again by the clean build
-clean-04) is signed off at both levels (sections 13 and 15). It removes
-hold cells at their causes and derives a smaller partition outline
-(section 10.1) from release 1.0 (runs part-15 and top-22), which stays
-buildable from its own commit.
+Release 1.2 (runs part-28 and top-41, made again by the clean build
+clean-07) is signed off at both levels (sections 13 and 15). It is release
+1.1 (runs part-26 and top-37), which removed hold cells at their causes and
+derived a smaller partition outline from release 1.0 (section 10.1), with
+a minimum output delay of its own on every partition output and the top's
+repair bound to it (sections 7.6.2 and 7.6.3). Releases 1.1 and 1.0 stay
+buildable from their own commits.
 
 1.1 Algorithm
 -------------
@@ -649,25 +651,29 @@ separate branch is built for the port registers of ingest and egress: they
 stay on the balanced tree, within the sign-off limit of the mean arrival.
 
 The measured clock figures are listed below. The partition's come from its
-sign-off (build/signoff/dcv_part, run part-26), the top's from its sign-off
-(build/signoff/dcv_top, run top-37), both made in run clean-04, and the
-arrivals at the partitions' clock pins from the clock-arrival check of
-commit feaf546 (``make check-clock-arrival``, group ``partitions``, the
-mean of early and late arrival) on that run's sign-off SPEF. Release 1.0's figures (runs part-15 and top-22) follow in
-brackets.
+sign-off (build/signoff/dcv_part, run part-28), the top's from its sign-off
+(build/signoff/dcv_top, run top-41), both made again in run clean-07, and
+the arrivals at the partitions' clock pins from the clock-arrival check
+(``make check-clock-arrival``, group ``partitions``, each pin at the mean
+of its early and late arrival) on those runs' sign-off SPEF. Release 1.1's
+figures (runs part-26 and top-37) follow in brackets; its clock-pin figure
+gave the earliest early and the latest late arrival instead, which read
+293.6 and 333.6 ps in run top-41.
 
 =====================================  ==================  ========================
 figure                                 value               run
 =====================================  ==================  ========================
-partition clock latency, mean, SS      165.7 (164.1) ps    build/signoff/dcv_part
-partition clock skew                   22.5 (27.8) ps      build/signoff/dcv_part
-partition port registers from mean     11.8 (16.5) ps      build/signoff/dcv_part
+partition clock latency, mean, SS      166.1 (165.7) ps    build/signoff/dcv_part
+partition clock skew                   21.9 (22.5) ps      build/signoff/dcv_part
+partition port registers from mean     10.6 (11.8) ps      build/signoff/dcv_part
                                        (limit 44.4 ps)
-top clock latency, mean, SS            496.2 (474.9) ps    build/signoff/dcv_top
-top clock skew                         74.6 (70.8) ps      build/signoff/dcv_top
-top port registers from mean           18.4 (26.6) ps      build/signoff/dcv_top
+top clock latency, mean, SS            494.9 (496.2) ps    build/signoff/dcv_top
+top clock skew                         75.6 (74.6) ps      build/signoff/dcv_top
+top port registers from mean           23.7 (18.4) ps      build/signoff/dcv_top
                                        (limit 44.4 ps)
-partition clock pins, SS               294.1 to 333.8 ps   clean-04
+partition clock pins, SS               308.6 to 319.9 ps   top-41
+                                       (294.1 to 333.8
+                                       ps)
 =====================================  ==================  ========================
 
 7.6 Port budgets
@@ -700,64 +706,63 @@ partition's clocks. Flat timing of the routed top with its eight partitions
 564 ps on the unload outputs (run top-07, with the partition of run
 part-12). Those budgets were wrong, and the partition's constraints now
 carry the corrected ones below (run part-13). The flat figures are those of
-release 1.1 (run top-37 with the partition of run part-26, made again by
-run clean-04); release 1.0's (run top-22, partition part-15) follow in
-brackets. A late figure is the top's share of
-the cycle at SS. An early figure is taken at FF: for an input the earliest
-arrival of any of its pins, and for an output what the top's hold asks,
-which may not exceed the negated minimum delay. The minimum delays of the
-input groups are given as a range, because each pin has its own. They are
-derived in section 7.6.1.
+release 1.2 (run top-41 with the partition of run part-28, made again by
+run clean-07); release 1.1's (run top-37, partition part-26) follow in
+brackets. A late figure is the top's share of the cycle at SS. An early
+figure is taken at FF: for an input the earliest arrival of any of its
+pins, and for an output the most that the top's hold asks of any of its
+pins, the time after the mean before which the data may not change. Every
+core input and output pin has a minimum delay of its own, so those are
+given as a range: an input's ``-min`` delay may not exceed the pin's
+arrival (section 7.6.1), and an output's ``-min -X`` promises no change
+before X ps, which the top's ask may not exceed (section 7.6.3). The
+minimum column gives X for the outputs.
 
 ==============  ===========================  ===========  =======  ===================  ===================
 group           ports                        minimum      maximum  flat, late           flat, early
 ==============  ===========================  ===========  =======  ===================  ===================
-load            ``ld_*``                     35 to 85 ps  590 ps   573.8 (548.1) ps     67.7 (44.1) ps
-command         ``cmd_*``                    70 to 80 ps  590 ps   573.5 (507.5) ps     101.3 (75.8) ps
-reset           ``rst_n``                    0            620 ps   505.2 (510.4) ps     120.3 (53.8) ps
-halo receive,   ``halo_n_rx_*``              35 to 60 ps  440 ps   362.6 (322.7) ps     51.7 (41.0) ps
+load            ``ld_*``                     35 to 85 ps  590 ps   568.8 (573.8) ps     62.1 (67.7) ps
+command         ``cmd_*``                    70 to 80 ps  590 ps   559.8 (573.5) ps     102.1 (101.3) ps
+reset           ``rst_n``                    0            620 ps   545.7 (505.2) ps     95.1 (120.3) ps
+halo receive,   ``halo_n_rx_*``              35 to 60 ps  440 ps   343.2 (362.6) ps     53.2 (51.7) ps
 north
-halo receive,   ``halo_s_rx_*``              25 to 50 ps  440 ps   407.9 (374.1) ps     50.1 (30.5) ps
+halo receive,   ``halo_s_rx_*``              25 to 50 ps  440 ps   366.7 (407.9) ps     47.3 (50.1) ps
 south
-unload          ``ul_*``                     0            590 ps   569.2 (539.2) ps     -4.1 (-8.8) ps
-done            ``sts_done``                 0            590 ps   347.4 (389.5) ps     0.0 (-25.0) ps
-halo transmit   ``halo_n_tx_*``,             0            400 ps   351.5 (371.5) ps     52.9 (41.0) ps
-                ``halo_s_tx_*``
+unload          ``ul_*``                     0 to 20 ps   590 ps   544.9 (569.2) ps     -0.4 (-4.1) ps
+                                             (0)
+done            ``sts_done``                 5 ps (0)     590 ps   433.4 (347.4) ps     -56.3 (0.0) ps
+halo transmit,  ``halo_n_tx_*``              15 to 60 ps  400 ps   361.9 (319.7) ps     27.1 (22.2) ps
+north                                        (0)
+halo transmit,  ``halo_s_tx_*``              10 to 75 ps  400 ps   370.7 (351.5) ps     25.4 (52.9) ps
+south                                        (0)
 other           ``pos_*``, ``scan_*``        0            400 ps   -                    -
 ring            ``ring_*``                   0            5 ns     -                    -
 ==============  ===========================  ===========  =======  ===================  ===================
 
-Every group holds its late budget in run top-37. The load and command
-inputs are the closest, at 573.8 and 573.5 of 590 ps
-(``u_part6/ld_data[88]``, ``u_part6/cmd_op[2]``), which the top's repair
-holds 10 ps inside their budgets (section 7.6.2). The unload outputs take
-569.2 ps (``u_part3/ul_data[75]``).
+Every group holds its late budget in run top-41. The load inputs are the
+closest, at 568.8 of 590 ps (``u_part0/ld_data[86]``), then the command
+inputs at 559.8 ps (``u_part7/cmd_op[0]``), which the top's repair holds
+10 ps inside their budgets (section 7.6.2). Every minimum side holds too,
+each pin against its own minimum delay (sections 7.6.1 and 7.6.3).
 
-The halo transmit outputs do not hold their minimum side, in either
-release. The junctions' registers that capture them stand behind clock
-gates and take the clock after the partitions' mean arrival (section 10.1,
-cause 4), so their hold at FF asks the partition to keep its output up to
-52.9 ps after the point that a minimum output delay of 0 guarantees
+In release 1.1 the halo transmit outputs did not hold their minimum side.
+The junctions' registers that capture them stand behind clock gates and
+take the clock after the partitions' mean arrival (section 10.1, cause 4),
+so their hold at FF asked the partition to keep its output up to 52.9 ps
+after the point that a minimum output delay of 0 guarantees
 (``u_part4/halo_s_tx_data[14]``, run top-37; 41.0 ps at
-``u_part3/halo_s_tx_data[32]`` in run top-22). Eight partition and group
-pairs exceed it in run top-37: the south transmit outputs of ``u_part4``
-to ``u_part7`` (52.9, 37.7, 15.2 and 14.3 ps) and the north ones of
-``u_part4``, ``u_part2``, ``u_part5`` and ``u_part3`` (22.2, 7.9, 1.5 and
-0.7 ps). ``sts_done`` of ``u_part2`` stands at the limit (0.0 ps). The
-block's hold is met, because the partition's own clock-to-output at FF is
-longer than its contract promises: flat timing reads +7.1 ps at FF and the
-top's sign-off +6.6 ps, with the partition's timing views. The contract is
-what is missing, since a partition rebuilt to its budgets alone could
-launch its halo outputs earlier. Before commit c5fded0 the budget check
-took each output group's smallest early figure, which is its best pin,
-and so passed. Minimum output delays of each halo transmit pin, derived
-from flat timing as section 7.6.1 derives the inputs', were tried (runs
-part-27 and top-38): the partition met them with 21 more hold cells, but
-the top built on it asked up to 38.8 ps at other pins, because the asks
-move with the top's layout. A fix therefore also needs the top's repair to
-bound the output pins' early side (section 7.6.2), or junction clocks no
-later than the partitions' mean. It is not made in release 1.1, and
-``make check-port-budgets`` fails on these groups.
+``u_part3/halo_s_tx_data[32]`` in release 1.0's run top-22). The block's
+hold was met, because the partition's own clock-to-output at FF was longer
+than its contract promised, but a partition rebuilt to its budgets alone
+could have launched its halo outputs earlier. Until commit c5fded0 the
+budget check took each output group's smallest early figure, which is its
+best pin, and so passed. Minimum output delays of each halo transmit pin
+alone were tried first (runs part-27 and top-38): the partition met them
+with 21 more hold cells, but the top built on it asked up to 38.8 ps at
+other pins, because the asks move with the top's layout. Release 1.2
+therefore gives every core output pin a promise that the partition keeps
+as routed (section 7.6.3) and binds the top's repair to it (section
+7.6.2).
 
 The top's share of the unload outputs was 564.1, 565.9, 603.7, 578.0 and
 572.8 ps in runs top-07, top-10, top-12, top-14 and top-16, so it moved by
@@ -812,26 +817,26 @@ a larger ``ECO_PORT_HOLD_MARGIN``), and 5 ps left 16 (run part-21).
 fails on any pin whose earliest flat arrival at FF, over the eight
 instances, falls below the pin's own minimum delay in
 ``constraints/dcv_part.func.sdc``, and on any input pin of a budget group
-that has no single minimum delay there. On the layouts of runs part-26 and
-top-37 (run clean-04) it reads the figures below, each group by the pin of
+that has no single minimum delay there. On the layouts of runs part-28 and
+top-41 (run clean-07) it reads the figures below, each group by the pin of
 least margin.
 
 ==============  ===========  ==================================  ========  =======
 group           minimum      pin of least margin                 flat      margin
 ==============  ===========  ==================================  ========  =======
-load            35 to 85 ps  ``u_part3/ld_data[48]``             94.7 ps   29.7 ps
-command         70 to 80 ps  ``u_part3/cmd_arg[1]``              101.3 ps  31.3 ps
-reset           0            ``u_part3/rst_n``                   120.3 ps  120.3 ps
-halo_n_rx       35 to 60 ps  ``u_part2/halo_n_rx_data[54]``      51.7 ps   11.7 ps
-halo_s_rx       25 to 50 ps  ``u_part3/halo_s_rx_data[33]``      50.1 ps   15.1 ps
+load            35 to 85 ps  ``u_part2/ld_data[43]``             68.8 ps   13.8 ps
+command         70 to 80 ps  ``u_part5/cmd_op[1]``               106.5 ps  31.5 ps
+reset           0            ``u_part1/rst_n``                   95.1 ps   95.1 ps
+halo_n_rx       35 to 60 ps  ``u_part3/halo_n_rx_data[63]``      57.6 ps   12.6 ps
+halo_s_rx       25 to 50 ps  ``u_part4/halo_s_rx_valid``         65.7 ps   15.7 ps
 ==============  ===========  ==================================  ========  =======
 
-Every minimum side holds there by at least 11.7 ps. The minimum delays
-themselves are still those derived from release 1.0's top (run top-22):
-on the current top, without its budget bounds, 15 pins arrived up to
-15.0 ps before them (``u_part2/ld_data[93]``, run top-33), and the top now
-pads its own side to meet them (section 7.6.2) rather than the partition
-being derived again from each new top.
+Every minimum side holds there by at least 12.6 ps (11.7 ps in run
+top-37). The minimum delays themselves are still those derived from
+release 1.0's top (run top-22): on the current top, without its budget
+bounds, 15 pins arrived up to 15.0 ps before them (``u_part2/ld_data[93]``,
+run top-33), and the top now pads its own side to meet them (section
+7.6.2) rather than the partition being derived again from each new top.
 
 7.6.2 The top's repair against the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -852,34 +857,124 @@ Each partition pin then carries the time that it must gain to stand
 ``BUDGET_GUARD`` (10 ps) inside its budget, below 0 where it is further
 inside. The repair's session (``flow/eco.tcl``) bounds every pin by it: an
 input takes a maximum delay to the pin (late) and a minimum delay to the
-pin (early), an output a maximum delay from the pin. A bound is first set
-at the period (or 0 for the minimum), the pin's slack is read there, and
-the bound is then moved by that slack, the gain and the repair's margin,
-so that the repair reaches its margin only with the gain made. A bound to
-an input replaces that pin's own check, so it is never set looser than the
-check; a bound from an output adds a path that starts at the pin. The
-hold repair runs first with every setup check kept, so that a hold cell
-for a near partition does not take a far partition's budget, and then as
-before for what is left. The bounds exist only in the repair's session:
-the constraints, sign-off and flat timing are unchanged, and ``make
-check-port-budgets`` judges the result.
+pin (early), an output a maximum delay from the pin (late) and, where it
+must gain, a minimum delay from the pin (early, against the promise of
+section 7.6.3). A bound is first set at the period (or 0 for a minimum),
+the pin's slack is read there, and the bound is then moved by that slack,
+the gain and the repair's margin, so that the repair reaches its margin
+only with the gain made. A bound to an input replaces that pin's own
+check, so it is never set looser than the check. A bound from an output
+pin makes the pin the start of every path through it and cuts the paths
+that reach it from the partition's clock (STA-3441). With the maximum
+delay alone, as up to release 1.1, the output pins' own hold therefore
+went unchecked in the repair's session: on the layout of run top-37's
+``5_2_drt``, ``u_part4/halo_s_tx_data[14]`` had no minimum path under the
+bound and +40.1 ps of hold slack at FF without it. An output pin that
+must gain at its promise, or whose own hold slack at FF reads below the
+repair's margin (6 ps), now takes a minimum delay from the pin, at least
+where its own hold check stood. That bound is set with
+``-ignore_clock_latency``, so that the path runs from 0 at the pin to the
+register's hold time at either corner. With the capture clock's latency
+in it, the value read at FF asked the slow corner for the difference of
+the two corners' latencies, and a trial of the first round put 2,080
+hold cells where run top-37 had put 965. The hold repair runs first with
+every setup check kept, so that a hold cell for a near partition does not
+take a far partition's budget, and then as before for what is left. The
+bounds exist only in the repair's session: the constraints, sign-off and
+flat timing are unchanged, and ``make check-port-budgets`` judges the
+result.
 
 In run top-35 the first round found 8 inputs past their late budget less
 10 ps and 139 before their minimum delay plus 10 ps, and the second round
 none. The bounds cost 508 own cells, most of them hold cells on the load
 and halo inputs (19,498 own cells against 18,990 in run top-33). In run
-top-37, the layout of release 1.1, the guard read the figures below before
-each round (``make top-final`` log of run clean-04). The final layout
-passes the check (section 7.6).
+top-41, the layout of release 1.2, the guard read the figures below before
+each round (logs ``5_2_drt.guard.log`` to ``5_4_eco.guard.log`` of ``make
+top-final``); run top-37's first round read 194, 4 and 0 where this one
+reads 90, 14 and 101. The final layout passes the check (section 7.6).
 
-===========  =============================  =============================  ===========================
-before       inputs within 10 ps of their   inputs within 10 ps of their   outputs within 10 ps of
-             minimum delay                  late budget                    their budget
-===========  =============================  =============================  ===========================
-5_3_eco      194, most to gain 30.2 ps      4, most to gain 28.8 ps        0
-5_4_eco      1, most to gain 0.2 ps         0                              0
-5_5_eco      0                              2, most to gain 15.3 ps        0
-===========  =============================  =============================  ===========================
+===========  ==========================  ==========================  ==========================  ===================
+before       inputs within 10 ps of      inputs within 10 ps of      outputs within 10 ps of     outputs within
+             their minimum delay         their late budget           their promise               10 ps of their
+                                                                                                 late budget
+===========  ==========================  ==========================  ==========================  ===================
+5_3_eco      90, most to gain 27.1 ps    14, most to gain 31.4 ps    101, most to gain 14.8 ps   0
+5_4_eco      0                           2, most to gain 3.5 ps      5, most to gain 5.4 ps      3, most to gain
+                                                                                                 14.9 ps
+5_5_eco      0                           0                           0                           0
+===========  ==========================  ==========================  ==========================  ===================
+
+The top's own input ports count from the register nearest the mean clock
+arrival too. The repair's session and the top's sign-off choose it among
+the top's registers, and flat timing among both levels' registers, whose
+mean the partitions' flops move later. In run top-40 flat timing launched
+the inputs 31.4 ps later at SS than the repair (a junction register at
+558.5 ps against an egress register at 527.1 ps), and ``in_valid`` read
++23.0 ps of setup flat against +54.4 ps in the flow, below the floor of
++24 ps. The repair's session therefore raises every top input's maximum
+delay by ``ECO_PORT_SETUP_MARGIN`` (30 ps) for its setup repair, and run
+top-41 reads +28.8 ps flat. In the same way the design-rule repair runs
+again after each setup repair, because the setup repair's buffering left
+an INVx1 on the unload row join at 390 ps of slew in run top-39.
+
+7.6.3 Minimum output delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every unload, done and halo transmit pin promises a minimum delay of its
+own: ``set_output_delay -min -X`` says that the pin's data changes no
+earlier than X ps after the partition's mean clock arrival, which the
+partition's own hold check at the pin holds it to. X is the pin's earliest
+departure at FF over the eight instances (its arrival at the pin, from the
+mean), in flat timing of run top-37 with the partition of run part-26
+(clean build clean-04), less the hold uncertainty of 8 ps and a margin of
+10 ps, rounded down to a multiple of 5 ps, and at least 0.
+``checks/min_budgets.py --only outputs`` writes the values from the FF
+session of ``make check-port-budgets`` into the partition's three
+constraint files and ``signoff/dcv_part.toml``; the input minimums of
+section 7.6.1 were not written again. The scan outputs keep 0. The values
+are:
+
+==============  ===================================================
+group           X, ps (pins)
+==============  ===================================================
+unload          0 (116), 5 (5), 10 (7), 20 (1)
+done            5 (1)
+halo_n_tx       15 (7), 20 (21), 25 (11), 30 (9), 35 (13), 40 (3),
+                60 (1)
+halo_s_tx       10 (2), 15 (5), 20 (16), 25 (12), 30 (10), 35 (7),
+                40 (3), 45 (2), 50 (2), 55 (2), 60 (1), 65 (1), 75 (2)
+==============  ===================================================
+
+The margin of 10 ps is that of the partition's repairs (``HOLD_MARGIN``,
+10 ps ahead of routing), so that the partition as routed keeps most
+promises without new cells. Rebuilt with these constraints, the partition
+(run part-28) has 16 hold cells before its output ports, where run part-26
+had none, and 477 hold cells in all against 467 (section 10.1); it signs
+off with +9.9 ps of hold at FF. The top pads its own side of any output
+whose hold asks more than the promise less 10 ps (section 7.6.2): 101 pins
+in the first round of run top-41, and 49 of the top's hold cells stand
+after partition outputs.
+
+``make check-port-budgets`` judges each output pin: the most that the
+top's hold asks of it over the eight instances may not exceed its X. On
+the layouts of runs part-28 and top-41 (run clean-07) it reads the figures
+below, each group by the pin of least margin. On release 1.1's layouts
+with these promises, 8 halo_s_tx pins failed by up to 11.6 ps
+(``u_part4/halo_s_tx_data[46]``).
+
+==============  ===========  ==================================  ========  =======
+group           X            pin of least margin                 ask       margin
+==============  ===========  ==================================  ========  =======
+unload          0 to 20 ps   ``u_part0/ul_data[85]``             -10.0 ps  10.0 ps
+done            5 ps         ``u_part4/sts_done``                -56.3 ps  61.3 ps
+halo_n_tx       15 to 60 ps  ``u_part3/halo_n_tx_data[28]``      9.7 ps    10.3 ps
+halo_s_tx       10 to 75 ps  ``u_part4/halo_s_tx_data[57]``      15.1 ps   9.9 ps
+==============  ===========  ==================================  ========  =======
+
+The promises come from one top's layout, as the input minimums did, and
+the top is bound to them rather than the partition derived again from each
+new top. A later top whose clocks move the junctions' registers further
+from the partitions' mean pays for it with hold cells on its own side.
 
 8. Spine bus plan
 =================
@@ -1075,6 +1170,7 @@ placed at T = 7, taps and end caps         26,203      taps-01 (part-04
 included                                               layout)
 routed at T = 7, standard cells            23,210      part-15 (release 1.0)
 routed at T = 7, standard cells            21,597      part-26 (release 1.1)
+routed at T = 7, standard cells            21,725      part-28 (release 1.2)
 routed at T = 7, taps and end caps         5,203       part-15, part-26
 =========================================  ==========  ======================
 
@@ -1085,7 +1181,8 @@ a larger core with more taps, some 29,600 cells as placed. No logic is added
 to reach a size. The top's own logic holds 20,928 cells and one
 ``fakeregfile_64x64`` in run top-22, and the block 206,608 logic cells and 81
 SRAMs (release 1.0). In release 1.1 the top's own logic holds 19,549 cells
-(run top-37), and the block 192,325 logic cells.
+(run top-37), and the block 192,325 logic cells. In release 1.2 they are
+19,636 (run top-41) and 193,436.
 
 The sign-off limits cap the synthesized count at 52,000 cells for the
 partition and 32,000 for the top's own logic, twice the requirements'
@@ -1124,6 +1221,10 @@ the unload bus in run top-20. The hold cells of run top-16 did not follow a
 need. The repair behind the global route timed the clock tree on the global
 routes, which put its arrivals at FF 61 to 135 ps later than the placement
 estimate, and 3,559 of the 4,150 hold cells were spare on the routed wires.
+In run top-41 of release 1.2 the same script counts 12,372 cells of
+synthesized logic, 215 rebuilt by repair, 4,771 repeaters, 1,037 hold
+cells, 804 clock buffers, 48 clock gates, 109 port buffers and 280 tie
+cells, 19,636 own cells in all.
 
 10.1 Hold cells by cause
 ------------------------
@@ -1131,27 +1232,34 @@ estimate, and 3,559 of the 4,150 hold cells were spare on the routed wires.
 The cell-class script also counts the hold cells by kind. A hold cell is
 counted on scan paths only when every sink beyond it, through inserted
 repeaters, is a scan input, and on inputs when its tree starts at a port.
-The counts are listed below for release 1.0 (runs part-15 and top-22) and
-for release 1.1 (runs part-26 and top-37, made again by run clean-04).
+The counts are listed below for release 1.0 (runs part-15 and top-22),
+release 1.1 (runs part-26 and top-37, made again by run clean-04) and
+release 1.2 (runs part-28 and top-41, made again by run clean-07).
 
-==============================  ==========  ==========  ==========  ==========
-hold cells                      part-15     part-26     top-22      top-37
-==============================  ==========  ==========  ==========  ==========
-all                             1,963       467         2,557       1,333
-on scan paths only              919         19          1,796       52
-on inputs                       350         12          46          74
-elsewhere                       694         436         715         1,207
-of which before SRAM inputs     422         293         79          36
-of which before partition       -           -           -           670
+==============================  ========  ========  ========  ========  ========  ========
+hold cells                      part-15   part-26   part-28   top-22    top-37    top-41
+==============================  ========  ========  ========  ========  ========  ========
+all                             1,963     467       477       2,557     1,333     1,037
+on scan paths only              919       19        20        1,796     52        73
+on inputs                       350       12        12        46        74        46
+elsewhere                       694       436       445       715       1,207     918
+of which before SRAM inputs     422       293       281       79        36        27
+of which before output ports    -         0         16        -         -         -
+of which before partition       -         -         -         -         670       416
 inputs
-own cells of the level          23,210      21,597      20,928      19,549
-==============================  ==========  ==========  ==========  ==========
+of which after partition        -         -         -         -         -         49
+outputs
+own cells of the level          23,210    21,597    21,725    20,928    19,549    19,636
+==============================  ========  ========  ========  ========  ========  ========
 
-In the top, the 670 cells before partition inputs (621 behind gates and 49
-behind registers) hold the partitions' minimum input delays (section
-7.6.2): 341 of the top's hold cells lie on the load bus and 745 on the
-halo links (junctions 0 to 3: 95, 253, 305 and 92), against 54 on the
-unload bus.
+In the top of release 1.2, the 416 cells before partition inputs (357
+behind gates and 59 behind registers) hold the partitions' minimum input
+delays and the 49 after partition outputs their output promises (section
+7.6.2): 367 of the top's hold cells lie on the load bus and 378 on the
+halo links (junctions 0 to 3: 56, 49, 130 and 143), against 102 on the
+unload bus. In run top-37 the halo links held 745 and the load bus 341.
+A dash marks a kind that does not occur at the level, or that this
+table's sources did not split out for the run.
 
 Their causes, and what was done about each, are listed below.
 
@@ -1187,13 +1295,16 @@ Their causes, and what was done about each, are listed below.
    cells on the halo links and 475 on the unload bus in run top-31).
    Stronger gates (ICGx3) moved the reference register of the top's port
    budgets and cost the top's inputs their setup margin (run top-29), so
-   they were taken back. In run top-37 the unload bus holds 54 hold cells,
-   where the top's first hold pass keeps the unload budget's bounds
-   (section 7.6.2), and the halo links hold 745, most of them for the
+   they were taken back. In run top-41 the unload bus holds 102 hold
+   cells, where the top's first hold pass keeps the unload budget's bounds
+   (section 7.6.2), and the halo links hold 378, most of them for the
    halo receive inputs' minimum delays. The same late clocks make the
-   junctions' hold ask more of the halo transmit outputs than their
-   minimum output delay of 0 guarantees (section 7.6). This cause is
-   still open.
+   junctions' hold ask more of the halo transmit outputs than a minimum
+   output delay of 0 guarantees (section 7.6). Since release 1.2 each
+   output pin promises what the partition gives as routed (section 7.6.3)
+   and the top pads the rest, with 49 cells after partition outputs. The
+   cause itself stays open: the junctions' registers still take the clock
+   after the partitions' mean.
 
 11. Departures from the architecture plan
 =========================================
@@ -1300,11 +1411,9 @@ computation for every iteration count.
 ---------------
 
 The project's own checks, beside the sign-off command, are described in
-"Itaipu-DCV deconvolver: own checks" (``checks/README.rst``). Their latest
-results, on the routed layouts of runs part-26 and top-37 (run clean-04),
-are listed below. The port-budget result is that of commit c5fded0, whose
-check judges each output at its worst pin; run clean-04's own check, of
-commit 3cd27c5, passed.
+"Itaipu-DCV deconvolver: own checks" (``checks/README.rst``). Their
+results on the routed layouts of runs part-28 and top-41, as ``make
+signoff`` of run clean-07 ran them, are listed below.
 
 ====================================  ============================  ========================================
 check                                 run by                        result
@@ -1314,61 +1423,61 @@ both levels                                                         chains (sect
 four-state reset, RTL and netlists    ``make check-reset``          pass, no unknown control output after
 of both levels                                                      either reset
 flat timing with extracted            ``make check-flat-timing``    pass: setup +28.8 ps at SS, hold
-parasitics, both modes, SS and FF                                   +7.1 ps at FF (func and shift)
-partition port budgets against flat   ``make check-port-budgets``   fail: halo transmit outputs' minimum
-timing                                                              side, up to 52.9 ps over (section
-                                                                    7.6); every other side within
-targets: SLVT share, utilization,     ``make check-targets``        pass (SLVT 9.8%, 12.7% and 10.1%,
+parasitics, both modes, SS and FF                                   +8.6 ps at FF (func and shift)
+partition port budgets against flat   ``make check-port-budgets``   pass: every late budget, every input
+timing                                                              minimum (12.6 ps or more) and every
+                                                                    output promise (9.9 ps or more)
+targets: SLVT share, utilization,     ``make check-targets``        pass (SLVT 10.5%, 13.1% and 10.8%,
 channels, latencies                                                 utilization 53.1%, channels 9.72 um,
                                                                     latencies 3, 4 and 3)
 clock arrival at the port registers   ``make check-clock-arrival``  pass (section 7.5)
 floorplan: utilization, keep-outs,    ``flow/check_floorplan.py``   pass on the routed partition and top
-pin sides, macros, chains, layers     (``--stage routed``)          of run clean-04 (partition 53.1%, top
-                                                                    channels 9.720 um, 40 chains)
+pin sides, macros, chains, layers     (``--stage routed``)          of runs part-28 and top-41 (partition
+                                                                    53.1%, top channels 9.720 um, 40
+                                                                    chains)
 ====================================  ============================  ========================================
 
 13. Sign-off
 ============
 
-Both levels are signed off in release 1.1. ``make signoff`` on a clean
-checkout of commit 3cd27c5 with an empty build folder (run clean-04,
-``runs/clean-04.rst``) built both levels, byte for byte the layouts of runs
-part-26 and top-37, ran the whole sign-off of each in the func and shift
-modes at SS, TT and FF, and passed every own check of section 12.4 as that
-commit holds them. The partition (build/signoff/dcv_part) and the top
-(build/signoff/dcv_top, with the partition judged by its own run) each
-ended in SIGNOFF PASS, with their figures within their bands of
-``runs/signoff.csv``. The status lines are in
-``runs/signoff/clean-04_dcv_part.txt`` and
-``runs/signoff/clean-04_dcv_top.txt``. A later fix of the port-budget
-check (commit c5fded0) judges the partition's outputs at their worst pin,
-and it fails the halo transmit outputs' minimum side in both releases
+Both levels are signed off in release 1.2. ``make signoff`` on a clean
+checkout of commit 97be3ca with an empty build folder (run clean-07,
+``runs/clean-07.rst``) built both levels, byte for byte the layouts of runs
+part-28 and top-41, ran the whole sign-off of each in the func and shift
+modes at SS, TT and FF, and passed every own check of section 12.4. The
+partition (build/signoff/dcv_part) and the top (build/signoff/dcv_top,
+with the partition judged by its own run) each ended in SIGNOFF PASS, with
+their figures within their bands of ``runs/signoff.csv``. The status lines
+are in ``runs/signoff/clean-07_dcv_part.txt`` and
+``runs/signoff/clean-07_dcv_top.txt``.
+
+Release 1.1 was signed off in the same way by run clean-04 from commit
+3cd27c5 (runs part-26 and top-37, ``runs/clean-04.rst``), and release 1.0
+by run clean-03 from commit 19f7211 (runs part-15 and top-22). Release
+1.1's port-budget check judged each output group by its best pin, and the
+corrected check (commit c5fded0) fails release 1.1's halo transmit outputs
 (section 7.6).
 
-Release 1.0 was signed off in the same way by run clean-03 from commit
-19f7211 (runs part-15 and top-22, ``runs/clean-03.rst``). Its layouts
-were built again from that commit with the same checksums (run
-rebuild-10), and its slacks in both modes below come from ``signoff run
---only slack`` on them.
-
-The main figures of both releases are listed below. Power and drop are
-estimates (section 9.2), and slacks are in ps.
+The main figures of releases 1.2 and 1.1 are listed below. Power and drop
+are estimates (section 9.2), and slacks are in ps.
 
 =====================================  ==============  ==============  ==============  ==============  ==============
 figure                                 ``dcv_part``    ``dcv_part``    ``dcv_top``     ``dcv_top``     limit
-                                       1.1 (part-26)   1.0 (part-15)   1.1 (top-37)    1.0 (top-22)
+                                       1.2 (part-28)   1.1 (part-26)   1.2 (top-41)    1.1 (top-37)
 =====================================  ==============  ==============  ==============  ==============  ==============
-setup slack, func, SS                  +38.5           +29.3           +49.7           +79.0           0
-hold slack, func, FF                   +9.9            +10.3           +6.6            +10.8           0
-setup slack, shift, SS                 +234.3          +226.5          +651.7          +678.2          0
-hold slack, shift, FF                  +9.9            +10.3           +6.6            +10.8           0
-die area, um2                          24,777.1        24,999.7        229,055.5       231,046.0
-utilization                            53.12%          53.04%          88.07%          88.14%          53% (partition)
-clock latency, mean, SS                165.7 ps        164.1 ps        496.2 ps        474.9 ps
-clock skew                             22.5 ps         27.8 ps         74.6 ps         70.8 ps
-port registers from the mean           11.8 ps         16.5 ps         18.4 ps         26.6 ps         44.4 ps
-static drop, worst rail                0.76%           0.86%           1.81%           1.70%           1.0%, 2.0%
-power, workload, TT                    66.99 mW        66.93 mW        546.3 mW        545.8 mW
+setup slack, func, SS                  +44.0           +38.5           +59.2           +49.7           0
+hold slack, func, FF                   +9.9            +9.9            +8.4            +6.6            0
+setup slack, shift, SS                 +235.3          +234.3          +685.0          +651.7          0
+hold slack, shift, FF                  +9.9            +9.9            +8.4            +6.6            0
+die area, um2                          24,777.1        24,777.1        229,055.5       229,055.5
+utilization                            53.13%          53.12%          88.07%          88.07%          53% (partition)
+cell area, um2                         3,463.0         3,458.3         3,059.6         3,065.8
+wire length, um                        227,372         227,597         564,427         572,328
+clock latency, mean, SS                166.1 ps        165.7 ps        494.9 ps        496.2 ps
+clock skew                             21.9 ps         22.5 ps         75.6 ps         74.6 ps
+port registers from the mean           10.6 ps         11.8 ps         23.7 ps         18.4 ps         44.4 ps
+static drop, worst rail                0.74%           0.76%           1.81%           1.81%           1.0%, 2.0%
+power, workload, TT                    67.00 mW        66.99 mW        546.3 mW        546.3 mW
 router markers                         0               0               0               0               0
 DRC, LVS                               pass            pass            pass            pass
 mutants caught, all                    29 of 30        29 of 30        28 of 30        28 of 30        85%
@@ -1380,16 +1489,16 @@ verdict                                SIGNOFF PASS    SIGNOFF PASS    SIGNOFF P
 
 The top's slack is taken with the partitions as their timing views. Flat
 timing of the top with its eight partitions and their extracted wires
-(section 12.4) gives +28.8 ps of setup at SS and +7.1 ps of hold at FF in
-release 1.1 (+28.3 and +10.3 ps in release 1.0), and +648.1 and +7.1 ps in
+(section 12.4) gives +28.8 ps of setup at SS and +8.6 ps of hold at FF in
+release 1.2 (+28.8 and +7.1 ps in release 1.1), and +682.5 and +8.6 ps in
 shift. The DRC deck runs on the windows that the sign-off command draws.
 The surviving mutants of run top-16 are a status synchronizer's output
 inverted (16), a line buffer's write clock inverted (22), a halo half-word
 flag that keeps its value through a core reset (24), and a shorter ring
 warm-up count (25).
 
-Their state is listed below. In runs clean-04 and clean-03, as in runs
-clean-01 and clean-02, the bench catches 28 of the top's 30 mutants and 18
+Their state is listed below. In runs clean-07, clean-04 and clean-03, as
+in runs clean-01 and clean-02, the bench catches 28 of the top's 30 mutants and 18
 of 20 in control logic, with lines and branches at 99.2% and 98.6%, and
 the partition's own run reads 29 of 30 and 17 of 20, with 100% and 99.4%.
 Of the four, 16 and 24 survive.
@@ -1447,26 +1556,26 @@ commit   change                                reason
 15. Release
 ===========
 
-Release 1.1 is the RTL, constraints and flow of commit 3cd27c5. ``make
-signoff`` on a clean checkout of that commit (run clean-04,
-``runs/clean-04.rst``) made the layouts of runs part-26 and top-37 and gave
+Release 1.2 is the RTL, constraints and flow of commit 97be3ca. ``make
+signoff`` on a clean checkout of that commit (run clean-07,
+``runs/clean-07.rst``) made the layouts of runs part-28 and top-41 and gave
 the figures of section 13, and ``make handoff`` on the same build passed.
-Both levels also pass the sign-off command's release bars on those layouts,
-as the following table shows. Release 1.0 is the RTL, constraints and flow
-of commit 19f7211 (run clean-03), and is rebuilt from its own commit (``git
-checkout 19f7211``, then ``make signoff``), whose constraints, flow and
-``runs/signoff.csv`` belong to it.
+Both levels also pass the sign-off command's release bars on those
+layouts, as the following table shows. Release 1.1 (commit 3cd27c5, run
+clean-04) and release 1.0 (commit 19f7211, run clean-03) are rebuilt from
+their own commits (``git checkout 3cd27c5``, then ``make signoff``), whose
+constraints, flow and ``runs/signoff.csv`` belong to them.
 
-=========  ==================================================  ==============  ==============
-level      run                                                 release 1.1     release 1.0
-=========  ==================================================  ==============  ==============
-dcv_part   ``signoff run signoff/dcv_part.toml --release``     SIGNOFF PASS    SIGNOFF PASS
-dcv_top    ``signoff run signoff/dcv_top.toml --release``      SIGNOFF PASS    SIGNOFF PASS
-=========  ==================================================  ==============  ==============
+=========  ==================================================  ==============  ==============  ==============
+level      run                                                 release 1.2     release 1.1     release 1.0
+=========  ==================================================  ==============  ==============  ==============
+dcv_part   ``signoff run signoff/dcv_part.toml --release``     SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
+dcv_top    ``signoff run signoff/dcv_top.toml --release``      SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
+=========  ==================================================  ==============  ==============  ==============
 
-The items that stay open in release 1.1 are the two mutants proved
+The items that stay open in release 1.2 are the two mutants proved
 equivalent (16 and 24, section 13), the partial DRC windows, the power and
-drop estimates of section 9.2, the halo transmit outputs' minimum side
-(section 7.6), which the port-budget check of commit c5fded0 fails, the
-293 hold cells before SRAM inputs in each partition, and the top's hold
-cells on links into gated registers (section 10.1).
+drop estimates of section 9.2, the 281 hold cells before SRAM inputs in
+each partition, and the top's hold cells on links into gated registers,
+whose late clocks the partitions' output promises and the top's own
+padding now cover (section 10.1).
