@@ -75,3 +75,5 @@ top-39,dcv_top,6_final,57.5,0.0,5.1,-,0,-,-,top on part-28 with the output pins'
 clean-05,both,5_3_eco,-,-,-,-,-,-,-,make signoff on a clean checkout of b537ea2; stopped in the partition's routed repair once top-39's sign-off had failed
 top-40,dcv_top,6_final,54.4,0.0,8.7,-,0,3041.1,88.06,top-39 from its first repair round with slews repaired after the setup repair (bf11ef9) and a hold aim of 8 ps (ef1590b); partition byte for byte part-28; no slew over its limit; check-port-budgets PASS; flat setup +23.0 ps at SS on in_valid (flat reference 31.4 ps later than the flow's) below the +24 ps floor; sign-off stopped; not taken
 clean-06,both,signoff,-,-,-,-,-,-,-,make signoff on a clean checkout of ef1590b; stopped in the partition's sign-off once top-40's flat setup had read +23.0 ps
+top-41,dcv_top,6_final,60.3,0.0,8.6,-,0,3059.6,88.07,top-40 from its first repair round with the inputs' maximum delays raised by 30 ps for the setup repair (97be3ca); flat +28.8 / +8.6 ps; check-port-budgets PASS (output promises held by 9.9 ps or more); flow lists unload_low_join_99/B at 323.95 ps, sign-off electrical passes; sign-off --release +59.2 / +8.4 ps SIGNOFF PASS (30 checks); made again in clean-07; release 1.2
+clean-07,both,signoff,-,-,-,-,-,-,-,make signoff on a clean checkout of 97be3ca with an empty build folder (2 h 31 min beside other runs); layouts byte for byte those of part-28 and top-41; SIGNOFF PASS on both levels and every own check; make handoff 17 views 0 faults (51 s at a74f987); --release SIGNOFF PASS on both levels on the same layouts; release 1.2

@@ -67,16 +67,16 @@ and ``slack`` (42 of 42): +59.2 ps of setup at SS and +8.4 ps of hold at
 FF (``timing/func/*/sta.tsv``). Its verdict and the clean build of this
 commit are recorded in ``runs/clean-07.rst``.
 
-==============================  ==========  ==========  ==========  ==========
-figure                          top-37      top-39      top-40      top-41
-==============================  ==========  ==========  ==========  ==========
-own cells                       19,549      19,628      19,377      19,636
-hold cells                      1,333       1,050       1,054       1,037
-flow setup SS / hold FF, ps     +50.2/+7.1  +57.5/+5.1  +54.4/+8.7  +60.3/+8.6
-flat setup SS / hold FF, ps     +28.8/+7.1  +27.3/+5.1  +23.0/+8.7  +28.8/+8.6
-sign-off setup SS / hold FF     +49.7/+6.6  +57.1/+5.03 +52.2/-     +59.2/+8.4
-port budgets (check of b537ea2) fail        pass        pass        pass
-==============================  ==========  ==========  ==========  ==========
+=================================  ===========  ===========  ===========  ===========
+figure                             top-37       top-39       top-40       top-41
+=================================  ===========  ===========  ===========  ===========
+own cells                          19,549       19,628       19,377       19,636
+hold cells                         1,333        1,050        1,054        1,037
+flow setup SS / hold FF, ps        +50.2/+7.1   +57.5/+5.1   +54.4/+8.7   +60.3/+8.6
+flat setup SS / hold FF, ps        +28.8/+7.1   +27.3/+5.1   +23.0/+8.7   +28.8/+8.6
+sign-off setup SS / hold FF, ps    +49.7/+6.6   +57.1/+5.03  +52.2/-      +59.2/+8.4
+port budgets, check of b537ea2     fail         pass         pass         pass
+=================================  ===========  ===========  ===========  ===========
 
 Run top-37's port-budget result is that of the check of commit b537ea2 on
 its layouts (8 halo_s_tx pins over their promise). Run top-40's sign-off
