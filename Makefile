@@ -13,6 +13,7 @@ include tests/unit/datapath/datapath.mk
 include tests/unit/part/part.mk
 include tests/unit/top/top.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 .PHONY: test unit
 test:
