@@ -21,3 +21,24 @@ $(ECO1_SRC)/.patched: $(ECO1_INPUTS)
 	@touch $@
 
 eco1-src: $(ECO1_SRC)/.patched
+
+# ---------------------------------------------------------------- partition
+# The ECO's stages run in build/dcv_part_eco1 (flow/eco1_stages.mk) on the
+# frozen partition's routed database, which make builds first.
+ECO1_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk -f flow/eco1_stages.mk LEVEL=dcv_part \
+            BUILD=build/dcv_part_eco1 ECO_LAST=5_7_route
+
+.PHONY: part-eco1-synth part-eco1-cone eco1-cone-check part-eco1 top-eco1
+
+part-eco1-synth: eco1-src
+	$(ECO1_FLOW) synth
+
+part-eco1-cone: eco1-src part-final
+	$(ECO1_FLOW) eco1-cone
+
+part-eco1: eco1-src part-final part-gds part-views
+	$(ECO1_FLOW) eco1-part
+
+# ---------------------------------------------------------------- top
+top-eco1: part-eco1 top-final top-gds
+	$(ECO1_FLOW) eco1-top-gds
