@@ -8,13 +8,13 @@
 # flow.mk serve the ECO's folder as they serve the frozen one.
 
 FROZEN_BUILD   := build/dcv_part
-ECO1_SRC       := build/eco1/src
+ECO1_SRC       ?= build/eco1/src
 RTL_SOURCES    := $(ECO1_SRC)/rtl/dcv_pkg.sv $(filter-out $(ECO1_SRC)/rtl/dcv_pkg.sv,$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)))
 
 # The one register whose next state the patch changes.
 ECO1_REGISTERS := u_correlator.out_estimate[0]$$_DFF_P_
 
-.PHONY: eco1-cone eco1-patch eco1-route eco1-lef eco1-part eco1-top-gds
+.PHONY: eco1-cone eco1-cone-check eco1-patch eco1-route eco1-lef eco1-part eco1-top-gds
 
 # ---------------------------------------------------------------- cone
 # The patched RTL is synthesized as the frozen RTL was (flow.mk's synthesis
@@ -35,6 +35,13 @@ $(ECO1_CONE): $(BUILD)/eco1_cone.sum $(BUILD)/synth.v
 	@mv $@.tmp $@
 
 eco1-cone: $(ECO1_CONE)
+
+# The same comparison without the routed netlist, as a check of the patch.
+eco1-cone-check: $(BUILD)/synth.v | $(LOGS)
+	@python3 -B flow/eco_cone.py --frozen $(FROZEN_BUILD)/synth.v --patched $(BUILD)/synth.v --lib $(LIBS) \
+	  --expect '$(ECO1_REGISTERS)' --prefix eco1 --tcl $(BUILD)/eco1_cone_check.tcl \
+	  --report $(BUILD)/reports/eco1_cone_check.txt > $(LOGS)/eco1_cone_check.log 2>&1 || code=$$?; \
+	  cut -c1-160 $(BUILD)/reports/eco1_cone_check.txt; exit $${code:-0}
 
 # ---------------------------------------------------------------- layout
 # The cone goes into the frozen routed database, the parent's reserve is
