@@ -20,6 +20,25 @@ class ConeError(Exception):
 
 
 # ---------------------------------------------------------------- liberty
+BRACES = re.compile(r"[{}]")
+
+
+def group_end(text, start):
+    """Index just past the brace that closes the group opened at text[start]."""
+    depth = 0
+    for match in BRACES.finditer(text, start):
+        depth += 1 if match.group() == "{" else -1
+        if depth == 0:
+            return match.end()
+    raise ConeError("a Liberty group does not close")
+
+
+def groups(text, kind):
+    """(name, body) of each group of a kind, nested ones too."""
+    for match in re.finditer(rf"\b{kind}\s*\(\s*([^)\s]+)\s*\)\s*\{{", text):
+        yield match.group(1).strip('"'), text[match.end() - 1:group_end(text, match.end() - 1)]
+
+
 def read_liberty(paths):
     """{cell: {"inputs": [...], "outputs": {pin: function}, "kind": ...}} of every cell."""
     cells = {}
@@ -27,33 +46,33 @@ def read_liberty(paths):
         opener = gzip.open if str(path).endswith(".gz") else open
         with opener(path, "rt") as handle:
             text = handle.read()
-        for match in re.finditer(r"^\s*cell\s*\(\s*(\S+?)\s*\)\s*\{", text, re.M):
-            name = match.group(1)
-            following = re.compile(r"^\s*cell\s*\(", re.M).search(text, match.end())
-            body = text[match.end():following.start() if following else len(text)]
+        for name, body in groups(text, "cell"):
             kind = "gate"
             if "clock_gating_integrated_cell" in body:
                 kind = "clock_gate"
-            elif re.search(r"^\s*ff \(", body, re.M):
+            elif re.search(r"\bff\s*\(", body):
                 kind = "flop"
-            elif re.search(r"^\s*latch \(", body, re.M):
+            elif re.search(r"\blatch\s*\(", body):
                 kind = "latch"
             inputs, outputs = [], {}
-            for bus in re.finditer(r"^\s*bus\s*\((\S+?)\)\s*\{.*?direction : (\w+);", body, re.M | re.S):
-                if bus.group(2) == "output":
-                    outputs[bus.group(1)] = None
-                else:
-                    inputs.append(bus.group(1))
-            for pin in re.finditer(r"^\s*pin\s*\((\S+?)\)\s*\{(.*?)^\s*\}\s*$", body, re.M | re.S):
-                pin_body = pin.group(2)
-                direction = re.search(r"direction : (\w+);", pin_body)
-                if direction is None:
+            for bus, bus_body in groups(body, "bus"):
+                direction = re.search(r"direction\s*:\s*(\w+)", bus_body)
+                if direction and direction.group(1) == "output":
+                    outputs[bus] = None
+                elif direction:
+                    inputs.append(bus)
+            for pin, pin_body in groups(body, "pin"):
+                direction = re.search(r"direction\s*:\s*(\w+)", pin_body)
+                if direction is None or pin.split("[")[0] in outputs or pin.split("[")[0] in inputs:
                     continue
                 if direction.group(1) == "input":
-                    inputs.append(pin.group(1))
+                    inputs.append(pin)
                 elif direction.group(1) == "output":
-                    function = re.search(r'^\s*function : "([^"]*)";', pin_body, re.M)
-                    outputs[pin.group(1)] = function.group(1) if function else None
+                    function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
+                    outputs[pin] = function.group(1) if function else None
+            # A cell with an output of no stated function is a macro.
+            if kind == "gate" and any(function is None for function in outputs.values()):
+                kind = "macro"
             cells[name] = {"kind": kind, "inputs": inputs, "outputs": outputs}
     return cells
 
