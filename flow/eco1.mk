@@ -29,7 +29,7 @@ eco1-src: $(ECO1_SRC)/.patched
 ECO1_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk -f flow/eco1_stages.mk LEVEL=dcv_part \
             BUILD=$(ECO1_BUILD) ECO1_SRC=$(ECO1_SRC) ECO_LAST=5_7_route
 
-.PHONY: part-eco1-synth part-eco1-cone eco1-cone-check part-eco1 part-eco1-equiv top-eco1
+.PHONY: part-eco1-synth part-eco1-cone eco1-cone-check part-eco1 part-eco1-equiv part-eco1-sdc top-eco1
 
 part-eco1-synth: eco1-src
 	$(ECO1_FLOW) synth
@@ -53,3 +53,7 @@ top-eco1: part-eco1 top-final top-gds
 # The ECO partition's final netlist against the patched RTL.
 part-eco1-equiv: part-eco1
 	$(ECO1_FLOW) EQUIV_STAGE=6_final equiv
+
+# Standalone constraints of the ECO partition, for the hand-off.
+part-eco1-sdc: part-eco1
+	$(ECO1_FLOW) sdc

@@ -4,49 +4,57 @@
 
 HANDOFF := build/handoff
 
+# Release 1.3 hands off the layouts of ECO 1 (flow/eco1.mk): the ECO
+# partition, and the frozen top's layout with its GDS merged again.
+HANDOFF_PART     := build/dcv_part_eco1
+HANDOFF_TOP      := build/dcv_top_eco1
+HANDOFF_CHECKS   := build/checks-eco1
+
 .PHONY: bus-plan pin-order doc-images handoff
 
 # ---------------------------------------------------------------- documents
-# Both read the latest layouts: each level's final.def, else its latest stage.
-# The bus plan also reads the bus queries of make check-flat-timing, which
-# must be newer than the top's layout.
+# Both read the handed-off layouts. The bus plan also reads the bus queries
+# of the flat timing of make checks-eco1, which must be newer than the top's
+# layout.
 bus-plan:
-	python3 -B flow/bus_plan.py
+	python3 -B flow/bus_plan.py --def $(HANDOFF_TOP)/final.def \
+	  --bus-timing $(HANDOFF_CHECKS)/flat/func_SS.buses.txt $(HANDOFF_CHECKS)/flat/func_FF.buses.txt
 
 pin-order:
-	python3 -B flow/pin_order.py
+	python3 -B flow/pin_order.py --part-def $(HANDOFF_PART)/final.def --top-def $(HANDOFF_TOP)/final.def
 
 # The layout pictures in doc/images, drawn from each level's routed layout.
+# The top's layout is the frozen one.
 doc-images:
-	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=dcv_part doc-image
+	$(ECO1_FLOW) doc-image
 	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=dcv_top doc-image
 
 # ---------------------------------------------------------------- views
 # Each entry is the file and its name in the hand-off folder. The SDC of
-# each level and mode is its standalone form, which sources nothing.
-HANDOFF_SDC_MODES := dcv_top.func dcv_top.shift dcv_part.func dcv_part.shift
-
+# each level and mode is its standalone form, which sources nothing; the
+# top's comes from its frozen layout.
 HANDOFF_VIEWS := \
-  build/dcv_top/final.gds:dcv_top.gds \
-  build/dcv_part/final.gds:dcv_part.gds \
-  build/dcv_part/dcv_part.lef:dcv_part.lef \
-  build/dcv_part/dcv_part_slow.lib:dcv_part_slow.lib \
-  build/dcv_part/dcv_part_typical.lib:dcv_part_typical.lib \
-  build/dcv_part/dcv_part_fast.lib:dcv_part_fast.lib \
-  build/dcv_top/6_final.v:dcv_top.v \
-  build/dcv_part/6_final.v:dcv_part.v \
-  build/dcv_top/6_final.spef:dcv_top.spef \
-  build/dcv_part/6_final.spef:dcv_part.spef \
-  $(foreach mode,$(HANDOFF_SDC_MODES),build/$(basename $(mode))/standalone/$(mode).sdc:$(mode).sdc) \
+  $(HANDOFF_TOP)/final.gds:dcv_top.gds \
+  $(HANDOFF_PART)/final.gds:dcv_part.gds \
+  $(HANDOFF_PART)/dcv_part.lef:dcv_part.lef \
+  $(HANDOFF_PART)/dcv_part_slow.lib:dcv_part_slow.lib \
+  $(HANDOFF_PART)/dcv_part_typical.lib:dcv_part_typical.lib \
+  $(HANDOFF_PART)/dcv_part_fast.lib:dcv_part_fast.lib \
+  $(HANDOFF_TOP)/6_final.v:dcv_top.v \
+  $(HANDOFF_PART)/6_final.v:dcv_part.v \
+  $(HANDOFF_TOP)/6_final.spef:dcv_top.spef \
+  $(HANDOFF_PART)/6_final.spef:dcv_part.spef \
+  $(foreach mode,dcv_part.func dcv_part.shift,$(HANDOFF_PART)/standalone/$(mode).sdc:$(mode).sdc) \
+  $(foreach mode,dcv_top.func dcv_top.shift,build/dcv_top/standalone/$(mode).sdc:$(mode).sdc) \
   doc/bus_plan.rst:bus_plan.rst \
   doc/pin_order.rst:pin_order.rst
 
-BUDGET_SOURCE     := signoff/dcv_part.toml
+BUDGET_SOURCE     := signoff/dcv_part_eco1.toml
 HANDOFF_NAMES      = $(foreach entry,$(HANDOFF_VIEWS),$(lastword $(subst :, ,$(entry)))) dcv_part.port_budgets.toml
 
 # Each level's verdict from its last sign-off run, which make handoff does
 # not repeat.
-SIGNOFF_REPORTS := dcv_part=build/signoff/dcv_part/report.json dcv_top=build/signoff/dcv_top/report.json
+SIGNOFF_REPORTS := dcv_part=build/signoff/dcv_part_eco1/report.json dcv_top=build/signoff/dcv_top_eco1/report.json
 
 # The ASAP7 platform has one extraction rule set (rcx_patterns.rules), so
 # one SPEF of each level serves every corner.
@@ -55,12 +63,12 @@ SPEF_CORNERS := slow, typical and fast alike (the platform has one extraction ru
 
 # The documents must name the routed layouts that are handed off, with the
 # checksums that those files have now.
-HANDOFF_SOURCES := doc/bus_plan.rst:build/dcv_top/final.def \
-                   doc/pin_order.rst:build/dcv_top/final.def \
-                   doc/pin_order.rst:build/dcv_part/final.def
+HANDOFF_SOURCES := doc/bus_plan.rst:$(HANDOFF_TOP)/final.def \
+                   doc/pin_order.rst:$(HANDOFF_TOP)/final.def \
+                   doc/pin_order.rst:$(HANDOFF_PART)/final.def
 
 # Every view is built as make signoff builds it, short of sign-off itself.
-handoff: part-final part-gds part-views part-sdc top-final top-gds top-sdc
+handoff: part-eco1 part-eco1-sdc top-eco1 top-sdc
 	@missing=""; \
 	for entry in $(HANDOFF_VIEWS); do \
 	  file=$${entry%%:*}; [ -s $$file ] || missing="$$missing $$file"; \
