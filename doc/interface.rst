@@ -267,8 +267,15 @@ ratio r, Q2.14          c = 0: 65,535; else min(65,535, floor((o 2^16 +
                         floor(c/2)) / c))
 vertical pass w         min(2^20 - 1, (sum_i k_i r_{y+i-R} + 64) >> 7)
 correlation g, Q2.14    min(65,535, (sum_j k_j w_{x+j-R} + 64) >> 7)
-new estimate            min(65,535, (e g + 2^13) >> 14)
+new estimate            max(1, min(65,535, (e g + 2^13) >> 14))
 ======================  =====================================================
+
+The floor of 1 on the new estimate comes with ECO 1 (release 1.3). Because
+the update multiplies, an estimate of 0 would otherwise stay at 0 for the
+rest of the tile. Release 1.2 lacks the floor, and its new estimate is
+min(65,535, (e g + 2^13) >> 14). From release 1.3 on, every pixel that
+leaves the block after one or more iterations is at least 1. The first
+estimate is 4 o in both releases.
 
 k_i is tap i of the subtile's kernel, with k_{T-1-i} = k_i. Each partition
 computes the convolution and the ratio over its core and R pixels beyond it
