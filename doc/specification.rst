@@ -56,7 +56,8 @@ clean-07) is signed off at both levels (sections 13 and 15). It is release
 derived a smaller partition outline from release 1.0 (section 10.1), with
 a minimum output delay of its own on every partition output and the top's
 repair bound to it (sections 7.6.2 and 7.6.3). Releases 1.1 and 1.0 stay
-buildable from their own commits.
+buildable from their own commits. Release 1.3 is release 1.2 with ECO 1,
+a floor on the estimate, applied to the routed partition (section 16).
 
 1.1 Algorithm
 -------------
@@ -1551,6 +1552,11 @@ commit   change                                reason
                                                start states (sign-off gatesim of
                                                dcv_top); the synthesized netlist is
                                                unchanged
+f978089  ECO 1 in ``eco/eco1.patch``, applied  an estimate pixel at 0 never rises
+         to a copy only: the new estimate is   again, and a dim cluster beside a
+         held at 1 (section 16)                dark background loses its edge. The
+                                               bench's dark case fails on the RTL
+                                               of release 1.2
 =======  ====================================  ====================================
 
 15. Release
@@ -1579,3 +1585,325 @@ drop estimates of section 9.2, the 281 hold cells before SRAM inputs in
 each partition, and the top's hold cells on links into gated registers,
 whose late clocks the partitions' output promises and the top's own
 padding now cover (section 10.1).
+
+Release 1.3 is release 1.2 with ECO 1 (section 16). Its partition is the
+routed partition of release 1.2 with the ECO's cone, and its top keeps the
+layout of run top-41 with the ECO partition merged into its GDS. It is
+judged by the sign-off runs of ``dcv_part_eco1`` and ``dcv_top_eco1`` in
+run eco-01, with the specification's limits, as release 1.2 was
+(section 16.5).
+
+16. ECO 1
+=========
+
+Release 1.3 is release 1.2 with ECO 1, which holds the update's result at
+one LSB. The change lies in the next state of one register of the
+correlator. It is applied as a scripted ECO to the routed partition of
+release 1.2, whose pins, clock tree, placed cells and abstract it keeps,
+and the top's layout is not changed. The layout figures of this section
+come from the ECO's layout run, run eco-01, and release 1.3 is judged by
+the sign-off runs of ``dcv_part_eco1`` and ``dcv_top_eco1`` in run eco-01
+(section 16.5).
+
+16.1 Change
+-----------
+
+The update multiplies the correlation into the old estimate, so an
+estimate pixel that rounds to 0 can never rise again. In a dark background
+beside a dim cluster such a pixel stays at 0 for the rest of the tile, and
+the cluster loses its edge. From ECO 1 on the new estimate is
+
+  e' = max(1, min(65,535, (e g + 2^13) >> 14))
+
+where release 1.2 computes min(65,535, (e g + 2^13) >> 14) (interface,
+section 6). The first estimate, 4 o, is unchanged. Every pixel that leaves
+the block after one or more iterations is therefore at least 1. Function,
+ports, register ring and tile schedule are otherwise unchanged, and a tile
+takes as many cycles as in release 1.2.
+
+In ``dcv_correlator`` the change falls in the saturation stage, from
+``rounded_1`` to ``out_estimate``. Only the next state of
+``out_estimate[0]`` changes, as the following table shows, with saturate =
+\|rounded_1[17:16].
+
+====================  ====================================  ==========================================
+register bits         release 1.2                           release 1.3
+====================  ====================================  ==========================================
+out_estimate[15:1]    saturate ? 0x7FFF : rounded_1[15:1]   unchanged
+out_estimate[0]       saturate \| rounded_1[0]              saturate \| rounded_1[0] \|
+                                                            (rounded_1[15:1] == 0)
+====================  ====================================  ==========================================
+
+No register is added, removed or renamed. The partition's scan chains,
+clock gates, clock tree and pins therefore stay as they are.
+
+16.2 Frozen design
+------------------
+
+ECO 1 starts from release 1.2 (commit 97be3ca), which stays frozen. Its
+RTL, constraints, testbench, test cases and flow are not edited, and
+``make`` rebuilds its routed databases byte for byte. The rebuild must
+give the checksums of run clean-07, listed below (sha256, first eight
+digits).
+
+==============  ==============================  ==============================
+database        partition (``build/dcv_part``)  top (``build/dcv_top``)
+==============  ==============================  ==============================
+routed DEF      d8ee974f                        37bb6851
+GDS             d2cb0e71                        871bb22d
+==============  ==============================  ==============================
+
+The ECO's partition is built in ``build/dcv_part_eco1``, beside the frozen
+partition in ``build/dcv_part``, and its top in ``build/dcv_top_eco1``.
+
+16.3 Patch
+----------
+
+Every RTL, model, test-generator, case and bench change of ECO 1 is held
+in one patch, ``eco/eco1.patch``. ``make eco1-src`` copies ``rtl/``,
+``tb/``, ``model/``, ``designs/``, ``tests/conftest.py``,
+``tests/gen_cases.py``, ``tests/test_model.py`` and ``tests/cases/`` to
+``build/eco1/src`` and applies the patch there. The checkout itself is
+never patched. The ECO's synthesis, bench and sign-off read the copy, in
+which the following differs from release 1.2.
+
+* The RTL holds the change of section 16.1, and the design descriptions
+  list the patched RTL.
+* The patched model gives the new estimate of section 16.1, and its tests
+  change with it.
+* Every expected output is generated again by the patched model. Two cases
+  change: kernels, whose all-zero kernel subtile gives 4,096 ones where
+  release 1.2 gives zeros, and edges, in which 216 zeros become 1.
+* The patched bench reads its cases from ``build/eco1/src/tests/cases``.
+  The sign-off command runs the bench from the project's root, where
+  ``tests/cases`` holds release 1.2's expected outputs, which fail against
+  the floor.
+* The bench has a new case, dark, and an assertion on the floor (section
+  16.6).
+
+16.4 ECO steps
+--------------
+
+``make part-eco1`` runs the partition's steps below, and ``make top-eco1``
+then the top's.
+
+1. **Synthesis.** The patched RTL is synthesized with the frozen synthesis
+   rule and settings.
+2. **Cone comparison** (``flow/eco_cone.py``). The frozen and the patched
+   synthesized netlists are compared at every cone end, which is each
+   input of a register, clock gate or macro and each output port.
+   Registers, clock gates and macros are paired by name, while net and
+   gate names are not compared. Ends whose structure digests are equal are
+   alike. Ends whose structure differs are simulated bit-parallel with
+   random and sparse patterns, and those that simulation does not tell
+   apart are proved equal together in one combinational check (ABC's
+   ``cec``). The stage fails on any changed end other than the D input of
+   ``u_correlator.out_estimate[0]`` (``ECO1_REGISTERS``). It writes the
+   new cone as Tcl lists, in the frozen routed netlist's names, and stops
+   at nets whose logic the frozen netlist already holds.
+3. **Patch** (stage ``5_6_patch``, ``flow/eco_patch.tcl``), on the frozen
+   routed database ``6_final.odb``. The frozen final stage removed the
+   parent's routing reserve (``PARENT_RESERVE``: M6 over x = 0 to 60 um
+   along the spine edge, and M5 over x = 0 to 0.9 um between y = 33 and
+   144.5 um, section 7.1) before it saved the database, and the correlator
+   lies under the M6 area. The stage therefore first recreates the reserve
+   as routing blockages, those of the frozen global route, read back from
+   the frozen fill stage's DEF (88 on M6 and 1 on M5, the counts that the
+   frozen global route printed). Without them the router can use M6 there,
+   and a wire of the partition's own nets in the reserve either closes it
+   in the abstract, which then differs from the frozen one, or touches the
+   top's frozen M6 wires, as seven jogs did in run top-12 (35 LVS shorts).
+   The stage then removes the fillers, adds the cone and moves the D pin
+   of ``out_estimate[0]`` onto the cone's output. The register is an
+   ``SDFHx1`` scan flop, whose D is its functional input. Gates that drive
+   nothing any more are removed, the new cells are legalized with every
+   other cell locked, and the wires of the nets whose pins changed are
+   removed.
+4. **Route** (stage ``5_7_route``, ``flow/eco_route.tcl``). A global route
+   with the frozen layer adjustments (``ROUTE_ADJUSTMENTS``) gives the
+   guides, and the detailed router routes only the nets without wires. The
+   stage fails if a router marker or a wiring fault is left.
+5. **Fill, final stage and views.** The frozen stage scripts run unchanged
+   in the ECO's folder. ``6_1_fill`` (``fill.tcl``) fills again, ``6_final``
+   (``final.tcl``) removes the reserve again and writes the DEF, netlist
+   and SPEF, and ``abstract.tcl`` writes the LEF and one timing view per
+   corner in a session of its own. The GDS is then streamed.
+   ``flow/lef_compare.py`` fails unless the new LEF equals the frozen one
+   shape for shape and text for text, with the obstruction counts per
+   layer, the partition's own metal included.
+6. **Top.** The top's layout is the frozen one. ``build/dcv_top_eco1``
+   holds copies of the frozen top's DEF, netlist and SPEF, and the top's
+   GDS is merged again with the ECO partition's GDS in place of the
+   frozen partition's.
+
+The cone comparison of run eco-01 read the figures below. The proved
+equal count is one of pairs of driving nets, so ends that share a net
+count once.
+
+=========================================  ==========================================
+figure                                     run eco-01
+=========================================  ==========================================
+registers, clock gates and macros paired   4,735 (4,718 registers)
+cone ends                                  9,761
+alike by structure                         8,068
+proved equal, pairs of nets                1,685
+changed                                    1, ``u_correlator.out_estimate[0]`` D
+new cone                                   7 cells, 1 pin moved
+=========================================  ==========================================
+
+The cone reads the QN pins of ``rounded_1[0]`` to ``rounded_1[15]`` and
+the frozen gate ``_23833_``, an AND2 of the QN pins of ``rounded_1[16]``
+and ``rounded_1[17]``, whose output is the inverse of saturate. Its cells,
+as the patch stage of run eco-01 placed them, are listed below.
+
+==============  ==========  ===================================  ==================================  ================
+cell            type        output                               inputs                              place (um)
+==============  ==========  ===================================  ==================================  ================
+``eco1_cell6``  INVx1       rounded_1[0]                         QN of rounded_1[0]                  39.042, 79.65
+``eco1_cell5``  INVx1       saturate                             ``_23833_``                         43.956, 79.11
+``eco1_cell3``  AND4x1      rounded_1[8:5] == 0                  QN of rounded_1[5] to [8]           41.148, 78.57
+``eco1_cell4``  AND4x1      rounded_1[12:9] == 0                 QN of rounded_1[9] to [12]          44.550, 79.65
+``eco1_cell2``  AND5x1      rounded_1[8:1] == 0                  ``eco1_cell3``, QN of rounded_1[1]  40.068, 78.84
+                                                                 to [4]
+``eco1_cell1``  AND5x1      rounded_1[15:1] == 0                 ``eco1_cell2``, ``eco1_cell4``, QN  44.928, 80.19
+                                                                 of rounded_1[13] to [15]
+``eco1_cell0``  OR3x1       next state of out_estimate[0]        ``eco1_cell1``, ``eco1_cell5``,     41.958, 79.65
+                                                                 ``eco1_cell6``
+==============  ==========  ===================================  ==================================  ================
+
+The old next-state gate, ``_23834_`` (NAND2x1 of the QN of
+``rounded_1[0]`` and the output of ``_23833_``), drove nothing else and is
+the one gate removed. The stages of run eco-01 read the figures below.
+
+=============================================  ==========================================  ============
+figure                                         value                                       stage
+=============================================  ==========================================  ============
+blockages of the parent's reserve restored     89                                          5_6_patch
+cells added, removed                           7, 1 (``_23834_``)                          5_6_patch
+largest move in legalization                   0.6 um, new cells only                      5_6_patch
+nets with their wires removed                  24: 16 QN nets of ``rounded_1``, the        5_6_patch
+                                               output of ``_23833_`` and the 7 new nets
+router markers, wiring faults                  0, 0                                        5_7_route
+standard cells                                 21,731 (21,725 in run part-28)              6_final
+utilization                                    53.14% (53.13%)                             6_final
+setup at SS, hold at FF, flow's report         +36.9 ps, +10.0 ps (the same in the         6_final
+                                               frozen ``6_final``)
+LEF obstructions, M1 to M6, and pins           1, 1, 1, 712, 3, 98 and 547, as in the      abstract
+                                               frozen LEF (LEF PASS)
+=============================================  ==========================================  ============
+
+The old net of the D pin went with its gate and is not among the 24. No
+timing repair was needed after the route.
+
+16.5 Sign-off configurations
+----------------------------
+
+Release 1.3 is signed off with ``signoff/dcv_part_eco1.toml`` and
+``signoff/dcv_top_eco1.toml``. Each includes the locked limits of the same
+name, which equal the frozen level's limits, and keeps the frozen level's
+modes, port budgets, macros, scan and crossings. Both read the design
+descriptions of the patched copy. The partition's synthesis is the patched
+synthesis. The top's ``dcv_part`` macro is the ECO partition's LEF, GDS and
+timing views, with the sign-off run of ``dcv_part_eco1`` as its report.
+
+The ``[frozen]`` table of each level names the layout that the ECO starts
+from and what must stay as it was. The tables are listed below.
+
+=================  ==================================  =========================  ==========================================
+level              start                               kept                       allowed to differ
+=================  ==================================  =========================  ==========================================
+``dcv_part_eco1``  frozen partition's routed DEF       ports, pins, pin order,    the new cells, the wires of the touched
+                   (``build/dcv_part/6_final.def``)    outline, clock tree,       nets, and ``_23834_``, which is listed
+                                                       placement                  under ``except`` with its reason
+``dcv_top_eco1``   frozen top's routed netlist         ports, netlist, clock      the ``dcv_part`` macro's views. The DEF
+                   (``build/dcv_top/6_final.v``)       tree                       and GDS are held by
+                                                                                  ``make check-top-layout``
+=================  ==================================  =========================  ==========================================
+
+The top starts from its routed netlist and not from its DEF, because its
+final DEF is the frozen one, and a start equal to the final DEF cannot be
+compared ("Itaipu-DCV deconvolver: design review", section 3, E-1).
+``make check-top-layout`` holds the top's DEF equal to the frozen one and
+its GDS different only in the ``dcv_part`` cell. It was seen to fail on a
+changed DEF.
+
+The ECO's size is bounded by the goals below. The measured column comes
+from a sign-off run of ``dcv_part_eco1`` with the frozen check alone, on
+the layout of run eco-01.
+
+=================  =================  =================  ========================
+figure             ``dcv_part_eco1``  ``dcv_top_eco1``   partition, frozen check
+=================  =================  =================  ========================
+cells added        at most 30         0                  7
+cells removed      at most 30         0                  1
+cells resized      at most 30         0                  0
+cells moved        0                                     0
+nets rerouted      at most 200                           25
+=================  =================  =================  ========================
+
+Every target of release 1.2 stands on the ECO levels, as listed below.
+
+=========================================  =============================================================
+target                                     bound
+=========================================  =============================================================
+setup at SS, func and shift                +24 ps or more at each level and flat
+hold at FF, func and shift                 +5 ps or more at each level and flat
+static IR drop                             1.0% in the partition, 2.0% in the top
+tile cycles, latencies                     35,000 for a four-iteration tile, and 6, 6 and 5 cycles
+                                           (section 8)
+SLVT share, utilization, channels          32%, 53% in the partition, 10 um
+port budgets                               late budgets, input minimum delays and output promises
+                                           (section 7.6)
+scan and reset                             shift through every chain and the four-state reset run, on
+                                           the ECO netlists
+=========================================  =============================================================
+
+16.6 Tests
+----------
+
+The bench of the ECO levels is the patched bench in the patched copy, with
+the expected outputs of the patched model. It runs every case of section
+12.1 and one more, dark: a zero background with dim point sources and a
+kernel whose weight lies mostly off its centre, at 1 and 4 iterations
+(``+test=dark``). An assertion of the patched bench fails on any egress
+pixel of 0 after an iteration. The dark case fails on the frozen RTL and on
+the frozen netlist.
+
+The tests of ECO 1 are listed below.
+
+====================================  ====================================  ============================================
+test                                  run by                                holds
+====================================  ====================================  ============================================
+bench, gate-level runs, coverage      sign-off of ``dcv_part_eco1`` and     the patched bench and cases on the patched
+                                      ``dcv_top_eco1``                      RTL and on the ECO netlists
+mutants                               sign-off of both ECO levels           the bench's mutant score on the patched RTL
+model tests                           the patched ``tests/test_model.py``   the checks of section 12.3, changed for
+                                                                            the floor
+equivalence                           sign-off equiv and rtl of both ECO    ECO netlists against the patched synthesis
+                                      levels                                and the patched RTL
+final netlist against patched RTL     ``make part-eco1-equiv``              the ECO partition's ``6_final`` netlist,
+                                                                            with ``scan_en`` at 0
+scan shift, four-state reset          the scan and reset checks on the      every chain shifts through, no unknown
+                                      ECO netlists                          control output after either reset
+cone                                  ``make eco1-cone-check``              the synthesized netlists alone, without
+                                                                            the routed layout
+abstract                              ``flow/lef_compare.py``               the ECO LEF equal to the frozen one
+top layout                            ``make check-top-layout``             the top DEF equal to the frozen one, the
+                                                                            GDS different only in ``dcv_part``
+====================================  ====================================  ============================================
+
+Three of these checks were seen to fail on a faulty input. With
+``tests/eco/two_registers.patch``, which also changes the next state of
+``out_estimate[1]``, the cone check ends in CONE FAIL and names
+``out_estimate[1]``. The LEF comparison failed on a LEF with one added M5
+rectangle, and the top-layout check on a changed DEF.
+
+In run eco-01 the cone comparison ended in CONE PASS, the LEF comparison
+in LEF PASS, and ``make part-eco1-equiv`` in EQUIVALENT (exit 0). The
+sign-off figures of the ECO levels other than the frozen check's are not
+given in this section.
+
+The checks of every landing run the ECO configuration's ``--only
+lock,design,bench,mutants`` on the patched copy, in place of the frozen
+configuration's, then ``make eco1-cone-check``, and an early sign-off of
+both ECO levels on their synthesized netlists.
