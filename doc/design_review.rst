@@ -174,3 +174,48 @@ departures from the architecture plan in section 11 of the specification.
 |       | mirror writes fall behind by 4 a     |          |                                      |                            |
 |       | row.                                 |          |                                      |                            |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------+
+
+3. ECO 1
+========
+
+ECO 1, the floor on the estimate, is described in section 12 of
+"Itaipu-DCV Deconvolver Block: Architecture Plan". It had one review of
+its own, made in the same way and independently of the ECO's design, from
+the requirements, the plan and the built release 1.2. Three faults
+could be shown with a failing case, and they are listed below with the
+fixes of section 16 of the specification. The floor formula, the unchanged
+registers, scan and clock tree, the egress, halo and mirror data, the zero
+divisor, the timing of the changed stage, the partition's frozen placement
+with its refill, the top level's check, the lock and the rebuild of the
+frozen databases were worked out again and found sound.
+
++-------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| ID    | Failing case                         | Severity | Fix, or reason for none              | Covered by                 |
++=======+======================================+==========+======================================+============================+
+| E-1   | The top's layout does not change, so | high     | The top's table starts from the      | The frozen check of the    |
+|       | a ``[frozen]`` table that starts     |          | frozen top's routed netlist and      | sign-off run of            |
+|       | from the frozen top's DEF compares   |          | keeps ports, netlist and clock tree. | dcv_top_eco1 in run        |
+|       | the final DEF with itself. The       |          | An own check holds the top's DEF     | eco-01. make               |
+|       | frozen check cannot run on that, and |          | equal to the frozen one and its GDS  | check-top-layout, seen to  |
+|       | dcv_top_eco1 would end in SIGNOFF    |          | different only in the ``dcv_part``   | fail once on a changed     |
+|       | FAIL.                                |          | cell (specification, section 16.5).  | DEF.                       |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| E-2   | The final stage removes the parent's | high     | The ECO's patch stage recreates the  | The LEF comparison of run  |
+|       | routing reserve (M6 over x = 0 to 60 |          | reserve as the frozen global route   | eco-01 (LEF PASS). lvs and |
+|       | um, and M5 along the edge) before    |          | does, and the final stage removes it | drc of the sign-off run of |
+|       | the database is saved, and the       |          | again before writing. The ECO fails  | dcv_top_eco1 in run        |
+|       | correlator lies under the M6 area.   |          | when its LEF differs from the frozen | eco-01, on the merged GDS. |
+|       | ECO routing there either changes the |          | one (specification, section 16.4).   |                            |
+|       | LEF or shorts against the top's      |          |                                      |                            |
+|       | frozen M6 wires, as seven jogs gave  |          |                                      |                            |
+|       | 35 LVS shorts in run top-12.         |          |                                      |                            |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------+
+| E-3   | The sign-off command runs the bench  | medium   | The patched bench reads the copy's   | The bench of the sign-off  |
+|       | from the project's root, where       |          | cases, every expected output is      | runs of dcv_part_eco1 and  |
+|       | ``tests/cases`` holds release 1.2's  |          | generated again by the patched       | dcv_top_eco1 in run        |
+|       | outputs. With the floor, kernels     |          | model, and the model's tests change  | eco-01. The dark case,     |
+|       | (the all-zero kernel subtile, 4,096  |          | in the copy (specification, section  | which fails on the frozen  |
+|       | zeros) and edges (216 zeros) give 1  |          | 16.3).                               | design.                    |
+|       | where the files expect 0, so bench,  |          |                                      |                            |
+|       | gatesim, coverage and mutants fail.  |          |                                      |                            |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------+
