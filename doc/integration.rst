@@ -14,7 +14,8 @@ edge to the egress side, and is fed from above on M9. The ports, registers
 and access rules are given in "Itaipu-DCV deconvolver: interface", and the
 design behind the figures below in "Itaipu-DCV deconvolver: specification".
 
-These notes describe release 1.2. Every figure names the run that made it.
+These notes describe release 1.2, and section 8 gives what release 1.3
+changes. Every figure names the run that made it.
 The partition is that of run part-28 and the top that of run top-41, both
 made again byte for byte and signed off by the clean build run clean-07
 (specification, section 13). Release 1.1's figures stand in this document at commit
@@ -578,3 +579,56 @@ SRAMs' typical views also make these figures estimates: the timing at SS
 and FF of every path that starts or ends at an SRAM, the power and drop of
 section 2.2, and the clock figures of section 3 as far as the SRAMs' clock
 pins load the trees.
+
+8. Release 1.3
+==============
+
+Release 1.3 is release 1.2 with ECO 1, which holds every new estimate at 1
+or more (interface, section 6). Inside each partition the correlator's
+saturation stage gains 7 cells and loses 1, and the top's own layout is
+that of release 1.2 (specification, section 16). From release 1.3 on,
+every pixel that leaves the block after one or more iterations is at least
+1, where release 1.2 could return 0. Expected egress data that a chip's
+tests took from release 1.2 must be generated again for release 1.3.
+
+Ports, registers, the register ring and the tile's cycles are those of
+release 1.2. The partition keeps its pins, outline, clock tree and every
+placed cell, and no register is added, removed or renamed. The views that
+change, and those that an integrator keeps, are listed below.
+
+===========================  ===========================================  ===============
+view                         release 1.3                                  run
+===========================  ===========================================  ===============
+top GDS                      merged again, with the ECO partition's GDS   eco-01
+                             in the eight ``dcv_part`` instances, from a
+                             copy of release 1.2's top DEF. ``make
+                             check-top-layout`` holds it different only
+                             in the ``dcv_part`` cell
+partition GDS                changed                                      eco-01
+partition netlist            changed, 7 cells added and ``_23834_``       eco-01
+                             removed
+partition SPEF               changed, 24 nets routed again                eco-01
+Liberty, SS, TT and FF       written again from the ECO partition         eco-01
+LEF abstract                 unchanged, equal to release 1.2's shape for  eco-01, part-28
+                             shape, the own metal in the parent's
+                             windows included
+top DEF, netlist and SPEF    unchanged                                    top-41
+SDC of both levels, port     unchanged
+budgets
+pin orders                   unchanged                                    part-28, top-41
+===========================  ===========================================  ===============
+
+An integrator must therefore take again the partition's GDS, netlist, SPEF
+and timing views, and the top's GDS. The outline and pins of section 1,
+the supply grid, feed points and blockages of section 2, the clocks and
+resets of sections 3 and 4, the port budgets and promises of section 5 and
+the chains and test mode of section 6 stay as they are. The figures of
+sections 1 to 7 were measured on release 1.2.
+
+Release 1.3 is judged by the sign-off runs of ``dcv_part_eco1`` and
+``dcv_top_eco1`` in run eco-01, with the specification's limits, as
+release 1.2 was. The flow's own report of the ECO partition reads +36.9 ps
+of setup at SS and +10.0 ps of hold at FF (run eco-01), as the frozen
+partition's final stage did, and no timing repair was needed. The
+partition's sign-off figures, its power and drop, and the top's and flat
+figures of release 1.3 are not given in these notes.
