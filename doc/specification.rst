@@ -1803,7 +1803,8 @@ Release 1.3 is signed off with ``signoff/dcv_part_eco1.toml`` and
 name, which equal the frozen level's limits, and keeps the frozen level's
 modes, port budgets, macros, scan and crossings. Both read the design
 descriptions of the patched copy. The partition's synthesis is the patched
-synthesis. The top's ``dcv_part`` macro is the ECO partition's LEF, GDS and
+one, and the top's is the frozen top's, whose own logic the patch does not
+touch. The top's ``dcv_part`` macro is the ECO partition's LEF, GDS and
 timing views, with the sign-off run of ``dcv_part_eco1`` as its report.
 
 The ``[frozen]`` table of each level names the layout that the ECO starts
@@ -1879,8 +1880,8 @@ bench, gate-level runs, coverage      sign-off of ``dcv_part_eco1`` and     the 
 mutants                               sign-off of both ECO levels           the bench's mutant score on the patched RTL
 model tests                           the patched ``tests/test_model.py``   the checks of section 12.3, changed for
                                                                             the floor
-equivalence                           sign-off equiv and rtl of both ECO    ECO netlists against the patched synthesis
-                                      levels                                and the patched RTL
+equivalence                           sign-off equiv and rtl of both ECO    each ECO netlist against its level's
+                                      levels                                synthesis and against the patched RTL
 final netlist against patched RTL     ``make part-eco1-equiv``              the ECO partition's ``6_final`` netlist,
                                                                             with ``scan_en`` at 0
 scan shift, four-state reset          the scan and reset checks on the      every chain shifts through, no unknown
