@@ -1743,9 +1743,10 @@ count once.
 =========================================  ==========================================
 figure                                     run eco-01
 =========================================  ==========================================
-registers, clock gates and macros paired   4,735 (4,718 registers)
-cone ends                                  9,761
-alike by structure                         8,068
+registers, clock gates and macros paired   4,745 (4,718 registers, 17 clock gates,
+                                           10 SRAMs)
+cone ends                                  11,179
+alike by structure                         9,473
 proved equal, pairs of nets                1,685
 changed                                    1, ``u_correlator.out_estimate[0]`` D
 new cone                                   7 cells, 1 pin moved
