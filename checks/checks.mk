@@ -6,18 +6,35 @@ ifndef SIM
 include tools/tools.mk
 endif
 
-CHECKS_BUILD := build/checks
+# ---------------------------------------------------------------- levels
+# Each level's build folder and sign-off run, the sources of the RTL runs,
+# the latency bench's folder and the folder of the results.
+CHECKS_PART_BUILD   ?= build/dcv_part
+CHECKS_TOP_BUILD    ?= build/dcv_top
+CHECKS_PART_SIGNOFF ?= build/signoff/dcv_part
+CHECKS_TOP_SIGNOFF  ?= build/signoff/dcv_top
+CHECKS_SOURCE       ?= .
+CHECKS_BENCH        ?= build/bench
+CHECKS_BUILD        ?= build/checks
+
+LEVEL_FOLDERS = --part-build $(CHECKS_PART_BUILD) --top-build $(CHECKS_TOP_BUILD)
 
 # $(1) is the script and its arguments, $(2) the name of its record.
 CHECKS_RUN    = python3 -B checks/$(1) > $(CHECKS_BUILD)/$(2).txt 2>&1; \
                 code=$$?; cat $(CHECKS_BUILD)/$(2).txt; [ $$code -eq 0 ]
 
 # Layouts default to each level's latest DEF; give a stage's files to pin one.
-SCAN_PART_DEF ?=
-SCAN_TOP_DEF  ?=
+SCAN_PART_DEF    ?=
+SCAN_TOP_DEF     ?=
+SCAN_PART_CHAINS ?= $(CHECKS_PART_BUILD)/reports/scan_chains.txt
+SCAN_TOP_CHAINS  ?= $(CHECKS_TOP_BUILD)/reports/scan_chains.txt
 TARGETS_PART_DEF ?=
 TARGETS_TOP_DEF  ?=
-LATENCY_LOG   ?= build/bench/sim/logs/latency.log
+LATENCY_LOG      ?= $(CHECKS_BENCH)/sim/logs/latency.log
+
+# The netlist runs of the reset check read the synthesized netlists.
+RESET_PART_NETLIST ?= $(CHECKS_PART_BUILD)/synth.v
+RESET_TOP_NETLIST  ?= $(CHECKS_TOP_BUILD)/synth.v
 
 # Flat timing reads each level's latest stage netlist and SPEF unless they
 # are named here. FLAT_ESTIMATED=1 times the latest layouts with parasitics
@@ -28,11 +45,6 @@ FLAT_TOP_SPEF     ?=
 FLAT_PART_SPEF    ?=
 FLAT_ESTIMATED    ?=
 
-# Clock arrival reads each level's latest stage netlist and the SPEF of its
-# sign-off run; a snapshot's folders can be named instead.
-ARRIVAL_BUILD   ?=
-ARRIVAL_SIGNOFF ?=
-
 optional = $(if $(2),$(1) $(2))
 
 .PHONY: check-scan check-reset check-flat-timing check-port-budgets check-targets check-clock-arrival checks
@@ -41,9 +53,12 @@ $(CHECKS_BUILD):
 	@mkdir -p $@
 
 # ---------------------------------------------------------------- scan shift
+SCAN_ARGUMENTS = $(LEVEL_FOLDERS) --part-chains $(SCAN_PART_CHAINS) --work $(CHECKS_BUILD)/scan \
+                 $(call optional,--part-def,$(SCAN_PART_DEF))
+
 check-scan: | $(CHECKS_BUILD)
-	@$(call CHECKS_RUN,scan_shift.py dcv_part $(call optional,--part-def,$(SCAN_PART_DEF)),scan_dcv_part)
-	@$(call CHECKS_RUN,scan_shift.py dcv_top $(call optional,--part-def,$(SCAN_PART_DEF)) \
+	@$(call CHECKS_RUN,scan_shift.py dcv_part $(SCAN_ARGUMENTS),scan_dcv_part)
+	@$(call CHECKS_RUN,scan_shift.py dcv_top $(SCAN_ARGUMENTS) --top-chains $(SCAN_TOP_CHAINS) \
 	  $(call optional,--def,$(SCAN_TOP_DEF)),scan_dcv_top)
 
 # ---------------------------------------------------------------- reset
@@ -52,34 +67,38 @@ check-reset: | $(CHECKS_BUILD)
 	@status=0; \
 	for level in dcv_part dcv_top; do \
 	  for view in rtl netlist; do \
-	    $(call CHECKS_RUN,reset_x.py $$level $$view,reset_$${level}_$$view) || status=1; \
+	    $(call CHECKS_RUN,reset_x.py $$level $$view --source $(CHECKS_SOURCE) --part-netlist $(RESET_PART_NETLIST) \
+	      --top-netlist $(RESET_TOP_NETLIST) --work $(CHECKS_BUILD)/reset,reset_$${level}_$$view) || status=1; \
 	  done; \
 	done; \
 	exit $$status
 
 # ---------------------------------------------------------------- flat timing
+FLAT_FILES = $(LEVEL_FOLDERS) \
+  $(call optional,--top-netlist,$(FLAT_TOP_NETLIST)) $(call optional,--part-netlist,$(FLAT_PART_NETLIST)) \
+  $(call optional,--top-spef,$(FLAT_TOP_SPEF)) $(call optional,--part-spef,$(FLAT_PART_SPEF))
+
 check-flat-timing: | $(CHECKS_BUILD)
-	@$(call CHECKS_RUN,flat_timing.py $(if $(FLAT_ESTIMATED),--estimated) \
-	  $(call optional,--top-netlist,$(FLAT_TOP_NETLIST)) $(call optional,--part-netlist,$(FLAT_PART_NETLIST)) \
-	  $(call optional,--top-spef,$(FLAT_TOP_SPEF)) $(call optional,--part-spef,$(FLAT_PART_SPEF)),flat_timing)
+	@$(call CHECKS_RUN,flat_timing.py $(if $(FLAT_ESTIMATED),--estimated) $(FLAT_FILES) \
+	  --work $(CHECKS_BUILD)/flat,flat_timing)
 
 # ---------------------------------------------------------------- port budgets
 check-port-budgets: | $(CHECKS_BUILD)
-	@$(call CHECKS_RUN,port_budgets.py \
-	  $(call optional,--top-netlist,$(FLAT_TOP_NETLIST)) $(call optional,--part-netlist,$(FLAT_PART_NETLIST)) \
-	  $(call optional,--top-spef,$(FLAT_TOP_SPEF)) $(call optional,--part-spef,$(FLAT_PART_SPEF)),port_budgets)
+	@$(call CHECKS_RUN,port_budgets.py $(FLAT_FILES) --work $(CHECKS_BUILD)/budgets,port_budgets)
 
 # ---------------------------------------------------------------- clock arrival
 check-clock-arrival: | $(CHECKS_BUILD)
-	@$(call CHECKS_RUN,clock_arrival.py $(call optional,--build,$(ARRIVAL_BUILD)) \
-	  $(call optional,--signoff,$(ARRIVAL_SIGNOFF)),clock_arrival)
+	@$(call CHECKS_RUN,clock_arrival.py $(LEVEL_FOLDERS) --part-signoff $(CHECKS_PART_SIGNOFF) \
+	  --top-signoff $(CHECKS_TOP_SIGNOFF) --work $(CHECKS_BUILD)/arrival,clock_arrival)
 
 # ---------------------------------------------------------------- targets
 # The latency bench runs first, so that its figures follow the RTL.
 check-targets: | $(CHECKS_BUILD)
-	@$(MAKE) --no-print-directory -f tb/bench.mk latency > $(CHECKS_BUILD)/latency_bench.txt 2>&1 \
+	@$(MAKE) --no-print-directory -f tb/bench.mk latency BENCH_DESIGN=$(CHECKS_SOURCE)/designs/dcv_top.json \
+	  BENCH_BUILD=$(CHECKS_BENCH) > $(CHECKS_BUILD)/latency_bench.txt 2>&1 \
 	  || { tail -5 $(CHECKS_BUILD)/latency_bench.txt; exit 1; }
-	@$(call CHECKS_RUN,targets.py --latency-log $(LATENCY_LOG) \
+	@$(call CHECKS_RUN,targets.py $(LEVEL_FOLDERS) --latency-log $(LATENCY_LOG) \
+	  --bench-files $(CHECKS_BENCH)/sim/latency.f --source $(CHECKS_SOURCE) \
 	  $(call optional,--part-def,$(TARGETS_PART_DEF)) $(call optional,--top-def,$(TARGETS_TOP_DEF)),targets)
 
 checks: check-scan check-reset check-flat-timing check-port-budgets check-targets

@@ -28,14 +28,14 @@ LIBERTY_WARNING = re.compile(r"Warning 1212: \S+\.lib(\.gz)? line \d+, timing gr
 def session(level, corner, arguments, work):
     libs = corner_libs(corner, level_setting(level, "MACROS"))
     if level == "dcv_top":
-        libs.append(existing(arguments.build / "dcv_part" / f"dcv_part_{PART_VIEWS[corner]}.lib",
+        libs.append(existing(arguments.folders["dcv_part"] / f"dcv_part_{PART_VIEWS[corner]}.lib",
                              "partition timing view"))
-    netlist = latest_stage_file(level, "v", arguments.build)
+    netlist = latest_stage_file(level, "v", folder=arguments.folders[level])
     environment = {
         "ARRIVAL_LEVEL": level,
         "ARRIVAL_LIBS": " ".join(map(str, libs)),
         "ARRIVAL_NETLIST": str(netlist),
-        "ARRIVAL_SPEF": str(existing(arguments.signoff / level / "parasitics" / f"{corner}.spef", "sign-off SPEF")),
+        "ARRIVAL_SPEF": str(existing(arguments.runs[level] / "parasitics" / f"{corner}.spef", "sign-off SPEF")),
         "ARRIVAL_SDC": str(existing(arguments.sdc_dir / f"{level}.{arguments.mode}.sdc", "constraints")),
     }
     log = work / f"{level}_{corner}.log"
@@ -87,16 +87,24 @@ def main():
     parser.add_argument("--mode", default="func")
     parser.add_argument("--build", type=Path, default=BUILD, help="folder of the levels' routed netlists and views")
     parser.add_argument("--signoff", type=Path, default=BUILD / "signoff", help="folder of the levels' sign-off runs")
+    parser.add_argument("--part-build", type=Path, help="the partition's build folder (default: in --build)")
+    parser.add_argument("--top-build", type=Path, help="the top's build folder (default: in --build)")
+    parser.add_argument("--part-signoff", type=Path, help="the partition's sign-off run (default: in --signoff)")
+    parser.add_argument("--top-signoff", type=Path, help="the top's sign-off run (default: in --signoff)")
     parser.add_argument("--sdc-dir", type=Path, default=ROOT / "constraints")
     parser.add_argument("--work", type=Path, default=BUILD / "checks" / "arrival")
     arguments = parser.parse_args()
     levels = arguments.level or list(LEVELS)
     corners = arguments.corner or list(CORNERS)
     arguments.work.mkdir(parents=True, exist_ok=True)
+    arguments.folders = {"dcv_part": arguments.part_build or arguments.build / "dcv_part",
+                         "dcv_top": arguments.top_build or arguments.build / "dcv_top"}
+    arguments.runs = {"dcv_part": arguments.part_signoff or arguments.signoff / "dcv_part",
+                      "dcv_top": arguments.top_signoff or arguments.signoff / "dcv_top"}
 
     jobs = [(level, corner) for level in levels for corner in corners]
     for level, corner in jobs:
-        existing(arguments.signoff / level / "parasitics" / f"{corner}.spef", "sign-off SPEF")
+        existing(arguments.runs[level] / "parasitics" / f"{corner}.spef", "sign-off SPEF")
     with ThreadPoolExecutor(max_workers=SESSIONS) as pool:
         futures = {job: pool.submit(session, *job, arguments, arguments.work) for job in jobs}
         sessions = {job: future.result() for job, future in futures.items()}
@@ -108,6 +116,8 @@ def main():
         netlist, spef, _, _ = sessions[(level, corners[0])]
         print(f"  {level} netlist {netlist}")
         print(f"  {level} spef    {Path(spef).parent}/<corner>.spef")
+        if level == "dcv_top":
+            print(f"  {level} views   {arguments.folders['dcv_part']}/dcv_part_{{slow,typical,fast}}.lib")
     print(f"{'level':9} {'corner':6} {'clock':9} {'registers':11} {'count':>5} {'min':>7} {'mean':>7} {'max':>7} "
           f"{'early':>7} {'late':>7}")
     for level, corner in jobs:

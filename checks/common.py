@@ -2,6 +2,7 @@
 # common.py   Paths, kit views and tool calls of the checks
 # ============================================================================
 
+import json
 import os
 import re
 import shlex
@@ -30,17 +31,18 @@ def stage_key(path):
     return (int(match.group(1)), int(match.group(2)) if match.group(2) else 98)
 
 
-def latest_stage_file(level, suffix, build=BUILD):
-    """The level's file of the latest stage that wrote one with this suffix."""
-    folder = Path(build) / level
+def latest_stage_file(level, suffix, build=BUILD, folder=None):
+    """The level's file of the latest stage that wrote one with this suffix,
+    in folder or else in build/<level>."""
+    folder = Path(folder) if folder else Path(build) / level
     candidates = [path for path in folder.glob(f"*.{suffix}") if stage_key(path) >= (0, 0)]
     if not candidates:
         raise CheckError(f"no stage of {level} in {folder} wrote a .{suffix} file")
     return max(candidates, key=stage_key)
 
 
-def latest_def(level, build=BUILD):
-    return latest_stage_file(level, "def", build)
+def latest_def(level, build=BUILD, folder=None):
+    return latest_stage_file(level, "def", build, folder)
 
 
 def existing(path, what):
@@ -71,13 +73,20 @@ def platform():
     return folder
 
 
-def level_lefs(level, abstracts=True):
+def level_lefs(level, abstracts=True, part_folder=None):
+    """Kit, macro and, for the top, partition LEFs. With part_folder given,
+    the partition's abstract is read from there instead of the folder that
+    flow/dcv_top.mk names."""
     lef = platform() / "lef"
     files = [lef / "asap7_tech_1x_201209.lef"]
     files += [lef / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in VT_FLAVOURS]
     files += [lef / f"{macro}.lef" for macro in level_setting(level, "MACROS")]
     if level == "dcv_top" and abstracts:
-        files += [ROOT / path for path in level_setting(level, "EXTRA_LEFS")]
+        for path in level_setting(level, "EXTRA_LEFS"):
+            path = ROOT / path
+            if part_folder and path.name == "dcv_part.lef":
+                path = Path(part_folder) / path.name
+            files.append(path)
     return [existing(path, "LEF") for path in files]
 
 
@@ -126,8 +135,37 @@ def cell_models(folder):
     return [table] + written
 
 
-def macro_models(macros):
-    return [existing(ROOT / "rtl" / "models" / f"{macro}.v", "macro model") for macro in macros]
+def macro_models(macros, source=ROOT):
+    return [existing(Path(source) / "rtl" / "models" / f"{macro}.v", "macro model") for macro in macros]
+
+
+# ---------------------------------------------------------------- sources
+def shown(path):
+    """A path as the records give it, from the project's root where it lies there."""
+    path = Path(os.path.normpath(Path(path).absolute()))
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+
+
+def design_files(source, level):
+    """The design description of a level in a source folder, and its RTL.
+
+    Its paths count from the project's root, as the bench and sign-off read
+    them. A copy of the sources under build/ must name its own files, or the
+    frozen RTL would run in its place, so a file outside the copy fails.
+    """
+    source = Path(os.path.normpath(Path(source).absolute()))
+    design = existing(source / "designs" / f"{level}.json", "design description")
+    try:
+        names = json.loads(design.read_text())["files"]
+    except (ValueError, KeyError) as error:
+        raise CheckError(f"{shown(design)} could not be read: {error}")
+    files = []
+    for name in names:
+        path = Path(os.path.normpath(ROOT / name))
+        if source != ROOT and not path.is_relative_to(source):
+            raise CheckError(f"{shown(design)} names {name}, which is not in {shown(source)}")
+        files.append(existing(path, "RTL"))
+    return design, files
 
 
 # ---------------------------------------------------------------- tools

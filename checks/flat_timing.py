@@ -134,16 +134,17 @@ def coverage(netlist, spef):
 
 
 # ---------------------------------------------------------------- estimates
-def estimate(level, def_file, work):
+def estimate(level, def_file, work, part_folder):
     """Netlist and placement-estimated SPEF of a placed level."""
     macros = level_setting(level, "MACROS")
     libs = corner_libs("SS", macros)
     if level == "dcv_top":
-        libs.append(existing(BUILD / "dcv_part" / "dcv_part_slow.lib", "partition timing view"))
+        libs.append(existing(Path(part_folder) / "dcv_part_slow.lib", "partition timing view"))
     netlist, spef = work / f"{level}.v", work / f"{level}.spef"
     for path in (netlist, spef):
         path.unlink(missing_ok=True)
-    environment = {"CHECK_DEF": str(def_file), "CHECK_LEFS": " ".join(map(str, level_lefs(level))),
+    lefs = level_lefs(level, part_folder=part_folder)
+    environment = {"CHECK_DEF": str(def_file), "CHECK_LEFS": " ".join(map(str, lefs)),
                    "CHECK_LIBS": " ".join(map(str, libs)), "CHECK_RC": str(platform() / "setRC.tcl"),
                    "CHECK_NETLIST": str(netlist), "CHECK_SPEF": str(spef)}
     log = work / f"estimate_{level}.log"
@@ -208,12 +209,13 @@ def read_session(log, code):
 
 # ---------------------------------------------------------------- inputs
 def resolve(arguments, work):
+    folders = {"dcv_part": arguments.part_build, "dcv_top": arguments.top_build}
     if arguments.estimated:
-        part_def = existing(arguments.part_def or latest_def("dcv_part"), "DEF")
-        top_def = existing(arguments.top_def or latest_def("dcv_top"), "DEF")
+        part_def = existing(arguments.part_def or latest_def("dcv_part", folder=folders["dcv_part"]), "DEF")
+        top_def = existing(arguments.top_def or latest_def("dcv_top", folder=folders["dcv_top"]), "DEF")
         with ThreadPoolExecutor(max_workers=2) as pool:
-            part = pool.submit(estimate, "dcv_part", part_def, work)
-            top = pool.submit(estimate, "dcv_top", top_def, work)
+            part = pool.submit(estimate, "dcv_part", part_def, work, folders["dcv_part"])
+            top = pool.submit(estimate, "dcv_top", top_def, work, folders["dcv_part"])
             part_netlist, part_spef = part.result()
             top_netlist, top_spef = top.result()
         print(f"estimated parasitics of {part_def} and {top_def}")
@@ -222,12 +224,13 @@ def resolve(arguments, work):
     for level, key in (("dcv_top", "top"), ("dcv_part", "part")):
         netlist = getattr(arguments, f"{key}_netlist")
         spef = getattr(arguments, f"{key}_spef")
+        folder = folders[level]
         if netlist is None and spef is None:
-            netlist, spef = latest_stage_file(level, "v"), latest_stage_file(level, "spef")
+            netlist, spef = latest_stage_file(level, "v", folder=folder), latest_stage_file(level, "spef", folder=folder)
             if stage_key(netlist) != stage_key(spef):
                 raise CheckError(f"the latest netlist {netlist.name} and SPEF {spef.name} of {level} are of different stages")
-        inputs[f"{key}_netlist"] = existing(netlist or latest_stage_file(level, "v"), f"{key} netlist")
-        inputs[f"{key}_spef"] = existing(spef or latest_stage_file(level, "spef"), f"{key} spef")
+        inputs[f"{key}_netlist"] = existing(netlist or latest_stage_file(level, "v", folder=folder), f"{key} netlist")
+        inputs[f"{key}_spef"] = existing(spef or latest_stage_file(level, "spef", folder=folder), f"{key} spef")
     return inputs
 
 
@@ -235,6 +238,8 @@ def main():
     parser = argparse.ArgumentParser(description="Time the top with its eight partitions flat.")
     parser.add_argument("--mode", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corner", nargs="+", choices=CORNERS, default=list(CORNERS))
+    parser.add_argument("--part-build", type=Path, default=BUILD / "dcv_part", help="the partition's build folder")
+    parser.add_argument("--top-build", type=Path, default=BUILD / "dcv_top", help="the top's build folder")
     parser.add_argument("--top-netlist", help="default: the top's latest stage netlist")
     parser.add_argument("--part-netlist", help="default: the partition's latest stage netlist")
     parser.add_argument("--top-spef", help="default: the top's SPEF of the same stage")

@@ -174,6 +174,8 @@ def read_budgets(log, code, late_pins=None, asks=None):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the partition's port budgets against flat timing.")
+    parser.add_argument("--part-build", type=Path, default=BUILD / "dcv_part", help="the partition's build folder")
+    parser.add_argument("--top-build", type=Path, default=BUILD / "dcv_top", help="the top's build folder")
     parser.add_argument("--top-netlist")
     parser.add_argument("--part-netlist")
     parser.add_argument("--top-spef")

@@ -4,12 +4,11 @@
 # ============================================================================
 
 import argparse
-import json
 import re
 from pathlib import Path
 
-from common import (BUILD, ROOT, CheckError, cell_models, existing, level_setting, macro_models, main_guard,
-                    run, sim_threads, tool)
+from common import (BUILD, ROOT, CheckError, cell_models, design_files, existing, level_setting, macro_models,
+                    main_guard, run, shown, sim_threads, tool)
 
 # Alone, a partition's reset passes only its own port register.
 PARTITION_DEPTH = 1
@@ -18,10 +17,10 @@ RUN_RING_EDGES = 300
 CORE_PER_RING = 10000 / 889
 
 
-def reset_depths(level):
+def reset_depths(level, source):
     if level == "dcv_part":
         return PARTITION_DEPTH, PARTITION_DEPTH
-    text = existing(ROOT / "rtl" / "dcv_pkg.sv", "package").read_text()
+    text = existing(source / "rtl" / "dcv_pkg.sv", "package").read_text()
     depths = []
     for name in ("RST_CORE_DEPTH", "RST_RING_DEPTH"):
         match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
@@ -31,16 +30,15 @@ def reset_depths(level):
     return tuple(depths)
 
 
-def sources(level, view, work, netlists):
+def sources(level, source, work, rtl, netlists):
     macros = level_setting("dcv_part", "MACROS")
     if level == "dcv_top":
         macros += level_setting("dcv_top", "MACROS")
     bench = [ROOT / "checks" / "reset_x_tb.sv"]
-    if view == "rtl":
-        design = json.loads(existing(ROOT / "designs" / f"{level}.json", "design description").read_text())
-        rtl = [existing(ROOT / path, "RTL") for path in design["files"]]
-        return bench + [existing(ROOT / "tb" / "dcv_icg_model.sv", "clock-gate model")] + macro_models(macros) + rtl
-    return bench + cell_models(work / "cells") + macro_models(macros) + [existing(path, "netlist") for path in netlists]
+    models = macro_models(macros, source)
+    if rtl:
+        return bench + [existing(source / "tb" / "dcv_icg_model.sv", "clock-gate model")] + models + rtl
+    return bench + cell_models(work / "cells") + models + [existing(path, "netlist") for path in netlists]
 
 
 def read_result(log, depths):
@@ -72,21 +70,27 @@ def main():
     parser.add_argument("level", choices=["dcv_part", "dcv_top"])
     parser.add_argument("view", choices=["rtl", "netlist"])
     parser.add_argument("--netlist", help="the level's synthesized netlist (default: build/<level>/synth.v)")
-    parser.add_argument("--part-netlist", help="the partition's netlist, for the top (default: build/dcv_part/synth.v)")
+    parser.add_argument("--part-netlist", help="the partition's netlist (default: build/dcv_part/synth.v)")
+    parser.add_argument("--top-netlist", help="the top's netlist (default: build/dcv_top/synth.v)")
+    parser.add_argument("--source", type=Path, default=ROOT,
+                        help="folder of the designs, RTL and testbench models (default: the checkout)")
     parser.add_argument("--work", default=BUILD / "checks" / "reset")
     arguments = parser.parse_args()
 
     work = Path(arguments.work) / f"{arguments.level}_{arguments.view}"
     work.mkdir(parents=True, exist_ok=True)
-    depths = reset_depths(arguments.level)
+    depths = reset_depths(arguments.level, arguments.source)
+    own = {"dcv_part": arguments.part_netlist, "dcv_top": arguments.top_netlist}
+    own[arguments.level] = own[arguments.level] or arguments.netlist
 
-    netlists = []
-    if arguments.view == "netlist":
-        part = arguments.part_netlist or (arguments.netlist if arguments.level == "dcv_part" else None)
-        netlists.append(Path(part or BUILD / "dcv_part" / "synth.v"))
+    design, rtl, netlists = None, [], []
+    if arguments.view == "rtl":
+        design, rtl = design_files(arguments.source, arguments.level)
+    else:
+        netlists.append(Path(own["dcv_part"] or BUILD / "dcv_part" / "synth.v"))
         if arguments.level == "dcv_top":
-            netlists.append(Path(arguments.netlist or BUILD / "dcv_top" / "synth.v"))
-    files = sources(arguments.level, arguments.view, work, netlists)
+            netlists.append(Path(own["dcv_top"] or BUILD / "dcv_top" / "synth.v"))
+    files = sources(arguments.level, arguments.source, work, rtl, netlists)
     file_list = work / "reset_x.f"
     file_list.write_text("".join(f"{path}\n" for path in files))
 
@@ -106,6 +110,8 @@ def main():
     name = f"{arguments.level} {arguments.view}"
     print(f"reset of {name}: depths {depths[0]} core and {depths[1]} ring edges, "
           f"{core_checked} clk and {ring_checked} ring_clk edges checked, {unknown} unknown samples")
+    if design is not None:
+        print(f"  design {shown(design)}, {len(rtl)} RTL files")
     for netlist in netlists:
         print(f"  netlist {netlist}")
     for line in unknowns:

@@ -135,24 +135,29 @@ def main():
     parser.add_argument("level", choices=["dcv_part", "dcv_top"])
     parser.add_argument("--def", dest="def_file", help="the level's layout (default: its latest DEF)")
     parser.add_argument("--part-def", help="the partition's layout, for the top (default: its latest DEF)")
-    parser.add_argument("--part-chains", default=BUILD / "dcv_part" / "reports" / "scan_chains.txt")
-    parser.add_argument("--top-chains", default=BUILD / "dcv_top" / "reports" / "scan_chains.txt")
+    parser.add_argument("--part-build", type=Path, default=BUILD / "dcv_part", help="the partition's build folder")
+    parser.add_argument("--top-build", type=Path, default=BUILD / "dcv_top", help="the top's build folder")
+    parser.add_argument("--part-chains", help="default: reports/scan_chains.txt of the partition's build folder")
+    parser.add_argument("--top-chains", help="default: reports/scan_chains.txt of the top's build folder")
     parser.add_argument("--work", default=BUILD / "checks" / "scan")
     arguments = parser.parse_args()
 
     work = Path(arguments.work) / arguments.level
     work.mkdir(parents=True, exist_ok=True)
-    lengths = expected_chains(arguments.level, arguments.part_chains, arguments.top_chains)
+    part_chains = Path(arguments.part_chains or arguments.part_build / "reports" / "scan_chains.txt")
+    top_chains = Path(arguments.top_chains or arguments.top_build / "reports" / "scan_chains.txt")
+    lengths = expected_chains(arguments.level, part_chains, top_chains)
 
     if arguments.level == "dcv_part" and arguments.def_file:
         arguments.part_def = arguments.def_file
-    part_def = existing(arguments.part_def or latest_def("dcv_part"), "DEF")
+    part_def = existing(arguments.part_def or latest_def("dcv_part", folder=arguments.part_build), "DEF")
     netlists = [write_netlist(part_def, level_lefs("dcv_part"), work / "dcv_part.v", work / "netlist_dcv_part.log")]
-    sources = [f"dcv_part {part_def}"]
+    sources = [f"layout of dcv_part {part_def}", f"chains of dcv_part {part_chains}"]
     if arguments.level == "dcv_top":
-        top_def = existing(arguments.def_file or latest_def("dcv_top"), "DEF")
-        netlists.append(write_netlist(top_def, level_lefs("dcv_top"), work / "dcv_top.v", work / "netlist_dcv_top.log"))
-        sources.append(f"dcv_top {top_def}")
+        top_def = existing(arguments.def_file or latest_def("dcv_top", folder=arguments.top_build), "DEF")
+        lefs = level_lefs("dcv_top", part_folder=arguments.part_build)
+        netlists.append(write_netlist(top_def, lefs, work / "dcv_top.v", work / "netlist_dcv_top.log"))
+        sources += [f"layout of dcv_top {top_def}", f"chains of dcv_top {top_chains}"]
 
     log = work / "simulation.log"
     simulate(arguments.level, work, netlists, lengths, log)
@@ -161,7 +166,7 @@ def main():
 
     print(f"scan shift of {arguments.level}, {len(inputs)} cycles at 100 MHz with scan_en high")
     for source in sources:
-        print(f"  layout of {source}")
+        print(f"  {source}")
     print(f"{'chain':>5}  {'flops':>6}  {'measured':>8}  {'polarity':<9}  {'seen':<9}  {'unknown':>7}  result")
     for row in rows:
         print(f"{row[0]:>5}  {row[1]:>6}  {row[2]:>8}  {row[3]:<9}  {row[4]:<9}  {row[5]:>7}  {row[6]}")

@@ -5,10 +5,12 @@
 
 import argparse
 import gzip
+import os
 import re
 from pathlib import Path
 
-from common import CheckError, corner_libs, existing, latest_def, level_lefs, main_guard
+from common import (BUILD, ROOT, CheckError, corner_libs, design_files, existing, latest_def, level_lefs, main_guard,
+                    shown)
 
 SLVT_LIMIT_PCT = 32.0
 UTILIZATION_PCT = 53.0
@@ -252,6 +254,19 @@ def channels(layout, library):
     return found
 
 
+def bench_sources(file_list, source):
+    """Check that the latency bench compiled every RTL file of the source
+    folder's top; a log of other RTL says nothing of this one."""
+    design, rtl = design_files(source, "dcv_top")
+    listed = {Path(os.path.normpath(ROOT / line.strip()))
+              for line in existing(file_list, "bench file list").read_text().splitlines() if line.strip()}
+    missing = [path for path in rtl if path not in listed]
+    if missing:
+        raise CheckError(f"the latency bench of {file_list} did not compile {shown(missing[0])} "
+                         f"of {shown(design)} ({len(missing)} files)")
+    return design
+
+
 def latencies(path):
     figures, passed = {}, False
     for number, line in enumerate(existing(path, "latency log").read_text().splitlines(), 1):
@@ -279,19 +294,24 @@ def main():
     parser = argparse.ArgumentParser(description="Measure the block targets that sign-off does not.")
     parser.add_argument("--part-def", help="the partition's layout (default: its latest DEF)")
     parser.add_argument("--top-def", help="the top's layout (default: its latest DEF)")
+    parser.add_argument("--part-build", type=Path, default=BUILD / "dcv_part", help="the partition's build folder")
+    parser.add_argument("--top-build", type=Path, default=BUILD / "dcv_top", help="the top's build folder")
     parser.add_argument("--latency-log", required=True, help="output of the latency testbench")
+    parser.add_argument("--bench-files", help="file list of the latency testbench, checked against --source")
+    parser.add_argument("--source", type=Path, default=ROOT, help="folder of the design description that the bench ran")
     parser.add_argument("--part-lef", action="append", help="LEF files of the partition (default: the kit's and its macros')")
     parser.add_argument("--top-lef", action="append", help="LEF files of the top (default: the kit's, its macro's and the partition's)")
     parser.add_argument("--liberty", action="append", help="Liberty files that name the cells (default: the kit's SS views)")
     arguments = parser.parse_args()
 
-    part_def = Path(arguments.part_def) if arguments.part_def else latest_def("dcv_part")
-    top_def = Path(arguments.top_def) if arguments.top_def else latest_def("dcv_top")
+    part_def = Path(arguments.part_def) if arguments.part_def else latest_def("dcv_part", folder=arguments.part_build)
+    top_def = Path(arguments.top_def) if arguments.top_def else latest_def("dcv_top", folder=arguments.top_build)
     part_library, top_library = Library(), Library()
     for lef in arguments.part_lef or level_lefs("dcv_part"):
         part_library.read(lef)
-    for lef in arguments.top_lef or level_lefs("dcv_top"):
+    for lef in arguments.top_lef or level_lefs("dcv_top", part_folder=arguments.part_build):
         top_library.read(lef)
+    design = bench_sources(arguments.bench_files, arguments.source) if arguments.bench_files else None
     cells = liberty_cells([existing(path, "Liberty") for path in arguments.liberty] if arguments.liberty
                           else corner_libs("SS", []))
 
@@ -299,6 +319,8 @@ def main():
     top = Layout(top_def)
     print(f"partition layout {part_def}{' (routed)' if part.routed else ''}")
     print(f"top layout       {top_def}{' (routed)' if top.routed else ''}")
+    print(f"latency log      {arguments.latency_log}"
+          + (f" (RTL of {shown(design)})" if design is not None else ""))
     rows = []
 
     def row(target, measured, limit, passed):

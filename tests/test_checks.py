@@ -133,6 +133,25 @@ def test_scan_shift_fails_on_a_broken_chain(tmp_path):
     assert re.search(r"^\s+2\s+4\s+-\s+true\s+-\s+\d+\s+FAIL$", output, re.M), output
 
 
+def test_scan_shift_reads_the_latest_stage_of_a_build_folder(tmp_path):
+    chains = [3, 2, 4, 1, 2]
+    eco, frozen = tmp_path / "dcv_part_eco1", tmp_path / "dcv_part" / "reports"
+    eco.mkdir()
+    frozen.mkdir(parents=True)
+    (eco / "final.def").write_text(scan_def(chains))
+    (eco / "5_7_route.def").write_text(scan_def(chains).replace("( chain2_flop1 QN ) ( chain2_flop2 SI )",
+                                                                "( chain2_flop1 QN )"))
+    (frozen / "scan_chains.txt").write_text(chain_list(chains))
+    code, output = run_check("scan_shift.py", "dcv_part", "--part-build", eco, "--part-chains",
+                             frozen / "scan_chains.txt", "--work", tmp_path / "work")
+    assert code == 0, output
+    assert f"layout of dcv_part {eco / 'final.def'}" in output
+    assert f"chains of dcv_part {frozen / 'scan_chains.txt'}" in output
+    code, output = run_check("scan_shift.py", "dcv_part", "--part-build", eco, "--work", tmp_path / "work")
+    assert code == 1
+    assert f"FAIL: chain list {eco / 'reports' / 'scan_chains.txt'} is missing" in output, output
+
+
 def test_scan_shift_fails_on_a_missing_chain_list(scan_layout):
     folder, layout, _ = scan_layout
     code, output = run_check("scan_shift.py", "dcv_part", "--part-def", layout, "--part-chains", folder / "none.txt",
@@ -191,6 +210,17 @@ def test_reset_fails_on_a_missing_netlist(tmp_path):
     code, output = run_check("reset_x.py", "dcv_part", "netlist", "--netlist", tmp_path / "none.v", "--work", tmp_path)
     assert code == 1
     assert "FAIL: netlist" in output
+
+
+def test_reset_fails_on_a_copy_whose_design_names_the_frozen_rtl(tmp_path):
+    source = tmp_path / "src"
+    (source / "designs").mkdir(parents=True)
+    (source / "rtl").mkdir()
+    (source / "rtl" / "dcv_pkg.sv").write_text("package dcv_pkg;\nendpackage\n")
+    (source / "designs" / "dcv_part.json").write_text('{"top": "dcv_part", "files": ["rtl/dcv_pkg.sv"]}')
+    code, output = run_check("reset_x.py", "dcv_part", "rtl", "--source", source, "--work", tmp_path / "work")
+    assert code == 1
+    assert f"dcv_part.json names rtl/dcv_pkg.sv, which is not in {source}" in output, output
 
 
 # ---------------------------------------------------------------- targets
@@ -294,6 +324,26 @@ def test_targets_miss_wide_spine_slvt_and_latency(target_inputs):
     assert re.search(r"SLVT share, dcv_part\s+37\.5%.*MISS", output)
     assert re.search(r"latency halo \(cycles\)\s+6\s+<= 5\s+MISS", output)
     assert "TARGETS FAIL: 4 missed" in output
+
+
+def test_targets_fail_on_a_bench_of_other_rtl(target_inputs):
+    source = target_inputs / "src"
+    (source / "designs").mkdir(parents=True)
+    (source / "rtl").mkdir()
+    names = [source / "rtl" / name for name in ("dcv_pkg.sv", "dcv_top.sv")]
+    for name in names:
+        name.write_text(f"// {name.name}\n")
+    (source / "designs" / "dcv_top.json").write_text('{"files": [%s]}' % ", ".join(f'"{name}"' for name in names))
+    bench = target_inputs / "latency.f"
+    bench.write_text(f"tb/dcv_latency_tb.sv\n{names[0]}\n{names[1]}\n")
+    arguments = target_arguments(target_inputs) + ["--bench-files", bench, "--source", source]
+    code, output = run_check("targets.py", *arguments)
+    assert code == 0, output
+    assert "(RTL of " in output
+    bench.write_text(f"tb/dcv_latency_tb.sv\n{names[0]}\nrtl/dcv_top.sv\n")
+    code, output = run_check("targets.py", *arguments)
+    assert code == 1
+    assert f"did not compile {names[1]} of {source / 'designs' / 'dcv_top.json'} (1 files)" in output, output
 
 
 def test_targets_fail_on_a_missing_latency_log(target_inputs):
@@ -822,6 +872,19 @@ def test_clock_arrival_passes_every_group(tmp_path):
     assert "CLOCK ARRIVAL PASS" in output
 
 
+def test_clock_arrival_reads_each_level_from_its_own_folders(tmp_path):
+    arrival_design(tmp_path)
+    (tmp_path / "build" / "dcv_part").rename(tmp_path / "dcv_part_eco1")
+    (tmp_path / "signoff" / "dcv_part").rename(tmp_path / "signoff_eco1")
+    arguments = arrival_arguments(tmp_path, "SS") + ["--part-build", tmp_path / "dcv_part_eco1",
+                                                    "--part-signoff", tmp_path / "signoff_eco1"]
+    code, output = run_check("clock_arrival.py", *arguments)
+    assert code == 0, output
+    assert f"dcv_part netlist {tmp_path / 'dcv_part_eco1' / '6_final.v'}" in output
+    assert f"dcv_part spef    {tmp_path / 'signoff_eco1' / 'parasitics'}/<corner>.spef" in output
+    assert "CLOCK ARRIVAL PASS" in output
+
+
 def test_clock_arrival_fails_on_a_group_without_registers_and_an_unannotated_net(tmp_path):
     arrival_design(tmp_path, drop_output="sts_done", drop_net="cmd_valid")
     code, output = run_check("clock_arrival.py", *arrival_arguments(tmp_path, "SS"))
@@ -973,3 +1036,4 @@ def test_budget_guard_bounds_each_output_by_its_promise(tmp_path):
     asks[("u_part0", "done", "sts_done")] = (None, 31.0)
     with pytest.raises(guard.CheckError, match=r"u_part0/sts_done: no early figure at FF"):
         guard.entries({}, {}, delays, {}, 10.0, asks)
+
