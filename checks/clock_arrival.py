@@ -26,7 +26,10 @@ LIBERTY_WARNING = re.compile(r"Warning 1212: \S+\.lib(\.gz)? line \d+, timing gr
 
 
 def session(level, corner, arguments, work):
-    libs = corner_libs(corner, level_setting(level, "MACROS"))
+    if arguments.liberty:
+        libs = [existing(path, "Liberty") for path in arguments.liberty]
+    else:
+        libs = corner_libs(corner, level_setting(level, "MACROS"))
     if level == "dcv_top":
         libs.append(existing(arguments.folders["dcv_part"] / f"dcv_part_{PART_VIEWS[corner]}.lib",
                              "partition timing view"))
@@ -91,6 +94,8 @@ def main():
     parser.add_argument("--top-build", type=Path, help="the top's build folder (default: in --build)")
     parser.add_argument("--part-signoff", type=Path, help="the partition's sign-off run (default: in --signoff)")
     parser.add_argument("--top-signoff", type=Path, help="the top's sign-off run (default: in --signoff)")
+    parser.add_argument("--liberty", action="append",
+                        help="cell and macro Liberty for every corner (default: the kit's views of each corner)")
     parser.add_argument("--sdc-dir", type=Path, default=ROOT / "constraints")
     parser.add_argument("--work", type=Path, default=BUILD / "checks" / "arrival")
     arguments = parser.parse_args()

@@ -855,9 +855,14 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 """)
 
 
+def arrival_liberty():
+    """The kit's one Liberty file that the arrival designs use; all fifteen take 15 s to read."""
+    return Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM" / "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
+
+
 def arrival_arguments(folder, *corners):
     arguments = ["--level", "dcv_part", "--build", folder / "build", "--signoff", folder / "signoff",
-                 "--sdc-dir", folder, "--work", folder / "work"]
+                 "--sdc-dir", folder, "--work", folder / "work", "--liberty", arrival_liberty()]
     for corner in corners:
         arguments += ["--corner", corner]
     return arguments
@@ -957,7 +962,7 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 def top_arrival_arguments(folder):
     return ["--level", "dcv_top", "--build", folder / "build", "--signoff", folder / "signoff",
-            "--sdc-dir", folder, "--work", folder / "work", "--corner", "SS"]
+            "--sdc-dir", folder, "--work", folder / "work", "--corner", "SS", "--liberty", arrival_liberty()]
 
 
 def test_clock_arrival_reports_the_partitions_clock_pins(tmp_path):
