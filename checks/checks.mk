@@ -45,9 +45,16 @@ FLAT_TOP_SPEF     ?=
 FLAT_PART_SPEF    ?=
 FLAT_ESTIMATED    ?=
 
+# The top's layout check compares the ECO top with the frozen top.
+LAYOUT_TOP         ?= build/dcv_top_eco1
+LAYOUT_PART        ?= build/dcv_part_eco1
+LAYOUT_FROZEN_TOP  ?= build/dcv_top
+LAYOUT_FROZEN_PART ?= build/dcv_part
+
 optional = $(if $(2),$(1) $(2))
 
-.PHONY: check-scan check-reset check-flat-timing check-port-budgets check-targets check-clock-arrival checks
+.PHONY: check-scan check-reset check-flat-timing check-port-budgets check-targets check-clock-arrival
+.PHONY: check-top-layout checks
 
 $(CHECKS_BUILD):
 	@mkdir -p $@
@@ -100,5 +107,10 @@ check-targets: | $(CHECKS_BUILD)
 	@$(call CHECKS_RUN,targets.py $(LEVEL_FOLDERS) --latency-log $(LATENCY_LOG) \
 	  --bench-files $(CHECKS_BENCH)/sim/latency.f --source $(CHECKS_SOURCE) \
 	  $(call optional,--part-def,$(TARGETS_PART_DEF)) $(call optional,--top-def,$(TARGETS_TOP_DEF)),targets)
+
+# ---------------------------------------------------------------- top layout
+check-top-layout: | $(CHECKS_BUILD)
+	@$(call CHECKS_RUN,top_layout.py --top $(LAYOUT_TOP) --part $(LAYOUT_PART) \
+	  --frozen-top $(LAYOUT_FROZEN_TOP) --frozen-part $(LAYOUT_FROZEN_PART),top_layout)
 
 checks: check-scan check-reset check-flat-timing check-port-budgets check-targets

@@ -2,6 +2,7 @@
 # test_checks.py   Own checks on small good and bad inputs
 # ============================================================================
 
+import hashlib
 import os
 import re
 import subprocess
@@ -1042,3 +1043,99 @@ def test_budget_guard_bounds_each_output_by_its_promise(tmp_path):
     with pytest.raises(guard.CheckError, match=r"u_part0/sts_done: no early figure at FF"):
         guard.entries({}, {}, delays, {}, 10.0, asks)
 
+
+# ---------------------------------------------------------------- top layout
+def top_gds(path, partition_box=(0, 0, 100, 50), inverter_box=(0, 0, 10, 20), partition_cells=("INV",)):
+    """A top with two partitions and an inverter; the partition holds the given cells."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    metal = layout.layer(19, 0)
+    names = dict.fromkeys(("dcv_top", "dcv_part", "INV") + tuple(partition_cells))
+    cells = {name: layout.create_cell(name) for name in names}
+    cells["INV"].shapes(metal).insert(db.Box(*inverter_box))
+    for name in partition_cells:
+        if name != "INV":
+            cells[name].shapes(metal).insert(db.Box(0, 0, 12, 20))
+    cells["dcv_part"].shapes(metal).insert(db.Box(*partition_box))
+    for index, name in enumerate(partition_cells):
+        cells["dcv_part"].insert(db.CellInstArray(cells[name].cell_index(), db.Trans(20 * index, 0)))
+    cells["dcv_top"].insert(db.CellInstArray(cells["dcv_part"].cell_index(), db.Trans(0, 0)))
+    cells["dcv_top"].insert(db.CellInstArray(cells["dcv_part"].cell_index(), db.Trans(db.Trans.M0, 0, 200)))
+    cells["dcv_top"].insert(db.CellInstArray(cells["INV"].cell_index(), db.Trans(300, 0)))
+    cells["dcv_top"].shapes(metal).insert(db.Text("VDD", db.Trans(5, 5)))
+    layout.write(str(path))
+
+
+def partition_gds(path, **changes):
+    """The partition's own GDS, the partition cell of top_gds alone."""
+    import klayout.db as db
+    full = path.with_suffix(".full.gds")
+    top_gds(full, **changes)
+    layout = db.Layout()
+    layout.read(str(full))
+    layout.delete_cell(layout.cell("dcv_top").cell_index())
+    layout.write(str(path))
+
+
+def top_layout_inputs(folder, eco_changes):
+    frozen_top, frozen_part = folder / "dcv_top", folder / "dcv_part"
+    eco_top, eco_part = folder / "dcv_top_eco1", folder / "dcv_part_eco1"
+    for path in (frozen_top, frozen_part, eco_top, eco_part):
+        path.mkdir()
+    for name in ("6_final.def", "6_final.v", "6_final.spef"):
+        text = f"# {name}\nDESIGN dcv_top ;\n" + "".join(f"- u_cell{index} INVx1_ASAP7_75t_R ;\n" for index in range(5))
+        (frozen_top / name).write_text(text)
+        (eco_top / name).write_text(text)
+    (eco_top / "final.def").write_text((frozen_top / "6_final.def").read_text())
+    for path in (frozen_part, eco_part):
+        (path / "dcv_part.lef").write_text("MACRO dcv_part\n  SIZE 100 BY 50 ;\nEND dcv_part\n")
+    top_gds(frozen_top / "final.gds")
+    top_gds(eco_top / "final.gds", **eco_changes)
+    partition_gds(eco_part / "final.gds", **eco_changes)
+    arguments = ["--top", eco_top, "--part", eco_part, "--frozen-top", frozen_top, "--frozen-part", frozen_part]
+    for kind, name in (("def", "6_final.def"), ("gds", "final.gds")):
+        arguments += [f"--release-{kind}-sha256", hashlib.sha256((frozen_top / name).read_bytes()).hexdigest()]
+    return arguments
+
+
+def test_top_layout_passes_a_change_inside_the_partition(tmp_path):
+    arguments = top_layout_inputs(tmp_path, {"partition_box": (0, 0, 100, 60), "partition_cells": ("INV", "NAND2")})
+    code, output = run_check("top_layout.py", *arguments)
+    assert code == 0, output
+    assert "new cell NAND2, used by dcv_part alone" in output
+    assert "GDS cells: 3 frozen, 4 ECO, 2 identical by content, 0 changed outside dcv_part" in output
+    assert "TOP LAYOUT PASS" in output
+
+
+def test_top_layout_fails_on_a_changed_def_line(tmp_path):
+    arguments = top_layout_inputs(tmp_path, {"partition_box": (0, 0, 100, 60)})
+    final = tmp_path / "dcv_top_eco1" / "final.def"
+    final.write_text(final.read_text().replace("u_cell3 INVx1", "u_cell3 INVx2"))
+    code, output = run_check("top_layout.py", *arguments)
+    assert code == 1
+    assert re.search(r"^ECO final\.def\s+frozen 6_final\.def \(line 6\)\s+FAIL", output, re.M), output
+    assert "TOP LAYOUT FAIL: 1 faults" in output
+
+
+def test_top_layout_fails_on_a_changed_cell_outside_the_partition(tmp_path):
+    arguments = top_layout_inputs(tmp_path, {"partition_box": (0, 0, 100, 60), "inverter_box": (0, 0, 10, 22)})
+    code, output = run_check("top_layout.py", *arguments)
+    assert code == 1
+    assert "cell INV differs from the frozen top's" in output, output
+    assert "TOP LAYOUT FAIL" in output
+
+
+def test_top_layout_fails_on_the_frozen_partition(tmp_path):
+    arguments = top_layout_inputs(tmp_path, {})
+    code, output = run_check("top_layout.py", *arguments)
+    assert code == 1
+    assert "cell dcv_part equals the frozen partition's, so the merge took the wrong partition" in output, output
+
+
+def test_top_layout_fails_on_a_missing_gds(tmp_path):
+    arguments = top_layout_inputs(tmp_path, {"partition_box": (0, 0, 100, 60)})
+    (tmp_path / "dcv_top_eco1" / "final.gds").unlink()
+    code, output = run_check("top_layout.py", *arguments)
+    assert code == 1
+    assert "FAIL: GDS" in output and "is missing or empty" in output
