@@ -54,7 +54,7 @@ LAYOUT_FROZEN_PART ?= build/dcv_part
 optional = $(if $(2),$(1) $(2))
 
 .PHONY: check-scan check-reset check-flat-timing check-port-budgets check-targets check-clock-arrival
-.PHONY: check-top-layout checks
+.PHONY: check-top-layout checks checks-eco1
 
 $(CHECKS_BUILD):
 	@mkdir -p $@
@@ -114,3 +114,19 @@ check-top-layout: | $(CHECKS_BUILD)
 	  --frozen-top $(LAYOUT_FROZEN_TOP) --frozen-part $(LAYOUT_FROZEN_PART),top_layout)
 
 checks: check-scan check-reset check-flat-timing check-port-budgets check-targets
+
+# ---------------------------------------------------------------- ECO 1
+# Every check on the ECO's folders, each one run whatever the others gave.
+# The ECO top is the frozen top's layout, and the ECO left the scan chains
+# as they were, so the top's synthesized netlist and both chain lists come
+# from the frozen levels.
+CHECKS_ECO1 ?= check-scan check-reset check-flat-timing check-port-budgets check-targets check-clock-arrival \
+               check-top-layout
+
+checks-eco1: build/eco1/src/.patched
+	@$(MAKE) --no-print-directory -k -f checks/checks.mk $(CHECKS_ECO1) CHECKS_BUILD=build/checks-eco1 \
+	  CHECKS_PART_BUILD=build/dcv_part_eco1 CHECKS_TOP_BUILD=build/dcv_top_eco1 \
+	  CHECKS_PART_SIGNOFF=build/signoff/dcv_part_eco1 CHECKS_TOP_SIGNOFF=build/signoff/dcv_top_eco1 \
+	  CHECKS_SOURCE=build/eco1/src CHECKS_BENCH=build/bench-eco1 \
+	  SCAN_PART_CHAINS=build/dcv_part/reports/scan_chains.txt SCAN_TOP_CHAINS=build/dcv_top/reports/scan_chains.txt \
+	  RESET_TOP_NETLIST=build/dcv_top/synth.v
