@@ -2,6 +2,7 @@
 # test_checks.py   Own checks on small good and bad inputs
 # ============================================================================
 
+import hashlib
 import os
 import re
 import subprocess
@@ -133,6 +134,25 @@ def test_scan_shift_fails_on_a_broken_chain(tmp_path):
     assert re.search(r"^\s+2\s+4\s+-\s+true\s+-\s+\d+\s+FAIL$", output, re.M), output
 
 
+def test_scan_shift_reads_the_latest_stage_of_a_build_folder(tmp_path):
+    chains = [3, 2, 4, 1, 2]
+    eco, frozen = tmp_path / "dcv_part_eco1", tmp_path / "dcv_part" / "reports"
+    eco.mkdir()
+    frozen.mkdir(parents=True)
+    (eco / "final.def").write_text(scan_def(chains))
+    (eco / "5_7_route.def").write_text(scan_def(chains).replace("( chain2_flop1 QN ) ( chain2_flop2 SI )",
+                                                                "( chain2_flop1 QN )"))
+    (frozen / "scan_chains.txt").write_text(chain_list(chains))
+    code, output = run_check("scan_shift.py", "dcv_part", "--part-build", eco, "--part-chains",
+                             frozen / "scan_chains.txt", "--work", tmp_path / "work")
+    assert code == 0, output
+    assert f"layout of dcv_part {eco / 'final.def'}" in output
+    assert f"chains of dcv_part {frozen / 'scan_chains.txt'}" in output
+    code, output = run_check("scan_shift.py", "dcv_part", "--part-build", eco, "--work", tmp_path / "work")
+    assert code == 1
+    assert f"FAIL: chain list {eco / 'reports' / 'scan_chains.txt'} is missing" in output, output
+
+
 def test_scan_shift_fails_on_a_missing_chain_list(scan_layout):
     folder, layout, _ = scan_layout
     code, output = run_check("scan_shift.py", "dcv_part", "--part-def", layout, "--part-chains", folder / "none.txt",
@@ -191,6 +211,17 @@ def test_reset_fails_on_a_missing_netlist(tmp_path):
     code, output = run_check("reset_x.py", "dcv_part", "netlist", "--netlist", tmp_path / "none.v", "--work", tmp_path)
     assert code == 1
     assert "FAIL: netlist" in output
+
+
+def test_reset_fails_on_a_copy_whose_design_names_the_frozen_rtl(tmp_path):
+    source = tmp_path / "src"
+    (source / "designs").mkdir(parents=True)
+    (source / "rtl").mkdir()
+    (source / "rtl" / "dcv_pkg.sv").write_text("package dcv_pkg;\nendpackage\n")
+    (source / "designs" / "dcv_part.json").write_text('{"top": "dcv_part", "files": ["rtl/dcv_pkg.sv"]}')
+    code, output = run_check("reset_x.py", "dcv_part", "rtl", "--source", source, "--work", tmp_path / "work")
+    assert code == 1
+    assert f"dcv_part.json names rtl/dcv_pkg.sv, which is not in {source}" in output, output
 
 
 # ---------------------------------------------------------------- targets
@@ -294,6 +325,26 @@ def test_targets_miss_wide_spine_slvt_and_latency(target_inputs):
     assert re.search(r"SLVT share, dcv_part\s+37\.5%.*MISS", output)
     assert re.search(r"latency halo \(cycles\)\s+6\s+<= 5\s+MISS", output)
     assert "TARGETS FAIL: 4 missed" in output
+
+
+def test_targets_fail_on_a_bench_of_other_rtl(target_inputs):
+    source = target_inputs / "src"
+    (source / "designs").mkdir(parents=True)
+    (source / "rtl").mkdir()
+    names = [source / "rtl" / name for name in ("dcv_pkg.sv", "dcv_top.sv")]
+    for name in names:
+        name.write_text(f"// {name.name}\n")
+    (source / "designs" / "dcv_top.json").write_text('{"files": [%s]}' % ", ".join(f'"{name}"' for name in names))
+    bench = target_inputs / "latency.f"
+    bench.write_text(f"tb/dcv_latency_tb.sv\n{names[0]}\n{names[1]}\n")
+    arguments = target_arguments(target_inputs) + ["--bench-files", bench, "--source", source]
+    code, output = run_check("targets.py", *arguments)
+    assert code == 0, output
+    assert "(RTL of " in output
+    bench.write_text(f"tb/dcv_latency_tb.sv\n{names[0]}\nrtl/dcv_top.sv\n")
+    code, output = run_check("targets.py", *arguments)
+    assert code == 1
+    assert f"did not compile {names[1]} of {source / 'designs' / 'dcv_top.json'} (1 files)" in output, output
 
 
 def test_targets_fail_on_a_missing_latency_log(target_inputs):
@@ -805,9 +856,14 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 """)
 
 
+def arrival_liberty():
+    """The kit's one Liberty file that the arrival designs use; all fifteen take 15 s to read."""
+    return Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM" / "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
+
+
 def arrival_arguments(folder, *corners):
     arguments = ["--level", "dcv_part", "--build", folder / "build", "--signoff", folder / "signoff",
-                 "--sdc-dir", folder, "--work", folder / "work"]
+                 "--sdc-dir", folder, "--work", folder / "work", "--liberty", arrival_liberty()]
     for corner in corners:
         arguments += ["--corner", corner]
     return arguments
@@ -819,6 +875,19 @@ def test_clock_arrival_passes_every_group(tmp_path):
     assert code == 0, output
     assert re.search(r"^dcv_part\s+FF\s+clk\s+ports\s+8\s+\d+\.\d", output, re.M), output
     assert re.search(r"^dcv_part\s+SS\s+ring_clk\s+ring_out\s+1\s+\d+\.\d", output, re.M), output
+    assert "CLOCK ARRIVAL PASS" in output
+
+
+def test_clock_arrival_reads_each_level_from_its_own_folders(tmp_path):
+    arrival_design(tmp_path)
+    (tmp_path / "build" / "dcv_part").rename(tmp_path / "dcv_part_eco1")
+    (tmp_path / "signoff" / "dcv_part").rename(tmp_path / "signoff_eco1")
+    arguments = arrival_arguments(tmp_path, "SS") + ["--part-build", tmp_path / "dcv_part_eco1",
+                                                    "--part-signoff", tmp_path / "signoff_eco1"]
+    code, output = run_check("clock_arrival.py", *arguments)
+    assert code == 0, output
+    assert f"dcv_part netlist {tmp_path / 'dcv_part_eco1' / '6_final.v'}" in output
+    assert f"dcv_part spef    {tmp_path / 'signoff_eco1' / 'parasitics'}/<corner>.spef" in output
     assert "CLOCK ARRIVAL PASS" in output
 
 
@@ -894,7 +963,7 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 def top_arrival_arguments(folder):
     return ["--level", "dcv_top", "--build", folder / "build", "--signoff", folder / "signoff",
-            "--sdc-dir", folder, "--work", folder / "work", "--corner", "SS"]
+            "--sdc-dir", folder, "--work", folder / "work", "--corner", "SS", "--liberty", arrival_liberty()]
 
 
 def test_clock_arrival_reports_the_partitions_clock_pins(tmp_path):
@@ -973,3 +1042,100 @@ def test_budget_guard_bounds_each_output_by_its_promise(tmp_path):
     asks[("u_part0", "done", "sts_done")] = (None, 31.0)
     with pytest.raises(guard.CheckError, match=r"u_part0/sts_done: no early figure at FF"):
         guard.entries({}, {}, delays, {}, 10.0, asks)
+
+
+# ---------------------------------------------------------------- top layout
+def top_gds(path, partition_box=(0, 0, 100, 50), inverter_box=(0, 0, 10, 20), partition_cells=("INV",)):
+    """A top with two partitions and an inverter; the partition holds the given cells."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    metal = layout.layer(19, 0)
+    names = dict.fromkeys(("dcv_top", "dcv_part", "INV") + tuple(partition_cells))
+    cells = {name: layout.create_cell(name) for name in names}
+    cells["INV"].shapes(metal).insert(db.Box(*inverter_box))
+    for name in partition_cells:
+        if name != "INV":
+            cells[name].shapes(metal).insert(db.Box(0, 0, 12, 20))
+    cells["dcv_part"].shapes(metal).insert(db.Box(*partition_box))
+    for index, name in enumerate(partition_cells):
+        cells["dcv_part"].insert(db.CellInstArray(cells[name].cell_index(), db.Trans(20 * index, 0)))
+    cells["dcv_top"].insert(db.CellInstArray(cells["dcv_part"].cell_index(), db.Trans(0, 0)))
+    cells["dcv_top"].insert(db.CellInstArray(cells["dcv_part"].cell_index(), db.Trans(db.Trans.M0, 0, 200)))
+    cells["dcv_top"].insert(db.CellInstArray(cells["INV"].cell_index(), db.Trans(300, 0)))
+    cells["dcv_top"].shapes(metal).insert(db.Text("VDD", db.Trans(5, 5)))
+    layout.write(str(path))
+
+
+def partition_gds(path, **changes):
+    """The partition's own GDS, the partition cell of top_gds alone."""
+    import klayout.db as db
+    full = path.with_suffix(".full.gds")
+    top_gds(full, **changes)
+    layout = db.Layout()
+    layout.read(str(full))
+    layout.delete_cell(layout.cell("dcv_top").cell_index())
+    layout.write(str(path))
+
+
+def top_layout_inputs(folder, eco_changes):
+    frozen_top, frozen_part = folder / "dcv_top", folder / "dcv_part"
+    eco_top, eco_part = folder / "dcv_top_eco1", folder / "dcv_part_eco1"
+    for path in (frozen_top, frozen_part, eco_top, eco_part):
+        path.mkdir()
+    for name in ("6_final.def", "6_final.v", "6_final.spef"):
+        text = f"# {name}\nDESIGN dcv_top ;\n" + "".join(f"- u_cell{index} INVx1_ASAP7_75t_R ;\n" for index in range(5))
+        (frozen_top / name).write_text(text)
+        (eco_top / name).write_text(text)
+    (eco_top / "final.def").write_text((frozen_top / "6_final.def").read_text())
+    for path in (frozen_part, eco_part):
+        (path / "dcv_part.lef").write_text("MACRO dcv_part\n  SIZE 100 BY 50 ;\nEND dcv_part\n")
+    top_gds(frozen_top / "final.gds")
+    top_gds(eco_top / "final.gds", **eco_changes)
+    partition_gds(eco_part / "final.gds", **eco_changes)
+    arguments = ["--top", eco_top, "--part", eco_part, "--frozen-top", frozen_top, "--frozen-part", frozen_part]
+    for kind, name in (("def", "6_final.def"), ("gds", "final.gds")):
+        arguments += [f"--release-{kind}-sha256", hashlib.sha256((frozen_top / name).read_bytes()).hexdigest()]
+    return arguments
+
+
+def test_top_layout_passes_a_change_inside_the_partition(tmp_path):
+    arguments = top_layout_inputs(tmp_path, {"partition_box": (0, 0, 100, 60), "partition_cells": ("INV", "NAND2")})
+    code, output = run_check("top_layout.py", *arguments)
+    assert code == 0, output
+    assert "new cell NAND2, used by dcv_part alone" in output
+    assert "GDS cells: 3 frozen, 4 ECO, 2 identical by content, 0 changed outside dcv_part" in output
+    assert "TOP LAYOUT PASS" in output
+
+
+def test_top_layout_fails_on_a_changed_def_line(tmp_path):
+    arguments = top_layout_inputs(tmp_path, {"partition_box": (0, 0, 100, 60)})
+    final = tmp_path / "dcv_top_eco1" / "final.def"
+    final.write_text(final.read_text().replace("u_cell3 INVx1", "u_cell3 INVx2"))
+    code, output = run_check("top_layout.py", *arguments)
+    assert code == 1
+    assert re.search(r"^ECO final\.def\s+frozen 6_final\.def \(line 6\)\s+FAIL", output, re.M), output
+    assert "TOP LAYOUT FAIL: 1 faults" in output
+
+
+def test_top_layout_fails_on_a_changed_cell_outside_the_partition(tmp_path):
+    arguments = top_layout_inputs(tmp_path, {"partition_box": (0, 0, 100, 60), "inverter_box": (0, 0, 10, 22)})
+    code, output = run_check("top_layout.py", *arguments)
+    assert code == 1
+    assert "cell INV differs from the frozen top's" in output, output
+    assert "TOP LAYOUT FAIL" in output
+
+
+def test_top_layout_fails_on_the_frozen_partition(tmp_path):
+    arguments = top_layout_inputs(tmp_path, {})
+    code, output = run_check("top_layout.py", *arguments)
+    assert code == 1
+    assert "cell dcv_part equals the frozen partition's, so the merge took the wrong partition" in output, output
+
+
+def test_top_layout_fails_on_a_missing_gds(tmp_path):
+    arguments = top_layout_inputs(tmp_path, {"partition_box": (0, 0, 100, 60)})
+    (tmp_path / "dcv_top_eco1" / "final.gds").unlink()
+    code, output = run_check("top_layout.py", *arguments)
+    assert code == 1
+    assert "FAIL: GDS" in output and "is missing or empty" in output
