@@ -98,13 +98,31 @@ top-sdc: part-views
 	$(FLOW) LEVEL=dcv_top sdc
 
 # ---------------------------------------------------------------- sign-off
-# Every level from a clean checkout to GDS, then the sign-off command on the
-# partition and the top, then the project's own checks. Outside CI.
+# Release 1.3 is release 1.2 with ECO 1 (flow/eco1.mk). From a clean
+# checkout make signoff rebuilds the frozen levels, applies the ECO, runs
+# the sign-off command on both ECO levels and the project's own checks on
+# the ECO layouts. Outside CI.
 SIGNOFF_CORES ?= 4
 
-.PHONY: signoff signoff-part signoff-top release
-signoff: signoff-part signoff-top check-scan check-reset check-flat-timing check-port-budgets check-targets \
-         check-clock-arrival latency
+.PHONY: signoff signoff-part-eco1 signoff-top-eco1 signoff-frozen signoff-part signoff-top release
+
+# The frozen partition is built alone first, so that the ECO partition's
+# sign-off and the frozen top's flow can then run side by side without
+# sharing a stage.
+signoff:
+	$(MAKE) --no-print-directory part-final part-gds part-views eco1-src
+	$(MAKE) --no-print-directory -j 2 signoff-part-eco1 top-gds
+	$(MAKE) --no-print-directory signoff-top-eco1
+	$(MAKE) --no-print-directory part-eco1-equiv check-top-layout checks-eco1
+
+signoff-part-eco1: part-eco1
+	signoff run signoff/dcv_part_eco1.toml -j $(SIGNOFF_CORES)
+
+signoff-top-eco1: signoff-part-eco1 top-eco1
+	signoff run signoff/dcv_top_eco1.toml -j $(SIGNOFF_CORES)
+
+# The frozen levels of release 1.2, judged as that release was.
+signoff-frozen: signoff-part signoff-top
 
 signoff-part: part-final part-gds part-views
 	signoff run signoff/dcv_part.toml -j $(SIGNOFF_CORES)
@@ -115,5 +133,5 @@ signoff-top: signoff-part top-final top-gds
 # The release bars on the same layouts, each level in a folder of its own
 # so that the top's level check still reads the partition's sign-off.
 release: signoff
-	signoff run signoff/dcv_part.toml --release -j $(SIGNOFF_CORES) --out build/signoff-release/dcv_part
-	signoff run signoff/dcv_top.toml --release -j $(SIGNOFF_CORES) --out build/signoff-release/dcv_top
+	signoff run signoff/dcv_part_eco1.toml --release -j $(SIGNOFF_CORES) --out build/signoff-release/dcv_part_eco1
+	signoff run signoff/dcv_top_eco1.toml --release -j $(SIGNOFF_CORES) --out build/signoff-release/dcv_top_eco1
