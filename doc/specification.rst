@@ -1672,14 +1672,27 @@ which the following differs from release 1.2.
 * The patched model gives the new estimate of section 16.1, and its tests
   change with it.
 * Every expected output is generated again by the patched model. Two cases
-  change: kernels, whose all-zero kernel subtile gives 4,096 ones where
-  release 1.2 gives zeros, and edges, in which 216 zeros become 1.
+  change. After the first iteration only zeros change: the all-zero
+  kernel subtile of kernels gives 4,096 ones, and 216 pixels of edges
+  become 1. Later iterations convolve those ones, so the expected outputs
+  (kernels at two iterations, edges at three) differ in more pixels, as
+  the table below gives. Every other case's expected output is unchanged,
+  byte for byte.
 * The patched bench reads its cases from ``build/eco1/src/tests/cases``.
   The sign-off command runs the bench from the project's root, where
   ``tests/cases`` holds release 1.2's expected outputs, which fail against
   the floor.
 * The bench has a new case, dark, and an assertion on the floor (section
   16.6).
+
+The expected outputs that the patched model changes are counted below.
+
+==========  ==========  ================  ======  ==================================
+case        iterations  pixels changed    0 to 1  others
+==========  ==========  ================  ======  ==================================
+kernels     2           4,414             4,096   318 in subtiles 0 and 3, by up to 12
+edges       3           412               216     196, by up to 3
+==========  ==========  ================  ======  ==================================
 
 16.4 ECO steps
 --------------
