@@ -14,6 +14,21 @@ dcv_part,setup_slack_ns,0.038508
 dcv_part,synth_cells,19196
 dcv_part,timed_endpoints,21652
 dcv_part,wire_length_um,227597
+dcv_part_eco1,bench_cycles,68056
+dcv_part_eco1,bench_tile_cycles,34027
+dcv_part_eco1,cell_area_um2,3463.52
+dcv_part_eco1,core_area_um2,24777.1
+dcv_part_eco1,die_area_um2,24777.1
+dcv_part_eco1,excepted_endpoints,12
+dcv_part_eco1,exceptions,6
+dcv_part_eco1,hold_slack_ns,0.009917
+dcv_part_eco1,max_delays_ns,0.8889
+dcv_part_eco1,period_ns,0.8889
+dcv_part_eco1,power_mw,66.9979
+dcv_part_eco1,setup_slack_ns,0.044037
+dcv_part_eco1,synth_cells,19403
+dcv_part_eco1,timed_endpoints,21652
+dcv_part_eco1,wire_length_um,227397
 dcv_top,bench_cycles,68056
 dcv_top,bench_tile_cycles,34027
 dcv_top,cell_area_um2,3065.84
