@@ -52,6 +52,9 @@ RESERVE_DEF := $(FROZEN_BUILD)/6_1_fill.def
 $(eval $(call layout_stage,5_6_patch,$(FROZEN_BUILD)/6_final.odb,eco_patch.tcl,$(ECO1_CONE) $(RESERVE_DEF),PARENT_RESERVE))
 $(eval $(call layout_stage,5_7_route,$(BUILD)/5_6_patch.odb,eco_route.tcl,$(CORNER_INPUTS) $(RCX_RULES),$(ROUTE_VARS) ECO_ROUTE_CALLS))
 
+# The cone is an input of the patch's stamp, so it must exist before it.
+$(BUILD)/5_6_patch.sum: $(ECO1_CONE)
+
 eco1-patch: $(BUILD)/5_6_patch.odb
 eco1-route: $(BUILD)/5_7_route.odb
 
