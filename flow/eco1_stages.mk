@@ -72,8 +72,9 @@ eco1-lef: $(BUILD)/$(TOP).lef.checked
 eco1-part: final gds abstract eco1-lef
 
 # ---------------------------------------------------------------- top
-# The top's layout is the frozen one. Its GDS is merged again, with the
-# ECO partition's GDS in place of the frozen partition's.
+# The top's layout is the frozen one: its DEF, netlist, SPEF and global
+# route guides are copied, and its GDS is merged again, with the ECO
+# partition's GDS in place of the frozen partition's.
 FROZEN_TOP    := build/dcv_top
 ECO1_TOP      := build/dcv_top_eco1
 ECO1_TOP_LEFS := $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(BUILD)/$(TOP).lef
@@ -91,4 +92,5 @@ $(ECO1_TOP)/final.gds: $(ECO1_TOP)/6_final.def $(BUILD)/final.gds $(BUILD)/$(TOP
 	  || { tail -20 $(ECO1_TOP)/logs/gds.log; exit 1; }
 	@mv $@.tmp $@
 
-eco1-top-gds: $(ECO1_TOP)/final.gds $(ECO1_TOP)/final.def $(ECO1_TOP)/6_final.v $(ECO1_TOP)/6_final.spef
+eco1-top-gds: $(ECO1_TOP)/final.gds $(ECO1_TOP)/final.def $(ECO1_TOP)/6_final.v $(ECO1_TOP)/6_final.spef \
+              $(ECO1_TOP)/5_1_grt.guide
