@@ -607,14 +607,19 @@ top GDS                      merged again, with the ECO partition's GDS   eco-01
 partition GDS                changed                                      eco-01
 partition netlist            changed, 7 cells added and ``_23834_``       eco-01
                              removed
-partition SPEF               changed, 24 nets routed again                eco-01
-Liberty, SS, TT and FF       written again from the ECO partition         eco-01
+partition SPEF               changed, 24 nets routed again and one        eco-01
+                             removed with its gate
+Liberty, SS, TT and FF       written again from the ECO partition: area   eco-01
+                             12,819.921 um2 (12,819.396 in release 1.2),
+                             arcs within 0.04 ps of release 1.2's
 LEF abstract                 unchanged, equal to release 1.2's shape for  eco-01, part-28
                              shape, the own metal in the parent's
                              windows included
 top DEF, netlist and SPEF    unchanged                                    top-41
-SDC of both levels, port     unchanged
-budgets
+SDC of both levels, port     unchanged; the partition's standalone SDC    eco-01
+budgets                      is written again from the ECO layout and
+                             differs only in the layout named in its
+                             header
 pin orders                   unchanged                                    part-28, top-41
 ===========================  ===========================================  ===============
 
