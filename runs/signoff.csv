@@ -44,3 +44,18 @@ dcv_top,setup_slack_ns,0.049726
 dcv_top,synth_cells,12194
 dcv_top,timed_endpoints,22938
 dcv_top,wire_length_um,572328
+dcv_top_eco1,bench_cycles,68056
+dcv_top_eco1,bench_tile_cycles,34027
+dcv_top_eco1,cell_area_um2,3059.58
+dcv_top_eco1,core_area_um2,229056
+dcv_top_eco1,die_area_um2,229056
+dcv_top_eco1,excepted_endpoints,170
+dcv_top_eco1,exceptions,16
+dcv_top_eco1,hold_slack_ns,0.008356
+dcv_top_eco1,max_delays_ns,0.8889
+dcv_top_eco1,period_ns,0.8889
+dcv_top_eco1,power_mw,546.306
+dcv_top_eco1,setup_slack_ns,0.059185
+dcv_top_eco1,synth_cells,12193
+dcv_top_eco1,timed_endpoints,22938
+dcv_top_eco1,wire_length_um,564427
