@@ -1914,9 +1914,30 @@ Three of these checks were seen to fail on a faulty input. With
 rectangle, and the top-layout check on a changed DEF.
 
 In run eco-01 the cone comparison ended in CONE PASS, the LEF comparison
-in LEF PASS, and ``make part-eco1-equiv`` in EQUIVALENT (exit 0). The
-sign-off figures of the ECO levels other than the frozen check's are not
-given in this section.
+in LEF PASS, and ``make part-eco1-equiv`` in EQUIVALENT (exit 0); the same
+job on the frozen partition's final netlist ended not equivalent (exit 1).
+Both ECO levels gave SIGNOFF PASS, and every own check passed on the ECO
+layouts, with the figures below.
+
+==========================================  ========================  ========================
+figure (run eco-01)                         ``dcv_part_eco1``         ``dcv_top_eco1``
+==========================================  ========================  ========================
+sign-off                                    PASS, 29 checks           PASS, 30 checks
+setup at SS, func and shift                 +44.0 ps, +235.3 ps       +59.2 ps, +685.0 ps
+hold at FF, func and shift                  +9.9 ps, +9.9 ps          +8.4 ps, +8.4 ps
+power at the workload                       67.00 mW                  546.3 mW
+static IR drop                              0.74%                     1.81%
+lines and branches covered                  100%, 99.4%               99.2%, 98.6%
+mutants caught, all and control             29 of 30, 17 of 20        28 of 30, 18 of 20
+bench tile cycles (four iterations)         34,027                    34,027
+==========================================  ========================  ========================
+
+Flat timing of the top with its eight ECO partitions read +28.8 ps of setup
+at SS and +8.6 ps of hold at FF in both modes.
+
+These are the figures of release 1.2's frozen levels (run clean-07) to
+0.1 ps, 0.01 mW and 0.01%: the ECO's cone lies far from every critical path
+and every port.
 
 The checks of every landing run the ECO configuration's ``--only
 lock,design,bench,mutants`` on the patched copy, in place of the frozen

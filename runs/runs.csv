@@ -77,3 +77,5 @@ top-40,dcv_top,6_final,54.4,0.0,8.7,-,0,3041.1,88.06,top-39 from its first repai
 clean-06,both,signoff,-,-,-,-,-,-,-,make signoff on a clean checkout of ef1590b; stopped in the partition's sign-off once top-40's flat setup had read +23.0 ps
 top-41,dcv_top,6_final,60.3,0.0,8.6,-,0,3059.6,88.07,top-40 from its first repair round with the inputs' maximum delays raised by 30 ps for the setup repair (97be3ca); flat +28.8 / +8.6 ps; check-port-budgets PASS (output promises held by 9.9 ps or more); flow lists unload_low_join_99/B at 323.95 ps, sign-off electrical passes; sign-off --release +59.2 / +8.4 ps SIGNOFF PASS (30 checks); made again in clean-07; release 1.2
 clean-07,both,signoff,-,-,-,-,-,-,-,make signoff on a clean checkout of 97be3ca with an empty build folder (2 h 31 min beside other runs); layouts byte for byte those of part-28 and top-41; SIGNOFF PASS on both levels and every own check; make handoff 17 views 0 faults (51 s at a74f987); --release SIGNOFF PASS on both levels on the same layouts; release 1.2
+eco-01,dcv_part_eco1,6_final,36.9,0.0,10.0,-,0,3463.5,53.14,ECO 1 on part-28's routed database (flow/eco1_stages.mk): cone of 7 cells on u_correlator.out_estimate[0] and _23834_ removed; 89 reserve blockages restored; 24 nets routed again with 0 markers; LEF equal to part-28's; sign-off +44.0 / +9.9 ps SIGNOFF PASS (29 checks; 7 added 1 removed 0 resized 0 moved 25 nets rerouted); release 1.3
+eco-01,dcv_top_eco1,6_final,60.3,0.0,8.6,-,0,3059.6,88.07,top-41's layout unchanged with its GDS merged again with the ECO partition; check-top-layout PASS; flat +28.8 / +8.6 ps; sign-off +59.2 / +8.4 ps SIGNOFF PASS (30 checks; 0 cells added removed resized); release 1.3
