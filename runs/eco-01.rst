@@ -199,6 +199,7 @@ utilization                         53.13%          53.14%
 setup func SS / hold func FF        +44.0 / +9.9    +44.0 / +9.9
 setup shift SS / hold shift FF      +235.3 / +9.9   +235.3 / +9.9
 flat setup SS / hold FF (func)      +28.8 / +8.6    +28.8 / +8.6
+flat setup SS / hold FF (shift)     +682.5 / +8.6   +682.5 / +8.6
 power at the workload, mW           67.00           67.00
 static IR drop                      0.74%           0.74%
 LEF                                 -               equal
@@ -206,6 +207,7 @@ lines, branches covered             100, 99.4%      100, 99.4%
 mutants, all and control            29/30, 17/20    29/30, 17/20
 sign-off                            PASS            PASS
 top setup func SS / hold func FF    +59.2 / +8.4    +59.2 / +8.4
+top setup shift SS / hold shift FF  +685.0 / +8.4   +685.0 / +8.4
 top power, IR drop                  546.3, 1.81%    546.3, 1.81%
 top cells added, removed, resized   -               0, 0, 0
 top sign-off                        PASS            PASS

@@ -21,78 +21,60 @@ place, feed, clock and test the block is in
 
 ## Status
 
-**Release 1.2** (commit 97be3ca) is routed to GDS at full size and **signed
-off** at both levels. `make signoff` on a clean checkout of that commit
-with an empty `build/` (run clean-07, [runs/clean-07.rst](runs/clean-07.rst))
-built both levels, byte for byte the layouts of runs part-28 and top-41,
-ran the whole `signoff run` of each in both modes at SS, TT and FF, and
-passed every own check, the port-budget check included. Both levels gave
-SIGNOFF PASS
-([runs/signoff/clean-07_dcv_part.txt](runs/signoff/clean-07_dcv_part.txt),
-[runs/signoff/clean-07_dcv_top.txt](runs/signoff/clean-07_dcv_top.txt)),
-and `signoff run --release` passed at both levels (section "Release").
+**Release 1.3** is release 1.2 with ECO 1, a floor of one LSB on the
+updated estimate (specification, section 16): the update multiplies, so a
+pixel that rounded to zero stayed at zero for the rest of the tile. The
+frozen design is release 1.2 (commit 97be3ca), whose RTL, constraints,
+testbench, cases and flow stay as they are; `make` rebuilds its layouts byte
+for byte. The RTL, model, case and bench changes are one patch,
+[eco/eco1.patch](eco/eco1.patch), which `make eco1-src` applies to a copy
+under `build/eco1/src`. The ECO is a scripted stage on the frozen routed
+partition ([flow/eco1.mk](flow/eco1.mk), [flow/eco1_stages.mk](flow/eco1_stages.mk)):
+the patched RTL is synthesized, its netlist is compared with the frozen one
+at every register, clock gate, SRAM and output (only
+`u_correlator.out_estimate[0]` differs), and the changed cone of seven
+cells is copied onto that register, with one dead gate removed and 25 nets
+routed again. The partition's pins, clock tree, placement and abstract are
+unchanged, and the top's layout is the frozen one, with its GDS merged
+again.
 
-Release 1.2 is release 1.1 with a partition contract that covers the
-outputs' minimum side. In release 1.1 the junctions' registers, which take
-their clock late, asked up to 52.9 ps more of the halo transmit outputs
-than the minimum output delay of 0 promised, and the corrected port-budget
-check (commit c5fded0) failed on them. Every unload, done and halo
-transmit pin now promises a minimum output delay of its own, which the
-partition keeps as routed, and the top's repair pads its own side of any
-link whose hold asks more (specification, sections 7.6.2 and 7.6.3).
-Function, RTL, pins, port order, clocks, modes and outlines are those of
-release 1.1.
+Both ECO levels are **signed off** in run eco-01
+([runs/eco-01.rst](runs/eco-01.rst)): SIGNOFF PASS at `dcv_part_eco1`
+([runs/signoff/eco-01_dcv_part_eco1.txt](runs/signoff/eco-01_dcv_part_eco1.txt))
+and at `dcv_top_eco1`
+([runs/signoff/eco-01_dcv_top_eco1.txt](runs/signoff/eco-01_dcv_top_eco1.txt)),
+and every own check passed on the ECO layouts (`make checks-eco1`,
+`make check-top-layout`, `make part-eco1-equiv`).
 
-**Release 1.1** (commit 3cd27c5, run clean-04) and **release 1.0** (commit
-19f7211, run clean-03) stay buildable from their own commits, for example
-`git checkout 3cd27c5 && make signoff`. A clean build of 19f7211 gave
-release 1.0's GDS and DEF files byte for byte (run rebuild-10).
+## Release 1.3 against release 1.2
 
-## Release 1.2 against release 1.1
+The figures of release 1.2 come from run clean-07's sign-off of the frozen
+levels, and those of ECO 1 from run eco-01. Slacks are in ps.
 
-Counts come from the cell-class script (`make -f flow/flow.mk
-LEVEL=<level> classes`) on the routed databases, and the other figures
-from each level's sign-off and the own checks (specification, sections
-7.6, 10.1 and 13; [runs/top-39.rst](runs/top-39.rst) to
-[runs/top-41.rst](runs/top-41.rst), [runs/clean-07.rst](runs/clean-07.rst)).
-
-| figure | release 1.1 | release 1.2 | runs |
-|---|---|---|---|
-| partition hold cells (scan only, inputs, elsewhere) | 467 (19, 12, 436) | 477 (20, 12, 445) | part-26, part-28 |
-| partition own cells | 21,597 | 21,725 | same |
-| partition sign-off, setup SS / hold FF | +38.5 / +9.9 ps | +44.0 / +9.9 ps | clean-04, clean-07 |
-| top hold cells (scan only, inputs, elsewhere) | 1,333 (52, 74, 1,207) | 1,037 (73, 46, 918) | top-37, top-41 |
-| top own cells | 19,549 | 19,636 | same |
-| top sign-off, setup SS / hold FF | +49.7 / +6.6 ps | +59.2 / +8.4 ps | clean-04, clean-07 |
-| flat timing, setup SS / hold FF | +28.8 / +7.1 ps | +28.8 / +8.6 ps | clean-04, clean-07 |
-| output minimum side, worst pin against its promise | 52.9 ps over 0 (u_part4/halo_s_tx_data[14]) | 9.9 ps inside 25 ps (u_part4/halo_s_tx_data[57]) | check of c5fded0 and of b537ea2 |
-| port budgets, load / command / unload (590 ps) | 573.8 / 573.5 / 569.2 ps | 568.8 / 559.8 / 544.9 ps | clean-04, clean-07 |
-| block logic cells, hold cells | 192,325, 5,069 | 193,436, 4,853 | same |
-| die areas | 24,777.1 and 229,055.5 um2 | unchanged | |
-
-What changed:
-
-- Each unload, done and halo transmit pin has a minimum output delay of its
-  own, from its earliest flat departure less the hold uncertainty and
-  10 ps (`checks/min_budgets.py --only outputs`), and `make
-  check-port-budgets` judges every output pin against it.
-- The top's routed repair bounds the hold side of every partition output
-  that must gain. Until now the bound on the outputs' late side cut their
-  hold paths from the repair's view (specification, section 7.6.2).
-- The repair of design rules runs again after each setup repair (two
-  slews over the limit in run top-39), the top's routed hold aim is 8 ps
-  (sign-off read +5.03 ps with 6 ps, run top-39), and the top's inputs are
-  repaired for setup against the later reference register that flat
-  timing takes (flat +23.0 ps in run top-40).
+| figure | release 1.2 | ECO 1 |
+|---|---|---|
+| partition cells added, removed, resized, moved | | 7, 1, 0, 0 |
+| partition nets rerouted | | 25 |
+| partition abstract (LEF) | | equal, shape for shape |
+| top DEF, netlist, SPEF | | equal (check-top-layout) |
+| top GDS | | differs only in the `dcv_part` cell |
+| changed stage, setup SS / hold FF at `out_estimate[0]/D` | +595.2 / +31.5 | +501.9 / +51.4 |
+| partition sign-off, setup SS / hold FF | +44.0 / +9.9 | +44.0 / +9.9 |
+| top sign-off, setup SS / hold FF | +59.2 / +8.4 | +59.2 / +8.4 |
+| flat timing, setup SS / hold FF | +28.8 / +8.6 | +28.8 / +8.6 |
+| partition power at the workload, IR drop | 67.00 mW, 0.74% | 67.00 mW, 0.74% |
+| top power, IR drop | 546.3 mW, 1.81% | 546.3 mW, 1.81% |
+| partition placed cells, utilization | 21,725, 53.13% | 21,731, 53.14% |
 
 Still open:
 
-- SRAM inputs keep 281 hold cells in each partition, and the top's links
-  into its gated registers take most of the top's 918 other hold cells:
-  the junctions' registers still take the clock after the partitions'
-  mean (specification, section 10.1).
-- The two surviving mutants of the top (16 and 24) are proved equivalent
-  and listed in [signoff/pending](signoff/pending).
+- Survivors 100 and 107 of the top's control draw are caught by no bench
+  run and are not proved equivalent. They survived in release 1.2 too, and
+  stand in [signoff/pending](signoff/pending), as do the two survivors
+  proved equivalent (16 and 24).
+- SRAM inputs keep 281 hold cells in each partition, and the junctions'
+  registers still take the clock after the partitions' mean
+  (specification, section 10.1).
 - Power and IR drop are estimates, because the SRAMs have typical views
   only, and the DRC deck runs on the windows that the sign-off command
   draws.
@@ -100,37 +82,39 @@ Still open:
 ## Targets
 
 The table gives each target of the requirements against its measured figure
-in release 1.2 and the run that gave it. Run names are the rows of
-[runs/runs.csv](runs/runs.csv), and sign-off runs are named by their output
-folder in run clean-07 (commit 97be3ca), which made the layouts of runs
-part-28 and top-41.
+in release 1.3 and the run that gave it. Run names are the rows of
+[runs/runs.csv](runs/runs.csv). Sign-off runs are named by their output
+folder in run eco-01, and the own checks by their make target on the ECO
+layouts (`make checks-eco1`, results in `build/checks-eco1`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 888.9 ps | partition +44.0 ps; top +59.2 ps; flat (top and 8 partitions) +28.8 ps | build/signoff/dcv_part, build/signoff/dcv_top, `make check-flat-timing`, all in clean-07 |
+| core clock, setup at SS with 5% OCV | 888.9 ps | partition +44.0 ps; top +59.2 ps; flat (top and 8 ECO partitions) +28.8 ps | build/signoff/dcv_part_eco1, build/signoff/dcv_top_eco1, check-flat-timing, all in eco-01 |
 | hold at FF | no violation | partition +9.9 ps; top +8.4 ps; flat +8.6 ps | same |
-| placed setup at SS (within 5% of the period) | -44 ps or better | partition +36.0 ps, top +46.2 ps at the clock tree | part-28, top-41 (`4_1_cts` logs) |
-| uncertainty | 27 ps setup, 8 ps hold | in every SDC; sign-off sdc check passes at both levels | build/signoff, clean-07 |
-| modes | func, shift at 100 MHz | both timed at SS, TT and FF at both levels; shift setup +235.3 and +685.0 ps at SS | build/signoff, clean-07 |
-| full scan | every flop on a chain | partition 4 chains of 1,171 to 1,172 and a ring chain of 31; top 40 port chains, none over 1,200; each shifted through on the routed netlists | `make check-scan`, clean-07 |
-| clock gating | throughout | 17 gates in each partition, 48 in the top's own logic | cell classes, part-28, top-41 |
-| ingest and egress budgets | 360 ps in, 400 ps out | in the top's SDC, met in its sign-off | build/signoff/dcv_top, clean-07 |
-| ring port budgets | 5 ns | in both levels' SDC, met | build/signoff, clean-07 |
-| partition port budgets | (own, specification section 7.6) | late side met: load 568.8, command 559.8, unload 544.9 of 590 ps; input minimum delays met by at least 12.6 ps; output promises held by at least 9.9 ps | `make check-port-budgets`, clean-07 |
-| SLVT share | at most 32% of cells | partition 10.5%, top 13.1%, block 10.8% | `make check-targets`, clean-07 |
-| partition utilization | 53% | 53.13% routed | part-28, build/signoff/dcv_part |
-| top channels | at most 10 um | 9.72 um spine and row channels | `make check-targets`, clean-07 |
-| static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.74%; top 1.81% (estimates: SRAM power from the stated figures) | build/signoff, clean-07 |
-| layers | partition M1-M6, top M1-M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7 with its grid on M8 and M9 | build/signoff |
-| throughput | four-iteration tile in 35,000 cycles | 34,027 cycles | bench run workload, clean-07 |
-| latency ingest to farthest partition | at most 6 cycles | 3 | `make latency`, clean-07 |
-| latency partition to egress | at most 6 cycles | 4 | `make latency`, clean-07 |
-| halo latency, any neighbour | at most 5 cycles | 3 | `make latency`, clean-07 |
-| partition size | about 26,000 cells as placed | 21,725 cells and 5,203 taps and end caps (19,196 at synthesis) | part-28 |
+| placed setup at SS (within 5% of the period) | -44 ps or better | partition +36.0 ps, top +46.2 ps at the clock tree (frozen stages) | part-28, top-41 (`4_1_cts` logs) |
+| uncertainty | 27 ps setup, 8 ps hold | in every SDC; sign-off sdc check passes at both levels | build/signoff, eco-01 |
+| modes | func, shift at 100 MHz | both timed at SS, TT and FF at both levels; shift setup +235.3 and +685.0 ps at SS | build/signoff, eco-01 |
+| full scan | every flop on a chain | partition 4 chains of 1,171 to 1,172 and a ring chain of 31; top 40 port chains, none over 1,200; each shifted through on the ECO netlists | check-scan, eco-01 |
+| clock gating | throughout | 17 gates in each partition, 48 in the top's own logic (unchanged by the ECO) | cell classes, part-28, top-41 |
+| ingest and egress budgets | 360 ps in, 400 ps out | in the top's SDC, met in its sign-off | build/signoff/dcv_top_eco1, eco-01 |
+| ring port budgets | 5 ns | in both levels' SDC, met | build/signoff, eco-01 |
+| partition port budgets | (own, specification section 7.6) | late side met: load 568.8, command 559.8, unload 544.9 of 590 ps; input minimum delays met by at least 12.6 ps; output promises held by at least 9.9 ps | check-port-budgets, eco-01 |
+| SLVT share | at most 32% of cells | partition 10.5%, top 13.1%, block 10.8% | check-targets, eco-01 |
+| partition utilization | 53% | 53.14% routed | build/signoff/dcv_part_eco1, eco-01 |
+| top channels | at most 10 um | 9.72 um spine and row channels | check-targets, eco-01 |
+| static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.74%; top 1.81% (estimates: SRAM power from the stated figures) | build/signoff, eco-01 |
+| layers | partition M1-M6, top M1-M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7 with its grid on M8 and M9 | build/signoff, eco-01 |
+| throughput | four-iteration tile in 35,000 cycles | 34,027 cycles | bench run workload, eco-01 |
+| latency ingest to farthest partition | at most 6 cycles | 3 | check-targets (latency bench on the patched RTL), eco-01 |
+| latency partition to egress | at most 6 cycles | 4 | same |
+| halo latency, any neighbour | at most 5 cycles | 3 | same |
+| partition size | about 26,000 cells as placed | 21,731 cells and 5,203 taps and end caps (19,403 at the synthesis of the patched RTL, 19,196 of the frozen) | eco-01 |
 | top's own size | about 16,000 cells | 19,636 routed; cells by class in specification section 10 | top-41 |
 | SRAMs | 81 | 81 (ten a partition and the kernel bank) | |
 | kernel size | 5 to 9 taps, chosen from counted cells | 7 | taps-01 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 100% and 99.4%, mutants 29 of 30 and 17 of 20; top 99.2% and 98.6%, mutants 28 of 30 and 18 of 20 | build/signoff, clean-07 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 100% and 99.4%, mutants 29 of 30 and 17 of 20; top top 99.2% and 98.6%, mutants 28 of 30 and 18 of 20 | build/signoff, eco-01 |
+| ECO size (partition) | at most 30 cells added, removed and resized, none moved, 200 nets rerouted | 7, 1, 0, 0 and 25 | build/signoff/dcv_part_eco1, eco-01 |
+| ECO size (top) | nothing changed | 0 cells added, removed, resized; DEF equal to release 1.2's; GDS differs only in `dcv_part` | build/signoff/dcv_top_eco1, check-top-layout, eco-01 |
 
 ## Release
 
@@ -169,28 +153,35 @@ equal those of clean-03; their status lines are in
 
 ## Use
 
-`make test` runs the model's tests and the tests of the project's own checks
-(pytest, under 30 s). Other targets:
+`make test` runs the model's tests, the tests of the project's own checks
+and those of the ECO's cone comparison (pytest, about 30 s). Other targets:
 
 | target | what it runs |
 |---|---|
 | `make unit` | unit benches of the datapath, the partition and the top's units |
-| `make bench`, `make latency` | the top-level bench and the latency bench in the simulator |
-| `make part-final`, `make part-gds`, `make part-views` | the partition from synthesis to GDS and its LEF and Liberty views |
-| `make top-final`, `make top-gds` | the top with its eight partitions |
-| `make check-scan check-reset check-flat-timing check-port-budgets check-targets` | the project's own checks (`checks/README.rst`) |
-| `make check-clock-arrival` | clock arrival at each level's port registers at SS, TT and FF, from the sign-off runs' SPEF |
-| `make bus-plan pin-order doc-images` | the bus plan, pin orders and layout pictures of `doc/`, from the routed layouts (the bus plan also from the flat timing of `make check-flat-timing`) |
-| `make signoff` | both layouts, both sign-off runs and every own check, in that order |
-| `make release` | `make signoff`, then both sign-off runs with the release bars, into `build/signoff-release/` |
-| `make handoff` | builds the hand-off views and collects them into `build/handoff/` (below) |
+| `make bench`, `make latency` | the top-level bench and the latency bench in the simulator, on the frozen RTL |
+| `make part-final`, `make part-gds`, `make part-views` | the frozen partition from synthesis to GDS and its LEF and Liberty views |
+| `make top-final`, `make top-gds` | the frozen top with its eight partitions |
+| `make eco1-src` | the patched copy of the sources in `build/eco1/src` |
+| `make eco1-cone-check` | both RTLs synthesized and compared: only `out_estimate[0]` may differ |
+| `make part-eco1`, `make top-eco1` | ECO 1 on the routed partition, its views and GDS, and the top's GDS merged again |
+| `make part-eco1-equiv` | the ECO partition's final netlist against the patched RTL |
+| `make checks-eco1`, `make check-top-layout` | the project's own checks on the ECO layouts (`checks/README.rst`) |
+| `make check-scan check-reset check-flat-timing check-port-budgets check-targets check-clock-arrival` | the same checks on the frozen layouts |
+| `make bus-plan pin-order doc-images` | the bus plan, pin orders and layout pictures of `doc/`, from the ECO layouts (the bus plan also from the flat timing of `make checks-eco1`) |
+| `make signoff` | the frozen levels, ECO 1, both ECO sign-off runs and every own check on the ECO layouts |
+| `make signoff-frozen` | the frozen levels' own sign-off runs, as release 1.2 ran them |
+| `make release` | `make signoff`, then both ECO sign-off runs with the release bars, into `build/signoff-release/` |
+| `make handoff` | builds the hand-off views of the ECO layouts and collects them into `build/handoff/` (below) |
 
 Every stage saves its database under `build/<level>/` and reruns only when
 the checksums of its inputs change. `build/` may be a link to a larger
 disk.
 
 Sign-off is the installed `signoff` command, which the project needs:
-`signoff run signoff/dcv_part.toml`, then `signoff run signoff/dcv_top.toml`.
+`signoff run signoff/dcv_part_eco1.toml`, then `signoff run
+signoff/dcv_top_eco1.toml` for release 1.3 (`signoff/dcv_part.toml` and
+`signoff/dcv_top.toml` judge the frozen levels).
 Items not met yet stand in [signoff/pending](signoff/pending). The tools that
 synthesize, place and route, simulate and check equivalence, their versions
 and the steps that each runs are described in
@@ -199,9 +190,12 @@ and the steps that each runs are described in
 ## Hand-off
 
 `make handoff` builds every view through the flow's own targets, as `make
-signoff` does, but does not run sign-off again. It copies the views into
-`build/handoff/`, writes `MANIFEST` and checks the folder. The folder
-contains the following files.
+signoff` does, but does not run sign-off again. It copies the views of the
+ECO layouts into `build/handoff/`, writes `MANIFEST` and checks the folder.
+The partition's LEF is that of release 1.2, byte for byte, and so are the
+top's netlist, SPEF and constraints; the partition's GDS, netlist, SPEF and
+timing views and the top's GDS are new (integration notes, section 8). The
+folder contains the following files.
 
 | file | contents |
 |---|---|
@@ -242,9 +236,10 @@ instances, and on a file that differs from its checksum.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` holds simulation models of the macros |
+| `rtl/` | SystemVerilog RTL of release 1.2, one module per file; `rtl/models/` holds simulation models of the macros |
+| `eco/` | ECO 1 as one patch of the RTL, model, case generator, cases and bench |
 | `tb/` | top-level testbench and latency bench |
-| `model/`, `tests/` | bit-exact Python model, its tests, the bench's case files (`tests/cases/`, generated by `tests/gen_cases.py`) and unit benches |
+| `model/`, `tests/` | bit-exact Python model, its tests, the bench's case files (`tests/cases/`, generated by `tests/gen_cases.py`), unit benches, and a patch on which the ECO's cone check must fail (`tests/eco/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, fill, GDS and ECO scripts |
 | `checks/` | the project's own checks beside sign-off |
