@@ -108,11 +108,13 @@ SIGNOFF_CORES ?= 4
 
 # The frozen partition is built alone first, so that the ECO partition's
 # sign-off and the frozen top's flow can then run side by side without
-# sharing a stage.
+# sharing a stage. The top's sign-off then reads the partition's run,
+# which is not repeated.
 signoff:
 	$(MAKE) --no-print-directory part-final part-gds part-views eco1-src
 	$(MAKE) --no-print-directory -j 2 signoff-part-eco1 top-gds
-	$(MAKE) --no-print-directory signoff-top-eco1
+	$(MAKE) --no-print-directory top-eco1
+	signoff run signoff/dcv_top_eco1.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory part-eco1-equiv check-top-layout checks-eco1
 
 signoff-part-eco1: part-eco1
