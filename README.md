@@ -38,7 +38,8 @@ routed again. The partition's pins, clock tree, placement and abstract are
 unchanged, and the top's layout is the frozen one, with its GDS merged
 again.
 
-Both ECO levels are **signed off** in run eco-01
+Both ECO levels are **signed off** in run eco-01, again in the clean build
+of run clean-08 and with the release bars
 ([runs/eco-01.rst](runs/eco-01.rst)): SIGNOFF PASS at `dcv_part_eco1`
 ([runs/signoff/eco-01_dcv_part_eco1.txt](runs/signoff/eco-01_dcv_part_eco1.txt))
 and at `dcv_top_eco1`
@@ -120,9 +121,22 @@ layouts (`make checks-eco1`, results in `build/checks-eco1`).
 
 | release | commit | clean build | layouts | `make signoff` | `make handoff` | `--release`, partition | `--release`, top |
 |---|---|---|---|---|---|---|---|
+| 1.3 | 2f77fae | clean-08 | eco-01 on part-28 and top-41 | SIGNOFF PASS at both ECO levels, every own check (at 0c0dcaf) | PASS, 17 views, 0 faults | SIGNOFF PASS, 30 passed, 42 min | SIGNOFF PASS, 31 passed, 97 min |
 | 1.2 | 97be3ca | clean-07 | part-28, top-41 | SIGNOFF PASS at both levels, every own check | PASS, 17 views, 0 faults (at a74f987, documents only) | SIGNOFF PASS, 29 passed, 40 min | SIGNOFF PASS, 30 passed, 79 min |
 | 1.1 | 3cd27c5 | clean-04 | part-26, top-37 | SIGNOFF PASS at both levels, every own check of that commit | PASS, 17 views, 0 faults | SIGNOFF PASS, 29 passed, 41 min | SIGNOFF PASS, 30 passed, 75 min |
 | 1.0 | 19f7211 | clean-03 | part-15, top-22 | SIGNOFF PASS at both levels, every own check | PASS, 17 views, 0 faults | SIGNOFF PASS, 29 passed, 21 min | SIGNOFF PASS, 30 passed, 42 min |
+
+Release 1.3 is the RTL, patch, constraints and flow of commit 2f77fae.
+Run clean-08 ([runs/clean-08.rst](runs/clean-08.rst)) built it from an
+empty build folder in three calls: the first stopped at the ECO's patch
+stage, whose stamp read the cone before any rule had made it (fixed in
+1a733c4), and `make signoff` at 0c0dcaf then found every layout stage up to
+date and passed. All layouts equal those of run eco-01 and, for the frozen
+levels, of run clean-07, byte for byte. The release runs ran in the main
+checkout at 0c0dcaf on the layouts of run eco-01; commit 2f77fae changes
+only the order of `make signoff`'s steps. Their status lines are in
+[runs/signoff/release-1.3_dcv_part_eco1.txt](runs/signoff/release-1.3_dcv_part_eco1.txt)
+and [runs/signoff/release-1.3_dcv_top_eco1.txt](runs/signoff/release-1.3_dcv_top_eco1.txt).
 
 Release 1.2 is the RTL, constraints and flow of commit 97be3ca. Its
 release runs ran on the layouts that run clean-07 made again byte for byte
