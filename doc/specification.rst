@@ -1591,7 +1591,10 @@ routed partition of release 1.2 with the ECO's cone, and its top keeps the
 layout of run top-41 with the ECO partition merged into its GDS. It is
 judged by the sign-off runs of ``dcv_part_eco1`` and ``dcv_top_eco1`` in
 run eco-01, with the specification's limits, as release 1.2 was
-(section 16.5).
+(section 16.5). Both gave SIGNOFF PASS, again in run clean-08, which built
+release 1.3 from an empty build folder with every layout byte for byte
+equal, and with the release bars (30 and 31 checks passed). Every own
+check passed on the ECO layouts in both runs.
 
 16. ECO 1
 =========
