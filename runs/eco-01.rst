@@ -221,8 +221,10 @@ an empty ``HOME``, passed in 577 s (release 1.2's took 1,714 to 1,836 s).
 The function checks of ``dcv_top_eco1`` on the patched copy (484 s, mutants
 28 of 30 and 18 of 20) ran beside the flow steps; the top was synthesized
 on the placed partition's views in 26 s, where the routed partition's took
-700 s. The clone had no shared lock beside it, so the lock check read N/A
-there.
+700 s. That clone had no locked files beside it, so the lock check read N/A
+there. A second run, on a clone of 2f77fae beside the locked files, passed
+in 505 s with ``lock`` passing in every sign-off step (function checks
+418 s, cone check 89 s).
 
 8. Not done or open
 ===================
