@@ -163,6 +163,34 @@ class Netlist:
         return self.library.get(self.instances[name][0])
 
 
+# Synthesis names a register after its cell type too ($_DFF_P_, $_SDFFE_PP0P_),
+# so a register that gains or loses a reset or an enable is renamed.
+CELL_TYPE = re.compile(r"\$_[A-Z0-9_]+_$")
+
+
+def register_base(name):
+    return CELL_TYPE.sub("", name)
+
+
+def rename_registers(netlist, reference):
+    """Give the netlist's registers the names that reference uses for the same register."""
+    names = {register_base(name): name for name in reference.instances if reference.cell(name)["kind"] != "gate"}
+    mapping = {}
+    for name in list(netlist.instances):
+        if netlist.cell(name)["kind"] != "gate" and name not in reference.instances:
+            other = names.get(register_base(name))
+            if other is not None and other not in netlist.instances:
+                mapping[name] = other
+    for old, new in mapping.items():
+        netlist.instances[new] = netlist.instances.pop(old)
+    for table in (netlist.driver, *netlist.loads.values()):
+        items = table.items() if isinstance(table, dict) else enumerate(table)
+        for key, (name, pin) in list(items):
+            if name in mapping:
+                table[key] = (mapping[name], pin)
+    return mapping
+
+
 # ---------------------------------------------------------------- structure
 def leaf_key(netlist, net):
     """What a net is where a cone stops, or None inside logic."""
@@ -390,6 +418,9 @@ def main():
     parser.add_argument("--routed", help="routed netlist of the frozen layout, whose cells the cone may read")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--expect", nargs="+", required=True, help="the registers whose inputs may change")
+    parser.add_argument("--new", nargs="+", default=[], metavar="REGISTER=PEER",
+                        help="registers that only the patched netlist holds; an input that a new register shares "
+                             "with PEER there (its clock) takes PEER's net in the routed netlist")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--abc", default="yosys-abc")
     parser.add_argument("--seconds", type=int, default=600)
@@ -403,15 +434,21 @@ def main():
         frozen = Netlist(arguments.frozen, library)
         patched = Netlist(arguments.patched, library)
         routed = Netlist(arguments.routed, library) if arguments.routed else frozen
+        renamed = rename_registers(patched, frozen)
 
         # ------------------------------------------------------------ registers
         # Registers, clock gates and macros pair by name. A change of size or
         # flavour is no change of logic.
         held = {name for name in frozen.instances if frozen.cell(name)["kind"] != "gate"}
-        if held != {name for name in patched.instances if patched.cell(name)["kind"] != "gate"}:
-            other = {name for name in patched.instances if patched.cell(name)["kind"] != "gate"}
+        other = {name for name in patched.instances if patched.cell(name)["kind"] != "gate"}
+        peers = dict(entry.split("=", 1) for text in arguments.new for entry in text.split())
+        expected = sorted(name for text in arguments.expect for name in text.split())
+        if held - other or other - held != set(peers):
             raise ConeError(f"registers, clock gates or macros differ: {sorted(held - other)[:5]} gone, "
-                            f"{sorted(other - held)[:5]} new")
+                            f"{sorted(other - held)[:5]} new, {sorted(peers)} expected new")
+        for name, peer in peers.items():
+            if patched.cell(name)["kind"] != "flop" or peer not in held or peer not in routed.instances:
+                raise ConeError(f"new register {name} or its peer {peer} is not a register of both netlists")
         changed = {}
         for name in sorted(held):
             before_cell, after_cell = frozen.cell(name), patched.cell(name)
@@ -420,6 +457,7 @@ def main():
 
         frozen_digest, patched_digest = structure(frozen), structure(patched)
         before, after = ends(frozen), ends(patched)
+        after = {end: net for end, net in after.items() if end[0] not in peers}
         if before.keys() != after.keys():
             raise ConeError(f"the cone ends differ: {sorted(before.keys() ^ after.keys())[:5]}")
         pairs, same = {}, 0
@@ -446,8 +484,14 @@ def main():
         lines.append(f"changed                            {len(changed)}")
         for name, words in sorted(changed.items()):
             lines.append(f"  {name}: {words}")
-        if sorted(changed) != sorted(arguments.expect):
-            raise ConeError(f"the changed {sorted(changed)} are not the expected {sorted(arguments.expect)}")
+        lines.append(f"renamed                            {len(renamed)}")
+        for old, new in sorted(renamed.items()):
+            lines.append(f"  {old} as {new}")
+        lines.append(f"new                                {len(peers)}")
+        for name, peer in sorted(peers.items()):
+            lines.append(f"  {name}: {patched.instances[name][0]}, shared inputs from {peer}")
+        if sorted(changed) != expected:
+            raise ConeError(f"the changed {sorted(changed)} are not the expected {expected}")
 
         # ------------------------------------------------------------ cone
         # The new cone stops at every net whose logic the frozen netlist
@@ -467,6 +511,10 @@ def main():
                 return {"constant": key[1]}
             if key is not None and key[0] == "port":
                 return {"port": net}
+            if key is not None and key[0] == "pin" and key[1] in peers:
+                if net not in nets:
+                    add_register(key[1], key[2], net)
+                return {"net": nets[net]}
             if key is not None and key[0] == "pin":
                 if key[1] not in routed.instances:
                     raise ConeError(f"leaf {key[1]}/{key[2]} is not in the routed netlist")
@@ -492,9 +540,35 @@ def main():
                     entry["inputs"][input_pin] = reference(connections.get(input_pin, OPEN))
             return {"net": nets[net]}
 
+        # A new register keeps its name, so that sign-off pairs it with the
+        # RTL. Inputs that it shares with its peer in the patched netlist
+        # (the clock) take the peer's routed net, and the others their cones.
+        def add_register(name, pin, net):
+            master, connections = patched.instances[name]
+            cell = patched.cell(name)
+            other = [output for output in cell["outputs"] if output != pin and output in connections]
+            if other:
+                raise ConeError(f"{name} ({master}) drives {other} too, which the cone does not copy")
+            nets[net] = f"{arguments.prefix}_net{len(cells)}"
+            entry = {"name": name, "master": master, "from": name, "output": (pin, nets[net]), "inputs": {}}
+            cells.append(entry)
+            _, peer_connections = patched.instances[peers[name]]
+            for input_pin in cell["inputs"]:
+                value = connections.get(input_pin, OPEN)
+                if value != OPEN and peer_connections.get(input_pin) == value:
+                    routed_net = routed.instances[peers[name]][1].get(input_pin)
+                    if routed_net is None:
+                        raise ConeError(f"peer {peers[name]} has no net on {input_pin} in the routed netlist")
+                    entry["inputs"][input_pin] = {"net": routed_net}
+                else:
+                    entry["inputs"][input_pin] = reference(value)
+
         for end, net in sorted(after.items()):
             if end[0] in changed and frozen_digest(before[end]) != patched_digest(net):
                 sinks.append({"inst": end[0], "pin": end[1], "source": reference(net)})
+        unread = set(peers) - {entry["name"] for entry in cells}
+        if unread:
+            raise ConeError(f"new registers {sorted(unread)} feed no changed register")
         lines.append(f"cone                               {len(cells)} cells to add, {len(sinks)} pins to move")
         for entry in cells:
             inputs = ", ".join(f"{pin}={value.get('net') or value.get('port') or value.get('constant')}"
@@ -508,7 +582,7 @@ def main():
                 "set cone_cells {"]
         for entry in cells:
             inputs = " ".join(f"{pin} {tcl_source(value)}" for pin, value in entry["inputs"].items())
-            text.append(f"  {{{entry['name']} {entry['master']} {{{inputs}}} {entry['output'][0]} {entry['output'][1]}}}")
+            text.append(f"  {{{tcl_word(entry['name'])} {entry['master']} {{{inputs}}} {entry['output'][0]} {entry['output'][1]}}}")
         text.append("}")
         text.append("set cone_sinks {")
         for sink in sinks:

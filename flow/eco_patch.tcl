@@ -15,32 +15,35 @@ file mkdir $build_dir/reports
 # The final stage took the parent's routing reserve out of the database,
 # and the correlator lies under its M6 box. The blockages come back from the
 # frozen fill stage, whose layout still holds those of its global route.
-set handle [open $::env(RESERVE_DEF)]
-set text [read $handle]
-close $handle
-regexp -line {^UNITS DISTANCE MICRONS ([0-9]+) ;} $text -> def_units
-set scale [expr {[$block getDbUnitsPerMicron] / $def_units}]
-set reserve {}
-foreach {name x0 y0 x1 y1} $::env(PARENT_RESERVE) {
-  lappend reserve [list $name [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
-}
-set restored 0
-foreach {- name a b c d} [regexp -all -inline -line {^\s*- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text] {
-  set box [lmap value [list $a $b $c $d] {expr {$value * $scale}}]
-  foreach area $reserve {
-    lassign $area layer rx0 ry0 rx1 ry1
-    lassign $box bx0 by0 bx1 by1
-    if {$layer eq $name && $bx0 >= $rx0 && $by0 >= $ry0 && $bx1 <= $rx1 && $by1 <= $ry1} {
-      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}$box
-      incr restored
-      break
+# A level without a reserve (the top) has nothing to restore.
+if {[llength $::env(PARENT_RESERVE)] > 0} {
+  set handle [open $::env(RESERVE_DEF)]
+  set text [read $handle]
+  close $handle
+  regexp -line {^UNITS DISTANCE MICRONS ([0-9]+) ;} $text -> def_units
+  set scale [expr {[$block getDbUnitsPerMicron] / $def_units}]
+  set reserve {}
+  foreach {name x0 y0 x1 y1} $::env(PARENT_RESERVE) {
+    lappend reserve [list $name [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  }
+  set restored 0
+  foreach {- name a b c d} [regexp -all -inline -line {^\s*- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text] {
+    set box [lmap value [list $a $b $c $d] {expr {$value * $scale}}]
+    foreach area $reserve {
+      lassign $area layer rx0 ry0 rx1 ry1
+      lassign $box bx0 by0 bx1 by1
+      if {$layer eq $name && $bx0 >= $rx0 && $by0 >= $ry0 && $bx1 <= $rx1 && $by1 <= $ry1} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}$box
+        incr restored
+        break
+      }
     }
   }
+  if {$restored == 0} {
+    error "no routing blockage of PARENT_RESERVE found in $::env(RESERVE_DEF)"
+  }
+  puts "$restored routing blockages of the parent's reserve restored"
 }
-if {$restored == 0} {
-  error "no routing blockage of PARENT_RESERVE found in $::env(RESERVE_DEF)"
-}
-puts "$restored routing blockages of the parent's reserve restored"
 
 # ---------------------------------------------------------------- before
 # Each net's pins, to find the nets that the patch touches.
@@ -108,7 +111,7 @@ set freed {}
 foreach entry $cone_sinks {
   lassign $entry name pin source
   set iterm [[$block findInst $name] findITerm $pin]
-  lappend freed [$iterm getNet]
+  lappend freed [[$iterm getNet] getName]
   $iterm disconnect
   $iterm connect [source_net $source]
 }
@@ -127,10 +130,11 @@ proc loads_of {net} {
 }
 
 set removed {}
+# Nets go by name, since one can be freed twice and destroyed in between.
 while {[llength $freed] > 0} {
-  set net [lindex $freed 0]
+  set net [$block findNet [lindex $freed 0]]
   set freed [lrange $freed 1 end]
-  if {[loads_of $net] > 0} {
+  if {$net eq "NULL" || [loads_of $net] > 0} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -150,7 +154,7 @@ while {[llength $freed] > 0} {
     }
     foreach input [$inst getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend freed [$input getNet]
+        lappend freed [[$input getNet] getName]
       }
     }
     lappend removed "[$inst getName] [$master getName]"

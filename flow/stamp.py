@@ -23,10 +23,15 @@ def main():
 
     lines = []
     for item in sys.argv[2:]:
-        path = Path(item)
-        if path.is_file():
+        # A long setting is no file name at all.
+        try:
+            path = Path(item)
+            is_file, exists = path.is_file(), path.exists()
+        except OSError:
+            is_file, exists = False, False
+        if is_file:
             lines.append(f"file {item} {file_digest(path)}")
-        elif "=" in item and not path.exists():
+        elif "=" in item and not exists:
             lines.append(f"value {item}")
         else:
             sys.exit(f"stamp.py: input {item} is missing")

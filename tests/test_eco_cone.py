@@ -18,6 +18,10 @@ library (small) {
     pin (A) { direction : input; }
     pin (Y) { direction : output; function : "!A"; }
   }
+  cell (BUF) {
+    pin (A) { direction : input; }
+    pin (Y) { direction : output; function : "A"; }
+  }
   cell (AND2) {
     pin (A) { direction : input; }
     pin (B) { direction : input; }
@@ -81,14 +85,18 @@ SWAPPED = "  AND2 p4 (.A(c), .B(b), .Y(keep_d));\n"
 CHANGED = "  OR2 p4 (.A(b), .B(c), .Y(keep_d));\n"
 
 
-def run(tmp_path, text, expect=("low",)):
+def run(tmp_path, text, expect=("low",), frozen=FROZEN, routed=None, new=()):
     (tmp_path / "cells.lib").write_text(LIBERTY)
-    (tmp_path / "frozen.v").write_text(FROZEN)
+    (tmp_path / "frozen.v").write_text(frozen)
     (tmp_path / "patched.v").write_text(text)
+    extra = ["--new", *new] if new else []
+    if routed is not None:
+        (tmp_path / "routed.v").write_text(routed)
+        extra += ["--routed", str(tmp_path / "routed.v")]
     result = subprocess.run(
         [sys.executable, "-B", str(SCRIPT), "--frozen", str(tmp_path / "frozen.v"),
          "--patched", str(tmp_path / "patched.v"), "--lib", str(tmp_path / "cells.lib"),
-         "--expect", *expect, "--tcl", str(tmp_path / "cone.tcl"), "--report", str(tmp_path / "cone.txt")],
+         "--expect", *expect, "--tcl", str(tmp_path / "cone.tcl"), "--report", str(tmp_path / "cone.txt"), *extra],
         capture_output=True, text=True, timeout=120)
     return result.returncode, (tmp_path / "cone.txt").read_text()
 
@@ -125,3 +133,33 @@ def test_unknown_cell_fails(tmp_path):
     code, report = run(tmp_path, patched(FLOOR.replace("NOR3", "NOR3X"), SWAPPED))
     assert code == 1
     assert "no Liberty view of NOR3X" in report
+
+
+# ---------------------------------------------------------------- new and renamed registers
+# Synthesis names 'keep' after its cell type. In the patched netlist it
+# loses a reset (a new name) and reads a new register 'sync' in place of c.
+# The routed layout clocks 'keep' from a tree buffer.
+NAMED = FROZEN.replace("DFF keep (", "DFF \\keep$_SDFF_PP0_  (")
+ROUTED = NAMED.replace("DFF \\keep$_SDFF_PP0_  (.CLK(clk)", "BUF t1 (.A(clk), .Y(leaf));\n  DFF \\keep$_SDFF_PP0_  (.CLK(leaf)")
+SYNC = NAMED.replace("DFF \\keep$_SDFF_PP0_  (", "DFF \\keep$_DFF_P_  (").replace(
+    "  AND2 g5 (.A(b), .B(c), .Y(keep_d));\n",
+    "  DFF \\sync$_DFF_P_  (.CLK(clk), .D(z), .QN(ns));\n  INV p5 (.A(ns), .Y(s));\n"
+    "  AND2 p4 (.A(b), .B(s), .Y(keep_d));\n")
+
+
+@needs_abc
+def test_new_register_takes_peer_clock(tmp_path):
+    code, report = run(tmp_path, SYNC, expect=("keep$_SDFF_PP0_",), frozen=NAMED, routed=ROUTED,
+                       new=("sync$_DFF_P_=keep$_SDFF_PP0_",))
+    assert code == 0, report
+    assert "keep$_DFF_P_ as keep$_SDFF_PP0_" in report
+    cone = (tmp_path / "cone.tcl").read_text()
+    assert "{sync$_DFF_P_} DFF {CLK {net {leaf}} D {port {z}}}" in cone
+    assert "{keep$_SDFF_PP0_} D {net {eco_net0}}" in cone
+
+
+@needs_abc
+def test_unlisted_new_register_fails(tmp_path):
+    code, report = run(tmp_path, SYNC, expect=("keep$_SDFF_PP0_",), frozen=NAMED, routed=ROUTED)
+    assert code == 1
+    assert "['sync$_DFF_P_'] new" in report
