@@ -324,14 +324,18 @@ reset             clock         depth  effect of this reset alone
 ``rst_n``         ``clk``       8      abandons any tile in progress, lowers
                                        ``in_ready`` and ``out_valid``, returns every
                                        partition to idle and clears the core's sticky
-                                       error bits. The ring registers keep their
-                                       values.
+                                       error bits. ``ITER_COUNT``,
+                                       ``count_refused`` and the partitions'
+                                       ``SCRATCH`` keep their values, and the
+                                       core-side bits of ``STATUS``, ``ERROR``
+                                       and ``TILES`` read 0 within 24
+                                       ``ring_clk`` periods.
 ``ring_rst_n``    ``ring_clk``  6      returns every ring register to its reset
                                        value (``ITER_COUNT`` = 4) and drops any ring
                                        frame in flight. The core keeps running.
 ================  ============  =====  ==============================================
 
-With its clock running, a domain is in reset from edge D after its port
+With its clock running, a domain is in reset from edge D-1 after its port
 falls, and runs again from edge D + 1 after its port rises, where edge 1 is
 the first rising edge after the port changes. Each domain's clock must run
 while its reset is applied, because the reset reaches the registers through
@@ -341,8 +345,9 @@ them together, and that is the only pulse checked on the netlists.
 
 The interface sets no order between the two resets. After the core reset
 is released, ``in_ready`` stays low until the core has received the ring's
-held registers, which takes at most 24 ``ring_clk`` periods, and the first
-tile then runs with the iteration count that the ring holds. After the ring reset is released, the
+held registers, which takes at most 24 ``ring_clk`` periods after the later
+of the two releases, and the first tile then runs with the iteration count
+that the ring holds. After the ring reset is released, the
 first ring byte taken is the one sampled on ``ring_clk`` edge 7, and within
 24 ``ring_clk`` periods the core's copy of the iteration count follows the
 reset value. A tile already started keeps the count it captured. The bench

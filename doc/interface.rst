@@ -59,7 +59,11 @@ on one edge. Every other register uses a synchronous reset.
 The following table gives the depth of each reset. Edge 1 is the first
 rising edge of the domain's clock after the reset port rises (with the port's
 setup met). The domain's registers are held in reset up to and including edge
-D, and run from edge D+1 on. Assertion takes the same depth.
+D, and run from edge D+1 on. Assertion acts one edge earlier, because the
+synchronizer's clear bypasses its two stages: counted from the port's fall,
+the registers take their reset values on edge D-1 (7 for ``rst_n``, 5 for
+``ring_rst_n``), and every ready and valid output is already low on that
+edge. A low pulse of one clock period or longer resets the whole domain.
 
 ==============  =====  ======================================================
 reset           D      stages
@@ -80,17 +84,24 @@ logic behind it resets.
 
 A core reset alone (``rst_n`` low, ``ring_rst_n`` high) abandons any tile in
 progress. ``in_ready`` and ``out_valid`` go low, every partition returns to
-idle, and the sticky core error bits clear. The ring registers keep their
-values. After the release ``in_ready`` stays low until the core has received
-one transfer of the ring's held registers (section 5.3), which takes at most
-24 ``ring_clk`` periods. The next tile then runs with the iteration count that
-the ring holds.
+idle, and the sticky core error bits clear. ``ITER_COUNT``, ``count_refused``
+and the partitions' ``SCRATCH`` keep their values, and the core-side bits of
+``STATUS``, ``ERROR`` and ``TILES`` read 0 within 24 ``ring_clk`` periods of
+the edge at which the core enters reset. After the release ``in_ready`` stays
+low until the core has received one transfer of the ring's held registers
+(section 5.3), which takes at most 24 ``ring_clk`` periods. The next tile then
+runs with the iteration count that the ring holds.
 
 A ring reset alone returns every ring register to its reset value and drops
 any frame in flight. The core keeps running. Within 24 ``ring_clk`` periods
-the core's copy of the iteration count follows the ring's reset value (4), and
-a tile that starts after that uses it. A tile already started keeps the count
-that it captured.
+after the release the core's copy of the iteration count follows the ring's
+reset value (4), and a tile that starts after that uses it. A tile that starts
+while the ring is in reset takes the count from before the reset or 4. A tile
+already started keeps the count that it captured.
+
+With both resets applied, the first transfer to the core arrives within 24
+``ring_clk`` periods after the later of the two releases, because the ring
+sends nothing while it is in reset.
 
 3. Ingest port
 ==============
@@ -112,8 +123,9 @@ to 63), then 4,096 pixel beats in raster order, 16 beats a tile row, tile row
 Kernel beat: tap i (i = 0 to T-1) in ``in_data[8i+7:8i]``, unsigned, seven
 fraction bits (value tap/128). The remaining bytes are ignored. The block keeps
 taps 0 to R (R is the centre tap) and uses tap T-1-i = tap i. If any tap
-T-1-i differs from tap i, the sticky error bit ``kernel_asymmetric`` is set and
-the tile is processed with the kept taps.
+T-1-i differs from tap i, the sticky error bit ``kernel_asymmetric`` is set when
+the beat is accepted, also for a tile that is then abandoned, and the tile is
+processed with the kept taps.
 
 Pixel beat of tile row y and beat b (0 to 15): lane l (0 to 7) is the pixel at
 x = 8b + l, in ``in_data[12l+11:12l]``, 12-bit unsigned.
@@ -132,6 +144,9 @@ The distributor counts accepted beats. The load ends on its count, and
   drops every beat up to and including the next one with ``in_last`` high; the
   beat after that is beat 1 of a new tile.
 
+``in_ready`` stays high, also after an early ``in_last`` on the eighth kernel
+beat, which has no kernel delivery.
+
 3.2 When ``in_ready`` is high
 -----------------------------
 
@@ -140,7 +155,7 @@ tile, or is dropping beats: during the eight kernel beats, during the 4,096
 pixel beats, and while dropping. It is low in reset, until the first ring
 transfer after a core reset, for the kernel delivery between the eighth kernel
 beat and the first pixel beat (at most 24 cycles), and from the last pixel beat
-until the tile's last egress beat has been accepted. The block never loads a
+through the edge after the one that accepts the tile's last egress beat. The block never loads a
 tile while it iterates or unloads another.
 
 4. Egress port
@@ -219,7 +234,11 @@ on an earlier edge is dropped.
 address  name           access  reset   bits
 =======  =============  ======  ======  ==========================================
 0x00     ``ITER_COUNT`` RW      4       6:0 iteration count, 1 to 16
-0x01     ``STATUS``     RO      0       0 busy (a tile is in progress);
+0x01     ``STATUS``     RO      0       0 busy (from the edge that accepts a
+                                        tile's first beat to the edge that
+                                        accepts its last egress beat or an
+                                        early ``in_last``; 0 while beats are
+                                        dropped);
                                         1 count_valid (core holds a count)
 0x02     ``ERROR``      RO/W1C  0       0 count_refused (write 1 to clear);
                                         1 in_last_early; 2 in_last_missing;
@@ -230,8 +249,11 @@ address  name           access  reset   bits
 =======  =============  ======  ======  ==========================================
 
 A write of 0 or of 17 to 127 to ``ITER_COUNT`` is refused: the register keeps
-its value and ``count_refused`` is set. The core-side bits of ``STATUS``,
-``ERROR`` and ``TILES`` are at most 24 ``ring_clk`` periods old.
+its value and ``count_refused`` is set. Each core-side bit changes within 3
+``clk`` edges of the edge that accepts the beat that causes it. The core-side
+bits of ``STATUS``, ``ERROR`` and ``TILES`` are at most 24 ``ring_clk`` periods
+old, and a read never returns a combination of them that the core did not
+hold.
 
 After a ring reset these bits hold their reset value (0) until the first
 transfer from the core that follows the release. With edges and D of
