@@ -14,6 +14,7 @@ include tests/unit/part/part.mk
 include tests/unit/top/top.mk
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/eco2.mk
 
 .PHONY: test unit
 test:
