@@ -8,6 +8,13 @@ EQUIV_STAGE  ?= 3_2_stitch
 EQUIV_DIR    := $(BUILD)/equiv
 EQUIV_BUDGET ?= 1500
 
+# Mode replace claims that every power-up of the netlist acts as one of the
+# RTL. Mode reset claims it from a reset of EQUIV_RESET_CYCLES ticks with
+# the inputs of EQUIV_RESET held.
+EQUIV_MODE         ?= replace
+EQUIV_RESET        ?=
+EQUIV_RESET_CYCLES ?= 16
+
 # The checker refuses a path through a link and inputs in its own folder,
 # so it runs in the real folder with its inputs one level down.
 EQUIV_REAL    = $(realpath $(EQUIV_DIR))
@@ -30,7 +37,10 @@ $(EQUIV_DIR)/in/netlist.v: $(BUILD)/$(EQUIV_STAGE).odb flow/netlist.tcl | $(LOGS
 	  $(PNR) -threads $(PNR_THREADS) -no_splash -exit flow/netlist.tcl \
 	  > $(LOGS)/equiv_netlist.log 2>&1 || { tail -20 $(LOGS)/equiv_netlist.log; exit 1; }
 
-$(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/netlist.v $(BUILD)/synth.v tools/equiv.mk
+$(EQUIV_DIR)/settings.sum: FORCE
+	@python3 flow/stamp.py $@ $(call values,EQUIV_MODE EQUIV_RESET EQUIV_RESET_CYCLES EQUIV_CONSTANTS EQUIV_BUDGET)
+
+$(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/netlist.v $(BUILD)/synth.v tools/equiv.mk $(EQUIV_DIR)/settings.sum
 	@rm -rf $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/out
 	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	@mkdir -p $(EQUIV_DIR)/out
@@ -40,7 +50,8 @@ $(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/netlist.v $(BUILD)/
 	   echo "verilog_design1_top: '$(TOP)'"; \
 	   echo "verilog_design2_top: '$(TOP)'"; \
 	   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(LIBS),'$(realpath $(lib))')))]"; \
-	   echo "mode: replace"; \
+	   echo "mode: $(EQUIV_MODE)"; \
+	   $(if $(EQUIV_RESET),echo "reset: {$(EQUIV_RESET)}"; echo "reset_cycles: $(EQUIV_RESET_CYCLES)";) \
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: [$(EQUIV_CLOCKS)]"; \

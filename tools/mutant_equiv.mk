@@ -23,7 +23,8 @@ MUTANT            ?= top16
 mutant_space      := $(subst ,, )
 mutant_comma      := ,
 
-MUTANT_DIR        := build/mutants/$(MUTANT)
+MUTANT_FOLDER     ?= build/mutants
+MUTANT_DIR        := $(MUTANT_FOLDER)/$(MUTANT)
 MUTANT_REAL        = $(realpath $(MUTANT_DIR))
 MUTANT_PATCH_NAME := $(or $(MUTANT_PATCH_$(MUTANT)),$(MUTANT))
 MUTANT_PATCH      := $(if $(filter none,$(MUTANT_PATCH_NAME)),,tests/mutants/$(MUTANT_PATCH_NAME).patch)
@@ -40,7 +41,12 @@ MUTANT_BUDGET     ?= 1500
 MUTANT_THREADS    ?= 3
 MUTANT_UNSET      ?=
 
-MUTANT_RTL        := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/dcv_top.json'))['files']))")
+# MUTANT_SOURCE can name a patched copy of the sources, as build/eco2/src
+# with MUTANT_FOLDER=build/mutants-eco2. MUTANT_RTL holds the files from
+# that folder on, and MUTANT_FILES their paths.
+MUTANT_SOURCE     ?= .
+MUTANT_RTL        := $(shell python3 -c "import json, os; print(' '.join(os.path.relpath(name, '$(MUTANT_SOURCE)') for name in json.load(open('$(MUTANT_SOURCE)/designs/dcv_top.json'))['files']))")
+MUTANT_FILES      := $(addprefix $(MUTANT_SOURCE)/,$(MUTANT_RTL))
 MUTANT_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MUTANT_LIBS       := $(MUTANT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
                      $(MUTANT_LIB_DIR)/fakeram_256x128.lib \
@@ -56,20 +62,20 @@ endif
 endif
 
 # ---------------------------------------------------------------- mutated copy
-$(MUTANT_DIR)/rtl/patched: $(MUTANT_PATCH) $(MUTANT_RTL)
+$(MUTANT_DIR)/rtl/patched: $(MUTANT_PATCH) $(MUTANT_FILES)
 	@test -n "$(MUTANT_TOP)" || { echo "no scope for $(MUTANT) in tests/mutants/mutants.mk"; exit 1; }
 	@rm -rf $(MUTANT_DIR)/rtl && mkdir -p $(MUTANT_DIR)/rtl
-	@cp $(MUTANT_RTL) $(MUTANT_DIR)/rtl/
+	@cp $(MUTANT_FILES) $(MUTANT_DIR)/rtl/
 	@$(if $(MUTANT_PATCH),patch -s -d $(MUTANT_DIR) -p1 < $(MUTANT_PATCH),true)
 	@touch $@
 
 # ---------------------------------------------------------------- reference
 # The assertions are simulation checks, and the clock gate and the macros
 # come from their Liberty views in both designs.
-$(MUTANT_DIR)/in/ref.v: $(MUTANT_RTL) $(MUTANT_HARNESS) tools/mutant_equiv.mk tests/mutants/mutants.mk
+$(MUTANT_DIR)/in/ref.v: $(MUTANT_FILES) $(MUTANT_HARNESS) tools/mutant_equiv.mk tests/mutants/mutants.mk
 	@mkdir -p $(@D)
 	@$(SYNTH) ref --top $(MUTANT_TOP) $(foreach lib,$(MUTANT_LIBS),--lib $(lib)) --ignore-assertions \
-	  $(foreach box,$(MUTANT_BOXES),--blackbox $(box)) --findings $(@D)/findings.txt -o $@ -I rtl $(MUTANT_RTL) $(MUTANT_HARNESS) \
+	  $(foreach box,$(MUTANT_BOXES),--blackbox $(box)) --findings $(@D)/findings.txt -o $@ -I $(MUTANT_SOURCE)/rtl $(MUTANT_FILES) $(MUTANT_HARNESS) \
 	  > $(MUTANT_DIR)/ref.log 2>&1 || { tail -20 $(MUTANT_DIR)/ref.log; exit 1; }
 
 # ---------------------------------------------------------------- mutant
@@ -103,8 +109,8 @@ $(MUTANT_DIR)/in/mutant.v: $(MUTANT_DIR)/rtl/patched $(MUTANT_HARNESS) $(if $(MU
 	$(call mutant_gates,$(MUTANT_DIR)/,$(MUTANT_SETTINGS),$@,$(MUTANT_DIR)/mutant.ys)
 
 # reference in the mutant's own gates
-$(MUTANT_DIR)/in/ref_gates.v: $(MUTANT_RTL) $(MUTANT_HARNESS) $(if $(MUTANT_BOXES),$(MUTANT_DIR)/in/ref.v) tools/mutant_equiv.mk tests/mutants/mutants.mk
-	$(call mutant_gates,,,$@,$(MUTANT_DIR)/ref_gates.ys)
+$(MUTANT_DIR)/in/ref_gates.v: $(MUTANT_FILES) $(MUTANT_HARNESS) $(if $(MUTANT_BOXES),$(MUTANT_DIR)/in/ref.v) tools/mutant_equiv.mk tests/mutants/mutants.mk
+	$(call mutant_gates,$(MUTANT_SOURCE)/,,$@,$(MUTANT_DIR)/ref_gates.ys)
 
 # ---------------------------------------------------------------- proof
 # Registers are free and both designs start from a reset of both domains,
