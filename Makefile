@@ -99,28 +99,33 @@ top-sdc: part-views
 	$(FLOW) LEVEL=dcv_top sdc
 
 # ---------------------------------------------------------------- sign-off
-# Release 1.3 is release 1.2 with ECO 1 (flow/eco1.mk). From a clean
-# checkout make signoff rebuilds the frozen levels, applies the ECO, runs
-# the sign-off command on both ECO levels and the project's own checks on
-# the ECO layouts. Outside CI.
+# Release 1.4 is release 1.2 with ECO 1 in the partition (flow/eco1.mk) and
+# ECO 2 in the top (flow/eco2.mk). From a clean checkout make signoff
+# rebuilds the frozen levels, applies both ECOs, runs the sign-off command
+# on the ECO 1 partition and the ECO 2 top, and the project's own checks on
+# their layouts. Outside CI.
 SIGNOFF_CORES ?= 4
 
-.PHONY: signoff signoff-part-eco1 signoff-top-eco1 signoff-frozen signoff-part signoff-top release
+.PHONY: signoff signoff-part-eco1 signoff-top-eco2 signoff-top-eco1 signoff-frozen signoff-part signoff-top release
 
 # The frozen partition is built alone first, so that the ECO partition's
 # sign-off and the frozen top's flow can then run side by side without
 # sharing a stage. The top's sign-off then reads the partition's run,
 # which is not repeated.
 signoff:
-	$(MAKE) --no-print-directory part-final part-gds part-views eco1-src
-	$(MAKE) --no-print-directory -j 2 signoff-part-eco1 top-gds
-	$(MAKE) --no-print-directory top-eco1
-	signoff run signoff/dcv_top_eco1.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory part-eco1-equiv check-top-layout checks-eco1
+	$(MAKE) --no-print-directory part-final part-gds part-views eco2-src
+	$(MAKE) --no-print-directory -j 2 signoff-part-eco1 top-final
+	$(MAKE) --no-print-directory top-eco2
+	signoff run signoff/dcv_top_eco2.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory part-eco1-equiv top-eco2-equiv checks-eco2
 
 signoff-part-eco1: part-eco1
 	signoff run signoff/dcv_part_eco1.toml -j $(SIGNOFF_CORES)
 
+signoff-top-eco2: signoff-part-eco1 top-eco2
+	signoff run signoff/dcv_top_eco2.toml -j $(SIGNOFF_CORES)
+
+# The top of release 1.3, judged as that release was.
 signoff-top-eco1: signoff-part-eco1 top-eco1
 	signoff run signoff/dcv_top_eco1.toml -j $(SIGNOFF_CORES)
 
@@ -137,4 +142,4 @@ signoff-top: signoff-part top-final top-gds
 # so that the top's level check still reads the partition's sign-off.
 release: signoff
 	signoff run signoff/dcv_part_eco1.toml --release -j $(SIGNOFF_CORES) --out build/signoff-release/dcv_part_eco1
-	signoff run signoff/dcv_top_eco1.toml --release -j $(SIGNOFF_CORES) --out build/signoff-release/dcv_top_eco1
+	signoff run signoff/dcv_top_eco2.toml --release -j $(SIGNOFF_CORES) --out build/signoff-release/dcv_top_eco2

@@ -130,3 +130,17 @@ checks-eco1: build/eco1/src/.patched
 	  CHECKS_SOURCE=build/eco1/src CHECKS_BENCH=build/bench-eco1 \
 	  SCAN_PART_CHAINS=build/dcv_part/reports/scan_chains.txt SCAN_TOP_CHAINS=build/dcv_top/reports/scan_chains.txt \
 	  RESET_TOP_NETLIST=build/dcv_top/synth.v
+
+# ---------------------------------------------------------------- ECO 2
+# Every check on the ECO 2 top with the ECO 1 partition. The new flops of
+# ECO 2 join no chain, so both chain lists come from the frozen levels.
+CHECKS_ECO2 ?= check-scan check-reset check-flat-timing check-port-budgets check-targets check-clock-arrival
+
+.PHONY: checks-eco2
+
+checks-eco2: build/eco2/src/.patched
+	@$(MAKE) --no-print-directory -k -f checks/checks.mk $(CHECKS_ECO2) CHECKS_BUILD=build/checks-eco2 \
+	  CHECKS_PART_BUILD=build/dcv_part_eco1 CHECKS_TOP_BUILD=build/dcv_top_eco2 \
+	  CHECKS_PART_SIGNOFF=build/signoff/dcv_part_eco1 CHECKS_TOP_SIGNOFF=build/signoff/dcv_top_eco2 \
+	  CHECKS_SOURCE=build/eco2/src CHECKS_BENCH=build/bench-eco2 \
+	  SCAN_PART_CHAINS=build/dcv_part/reports/scan_chains.txt SCAN_TOP_CHAINS=build/dcv_top/reports/scan_chains.txt

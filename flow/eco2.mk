@@ -31,7 +31,7 @@ ECO2_BUILD ?= build/dcv_top_eco2
 ECO2_FLOW   = $(MAKE) --no-print-directory -f flow/flow.mk -f flow/eco2_stages.mk LEVEL=dcv_top \
               BUILD=$(ECO2_BUILD) ECO2_SRC=$(ECO2_SRC) ECO_LAST=5_7_route EXTRA_GDS=$(ECO1_BUILD)/final.gds
 
-.PHONY: top-eco2-synth top-eco2-cone eco2-cone-check top-eco2 top-eco2-equiv
+.PHONY: top-eco2-synth top-eco2-cone eco2-cone-check top-eco2 top-eco2-equiv top-eco2-sdc
 
 top-eco2-synth: eco2-src part-abstract
 	$(ECO2_FLOW) synth
@@ -46,6 +46,12 @@ eco2-cone-check: eco2-src top-synth
 top-eco2: eco2-src top-final part-eco1
 	$(ECO2_FLOW) eco2-top
 
-# The ECO top's final netlist against the patched RTL.
+# The ECO top's final netlist against the patched RTL, from a reset of
+# both domains: in mode replace the checker found no answer in 360 s
+# (tools/README.rst, section 8).
 top-eco2-equiv: top-eco2
-	$(ECO2_FLOW) EQUIV_STAGE=6_final equiv
+	$(ECO2_FLOW) EQUIV_STAGE=6_final EQUIV_MODE=reset EQUIV_RESET='rst_n: 0, ring_rst_n: 0' equiv
+
+# Standalone constraints of the ECO top, for the hand-off.
+top-eco2-sdc: top-eco2
+	$(ECO2_FLOW) sdc

@@ -4,17 +4,17 @@
 
 HANDOFF := build/handoff
 
-# Release 1.3 hands off the layouts of ECO 1 (flow/eco1.mk): the ECO
-# partition, and the frozen top's layout with its GDS merged again.
+# Release 1.4 hands off the ECO 1 partition (flow/eco1.mk) and the ECO 2
+# top (flow/eco2.mk).
 HANDOFF_PART     := build/dcv_part_eco1
-HANDOFF_TOP      := build/dcv_top_eco1
-HANDOFF_CHECKS   := build/checks-eco1
+HANDOFF_TOP      := build/dcv_top_eco2
+HANDOFF_CHECKS   := build/checks-eco2
 
 .PHONY: bus-plan pin-order doc-images handoff
 
 # ---------------------------------------------------------------- documents
 # Both read the handed-off layouts. The bus plan also reads the bus queries
-# of the flat timing of make checks-eco1, which must be newer than the top's
+# of the flat timing of make checks-eco2, which must be newer than the top's
 # layout.
 bus-plan:
 	python3 -B flow/bus_plan.py --def $(HANDOFF_TOP)/final.def \
@@ -24,15 +24,13 @@ pin-order:
 	python3 -B flow/pin_order.py --part-def $(HANDOFF_PART)/final.def --top-def $(HANDOFF_TOP)/final.def
 
 # The layout pictures in doc/images, drawn from each level's routed layout.
-# The top's layout is the frozen one.
 doc-images:
 	$(ECO1_FLOW) doc-image
-	$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=dcv_top doc-image
+	$(ECO2_FLOW) doc-image
 
 # ---------------------------------------------------------------- views
 # Each entry is the file and its name in the hand-off folder. The SDC of
-# each level and mode is its standalone form, which sources nothing; the
-# top's comes from its frozen layout.
+# each level and mode is its standalone form, which sources nothing.
 HANDOFF_VIEWS := \
   $(HANDOFF_TOP)/final.gds:dcv_top.gds \
   $(HANDOFF_PART)/final.gds:dcv_part.gds \
@@ -45,7 +43,7 @@ HANDOFF_VIEWS := \
   $(HANDOFF_TOP)/6_final.spef:dcv_top.spef \
   $(HANDOFF_PART)/6_final.spef:dcv_part.spef \
   $(foreach mode,dcv_part.func dcv_part.shift,$(HANDOFF_PART)/standalone/$(mode).sdc:$(mode).sdc) \
-  $(foreach mode,dcv_top.func dcv_top.shift,build/dcv_top/standalone/$(mode).sdc:$(mode).sdc) \
+  $(foreach mode,dcv_top.func dcv_top.shift,$(HANDOFF_TOP)/standalone/$(mode).sdc:$(mode).sdc) \
   doc/bus_plan.rst:bus_plan.rst \
   doc/pin_order.rst:pin_order.rst
 
@@ -54,7 +52,7 @@ HANDOFF_NAMES      = $(foreach entry,$(HANDOFF_VIEWS),$(lastword $(subst :, ,$(e
 
 # Each level's verdict from its last sign-off run, which make handoff does
 # not repeat.
-SIGNOFF_REPORTS := dcv_part=build/signoff/dcv_part_eco1/report.json dcv_top=build/signoff/dcv_top_eco1/report.json
+SIGNOFF_REPORTS := dcv_part=build/signoff/dcv_part_eco1/report.json dcv_top=build/signoff/dcv_top_eco2/report.json
 
 # The ASAP7 platform has one extraction rule set (rcx_patterns.rules), so
 # one SPEF of each level serves every corner.
@@ -68,7 +66,7 @@ HANDOFF_SOURCES := doc/bus_plan.rst:$(HANDOFF_TOP)/final.def \
                    doc/pin_order.rst:$(HANDOFF_PART)/final.def
 
 # Every view is built as make signoff builds it, short of sign-off itself.
-handoff: part-eco1 part-eco1-sdc top-eco1 top-sdc
+handoff: part-eco1 part-eco1-sdc top-eco2 top-eco2-sdc
 	@missing=""; \
 	for entry in $(HANDOFF_VIEWS); do \
 	  file=$${entry%%:*}; [ -s $$file ] || missing="$$missing $$file"; \
