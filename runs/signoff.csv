@@ -59,3 +59,18 @@ dcv_top_eco1,setup_slack_ns,0.059185
 dcv_top_eco1,synth_cells,12193
 dcv_top_eco1,timed_endpoints,22938
 dcv_top_eco1,wire_length_um,564427
+dcv_top_eco2,bench_cycles,68056
+dcv_top_eco2,bench_tile_cycles,34027
+dcv_top_eco2,cell_area_um2,3059.93
+dcv_top_eco2,core_area_um2,229056
+dcv_top_eco2,die_area_um2,229056
+dcv_top_eco2,excepted_endpoints,174
+dcv_top_eco2,exceptions,16
+dcv_top_eco2,hold_slack_ns,0.008356
+dcv_top_eco2,max_delays_ns,0.8889
+dcv_top_eco2,period_ns,0.8889
+dcv_top_eco2,power_mw,546.314
+dcv_top_eco2,setup_slack_ns,0.059169
+dcv_top_eco2,synth_cells,12192
+dcv_top_eco2,timed_endpoints,22942
+dcv_top_eco2,wire_length_um,564910
