@@ -156,6 +156,11 @@ GUARD           := $(BUILD)/guard
 GUARD_PART      := build/dcv_part/6_final
 guard_file       = $(if $(BUDGET_GUARD),$(GUARD)/$(1).guard.tcl)
 
+# Each stage writes its extraction beside its database. Without this rule
+# the guard's rule does not apply to a stage that is not built yet, and an
+# empty build folder stops at 5_3_eco.
+$(BUILD)/%.spef: $(BUILD)/%.odb ;
+
 $(GUARD)/%.guard.tcl: $(BUILD)/%.odb $(BUILD)/%.spef $(GUARD_PART).v $(GUARD_PART).spef flow/budget_guard.py \
                       flow/stage_netlist.tcl checks/flat_timing.tcl checks/flat_timing.py checks/port_budgets.py \
                       constraints/dcv_part.func.sdc constraints/dcv_top.func.sdc | $(LOGS)
