@@ -642,3 +642,42 @@ of setup at SS and +10.0 ps of hold at FF (run eco-01), as the frozen
 partition's final stage did, and no timing repair was needed. The
 partition's sign-off figures, its power and drop, and the top's and flat
 figures of release 1.3 are not given in these notes.
+
+9. Release 1.4
+==============
+
+Release 1.4 is release 1.3 with ECO 2 in the top. Through a core reset the
+ring's copies of ``STATUS``, ``ERROR`` and ``TILES`` now read 0 within 24
+``ring_clk`` periods, where release 1.3 could keep the values from before
+the reset up to its release (interface, section 2.2, and specification,
+section 17). Ports, registers, the register ring, the tile's cycles and the
+egress data are those of release 1.3, and the partition is the ECO 1
+partition of release 1.3.
+
+The top keeps its pins, outline, clock tree and every placed cell. The
+ECO adds 25 gates and 2 flops (``u_regs.u_sender_reset_sync``) in the
+status sender of ``dcv_top_regs`` and removes 27 gates, and 122 nets are
+routed again. The two new flops have no reset and are on no scan chain, so
+the chains and their lengths are those of release 1.2. The views that
+change are listed below.
+
+===========================  ===========================================  ===============
+view                         release 1.4                                  run
+===========================  ===========================================  ===============
+top GDS                      changed, with the ECO 1 partition's GDS in   eco-02
+                             the eight ``dcv_part`` instances
+top netlist                  changed, 27 cells added and 27 removed       eco-02
+top SPEF                     changed, 78 nets routed again                eco-02
+top standalone SDC           written again from the ECO 2 top             eco-02
+partition views              those of release 1.3                         eco-01
+bus plan, pin orders         written again from the ECO 2 top, the same   eco-02
+                             pins, lengths within 1 um
+===========================  ===========================================  ===============
+
+An integrator must therefore take again the top's GDS, netlist, SPEF and
+standalone constraints. Everything of sections 1 to 7 stays as it is. The
+new crossing, from the ring reset register into the new synchronizer, is
+bounded by the same maximum delay of 888.9 ps as the block's other
+crossings, and reads +643.2 ps of setup at SS. Release 1.4 is judged by
+the sign-off runs of ``dcv_part_eco1`` and ``dcv_top_eco2`` in run eco-02,
+with the specification's limits.

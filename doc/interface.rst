@@ -103,6 +103,10 @@ With both resets applied, the first transfer to the core arrives within 24
 ``ring_clk`` periods after the later of the two releases, because the ring
 sends nothing while it is in reset.
 
+Releases up to 1.3 keep the core-side bits of ``STATUS``, ``ERROR`` and
+``TILES`` at their old values through a core reset, depending on when in the
+core's status send period the reset lands (specification, section 17).
+
 3. Ingest port
 ==============
 

@@ -164,6 +164,12 @@ re-send to the next, so a value is never split. Status and error bits cross
 back the same way. The interval is set so that a transfer completes within
 the 24 ``ring_clk`` periods of section 2.2 of the interface.
 
+Each sender's period and toggle take the ring reset, which also resets the
+status receiver: the count sender directly, the status sender through a
+synchronizer of its own in the core domain. A core reset leaves the status
+sender running, so its held value changes at phase 0 alone, and the core's
+reset values reach the ring at the next transfer (section 17.1).
+
 After a core reset the core holds no count, ``count_valid`` is low, and
 ``in_ready`` stays low until the first transfer has arrived. The sequencer
 captures the core's copy when the first beat of a tile is accepted, so a
@@ -1438,6 +1444,20 @@ pin sides, macros, chains, layers     (``--stage routed``)          of runs part
                                                                     chains)
 ====================================  ============================  ========================================
 
+12.5 Checks of every landing
+----------------------------
+
+The checks of every landing (``.ci/run``) run on a clean checkout. They are
+the project's own tests (``make test``), the sign-off command's function
+checks ``--only lock,design,bench,coverage,mutants`` of
+``dcv_top_eco2`` on the patched copy of ECO 2, the cone checks of both
+ECOs (``make eco1-cone-check``, ``make eco2-cone-check``), the partition's
+flow to placement with its equivalence and floorplan checks, and early
+sign-off runs of ``dcv_part``, ``dcv_part_eco1``, ``dcv_top`` and
+``dcv_top_eco2`` on their placed or synthesized netlists. The top is
+synthesized on the placed partition's views for them. Layout from the
+clock tree on and every other sign-off check run only in ``make signoff``.
+
 13. Sign-off
 ============
 
@@ -1557,6 +1577,11 @@ f978089  ECO 1 in ``eco/eco1.patch``, applied  an estimate pixel at 0 never rise
          held at 1 (section 16)                dark background loses its edge. The
                                                bench's dark case fails on the RTL
                                                of release 1.2
+aedbe68  ECO 2 in ``eco/eco2.patch``, applied  through a core reset the ring's
+         to a copy only: the status sender     copies of ``STATUS``, ``ERROR`` and
+         takes the ring reset, and a core      ``TILES`` keep their old values;
+         reset leaves it running (section 17)  the bench's core_reset_status run
+                                               fails on the RTL of release 1.3
 =======  ====================================  ====================================
 
 15. Release
@@ -1595,6 +1620,13 @@ run eco-01, with the specification's limits, as release 1.2 was
 release 1.3 from an empty build folder with every layout byte for byte
 equal, and with the release bars (30 and 31 checks passed). Every own
 check passed on the ECO layouts in both runs.
+
+Release 1.4 is release 1.3 with ECO 2 (section 17). Its partition is the
+ECO 1 partition of release 1.3, and its top is the routed top of release
+1.2 with the ECO's cone and the ECO partition merged into its GDS. It is
+judged by the sign-off runs of ``dcv_part_eco1`` and ``dcv_top_eco2`` in
+run eco-02, with the specification's limits. Both gave SIGNOFF PASS, and
+every own check passed on the ECO layouts.
 
 16. ECO 1
 =========
@@ -1942,7 +1974,208 @@ These are the figures of release 1.2's frozen levels (run clean-07) to
 0.1 ps, 0.01 mW and 0.01%: the ECO's cone lies far from every critical path
 and every port.
 
-The checks of every landing run the ECO configuration's ``--only
-lock,design,bench,mutants`` on the patched copy, in place of the frozen
-configuration's, then ``make eco1-cone-check``, and an early sign-off of
-both ECO levels on their synthesized netlists.
+17. ECO 2
+=========
+
+Release 1.4 is release 1.3 with ECO 2, which keeps the status crossing of
+section 3.2 sending through a core reset. The change lies in the top's own
+logic, in the status sender of ``dcv_top_regs``. It is applied as a
+scripted ECO to the routed top of release 1.3, whose pins, clock tree and
+placed cells it keeps, and the partition is the ECO 1 partition,
+unchanged. The layout figures of this section come from run eco-02, and
+release 1.4 is judged by the sign-off runs of ``dcv_part_eco1`` and
+``dcv_top_eco2`` in that run (section 17.4).
+
+17.1 Change
+-----------
+
+Up to release 1.3 the status sender was reset with the core. The reset held
+its send phase at 0 and its toggle low, and cleared the held value on
+whatever ``clk`` edge it landed. With the toggle already low no flip
+reached the ring while the reset lasted, so the ring's copies of
+``STATUS``, ``ERROR`` and ``TILES`` kept their old values until about 75 ns
+after the release, against the 24 ``ring_clk`` periods of the interface
+(sections 2.2 and 5.3). A reset that changed the held value on the edge at
+which the ring took it after a flip could also leave a mix of old and
+reset bits, which then stayed for the whole reset (found from the RTL, not
+simulated).
+
+From ECO 2 on, the send phase and toggle take the ring reset, through a
+synchronizer of their own in the core domain (``u_sender_reset_sync``,
+whose two flops have no reset and follow the ring's reset register within
+two edges), and a core reset leaves them running. The held value loads at
+phase 0 only, so it is stable for half a send period on either side of
+every flip whichever domain is in reset, and a core reset reaches the ring
+as the reset values loaded at the next phase 0. The ring reset, which
+resets the receiver too, restarts the period. From the edge at which the
+core enters reset, a read returns 0 after at most one send period to the
+next phase 0, half a period to the flip, three ``ring_clk`` edges to the
+capture and one to the node's read: 144 ``clk`` cycles and four ring
+edges, 16.8 ``ring_clk`` periods, inside the 24 of the interface. The count sender in the ring domain is unchanged: a
+ring reset changes ``sent_count`` no earlier than the edge of a flip, and
+the core takes it within three ``clk`` edges of that flip.
+
+17.2 Patch
+----------
+
+Every RTL, bench and design-description change of ECO 2 is held in
+``eco/eco2.patch``. ``make eco2-src`` copies ECO 1's patched sources
+(``build/eco1/src``) to ``build/eco2/src``, moves the paths that the
+design descriptions and the bench name to the new folder, and applies the
+patch there. The model and the cases are those of ECO 1. The copy differs
+from ECO 1's in the following.
+
+* ``rtl/dcv_top_regs.sv`` holds the change of section 17.1.
+* The bench has a new run, core_reset_status (section 17.5), and the top's
+  design description lists it.
+
+17.3 ECO steps
+--------------
+
+``make top-eco2`` runs the steps of section 16.4 on the top, in
+``build/dcv_top_eco2``, with the frozen top's routed database as the start
+and the frozen partition's abstract and timing views, as the frozen top's
+stages read them. The ECO 1 partition's abstract equals that one (section
+16.4). The steps differ from the partition's in the following.
+
+* The cone comparison pairs registers whose synthesized name changes with
+  their cell type, as the held value's twelve flops do when they lose the
+  core reset. It takes the two synchronizer flops as new registers
+  (``ECO2_NEW``), each with a peer whose routed clock net it takes:
+  ``status_toggle``, on the leaf net ``clknet_leaf_50_clk``. The twenty
+  registers whose next state may change are ``core_send_phase[6:0]``,
+  ``status_toggle`` and ``sent_status[11:0]`` (``ECO2_REGISTERS``).
+* The top keeps no reserve for a parent, so the patch stage restores no
+  blockage.
+* The GDS is merged with the ECO 1 partition's GDS.
+
+The cone comparison and the stages of run eco-02 read the figures below.
+
+=============================================  ==========================================  ============
+figure                                         value                                       stage
+=============================================  ==========================================  ============
+registers, clock gates and macros paired       4,695                                       cone
+cone ends, alike by structure, proved equal    11,920, 10,703, 1,197 pairs of nets         cone
+changed, renamed, new                          20, 12, 2                                   cone
+new cone                                       25 gates and 2 flops, 20 pins moved         cone
+cells added, removed                           27, 27 (24 gates of the old next state,     5_6_patch
+                                               2 hold cells and 1 repair inverter on it)
+largest move in legalization                   74.6 um (``eco2_cell11``), new cells only   5_6_patch
+nets with their wires removed                  78                                          5_6_patch
+router markers, wiring faults                  0, 0                                        5_7_route
+setup at SS, hold at FF, flow's report         +46.5 ps, +8.6 ps (frozen ``6_final``:      6_final
+                                               +60.3 ps, +8.6 ps)
+=============================================  ==========================================  ============
+
+The spine beside ``dcv_top_regs`` has no free site near the registers, and
+the legalizer put ten of the new cells more than twelve rows from their
+targets (DPL-9537), with every frozen cell locked. The farthest,
+``eco2_cell11`` (the inverter before ``core_send_phase[6]``), drives
+14.5 fF at 231 ps of slew at SS. That path is the flow's worst setup path
+of the ECO top, and sign-off reads it at +60.2 ps at SS, 1.0 ps above the
+top's worst path (+59.2 ps, unchanged). The two hold cells and the repair
+inverter that the patch removed sat on the old next-state nets, and the
+new cones left hold at FF as it was.
+
+17.4 Sign-off configuration
+---------------------------
+
+Release 1.4 is signed off with ``signoff/dcv_part_eco1.toml``, unchanged
+from release 1.3, and ``signoff/dcv_top_eco2.toml``, which includes the
+locked limits of the same name (equal to the frozen top's). The top's
+configuration keeps the modes, port budgets, macros, scan and power
+sources of ``dcv_top_eco1``, reads the design description of the patched
+copy and the patched top's synthesis, and lists one more crossing: the ring
+reset register (``u_ring_reset_local1.out_data``) into the new synchronizer,
+as scheme synchroniser. Its ``[frozen]`` table starts from the frozen top's
+routed DEF and keeps the ports, pins, pin order, outline, clock tree and
+placement, with the two new flops (added sinks of the clock tree) and the
+27 removed cells under ``except``. The ECO's size is bounded by the goals
+below, beside the figures that sign-off measured in run eco-02.
+
+=================  =================  ==========
+figure             goal               eco-02
+=================  =================  ==========
+cells added        at most 40         27
+cells removed      at most 40         27
+cells resized      0                  0
+cells moved        0                  0
+nets rerouted      at most 200        122
+=================  =================  ==========
+
+Every target of section 16.5 stands on release 1.4.
+
+17.5 Tests
+----------
+
+The bench of ECO 2 is the bench of ECO 1 with one more run,
+core_reset_status. It sets ``count_refused`` (a refused write of 0) and
+``SCRATCH`` of node 5, and then, at 16 points spread over two send periods
+of the core, runs a tile with an asymmetric kernel to its last egress beat
+and a tile with ``in_last`` on its first pixel beat (``TILES`` = 1,
+``ERROR`` bits 1 and 3 set), applies a core reset alone of 60
+``ring_clk`` periods or more and reads ``STATUS``, ``ERROR`` and ``TILES``
+back to back through it. Every read whose data byte enters ``ring_in``
+more than 24 periods after edge 7 of the reset must return 0 in the
+core-side bits, and every read must return either the value from before
+the reset or 0 in them, never a mix or the old value after a 0.
+``ITER_COUNT``, ``count_refused`` and ``SCRATCH`` must keep their values.
+
+On the RTL of release 1.3 the run fails at 6 of the 16 points, in both
+simulators: at those points the ring's copies never read 0 before the
+release ("STATUS reads 02 on a data byte 24.8 ring periods after the reset
+acted, the value from before the reset"). On the patched RTL it passes,
+with the first 0 read 9.2 to 16.0 ring periods after the reset acts.
+
+The tests of ECO 2 are listed below.
+
+====================================  ====================================  ============================================
+test                                  run by                                holds
+====================================  ====================================  ============================================
+bench, gate-level runs, coverage,     sign-off of ``dcv_top_eco2``          the patched bench on the patched RTL and on
+mutants                                                                     the ECO top's netlists
+equivalence                           sign-off equiv and rtl of             the ECO top's netlist against its synthesis
+                                      ``dcv_top_eco2``                      and against the patched RTL
+final netlist against patched RTL     ``make top-eco2-equiv``               the ECO top's ``6_final`` netlist from a
+                                                                            reset of both domains, ``scan_en`` at 0
+scan shift, four-state reset, flat    ``make checks-eco2``                  the own checks on the ECO 1 partition and
+timing, port budgets, targets, clock                                        the ECO 2 top
+arrival
+cone                                  ``make eco2-cone-check``              the synthesized netlists alone, without
+                                                                            the routed layout
+====================================  ====================================  ============================================
+
+Two of these were seen to fail on a faulty input. With
+``tests/eco/eco2_count_sender.patch``, which also moves the count
+sender's load to phase 1, the cone check ends in CONE FAIL and names
+``sent_count``. The equivalence job on the frozen top's final netlist
+against the patched RTL ended not equivalent (exit 1).
+
+The figures of run eco-02 are listed below.
+
+==========================================  ==========================
+figure (run eco-02)                         ``dcv_top_eco2``
+==========================================  ==========================
+sign-off                                    PASS, 30 checks
+setup at SS, func and shift                 +59.2 ps, +643.2 ps
+hold at FF, func and shift                  +8.4 ps, +8.4 ps
+power at the workload                       546.3 mW
+static IR drop                              1.81%
+lines and branches covered                  99.2%, 98.6%
+mutants caught, all and control             27 of 30, 18 of 20
+bench tile cycles (four iterations)         34,027
+flat timing, setup at SS and hold at FF     +28.9 ps and +8.6 ps in func
+==========================================  ==========================
+
+Setup in func mode and hold in both modes equal release 1.3's to 0.1 ps,
+and so do power and drop to 0.1 mW and 0.01%. The worst shift-mode setup
+path is now the new crossing, from the ring reset register into
+``u_sender_reset_sync``, which the constraints bound by a maximum delay
+of 888.9 ps in both modes, as every crossing: +643.2 ps, where release
+1.3's worst was +685.0 ps. The
+mutant draw changes with the RTL. Its survivors are 16 and 24 (proved
+equivalent), 100 and 108 (107 of release 1.3's draw), and 25, the status
+receiver's warm-up one edge shorter, which ECO 2 makes unobservable at the
+ports and which stands open in ``signoff/pending``. The partition's own
+sign-off in run eco-02 gave the figures of release 1.3 again (section
+16.6).

@@ -21,58 +21,67 @@ place, feed, clock and test the block is in
 
 ## Status
 
-**Release 1.3** is release 1.2 with ECO 1, a floor of one LSB on the
-updated estimate (specification, section 16): the update multiplies, so a
-pixel that rounded to zero stayed at zero for the rest of the tile. The
-frozen design is release 1.2 (commit 97be3ca), whose RTL, constraints,
-testbench, cases and flow stay as they are; `make` rebuilds its layouts byte
-for byte. The RTL, model, case and bench changes are one patch,
-[eco/eco1.patch](eco/eco1.patch), which `make eco1-src` applies to a copy
-under `build/eco1/src`. The ECO is a scripted stage on the frozen routed
-partition ([flow/eco1.mk](flow/eco1.mk), [flow/eco1_stages.mk](flow/eco1_stages.mk)):
-the patched RTL is synthesized, its netlist is compared with the frozen one
-at every register, clock gate, SRAM and output (only
-`u_correlator.out_estimate[0]` differs), and the changed cone of seven
-cells is copied onto that register, with one dead gate removed and 25 nets
-routed again. The partition's pins, clock tree, placement and abstract are
-unchanged, and the top's layout is the frozen one, with its GDS merged
-again.
+**Release 1.4** is release 1.3 with ECO 2 in the top (specification,
+section 17). Through a core reset the ring's copies of `STATUS`, `ERROR`
+and `TILES` could keep their old values up to the release, depending on
+where in the core's status send period the reset landed. The status
+sender's period and toggle now take the ring reset, through a synchronizer
+of their own, and a core reset leaves them running, so the core's reset
+values reach the ring within 24 `ring_clk` periods. The frozen design is
+release 1.2 (commit 97be3ca), which `make` rebuilds byte for byte. ECO 1
+(the estimate floor, [eco/eco1.patch](eco/eco1.patch), section 16) stays
+in the partition, and ECO 2's RTL and bench changes are one patch,
+[eco/eco2.patch](eco/eco2.patch), which `make eco2-src` applies to a copy
+of ECO 1's patched sources under `build/eco2/src`. ECO 2 is a scripted
+stage on the frozen routed top ([flow/eco2.mk](flow/eco2.mk),
+[flow/eco2_stages.mk](flow/eco2_stages.mk)): the patched top is
+synthesized and compared with the frozen synthesis at every register,
+clock gate, SRAM and output (20 registers change and 2 are new), and the
+cone of 25 gates and 2 flops is copied in, with 27 dead cells removed and
+78 nets routed again. The top's pins, clock tree and placed cells are
+unchanged, and the partition is the ECO 1 partition of release 1.3.
 
-Both ECO levels are **signed off** in run eco-01, again in the clean build
-of run clean-08 and with the release bars
-([runs/eco-01.rst](runs/eco-01.rst)): SIGNOFF PASS at `dcv_part_eco1`
-([runs/signoff/eco-01_dcv_part_eco1.txt](runs/signoff/eco-01_dcv_part_eco1.txt))
-and at `dcv_top_eco1`
-([runs/signoff/eco-01_dcv_top_eco1.txt](runs/signoff/eco-01_dcv_top_eco1.txt)),
-and every own check passed on the ECO layouts (`make checks-eco1`,
-`make check-top-layout`, `make part-eco1-equiv`).
+Both levels of release 1.4 are **signed off** in run eco-02
+([runs/eco-02.rst](runs/eco-02.rst)): SIGNOFF PASS at `dcv_part_eco1`
+([runs/signoff/eco-02_dcv_part_eco1.txt](runs/signoff/eco-02_dcv_part_eco1.txt))
+and at `dcv_top_eco2`
+([runs/signoff/eco-02_dcv_top_eco2.txt](runs/signoff/eco-02_dcv_top_eco2.txt)),
+and every own check passed on the ECO layouts (`make checks-eco2`,
+`make top-eco2-equiv`).
 
-## Release 1.3 against release 1.2
+## Release 1.4 against release 1.3
 
-The figures of release 1.2 come from run clean-07's sign-off of the frozen
-levels, and those of ECO 1 from run eco-01. Slacks are in ps.
+The figures of release 1.3 come from run eco-01, and those of release 1.4
+from run eco-02. Slacks are in ps.
 
-| figure | release 1.2 | ECO 1 |
+| figure | release 1.3 | release 1.4 |
 |---|---|---|
-| partition cells added, removed, resized, moved | | 7, 1, 0, 0 |
-| partition nets rerouted | | 25 |
-| partition abstract (LEF) | | equal, shape for shape |
-| top DEF, netlist, SPEF | | equal (check-top-layout) |
-| top GDS | | differs only in the `dcv_part` cell |
-| changed stage, setup SS / hold FF at `out_estimate[0]/D` | +595.2 / +31.5 | +501.9 / +51.4 |
-| partition sign-off, setup SS / hold FF | +44.0 / +9.9 | +44.0 / +9.9 |
+| top cells added, removed, resized, moved | 0, 0, 0, 0 | 27, 27, 0, 0 |
+| top nets rerouted | 0 | 122 |
+| top pins, outline, clock tree, placement of the frozen cells | as release 1.2 | as release 1.2 (sign-off frozen check) |
+| partition | ECO 1 | ECO 1, unchanged |
+| top's flow report, setup SS / hold FF | +60.3 / +8.6 | +46.5 / +8.6 |
 | top sign-off, setup SS / hold FF | +59.2 / +8.4 | +59.2 / +8.4 |
-| flat timing, setup SS / hold FF | +28.8 / +8.6 | +28.8 / +8.6 |
-| partition power at the workload, IR drop | 67.00 mW, 0.74% | 67.00 mW, 0.74% |
-| top power, IR drop | 546.3 mW, 1.81% | 546.3 mW, 1.81% |
-| partition placed cells, utilization | 21,725, 53.13% | 21,731, 53.14% |
+| top sign-off, shift setup SS | +685.0 | +643.2 (the new crossing) |
+| partition sign-off, setup SS / hold FF | +44.0 / +9.9 | +44.0 / +9.9 |
+| flat timing, setup SS / hold FF | +28.8 / +8.6 | +28.9 / +8.6 |
+| top power at the workload, IR drop | 546.3 mW, 1.81% | 546.3 mW, 1.81% |
+| top mutants caught, all and control | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 |
+| first 0 read after a core reset (bench run core_reset_status on each RTL) | never, at 6 of 16 points | 9.2 to 16.0 ring periods |
 
 Still open:
 
-- Survivors 100 and 107 of the top's control draw are caught by no bench
-  run and are not proved equivalent. They survived in release 1.2 too, and
-  stand in [signoff/pending](signoff/pending), as do the two survivors
-  proved equivalent (16 and 24).
+- Survivors 100, 108 and 25 of the top's draw are caught by no bench run
+  and are not proved equivalent; 25, the status receiver's warm-up one
+  edge shorter, is new, because ECO 2 resets the status sender with the
+  ring. They stand in [signoff/pending](signoff/pending), as do the two
+  survivors proved equivalent (16 and 24).
+- The legalizer placed one ECO inverter (`eco2_cell11`) 74.6 um from its
+  target, since the spine has no free site near `dcv_top_regs` with the
+  frozen cells locked. Its path reads +60.2 ps at sign-off.
+- The ECO top's final netlist is proved against the patched RTL from a
+  reset of both domains; in the mode that covers every power-up the
+  checker gave no answer (tools/README.rst, section 8).
 - SRAM inputs keep 281 hold cells in each partition, and the junctions'
   registers still take the clock after the partitions' mean
   (specification, section 10.1).
@@ -83,39 +92,39 @@ Still open:
 ## Targets
 
 The table gives each target of the requirements against its measured figure
-in release 1.3 and the run that gave it. Run names are the rows of
+in release 1.4 and the run that gave it. Run names are the rows of
 [runs/runs.csv](runs/runs.csv). Sign-off runs are named by their output
-folder in run eco-01, and the own checks by their make target on the ECO
-layouts (`make checks-eco1`, results in `build/checks-eco1`).
+folder in run eco-02, and the own checks by their make target on the ECO
+layouts (`make checks-eco2`, results in `build/checks-eco2`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 888.9 ps | partition +44.0 ps; top +59.2 ps; flat (top and 8 ECO partitions) +28.8 ps | build/signoff/dcv_part_eco1, build/signoff/dcv_top_eco1, check-flat-timing, all in eco-01 |
+| core clock, setup at SS with 5% OCV | 888.9 ps | partition +44.0 ps; top +59.2 ps; flat (top and 8 ECO partitions) +28.9 ps | build/signoff/dcv_part_eco1, build/signoff/dcv_top_eco2, check-flat-timing, all in eco-02 |
 | hold at FF | no violation | partition +9.9 ps; top +8.4 ps; flat +8.6 ps | same |
 | placed setup at SS (within 5% of the period) | -44 ps or better | partition +36.0 ps, top +46.2 ps at the clock tree (frozen stages) | part-28, top-41 (`4_1_cts` logs) |
-| uncertainty | 27 ps setup, 8 ps hold | in every SDC; sign-off sdc check passes at both levels | build/signoff, eco-01 |
-| modes | func, shift at 100 MHz | both timed at SS, TT and FF at both levels; shift setup +235.3 and +685.0 ps at SS | build/signoff, eco-01 |
-| full scan | every flop on a chain | partition 4 chains of 1,171 to 1,172 and a ring chain of 31; top 40 port chains, none over 1,200; each shifted through on the ECO netlists | check-scan, eco-01 |
-| clock gating | throughout | 17 gates in each partition, 48 in the top's own logic (unchanged by the ECO) | cell classes, part-28, top-41 |
-| ingest and egress budgets | 360 ps in, 400 ps out | in the top's SDC, met in its sign-off | build/signoff/dcv_top_eco1, eco-01 |
-| ring port budgets | 5 ns | in both levels' SDC, met | build/signoff, eco-01 |
-| partition port budgets | (own, specification section 7.6) | late side met: load 568.8, command 559.8, unload 544.9 of 590 ps; input minimum delays met by at least 12.6 ps; output promises held by at least 9.9 ps | check-port-budgets, eco-01 |
-| SLVT share | at most 32% of cells | partition 10.5%, top 13.1%, block 10.8% | check-targets, eco-01 |
-| partition utilization | 53% | 53.14% routed | build/signoff/dcv_part_eco1, eco-01 |
-| top channels | at most 10 um | 9.72 um spine and row channels | check-targets, eco-01 |
-| static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.74%; top 1.81% (estimates: SRAM power from the stated figures) | build/signoff, eco-01 |
-| layers | partition M1-M6, top M1-M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7 with its grid on M8 and M9 | build/signoff, eco-01 |
-| throughput | four-iteration tile in 35,000 cycles | 34,027 cycles | bench run workload, eco-01 |
-| latency ingest to farthest partition | at most 6 cycles | 3 | check-targets (latency bench on the patched RTL), eco-01 |
+| uncertainty | 27 ps setup, 8 ps hold | in every SDC; sign-off sdc check passes at both levels | build/signoff, eco-02 |
+| modes | func, shift at 100 MHz | both timed at SS, TT and FF at both levels; shift setup +235.3 and +643.2 ps at SS | build/signoff, eco-02 |
+| full scan | every flop on a chain | partition 4 chains of 1,171 to 1,172 and a ring chain of 31; top 40 port chains, none over 1,200; each shifted through on the ECO netlists. The 2 synchronizer flops of ECO 2 are on no chain | check-scan, eco-02 |
+| clock gating | throughout | 17 gates in each partition, 48 in the top's own logic (unchanged by the ECOs) | cell classes, part-28, top-41 |
+| ingest and egress budgets | 360 ps in, 400 ps out | in the top's SDC, met in its sign-off | build/signoff/dcv_top_eco2, eco-02 |
+| ring port budgets | 5 ns | in both levels' SDC, met | build/signoff, eco-02 |
+| partition port budgets | (own, specification section 7.6) | late side met: load 568.8, command 559.8, unload 544.9 of 590 ps; input minimum delays met by at least 12.6 ps; output promises held by at least 9.9 ps | check-port-budgets, eco-02 |
+| SLVT share | at most 32% of cells | partition 10.5%, top 13.1%, block 10.8% | check-targets, eco-02 |
+| partition utilization | 53% | 53.14% routed | build/signoff/dcv_part_eco1, eco-02 |
+| top channels | at most 10 um | 9.72 um spine and row channels | check-targets, eco-02 |
+| static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.74%; top 1.81% (estimates: SRAM power from the stated figures) | build/signoff, eco-02 |
+| layers | partition M1-M6, top M1-M7, M8/M9 power | partition routed on M2 to M6, top on M2 to M7 with its grid on M8 and M9 | build/signoff, eco-02 |
+| throughput | four-iteration tile in 35,000 cycles | 34,027 cycles | bench run workload, eco-02 |
+| latency ingest to farthest partition | at most 6 cycles | 3 | check-targets (latency bench on the patched RTL), eco-02 |
 | latency partition to egress | at most 6 cycles | 4 | same |
 | halo latency, any neighbour | at most 5 cycles | 3 | same |
 | partition size | about 26,000 cells as placed | 21,731 cells and 5,203 taps and end caps (19,403 at the synthesis of the patched RTL, 19,196 of the frozen) | eco-01 |
 | top's own size | about 16,000 cells | 19,636 routed; cells by class in specification section 10 | top-41 |
 | SRAMs | 81 | 81 (ten a partition and the kernel bank) | |
 | kernel size | 5 to 9 taps, chosen from counted cells | 7 | taps-01 |
-| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 100% and 99.4%, mutants 29 of 30 and 17 of 20; top top 99.2% and 98.6%, mutants 28 of 30 and 18 of 20 | build/signoff, eco-01 |
-| ECO size (partition) | at most 30 cells added, removed and resized, none moved, 200 nets rerouted | 7, 1, 0, 0 and 25 | build/signoff/dcv_part_eco1, eco-01 |
-| ECO size (top) | nothing changed | 0 cells added, removed, resized; DEF equal to release 1.2's; GDS differs only in `dcv_part` | build/signoff/dcv_top_eco1, check-top-layout, eco-01 |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | partition 100% and 99.4%, mutants 29 of 30 and 17 of 20; top 99.2% and 98.6%, mutants 27 of 30 and 18 of 20 | build/signoff, eco-02 |
+| ECO size (partition) | at most 30 cells added, removed and resized, none moved, 200 nets rerouted | 7, 1, 0, 0 and 25 | build/signoff/dcv_part_eco1, eco-02 |
+| ECO size (top) | at most 40 cells added and removed, none resized or moved, 200 nets rerouted | 27, 27, 0, 0 and 122 | build/signoff/dcv_top_eco2, eco-02 |
 
 ## Release
 
@@ -168,7 +177,7 @@ equal those of clean-03; their status lines are in
 ## Use
 
 `make test` runs the model's tests, the tests of the project's own checks
-and those of the ECO's cone comparison (pytest, about 30 s). Other targets:
+and those of the ECOs' cone comparison (pytest, about 20 s). Other targets:
 
 | target | what it runs |
 |---|---|
@@ -180,13 +189,17 @@ and those of the ECO's cone comparison (pytest, about 30 s). Other targets:
 | `make eco1-cone-check` | both RTLs synthesized and compared: only `out_estimate[0]` may differ |
 | `make part-eco1`, `make top-eco1` | ECO 1 on the routed partition, its views and GDS, and the top's GDS merged again |
 | `make part-eco1-equiv` | the ECO partition's final netlist against the patched RTL |
-| `make checks-eco1`, `make check-top-layout` | the project's own checks on the ECO layouts (`checks/README.rst`) |
+| `make checks-eco1`, `make check-top-layout` | the project's own checks on the layouts of release 1.3 (`checks/README.rst`) |
+| `make eco2-src` | the patched copy of ECO 2 in `build/eco2/src`, on top of ECO 1's |
+| `make eco2-cone-check` | both top RTLs synthesized and compared: only the status sender's 20 registers may differ, and 2 flops are new |
+| `make top-eco2`, `make top-eco2-equiv` | ECO 2 on the routed top, its GDS with the ECO 1 partition, and its final netlist against the patched RTL |
+| `make checks-eco2` | the project's own checks on the ECO 1 partition and the ECO 2 top |
 | `make check-scan check-reset check-flat-timing check-port-budgets check-targets check-clock-arrival` | the same checks on the frozen layouts |
-| `make bus-plan pin-order doc-images` | the bus plan, pin orders and layout pictures of `doc/`, from the ECO layouts (the bus plan also from the flat timing of `make checks-eco1`) |
-| `make signoff` | the frozen levels, ECO 1, both ECO sign-off runs and every own check on the ECO layouts |
+| `make bus-plan pin-order doc-images` | the bus plan, pin orders and layout pictures of `doc/`, from the layouts of release 1.4 (the bus plan also from the flat timing of `make checks-eco2`) |
+| `make signoff` | the frozen levels, both ECOs, the sign-off runs of `dcv_part_eco1` and `dcv_top_eco2` and every own check on their layouts |
 | `make signoff-frozen` | the frozen levels' own sign-off runs, as release 1.2 ran them |
-| `make release` | `make signoff`, then both ECO sign-off runs with the release bars, into `build/signoff-release/` |
-| `make handoff` | builds the hand-off views of the ECO layouts and collects them into `build/handoff/` (below) |
+| `make release` | `make signoff`, then both sign-off runs with the release bars, into `build/signoff-release/` |
+| `make handoff` | builds the hand-off views of release 1.4 and collects them into `build/handoff/` (below) |
 
 Every stage saves its database under `build/<level>/` and reruns only when
 the checksums of its inputs change. `build/` may be a link to a larger
@@ -194,8 +207,9 @@ disk.
 
 Sign-off is the installed `signoff` command, which the project needs:
 `signoff run signoff/dcv_part_eco1.toml`, then `signoff run
-signoff/dcv_top_eco1.toml` for release 1.3 (`signoff/dcv_part.toml` and
-`signoff/dcv_top.toml` judge the frozen levels).
+signoff/dcv_top_eco2.toml` for release 1.4 (`signoff/dcv_top_eco1.toml`
+judges the top of release 1.3, and `signoff/dcv_part.toml` and
+`signoff/dcv_top.toml` the frozen levels).
 Items not met yet stand in [signoff/pending](signoff/pending). The tools that
 synthesize, place and route, simulate and check equivalence, their versions
 and the steps that each runs are described in
@@ -205,11 +219,11 @@ and the steps that each runs are described in
 
 `make handoff` builds every view through the flow's own targets, as `make
 signoff` does, but does not run sign-off again. It copies the views of the
-ECO layouts into `build/handoff/`, writes `MANIFEST` and checks the folder.
-The partition's LEF is that of release 1.2, byte for byte, and so are the
-top's netlist, SPEF and constraints; the partition's GDS, netlist, SPEF and
-timing views and the top's GDS are new (integration notes, section 8). The
-folder contains the following files.
+ECO 1 partition and the ECO 2 top into `build/handoff/`, writes `MANIFEST`
+and checks the folder. The partition's views are those of release 1.3, its
+LEF that of release 1.2, byte for byte; the top's GDS, netlist, SPEF and
+standalone constraints are new (integration notes, section 9). The folder
+contains the following files.
 
 | file | contents |
 |---|---|
@@ -251,9 +265,9 @@ instances, and on a file that differs from its checksum.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 1.2, one module per file; `rtl/models/` holds simulation models of the macros |
-| `eco/` | ECO 1 as one patch of the RTL, model, case generator, cases and bench |
+| `eco/` | ECO 1 as one patch of the RTL, model, case generator, cases and bench, and ECO 2 as one patch of the RTL and bench |
 | `tb/` | top-level testbench and latency bench |
-| `model/`, `tests/` | bit-exact Python model, its tests, the bench's case files (`tests/cases/`, generated by `tests/gen_cases.py`), unit benches, and a patch on which the ECO's cone check must fail (`tests/eco/`) |
+| `model/`, `tests/` | bit-exact Python model, its tests, the bench's case files (`tests/cases/`, generated by `tests/gen_cases.py`), unit benches, and patches on which the ECOs' cone checks must fail (`tests/eco/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, fill, GDS and ECO scripts |
 | `checks/` | the project's own checks beside sign-off |
