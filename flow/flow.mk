@@ -158,8 +158,10 @@ guard_file       = $(if $(BUDGET_GUARD),$(GUARD)/$(1).guard.tcl)
 
 # Each stage writes its extraction beside its database. Without this rule
 # the guard's rule does not apply to a stage that is not built yet, and an
-# empty build folder stops at 5_3_eco.
+# empty build folder stops at 5_3_eco. The SPEF is kept, since the next
+# stage's stamp reads it.
 $(BUILD)/%.spef: $(BUILD)/%.odb ;
+.PRECIOUS: $(BUILD)/%.spef
 
 $(GUARD)/%.guard.tcl: $(BUILD)/%.odb $(BUILD)/%.spef $(GUARD_PART).v $(GUARD_PART).spef flow/budget_guard.py \
                       flow/stage_netlist.tcl checks/flat_timing.tcl checks/flat_timing.py checks/port_budgets.py \
