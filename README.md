@@ -201,6 +201,12 @@ and those of the ECOs' cone comparison (pytest, about 20 s). Other targets:
 | `make release` | `make signoff`, then both sign-off runs with the release bars, into `build/signoff-release/` |
 | `make handoff` | builds the hand-off views of release 1.4 and collects them into `build/handoff/` (below) |
 
+The top of release 1.3 (`make top-eco1`, `make checks-eco1`, `make
+check-top-layout` and `signoff/dcv_top_eco1.toml`) is no longer part of
+the release. Its targets stay in the tree, outside `make signoff` and the
+checks of every landing, and run as release 1.3 ran them at commit
+2f77fae.
+
 Every stage saves its database under `build/<level>/` and reruns only when
 the checksums of its inputs change. `build/` may be a link to a larger
 disk.
