@@ -1626,7 +1626,10 @@ ECO 1 partition of release 1.3, and its top is the routed top of release
 1.2 with the ECO's cone and the ECO partition merged into its GDS. It is
 judged by the sign-off runs of ``dcv_part_eco1`` and ``dcv_top_eco2`` in
 run eco-02, with the specification's limits. Both gave SIGNOFF PASS, and
-every own check passed on the ECO layouts.
+every own check passed on the ECO layouts. Run clean-09 built release 1.4 from an
+empty build folder with every layout byte for byte equal and gave the same
+verdicts, and both levels pass the release bars (30 and 31 checks
+passed).
 
 16. ECO 1
 =========

@@ -82,3 +82,4 @@ eco-01,dcv_top_eco1,6_final,60.3,0.0,8.6,-,0,3059.6,88.07,top-41's layout unchan
 clean-08,both,signoff,-,-,-,-,-,-,-,release 1.3 from an empty build folder in three calls (b33ecaa stopped at the ECO patch stage's stamp before the cone existed; 1a733c4 top-eco1; 0c0dcaf make signoff 99 min); frozen layouts byte for byte clean-07's and ECO layouts eco-01's; SIGNOFF PASS at dcv_part_eco1 and dcv_top_eco1 and every own check; --release SIGNOFF PASS on both ECO levels (main checkout at 0c0dcaf); release 1.3
 eco-02,dcv_top_eco2,6_final,46.5,0.0,8.6,-,0,3059.9,88.07,ECO 2 on top-41's routed database (flow/eco2_stages.mk): status sender on the ring reset; cone of 25 gates and 2 synchronizer flops on 20 registers (12 renamed); 27 dead cells removed; 78 nets routed again with 0 markers; eco2_cell11 legalized 74.6 um away (DPL-9537); flat +28.9 / +8.6 ps; sign-off +59.2 / +8.4 ps SIGNOFF PASS (30 checks; 27 added 27 removed 0 resized 0 moved 122 nets rerouted); release 1.4
 eco-02,dcv_part_eco1,6_final,36.9,0.0,10.0,-,0,3463.5,53.14,the ECO 1 partition of eco-01 rebuilt byte for byte by the ECO scripts of 9a43acd; sign-off +44.0 / +9.9 ps SIGNOFF PASS (30 checks with the lock); release 1.4
+clean-09,both,signoff,-,-,-,-,-,-,-,release 1.4 from an empty build folder: calls at 8086a23 and 1b29062 stopped on make-rule faults of the top's guard (no rule for a stage's SPEF; the SPEF then deleted as intermediate); 5b58cce make signoff 72 min; every layout byte for byte eco-02's; SIGNOFF PASS at dcv_part_eco1 and dcv_top_eco2 and every own check; --release SIGNOFF PASS on both levels (main checkout at 7862a4a); release 1.4

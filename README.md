@@ -47,7 +47,9 @@ Both levels of release 1.4 are **signed off** in run eco-02
 and at `dcv_top_eco2`
 ([runs/signoff/eco-02_dcv_top_eco2.txt](runs/signoff/eco-02_dcv_top_eco2.txt)),
 and every own check passed on the ECO layouts (`make checks-eco2`,
-`make top-eco2-equiv`).
+`make top-eco2-equiv`). The clean build of run clean-09
+([runs/clean-09.rst](runs/clean-09.rst)) made every layout again byte for
+byte and gave the same verdicts, and both levels pass the release bars.
 
 ## Release 1.4 against release 1.3
 
@@ -130,10 +132,22 @@ layouts (`make checks-eco2`, results in `build/checks-eco2`).
 
 | release | commit | clean build | layouts | `make signoff` | `make handoff` | `--release`, partition | `--release`, top |
 |---|---|---|---|---|---|---|---|
+| 1.4 | 5b58cce | clean-09 | eco-02 on part-28, top-41 and eco-01 | SIGNOFF PASS at `dcv_part_eco1` and `dcv_top_eco2`, every own check | PASS, 17 views, 0 faults | SIGNOFF PASS, 30 passed, 22 min | SIGNOFF PASS, 31 passed, 31 min |
 | 1.3 | 2f77fae | clean-08 | eco-01 on part-28 and top-41 | SIGNOFF PASS at both ECO levels, every own check (at 0c0dcaf) | PASS, 17 views, 0 faults | SIGNOFF PASS, 30 passed, 42 min | SIGNOFF PASS, 31 passed, 97 min |
 | 1.2 | 97be3ca | clean-07 | part-28, top-41 | SIGNOFF PASS at both levels, every own check | PASS, 17 views, 0 faults (at a74f987, documents only) | SIGNOFF PASS, 29 passed, 40 min | SIGNOFF PASS, 30 passed, 79 min |
 | 1.1 | 3cd27c5 | clean-04 | part-26, top-37 | SIGNOFF PASS at both levels, every own check of that commit | PASS, 17 views, 0 faults | SIGNOFF PASS, 29 passed, 41 min | SIGNOFF PASS, 30 passed, 75 min |
 | 1.0 | 19f7211 | clean-03 | part-15, top-22 | SIGNOFF PASS at both levels, every own check | PASS, 17 views, 0 faults | SIGNOFF PASS, 29 passed, 21 min | SIGNOFF PASS, 30 passed, 42 min |
+
+Release 1.4 is the RTL, patches, constraints and flow of commit 5b58cce.
+Run clean-09 ([runs/clean-09.rst](runs/clean-09.rst)) built it with `make
+signoff` from an empty build folder in 72 minutes, after two earlier calls had stopped on
+faults of the flow's make rules (fixed in 1b29062 and 5b58cce). Every
+layout equals run eco-02's byte for byte, and both levels gave SIGNOFF
+PASS with every own check. The release runs ran in the main checkout at 7862a4a on the
+layouts of run eco-02, and `make handoff` there wrote 17 views with 0
+faults. Their status lines are in
+[runs/signoff/release-1.4_dcv_part_eco1.txt](runs/signoff/release-1.4_dcv_part_eco1.txt)
+and [runs/signoff/release-1.4_dcv_top_eco2.txt](runs/signoff/release-1.4_dcv_top_eco2.txt).
 
 Release 1.3 is the RTL, patch, constraints and flow of commit 2f77fae.
 Run clean-08 ([runs/clean-08.rst](runs/clean-08.rst)) built it from an
