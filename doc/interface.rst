@@ -62,8 +62,12 @@ setup met). The domain's registers are held in reset up to and including edge
 D, and run from edge D+1 on. Assertion acts one edge earlier, because the
 synchronizer's clear bypasses its two stages: counted from the port's fall,
 the registers take their reset values on edge D-1 (7 for ``rst_n``, 5 for
-``ring_rst_n``), and every ready and valid output is already low on that
-edge. A low pulse of one clock period or longer resets the whole domain.
+``ring_rst_n``). ``in_ready`` and ``out_valid`` take the reset one stage
+earlier and are already low on edge 7. ``ring_out_valid`` is low from edge 6
+on: the last byte to leave on ``ring_out`` is the one that its register
+loaded on edge 4, and the byte on ``ring_in`` at edge 5 is dropped, like
+every later one up to the first that section 5.2 names. A low pulse of one
+clock period or longer resets the whole domain.
 
 ==============  =====  ======================================================
 reset           D      stages
@@ -76,8 +80,9 @@ reset           D      stages
 
 Every clock-gate enable is ORed with its domain's reset, so registers behind a
 closed gate are reset too. Every ready and valid output of the block is low
-while its domain is in reset, so no transfer completes on an edge at which the
-logic behind it resets.
+while its domain is in reset, from the edges given above. No transfer
+therefore completes on an edge at which the registers that would take it
+reset, and every byte or beat that leaves was made before the reset acted.
 
 2.2 Reset of one domain alone
 -----------------------------
@@ -102,10 +107,6 @@ already started keeps the count that it captured.
 With both resets applied, the first transfer to the core arrives within 24
 ``ring_clk`` periods after the later of the two releases, because the ring
 sends nothing while it is in reset.
-
-Releases up to 1.3 keep the core-side bits of ``STATUS``, ``ERROR`` and
-``TILES`` at their old values through a core reset, depending on when in the
-core's status send period the reset lands (specification, section 17).
 
 3. Ingest port
 ==============
